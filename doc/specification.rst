@@ -1,0 +1,864 @@
+==================================
+SIC demodulator (``sic_demod``)
+==================================
+
+The block demodulates the reverse link of one two-antenna cdma2000
+sector-carrier and cancels every user once it has been decided, so that weaker
+users are despread from a cleaner residual. Samples from the front end fill one
+of two 1.25 ms windows while the other window is cancelled in place. A pass
+reads that window once, subtracts the regeneration of the four users decided in
+the previous pass, writes the residual back and broadcasts it to four identical
+demodulator partitions (``user_demod``, instances ``u_demod0`` to ``u_demod3``
+from west to east). Each partition despreads one new user per pass and
+regenerates the user it despread in the previous pass, so 24 passes serve 96
+users.
+
+The block is built in IHP SG13G2. Every number below that verification needs is
+given here once, and the port-level behaviour is in the interface
+specification.
+
+
+Numbers the design rests on
+===========================
+
+The core clock is 96 times the cdma2000 chip rate of 1.2288 Mchip/s. A
+window is one power-control group of 1.25 ms, which is 1,536 chips.
+
+==========================================  ===================  ==========================================
+Quantity                                    Value                Derivation
+==========================================  ===================  ==========================================
+Core clock ``clk``                          117.9648 MHz         96 x 1.2288 MHz
+Period                                      8.4771 ns            an SDC may round it down, never up
+Chip                                        96 cycles
+Window                                      147,456 cycles       1,536 chips x 96
+Front-end word in service                   every 48 cycles      one half-chip sample of both antennas
+Pass budget                                 2,048 cycles         1,536 chip cycles + 512
+Passes per window                           24                   96 users / 4 partitions
+Passes per window, total                    49,152 cycles        24 x 2,048
+Deadline after the last chip                58,982 cycles        0.4 window (500 us)
+Margin for pass starts and the link drain   9,830 cycles         58,982 - 49,152
+Register clock ``reg_clk``                  50 MHz (20 ns)       asynchronous to ``clk``
+Scan shift                                  25 MHz (40 ns)       both clocks
+==========================================  ===================  ==========================================
+
+The 512 cycles of a pass outside the chip stream are shared out as below. The
+lead is the only part that grows with the design's choices (context load, the
+step back of the code states by up to 383 chips, and the erasures owed), so it
+gets a hard limit of 300 cycles from ``pass_start`` to ``pass_ready``.
+
+=================================================  ==============
+Part of a pass                                     Cycles
+=================================================  ==============
+Header and lead (``pass_start`` to all ready)      300 at most
+Chips 0 to 1,535                                   1,536
+Chip path drain (read address to accumulator)      7
+Finger flush, combining, decisions, last words     64 at most
+Context store, ``pw_`` report, ``pass_done``       32 at most
+Spare                                              109
+Total                                              2,048
+=================================================  ==============
+
+A pass is measured as ``pass_cycles``, from its first header cycle to the last
+of the four ``pass_done`` pulses, and ``window_cycles`` runs from the clock
+edge that accepts front-end word 3,071 of a window to the edge at which the
+decoder accepts the last word produced by that window's passes. The workload
+run must show ``pass_cycles`` of at most 2,048 and ``window_cycles`` of at most
+58,982. A slow decoder legitimately stretches both, because the sequencer then
+leaves chip cycles empty.
+
+A pass produces about 480 decoder words (four users, each 24 fundamental and 96
+supplemental words), which is under a quarter of the link's capacity over the
+pass.
+
+
+Residual buffer and fill
+========================
+
+The residual buffer holds two windows in twelve two-port
+RM_IHPSG13_2P_512x32_c2_bm_bist SRAMs. A window is three banks of 512 chips,
+and a bank is two SRAMs that abut, the even SRAM for half-sample 0 of every
+chip and the odd SRAM for half-sample 1. Port A reads for the passes and port B
+writes, either the fill or the pass write-back. A window is only ever filled or
+cancelled, so the two writers never meet on one SRAM in normal operation.
+
+Chip ``c`` of window row ``w`` lies in bank ``c >> 9`` at address ``c & 511``.
+The 64-bit chip word is the odd SRAM word above the even one.
+
+==========  =================================
+Bits        Content
+==========  =================================
+7:0         antenna 0, I, half 0
+15:8        antenna 0, Q, half 0
+23:16       antenna 1, I, half 0
+31:24       antenna 1, Q, half 0
+39:32       antenna 0, I, half 1
+47:40       antenna 0, Q, half 1
+55:48       antenna 1, I, half 1
+63:56       antenna 1, Q, half 1
+==========  =================================
+
+Every sample is signed 8-bit. A front-end word (``fe_data``) carries bits 31:0
+of this layout for one half-sample and is written whole into one SRAM.
+
+Fill
+----
+
+``fe_in`` counts the words of the window being filled. A word with both
+``fe_valid`` and ``fe_strobe`` is word 0 of a new window, and it toggles the
+fill row. The first window after a core reset goes to row 0. Word ``n`` (0 to
+3,071) is chip ``n >> 1``, half ``n & 1``. A window is complete when its word
+3,071 has been written, and its passes are then due.
+
+A window's passes are due only if ``CTRL.ENABLE`` is 1 when the window
+completes. They start once the passes of the previous window have ended, and
+clearing ``CTRL.ENABLE`` later does not stop them. A window that completes
+while ``CTRL.ENABLE`` is 0 is dropped, and it leaves the valid flags and the
+rank as they were.
+
+The window count ``W`` (3 bits) increments at every strobe, and the first
+window after a core reset has ``W`` = 0. It travels in header 0 of the window's
+passes and sets the symbol indices.
+
+System time and codes
+=====================
+
+Each window carries the system time at its chip 0 as three LFSR states, the
+long code ``LC`` (42 bits) and the short codes ``PNI`` and ``PNQ`` (15 bits
+each). After a core reset the first window gets ``LC`` = ``PNI`` = ``PNQ`` = 1,
+and every later window gets the previous window's states advanced by exactly
+1,536 chips, whether that window was full or not. Software can write
+``TIME_LC_LO``, ``TIME_LC_HI`` and ``TIME_PN`` and then set ``TIME_LOAD``. The
+next window opened then takes the written states, and ``TIME_LOAD`` clears.
+
+All three registers are Galois LFSRs. One step is one chip.
+
+==========  ======  =================  ==================================================================
+Register    Bits    Taps               Polynomial
+==========  ======  =================  ==================================================================
+LC          42      42'h0A8E6F04EF     x^42+x^35+x^33+x^31+x^27+x^26+x^25+x^22+x^21+x^19+x^18+x^17+x^16+x^10+x^7+x^6+x^5+x^3+x^2+x+1
+PNI         15      15'h23A1           x^15+x^13+x^9+x^8+x^7+x^5+1
+PNQ         15      15'h1C79           x^15+x^12+x^11+x^10+x^6+x^5+x^4+x^3+1
+==========  ======  =================  ==================================================================
+
+A forward step of an ``N``-bit register is
+``s' = {s[N-2:0], 1'b0} ^ (s[N-1] ? TAPS : 0)``. The step back is
+``s[N-1] = s'[0]`` and ``s[N-2:0] = (s' ^ (s'[0] ? TAPS : 0)) >> 1``. The
+state at chip ``k`` of a window, where ``k`` may be negative, is the chip-0
+state stepped ``|k|`` times forward or back.
+
+The long-code bit of a chip is the parity of ``LC & mask`` with the user's
+42-bit mask. The PN bit is ``s[14]`` of the PN state. For chip ``k`` of a user
+we form ``a = LC_bit ^ PNI_bit`` and ``b = LC_bit ^ PNQ_bit`` and take
+``cI = a ? -1 : +1`` and ``cQ = b ? -1 : +1``. The complex code is
+``c = cI + j*cQ``.
+
+Two deviations from 3GPP2 C.S0002 are deliberate, and the front end and the
+test cases follow them:
+
+* The short PN sequences have period 2^15 - 1. The extra zero that C.S0002
+  inserts to reach 2^15 is left out.
+* The HPSK Walsh rotation and decimation of the reverse link are not modelled.
+  The code is the plain complex product above.
+
+The pilot uses Walsh 0, the fundamental channel W(4,16) with 16-chip symbols
+and the supplemental channel W(2,4) with 4-chip symbols. The two-chip
+supplemental cover is not supported.
+
+
+Passes
+======
+
+For a complete window the top runs passes 0 to 23. Before pass ``k``, ``rank``
+gives each partition its user of rank ``k``, and the top sends ``pass_start``
+with ``pass_user`` and ``pass_num`` to all four partitions. Two header cycles
+follow on the broadcast, then the top waits until all four partitions raise
+``pass_ready``, and then it streams chips 0 to 1,535. After chip 1,535 it waits
+for all four ``pass_done`` pulses.
+
+=========  ========================================================
+Header     ``bc_data`` content (other bits 0)
+=========  ========================================================
+0          [41:0] ``LC`` at window chip 0, [44:42] ``W``
+1          [14:0] ``PNI`` at window chip 0, [30:16] ``PNQ``
+=========  ========================================================
+
+The chip stream is valid-qualified. With each chip the broadcast also carries a
+regeneration request (``bc_rq``) for a chip a fixed number of chips ahead, and
+every partition answers its requests in order exactly 5 cycles after the
+request sits in its input register. The four answers come back together and
+wait in a small queue in ``pass_seq`` until their chip is read. The sequencer
+can therefore leave any cycle empty and the two streams skip it together. It
+does so while any partition raises ``sym_hold``.
+
+Cancellation
+------------
+
+Pass ``k`` reads each chip, subtracts the regeneration of the four users
+despread in pass ``k - 1``, writes the result back at the same address through
+port B and broadcasts it. For each of the eight samples of a chip,
+
+* ``sum`` is the sum of the four partitions' 10-bit samples (12 bits signed),
+* ``residual = clamp(sample - sum, -128, 127)``.
+
+Pass 0 subtracts nothing because every partition returns zero in pass 0. The
+users of pass 23 are not subtracted.
+
+Ranking
+-------
+
+``rank`` orders each partition's 24 users by ``pw_est`` (descending), then
+``pw_power`` (descending), then local index (ascending), from the reports of
+the last window whose passes ran. The new order is taken at the start of a
+window's pass 0. A user that was not reported in that window has ``pw_est`` = 0
+and power 0. After a core reset and after BIST every entry is invalid, so the
+first window uses index order.
+
+Symbol merge
+------------
+
+``sym_merge`` takes the four partitions' soft-symbol streams round-robin onto
+the decoder link and adds the tag ``{user[6:0], channel}`` with
+``user = 24 * partition + local index``. The order of words from different
+users on the link is not specified. Words of one tag keep their order. No word
+is dropped under any ``dec_ready`` pattern, because every partition holds the
+sequencer with ``sym_hold`` before its 16-word buffer fills.
+
+The partition raises ``sym_hold`` while its buffer holds more words than its
+high-water mark, or while erasures are owed. The mark must leave room for every
+word that can still arrive once the hold is raised. The hold reaches the
+sequencer within a few cycles, and the chips already in the chip path (up to 7)
+still arrive, about 10 chips in all. In 10 chips at most one supplemental word
+(16 chips) and one fundamental word (64 chips) can complete, and the two padded
+last words of a pass may follow, so a mark of at most 12 of the 16 words is
+enough.
+
+
+Despread
+========
+
+A partition despreads the user of its ``pass_user`` in every pass. The user's
+reference delay ``D`` is 0 to 351 chips (larger values are clamped to 351 at
+the load). Finger ``f`` (0 to 2F - 1, ``F`` = ``FINGERS``) has an enable
+``en_f`` and an offset ``o_f`` of 0 to 63 half chips, so ``q_f = o_f >> 1`` and
+``h_f = o_f & 1``. Fingers 0 to F - 1 take antenna 0 and the rest antenna 1.
+
+The delay limits keep the user's pilot outside the power-control quarter inside
+one window. The latest pilot chip of the current group (chip 1,151) arrives at
+window chip 1,151 + 351 + 31 = 1,533, which is still in the window. The
+earliest user chip that a window touches is -383 (half 0 of a finger at an odd
+offset in the regeneration). That is chip 1,153 of the previous group, which
+lies in that group's power-control quarter.
+
+All shifts of signed values are arithmetic (they round toward minus
+infinity), and ``clamp(x, lo, hi)`` saturates.
+
+Per chip
+--------
+
+For every window chip ``c`` (0 to 1,535) and enabled finger ``f``:
+
+* ``k = c - D - q_f`` is the user chip in system time relative to window chip
+  0, ``pcg = (k < 0) ? -1 : 0`` marks the previous power-control group, and
+  ``kk = k mod 1536``.
+* ``r`` is half-sample ``h_f`` of antenna ``a_f`` of residual chip ``c``
+  (``rI``, ``rQ``).
+* ``cI``, ``cQ`` is the user's code at chip ``k``.
+* ``d_I = rI*cI + rQ*cQ`` and ``d_Q = rQ*cI - rI*cQ``. The range of ``d`` is
+  -255 to +256, so it is carried in 10 bits.
+* ``wF = -1`` when ``kk mod 16`` is 4 to 7 or 12 to 15, else +1.
+  ``wS = -1`` when ``kk mod 4`` is 2 or 3, else +1.
+
+The accumulators per finger are then updated as below.
+
+===============  ================================  ==========================================================
+Accumulator      Chips                             Update
+===============  ================================  ==========================================================
+``PA`` pilot     ``pcg`` = 0, ``kk`` < 1,152       ``PA += d``
+``QA`` pilot     ``pcg`` = -1, ``kk`` >= 1,152     ``QA += d``
+``QB`` pilot     ``pcg`` = 0, ``kk`` >= 1,152      ``QB += d``
+``YF``           every chip                        ``YF += d*wF``, closed after ``kk mod 16`` = 15
+``YS``           every chip                        ``YS += d*wS``, closed after ``kk mod 4`` = 3
+===============  ================================  ==========================================================
+
+Channel estimate
+----------------
+
+At pass start a finger's estimate ``H_f`` is the stored one, and the finger is
+valid only if its flag ``EV`` is set. The pilot refreshes it during the pass:
+
+* after ``kk`` = 255, 511, 767 and 1,023, ``H_f = PA_f >>> 4`` (I and Q
+  separately), ``PA_f = 0``, and the finger is valid for the rest of the pass,
+* after ``kk`` = 1,151, ``H_f = PA_f >>> 3`` and ``PA_f = 0``. This is the
+  final estimate ``E_f``, which is stored.
+
+Estimates are 13 bits signed. The only value outside that range is +4,096,
+which needs ``d`` = +256 on every chip of a block, so ``H_f`` saturates to
+-4,096 to 4,095.
+
+Combining
+---------
+
+When a fundamental accumulator closes, the finger contributes
+``zF = valid_f ? (H_fI*YF_fQ - H_fQ*YF_fI) : 0`` to fundamental symbol
+``(pcg, m = kk >> 4)`` and clears ``YF_f``. A supplemental accumulator
+contributes ``zS = valid_f ? (H_fI*YS_fI + H_fQ*YS_fQ) : 0`` to symbol
+``(pcg, m = kk >> 2)`` and clears ``YS_f``. The estimate and validity used are
+those in force after the contribution's chip, so a refresh at that same chip
+applies. After window chip 1,535 every finger flushes its open accumulators
+into the symbols in progress, which are partial.
+
+Let ``qmax`` be the largest ``q_f`` of the enabled fingers (0 if none). A
+symbol is complete once window chip ``c = k_last + D + qmax`` has been
+processed, where ``k_last`` is the user chip of the symbol's last chip. Every
+enabled finger has then passed it. Symbols whose completion chip is beyond
+1,535 are partial at the end of the pass.
+
+A symbol is erased if no enabled finger is valid at its completion (for partial
+symbols, after chip 1,535). Otherwise, with ``Zsum`` the sum of its
+contributions in this pass and ``P`` its stored partial (0 unless ``PV`` is
+set and the symbol is ``N + i`` for a stored slot ``i``, below 3 for the
+fundamental and below 9 for the supplemental channel),
+
+* ``SH`` = 13 for the fundamental and 11 for the supplemental channel,
+* ``soft = clamp(P + (Zsum >>> SH), -127, 127)``, and 0 for an erased symbol,
+* the new partial is ``clamp(P + (Zsum >>> SH), -2047, 2047)``, and 0 for an
+  erased symbol,
+* the decision is 0 for an erased symbol, else -1 when the unclamped
+  ``P + (Zsum >>> SH)`` is negative and +1 otherwise.
+
+Every symbol that has chips in the window gets a decision, complete or partial,
+and the regeneration uses it in the next pass. The value -128 never occurs as a
+soft symbol and marks padding.
+
+Pilot power and power-control signs
+-----------------------------------
+
+At the end of the pass the partition reports the pilot power
+
+``pw = min(65535, (sum of (E_I^2 + E_Q^2) over the fingers valid at the end) >>> 8)``
+
+with ``pw_est`` = 1 when at least one finger is valid. A disabled user reports
+a power of 0 with ``pw_est`` = 0. The power is also stored in the context.
+
+For the two power-control segments, A (the part of the previous group's
+power-control quarter in the window) and B (the part of the current group's),
+it computes ``sX = sum of (E_I*(QX_I >>> 4) + E_Q*(QX_Q >>> 4))`` over the
+fingers valid at the end, and ``sign_X = (sX < 0) ? -1 : +1``. The
+regeneration applies these signs, so a power-control bit that inverts the pilot
+in the last quarter is cancelled and not doubled.
+
+Worked example
+--------------
+
+Take one path of pilot amplitude 8 on a finger with ``D`` = 0 and ``o`` = 0, no
+noise, and both data channels at the pilot's amplitude. The received sample is
+``8*c*(1 + bS*wS + j*bF*wF)``. For the pilot part ``d_I = 8*(cI^2 + cQ^2)`` =
+16 and ``d_Q`` = 0. The data parts cancel over every whole symbol of the pilot
+sum, so after 256 pilot chips ``PA_I`` = 4,096 and ``H_I = 4096 >>> 4`` = 256.
+
+A supplemental symbol with ``bS`` = +1 gives ``YS_I = 4 * 16`` = 64 and
+``zS = 256 * 64`` = 16,384. With four such fingers ``Zsum`` = 65,536 and the
+soft value is ``65536 >>> 11`` = 32. The fundamental gives the same 32,
+because ``YF_Q = 16 * 16`` = 256 and ``4 * 256 * 256 >>> 13`` = 32. The
+verification cases use this scale, where an equal-gain user with four fingers
+gives soft values near 32.
+
+
+Symbol order and indices
+========================
+
+Every symbol of an enabled user goes out exactly once and in order, even when
+the reference delay changes between windows. Each user keeps a next-symbol
+index per channel, ``NF`` (mod 768) and ``NS`` (mod 3,072), with an
+index-valid flag ``IV``. The absolute index of symbol ``(pcg, m)`` is
+
+* ``J = ((W + pcg) mod 8) * 96 + m`` for the fundamental channel,
+* ``J = ((W + pcg) mod 8) * 384 + m`` for the supplemental channel.
+
+The index space therefore covers eight windows, and half of it (four windows)
+separates symbols still owed from symbols already sent.
+
+Each enabled channel sends in completion order. With the next index ``N`` (or,
+while ``IV`` is clear, ``N`` = the index of ``(pcg 0, m 0)``), a completed
+symbol ``J`` has ``delta = (J - N) mod 768`` (3,072). If ``delta`` is 384
+(1,536) or more, the symbol was already sent and is skipped. Otherwise the
+channel sends ``delta`` erasures (soft 0), then the symbol, and sets
+``N = J + 1``. A new user therefore starts at symbol 0 of the group that begins
+in its first window.
+
+The erasures owed before the first completed symbol of a pass are known at the
+load from ``D``, ``qmax`` and ``W``, and they are pushed before ``pass_ready``
+rises, so symbols never wait behind them. The lead can then exceed 300 cycles,
+which is expected.
+
+Symbols are packed four to a word, the oldest in bits 7:0. At the end of the
+pass the last, incomplete word of a channel is padded with -128 (``8'h80``)
+and sent. A channel that sent no symbol in the pass sends no word, and a
+disabled channel or user sends nothing. At the store the partition writes
+``N`` and the partials of symbols ``N`` to ``N+2`` (fundamental) and ``N`` to
+``N+8`` (supplemental), with 0 for symbols that have no chips yet.
+
+A window normally carries 96 fundamental and 384 supplemental symbols of a
+user, and 95 to 97 (383 to 385) when the reference delay steps.
+
+Worked example of a delay step
+------------------------------
+
+A user with ``D`` = 112 and ``qmax`` = 0 completes fundamental symbol
+``(0, m)`` at window chip ``16m + 15 + 112``, so symbol 88 completes at chip
+1,535, the last chip of the window. The table follows the fundamental channel
+through three windows while the delay steps from 112 to 113 and back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 34 24 8
+
+   * - ``W``
+     - ``D``
+     - ``N`` at the load
+     - First completed symbol
+     - Sent
+     - Count
+   * - 2
+     - 112
+     - 185
+     - ``(-1, 89)``, ``J`` = 185, ``delta`` = 0
+     - 185 to 280
+     - 96
+   * - 3
+     - 113
+     - 281
+     - ``(-1, 88)``, ``J`` = 280, ``delta`` = 767, skipped
+     - 281 to 375
+     - 95
+   * - 4
+     - 112
+     - 376
+     - ``(-1, 89)``, ``J`` = 377, ``delta`` = 1
+     - an erasure for 376, then 377 to 472
+     - 97
+
+The user was steady at ``D`` = 112 before window 2, so ``N`` = 1 * 96 + 89 at
+its load.
+
+In window 3 the symbol that ended at chip 1,535 of window 2 now ends at chip 0,
+and without the index it would be sent twice. In window 4 the last chip of
+symbol 376 (``(0, 88)`` of window 3, partial at the end of window 3) maps to
+window chip -1, which exists in no window. The symbol is never completed, so
+the delta rule sends it as an erasure although a partial was stored for it.
+
+Index lapse
+-----------
+
+The delta rule tells owed symbols from sent ones only while a user misses at
+most three windows in a row. Software must disable and re-enable a user (which
+clears ``IV``) after its passes have lapsed for four or more windows, for
+example after ``CTRL.ENABLE`` has been low that long.
+
+
+Regeneration
+============
+
+At its despread load the partition latches the user's mask, ``D``, offsets,
+finger enables, channel enables and gains (the snapshot). At the end of the
+despread pass it adds the final estimates ``E_f`` with their validity, the
+decisions and the two power-control signs. In the next pass (``pass_num`` >
+0) it regenerates that user for window chips 0 to 1,535, one chip per request.
+A register write after the load therefore changes nothing that is subtracted.
+In pass 0, for a disabled user, for a user with no valid finger and after a
+stop, it answers every request with zero.
+
+For every finger that is enabled and valid at the end of its despread pass,
+
+* ``S = ((E_I*GS) >>> 7, (E_Q*GS) >>> 7)`` and ``F = ((E_I*GF) >>> 7,
+  (E_Q*GF) >>> 7)``, with ``GS`` or ``GF`` taken as 0 when its channel is
+  disabled,
+* ``pc(k)`` is ``sign_A`` for ``pcg`` = -1 and ``kk`` >= 1,152, ``sign_B`` for
+  ``pcg`` = 0 and ``kk`` >= 1,152, and +1 otherwise,
+* ``bF(k)`` and ``bS(k)`` are the decisions of the symbols that contain chip
+  ``k`` (0 for a disabled channel),
+* ``u(k) = pc(k)*E + bS(k)*wS(k)*S + j*bF(k)*wF(k)*F``, where
+  ``j*(x, y) = (-y, x)``,
+* ``v = u*c``, that is ``v_I = u_I*cI - u_Q*cQ`` and ``v_Q = u_I*cQ + u_Q*cI``,
+* the finger's contribution is ``(v_I >>> 5, v_Q >>> 5)``.
+
+Half 1 of window chip ``c`` uses ``k = c - D - q_f``. Half 0 uses the same
+``k`` when ``h_f`` = 0 and ``k - 1`` when ``h_f`` = 1, because a path at an odd
+half-chip offset spreads each chip over half 1 of one chip word and half 0 of
+the next. Each output sample (antenna, half, I or Q) is the sum of the
+contributions of that antenna's fingers, clamped to -512 to 511.
+
+The gains use 128 for the pilot's amplitude. In the worked example of the
+despread, ``E_I`` = 256 and ``GS = GF`` = 128 give ``S = F`` = 256 and a
+contribution of ``8*c*(pc + bS*wS + j*bF*wF)``, which is exactly the received
+path.
+
+
+Valid flags and erasures
+========================
+
+Each partition keeps its valid flags in flops, never in the SRAM.
+
+=============  ==============  ==========================================
+Flag           Per             Meaning
+=============  ==============  ==========================================
+``EV[u][f]``   user, finger    the stored estimate of the finger is valid
+``PV[u]``      user            the stored partials are valid
+``IV[u][ch]``  user, channel   the next-symbol index is valid
+=============  ==============  ==========================================
+
+At the context store the partition sets ``EV`` for every enabled finger whose
+estimate was refreshed in the pass and clears it for every other finger. It
+sets ``PV``, and ``IV`` for every enabled channel. The stored estimate of
+every finger is its ``H_f`` at the end of the pass, which is the loaded value
+if it was never refreshed.
+
+A finger without a valid estimate is left out of the combining until its first
+refresh in a pass. While no finger of a user is valid its symbols go out as
+erasures, it regenerates nothing and it ranks last.
+
+The flags clear as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Flags cleared
+   * - ``rst_n``, end of BIST
+     - all
+   * - Write to W1 or W2 that changes a finger's enable or moves its position
+       ``2D + o_f`` by more than 2 half chips
+     - ``EV`` of that finger
+   * - Write to W0 that changes the mask
+     - every ``EV`` of the user, ``PV``
+   * - Write that clears a channel enable
+     - ``IV`` of that channel, ``PV``, every ``EV``
+   * - Write that clears the user enable
+     - both ``IV``, ``PV``, every ``EV``
+   * - Stopped window, interrupted user
+     - ``EV``, ``PV`` (the index is stored)
+   * - Stopped or short window, users not reached
+     - ``EV``, ``PV``
+
+A step of one chip or less keeps the estimate. A write of the kinds above that
+arrives between the user's despread load and its store is recorded, and the
+store then leaves the affected flags clear instead of setting them from the
+pass.
+
+
+Stopped and short windows
+=========================
+
+A strobe that opens the window under passes stops them at once, because the
+fill has priority. The top sends ``pass_stop``. Each partition abandons its
+pass, pads and sends its incomplete words, stores the interrupted user's
+next-symbol indices with ``EV`` and ``PV`` clear, reports ``pw_power`` = 0
+with ``pw_est`` = 0, and raises ``pass_done``. Symbols already sent stay sent.
+Every user of the partition not despread since the window's pass 0 gets ``EV``
+and ``PV`` cleared and an invalid rank entry, and the top sends no pass for
+them. ``STATUS.STOPPED`` is set. The erasures of the lost symbols go out at
+those users' next pass through the delta rule.
+
+From the cycle the strobe is accepted, write-backs to the stopped window are
+dropped, so the new fill is never overwritten.
+
+A strobe that arrives before word 3,071 leaves the window short. ``STATUS.SHORT``
+is set and no pass runs on it. Words after word 3,071 and before the next strobe
+are dropped and set ``STATUS.OVERRUN``. A short window counts as one in which
+no user was reached, so the top sends ``pass_stop`` outside any pass when it
+sees one (after the stop of running passes, if the same strobe caused both). A
+partition that receives ``pass_stop`` while no pass is active clears ``EV`` and
+``PV`` of all its users and raises no ``pass_done``.
+
+
+Chip path and timing budgets
+============================
+
+The chip path runs from the read address to the farthest despread accumulator
+and may take 8 cycles. It uses 7, and the spare one stays free for the
+floorplan.
+
+=======  =================================================  ==================================
+Cycle    Register                                           Place
+=======  =================================================  ==================================
+0        read address                                       ``pass_seq``
+1        SRAM address latch                                 residual SRAM
+2        read register                                      along each SRAM's pin edge
+3        bank select, sum of four regenerations             ``pass_seq``
+4        subtract and saturate (write-back, broadcast)      ``pass_seq``
+5        trunk repeater                                     drop gap above each partition
+6        partition input                                    partition pins
+7        despread accumulator                               finger
+=======  =================================================  ==================================
+
+The slow-corner Liberty gives a clock-to-output of 6.6 ns for
+RM_IHPSG13_2P_512x32_c2_bm_bist. Of the 8.48 ns period, the 5% late derate on
+the macro takes 0.33 ns, the setup uncertainty 0.25 ns, and the flop's setup
+and the clock skew about 0.6 ns (an estimate), which leaves about 0.7 ns for
+the wire and the load on ``A_DOUT``. ``A_DOUT`` also allows only 64 fF. At
+about 0.17 fF/um, 300 um of wire is about 52 fF, so every bit of a read
+register must sit within 300 um of its ``A_DOUT`` pin. Each SRAM gets its own
+32-bit read register along its pin edge (``rd_even_q`` and ``rd_odd_q`` in
+``rb_bank``), held there by a placement region.
+Only a register may follow an SRAM output.
+
+The context SRAM (RM_IHPSG13_1P_256x64_c2_bm_bist) has 5.2 ns at the slow
+corner. Its read data goes into a 64-bit read register (``rd_q`` in ``ctx``)
+first, and every consumer loads from that register a cycle later.
+
+Partition ports are registered at the pins on both sides. Each gets 55% of the
+period outside the partition, so the partition's SDC sets an input and output
+delay of 4.662 ns. The top's port budgets are in the interface specification.
+
+Context memory
+==============
+
+Each partition keeps the context of its 24 users in one
+RM_IHPSG13_1P_256x64_c2_bm_bist. User ``u`` has words ``10u`` to ``10u + 9``.
+Words 240 to 255 are plain storage for software, unused by hardware. Software
+writes W0 to W2 and hardware writes W3 to W9, so the two never write one word.
+
+=====  ==========  ==================================================================================
+Word   Writer      Content
+=====  ==========  ==================================================================================
+W0     software    [41:0] long-code mask, [42] user enable, [43] fundamental enable, [44]
+                   supplemental enable
+W1     software    [8:0] ``D``, [25:16] finger enables, [39:32] ``GF``, [47:40] ``GS``, [51:48]
+                   supplemental weight (spare, ignored by the frozen design)
+W2     software    finger ``f`` offset at [6f+5:6f], ``f`` = 0 to 9
+W3-W7  hardware    word ``3+j``: finger ``2j`` estimate [12:0] I, [25:13] Q, finger ``2j+1`` [38:26]
+                   I, [51:39] Q, [63:52] one partial (fundamental 0, 1, 2, supplemental 0, 1)
+W8     hardware    supplemental partials 2 to 6 at [12i+11:12i], ``i`` = 0 to 4
+W9     hardware    [11:0] supplemental partial 7, [23:12] partial 8, [33:24] ``NF``, [45:34] ``NS``,
+                   [63:48] pilot power of the last report
+=====  ==========  ==================================================================================
+
+Reserved bits are written as 0. Enables at finger positions of ``2F`` and
+above are ignored. Partial slot ``i`` holds the partial soft value of symbol
+``N + i``.
+
+The ten words fit the largest legal size, ``FINGERS`` = 5, with estimates of
+13 bits.
+
+=====================================  ==========  =============
+Field group at ``FINGERS`` = 5         Bits        Words
+=====================================  ==========  =============
+Mask and enables                       45          W0
+Delay, enables, gains, weight          39          W1
+Offsets (10 x 6)                       60          W2
+Estimates (10 x 2 x 13)                260         W3 to W7
+Partials (12 x 12)                     144         W3 to W9
+Indices (10 + 12)                      22          W9
+Pilot power                            16          W9
+Total used of 640                      586
+=====================================  ==========  =============
+
+The hardware words are nearly full (442 of 448 bits), so a wider estimate would
+need an eleventh word per user, which 256 words cannot give.
+
+
+Clocks and resets
+=================
+
+``clk`` clocks everything except the register port, which runs on ``reg_clk``.
+``reg_clk`` clocks only ``reg_if``'s own side and its reset logic. Requests
+cross by a four-phase handshake with two-flop synchronizers each way, while
+address and data are held (see the interface specification).
+
+``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
+released synchronously after two edges of their own clock by ``reset_sync``.
+The partitions take the top's synchronized core reset. Every core flop is
+reset except the crossing's held data and a few pure datapath pipeline
+registers. A core reset leaves the SRAM contents as they are, but it clears
+every valid flag and every rank entry, so nothing stale is used.
+
+After a core reset ``fe_in`` drops words until the first ``fe_strobe``, and no
+pass runs on a window that such a strobe did not open. This prevents a window
+that holds data shifted by the reset from being despread.
+
+Clock gating
+------------
+
+Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with
+``test_enable`` on ``scan_en``. The explicit gates are one per finger (idle
+between passes), one for ``regen``, one for ``rank``, one for the decision
+buffers and one for the ``sym_fifo`` storage. Synthesis infers the rest from
+register enables. The partitions are idle between windows, so most of their
+clock stops then.
+
+
+BIST
+====
+
+A ``bist_start`` pulse starts a March C- test of all 16 SRAMs. ``bist_ctrl``
+tests the twelve residual SRAMs through their BIST ports and starts each
+partition's own ``bist``, which tests its context SRAM. While the test runs,
+passes and fill stop and register accesses to contexts wait. The fill then acts
+as after a core reset. Words and strobes are ignored during the test, and after
+it words are dropped until the next strobe, which opens row 0 with ``W`` = 0
+and the reset system time unless ``TIME_LOAD`` is armed. The registers keep
+their values, ``PASS_STATE`` and ``PASS_CYCLES_MAX`` included.
+
+At the end ``bist_done`` rises and stays high until the next ``bist_start``,
+and ``bist_fail`` shows whether any SRAM failed. ``STATUS.BIST_FAIL`` records a
+failure. All valid flags and rank entries are cleared. The SRAMs hold the March
+background, so software must rewrite the software words W0 to W2 of every user
+before it enables passes again.
+
+A ``bist_start`` that arrives while passes run first stops them as a strobe
+would, and a ``bist_start`` during a running test is ignored.
+
+
+Scan
+====
+
+Scan is full at both levels. A partition has four chains, from ``scan_in[3:0]``
+on its west edge to ``scan_out[3:0]`` on its east edge, each ending in a
+lock-up latch so that the next partition's clock latency cannot cause a hold
+race. Top chain ``k`` (0 to 3) runs from ``scan_in[k]`` through chain ``k`` of
+``u_demod0`` to ``u_demod3``, then through the top's own ``clk`` flops, to
+``scan_out[k]``. Chain 4 holds the ``reg_clk`` flops. ``scan_mode`` bypasses
+the reset synchronizers and ``scan_en`` enables every clock gate. In the
+``shift`` mode both clocks run at 25 MHz with ``scan_en`` and ``scan_mode``
+held at 1.
+
+
+Floorplan
+=========
+
+The block is a 5:1 east-west strip. The chip sets its height between the front
+end to the north and the decoder to the south. From north to south it holds:
+
+#. window row 0, six residual SRAMs in R0 with their pins facing south,
+#. the channel, 110 to 130 um high, with ``pass_seq`` at the centre and
+   ``rank`` beside it, the ``rb_bank`` logic beside each pair, ``fe_in`` below
+   the north pins, and ``reg_if``, ``csr`` and ``bist_ctrl`` at the west end,
+#. window row 1, six SRAMs in MX with their pins facing north,
+#. the four partitions in R0 side by side, with channels of at most 50 um,
+#. a merge band about 40 um high with ``sym_merge`` at the centre and the
+   ``dec_`` pins below it.
+
+Banks 0, 1 and 2 lie from west to east in both rows, so a pass reads the same
+column in either window. Each row leaves a drop gap above each partition's
+north pin group, which sits at the centre of the partition's north edge. The
+trunk repeaters and the regeneration pre-sums sit in the gaps.
+
+Sizes
+-----
+
+The partition is planned at 17,000 cells with ``FINGERS`` = 4, the top at
+13,000 cells of its own, and 81,000 placed cells in all with the 16 SRAMs.
+Utilization counts the cells and the SRAM against the core area, as the
+placer does. The partition keeps the strip's row height of 630 um, and its
+width follows from the cell estimate at 54% utilization.
+
+====================================================  ====================
+Partition item                                        Value
+====================================================  ====================
+Cells (estimate)                                      17,000
+Average cell area, scan flops included (estimate)     24 um^2
+Cell area                                             408,000 um^2
+Context SRAM, 784.48 x 118.78 um                      93,200 um^2
+Core area at 54%                                      928,000 um^2
+Core height, 162 rows of 3.78 um                      612.36 um
+Core width                                            1,516 um
+Outline with a 7.56 um core margin                    1,531 x 630 um
+====================================================  ====================
+
+We plan with an outline of 1,540 x 630 um. The flow keeps the height and sets
+the width from the synthesized area, so the first synthesis replaces this
+estimate.
+
+The die follows from the partitions and the SRAM rows. The 2P SRAM is 685.49
+x 219.77 um, so a bank pair is 1,371 um wide.
+
+====================================================  =========================================
+Die item                                              Value
+====================================================  =========================================
+Width                                                 4 x 1,540 + 3 x 50 + 2 x 20 = 6,350 um
+Partition pitch                                       1,590 um
+Drop gap between pair edges                           1,590 - 1,371 = 219 um (about 200 um
+                                                      placeable inside the SRAM halos)
+Height                                                1,270 um
+Two SRAM rows                                         440 um
+Channel                                               130 um at most
+Partitions                                            630 um
+Merge band                                            40 um
+Edge and row spacing                                  30 um
+====================================================  =========================================
+
+The gap pitch matches the partition pitch, so every drop gap lies directly
+above its partition's pin group. Each row leaves about 680 um free at either
+end, and the west end holds the register port and BIST logic. These figures are the first estimate,
+and the first synthesis replaces the cell counts.
+
+Pins and routing
+----------------
+
+``fe_`` and ``clk`` pins are at the north edge centre and ``dec_`` pins at the
+south edge centre. Everything else, the register port, scan, BIST,
+``reg_clk`` and both resets, is on the west edge. Inside a partition the
+``bc_``, ``rg_``, ``pass_``, ``cfg_``, ``pw_`` and ``bist_`` pins and the clock,
+reset, ``scan_en`` and ``scan_mode`` pins are at the north edge centre, the
+``sym_`` pins at the south edge, ``scan_in`` on the west and ``scan_out`` on the
+east edge. The context SRAM lies along the partition's south edge in MX with its
+pins facing the logic, with ``regen`` and ``ctx`` beside it and the fingers
+between it and the pin registers.
+
+The trunk runs from the residual registers of ``pass_seq`` at the channel's
+centre (x about 3,175 um) to the drop gap of each partition. The farthest gaps
+are about 2.4 mm away, and that route has the whole of cycle 4 to 5 to itself.
+With repeaters we expect about 1.5 ns for it at the slow corner (an estimate
+until placed timing). From the repeater register the bus crosses window row 1
+(220 um) to the partition pins in cycle 5 to 6, and the regeneration returns
+take the same two steps back.
+
+At the channel's centre the long buses are the 64-bit broadcast, four 80-bit
+regeneration returns, the read data of the six bank pairs (64 bits each), the
+64-bit write-back and the 32-bit fill data, about 860 bits. The channel has
+about 310 tracks each on Metal3 and Metal5 (0.42 um pitch over 130 um), and
+with local routing and the grid only about half are free for buses. The buses
+therefore also run east and west on Metal5 over the two SRAM rows (about 1,000
+tracks), which block Metal1 to Metal4, and cross a row on TopMetal1 where they
+must.
+
+``clk`` enters at the north edge centre and its tree runs along the channel,
+with each partition's clock pin taken as a sink at the latency of its timing
+view.
+
+Power grid
+----------
+
+Partitions route Metal1 to Metal5, with their grid on Metal5 and TopMetal1 and
+their supply pins on TopMetal1. The top routes up to TopMetal1, with its grid on
+TopMetal1 and TopMetal2. SRAMs at both levels get Metal5 straps across their
+Metal4 supply pins.
+
+The static IR drop of the two levels adds, so the 3% limit (36 mV of 1.2 V) is
+shared out.
+
+=========  ======  =========
+Level      Share   Limit
+=========  ======  =========
+Partition  2.0%    24 mV
+Top        1.0%    12 mV
+Total      3.0%    36 mV
+=========  ======  =========
+
+
+The late change
+===============
+
+After closure the supplemental term of the regeneration is scaled by a per-user
+weight ``w/8``, with ``w`` = 0 to 8 in W1[51:48]. Scaling eight samples every
+chip would cost about 960 cells, about twice the 3% of partition instances that
+an ECO may change (about 510). We apply the weight where the supplemental gain
+enters instead. The supplemental gain register (``supp_gain_q``) beside the
+context SRAM loads ``GS`` from the context read register once per pass, and the
+change puts a shift-and-add on that register's input, so it loads
+``(GS * w) >> 3``. The weight sits in the same word as ``GS``, so one read
+brings both, and the adder sits after the read register, never straight after
+the SRAM output. Values of ``w`` above 8 act as 8. The frozen design ignores
+the field, and after the change software writes ``w`` = 8 for full
+cancellation. Spare cells are left near the context SRAM.
