@@ -8,7 +8,10 @@ the regeneration and the valid flags is in the specification, which this
 document uses without repeating it.
 
 Every top input is registered before use and every top output comes from a
-register. The same holds for every partition port. Transfers happen at rising
+register, with one exception: ``dec_ready`` enables the decoder link's output
+register directly, so that a word is held until it is taken and the link can
+carry a word in every cycle. Its 3.8 ns input budget leaves about 4.4 ns for
+that enable. Every partition port is registered at the pin. Transfers happen at rising
 edges of the port's clock.
 
 

@@ -1,0 +1,229 @@
+// Front-end fill and system time.
+// Words are written into the fill window in arrival order, and a strobe opens
+// the other window. The long-code and PN states run two chips per cycle
+// towards the next window's chip 0, and the chip-0 states of each window row
+// are kept for the headers of its passes.
+module fe_in (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bist_busy,
+
+  // front-end pins
+  input  logic        fe_valid,
+  input  logic        fe_strobe,
+  input  logic [31:0] fe_data,
+
+  // time load from the registers
+  input  logic        time_load_arm,
+  input  logic [41:0] time_lc,
+  input  logic [14:0] time_pni,
+  input  logic [14:0] time_pnq,
+  output logic        time_load_done,
+
+  // SRAM fill
+  output logic        fill_valid,
+  output logic        fill_row,
+  output logic [1:0]  fill_bank,
+  output logic        fill_half,
+  output logic [8:0]  fill_addr,
+  output logic [31:0] fill_data,
+
+  // window events
+  output logic        fill_row_current,
+  output logic        open_event,
+  output logic        open_row,
+  output logic        complete_event,
+  output logic        overrun,
+  output logic        short_window,
+
+  // chip-0 states of one row for the pass headers
+  input  logic        hdr_row,
+  output logic [41:0] hdr_lc,
+  output logic [14:0] hdr_pni,
+  output logic [14:0] hdr_pnq,
+  output logic [2:0]  hdr_w,
+  output logic        hdr_ready
+);
+
+  localparam logic [41:0] LC_TAPS  = 42'h0A8E6F04EF;
+  localparam logic [14:0] PNI_TAPS = 15'h23A1;
+  localparam logic [14:0] PNQ_TAPS = 15'h1C79;
+  localparam logic [11:0] WORDS    = 12'd3072;
+  localparam logic [13:0] WINDOW_DOUBLE_STEPS = 14'd768;
+
+  function automatic logic [41:0] lc_step(input logic [41:0] state);
+    lc_step = {state[40:0], 1'b0} ^ (state[41] ? LC_TAPS : 42'd0);
+  endfunction
+
+  function automatic logic [14:0] pn_step(input logic [14:0] state, input logic [14:0] taps);
+    pn_step = {state[13:0], 1'b0} ^ (state[14] ? taps : 15'd0);
+  endfunction
+
+  logic        valid_q;
+  logic        strobe_q;
+  logic [31:0] data_q;
+  logic        open_q;
+  logic [11:0] count_q;
+  logic        row_q;
+  logic [2:0]  w_q;
+
+  logic [41:0] lc_q;
+  logic [14:0] pni_q;
+  logic [14:0] pnq_q;
+  logic [13:0] remaining_q;
+  logic        pending_q;
+  logic        pending_row_q;
+
+  logic [41:0] chip0_lc_q  [2];
+  logic [14:0] chip0_pni_q [2];
+  logic [14:0] chip0_pnq_q [2];
+  logic [2:0]  chip0_w_q   [2];
+  logic [1:0]  chip0_ready_q;
+
+  logic        strobe_event;
+  logic        word_accept;
+  logic [11:0] word_index;
+  logic        stepping;
+  logic        capture_now;
+
+  // Pin registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      strobe_q <= 1'b0;
+      data_q <= '0;
+    end else begin
+      valid_q <= fe_valid;
+      strobe_q <= fe_strobe;
+      data_q <= fe_data;
+    end
+  end
+
+  // Fill addressing
+  assign strobe_event = valid_q && strobe_q && !bist_busy;
+  assign word_accept  = strobe_event || (valid_q && !strobe_q && open_q && (count_q < WORDS) && !bist_busy);
+  assign word_index   = strobe_event ? 12'd0 : count_q;
+
+  assign fill_valid = word_accept;
+  assign fill_row   = strobe_event ? !row_q : row_q;
+  assign fill_bank  = word_index[11:10];
+  assign fill_half  = word_index[0];
+  assign fill_addr  = word_index[9:1];
+  assign fill_data  = data_q;
+
+  assign fill_row_current = row_q;
+  assign open_event       = strobe_event;
+  assign open_row         = !row_q;
+  assign complete_event   = word_accept && !strobe_event && (count_q == WORDS - 12'd1);
+  assign overrun          = valid_q && !strobe_q && open_q && (count_q == WORDS) && !bist_busy;
+  assign short_window     = strobe_event && open_q && (count_q < WORDS);
+
+  // The first strobe after reset opens row 0 with W = 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+      count_q <= '0;
+      row_q <= 1'b1;
+      w_q <= 3'd7;
+    end else if (bist_busy) begin
+      open_q <= 1'b0;
+      count_q <= '0;
+      row_q <= 1'b1;
+      w_q <= 3'd7;
+    end else if (strobe_event) begin
+      open_q <= 1'b1;
+      count_q <= 12'd1;
+      row_q <= !row_q;
+      w_q <= w_q + 3'd1;
+    end else if (word_accept) begin
+      count_q <= count_q + 12'd1;
+    end
+  end
+
+  // System time: two chips per cycle until the next window's chip 0 is reached
+  assign stepping    = (remaining_q != 14'd0);
+  assign capture_now = pending_q && (remaining_q == WINDOW_DOUBLE_STEPS) && !strobe_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lc_q <= 42'd1;
+      pni_q <= 15'd1;
+      pnq_q <= 15'd1;
+      remaining_q <= '0;
+      pending_q <= 1'b0;
+      pending_row_q <= 1'b0;
+    end else if (bist_busy) begin
+      lc_q <= 42'd1;
+      pni_q <= 15'd1;
+      pnq_q <= 15'd1;
+      remaining_q <= '0;
+      pending_q <= 1'b0;
+      pending_row_q <= 1'b0;
+    end else if (strobe_event && time_load_arm) begin
+      lc_q <= time_lc;
+      pni_q <= time_pni;
+      pnq_q <= time_pnq;
+      remaining_q <= WINDOW_DOUBLE_STEPS;
+      pending_q <= 1'b0;
+    end else begin
+      if (stepping) begin
+        lc_q <= lc_step(lc_step(lc_q));
+        pni_q <= pn_step(pn_step(pni_q, PNI_TAPS), PNI_TAPS);
+        pnq_q <= pn_step(pn_step(pnq_q, PNQ_TAPS), PNQ_TAPS);
+      end
+      // A strobe that comes before the previous window's steps are done leaves
+      // the new chip-0 state pending, and it is taken when the count passes it.
+      if (strobe_event) begin
+        remaining_q <= remaining_q + WINDOW_DOUBLE_STEPS - {13'd0, stepping};
+        pending_q <= stepping;
+        pending_row_q <= !row_q;
+      end else begin
+        remaining_q <= remaining_q - {13'd0, stepping};
+        if (capture_now) begin
+          pending_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign time_load_done = strobe_event && time_load_arm;
+
+  // Chip-0 states per window row
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int row = 0; row < 2; row++) begin
+        chip0_lc_q[row] <= '0;
+        chip0_pni_q[row] <= '0;
+        chip0_pnq_q[row] <= '0;
+        chip0_w_q[row] <= '0;
+      end
+      chip0_ready_q <= '0;
+    end else if (bist_busy) begin
+      chip0_ready_q <= '0;
+    end else if (strobe_event) begin
+      chip0_w_q[!row_q] <= w_q + 3'd1;
+      chip0_ready_q[!row_q] <= time_load_arm || !stepping;
+      if (time_load_arm) begin
+        chip0_lc_q[!row_q] <= time_lc;
+        chip0_pni_q[!row_q] <= time_pni;
+        chip0_pnq_q[!row_q] <= time_pnq;
+      end else begin
+        chip0_lc_q[!row_q] <= lc_q;
+        chip0_pni_q[!row_q] <= pni_q;
+        chip0_pnq_q[!row_q] <= pnq_q;
+      end
+    end else if (capture_now) begin
+      chip0_lc_q[pending_row_q] <= lc_q;
+      chip0_pni_q[pending_row_q] <= pni_q;
+      chip0_pnq_q[pending_row_q] <= pnq_q;
+      chip0_ready_q[pending_row_q] <= 1'b1;
+    end
+  end
+
+  assign hdr_lc    = chip0_lc_q[hdr_row];
+  assign hdr_pni   = chip0_pni_q[hdr_row];
+  assign hdr_pnq   = chip0_pnq_q[hdr_row];
+  assign hdr_w     = chip0_w_q[hdr_row];
+  assign hdr_ready = chip0_ready_q[hdr_row];
+
+endmodule

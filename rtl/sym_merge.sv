@@ -1,0 +1,111 @@
+// Soft-symbol merge of the four partitions onto the decoder link.
+// Each partition hands its words into its own slot, and a round-robin loads
+// a slot into the output register whenever that register is empty or its word
+// is being taken. The word on the link is held until dec_ready takes it.
+// sym_ready stays low for three cycles after each transfer, because the
+// partition sees it through its pin register and withdraws a taken word late.
+module sym_merge (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // partitions
+  input  logic [3:0]  sym_valid,
+  input  logic [31:0] sym_data [4],
+  input  logic [4:0]  sym_user [4],
+  input  logic [3:0]  sym_chan,
+  output logic [3:0]  sym_ready,
+
+  // decoder link
+  output logic        dec_valid,
+  output logic [31:0] dec_data,
+  output logic [7:0]  dec_tag,
+  input  logic        dec_ready
+);
+
+  logic [1:0]  last_q;
+  logic [3:0]  slot_full_q;
+  logic [31:0] slot_data_q [4];
+  logic [6:0]  slot_user_q [4];
+  logic [3:0]  slot_chan_q;
+  logic [1:0]  cool_q [4];
+
+  logic        out_free;
+  logic [3:0]  slot_taken;
+  logic [3:0]  slot_load;
+  logic        pick_valid;
+  logic [1:0]  pick;
+
+  // Output register free
+  assign out_free = !dec_valid || dec_ready;
+
+  // Round robin, starting after the last slot sent
+  always_comb begin
+    pick_valid = 1'b0;
+    pick = last_q;
+    for (int step = 1; step <= 4; step++) begin
+      if (!pick_valid && slot_full_q[2'(last_q + step[1:0])]) begin
+        pick_valid = 1'b1;
+        pick = 2'(last_q + step[1:0]);
+      end
+    end
+  end
+
+  // Slot bookkeeping
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      slot_taken[p] = out_free && pick_valid && (pick == p[1:0]);
+      slot_load[p]  = sym_valid[p] && sym_ready[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full_q <= '0;
+      slot_chan_q <= '0;
+      sym_ready <= '0;
+      for (int p = 0; p < 4; p++) begin
+        slot_data_q[p] <= '0;
+        slot_user_q[p] <= '0;
+        cool_q[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (slot_load[p]) begin
+          slot_full_q[p] <= 1'b1;
+          slot_data_q[p] <= sym_data[p];
+          slot_user_q[p] <= 7'(24 * p) + {2'd0, sym_user[p]};
+          slot_chan_q[p] <= sym_chan[p];
+          cool_q[p] <= 2'd3;
+        end else begin
+          if (slot_taken[p]) begin
+            slot_full_q[p] <= 1'b0;
+          end
+          if (cool_q[p] != 2'd0) begin
+            cool_q[p] <= cool_q[p] - 2'd1;
+          end
+        end
+        sym_ready[p] <= !slot_load[p]
+                        && (cool_q[p] <= 2'd1)
+                        && (!slot_full_q[p] || slot_taken[p]);
+      end
+    end
+  end
+
+  // Output registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+      dec_data <= '0;
+      dec_tag <= '0;
+      last_q <= '0;
+    end else if (out_free) begin
+      dec_valid <= pick_valid;
+      if (pick_valid) begin
+        dec_data <= slot_data_q[pick];
+        dec_tag <= {slot_user_q[pick], slot_chan_q[pick]};
+        last_q <= pick;
+      end
+    end
+  end
+
+endmodule
