@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from sic_model import (CodeTable, WINDOW_CHIPS, WINDOW_WORDS, MAX_DELAY, window_to_words)
+from sic_model import (CodeTable, FINGERS, WINDOW_CHIPS, WINDOW_WORDS, MAX_DELAY, window_to_words)
 
 CHIP_RATE = 1.2288e6
 CARRIER_HZ = 1.9e9
@@ -51,7 +51,7 @@ class User:
     def __init__(self, rng, mask, delay, offsets, powers, amplitude, gain_f=128, gain_s=128,
                  doppler=0.0, kind="rayleigh", k_factor=None, symbols=8 * 384 + 800):
         assert 0 <= delay <= MAX_DELAY
-        assert all(0 <= o <= 63 for o in offsets) and 1 <= len(offsets) <= 4
+        assert all(0 <= o <= 63 for o in offsets) and 1 <= len(offsets) <= FINGERS
         self.mask = mask
         self.delay = delay
         self.offsets = list(offsets)

@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-FINGERS = 4
+FINGERS = 3
 FINGER_COUNT = 2 * FINGERS
 PARTITIONS = 4
 USERS = 24

@@ -10,8 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 from channel import Scene, User, doppler_hz  # noqa: E402
 from gen_cases import context_address, context_words  # noqa: E402
-from sic_model import (Block, CodeTable, LC_BITS, LC_TAPS, PN_BITS, PNI_TAPS, PNQ_TAPS, REG_CTRL,  # noqa: E402
-                       USERS, WINDOW_CHIPS, advance_time, lfsr_advance, lfsr_back, lfsr_forward, regenerate)
+from sic_model import (Block, CodeTable, FINGER_COUNT, FINGERS, LC_BITS, LC_TAPS, PN_BITS, PNI_TAPS,  # noqa: E402
+                       PNQ_TAPS, REG_CTRL, USERS, WINDOW_CHIPS, advance_time, lfsr_advance, lfsr_back,
+                       lfsr_forward, regenerate)
 
 
 def make_user(rng, amplitude, delay=100, offsets=(0,), kind="static", speed=0.0, gains=(128, 128)):
@@ -20,23 +21,23 @@ def make_user(rng, amplitude, delay=100, offsets=(0,), kind="static", speed=0.0,
                 gain_f=gains[0], gain_s=gains[1], doppler=doppler_hz(speed), kind=kind)
 
 
-def setting(user):
-    return {"enable": 1, "channels": [1, 1], "fingers": [True] * len(user.offsets)}
+def setting(user, spare=False):
+    return {"enable": 1, "channels": [1, 1], "fingers": [True] * len(user.offsets), "spare": spare}
 
 
-def write_user(block, gid, user):
+def write_user(block, gid, user, spare=False):
     partition, local = divmod(gid, USERS)
-    for index, value in enumerate(context_words(user, setting(user))):
+    for index, value in enumerate(context_words(user, setting(user, spare))):
         for half in (0, 1):
             block.reg_write(context_address(partition, 10 * local + index, half), (value >> (32 * half)) & 0xFFFFFFFF)
 
 
-def simulate(users, windows, seed=1, noise=1.0, delays=None, **options):
+def simulate(users, windows, seed=1, noise=1.0, delays=None, spare=False, silent_antenna=None, **options):
     """Run whole windows through the model; users is {global index: User}."""
     block = Block(**options)
     for gid in range(4 * USERS):
         if gid in users:
-            write_user(block, gid, users[gid])
+            write_user(block, gid, users[gid], spare)
         else:
             partition, local = divmod(gid, USERS)
             block.reg_write(context_address(partition, 10 * local, 1), 0)
@@ -47,7 +48,10 @@ def simulate(users, windows, seed=1, noise=1.0, delays=None, **options):
             for gid, delay in delays[window].items():
                 users[gid].delay = delay
                 write_user(block, gid, users[gid])
-        block.open_samples(scene.window(window, list(users.values())), 1)
+        samples = scene.window(window, list(users.values()))
+        if silent_antenna is not None:
+            samples[:, :, silent_antenna, :] = 0
+        block.open_samples(samples, 1)
         block.finish_fill()
         block.settle_all()
     return block, scene
@@ -116,6 +120,30 @@ def test_strong_user_decisions_match():
     print(f"strong user: {errors} errors in {total} decisions")
     assert total > 3 * 400
     assert errors == 0
+
+
+def test_full_finger_set_and_antenna_split():
+    rng = np.random.default_rng(16)
+    user = make_user(rng, 8.0, delay=90, offsets=(0, 9, 22)[:FINGERS])
+    users = {40: user}
+    block, _ = simulate(copy.deepcopy(users), 3, noise=1.0)
+    errors, total = decision_errors(block, users, {40}, first_window=1)
+    results = [entry[4] for entry in block.pass_log if entry[2] * USERS + entry[3] == 40]
+    assert sorted(results[-1].estimate) == list(range(FINGER_COUNT))
+    print(f"{FINGERS} paths on {FINGER_COUNT} fingers, windows 1 and 2: {errors} errors in {total} decisions")
+    assert total > 2 * 400
+    assert errors == 0
+
+    # enables and offsets above finger 2F-1 change nothing
+    spare, _ = simulate(copy.deepcopy(users), 3, noise=1.0, spare=True)
+    assert spare.output == block.output
+
+    # antenna 1 silent: fingers F..2F-1 see only noise
+    silent, _ = simulate(copy.deepcopy(users), 2, noise=1.0, silent_antenna=1)
+    estimate = [entry[4] for entry in silent.pass_log if entry[0] == 1 and entry[2] * USERS + entry[3] == 40][0].estimate
+    power = [estimate[f][0] ** 2 + estimate[f][1] ** 2 for f in range(FINGER_COUNT)]
+    print(f"antenna 1 silent, finger estimate power {power}")
+    assert min(power[:FINGERS]) > 100 * max(power[FINGERS:])
 
 
 def test_cancellation_helps_weak_users():
