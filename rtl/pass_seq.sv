@@ -75,7 +75,6 @@ module pass_seq (
   typedef enum logic [3:0] {
     S_IDLE,
     S_SORT,
-    S_WAIT_ENABLE,
     S_START,
     S_HDR0,
     S_HDR1,
@@ -160,7 +159,7 @@ module pass_seq (
 
   // Window scheduling
   assign cur_age       = (fill_row_current != due_row_q);
-  assign start_window  = (state_q == S_IDLE) && due_q && hdr_ready && enable && !open_event;
+  assign start_window  = (state_q == S_IDLE) && due_q && hdr_ready && !open_event;
   assign reports_valid = (age_q == {1'b0, cur_age} + 2'd1);
   assign rank_start    = start_window;
   assign hdr_row       = busy ? pass_row_q : due_row_q;
@@ -194,9 +193,10 @@ module pass_seq (
       busy <= 1'b0;
       age_q <= 2'd3;
     end else begin
-      // the newest complete window is due until its row reopens
+      // The newest complete window is due until its row reopens. CTRL.ENABLE counts only at
+      // completion, so clearing it later lets the window's passes finish.
       if (complete_event) begin
-        due_q <= 1'b1;
+        due_q <= enable;
         due_row_q <= fill_row_current;
       end else if (open_event && (open_row == due_row_q)) begin
         due_q <= 1'b0;
@@ -226,11 +226,6 @@ module pass_seq (
         end
         S_SORT: begin
           if (!rank_busy) begin
-            state_q <= S_WAIT_ENABLE;
-          end
-        end
-        S_WAIT_ENABLE: begin
-          if (enable) begin
             state_q <= S_START;
           end
         end
@@ -257,7 +252,7 @@ module pass_seq (
               state_q <= S_IDLE;
             end else begin
               pass_k_q <= pass_k_q + 5'd1;
-              state_q <= S_WAIT_ENABLE;
+              state_q <= S_START;
             end
           end
         end
@@ -466,8 +461,9 @@ module pass_seq (
       pass_start <= (state_q == S_START) && !kill;
       pass_num <= pass_k_q;
       pass_stop <= stop_event;
-      // the fill owns a reopened row, so late write-backs are dropped
-      wb_valid <= valid3_q && !kill && (fill_row_current != pass_row_q);
+      // A stop empties the chip path in the strobe's own cycle, so no write-back
+      // reaches the reopened row.
+      wb_valid <= valid3_q && !kill;
       wb_chip_q <= chip3_q;
     end
   end
