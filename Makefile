@@ -1,0 +1,114 @@
+# SIC demodulator: the partition user_demod is hardened first, then the top
+# sic_demod places four copies of it from their views.
+
+NUM_CORES ?= 6
+FLOW_VARIANT ?= base
+PLATFORM = ihp-sg13g2
+BUILD = $(CURDIR)/build
+ORFS_WORK = $(BUILD)/orfs
+export PROJECT_ROOT = $(CURDIR)
+export FLOW_DIR = $(CURDIR)/flow
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT)
+PARTITION = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk
+
+PARTITION_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(FLOW_VARIANT)
+PARTITION_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/user_demod/$(FLOW_VARIANT)
+TOP_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(FLOW_VARIANT)
+TOP_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(FLOW_VARIANT)
+export PARTITION_VIEWS = $(BUILD)/views/user_demod/$(FLOW_VARIANT)
+
+# Stage of the partition that the top's views come from
+VIEW_STAGE ?= 3_place
+
+.PHONY: all partition top early check-floorplan check-floorplan-partition check-faults clean \
+  user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
+  user_demod-final user_demod-views sic_demod-synth sic_demod-floorplan sic_demod-place \
+  sic_demod-cts sic_demod-route sic_demod-final
+
+all: sic_demod-place
+
+# Partition steps
+user_demod-synth:
+	$(PARTITION) synth
+
+user_demod-floorplan:
+	$(PARTITION) floorplan
+
+user_demod-place:
+	$(PARTITION) place
+	scripts/check_flow_logs $(PARTITION_LOGS)
+
+user_demod-cts:
+	$(PARTITION) cts
+
+user_demod-route:
+	$(PARTITION) route
+
+user_demod-final:
+	$(PARTITION) finish
+
+# Partition views, one corner a session
+# With several corners loaded, the fast model takes the slow clock-to-output.
+user_demod-views: $(PARTITION_VIEWS)/user_demod.lef
+
+$(PARTITION_VIEWS)/user_demod.lef: $(PARTITION_RESULTS)/$(VIEW_STAGE).odb
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$< VIEW_SDC=$(CURDIR)/constraints/user_demod.func.sdc \
+	    openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/scripts/write_views.tcl \
+	    > $(PARTITION_VIEWS)/write_views_$$corner.log 2>&1 || { tail -20 $(PARTITION_VIEWS)/write_views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+$(PARTITION_RESULTS)/$(VIEW_STAGE).odb:
+	$(PARTITION) $(if $(filter 3_place,$(VIEW_STAGE)),place,finish)
+
+# Top steps, on the partition's views
+sic_demod-synth: user_demod-place
+	$(MAKE) --no-print-directory user_demod-views
+	$(TOP) synth
+
+sic_demod-floorplan: sic_demod-synth
+	$(TOP) floorplan
+
+sic_demod-place: sic_demod-floorplan
+	$(TOP) place
+	scripts/check_flow_logs $(TOP_LOGS)
+
+sic_demod-cts: sic_demod-place
+	$(TOP) cts
+
+sic_demod-route: sic_demod-cts
+	$(TOP) route
+
+sic_demod-final: sic_demod-route
+	$(TOP) finish
+
+partition: user_demod-place
+top: sic_demod-place
+
+# Early sign-off of constraints on the placed partition and the synthesized top
+early:
+	signoff run signoff/user_demod.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(NUM_CORES)
+	signoff run signoff/sic_demod.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES)
+
+# Floorplan and scan targets of the placed levels
+CHECK_FLOORPLAN = openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan:
+	CHECK_DB=$(PARTITION_RESULTS)/3_place.odb CHECK_SETTINGS=flow/user_demod/config.mk $(CHECK_FLOORPLAN)
+	CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SETTINGS=flow/sic_demod/config.mk $(CHECK_FLOORPLAN)
+
+check-floorplan-partition:
+	CHECK_DB=$(PARTITION_RESULTS)/3_place.odb CHECK_SETTINGS=flow/user_demod/config.mk $(CHECK_FLOORPLAN)
+
+# Both checks must reject a deliberately wrong input
+check-faults:
+	! CHECK_DB=$(PARTITION_RESULTS)/3_place.odb CHECK_SETTINGS=tests/cases/floorplan_fault/config.mk $(CHECK_FLOORPLAN)
+	! scripts/check_flow_logs tests/cases/flow_log_fault
+
+clean:
+	rm -rf $(ORFS_WORK) $(BUILD)/views

@@ -1,0 +1,68 @@
+# Demodulator partition, functional mode
+source /opt/signoff/sdc.tcl
+
+# Core clock
+set period 8.4771
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# scan_en and scan_mode are held low in this mode. The implementation flow
+# leaves them free so that the shift paths get their hold repair as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+if {![info exists ::env(WRITE_VIEWS)]} {
+  # The timing model writer adds the clock port's driver to every arc, so the
+  # partition's views are written without it.
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk]
+}
+set_load 0.020 [all_outputs]
+
+# Port budgets
+# Every port is registered at the pins, and 55% of the period lies outside
+# the partition each way.
+set outside [at_mean_arrival clk]
+set budget [expr {0.55 * $period}]
+
+# Broadcast in and regeneration out, to the trunk repeaters
+set_input_delay {*}$outside -max $budget [get_ports {bc_valid bc_hdr bc_data* bc_rq}]
+set_input_delay {*}$outside -min 0.0 [get_ports {bc_valid bc_hdr bc_data* bc_rq}]
+set_output_delay {*}$outside -max $budget [get_ports {rg_valid rg_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {rg_valid rg_data*}]
+
+# Pass command and pilot power report
+set_input_delay {*}$outside -max $budget [get_ports {pass_start pass_user* pass_num* pass_stop}]
+set_input_delay {*}$outside -min 0.0 [get_ports {pass_start pass_user* pass_num* pass_stop}]
+set_output_delay {*}$outside -max $budget [get_ports {pass_ready pass_done pw_*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {pass_ready pass_done pw_*}]
+
+# Context access
+set_input_delay {*}$outside -max $budget [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$outside -max $budget [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ack cfg_rdata*}]
+
+# Soft symbols to the merge
+set_input_delay {*}$outside -max $budget [get_ports sym_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports sym_ready]
+set_output_delay {*}$outside -max $budget [get_ports {sym_valid sym_data* sym_user* sym_chan sym_hold}]
+set_output_delay {*}$outside -min 0.0 [get_ports {sym_valid sym_data* sym_user* sym_chan sym_hold}]
+
+# Reset, SRAM test and scan
+# rst_n comes from the top's reset synchronizer, so it is timed as data.
+set_input_delay {*}$outside -max $budget [get_ports {rst_n bist_start scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n bist_start scan_en scan_mode scan_in*}]
+set_output_delay {*}$outside -max $budget [get_ports {bist_done bist_fail scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail scan_out*}]

@@ -1,0 +1,90 @@
+# Top level: residual buffer, pass sequencer and four hardened partitions
+
+export DESIGN_NAME = sic_demod
+export DESIGN_NICKNAME = sic_demod
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RESIDUAL_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/views/user_demod/base
+
+# Sources and constraints
+# The partition enters as a hardened cell from its views, so its own module
+# is left out of the top's sources.
+export VERILOG_FILES ?= $(filter-out %/user_demod.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sic_demod.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Corners, with the residual SRAMs and the partition's views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(RESIDUAL_SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/user_demod_slow.lib
+export FAST_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(RESIDUAL_SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/user_demod_fast.lib
+export TYP_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(RESIDUAL_SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/user_demod_typ.lib
+# The partition's RTL is read with the top's, so its context SRAM must be
+# known to synthesis as a cell even though only the views are instantiated.
+CONTEXT_SRAM_LIB = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(SLOW_LIB_FILES) $(CONTEXT_SRAM_LIB)
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(RESIDUAL_SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/user_demod_slow.lib \
+  $(CONTEXT_SRAM_LIB)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(RESIDUAL_SRAM).lef $(PARTITION_VIEWS)/user_demod.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(RESIDUAL_SRAM).gds
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/common/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8477
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+# North to south: window 0 SRAM row, the channel, window 1 SRAM row, the
+# partitions and the merge band. Sizes follow the macros' views (outline.tcl).
+export TOP_MARGIN = 10.08
+export CHANNEL_HEIGHT = 120
+export PARTITION_CHANNEL = 40
+export PARTITION_SPACE = 20
+export MERGE_BAND = 40
+export READ_REGISTER_DEPTH = 40
+export MACRO_HALO = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sic_demod/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/test_enable.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/sic_demod/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sic_demod/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/sic_demod/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export PIN_LAYERS_VERTICAL = Metal2 Metal4
+export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
+export IO_PLACER_V = $(PIN_LAYERS_VERTICAL)
+export IO_PLACER_H = $(PIN_LAYERS_HORIZONTAL)
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY = 0.60
+# Timing-driven placement stops scan insertion on this kit, so it stays off.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sic_demod/regions.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placed.tcl
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+
+# Routing and finishing
+# Decap cells break the Metal1 spacing rule next to some cells, so fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,77 @@
+# Demodulator partition, hardened and placed four times at the top
+
+export DESIGN_NAME = user_demod
+export DESIGN_NICKNAME = user_demod
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CONTEXT_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/user_demod.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Corners, with the context SRAM in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(CONTEXT_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(CONTEXT_SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(CONTEXT_SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(CONTEXT_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CONTEXT_SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CONTEXT_SRAM).gds
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/common/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8477
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+# The outline is 1,540 um wide, the pitch of the residual buffer's banks, and
+# as high as 54% utilization of the synthesized cells and the SRAM needs
+# (outline.tcl). PARTITION_HEIGHT freezes it.
+export PARTITION_WIDTH = 1540
+export PARTITION_UTILIZATION = 0.54
+export PARTITION_MARGIN = 7.56
+export MACRO_HALO = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/user_demod/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/test_enable.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/user_demod/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/user_demod/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/user_demod/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export PIN_LAYERS_VERTICAL = Metal2 Metal4
+export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
+export IO_PLACER_V = $(PIN_LAYERS_VERTICAL)
+export IO_PLACER_H = $(PIN_LAYERS_HORIZONTAL)
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
+# Timing-driven placement stops scan insertion on this kit, so it stays off.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placed.tcl
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+
+# Routing and finishing
+# Decap cells break the Metal1 spacing rule next to some cells, so fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,40 @@
+# Partition outline from the synthesized area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sg13g2_buf_* [$master getName]]} {
+    # ABC's buffers are removed right after the floorplan is made, so they
+    # take no part in the utilization
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site_width 0.48
+set row_height 3.78
+set margin $::env(PARTITION_MARGIN)
+set core_width [expr {floor(($::env(PARTITION_WIDTH) - 2 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+
+# The width is fixed by the residual buffer above: two SRAMs of a bank and one
+# drop gap per partition. The height follows from the utilization unless the
+# outline has been frozen.
+if {[info exists ::env(PARTITION_HEIGHT)]} {
+  set core_height [expr {floor(($::env(PARTITION_HEIGHT) - 2 * $margin) / $row_height) * $row_height}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $::env(PARTITION_UTILIZATION)}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+}
+set die_height [expr {$core_height + 2 * $margin}]
+
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,0 +1,64 @@
+# Top level: implementation settings
+include = "signoff/sic_demod.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/orfs/results/ihp-sg13g2/sic_demod/base/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/sic_demod/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/sic_demod/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "user_demod"
+lef = "build/views/user_demod/base/user_demod.lef"
+gds = "build/orfs/results/ihp-sg13g2/user_demod/base/6_final.gds"
+lib = { slow = "build/views/user_demod/base/user_demod_slow.lib", typical = "build/views/user_demod/base/user_demod_typ.lib", fast = "build/views/user_demod/base/user_demod_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_demod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_demod.shift.sdc"]
+
+# Ports that the locked budgets leave out: scan data in functional mode, the
+# clock and reset drivers, and the functional ports while shifting
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside, each released through the reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives every flop's reset from its pin"
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the floorplan joins the test enable of every clock gate that synthesis inferred to scan_en"

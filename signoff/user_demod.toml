@@ -1,0 +1,45 @@
+# Demodulator partition: implementation settings
+include = "signoff/user_demod.limits.toml"
+design = "designs/user_demod.json"
+
+[files]
+synth = "build/orfs/results/ihp-sg13g2/user_demod/base/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/user_demod/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/user_demod/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The bench runs the partition where it stands, inside the top's RTL
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/user_demod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/user_demod.shift.sdc"]
+
+# Port budgets: 55% of the period outside the partition, each way
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.662]
+output_ns = [0.0, 4.662]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the floorplan joins the test enable of every clock gate that synthesis inferred to scan_en"
