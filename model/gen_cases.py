@@ -207,6 +207,19 @@ def ordered_users(case, locals_per_partition, top=9.0, ratio=0.8):
             case.add_user(USERS * partition + local, top * ratio ** local, kind="static", paths=1)
 
 
+def check_tie(case, partition, users):
+    """Stops unless the users (lower index first) reported equal pilot powers in the last
+    window, the higher index in the earlier pass."""
+    block = Block(case.folder)
+    block.run_script(case.lines)
+    reports = block.rank[partition]
+    last = max(item[0] for item in block.pass_log)
+    passes = {item[3]: item[1] for item in block.pass_log if item[0] == last and item[2] == partition}
+    tied = reports.get(users[0]) == reports.get(users[1]) and reports.get(users[0], (0, 0))[0] == 1
+    if not tied or passes[users[0]] < passes[users[1]]:
+        raise ModelError(f"{case.name}: users {users} of partition {partition} do not tie as intended")
+
+
 def enable_locals(case, locals_list, write=True):
     for partition in range(PARTITIONS):
         for local in locals_list:
@@ -236,8 +249,10 @@ def case_workload():
 def case_delay_step():
     """Two users' reference delays step between windows while the other users run on.
     User 26 (partition 1) steps +1 and then -1 chip, user 50 (partition 2) steps -1 and
-    then +5 chips, so both directions and a long step cross the window edge."""
-    case = Case("delay_step", case_delay_step.__doc__, seed=202)
+    then +5 chips, so both directions and a long step cross the window edge. With this seed
+    local users 5 and 3 of partition 2 report the same pilot power in window 1, in that pass
+    order, so window 2 must break the tie by the lower index."""
+    case = Case("delay_step", case_delay_step.__doc__, seed=219)
     populate(case, [gid for gid in range(96) if gid % 24 < 6], 1.0, 6.0)
     target = case.users[26]
     target.delay = 112
@@ -257,6 +272,8 @@ def case_delay_step():
         case.fill(BURST)
         case.command(f"wait_idle {window}")
         case.passes()
+        if window == 1:
+            check_tie(case, 2, (3, 5))
     return case.finish()
 
 
@@ -294,11 +311,18 @@ def case_first_window():
 
 def case_backpressure():
     """dec_ready drops for spells of 300 to 600 cycles while 48 users are despread, so the
-    partitions must hold chips rather than lose words."""
+    partitions must hold chips rather than lose words. Only one partition despreads a user
+    with both channels in each pass, and the others send fundamental symbols alone, so that
+    partition's high-water hold is the only one that keeps its fifo from overflowing. The
+    heavy partition moves on by one with every pass."""
     case = Case("backpressure", case_backpressure.__doc__, seed=404)
-    populate(case, [gid for gid in range(96) if gid % 24 < 12], 1.0, 6.0)
+    ordered_users(case, 12, top=6.0, ratio=0.85)
+    for partition in range(PARTITIONS):
+        for local in range(12):
+            heavy = local % PARTITIONS == partition
+            case.settings[USERS * partition + local]["channels"] = [1, 1] if heavy else [1, 0]
     case.set_up()
-    case.command("dec_ready spells 7")
+    case.command("dec_ready spells 8")
     case.fill(BURST)
     case.command("wait_idle 0")
     case.passes(1.4)
@@ -398,7 +422,9 @@ def case_disabled():
     """Partition 3 holds disabled users, users with one channel disabled and a user with no
     finger enabled, mixed with enabled users. A partition whose next user is disabled must
     regenerate zero, so the residual does not drift. Users 72 and 78 also set the enables
-    and offsets of fingers 6 to 9, which the partition ignores."""
+    and offsets of fingers 6 to 9, which the partition ignores. In every partition one user
+    with several paths has its first path (fingers 0 and 3) disabled while the others run,
+    so a disabled finger must add nothing to the symbols."""
     case = Case("disabled", case_disabled.__doc__, seed=808)
     populate(case, [gid for gid in range(72) if gid % 24 < 6], 1.0, 6.0)
     populate(case, range(72, 96), 1.0, 6.0)
@@ -409,6 +435,11 @@ def case_disabled():
     case.settings[72 + 6]["fingers"] = [False] * len(case.users[78].offsets)
     case.settings[72]["spare"] = True
     case.settings[72 + 6]["spare"] = True
+    for partition in range(PARTITIONS):
+        gid = next(gid for gid in range(USERS * partition, USERS * partition + 12)
+                   if gid in case.users and gid != 78 and len(case.users[gid].offsets) > 1
+                   and case.settings[gid]["enable"] and case.settings[gid]["channels"] == [1, 1])
+        case.settings[gid]["fingers"][0] = False
     case.set_up()
     case.fill(BURST)
     case.command("wait_idle 0")
@@ -423,13 +454,16 @@ def case_strobe_stop():
     window 1. Users not reached lose their symbols and the interrupted users keep a prefix.
     The erasures owed go out at their next pass in window 2. Local users 0 to 3 are far
     stronger than local users 4 and 5, so the interrupted user has the lowest index left
-    unranked and the next order does not depend on the power that it reports."""
+    unranked and the next order does not depend on the power that it reports. The decoder
+    takes a word only half of the time, so the long erasure bursts must wait for room in the
+    partition fifos."""
     case = Case("strobe_stop", case_strobe_stop.__doc__, seed=909, noise=2.0)
     for partition in range(PARTITIONS):
         for local, amplitude in enumerate((5.0, 4.5, 4.0, 3.5, 0.3, 0.3)):
             gid = USERS * partition + local
             case.add_user(gid, amplitude, kind="static", paths=1, gains=(32, 32))
     case.set_up()
+    case.command("dec_ready random 5")
     case.fill(BURST)
     case.command("wait_idle 0")
     case.passes()
@@ -482,7 +516,10 @@ def case_bist():
 def case_register_hazards():
     """Path and mask writes during the user's own pass leave its flags clear, so its next
     window starts with erasures. Writes to hardware words are acknowledged and ignored.
-    Reads land on the context loads and stores at the start of a pass."""
+    Reads land on the context loads and stores at the start of a pass. Between windows 1 and
+    2 a channel and a whole user of every partition are switched off and on again, which
+    clears their index flags, and half writes to plain storage words must leave the other
+    half of the word as it was."""
     case = Case("register_hazards", case_register_hazards.__doc__, seed=1111)
     populate(case, [gid for gid in range(96) if gid % 24 < 8], 1.5, 6.0)
     case.set_up()
@@ -518,6 +555,26 @@ def case_register_hazards():
     case.read(context_address(3, 255, 1))
     case.write(0x0123, 0xFFFFFFFF)
     case.read(0x0123)
+    case.comment("a half write keeps the other half, with every bit of the pair different")
+    for partition in range(PARTITIONS):
+        case.write(context_address(partition, 241, 1), 0x2468ACE1)
+        case.write(context_address(partition, 241, 0), 0xDB97531E)
+        case.write(context_address(partition, 242, 0), 0x0F1E2D3C)
+        case.write(context_address(partition, 242, 1), 0xF0E1D2C3)
+        case.read(context_address(partition, 241, 1))
+        case.read(context_address(partition, 242, 0))
+    case.comment("fundamental channel of local user 6 and all of local user 7 off and on again")
+    for partition in range(PARTITIONS):
+        gid = USERS * partition + 6
+        case.settings[gid]["channels"] = [0, 1]
+        case.write_word(gid, 0, halves=(1,))
+        case.settings[gid]["channels"] = [1, 1]
+        case.write_word(gid, 0, halves=(1,))
+        gid = USERS * partition + 7
+        case.settings[gid]["enable"] = 0
+        case.write_word(gid, 0, halves=(1,))
+        case.settings[gid]["enable"] = 1
+        case.write_word(gid, 0, halves=(1,))
     case.fill(BURST)
     case.command("wait_idle 2")
     case.passes(3)

@@ -10,6 +10,7 @@ module sic_demod_tb;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [15:0] ADDR_PASS_STATE = 16'h0007;
   localparam logic [15:0] ADDR_PASS_CYCLES_MAX = 16'h0008;
+  localparam logic [15:0] ADDR_CONTEXT_PROBE = 16'h1400;
 
   // Clocks
   real clk_period_ns = 8.4771;
@@ -720,6 +721,11 @@ module sic_demod_tb;
       reg_read(ADDR_ID, data);
       compare_read(ADDR_ID, data, ID_VALUE, 32'hFFFF_FFFF);
     end
+
+    // No window can be complete this soon after release, so PASS_STATE still
+    // holds its reset value in every field.
+    reg_read(ADDR_PASS_STATE, data);
+    compare_read(ADDR_PASS_STATE, data, 32'h0, 32'hFFFF_FFFF);
   endtask
 
   task automatic apply_reg_reset(int cycles);
@@ -788,6 +794,28 @@ module sic_demod_tb;
     end
   endtask
 
+  // Context read abandoned during BIST. The read waits for the end of the
+  // test, a register-side reset drops it, and the ID read issued at release
+  // must return the ID rather than the context word once the test is over.
+  task automatic abandon_context_read();
+    logic [31:0] data;
+    @(negedge reg_clk);
+    reg_we = 0;
+    reg_addr = ADDR_CONTEXT_PROBE;
+    reg_req = 1;
+    repeat (8) @(negedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      bench_error("context read acknowledged while BIST runs");
+    end
+    #(reg_clk_period_ns / 4.0);
+    reg_rst_n = 0;
+    reg_req = 0;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1;
+    reg_access(0, ADDR_ID, '0, data, 1);
+    compare_read(ADDR_ID, data, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
   task automatic run_bist();
     int waited;
     @(negedge clk);
@@ -801,6 +829,7 @@ module sic_demod_tb;
     if (bist_done !== 1'b0) begin
       bench_error("bist_done still high after bist_start");
     end
+    abandon_context_read();
     waited = 0;
     while (bist_done !== 1'b1) begin
       @(posedge clk);
