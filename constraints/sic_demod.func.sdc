@@ -15,11 +15,20 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# scan_en and scan_mode are held low in this mode. The implementation flow
-# leaves them free so that the shift paths get their hold repair as well.
+# scan_mode is held low in every mode but shift. It only selects the reset
+# synchronizers' bypass, so the flow holds it too and times the reset trees
+# from the synchronizers as they run in the field.
+set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Sign-off holds scan_en low as well
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # The flow leaves scan_en free so that the shift paths get their hold
+  # repair. It is a static level that the tester sets at least one shift
+  # period ahead of a capture edge, so its tree to the clock gates' SCE pins
+  # gets a second cycle for setup, and hold stays at the same edge.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
 
 # Port drivers and loads

@@ -14,11 +14,20 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# scan_en and scan_mode are held low in this mode. The implementation flow
-# leaves them free so that the shift paths get their hold repair as well.
+# scan_mode is held low in every mode but shift. It only selects the reset
+# synchronizer's bypass, so the flow holds it too and times the reset tree
+# from the synchronizer as it runs in the field.
+set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Sign-off holds scan_en low as well
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # The flow leaves scan_en free so that the shift paths get their hold
+  # repair. It is a static level that the tester sets at least one shift
+  # period ahead of a capture edge, so its tree to the clock gates' SCE pins
+  # gets a second cycle for setup, and hold stays at the same edge.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -60,9 +69,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports sym_ready]
 set_output_delay {*}$outside -max $budget [get_ports {sym_valid sym_data* sym_user* sym_chan sym_hold}]
 set_output_delay {*}$outside -min 0.0 [get_ports {sym_valid sym_data* sym_user* sym_chan sym_hold}]
 
-# Reset, SRAM test and scan
-# rst_n comes from the top's reset synchronizer, so it is timed as data.
-set_input_delay {*}$outside -max $budget [get_ports {rst_n bist_start scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {rst_n bist_start scan_en scan_mode scan_in*}]
+# SRAM test and scan
+set_input_delay {*}$outside -max $budget [get_ports {bist_start scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {bist_start scan_en scan_mode scan_in*}]
 set_output_delay {*}$outside -max $budget [get_ports {bist_done bist_fail scan_out*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail scan_out*}]
+
+# Reset
+# rst_n is asserted asynchronously and released again by u_reset_sync in our
+# own clock, so it has no capture edge here. It gets the crossing bound of
+# the top's reset instead, and no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

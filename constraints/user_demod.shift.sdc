@@ -34,9 +34,16 @@ set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Functional ports, held to the same share while shifting
-set functional_inputs [get_ports {bc_* pass_start pass_user* pass_num* pass_stop cfg_req cfg_we cfg_addr* cfg_wdata* sym_ready rst_n bist_start}]
+set functional_inputs [get_ports {bc_* pass_start pass_user* pass_num* pass_stop cfg_req cfg_we cfg_addr* cfg_wdata* sym_ready bist_start}]
 set_input_delay {*}$outside -max $budget $functional_inputs
 set_input_delay {*}$outside -min 0.0 $functional_inputs
 set functional_outputs [get_ports {rg_* pass_ready pass_done pw_* cfg_ack cfg_rdata* sym_valid sym_data* sym_user* sym_chan sym_hold bist_done bist_fail}]
 set_output_delay {*}$outside -max $budget $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs
+
+# Reset
+# With scan_mode high, rst_n reaches the flops' reset pins straight from the
+# port. The tester holds it still while shifting, so it keeps the crossing
+# bound of the functional mode and no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -356,7 +356,7 @@ if {[file exists signoff/pending]} {
   set channel [open signoff/pending]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^check_floorplan\.(\S+)} $line -> key]} {
-      lappend pending "$level.$key"
+      lappend pending $key
     }
   }
   close $channel

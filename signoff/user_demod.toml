@@ -22,6 +22,10 @@ sdc = ["constraints/user_demod.func.sdc"]
 name = "shift"
 sdc = ["constraints/user_demod.shift.sdc"]
 
+# The reset's crossing bound, as at the top
+[timing]
+max_delay_ns = 8.0
+
 # Port budgets: 55% of the period outside the partition, each way
 [[timing.port]]
 name = "*"
@@ -38,6 +42,18 @@ input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's core reset, asserted asynchronously and released again through u_reset_sync in the partition's own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses u_reset_sync so that the tester drives every flop's reset from the pin"
 
 [[inserted]]
 hold = { scan_en = 0 }

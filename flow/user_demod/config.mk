@@ -35,10 +35,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8477
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-# The outline is 1,540 um wide, the pitch of the residual buffer's banks, and
-# as high as 54% utilization of the synthesized cells and the SRAM needs
-# (outline.tcl). PARTITION_HEIGHT freezes it.
-export PARTITION_WIDTH = 1540
+# The width makes the top a 5:1 strip: four partitions side by side, 40 um
+# apart, against the partition's height plus 640 um for the SRAM rows, the
+# channel, the merge band and the margins. At 997,000 um2 of cells and SRAM,
+# 1,960 um gives a partition 968 um high and a die of 7,979 x 1,608 um. The
+# height follows from 54% utilization (outline.tcl), and PARTITION_HEIGHT
+# freezes it.
+export PARTITION_WIDTH = 1960
 export PARTITION_UTILIZATION = 0.54
 export PARTITION_MARGIN = 7.56
 export MACRO_HALO = 10

@@ -22,9 +22,9 @@ set margin $::env(PARTITION_MARGIN)
 set core_width [expr {floor(($::env(PARTITION_WIDTH) - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 
-# The width is fixed by the residual buffer above: two SRAMs of a bank and one
-# drop gap per partition. The height follows from the utilization unless the
-# outline has been frozen.
+# The width sets the strip's aspect ratio at the top, and the residual
+# buffer's bank pairs and drop gaps follow its pitch. The height follows from
+# the utilization unless the outline has been frozen.
 if {[info exists ::env(PARTITION_HEIGHT)]} {
   set core_height [expr {floor(($::env(PARTITION_HEIGHT) - 2 * $margin) / $row_height) * $row_height}]
 } else {
