@@ -9,8 +9,9 @@ module chan_est (
   input  logic signed [12:0] estimate_q_in,
   input  logic               chip_enable,
   input  logic               drain,
-  input  logic signed [9:0]  despread_i,
-  input  logic signed [9:0]  despread_q,
+  input  logic signed [9:0]  sample_i,
+  input  logic signed [9:0]  sample_q,
+  input  logic [1:0]         code,
   input  logic [10:0]        chip_index,
   input  logic               segment_previous,
   input  logic               segment_current,
@@ -43,11 +44,26 @@ module chan_est (
   assign a_end = segment_previous & (chip_index == 11'd1535);
   assign refresh_chip = (chip_index[7:0] == 8'hff) | (chip_index == 11'd1151);
 
+  // despread chip added with the negations folded into the carries
+  function automatic logic signed [17:0] folded_sum(
+    input logic signed [17:0] base,
+    input logic signed [9:0]  first,
+    input logic               first_negative,
+    input logic signed [9:0]  second,
+    input logic               second_negative);
+    folded_sum = base + (18'(first) ^ {18{first_negative}}) + (18'(second) ^ {18{second_negative}})
+                 + 18'(first_negative) + 18'(second_negative);
+  endfunction
+
+  logic signed [17:0] sum_base_i;
+  logic signed [17:0] sum_base_q;
   logic signed [17:0] sum_next_i;
   logic signed [17:0] sum_next_q;
 
-  assign sum_next_i = (refresh_pending ? 18'sd0 : sum_i) + 18'(despread_i);
-  assign sum_next_q = (refresh_pending ? 18'sd0 : sum_q) + 18'(despread_q);
+  assign sum_base_i = refresh_pending ? 18'sd0 : sum_i;
+  assign sum_base_q = refresh_pending ? 18'sd0 : sum_q;
+  assign sum_next_i = folded_sum(sum_base_i, sample_i, code[0], sample_q, code[1]);
+  assign sum_next_q = folded_sum(sum_base_q, sample_q, code[0], sample_i, !code[1]);
 
   // estimate with a 13-bit saturation
   logic signed [17:0] scaled_i;

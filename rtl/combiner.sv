@@ -92,6 +92,7 @@ module combiner #(
   phase_t phase;
   logic   stopped;
   logic   stop_now;
+  logic   owed_step;
 
   assign stop_now = stop & !stopped & (phase != IDLE) & (phase != FINISHED);
 
@@ -123,10 +124,11 @@ module combiner #(
   assign lead_fund_end = chip_enable & (lead_index[3:0] == 4'd15);
   assign in_drain = chip_count[11] | (chip_count[10:9] == 2'b11);
 
-  // Symbol-end pipelines, with the bits partial, has chips and erased. The erased bit is taken two
-  // cycles after the end, when a refresh at that same chip has reached the estimate flags.
-  localparam int SUPP_DEPTH = 9;
-  localparam int FUND_DEPTH = 11;
+  // Symbol-end pipelines, with the bits partial, has chips and erased. The fingers end their
+  // symbols one cycle after the lead, and the erased bit is taken three cycles after the lead's
+  // end, when a refresh at that same chip has reached the estimate flags.
+  localparam int SUPP_DEPTH = 15;
+  localparam int FUND_DEPTH = 17;
   logic [SUPP_DEPTH-1:0] supp_live;
   logic [FUND_DEPTH-1:0] fund_live;
   logic [2:0] supp_meta [SUPP_DEPTH];
@@ -156,32 +158,28 @@ module combiner #(
       for (int i = 1; i < FUND_DEPTH; i++) begin
         fund_meta[i] <= fund_meta[i-1];
       end
-      supp_meta[2][0] <= !any_valid;
-      fund_meta[2][0] <= !any_valid;
+      supp_meta[3][0] <= !any_valid;
+      fund_meta[3][0] <= !any_valid;
     end
   end
 
-  // finger values are read five (supplemental) or seven (fundamental) cycles after the end
-  assign read_fund = fund_live[6];
+  // Finger values are selected nine (supplemental) or eleven (fundamental) cycles after the
+  // lead's end and reach the tree input register two cycles later.
+  assign read_fund = fund_live[10];
 
-  // adder tree, one level per stage
-  logic signed [31:0] tree_in [TREE_INPUTS];
-  logic signed [31:0] tree_first [8];
-  logic signed [31:0] tree_second [4];
-  logic signed [31:0] tree_third [2];
+  // Adder tree, one level per stage. The input register takes the long wires from the fingers,
+  // and every level is one bit wider than its inputs, which cannot overflow.
+  logic signed [27:0] tree_in [TREE_INPUTS];
+  logic signed [28:0] tree_first [8];
+  logic signed [29:0] tree_second [4];
+  logic signed [30:0] tree_third [2];
   logic signed [31:0] tree_sum;
-
-  always_comb begin
-    for (int i = 0; i < TREE_INPUTS; i++) begin
-      tree_in[i] = '0;
-    end
-    for (int f = 0; f < 2*FINGERS; f++) begin
-      tree_in[f] = 32'(signed'(tap_values[28*f +: 28]));
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < TREE_INPUTS; i++) begin
+        tree_in[i] <= '0;
+      end
       for (int i = 0; i < 8; i++) begin
         tree_first[i] <= '0;
       end
@@ -192,49 +190,61 @@ module combiner #(
       tree_third[1] <= '0;
       tree_sum <= '0;
     end else begin
+      for (int f = 0; f < TREE_INPUTS; f++) begin
+        tree_in[f] <= (f < 2*FINGERS) ? signed'(tap_values[28*(f % (2*FINGERS)) +: 28]) : 28'sd0;
+      end
       for (int i = 0; i < 8; i++) begin
-        tree_first[i] <= tree_in[2*i] + tree_in[2*i+1];
+        tree_first[i] <= 29'(tree_in[2*i]) + 29'(tree_in[2*i+1]);
       end
       for (int i = 0; i < 4; i++) begin
-        tree_second[i] <= tree_first[2*i] + tree_first[2*i+1];
+        tree_second[i] <= 30'(tree_first[2*i]) + 30'(tree_first[2*i+1]);
       end
-      tree_third[0] <= tree_second[0] + tree_second[1];
-      tree_third[1] <= tree_second[2] + tree_second[3];
-      tree_sum <= tree_third[0] + tree_third[1];
+      tree_third[0] <= 31'(tree_second[0]) + 31'(tree_second[1]);
+      tree_third[1] <= 31'(tree_second[2]) + 31'(tree_second[3]);
+      tree_sum <= 32'(tree_third[0]) + 32'(tree_third[1]);
     end
   end
 
   // soft value from the stored partial and the scaled sum
   logic               value_fund;
   logic               value_supp;
+  logic               value_fund_ahead;
   logic [2:0]         value_meta;
-  logic signed [31:0] scaled;
+  logic signed [20:0] scaled;
   logic [11:0]        old_supp_slot;
   logic [9:0]         old_fund_slot;
   logic signed [11:0] stored_partial;
 
   assign value_supp = supp_live[SUPP_DEPTH-1];
   assign value_fund = fund_live[FUND_DEPTH-1];
+  assign value_fund_ahead = fund_live[FUND_DEPTH-2];
   assign value_meta = value_fund ? fund_meta[FUND_DEPTH-1] : supp_meta[SUPP_DEPTH-1];
-  assign scaled = value_fund ? (tree_sum >>> 13) : (tree_sum >>> 11);
+  assign scaled = value_fund ? 21'(tree_sum >>> 13) : 21'(tree_sum >>> 11);
   assign old_supp_slot = supp_distance(supp_symbol, supp_loaded);
   assign old_fund_slot = fund_distance(fund_symbol, fund_loaded);
 
-  always_comb begin
-    stored_partial = '0;
-    if (value_fund) begin
-      if (fund_partials_usable & (old_fund_slot < 10'd3)) begin
-        stored_partial = partial_old[4'(old_fund_slot[1:0])];
+  // The stored partial is looked up one cycle ahead of its sum. The symbol index of the
+  // channel does not move in that cycle, because its previous symbol left at least three
+  // cycles before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_partial <= '0;
+    end else begin
+      stored_partial <= '0;
+      if (value_fund_ahead) begin
+        if (fund_partials_usable & (old_fund_slot < 10'd3)) begin
+          stored_partial <= partial_old[4'(old_fund_slot[1:0])];
+        end
+      end else if (supp_partials_usable & (old_supp_slot < 12'd9)) begin
+        stored_partial <= partial_old[3 + 32'(old_supp_slot[3:0])];
       end
-    end else if (supp_partials_usable & (old_supp_slot < 12'd9)) begin
-      stored_partial = partial_old[3 + 32'(old_supp_slot[3:0])];
     end
   end
 
   logic               sum_live;
   logic               sum_fund;
   logic [2:0]         sum_meta;
-  logic signed [31:0] sum_value;
+  logic signed [21:0] sum_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,7 +256,7 @@ module combiner #(
       sum_live <= (value_fund | value_supp) & !stop;
       sum_fund <= value_fund;
       sum_meta <= value_meta;
-      sum_value <= scaled + 32'(stored_partial);
+      sum_value <= 22'(scaled) + 22'(stored_partial);
     end
   end
 
@@ -264,18 +274,18 @@ module combiner #(
   always_comb begin
     if (sum_erased) begin
       soft_value = '0;
-    end else if (sum_value > 32'sd127) begin
+    end else if (sum_value > 22'sd127) begin
       soft_value = 8'sd127;
-    end else if (sum_value < -32'sd127) begin
+    end else if (sum_value < -22'sd127) begin
       soft_value = -8'sd127;
     end else begin
       soft_value = sum_value[7:0];
     end
     if (sum_erased) begin
       partial_value = '0;
-    end else if (sum_value > 32'sd2047) begin
+    end else if (sum_value > 22'sd2047) begin
       partial_value = 12'sd2047;
-    end else if (sum_value < -32'sd2047) begin
+    end else if (sum_value < -22'sd2047) begin
       partial_value = -12'sd2047;
     end else begin
       partial_value = sum_value[11:0];
@@ -294,8 +304,23 @@ module combiner #(
 
   assign supp_gap = supp_distance(supp_symbol, supp_next);
   assign fund_gap = fund_distance(fund_symbol, fund_next);
-  assign send_now = sum_live & !stop_now & !sum_partial & (sum_fund ? (fund_on & (fund_gap < 10'd384))
-                                                        : (supp_on & (supp_gap < 12'd1536)));
+
+  // The send test is registered a cycle early, like the stored partial, because both indices
+  // of the channel stand still in that cycle.
+  logic fund_sendable;
+  logic supp_sendable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fund_sendable <= 1'b0;
+      supp_sendable <= 1'b0;
+    end else begin
+      fund_sendable <= fund_on & (fund_gap < 10'd384);
+      supp_sendable <= supp_on & (supp_gap < 12'd1536);
+    end
+  end
+
+  assign send_now = sum_live & !stop_now & !sum_partial & (sum_fund ? fund_sendable : supp_sendable);
 
   // packers
   logic [23:0] fund_word;
@@ -305,7 +330,7 @@ module combiner #(
   logic        fifo_room;
 
   assign fifo_room = fifo_count < 5'd14;
-  assign erase_now = (phase == ERASE) & !stop_now & fifo_room & ((fund_erasures != 9'd0) | (supp_erasures != 11'd0));
+  assign erase_now = (phase == ERASE) & !owed_step & !stop_now & fifo_room & ((fund_erasures != 9'd0) | (supp_erasures != 11'd0));
   assign pad_now = (phase == PAD) & fifo_room & ((fund_count != 2'd0) | (supp_count != 2'd0));
   assign emit = send_now | erase_now | pad_now;
   assign emit_fund = send_now ? sum_fund
@@ -394,21 +419,11 @@ module combiner #(
       sign_a <= 1'b0;
       sign_b <= 1'b0;
       pilot_power <= '0;
-      // erasures owed ahead of the first completed symbol
-      begin
-        logic [9:0]  fund_start;
-        logic [11:0] supp_start;
-        logic [9:0]  fund_owed;
-        logic [11:0] supp_owed;
-        fund_start = fund_index_valid ? fund_index_in : {window, 7'd0} - {2'd0, window, 5'd0};
-        supp_start = supp_index_valid ? supp_index_in : {window, 9'd0} - {2'd0, window, 7'd0};
-        fund_owed = fund_distance(fund_first, fund_start);
-        supp_owed = supp_distance(supp_first, supp_start);
-        fund_next <= fund_start;
-        supp_next <= supp_start;
-        fund_erasures <= (fund_enable & (fund_owed < 10'd384)) ? 9'(fund_owed) : 9'd0;
-        supp_erasures <= (supp_enable & (supp_owed < 12'd1536)) ? 11'(supp_owed) : 11'd0;
-      end
+      // next indices now, and the erasures owed from them in the next cycle
+      fund_next <= fund_index_valid ? fund_index_in : {window, 7'd0} - {2'd0, window, 5'd0};
+      supp_next <= supp_index_valid ? supp_index_in : {window, 9'd0} - {2'd0, window, 7'd0};
+      fund_erasures <= '0;
+      supp_erasures <= '0;
     end else if (load_valid) begin
       // stored partials straight from the context read register
       if ((load_index >= 4'd3) & (load_index <= 4'd7)) begin
@@ -424,6 +439,12 @@ module combiner #(
     end else if (stop_now) begin
       phase <= PAD;
     end else begin
+      // erasures owed ahead of the first completed symbol
+      if (owed_step) begin
+        fund_erasures <= (fund_on & (fund_gap < 10'd384)) ? 9'(fund_gap) : 9'd0;
+        supp_erasures <= (supp_on & (supp_gap < 12'd1536)) ? 11'(supp_gap) : 11'd0;
+      end
+
       // lead counter
       if (chip_enable) begin
         lead_index <= (lead_index == 11'd1535) ? 11'd0 : lead_index + 11'd1;
@@ -467,7 +488,7 @@ module combiner #(
 
       case (phase)
         ERASE: begin
-          if ((fund_erasures == 9'd0) & (supp_erasures == 11'd0)) begin
+          if (!owed_step & (fund_erasures == 9'd0) & (supp_erasures == 11'd0)) begin
             phase <= RUN;
           end
         end
@@ -484,7 +505,7 @@ module combiner #(
         end
         FLUSH: begin
           final_count <= final_count + 6'd1;
-          if (final_count == 6'd17) begin
+          if (final_count == 6'd22) begin
             phase <= PAD;
           end
         end
@@ -499,18 +520,18 @@ module combiner #(
           if (stopped) begin
             phase <= FINISHED;
           end
-          // With finish at count 0, the tree gives power-control sum A at 8, B at 10 and the
-          // pilot power at 12, and the regeneration pairs leave the fingers at 9, 11 and 13.
-          if (final_count == 6'd8) begin
+          // With finish at count 0, the tree gives power-control sum A at 13, B at 15 and the
+          // pilot power at 17, and the regeneration pairs leave the fingers at 12, 14 and 16.
+          if (final_count == 6'd13) begin
             sign_a <= tree_sum[31];
           end
-          if (final_count == 6'd10) begin
+          if (final_count == 6'd15) begin
             sign_b <= tree_sum[31];
           end
-          if (final_count == 6'd12) begin
+          if (final_count == 6'd17) begin
             pilot_power <= (tree_sum[31:8] > 24'd65535) ? 16'hffff : tree_sum[23:8];
           end
-          if (final_count == 6'd14) begin
+          if (final_count == 6'd19) begin
             phase <= FINISHED;
           end
         end
@@ -531,11 +552,19 @@ module combiner #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_step <= 1'b0;
+    end else begin
+      owed_step <= start;
+    end
+  end
+
   assign drain = phase == DRAIN;
   assign finish = (phase == FINAL) & (final_count == 6'd0) & !stopped;
   assign erasures_pending = phase == ERASE;
-  assign capture = (phase == FINAL) & (final_count == 6'd8) & !stopped;
-  assign done = (phase == FINAL) & (stopped | (final_count == 6'd14));
+  assign capture = (phase == FINAL) & (final_count == 6'd11) & !stopped;
+  assign done = (phase == FINAL) & (stopped | (final_count == 6'd19));
   assign fund_index_out = fund_next;
   assign supp_index_out = supp_next;
 
@@ -555,7 +584,7 @@ module combiner #(
     end else begin
       decision_write <= sum_live & sum_has_chips & !stop;
       decision_channel <= !sum_fund;
-      decision_sign <= sum_value[31];
+      decision_sign <= sum_value[21];
       decision_erased <= sum_erased;
     end
   end

@@ -79,6 +79,7 @@ module pass_ctrl #(
   state_t state;
 
   logic [4:0]  user;
+  logic [23:0] user_select;
   logic        header_seen;
   logic        load_seen;
   logic        stopped;
@@ -96,9 +97,12 @@ module pass_ctrl #(
   logic            recorded_partials;
   logic [1:0]      recorded_indices;
 
-  // latest and earliest enabled finger
+  // Latest and earliest enabled finger, registered because the offsets are loaded at least
+  // seven cycles before the setup uses them.
   logic [4:0] lag_high;
   logic [4:0] lag_low;
+  logic [4:0] lag_high_q;
+  logic [4:0] lag_low_q;
 
   always_comb begin
     lag_high = '0;
@@ -115,6 +119,16 @@ module pass_ctrl #(
     end
     if (finger_enable == '0) begin
       lag_low = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_high_q <= '0;
+      lag_low_q <= '0;
+    end else begin
+      lag_high_q <= lag_high;
+      lag_low_q <= lag_low;
     end
   end
 
@@ -162,6 +176,7 @@ module pass_ctrl #(
     if (!rst_n) begin
       state <= IDLE;
       user <= '0;
+      user_select <= '0;
       header_seen <= 1'b0;
       load_seen <= 1'b0;
       stopped <= 1'b0;
@@ -205,6 +220,7 @@ module pass_ctrl #(
           if (pass_start) begin
             state <= LOAD;
             user <= pass_user;
+            user_select <= 24'd1 << pass_user;
             regen_on <= pass_num != 5'd0;
             header_seen <= header_done;
             load_seen <= 1'b0;
@@ -229,8 +245,8 @@ module pass_ctrl #(
           end
         end
         SETUP: begin
-          lag_max <= lag_high;
-          spread <= lag_high - lag_low;
+          lag_max <= lag_high_q;
+          spread <= lag_high_q - lag_low_q;
           if (stopped) begin
             state <= STORE;
             store_start <= 1'b1;
@@ -328,18 +344,18 @@ module pass_ctrl #(
     endcase
   end
 
-  // valid flags
-  logic            store_flags;
-  logic            clear_own;
-  logic [TAPS-1:0] own_estimates;
-  logic            own_partials;
-  logic [1:0]      own_indices;
+  // Valid flags. A clear in the cycle of the store is matched against each entry rather than
+  // against the user, so the store only waits for the decoded clear address.
+  logic        store_flags;
+  logic [23:0] clear_own;
 
   assign store_flags = (state == REPORT);
-  assign clear_own = clear_valid & recording & (clear_user == user);
-  assign own_estimates = recorded_estimates | (clear_own ? clear_estimates : '0);
-  assign own_partials = recorded_partials | (clear_own & clear_partials);
-  assign own_indices = recorded_indices | (clear_own ? clear_indices : 2'b00);
+
+  always_comb begin
+    for (int u = 0; u < 24; u++) begin
+      clear_own[u] = clear_valid & recording & (clear_user == 5'(u));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,19 +411,25 @@ module pass_ctrl #(
         end
       end
 
-      if (store_flags & user_enable) begin
-        if (stopped) begin
-          estimate_flag[user] <= '0;
-          partial_flag[user] <= 1'b0;
-        end else begin
-          estimate_flag[user] <= valid_final & finger_enable & ~own_estimates;
-          partial_flag[user] <= !own_partials;
-        end
-        // a pass stopped before its start keeps the loaded indices, so their flags stay too
-        if (started) begin
-          index_flag[user] <= {supp_enable, fund_enable} & ~own_indices;
-        end else begin
-          index_flag[user] <= index_flag[user] & {supp_enable, fund_enable} & ~own_indices;
+      // store through the decoded user
+      for (int u = 0; u < 24; u++) begin
+        if (store_flags & user_enable & user_select[u]) begin
+          if (stopped) begin
+            estimate_flag[u] <= '0;
+            partial_flag[u] <= 1'b0;
+          end else begin
+            estimate_flag[u] <= valid_final & finger_enable
+                                & ~(recorded_estimates | (clear_own[u] ? clear_estimates : '0));
+            partial_flag[u] <= !(recorded_partials | (clear_own[u] & clear_partials));
+          end
+          // a pass stopped before its start keeps the loaded indices, so their flags stay too
+          if (started) begin
+            index_flag[u] <= {supp_enable, fund_enable}
+                             & ~(recorded_indices | (clear_own[u] ? clear_indices : 2'b00));
+          end else begin
+            index_flag[u] <= index_flag[u] & {supp_enable, fund_enable}
+                             & ~(recorded_indices | (clear_own[u] ? clear_indices : 2'b00));
+          end
         end
       end
     end

@@ -39,14 +39,17 @@ module regen #(
 
   localparam int TAPS = 2 * FINGERS;
 
-  // control in the free-running clock
+  // Control in the free-running clock. The lead and the code copy start one cycle after the
+  // pass start, from their own registers, because the pass start fans out across the partition.
   logic [4:0] capture_step;
   logic       running;
+  logic       lead_start_q;
+  logic       code_start;
   logic       gated_clk;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running | capture | (|capture_step) | clear | lead_start),
+    .enable      (running | capture | (|capture_step) | clear | lead_start_q),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -130,7 +133,6 @@ module regen #(
   // code copy of the regenerated user
   logic [5*TAPS-1:0] tap_lags;
   logic [2*TAPS-1:0] codes;
-  logic              code_start;
   logic              code_done;
   logic              chip_step;
 
@@ -169,7 +171,6 @@ module regen #(
   logic [9:0]  lag_total;
 
   assign lag_total = 10'(delay_q) + 10'(lag_max_q);
-  assign code_start = lead_start & pass_on & snapshot_on;
 
   // per-finger chip counters and the counter of the latest finger
   logic [10:0] chip_index [TAPS];
@@ -213,7 +214,7 @@ module regen #(
       for (int i = 0; i < 3; i++) begin
         fund_window[i] <= '0;
       end
-    end else if (lead_start) begin
+    end else if (lead_start_q) begin
       lead_state <= code_start ? LEAD : IDLE;
       supp_fill <= 4'd9;
       fund_fill <= 2'd3;
@@ -354,6 +355,8 @@ module regen #(
     if (!rst_n) begin
       capture_step <= '0;
       running <= 1'b0;
+      lead_start_q <= 1'b0;
+      code_start <= 1'b0;
       stage_2 <= 1'b0;
       stage_3 <= 1'b0;
       stage_4 <= 1'b0;
@@ -364,6 +367,8 @@ module regen #(
       live_5 <= 1'b0;
     end else begin
       capture_step <= {capture_step[3:0], capture};
+      lead_start_q <= lead_start;
+      code_start <= lead_start & pass_on & snapshot_on;
       if (clear | capture) begin
         running <= 1'b0;
       end else if (lead_start) begin

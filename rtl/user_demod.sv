@@ -53,8 +53,8 @@ module user_demod #(
 
   // High-water mark of the 16-word buffer. Once sym_hold is registered, the sequencer takes
   // about 3 cycles to see it and up to 7 chips are already in the chip path, so about 10 more
-  // chips arrive. A chip needs about 14 cycles from our input register to the buffer, so at
-  // most 24 chips are still to finish. They end at most 7 supplemental and 2 fundamental
+  // chips arrive. A chip needs about 20 cycles from our input register to the buffer, so at
+  // most 30 chips are still to finish. They end at most 8 supplemental and 2 fundamental
   // symbols, which with 3 symbols already packed per channel fill at most 2 and 1 words. A hold from 10 words
   // leaves 6 free, twice that. The pads at the end of a pass wait for room on their own.
   localparam logic [4:0] HIGH_WATER = 5'd10;
