@@ -6,10 +6,27 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it. Every fault below was shown with a failing
 case, and the plan was fixed before the specification was written. The
 covering runs are the testbench runs of the sign-off configuration
-(``+test=NAME``) and the flow's own checks. The last column says whether the
-covering run is written, which means that its testbench run and case
-generator are in the repository, or still planned. No result is claimed here.
-The run records hold the results once the runs have been made.
+(``+test=NAME``), the model checks and the flow's own checks. The last column
+gives the status at commit 6a90db8, where the sign-off stages ``lock``,
+``design`` and ``bench`` pass at both levels.
+
+=======================================  ==========================================  ======
+Check                                    Result                                      Status
+=======================================  ==========================================  ======
+Bench runs against the model             12 of 12                                    pass
+``pass_cycles`` (workload)               1,796 against 2,048                         pass
+``window_cycles`` (workload)             43,325 against 58,982                       pass
+Coverage, top                            97.8% of lines, 96.6% of branches           pass
+Coverage, partition                      within the sign-off limits                  pass
+Mutants, top                             27 of 30 and 18 of 20 caught                pass
+Model checks                             8 of 8                                      pass
+ECO trial synthesis                      ``ctx`` grows by 119 cells against 1,603    pass
+                                         (3% of 53,464)
+=======================================  ==========================================  ======
+
+Timing is not closed at either level, scan chains are not inserted, and
+routing, IR drop, DRC and LVS have not been run. Every covering item that
+depends on them is still open below.
 
 First review
 ============
@@ -36,7 +53,7 @@ First review
        383 to 385 supplemental symbols, and a channel's last word is padded
        with -128.
      - ``delay_step`` (steps of +1, -1 and +5 chips in mid-traffic)
-     - written
+     - passes
    * - DR-2
      - In the first window after enable, BIST or a core reset the stored
        estimate is another call's data or the March background, and the
@@ -50,7 +67,7 @@ First review
        finger is valid, erasures, no regeneration and last rank.
      - ``first_window``, ``bist``, ``core_reset``, and the model's fading case
        with and without the refresh
-     - runs written, model check planned
+     - all pass
    * - DR-3
      - ``dec_ready`` low for 300 cycles overflows a 16-word buffer by about 7
        words per partition, and the lost words shift the user's later symbols
@@ -60,7 +77,7 @@ First review
        sequencer leave chip cycles empty, and the chip stream and the
        regeneration requests skip the same cycles.
      - ``backpressure`` (low spells of 300 to 600 cycles)
-     - written
+     - passes
    * - DR-4
      - ``rst_n`` low for 20 cycles at fill word 1,000 makes word 1,001 land at
        chip 0. The next strobe opens passes on a window whose data is 500.5
@@ -71,7 +88,7 @@ First review
        pass runs on a window that such a strobe did not open.
      - ``core_reset`` (mid-fill and mid-pass, a word and a register access in
        the first cycle after release)
-     - written
+     - passes
    * - DR-5
      - The regeneration reloaded the software words a pass after the
        despread. A register write in between moved a finger or enabled a
@@ -80,7 +97,7 @@ First review
      - The partition latches everything the regeneration needs at the
        despread load.
      - ``regen_snapshot``
-     - written
+     - passes
    * - DR-6
      - A partition whose next user is disabled kept driving its last
        regeneration value, and the sequencer subtracted that constant from
@@ -88,7 +105,7 @@ First review
      - medium
      - A partition that regenerates nothing returns zero.
      - ``disabled`` (disabled users and channels in one partition)
-     - written
+     - passes
    * - DR-7
      - ``pass_cycles`` measured from header to header reads about 100,000 for
        pass 23, which waits for the next window. ``window_cycles`` from the
@@ -99,7 +116,7 @@ First review
        ``pass_done``. ``window_cycles`` runs from front-end word 3,071 to the
        decoder's acceptance of the window's last word.
      - ``workload``, judged by the locked goals of 2,048 and 58,982
-     - written
+     - passes (1,796 and 43,325)
    * - DR-8
      - Scaling the supplemental regeneration by ``w/8`` on eight samples every
        chip costs about 960 cells against the ECO limit of about 510
@@ -110,23 +127,27 @@ First review
        reserved in the gains word.
      - Trial synthesis of the ECO patch, then the ECO's own instance count
        and frozen-design checks
-     - planned
+     - trial passes (119 cells against 1,603), ECO open
    * - DR-9
      - A 64-bit read register at the end of a bank pair puts ``A_DOUT[0]``
        about 1,350 um away (234 fF against 64 fF), and the repair buffer
        leaves about 0.1 ns of slack.
      - medium
-     - One 32-bit read register per SRAM along its pin edge, every bit within
-       300 um of its pin, held by a placement region.
+     - One 32-bit read register per SRAM in a 40 um band along its pin edge,
+       each bit moved under its own ``A_DOUT`` pin after global placement.
      - Placed timing of every ``A_DOUT`` path at the slow corner, and the
        floorplan check in CI
-     - planned
+     - the floorplan check holds every bit within 300 um, timing open
 
 The review also recomputed these budgets and found them closed: the bank pairs
 between the drop gaps, the partition area at 54%, the die height with a
 channel of at most 130 um, the channel routing with Metal5 over the SRAM rows,
 the context at estimates of 13 bits, a pass of about 1,990 cycles, the IR-drop
-shares, the crossing bound and the ``dec_`` output slack.
+shares, the crossing bound and the ``dec_`` output slack. The partition then
+came out about three times the estimated cell count, so the floorplan was
+derived again from the synthesized area (the specification, section
+Floorplan). The partition is over the locked ceiling of 34,000 cells, which is
+open.
 
 
 Second review
@@ -155,7 +176,7 @@ as below.
        at the tail), decides its sign, and the regeneration applies it.
      - Random power-control bits in every case, and the model check that the
        residual in the last quarter falls with cancellation
-     - cases written, model check planned
+     - all pass
    * - DR-11
      - The next-symbol indices of a new user were undefined, because the SRAM
        holds garbage at power-up.
@@ -164,7 +185,7 @@ as below.
        disabling. While it is clear the user starts at symbol 0 of the group
        that begins in the window.
      - ``new_user``, and the gate-level runs from random starts
-     - run written, gate-level runs planned
+     - run passes, gate-level runs open
    * - DR-12
      - A path or mask write during the user's own pass left the old estimate
        valid after the store.
@@ -172,7 +193,7 @@ as below.
      - Writes between the user's load and store are recorded, and the store
        leaves the affected flags clear.
      - ``register_hazards``
-     - written
+     - passes
    * - DR-13
      - No pass sent the erasures of a stopped window, so the decoder lost
        count.
@@ -181,7 +202,7 @@ as below.
        interrupted user's index is stored at the stop, and the next pass of
        each user sends the erasures owed before its first symbol.
      - ``strobe_stop``
-     - written
+     - passes
    * - DR-14
      - The late change would put an adder between the context SRAM's output
        and the gain register.
@@ -190,7 +211,7 @@ as below.
        supplemental gain register loads from it a cycle later. The weight bits
        sit in the same word as the gain.
      - Placed timing of that path before and after the ECO trial
-     - planned
+     - open
    * - DR-15
      - A reset of one domain changed crossing data that the other domain was
        still using.
@@ -200,4 +221,4 @@ as below.
        handshake is idle, and the read data only before the acknowledge
        rises.
      - ``reg_reset``, ``core_reset``, and the crossing check of sign-off
-     - runs written, sign-off check planned
+     - runs pass, crossing check open

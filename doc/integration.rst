@@ -32,9 +32,14 @@ The kit's fast Liberty for the standard cells is at -40 C and the one for the
 SRAMs at -55 C. We use the two together as the fast corner, because the kit has
 no pair at one temperature. Hold is signed off at the slow and fast corners.
 
-The Liberty models are extracted from the routed block. Every top input goes
-straight into a register and every output comes from one, so each boundary path
-appears as a single arc to or from a port register.
+The Liberty models are extracted from the routed block. Every top input except
+``dec_ready`` goes straight into a register and every output comes from one, so
+each boundary path appears as a single arc to or from a port register.
+``dec_ready`` drives the enable of the decoder link's output register.
+
+At the present stage the flow stops before routing, and timing is not closed
+at either level. Scan chains are not inserted, and IR drop, DRC and LVS have
+not been run, so these views are not yet available for hand-off.
 
 
 Clocks and resets
@@ -65,26 +70,29 @@ is divided inside the block.
 Pins, supplies and layers
 =========================
 
-==================================================  =====================
-Pins                                                Edge
-==================================================  =====================
-``fe_valid``, ``fe_strobe``, ``fe_data``, ``clk``   north, centre
-``dec_valid``, ``dec_data``, ``dec_tag``,           south, centre
-``dec_ready``
-``reg_``, ``scan_``, ``bist_``, ``reg_clk``,        west
-``rst_n``, ``reg_rst_n``
-==================================================  =====================
+The block is 7,978.6 x 1,607.8 um. Its pins are grouped as below.
 
-The block routes signals up to TopMetal1. Its power grid is on TopMetal1 and
-TopMetal2, and the supply pins ``VDD`` and ``VSS`` are on TopMetal2. The chip
+==================================================  ======================================
+Pins                                                Place
+==================================================  ======================================
+``fe_valid``, ``fe_strobe``, ``fe_data``, ``clk``   north edge, 80 um at the centre
+``dec_valid``, ``dec_data``, ``dec_tag``,           south edge, 80 um at the centre
+``dec_ready``
+``reg_``, ``scan_``, ``bist_``, ``reg_clk``,        west edge, 400 um at the middle
+``rst_n``, ``reg_rst_n``
+==================================================  ======================================
+
+The block routes signals up to TopMetal1. Its power grid has TopMetal1 and
+TopMetal2 straps at a 75.6 um pitch and a core ring on TopMetal2 and TopMetal1
+in the margin, and the supply pins ``VDD`` and ``VSS`` are on TopMetal2. The chip
 grid connects to them from above. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are
 both on ``VDD``, and ``VSS!`` on ``VSS``. Everything runs from one 1.2 V
 supply.
 
-The block keeps its static IR drop within 1.0% (12 mV) at the top level and
+The block's static IR drop is budgeted at 1.0% (12 mV) at the top level and
 2.0% (24 mV) inside a partition, 3% (36 mV) in all from its supply pins. The
-chip's grid adds its own drop up to those pins, which the chip budgets
-separately.
+analysis has not been run yet. The chip's grid adds its own drop up to those
+pins, which the chip budgets separately.
 
 The timing budgets at the pins are 3.4 ns of input delay on ``fe_`` and
 ``bist_start``, 3.8 ns on ``dec_ready``, 3.8 ns of output delay on ``dec_``
@@ -118,11 +126,11 @@ Chain    Clock     Path
 =======  ========  ==============================================================
 
 Every partition chain ends in a lock-up latch, so the chains can be shifted
-with the partitions' own clock latencies. Shift runs at 25 MHz on both clocks
+with the partitions' own clock latencies. The chains are not inserted yet,
+and ``scan_out`` is tied to 0 until they are. Shift runs at 25 MHz on both clocks
 with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` at 1 connects the reset
 pins straight to the flops (the synchronizers are bypassed), and ``scan_en`` at
-1 opens every clock gate. In functional use both must be tied to 0. The chain
-lengths are in the scan insertion report of the build.
+1 opens every clock gate. In functional use both must be tied to 0.
 
 
 BIST
@@ -130,13 +138,16 @@ BIST
 
 A one-cycle pulse on ``bist_start`` (in ``clk``) starts a March C- test of all
 16 SRAMs. ``bist_done`` rises when it ends and stays high until the next
-``bist_start``. ``bist_fail`` is valid while ``bist_done`` is high, and a
-failure also sets ``STATUS.BIST_FAIL``.
+``bist_start``. The test takes about 5,130 cycles (44 us), plus the time a
+partition waits for a context access or burst in progress. ``bist_fail`` is
+valid while ``bist_done`` is high, and a failure also sets
+``STATUS.BIST_FAIL``.
 
 Start the test with ``CTRL.ENABLE`` at 0 and no passes running
-(``PASS_STATE`` busy at 0). A test started during passes stops them and sets
-``STATUS.STOPPED``. During the test front-end words are ignored and register
-accesses to the context memories wait until it ends.
+(``PASS_STATE`` busy at 0). A test started during passes ends them as a core
+reset would, without setting ``STATUS.STOPPED``. During the test front-end
+words are ignored and register accesses to the context memories wait until it
+ends.
 
 The test leaves every SRAM holding the March background and clears every
 valid flag and rank entry. After it, software must:

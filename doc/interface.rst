@@ -11,8 +11,8 @@ Every top input is registered before use and every top output comes from a
 register, with one exception: ``dec_ready`` enables the decoder link's output
 register directly, so that a word is held until it is taken and the link can
 carry a word in every cycle. Its 3.8 ns input budget leaves about 4.4 ns for
-that enable. Every partition port is registered at the pin. Transfers happen at rising
-edges of the port's clock.
+that enable. Every partition port except ``rst_n`` is registered at the pin.
+Transfers happen at rising edges of the port's clock.
 
 
 Top ports
@@ -88,6 +88,7 @@ Registers
 The register port decodes the 16-bit word address in full. Unmapped addresses
 read 0 and ignore writes, and the access is still acknowledged. Writes to
 read-only registers and reserved bits are ignored, and reserved bits read 0.
+A write returns read data 0.
 
 ==============  =====================  ======  ============  ================================================
 Address         Name                   Access  Reset         Content
@@ -110,8 +111,9 @@ Address         Name                   Access  Reset         Content
 =====  =============  ======================================================
 Bit    Name           Set when
 =====  =============  ======================================================
-0      ``STOPPED``    a strobe or a BIST start stopped the passes of a window
-1      ``OVERRUN``    a word after word 3,071 was dropped
+0      ``STOPPED``    a strobe stopped the passes of a window
+1      ``OVERRUN``    a word after word 3,071 was dropped (words before the
+                      first strobe after a reset do not count)
 2      ``SHORT``      a strobe arrived before word 3,071 of the window
 3      ``BIST_FAIL``  a BIST ended with a failure
 =====  =============  ======================================================
@@ -145,8 +147,8 @@ Context window
 
 Partition ``p`` (0 to 3) maps word ``w`` (0 to 255) of its context SRAM at
 ``0x1000 + (p << 10) + (w << 1) + h``, where half ``h`` = 0 is bits 31:0 and
-``h`` = 1 bits 63:32. Addresses 0x1200 to 0x13FF and the same range of the
-other partitions (``w`` of 256 or more) are unmapped. The word layout is in the
+``h`` = 1 bits 63:32. Addresses with bit 9 set (0x1200 to 0x13FF and the same
+range of the other partitions) are unmapped. The word layout is in the
 specification, section Context memory.
 
 * Writes to W0, W1 and W2 of a user and to words 240 to 255 are stored as
@@ -167,8 +169,9 @@ access is done, and for a read ``reg_rdata`` is then valid. The master drops
 other times.
 
 The register side captures the address, write enable and write data into held
-registers when a request starts, and they do not change until the handshake is
-idle again. Its request level crosses into ``clk`` through a two-flop
+registers while the handshake is idle. They freeze one ``reg_clk`` cycle
+before its request level rises and do not change until the handshake is idle
+again. Its request level crosses into ``clk`` through a two-flop
 synchronizer, and the core's acknowledge level crosses back through another.
 Once the register side has seen the acknowledge it raises ``reg_ack`` and drops
 its request level. ``reg_ack`` then stays high until ``reg_req`` falls, whatever
@@ -194,13 +197,15 @@ Partition ports
 ===============
 
 Every partition port is on ``clk`` and registered at the pin, with 4.662 ns
-(55% of the period) outside the partition each way.
+(55% of the period) outside the partition each way. ``rst_n`` is the exception.
+The partition synchronizes it again with its own ``reset_sync``, so it is an
+asynchronous input bounded at 8.0 ns.
 
 ==============  ====  =====  ===============================================================
 Port            Dir   Width  Meaning
 ==============  ====  =====  ===============================================================
 ``clk``         in    1      core clock
-``rst_n``       in    1      the top's synchronized core reset
+``rst_n``       in    1      the top's synchronized core reset, synchronized again inside
 ``bc_valid``    in    1      residual chip on ``bc_data``, counted from 0 after the header
 ``bc_hdr``      in    1      header on ``bc_data``, two consecutive cycles (header 0, header 1)
 ``bc_data``     in    64     chip word or header
@@ -251,18 +256,30 @@ register, in order. After chip 1,535 the top waits for four ``pass_done``
 pulses before it starts the next pass.
 
 ``pass_ready`` rises once per pass, when the lead is done and the erasures owed
-have been pushed, and it falls with ``pass_done``. It is low after reset, so
-the top never sees the previous pass's level. It must rise within 300 cycles of
-``pass_start`` when no erasures are owed. ``pw_valid`` comes before or with
-``pass_done``.
+have been pushed, and it falls with ``pass_done``. It is low after reset. It
+must rise within 300 cycles of ``pass_start`` when no erasures are owed.
+``pw_valid`` comes before or with ``pass_done``. Two timing rules keep the top
+from taking a level left over from the previous pass:
+
+* the partition drops ``pass_ready`` within 4 cycles of ``pass_start``
+  reaching its input register,
+* the top ignores ``pass_ready`` for 8 cycles after ``pass_start`` leaves the
+  broadcast root.
+
+The top holds each partition's ``pass_done`` pulse until the next
+``pass_start``, and the pass ends when all four are held.
 
 A ``pass_stop`` during a pass makes the partition abandon it, send its padded
 words and the ``pw_`` report (power 0, ``pw_est`` 0), store the interrupted
-user and pulse ``pass_done``. A ``pass_stop`` outside a pass clears the flags
-of all users and gives no ``pass_done``.
+user and pulse ``pass_done``. During the context load it first lets the load
+finish. A ``pass_stop`` outside a pass clears ``EV`` and ``PV`` of all users
+and gives no ``pass_done``.
 
 A ``sym_`` word transfers at every edge where ``sym_valid`` and ``sym_ready``
-are both high, and the word does not change until then. ``cfg_`` accesses are
+are both high at the partition's pins, and the word does not change until
+then. The partition sees ``sym_ready`` through its pin register and can
+withdraw a taken word up to two cycles late, so the top holds ``sym_ready``
+low for three cycles after each transfer. ``cfg_`` accesses are
 one at a time, because the top waits for ``cfg_ack`` before it sends the next
 ``cfg_req``.
 
@@ -332,7 +349,8 @@ Register writes and the time registers
 A register write that lands in the cycle a strobe is accepted takes effect
 after the strobe. A ``TIME_LOAD`` write of 1 in that cycle therefore arms the
 following window, and the window just opened uses the register values from
-before the write. When hardware sets a ``STATUS`` bit in the cycle that a write
+before the write, so a ``TIME_LOAD`` write wins over the hardware clear in
+the same cycle. When hardware sets a ``STATUS`` bit in the cycle that a write
 clears it, the bit stays set. A read of ``STATUS``, ``PASS_STATE`` or
 ``PASS_CYCLES_MAX`` in the cycle it changes returns the old or the new value,
 never a mix, and the order is free.
@@ -345,15 +363,16 @@ BIST and function
 
 While the test runs, fill and passes stop, strobes are ignored, and register
 accesses to contexts wait until the end. Other register accesses proceed. A
-``bist_start`` while passes run stops them first, as a strobe would, and sets
-``STATUS.STOPPED``. A context access already sent to a partition completes
-before that partition's test starts. A ``bist_start`` during a test is
-ignored.
+``bist_start`` while passes run ends them as a core reset would. No
+``pass_stop`` is sent and ``STATUS`` is left as it was. A context access or a
+load or store burst already running in a partition completes before that
+partition's test starts. A ``bist_start`` during a test is ignored.
 
 After the test, all valid flags and rank entries are clear and every SRAM holds
-the March background. Words are dropped until the next strobe, which opens row
-0 with ``W`` = 0 and the reset system time unless ``TIME_LOAD`` is armed. The
-registers keep their values.
+the March background (0 in the residual SRAMs). Words are dropped until the
+next strobe, which opens row 0 with ``W`` = 0 and the reset system time unless
+``TIME_LOAD`` is armed. The registers keep their values, ``STATUS``,
+``PASS_STATE`` and ``PASS_CYCLES_MAX`` included.
 
 The decoder link
 ----------------

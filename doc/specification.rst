@@ -51,10 +51,8 @@ Part of a pass                                     Cycles
 =================================================  ==============
 Header and lead (``pass_start`` to all ready)      300 at most
 Chips 0 to 1,535                                   1,536
-Chip path drain (read address to accumulator)      7
-Finger flush, combining, decisions, last words     64 at most
-Context store, ``pw_`` report, ``pass_done``       32 at most
-Spare                                              109
+Drain, combining, store and ``pass_done``          180 at most
+Spare                                              32
 Total                                              2,048
 =================================================  ==============
 
@@ -65,6 +63,11 @@ decoder accepts the last word produced by that window's passes. The workload
 run must show ``pass_cycles`` of at most 2,048 and ``window_cycles`` of at most
 58,982. A slow decoder legitimately stretches both, because the sequencer then
 leaves chip cycles empty.
+
+In the RTL the lead takes 61 to 155 cycles for ``D`` = 5 to 351, and longer
+when erasures are owed. ``pass_done`` came 65 cycles after the last chip in
+the first RTL, and the partition's pipelining added about ten. The workload run gives a ``pass_cycles`` of 1,806 and a
+``window_cycles`` of 43,325.
 
 A pass produces about 480 decoder words (four users, each 24 fundamental and 96
 supplemental words), which is under a quarter of the link's capacity over the
@@ -113,7 +116,11 @@ A window's passes are due only if ``CTRL.ENABLE`` is 1 when the window
 completes. They start once the passes of the previous window have ended, and
 clearing ``CTRL.ENABLE`` later does not stop them. A window that completes
 while ``CTRL.ENABLE`` is 0 is dropped, and it leaves the valid flags and the
-rank as they were.
+rank as they were. Only the newest complete window waits for passes. It is
+dropped if its row reopens before its passes start.
+
+Words that arrive after a core reset and before the first strobe are dropped
+without setting ``OVERRUN``.
 
 The window count ``W`` (3 bits) increments at every strobe, and the first
 window after a core reset has ``W`` = 0. It travels in header 0 of the window's
@@ -129,6 +136,11 @@ and every later window gets the previous window's states advanced by exactly
 1,536 chips, whether that window was full or not. Software can write
 ``TIME_LC_LO``, ``TIME_LC_HI`` and ``TIME_PN`` and then set ``TIME_LOAD``. The
 next window opened then takes the written states, and ``TIME_LOAD`` clears.
+
+``fe_in`` advances the three registers two chips per cycle during the fill, so
+the 1,536 steps to the next window take 768 cycles. A strobe that arrives
+before the previous window's steps are done leaves the new chip-0 state
+pending, and passes on the new window wait for it.
 
 All three registers are Galois LFSRs. One step is one chip.
 
@@ -185,10 +197,12 @@ Header     ``bc_data`` content (other bits 0)
 The chip stream is valid-qualified. With each chip the broadcast also carries a
 regeneration request (``bc_rq``) for a chip a fixed number of chips ahead, and
 every partition answers its requests in order exactly 5 cycles after the
-request sits in its input register. The four answers come back together and
-wait in a small queue in ``pass_seq`` until their chip is read. The sequencer
-can therefore leave any cycle empty and the two streams skip it together. It
-does so while any partition raises ``sym_hold``.
+request sits in its input register. The four answers come back together, are
+summed at once and wait in a 10-entry fifo in ``pass_seq`` (eight 12-bit sums
+per entry) until their chip is read. Requests therefore run at most 10 chips
+ahead. The sequencer can leave any cycle empty, and the chip stream and the
+requests then stop together. It does so while the registered OR of the four
+``sym_hold`` levels is high.
 
 Cancellation
 ------------
@@ -208,10 +222,11 @@ Ranking
 
 ``rank`` orders each partition's 24 users by ``pw_est`` (descending), then
 ``pw_power`` (descending), then local index (ascending), from the reports of
-the last window whose passes ran. The new order is taken at the start of a
-window's pass 0. A user that was not reported in that window has ``pw_est`` = 0
-and power 0. After a core reset and after BIST every entry is invalid, so the
-first window uses index order.
+the window directly before. Reports from older windows do not count. A user
+that was not reported in that window has ``pw_est`` = 0 and power 0, and a
+report with ``pw_est`` = 0 ranks in the same way as no report. After a core
+reset and after BIST every entry is invalid, so the first window uses index
+order. The sort runs before pass 0 of a window and takes up to 624 cycles.
 
 Symbol merge
 ------------
@@ -223,14 +238,18 @@ users on the link is not specified. Words of one tag keep their order. No word
 is dropped under any ``dec_ready`` pattern, because every partition holds the
 sequencer with ``sym_hold`` before its 16-word buffer fills.
 
-The partition raises ``sym_hold`` while its buffer holds more words than its
-high-water mark, or while erasures are owed. The mark must leave room for every
-word that can still arrive once the hold is raised. The hold reaches the
-sequencer within a few cycles, and the chips already in the chip path (up to 7)
-still arrive, about 10 chips in all. In 10 chips at most one supplemental word
-(16 chips) and one fundamental word (64 chips) can complete, and the two padded
-last words of a pass may follow, so a mark of at most 12 of the 16 words is
-enough.
+The partition raises ``sym_hold`` while its buffer holds more than 10 of its
+16 words, or while erasures are owed. The mark must leave room for every word
+that can still arrive once the hold is raised. At most 7 chips reach a
+partition after its ``sym_hold`` rises. In 7 chips at most one supplemental
+word (16 chips) and one fundamental word (64 chips) can complete, and the two
+padded last words of a pass may follow, so 4 words arrive at most against 6
+free.
+
+The merge takes a word when ``sym_valid`` and ``sym_ready`` are both high at
+the partition's pins. The partition sees ``sym_ready`` through its pin register
+and withdraws a taken word late, so the top holds ``sym_ready`` low for three
+cycles after each transfer.
 
 
 Despread
@@ -241,6 +260,13 @@ reference delay ``D`` is 0 to 351 chips (larger values are clamped to 351 at
 the load). Finger ``f`` (0 to 2F - 1, ``F`` = ``FINGERS``) has an enable
 ``en_f`` and an offset ``o_f`` of 0 to 63 half chips, so ``q_f = o_f >> 1`` and
 ``h_f = o_f & 1``. Fingers 0 to F - 1 take antenna 0 and the rest antenna 1.
+
+The design uses ``FINGERS`` = 3, so fingers 0 to 2 take antenna 0 and fingers 3
+to 5 antenna 1. The plan asked for four and accepts three to five, and the
+rule is to take the count whose partition comes nearest the estimate of 17,000
+cells. A first Yosys mapping gave 52,977 cells at three fingers, 65,666 at four
+and 78,456 at five, so three is the nearest. The partition is still about three
+times the estimate (see section Floorplan).
 
 The delay limits keep the user's pilot outside the power-control quarter inside
 one window. The latest pilot chip of the current group (chip 1,151) arrives at
@@ -315,9 +341,9 @@ enabled finger has then passed it. Symbols whose completion chip is beyond
 
 A symbol is erased if no enabled finger is valid at its completion (for partial
 symbols, after chip 1,535). Otherwise, with ``Zsum`` the sum of its
-contributions in this pass and ``P`` its stored partial (0 unless ``PV`` is
-set and the symbol is ``N + i`` for a stored slot ``i``, below 3 for the
-fundamental and below 9 for the supplemental channel),
+contributions in this pass and ``P`` its stored partial (0 unless ``PV`` and
+the channel's ``IV`` are both set and the symbol is ``N + i`` for a stored slot
+``i``, below 3 for the fundamental and below 9 for the supplemental channel),
 
 * ``SH`` = 13 for the fundamental and 11 for the supplemental channel,
 * ``soft = clamp(P + (Zsum >>> SH), -127, 127)``, and 0 for an erased symbol,
@@ -357,11 +383,11 @@ noise, and both data channels at the pilot's amplitude. The received sample is
 sum, so after 256 pilot chips ``PA_I`` = 4,096 and ``H_I = 4096 >>> 4`` = 256.
 
 A supplemental symbol with ``bS`` = +1 gives ``YS_I = 4 * 16`` = 64 and
-``zS = 256 * 64`` = 16,384. With four such fingers ``Zsum`` = 65,536 and the
-soft value is ``65536 >>> 11`` = 32. The fundamental gives the same 32,
-because ``YF_Q = 16 * 16`` = 256 and ``4 * 256 * 256 >>> 13`` = 32. The
-verification cases use this scale, where an equal-gain user with four fingers
-gives soft values near 32.
+``zS = 256 * 64`` = 16,384. With three such fingers ``Zsum`` = 49,152 and the
+soft value is ``49152 >>> 11`` = 24. The fundamental gives the same 24,
+because ``YF_Q = 16 * 16`` = 256 and ``3 * 256 * 256 >>> 13`` = 24. The
+verification cases use this scale, where an equal-gain user with the three
+fingers of one antenna gives soft values near 24.
 
 
 Symbol order and indices
@@ -389,7 +415,9 @@ in its first window.
 The erasures owed before the first completed symbol of a pass are known at the
 load from ``D``, ``qmax`` and ``W``, and they are pushed before ``pass_ready``
 rises, so symbols never wait behind them. The lead can then exceed 300 cycles,
-which is expected.
+which is expected. Owed erasures go out one per cycle, those of the
+fundamental channel first. The next index advances with each erasure, so a
+stop in the middle of them keeps the count exact.
 
 Symbols are packed four to a word, the oldest in bits 7:0. At the end of the
 pass the last, incomplete word of a channel is padded with -128 (``8'h80``)
@@ -476,7 +504,7 @@ For every finger that is enabled and valid at the end of its despread pass,
 * ``pc(k)`` is ``sign_A`` for ``pcg`` = -1 and ``kk`` >= 1,152, ``sign_B`` for
   ``pcg`` = 0 and ``kk`` >= 1,152, and +1 otherwise,
 * ``bF(k)`` and ``bS(k)`` are the decisions of the symbols that contain chip
-  ``k`` (0 for a disabled channel),
+  ``k``, and 0 for a disabled channel or a symbol with no decision,
 * ``u(k) = pc(k)*E + bS(k)*wS(k)*S + j*bF(k)*wF(k)*F``, where
   ``j*(x, y) = (-y, x)``,
 * ``v = u*c``, that is ``v_I = u_I*cI - u_Q*cQ`` and ``v_Q = u_I*cQ + u_Q*cI``,
@@ -487,6 +515,11 @@ Half 1 of window chip ``c`` uses ``k = c - D - q_f``. Half 0 uses the same
 half-chip offset spreads each chip over half 1 of one chip word and half 0 of
 the next. Each output sample (antenna, half, I or Q) is the sum of the
 contributions of that antenna's fingers, clamped to -512 to 511.
+
+Decisions are kept in one ring per channel (128 fundamental and 512
+supplemental entries), which the despread user fills and the regenerated user
+reads. Erased symbols form a leading run and are kept as a count, not as
+entries.
 
 The gains use 128 for the pilot's amplitude. In the worked example of the
 despread, ``E_I`` = 256 and ``GS = GF`` = 128 give ``S = F`` = 256 and a
@@ -541,24 +574,37 @@ The flags clear as follows.
    * - Stopped or short window, users not reached
      - ``EV``, ``PV``
 
-A step of one chip or less keeps the estimate. A write of the kinds above that
-arrives between the user's despread load and its store is recorded, and the
-store then leaves the affected flags clear instead of setting them from the
-pass.
+A step of one chip or less keeps the estimate. A move on W1 or W2 is judged
+with ``D`` clamped to 351, and clearing an enable means a change from 1 to 0.
+Each half write is judged against the word it replaces. The flags are sampled
+when the load burst reads W0. A write of the kinds above that is served after
+that is recorded, and the store then leaves the affected flags clear instead
+of setting them from the pass.
+
+The pass of a disabled user writes only the pilot power of W9 (as 0). Every
+other word and flag of the user is left as it was.
 
 
 Stopped and short windows
 =========================
 
 A strobe that opens the window under passes stops them at once, because the
-fill has priority. The top sends ``pass_stop``. Each partition abandons its
+fill has priority. The top sends ``pass_stop`` whenever the row under passes
+reopens. During an active pass it then waits for all four ``pass_done``
+pulses, and it drops the chips still in cycles 0 to 3 of the chip path and
+every write-back to the reopened row. Each partition abandons its
 pass, pads and sends its incomplete words, stores the interrupted user's
 next-symbol indices with ``EV`` and ``PV`` clear, reports ``pw_power`` = 0
 with ``pw_est`` = 0, and raises ``pass_done``. Symbols already sent stay sent.
 Every user of the partition not despread since the window's pass 0 gets ``EV``
 and ``PV`` cleared and an invalid rank entry, and the top sends no pass for
 them. ``STATUS.STOPPED`` is set. The erasures of the lost symbols go out at
-those users' next pass through the delta rule.
+those users' next pass through the delta rule. A stop that arrives during the
+context load lets the load finish and then stores the loaded indices with
+``EV`` and ``PV`` clear. A stop also turns off the regeneration snapshot.
+
+The windows-completed count of ``PASS_STATE`` rises when a window's passes
+end, whether all 24 ran or they were stopped.
 
 From the cycle the strobe is accepted, write-backs to the stopped window are
 dropped, so the new fill is never overwritten.
@@ -599,9 +645,10 @@ and the clock skew about 0.6 ns (an estimate), which leaves about 0.7 ns for
 the wire and the load on ``A_DOUT``. ``A_DOUT`` also allows only 64 fF. At
 about 0.17 fF/um, 300 um of wire is about 52 fF, so every bit of a read
 register must sit within 300 um of its ``A_DOUT`` pin. Each SRAM gets its own
-32-bit read register along its pin edge (``rd_even_q`` and ``rd_odd_q`` in
-``rb_bank``), held there by a placement region.
-Only a register may follow an SRAM output.
+32-bit read register (``rd_even_q`` and ``rd_odd_q`` in ``rb_bank``) in a 40 um
+band along its pin edge. After global placement each bit is moved under its
+own ``A_DOUT`` pin, and the floorplan check requires every bit within 300 um
+(Manhattan) of that pin. Only a register may follow an SRAM output.
 
 The context SRAM (RM_IHPSG13_1P_256x64_c2_bm_bist) has 5.2 ns at the slow
 corner. Its read data goes into a 64-bit read register (``rd_q`` in ``ctx``)
@@ -609,7 +656,8 @@ first, and every consumer loads from that register a cycle later.
 
 Partition ports are registered at the pins on both sides. Each gets 55% of the
 period outside the partition, so the partition's SDC sets an input and output
-delay of 4.662 ns. The top's port budgets are in the interface specification.
+delay of 4.662 ns. ``rst_n`` is the exception (see section Clocks and resets).
+The top's port budgets are in the interface specification.
 
 Context memory
 ==============
@@ -668,7 +716,10 @@ address and data are held (see the interface specification).
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
 released synchronously after two edges of their own clock by ``reset_sync``.
-The partitions take the top's synchronized core reset. Every core flop is
+Each partition takes the top's synchronized core reset and synchronizes it
+again with its own ``reset_sync`` (bypassed by ``scan_mode``). Its ``rst_n`` is
+therefore an asynchronous input, bounded at 8.0 ns with ``set_max_delay
+-ignore_clock_latency`` and with hold as a false path. Every core flop is
 reset except the crossing's held data and a few pure datapath pipeline
 registers. A core reset leaves the SRAM contents as they are, but it clears
 every valid flag and every rank entry, so nothing stale is used.
@@ -683,8 +734,10 @@ Clock gating
 Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with
 ``test_enable`` on ``scan_en``. The explicit gates are one per finger (idle
 between passes), one for ``regen``, one for ``rank``, one for the decision
-buffers and one for the ``sym_fifo`` storage. Synthesis infers the rest from
-register enables. The partitions are idle between windows, so most of their
+buffers and one for the ``sym_fifo`` storage. Synthesis infers an
+sg13g2_slgcp_1 for every enable that drives at least four flops, with its
+``SCE`` tied low, and a floorplan step then connects every ``SCE`` to
+``scan_en``. The partitions are idle between windows, so most of their
 clock stops then.
 
 
@@ -694,11 +747,17 @@ BIST
 A ``bist_start`` pulse starts a March C- test of all 16 SRAMs. ``bist_ctrl``
 tests the twelve residual SRAMs through their BIST ports and starts each
 partition's own ``bist``, which tests its context SRAM. While the test runs,
-passes and fill stop and register accesses to contexts wait. The fill then acts
-as after a core reset. Words and strobes are ignored during the test, and after
+passes and fill stop and register accesses to contexts wait. The fill, the
+system time, the passes and the rank are reset as after a core reset, and no
+``pass_stop`` is sent. Words and strobes are ignored during the test, and after
 it words are dropped until the next strobe, which opens row 0 with ``W`` = 0
-and the reset system time unless ``TIME_LOAD`` is armed. The registers keep
-their values, ``PASS_STATE`` and ``PASS_CYCLES_MAX`` included.
+and ``LC`` = ``PNI`` = ``PNQ`` = 1 unless ``TIME_LOAD`` is armed. The registers
+keep their values, ``STATUS``, ``PASS_STATE`` and ``PASS_CYCLES_MAX`` included.
+
+March C- writes through port B and reads through port A of the residual SRAMs
+and leaves a background of 0. The test takes about 5,130 cycles, plus the wait
+of each partition for a context access or burst in progress, because a
+partition's ``bist`` starts only after it.
 
 At the end ``bist_done`` rises and stays high until the next ``bist_start``,
 and ``bist_fail`` shows whether any SRAM failed. ``STATUS.BIST_FAIL`` records a
@@ -706,7 +765,7 @@ failure. All valid flags and rank entries are cleared. The SRAMs hold the March
 background, so software must rewrite the software words W0 to W2 of every user
 before it enables passes again.
 
-A ``bist_start`` that arrives while passes run first stops them as a strobe
+A ``bist_start`` that arrives while passes run ends them as a core reset
 would, and a ``bist_start`` during a running test is ignored.
 
 
@@ -723,101 +782,138 @@ the reset synchronizers and ``scan_en`` enables every clock gate. In the
 ``shift`` mode both clocks run at 25 MHz with ``scan_en`` and ``scan_mode``
 held at 1.
 
+The chains are not inserted yet, and ``scan_out`` is tied to 0 until they are.
+
 
 Floorplan
 =========
 
-The block is a 5:1 east-west strip. The chip sets its height between the front
-end to the north and the decoder to the south. From north to south it holds:
+The block is an east-west strip of 7,978.6 x 1,607.8 um (4.96:1). The chip
+sets its height between the front end to the north and the decoder to the
+south. From north to south it holds:
 
 #. window row 0, six residual SRAMs in R0 with their pins facing south,
-#. the channel, 110 to 130 um high, with ``pass_seq`` at the centre and
-   ``rank`` beside it, the ``rb_bank`` logic beside each pair, ``fe_in`` below
-   the north pins, and ``reg_if``, ``csr`` and ``bist_ctrl`` at the west end,
+#. the channel, 120 um high, with ``pass_seq`` at the centre and ``rank``
+   beside it, the ``rb_bank`` logic beside each pair, ``fe_in`` below the north
+   pins, and ``reg_if``, ``csr`` and ``bist_ctrl`` at the west end,
 #. window row 1, six SRAMs in MX with their pins facing north,
-#. the four partitions in R0 side by side, with channels of at most 50 um,
-#. a merge band about 40 um high with ``sym_merge`` at the centre and the
-   ``dec_`` pins below it.
+#. the four partitions in R0 side by side, 40 um apart,
+#. a merge band 40 um high with ``sym_merge`` at the centre and the ``dec_``
+   pins below it.
 
 Banks 0, 1 and 2 lie from west to east in both rows, so a pass reads the same
-column in either window. Each row leaves a drop gap above each partition's
-north pin group, which sits at the centre of the partition's north edge. The
-trunk repeaters and the regeneration pre-sums sit in the gaps.
+column in either window. Each bank pair is centred between the centres of two
+neighbouring partitions, so the rows leave a drop gap above partitions 1 and 2
+and a free end above partitions 0 and 3. Each partition's north pin group sits
+below its gap or row end. The trunk repeaters of each partition, which also
+register its regeneration return, are held there by a placement region.
 
-Sizes
------
+Inside a partition the context SRAM lies centred along the south edge in MX
+with its pins facing the logic to the north, with ``regen`` and ``ctx`` beside
+it and the fingers between it and the pin registers.
 
-The partition is planned at 17,000 cells with ``FINGERS`` = 4, the top at
-13,000 cells of its own, and 81,000 placed cells in all with the 16 SRAMs.
-Utilization counts the cells and the SRAM against the core area, as the
-placer does. The partition keeps the strip's row height of 630 um, and its
-width follows from the cell estimate at 54% utilization.
+Partition size
+--------------
 
-====================================================  ====================
-Partition item                                        Value
-====================================================  ====================
-Cells (estimate)                                      17,000
-Average cell area, scan flops included (estimate)     24 um^2
-Cell area                                             408,000 um^2
-Context SRAM, 784.48 x 118.78 um                      93,200 um^2
-Core area at 54%                                      928,000 um^2
-Core height, 162 rows of 3.78 um                      612.36 um
-Core width                                            1,516 um
-Outline with a 7.56 um core margin                    1,531 x 630 um
-====================================================  ====================
+The plan sized the partition from an estimate of 17,000 cells at
+``FINGERS`` = 4 and 24 um^2 per cell, scan flops included. It kept the strip's
+row height of 630 um and took the width from the area at 54% utilization.
+Utilization counts the cells and the SRAM against the core area, as the placer
+does.
 
-We plan with an outline of 1,540 x 630 um. The flow keeps the height and sets
-the width from the synthesized area, so the first synthesis replaces this
-estimate.
+Synthesis then gave about 60,400 cells at ``FINGERS`` = 3, three and a half
+times the estimate, at an average of about 15 um^2. The cell area is about
+twice the plan's. At the planned width of 1,540 um the partition would be
+about 1,230 um high and the top 6,299 x 1,853 um, only 3.4:1. We therefore fix
+the width instead (``PARTITION_WIDTH`` = 1,960 um), which keeps the top at 5:1,
+and the flow sets the height from the synthesized area at 54%. The margin
+between core and outline stays at 7.56 um, two rows.
+
+==========================================  ======================  ======================
+Partition item                              Plan                    As built
+==========================================  ======================  ======================
+``FINGERS``                                 4                       3
+Cells                                       17,000 (estimate)       about 60,400
+Average cell area                           24 um^2 (estimate)      about 15 um^2
+Cell area                                   408,000 um^2            about 904,000 um^2
+Context SRAM, 784.48 x 118.78 um            93,200 um^2             93,200 um^2
+Cells and SRAM                              501,200 um^2            about 997,000 um^2
+Core area at 54%                            928,000 um^2            about 1,846,000 um^2
+Fixed side of the core                      height 612.36 um        width 1,944.48 um
+                                            (162 rows of 3.78 um)   (4,051 sites of 0.48 um)
+Derived side of the core                    width 1,516 um          height 952.56 um
+                                                                    (252 rows)
+Outline                                     1,540 x 630 um          1,959.6 x 967.7 um
+==========================================  ======================  ======================
+
+The height follows the area until the outline is frozen, so each synthesis can
+move it by a few rows. The cell count is over the locked ceiling of 34,000 and
+is an open issue.
+
+Die size
+--------
 
 The die follows from the partitions and the SRAM rows. The 2P SRAM is 685.49
-x 219.77 um, so a bank pair is 1,371 um wide.
+x 219.77 um, so a bank pair is 1,371.0 um wide. The core width and height are
+rounded up to whole sites and rows, and the core margin is 10.08 um on every
+side.
 
-====================================================  =========================================
-Die item                                              Value
-====================================================  =========================================
-Width                                                 4 x 1,540 + 3 x 50 + 2 x 20 = 6,350 um
-Partition pitch                                       1,590 um
-Drop gap between pair edges                           1,590 - 1,371 = 219 um (about 200 um
-                                                      placeable inside the SRAM halos)
-Height                                                1,270 um
-Two SRAM rows                                         440 um
-Channel                                               130 um at most
-Partitions                                            630 um
-Merge band                                            40 um
-Edge and row spacing                                  30 um
-====================================================  =========================================
+=====================================  ==================================  ======================================
+Die item                               Plan                                As built
+=====================================  ==================================  ======================================
+Width                                  4 x 1,540 + 3 x 50 + 2 x 20         4 x 1,959.6 + 3 x 40 + 2 x 10.08
+                                       = 6,350 um                          = 7,978.6 um
+Partition pitch                        1,590 um                            1,999.6 um
+Drop gap between pair edges            1,590 - 1,371 = 219 um              1,999.6 - 1,371.0 = 628.6 um
+Free row end                           about 680 um                        about 1,294 um
+Merge band                             40 um                               40 um
+Partitions                             630 um                              967.7 um
+Row 1 to partitions                    (in the 30 um below)                20 um
+Two SRAM rows                          440 um                              439.5 um
+Channel                                130 um at most                      120 um
+Edge and row spacing                   30 um                               2 x 10.08 um, core rounded to 420 rows
+Height                                 1,270 um                            1,607.8 um
+Aspect ratio                           5.0:1                               4.96:1
+=====================================  ==================================  ======================================
 
-The gap pitch matches the partition pitch, so every drop gap lies directly
-above its partition's pin group. Each row leaves about 680 um free at either
-end, and the west end holds the register port and BIST logic. These figures are the first estimate,
-and the first synthesis replaces the cell counts.
+The wider partition makes the drop gaps about 629 um instead of the planned
+160 to 200 um, which is more room than the repeaters need. The top's
+floorplan stops with an error if a gap falls below 160 um.
 
 Pins and routing
 ----------------
 
-``fe_`` and ``clk`` pins are at the north edge centre and ``dec_`` pins at the
-south edge centre. Everything else, the register port, scan, BIST,
-``reg_clk`` and both resets, is on the west edge. Inside a partition the
-``bc_``, ``rg_``, ``pass_``, ``cfg_``, ``pw_`` and ``bist_`` pins and the clock,
-reset, ``scan_en`` and ``scan_mode`` pins are at the north edge centre, the
-``sym_`` pins at the south edge, ``scan_in`` on the west and ``scan_out`` on the
-east edge. The context SRAM lies along the partition's south edge in MX with its
-pins facing the logic, with ``regen`` and ``ctx`` beside it and the fingers
-between it and the pin registers.
+=================================================================  =============================================
+Top pins                                                           Place
+=================================================================  =============================================
+``fe_``, ``clk``                                                   north edge, 80 um at the centre
+``dec_``                                                           south edge, 80 um at the centre
+``reg_``, ``reg_clk``, resets, ``bist_``, ``scan_``                west edge, 400 um at the middle
+=================================================================  =============================================
+
+=================================================================  =============================================
+Partition pins                                                     Place
+=================================================================  =============================================
+``bc_``, ``rg_``, ``pass_``, ``cfg_``, ``pw_``, ``bist_``,         north edge, 160 um at the centre, Metal2
+``clk``, ``rst_n``, ``scan_en``, ``scan_mode``                     and Metal4
+``sym_``                                                           south edge, east of the context SRAM
+``scan_in``                                                        west edge
+``scan_out``                                                       east edge
+=================================================================  =============================================
 
 The trunk runs from the residual registers of ``pass_seq`` at the channel's
-centre (x about 3,175 um) to the drop gap of each partition. The farthest gaps
-are about 2.4 mm away, and that route has the whole of cycle 4 to 5 to itself.
-With repeaters we expect about 1.5 ns for it at the slow corner (an estimate
-until placed timing). From the repeater register the bus crosses window row 1
-(220 um) to the partition pins in cycle 5 to 6, and the regeneration returns
-take the same two steps back.
+centre (x about 3,989 um) to the drop point above each partition. The farthest,
+above partitions 0 and 3, are about 3.0 mm away, against 2.4 mm in the plan,
+and that route has the whole of cycle 4 to 5 to itself. The plan expected
+about 1.5 ns for 2.4 mm with repeaters at the slow corner, and the longer
+route has not yet been timed after placement. From the repeater register the
+bus crosses window row 1 (220 um) to the partition pins in cycle 5 to 6, and
+the regeneration returns take the same two steps back.
 
 At the channel's centre the long buses are the 64-bit broadcast, four 80-bit
 regeneration returns, the read data of the six bank pairs (64 bits each), the
 64-bit write-back and the 32-bit fill data, about 860 bits. The channel has
-about 310 tracks each on Metal3 and Metal5 (0.42 um pitch over 130 um), and
+about 285 tracks each on Metal3 and Metal5 (0.42 um pitch over 120 um), and
 with local routing and the grid only about half are free for buses. The buses
 therefore also run east and west on Metal5 over the two SRAM rows (about 1,000
 tracks), which block Metal1 to Metal4, and cross a row on TopMetal1 where they
@@ -830,13 +926,20 @@ view.
 Power grid
 ----------
 
-Partitions route Metal1 to Metal5, with their grid on Metal5 and TopMetal1 and
-their supply pins on TopMetal1. The top routes up to TopMetal1, with its grid on
-TopMetal1 and TopMetal2. SRAMs at both levels get Metal5 straps across their
-Metal4 supply pins.
+A partition routes Metal1 to Metal5. Its grid has Metal1 rails and TopMetal1
+straps at a 75.6 um pitch, with the supply pins on TopMetal1. The context SRAM
+gets Metal5 straps at a 10.08 um pitch over its Metal4 supply pins. The
+partition's core grid has no Metal5 straps, because they gave PDN-0179.
+
+The top routes up to TopMetal1. Its grid has TopMetal1 and TopMetal2 straps at
+a 75.6 um pitch, with the supply pins on TopMetal2, Metal5 straps over the
+residual SRAMs, and a macro grid that joins each partition from TopMetal2. A
+core ring on TopMetal2 and TopMetal1 joins every stripe. It is needed because
+the TopMetal1 straps stop at the partitions' keep-out, and without the ring
+``VSS`` north of the partitions was left floating.
 
 The static IR drop of the two levels adds, so the 3% limit (36 mV of 1.2 V) is
-shared out.
+shared out as below. The IR-drop analysis has not been run yet.
 
 =========  ======  =========
 Level      Share   Limit
@@ -853,7 +956,7 @@ The late change
 After closure the supplemental term of the regeneration is scaled by a per-user
 weight ``w/8``, with ``w`` = 0 to 8 in W1[51:48]. Scaling eight samples every
 chip would cost about 960 cells, about twice the 3% of partition instances that
-an ECO may change (about 510). We apply the weight where the supplemental gain
+an ECO may change at the planned size (about 510). We apply the weight where the supplemental gain
 enters instead. The supplemental gain register (``supp_gain_q``) beside the
 context SRAM loads ``GS`` from the context read register once per pass, and the
 change puts a shift-and-add on that register's input, so it loads
