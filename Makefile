@@ -24,6 +24,7 @@ export PARTITION_VIEWS = $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 VIEW_STAGE ?= 3_place
 
 .PHONY: all partition top early check-floorplan check-floorplan-partition check-faults clean \
+  eco-trial cases pictures \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-route sic_demod-final
@@ -109,6 +110,24 @@ check-floorplan-partition:
 check-faults:
 	! CHECK_DB=$(PARTITION_RESULTS)/3_place.odb CHECK_SETTINGS=tests/cases/floorplan_fault/config.mk $(CHECK_FLOORPLAN)
 	! scripts/check_flow_logs tests/cases/flow_log_fault
+
+# Trial synthesis of the late change against the frozen partition
+eco-trial:
+	scripts/eco_trial.sh $(BUILD)/eco_trial
+
+# Cases of the testbench, from the model
+cases:
+	OMP_NUM_THREADS=1 python3 model/gen_cases.py
+
+# Small layout pictures of the placed levels for the README
+pictures: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(BUILD)/pictures
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/sic_demod.txt \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/sic_demod.log 2>&1
+	python3 scripts/layout_picture.py $(BUILD)/pictures/sic_demod.txt runs/layout_top.png 1000
+	PICTURE_ODB=$(PARTITION_RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/user_demod.txt \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/user_demod.log 2>&1
+	python3 scripts/layout_picture.py $(BUILD)/pictures/user_demod.txt runs/layout_partition.png 600
 
 clean:
 	rm -rf $(ORFS_WORK) $(BUILD)/views
