@@ -1,7 +1,8 @@
 // Memory test of the residual buffer and collection of the partitions' tests.
 // March C- runs on all twelve SRAMs in parallel, writing through port B and
-// reading through port A, and every read is checked one cycle after it lands
-// in the bank read registers. The partitions start their own tests at the same
+// reading through port A. Every bank registers the test controls on their way
+// in and its compare result on the way back, so a read is checked four cycles
+// after its operation register. The partitions start their own tests at the same
 // time, and the result is reported once all five tests are done.
 module bist_ctrl (
   input  logic        clk,
@@ -14,6 +15,7 @@ module bist_ctrl (
 
   // core control
   output logic        busy,
+  output logic        busy_next,
   output logic        fail_event,
 
   // residual SRAMs
@@ -46,7 +48,7 @@ module bist_ctrl (
   logic [8:0]  addr_q;
   logic        write_phase_q;
   logic [2:0]  drain_q;
-  logic        check_q [2];
+  logic        check_q [4];
   logic        expect_q [2];
   logic        error_q;
   logic        expect_op_q;
@@ -184,22 +186,26 @@ module bist_ctrl (
     end
   end
 
-  // Read check: the macro reads at the next edge and the bank register loads one later
+  // Read check: bank control register, macro read, bank read register, bank compare register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_q[0] <= 1'b0;
       check_q[1] <= 1'b0;
+      check_q[2] <= 1'b0;
+      check_q[3] <= 1'b0;
       expect_q[0] <= 1'b0;
       expect_q[1] <= 1'b0;
       error_q <= 1'b0;
     end else begin
       check_q[0] <= mem_read;
       check_q[1] <= check_q[0];
+      check_q[2] <= check_q[1];
+      check_q[3] <= check_q[2];
       expect_q[0] <= expect_op_q;
       expect_q[1] <= expect_q[0];
       if (start_q && (state_q == TEST_IDLE)) begin
         error_q <= 1'b0;
-      end else if (check_q[1] && (|mem_error)) begin
+      end else if (check_q[3] && (|mem_error)) begin
         error_q <= 1'b1;
       end
     end
@@ -208,6 +214,19 @@ module bist_ctrl (
   assign mem_expect = expect_q[1];
 
   assign busy       = (state_q != TEST_IDLE);
+
+  // Next busy level, for copies of busy registered near their loads
+  always_comb begin
+    case (state_q)
+      TEST_IDLE:       busy_next = start_q;
+      TEST_ENTER:      busy_next = 1'b1;
+      TEST_RUN:        busy_next = 1'b1;
+      TEST_DRAIN:      busy_next = 1'b1;
+      TEST_LEAVE:      busy_next = 1'b1;
+      TEST_WAIT_PARTS: busy_next = !(&part_done_q);
+      default:         busy_next = 1'b0;
+    endcase
+  end
   assign fail_event = (state_q == TEST_WAIT_PARTS) && (&part_done_q) && (error_q || (|part_fail_q));
 
 endmodule

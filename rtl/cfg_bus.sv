@@ -23,28 +23,33 @@ module cfg_bus (
   } bus_state_t;
 
   bus_state_t state_q;
+  logic [3:0]  target_q;
 
   // Accesses wait while the memories are under test
+  // The target is held one-hot from the start, because the read data of a far
+  // partition has no time left for a decode of the address.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= BUS_IDLE;
+      target_q <= '0;
       cfg_req <= '0;
     end else begin
       cfg_req <= '0;
       case (state_q)
         BUS_IDLE: begin
           if (start) begin
+            target_q <= 4'(1) << target;
             state_q <= BUS_PENDING;
           end
         end
         BUS_PENDING: begin
           if (!bist_busy) begin
-            cfg_req[target] <= 1'b1;
+            cfg_req <= target_q;
             state_q <= BUS_WAIT;
           end
         end
         BUS_WAIT: begin
-          if (cfg_ack[target]) begin
+          if (|(cfg_ack & target_q)) begin
             state_q <= BUS_IDLE;
           end
         end
@@ -53,7 +58,8 @@ module cfg_bus (
     end
   end
 
-  assign done  = (state_q == BUS_WAIT) && cfg_ack[target];
-  assign rdata = cfg_rdata[target];
+  assign done  = (state_q == BUS_WAIT) && (|(cfg_ack & target_q));
+  assign rdata = (cfg_rdata[0] & {32{target_q[0]}}) | (cfg_rdata[1] & {32{target_q[1]}})
+                 | (cfg_rdata[2] & {32{target_q[2]}}) | (cfg_rdata[3] & {32{target_q[3]}});
 
 endmodule

@@ -6,7 +6,7 @@
 module fe_in (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        bist_busy,
+  input  logic        bist_busy_next,
 
   // front-end pins
   input  logic        fe_valid,
@@ -42,7 +42,7 @@ module fe_in (
   output logic [14:0] hdr_pni,
   output logic [14:0] hdr_pnq,
   output logic [2:0]  hdr_w,
-  output logic        hdr_ready
+  output logic [1:0]  hdr_ready
 );
 
   localparam logic [41:0] LC_TAPS  = 42'h0A8E6F04EF;
@@ -59,6 +59,7 @@ module fe_in (
     pn_step = {state[13:0], 1'b0} ^ (state[14] ? taps : 15'd0);
   endfunction
 
+  logic        bist_busy_q;
   logic        valid_q;
   logic        strobe_q;
   logic [31:0] data_q;
@@ -80,19 +81,24 @@ module fe_in (
   logic [2:0]  chip0_w_q   [2];
   logic [1:0]  chip0_ready_q;
 
+  logic        strobe_event_q;
   logic        strobe_event;
   logic        word_accept;
   logic [11:0] word_index;
   logic        stepping;
   logic        capture_now;
 
-  // Pin registers
+  // Pin registers and the local copy of the test busy level
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bist_busy_q <= 1'b0;
+      strobe_event_q <= 1'b0;
       valid_q <= 1'b0;
       strobe_q <= 1'b0;
       data_q <= '0;
     end else begin
+      bist_busy_q <= bist_busy_next;
+      strobe_event_q <= fe_valid && fe_strobe && !bist_busy_next;
       valid_q <= fe_valid;
       strobe_q <= fe_strobe;
       data_q <= fe_data;
@@ -100,22 +106,37 @@ module fe_in (
   end
 
   // Fill addressing
-  assign strobe_event = valid_q && strobe_q && !bist_busy;
-  assign word_accept  = strobe_event || (valid_q && !strobe_q && open_q && (count_q < WORDS) && !bist_busy);
+  // strobe_event_q equals valid_q && strobe_q && !bist_busy_q, but leaves a flop
+  assign strobe_event = strobe_event_q;
+  assign word_accept  = strobe_event || (valid_q && !strobe_q && open_q && (count_q < WORDS) && !bist_busy_q);
   assign word_index   = strobe_event ? 12'd0 : count_q;
 
-  assign fill_valid = word_accept;
-  assign fill_row   = strobe_event ? !row_q : row_q;
-  assign fill_bank  = word_index[11:10];
-  assign fill_half  = word_index[0];
-  assign fill_addr  = word_index[9:1];
-  assign fill_data  = data_q;
+  // Fill registers
+  // The write lands one cycle after the word is accepted, so that the banks at
+  // the far end of the strip see a register and not the accept decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_row <= 1'b0;
+      fill_bank <= '0;
+      fill_half <= 1'b0;
+      fill_addr <= '0;
+      fill_data <= '0;
+    end else begin
+      fill_valid <= word_accept;
+      fill_row <= strobe_event ? !row_q : row_q;
+      fill_bank <= word_index[11:10];
+      fill_half <= word_index[0];
+      fill_addr <= word_index[9:1];
+      fill_data <= data_q;
+    end
+  end
 
   assign fill_row_current = row_q;
   assign open_event       = strobe_event;
   assign open_row         = !row_q;
   assign complete_event   = word_accept && !strobe_event && (count_q == WORDS - 12'd1);
-  assign overrun          = valid_q && !strobe_q && open_q && (count_q == WORDS) && !bist_busy;
+  assign overrun          = valid_q && !strobe_q && open_q && (count_q == WORDS) && !bist_busy_q;
   assign short_window     = strobe_event && open_q && (count_q < WORDS);
 
   // The first strobe after reset opens row 0 with W = 0
@@ -125,7 +146,7 @@ module fe_in (
       count_q <= '0;
       row_q <= 1'b1;
       w_q <= 3'd7;
-    end else if (bist_busy) begin
+    end else if (bist_busy_q) begin
       open_q <= 1'b0;
       count_q <= '0;
       row_q <= 1'b1;
@@ -152,7 +173,7 @@ module fe_in (
       remaining_q <= '0;
       pending_q <= 1'b0;
       pending_row_q <= 1'b0;
-    end else if (bist_busy) begin
+    end else if (bist_busy_q) begin
       lc_q <= 42'd1;
       pni_q <= 15'd1;
       pnq_q <= 15'd1;
@@ -198,7 +219,7 @@ module fe_in (
         chip0_w_q[row] <= '0;
       end
       chip0_ready_q <= '0;
-    end else if (bist_busy) begin
+    end else if (bist_busy_q) begin
       chip0_ready_q <= '0;
     end else if (strobe_event) begin
       chip0_w_q[!row_q] <= w_q + 3'd1;
@@ -224,6 +245,6 @@ module fe_in (
   assign hdr_pni   = chip0_pni_q[hdr_row];
   assign hdr_pnq   = chip0_pnq_q[hdr_row];
   assign hdr_w     = chip0_w_q[hdr_row];
-  assign hdr_ready = chip0_ready_q[hdr_row];
+  assign hdr_ready = chip0_ready_q;
 
 endmodule

@@ -4,11 +4,11 @@
 // partitions, and streams chips 0..1535 through read, bank select with the
 // regeneration sum, and subtract-and-saturate into the broadcast root and the
 // write-back. Regeneration requests run ahead of the chips, and their answers
-// are summed on arrival into a small fifo that the chip stream consumes.
+// are summed in two steps into a small fifo that the chip stream consumes.
 module pass_seq (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        bist_busy,
+  input  logic        bist_busy_next,
   input  logic        enable,
 
   // fill side
@@ -21,7 +21,7 @@ module pass_seq (
   input  logic [14:0] hdr_pni,
   input  logic [14:0] hdr_pnq,
   input  logic [2:0]  hdr_w,
-  input  logic        hdr_ready,
+  input  logic [1:0]  hdr_ready,
 
   // rank
   output logic        rank_start,
@@ -69,7 +69,7 @@ module pass_seq (
 );
 
   localparam logic [10:0] CHIPS = 11'd1536;
-  localparam int          DEPTH = 10;
+  localparam int          DEPTH = 12;
   localparam logic [3:0]  GUARD = 4'd8;
 
   typedef enum logic [3:0] {
@@ -92,6 +92,7 @@ module pass_seq (
   logic [2:0]  pass_w_q;
   logic [1:0]  age_q;
 
+  logic        bist_busy;
   logic        hold_q;
   logic        ready_q;
   logic [3:0]  done_seen_q;
@@ -101,11 +102,15 @@ module pass_seq (
   logic [10:0] chip_count_q;
   logic [3:0]  outstanding_q;
   logic [3:0]  credit_q;
-  logic [4:0]  rq_delay_q;
+  logic [6:0]  rq_delay_q;
 
-  logic [95:0] fifo_q [DEPTH];
+  logic [87:0] rg_pair_q [2];
+  logic        rg_pair_valid_q;
+  logic [95:0] rg_total_q;
+  logic        rg_total_valid_q;
+  logic [71:0] fifo_q [DEPTH];
   logic [3:0]  wr_ptr_q;
-  logic [3:0]  rd_ptr_q;
+  logic [DEPTH-1:0] rd_select_q;
 
   logic [10:0] chip1_q;
   logic [10:0] chip2_q;
@@ -115,7 +120,7 @@ module pass_seq (
   logic        valid2_q;
   logic        valid3_q;
   logic [63:0] chip_word_q;
-  logic [95:0] sum_q;
+  logic [71:0] sum_q;
 
   logic [15:0] cycle_count_q;
   logic [15:0] window_max_q;
@@ -132,19 +137,23 @@ module pass_seq (
   logic        kill;
   logic        window_end;
   logic [15:0] pass_max;
-  logic [95:0] rg_sum;
+  logic [87:0] rg_pair [2];
+  logic [71:0] rg_sum;
+  logic [71:0] fifo_word;
+  logic [63:0] bank_word;
   logic [63:0] residual;
-  logic [2:0]  bank_index;
   logic [63:0] header0;
   logic [63:0] header1;
 
-  // Partition status registers
+  // Partition status registers and the local copy of the test busy level
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bist_busy <= 1'b0;
       hold_q <= 1'b0;
       ready_q <= 1'b0;
       done_seen_q <= '0;
     end else begin
+      bist_busy <= bist_busy_next;
       hold_q <= |sym_hold;
       ready_q <= &pass_ready;
       if (state_q == S_START) begin
@@ -159,7 +168,9 @@ module pass_seq (
 
   // Window scheduling
   assign cur_age       = (fill_row_current != due_row_q);
-  assign start_window  = (state_q == S_IDLE) && due_q && hdr_ready && !open_event;
+  // In S_IDLE busy is low, so hdr_row is due_row_q, and the ready bit is picked
+  // here rather than through hdr_row, which would be a round trip to fe_in.
+  assign start_window  = (state_q == S_IDLE) && due_q && hdr_ready[due_row_q] && !open_event;
   assign reports_valid = (age_q == {1'b0, cur_age} + 2'd1);
   assign rank_start    = start_window;
   assign hdr_row       = busy ? pass_row_q : due_row_q;
@@ -317,8 +328,8 @@ module pass_seq (
   assign issue_chip = (state_q == S_STREAM) && !hold_q && (chip_count_q != CHIPS)
                       && (credit_q != 4'd0) && !kill;
 
-  // An answer is in the fifo 9 cycles after its request leaves the root and is
-  // read into the sum 10 cycles after, so a chip may follow its request by 7.
+  // An answer is in the fifo 11 cycles after its request leaves the root and is
+  // read into the sum 12 cycles after, so a chip may follow its request by 9.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rq_count_q <= '0;
@@ -340,18 +351,37 @@ module pass_seq (
         chip_count_q <= chip_count_q + 11'd1;
       end
       outstanding_q <= outstanding_q + {3'd0, issue_rq} - {3'd0, pop};
-      credit_q <= credit_q + {3'd0, rq_delay_q[4]} - {3'd0, issue_chip};
-      rq_delay_q <= {rq_delay_q[3:0], bc_rq};
+      credit_q <= credit_q + {3'd0, rq_delay_q[6]} - {3'd0, issue_chip};
+      rq_delay_q <= {rq_delay_q[5:0], bc_rq};
     end
   end
 
-  // Regeneration sum of the four partitions, taken on arrival
+  // Regeneration sum of the four partitions
+  // The answers are added in pairs on arrival, the pairs one cycle later, and
+  // the total is clamped on its way into the fifo, because the repeaters sit up
+  // to half the strip away. A sum outside -256..255 saturates every residual
+  // whatever the chip, so the fifo keeps it clamped to 9 bits. A pass start or
+  // a kill drops an answer still in these stages, as it empties the fifo.
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int sample = 0; sample < 8; sample++) begin
+        rg_pair[pair][11*sample +: 11] = 11'($signed(rg_data[2*pair][10*sample +: 10]))
+                                       + 11'($signed(rg_data[2*pair+1][10*sample +: 10]));
+      end
+    end
+  end
+
   always_comb begin
     for (int sample = 0; sample < 8; sample++) begin
-      rg_sum[12*sample +: 12] = 12'($signed(rg_data[0][10*sample +: 10]))
-                              + 12'($signed(rg_data[1][10*sample +: 10]))
-                              + 12'($signed(rg_data[2][10*sample +: 10]))
-                              + 12'($signed(rg_data[3][10*sample +: 10]));
+      logic signed [11:0] total;
+      total = rg_total_q[12*sample +: 12];
+      if (total > 12'sd255) begin
+        rg_sum[9*sample +: 9] = 9'h0FF;
+      end else if (total < -12'sd256) begin
+        rg_sum[9*sample +: 9] = 9'h100;
+      end else begin
+        rg_sum[9*sample +: 9] = total[8:0];
+      end
     end
   end
 
@@ -359,31 +389,65 @@ module pass_seq (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rg_pair_q[0] <= '0;
+      rg_pair_q[1] <= '0;
+      rg_pair_valid_q <= 1'b0;
+      rg_total_q <= '0;
+      rg_total_valid_q <= 1'b0;
+    end else begin
+      rg_pair_q[0] <= rg_pair[0];
+      rg_pair_q[1] <= rg_pair[1];
+      rg_pair_valid_q <= rg_write;
+      for (int sample = 0; sample < 8; sample++) begin
+        rg_total_q[12*sample +: 12] <= 12'($signed(rg_pair_q[0][11*sample +: 11]))
+                                     + 12'($signed(rg_pair_q[1][11*sample +: 11]));
+      end
+      rg_total_valid_q <= rg_pair_valid_q && (state_q != S_START) && !kill;
+    end
+  end
+
+  // Fifo, read through a one-hot pointer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_ptr_q <= '0;
-      rd_ptr_q <= '0;
+      rd_select_q <= DEPTH'(1);
       for (int entry = 0; entry < DEPTH; entry++) begin
         fifo_q[entry] <= '0;
       end
     end else begin
       if (state_q == S_START || kill) begin
         wr_ptr_q <= '0;
-        rd_ptr_q <= '0;
+        rd_select_q <= DEPTH'(1);
       end else begin
-        if (rg_write) begin
+        if (rg_total_valid_q) begin
           wr_ptr_q <= (wr_ptr_q == 4'(DEPTH - 1)) ? 4'd0 : wr_ptr_q + 4'd1;
         end
         if (pop) begin
-          rd_ptr_q <= (rd_ptr_q == 4'(DEPTH - 1)) ? 4'd0 : rd_ptr_q + 4'd1;
+          rd_select_q <= {rd_select_q[DEPTH-2:0], rd_select_q[DEPTH-1]};
         end
       end
-      if (rg_write) begin
+      if (rg_total_valid_q) begin
         fifo_q[wr_ptr_q] <= rg_sum;
       end
     end
   end
 
+  always_comb begin
+    fifo_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      fifo_word = fifo_word | (fifo_q[entry] & {72{rd_select_q[entry]}});
+    end
+  end
+
   // Chip path cycles 0 to 3
-  assign bank_index = pass_row_q ? 3'd3 + {1'b0, chip2_q[10:9]} : {1'b0, chip2_q[10:9]};
+  // Every bank zeroes its word unless it was read for this chip, so the bank
+  // select is an OR.
+  always_comb begin
+    bank_word = '0;
+    for (int bank = 0; bank < 6; bank++) begin
+      bank_word = bank_word | bank_data[bank];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,8 +473,8 @@ module pass_seq (
       chip2_q <= chip1_q;
       chip3_q <= chip2_q;
       if (valid2_q) begin
-        chip_word_q <= bank_data[bank_index];
-        sum_q <= fifo_q[rd_ptr_q];
+        chip_word_q <= bank_word;
+        sum_q <= fifo_word;
       end
     end
   end
@@ -420,11 +484,11 @@ module pass_seq (
   // Subtract and saturate, cycle 4
   always_comb begin
     for (int sample = 0; sample < 8; sample++) begin
-      logic signed [12:0] difference;
-      difference = 13'($signed(chip_word_q[8*sample +: 8])) - 13'($signed(sum_q[12*sample +: 12]));
-      if (difference > 13'sd127) begin
+      logic signed [9:0] difference;
+      difference = 10'($signed(chip_word_q[8*sample +: 8])) - 10'($signed(sum_q[9*sample +: 9]));
+      if (difference > 10'sd127) begin
         residual[8*sample +: 8] = 8'h7F;
-      end else if (difference < -13'sd128) begin
+      end else if (difference < -10'sd128) begin
         residual[8*sample +: 8] = 8'h80;
       end else begin
         residual[8*sample +: 8] = difference[7:0];

@@ -38,6 +38,7 @@ module rank (
   sort_phase_t phase_q;
   logic [4:0]  step_q;
   logic [4:0]  round_q;
+  logic [USERS-1:0] round_select_q;
   logic        use_reports_q;
 
   logic [15:0] power_q   [4][USERS];
@@ -76,7 +77,7 @@ module rank (
       better[lane] = !best_found_q[lane]
                      || (power_q[lane][0] > best_power_q[lane])
                      || ((power_q[lane][0] == best_power_q[lane]) && (report_q[lane][0] < best_user_q[lane]));
-      fill_take[lane] = !used_q[lane][round_q];
+      fill_take[lane] = |(~used_q[lane] & round_select_q);
     end
   end
 
@@ -86,10 +87,14 @@ module rank (
       phase_q <= SORT_IDLE;
       step_q <= '0;
       round_q <= '0;
+      round_select_q <= USERS'(1);
       use_reports_q <= 1'b0;
     end else if (clear) begin
       phase_q <= SORT_IDLE;
     end else begin
+      // one-hot copy of round_q for the fill, which always follows a select phase
+      round_select_q <= (phase_q == SORT_FILL) ? round_select_q << 1 : USERS'(1);
+
       case (phase_q)
         SORT_IDLE: begin
           if (start) begin

@@ -11,8 +11,7 @@ module rb_bank #(
   input  logic        read_row,
   input  logic [1:0]  read_bank,
   input  logic [8:0]  read_addr,
-  output logic [31:0] rd_even_q,
-  output logic [31:0] rd_odd_q,
+  output logic [63:0] read_word,
 
   // front-end fill
   input  logic        fill_valid,
@@ -39,6 +38,13 @@ module rb_bank #(
   output logic        bist_error
 );
 
+  logic        bist_en_q;
+  logic        bist_read_q;
+  logic        bist_write_q;
+  logic [8:0]  bist_addr_q;
+  logic        bist_pattern_q;
+  logic        bist_expect_q;
+
   logic        read_select;
   logic        fill_select;
   logic        wb_select;
@@ -51,6 +57,10 @@ module rb_bank #(
   logic [31:0] even_dout;
   logic [31:0] odd_dout;
   logic        load_q;
+  logic        read_hit_q;
+  logic        pass_select_q;
+  logic [31:0] rd_even_q;
+  logic [31:0] rd_odd_q;
 
   assign read_select = read_valid && (read_row == ROW) && (read_bank == BANK);
   assign fill_select = fill_valid && (fill_row == ROW) && (fill_bank == BANK);
@@ -64,6 +74,25 @@ module rb_bank #(
   assign even_data  = (fill_select && !fill_half) ? fill_data : wb_data[31:0];
   assign odd_data   = (fill_select && fill_half) ? fill_data : wb_data[63:32];
 
+  // Test controls, registered here because the controller sits at the far end of the strip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      bist_read_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      bist_addr_q <= '0;
+      bist_pattern_q <= 1'b0;
+      bist_expect_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_read_q <= bist_read;
+      bist_write_q <= bist_write;
+      bist_addr_q <= bist_addr;
+      bist_pattern_q <= bist_pattern;
+      bist_expect_q <= bist_expect;
+    end
+  end
+
   sram_2p_512x32 u_sram_even (
     .clk        (clk),
     .read_en    (read_select),
@@ -72,11 +101,11 @@ module rb_bank #(
     .write_en   (even_write),
     .write_addr (even_addr),
     .write_data (even_data),
-    .bist_en    (bist_en),
-    .bist_read  (bist_read),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  ({32{bist_pattern}})
+    .bist_en    (bist_en_q),
+    .bist_read  (bist_read_q),
+    .bist_write (bist_write_q),
+    .bist_addr  (bist_addr_q),
+    .bist_data  ({32{bist_pattern_q}})
   );
 
   sram_2p_512x32 u_sram_odd (
@@ -87,11 +116,11 @@ module rb_bank #(
     .write_en   (odd_write),
     .write_addr (odd_addr),
     .write_data (odd_data),
-    .bist_en    (bist_en),
-    .bist_read  (bist_read),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  ({32{bist_pattern}})
+    .bist_en    (bist_en_q),
+    .bist_read  (bist_read_q),
+    .bist_write (bist_write_q),
+    .bist_addr  (bist_addr_q),
+    .bist_data  ({32{bist_pattern_q}})
   );
 
   // Read registers, loaded only after a read of this bank
@@ -99,7 +128,7 @@ module rb_bank #(
     if (!rst_n) begin
       load_q <= 1'b0;
     end else begin
-      load_q <= read_select || bist_read;
+      load_q <= read_select || bist_read_q;
     end
   end
 
@@ -113,7 +142,26 @@ module rb_bank #(
     end
   end
 
-  // Test compare against the solid background
-  assign bist_error = (rd_even_q != {32{bist_expect}}) || (rd_odd_q != {32{bist_expect}});
+  // Pass word, zero unless this bank was read for the chip in cycle 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_hit_q <= 1'b0;
+      pass_select_q <= 1'b0;
+    end else begin
+      read_hit_q <= read_select;
+      pass_select_q <= read_hit_q;
+    end
+  end
+
+  assign read_word = {rd_odd_q, rd_even_q} & {64{pass_select_q}};
+
+  // Test compare against the solid background, registered for the way back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_error <= 1'b0;
+    end else begin
+      bist_error <= (rd_even_q != {32{bist_expect_q}}) || (rd_odd_q != {32{bist_expect_q}});
+    end
+  end
 
 endmodule

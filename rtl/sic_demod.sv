@@ -62,6 +62,7 @@ module sic_demod (
 
   // Core control
   logic        bist_busy;
+  logic        bist_busy_next;
   logic        bist_fail_event;
   logic        enable;
   logic [41:0] time_lc;
@@ -88,7 +89,7 @@ module sic_demod (
   logic [14:0] hdr_pni;
   logic [14:0] hdr_pnq;
   logic [2:0]  hdr_w;
-  logic        hdr_ready;
+  logic [1:0]  hdr_ready;
 
   // Residual read and write-back
   logic        read_valid;
@@ -246,6 +247,7 @@ module sic_demod (
     .bist_done   (bist_done),
     .bist_fail   (bist_fail),
     .busy        (bist_busy),
+    .busy_next   (bist_busy_next),
     .fail_event  (bist_fail_event),
     .mem_bist_en (mem_bist_en),
     .mem_read    (mem_read),
@@ -263,7 +265,7 @@ module sic_demod (
   fe_in u_fe_in (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .bist_busy        (bist_busy),
+    .bist_busy_next   (bist_busy_next),
     .fe_valid         (fe_valid),
     .fe_strobe        (fe_strobe),
     .fe_data          (fe_data),
@@ -300,8 +302,7 @@ module sic_demod (
     .read_row     (read_row),
     .read_bank    (read_bank),
     .read_addr    (read_addr),
-    .rd_even_q    (bank_data[0][31:0]),
-    .rd_odd_q     (bank_data[0][63:32]),
+    .read_word    (bank_data[0]),
     .fill_valid   (fill_valid),
     .fill_row     (fill_row),
     .fill_bank    (fill_bank),
@@ -329,8 +330,7 @@ module sic_demod (
     .read_row     (read_row),
     .read_bank    (read_bank),
     .read_addr    (read_addr),
-    .rd_even_q    (bank_data[1][31:0]),
-    .rd_odd_q     (bank_data[1][63:32]),
+    .read_word    (bank_data[1]),
     .fill_valid   (fill_valid),
     .fill_row     (fill_row),
     .fill_bank    (fill_bank),
@@ -358,8 +358,7 @@ module sic_demod (
     .read_row     (read_row),
     .read_bank    (read_bank),
     .read_addr    (read_addr),
-    .rd_even_q    (bank_data[2][31:0]),
-    .rd_odd_q     (bank_data[2][63:32]),
+    .read_word    (bank_data[2]),
     .fill_valid   (fill_valid),
     .fill_row     (fill_row),
     .fill_bank    (fill_bank),
@@ -387,8 +386,7 @@ module sic_demod (
     .read_row     (read_row),
     .read_bank    (read_bank),
     .read_addr    (read_addr),
-    .rd_even_q    (bank_data[3][31:0]),
-    .rd_odd_q     (bank_data[3][63:32]),
+    .read_word    (bank_data[3]),
     .fill_valid   (fill_valid),
     .fill_row     (fill_row),
     .fill_bank    (fill_bank),
@@ -416,8 +414,7 @@ module sic_demod (
     .read_row     (read_row),
     .read_bank    (read_bank),
     .read_addr    (read_addr),
-    .rd_even_q    (bank_data[4][31:0]),
-    .rd_odd_q     (bank_data[4][63:32]),
+    .read_word    (bank_data[4]),
     .fill_valid   (fill_valid),
     .fill_row     (fill_row),
     .fill_bank    (fill_bank),
@@ -445,8 +442,7 @@ module sic_demod (
     .read_row     (read_row),
     .read_bank    (read_bank),
     .read_addr    (read_addr),
-    .rd_even_q    (bank_data[5][31:0]),
-    .rd_odd_q     (bank_data[5][63:32]),
+    .read_word    (bank_data[5]),
     .fill_valid   (fill_valid),
     .fill_row     (fill_row),
     .fill_bank    (fill_bank),
@@ -471,7 +467,7 @@ module sic_demod (
   pass_seq u_pass_seq (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .bist_busy         (bist_busy),
+    .bist_busy_next    (bist_busy_next),
     .enable            (enable),
     .fill_row_current  (fill_row_current),
     .open_event        (open_event),

@@ -22,7 +22,7 @@ module sym_merge (
   input  logic        dec_ready
 );
 
-  logic [1:0]  last_q;
+  logic [3:0]  last_q;
   logic [3:0]  slot_full_q;
   logic [31:0] slot_data_q [4];
   logic [6:0]  slot_user_q [4];
@@ -33,27 +33,31 @@ module sym_merge (
   logic [3:0]  slot_taken;
   logic [3:0]  slot_load;
   logic        pick_valid;
-  logic [1:0]  pick;
+  logic [3:0]  pick;
 
   // Output register free
   assign out_free = !dec_valid || dec_ready;
 
   // Round robin, starting after the last slot sent
+  // The last slot and the pick are one-hot, so the pick is two gate levels and
+  // the output multiplexer a plain AND-OR.
+  assign pick_valid = |slot_full_q;
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick = last_q;
-    for (int step = 1; step <= 4; step++) begin
-      if (!pick_valid && slot_full_q[2'(last_q + step[1:0])]) begin
-        pick_valid = 1'b1;
-        pick = 2'(last_q + step[1:0]);
-      end
+    for (int p = 0; p < 4; p++) begin
+      pick[p] = slot_full_q[p]
+                && (last_q[2'(p + 3)]
+                    || (last_q[2'(p + 2)] && !slot_full_q[2'(p + 3)])
+                    || (last_q[2'(p + 1)] && !slot_full_q[2'(p + 2)] && !slot_full_q[2'(p + 3)])
+                    || (last_q[p] && !slot_full_q[2'(p + 1)] && !slot_full_q[2'(p + 2)]
+                        && !slot_full_q[2'(p + 3)]));
     end
   end
 
   // Slot bookkeeping
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      slot_taken[p] = out_free && pick_valid && (pick == p[1:0]);
+      slot_taken[p] = out_free && pick[p];
       slot_load[p]  = sym_valid[p] && sym_ready[p];
     end
   end
@@ -97,12 +101,15 @@ module sym_merge (
       dec_valid <= 1'b0;
       dec_data <= '0;
       dec_tag <= '0;
-      last_q <= '0;
+      last_q <= 4'b0001;
     end else if (out_free) begin
       dec_valid <= pick_valid;
       if (pick_valid) begin
-        dec_data <= slot_data_q[pick];
-        dec_tag <= {slot_user_q[pick], slot_chan_q[pick]};
+        dec_data <= (slot_data_q[0] & {32{pick[0]}}) | (slot_data_q[1] & {32{pick[1]}})
+                    | (slot_data_q[2] & {32{pick[2]}}) | (slot_data_q[3] & {32{pick[3]}});
+        dec_tag <= {(slot_user_q[0] & {7{pick[0]}}) | (slot_user_q[1] & {7{pick[1]}})
+                    | (slot_user_q[2] & {7{pick[2]}}) | (slot_user_q[3] & {7{pick[3]}}),
+                    |(slot_chan_q & pick)};
         last_q <= pick;
       end
     end
