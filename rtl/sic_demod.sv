@@ -49,6 +49,45 @@ module sic_demod (
     .rst_n_out (core_rst_n)
   );
 
+  // The sequencer, rank, merge and trunk repeaters spread over the whole strip,
+  // so each releases the core reset again in its own corner of the floorplan.
+  // Their release may differ from the main one by a cycle, which is harmless
+  // because none of them acts before a window has been filled.
+  logic seq_rst_n;
+  logic rank_rst_n;
+  logic merge_rst_n;
+  logic [3:0] rep_rst_n;
+
+  reset_sync u_seq_rst_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (seq_rst_n)
+  );
+
+  reset_sync u_rank_rst_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rank_rst_n)
+  );
+
+  reset_sync u_merge_rst_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (merge_rst_n)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_rep_rst
+    reset_sync u_rep_rst_sync (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (rep_rst_n[p])
+    );
+  end
+
   reset_sync u_reg_rst_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
@@ -466,7 +505,7 @@ module sic_demod (
   // Pass sequencer and rank
   pass_seq u_pass_seq (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (seq_rst_n),
     .bist_busy_next    (bist_busy_next),
     .enable            (enable),
     .fill_row_current  (fill_row_current),
@@ -515,7 +554,7 @@ module sic_demod (
 
   rank u_rank (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rank_rst_n),
     .scan_en       (scan_en),
     .clear         (bist_busy),
     .start         (rank_start),
@@ -532,7 +571,7 @@ module sic_demod (
   // Soft-symbol merge
   sym_merge u_sym_merge (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (merge_rst_n),
     .sym_valid (sym_valid),
     .sym_data  (sym_data),
     .sym_user  (sym_user),
@@ -547,7 +586,7 @@ module sic_demod (
   // Trunk repeaters and partitions, west to east
   trunk_repeater u_rep0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rep_rst_n[0]),
     .bc_valid_in   (root_bc_valid),
     .bc_hdr_in     (root_bc_hdr),
     .bc_data_in    (root_bc_data),
@@ -612,7 +651,7 @@ module sic_demod (
 
   trunk_repeater u_rep1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rep_rst_n[1]),
     .bc_valid_in   (root_bc_valid),
     .bc_hdr_in     (root_bc_hdr),
     .bc_data_in    (root_bc_data),
@@ -677,7 +716,7 @@ module sic_demod (
 
   trunk_repeater u_rep2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rep_rst_n[2]),
     .bc_valid_in   (root_bc_valid),
     .bc_hdr_in     (root_bc_hdr),
     .bc_data_in    (root_bc_data),
@@ -742,7 +781,7 @@ module sic_demod (
 
   trunk_repeater u_rep3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rep_rst_n[3]),
     .bc_valid_in   (root_bc_valid),
     .bc_hdr_in     (root_bc_hdr),
     .bc_data_in    (root_bc_data),

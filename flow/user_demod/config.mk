@@ -11,7 +11,23 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CONTEXT_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Sources and constraints
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The partition's own sources, so that a change of the top's RTL leaves it alone
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/clock_gate.sv \
+  $(PROJECT_ROOT)/rtl/sync_2ff.sv \
+  $(PROJECT_ROOT)/rtl/reset_sync.sv \
+  $(PROJECT_ROOT)/rtl/sram_1p_256x64.sv \
+  $(PROJECT_ROOT)/rtl/code_gen.sv \
+  $(PROJECT_ROOT)/rtl/finger.sv \
+  $(PROJECT_ROOT)/rtl/chan_est.sv \
+  $(PROJECT_ROOT)/rtl/combiner.sv \
+  $(PROJECT_ROOT)/rtl/decision_buf.sv \
+  $(PROJECT_ROOT)/rtl/regen.sv \
+  $(PROJECT_ROOT)/rtl/ctx.sv \
+  $(PROJECT_ROOT)/rtl/sym_fifo.sv \
+  $(PROJECT_ROOT)/rtl/pass_ctrl.sv \
+  $(PROJECT_ROOT)/rtl/bist.sv \
+  $(PROJECT_ROOT)/rtl/bc_in.sv \
+  $(PROJECT_ROOT)/rtl/user_demod.sv
 export SDC_FILE = $(PROJECT_ROOT)/constraints/user_demod.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 
