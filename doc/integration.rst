@@ -70,7 +70,7 @@ is divided inside the block.
 Pins, supplies and layers
 =========================
 
-The block is 7,978.6 x 1,607.8 um. Its pins are grouped as below.
+The block is 7,978.6 x 1,615.3 um. Its pins are grouped as below.
 
 ==================================================  ======================================
 Pins                                                Place

@@ -788,7 +788,7 @@ The chains are not inserted yet, and ``scan_out`` is tied to 0 until they are.
 Floorplan
 =========
 
-The block is an east-west strip of 7,978.6 x 1,607.8 um (4.96:1). The chip
+The block is an east-west strip of 7,978.6 x 1,615.3 um (4.94:1). The chip
 sets its height between the front end to the north and the decoder to the
 south. From north to south it holds:
 
@@ -833,7 +833,7 @@ between core and outline stays at 7.56 um, two rows.
 Partition item                              Plan                    As built
 ==========================================  ======================  ======================
 ``FINGERS``                                 4                       3
-Cells                                       17,000 (estimate)       about 60,400
+Cells                                       17,000 (estimate)       60,809
 Average cell area                           24 um^2 (estimate)      about 15 um^2
 Cell area                                   408,000 um^2            about 904,000 um^2
 Context SRAM, 784.48 x 118.78 um            93,200 um^2             93,200 um^2
@@ -841,9 +841,9 @@ Cells and SRAM                              501,200 um^2            about 997,00
 Core area at 54%                            928,000 um^2            about 1,846,000 um^2
 Fixed side of the core                      height 612.36 um        width 1,944.48 um
                                             (162 rows of 3.78 um)   (4,051 sites of 0.48 um)
-Derived side of the core                    width 1,516 um          height 952.56 um
-                                                                    (252 rows)
-Outline                                     1,540 x 630 um          1,959.6 x 967.7 um
+Derived side of the core                    width 1,516 um          height 960.12 um
+                                                                    (254 rows)
+Outline                                     1,540 x 630 um          1,959.6 x 975.2 um
 ==========================================  ======================  ======================
 
 The height follows the area until the outline is frozen, so each synthesis can
@@ -867,13 +867,13 @@ Partition pitch                        1,590 um                            1,999
 Drop gap between pair edges            1,590 - 1,371 = 219 um              1,999.6 - 1,371.0 = 628.6 um
 Free row end                           about 680 um                        about 1,294 um
 Merge band                             40 um                               40 um
-Partitions                             630 um                              967.7 um
+Partitions                             630 um                              975.2 um
 Row 1 to partitions                    (in the 30 um below)                20 um
 Two SRAM rows                          440 um                              439.5 um
 Channel                                130 um at most                      120 um
 Edge and row spacing                   30 um                               2 x 10.08 um, core rounded to 420 rows
-Height                                 1,270 um                            1,607.8 um
-Aspect ratio                           5.0:1                               4.96:1
+Height                                 1,270 um                            1,615.3 um
+Aspect ratio                           5.0:1                               4.94:1
 =====================================  ==================================  ======================================
 
 The wider partition makes the drop gaps about 629 um instead of the planned

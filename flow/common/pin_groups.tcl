@@ -1,4 +1,4 @@
-# Pin placement helpers shared by both levels
+# Pin placement procedures of both levels
 
 # Names of the block's ports that match any of the patterns
 proc port_names {patterns} {
