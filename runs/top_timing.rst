@@ -24,14 +24,14 @@ repeaters their own synchronizers.
 Final placement (flow variant ``final``, commit ff63e6d, partition views of
 the placed partition at commit 1db4d6d), read with ``scripts/placed_timing.tcl``::
 
-   placed, before repair
+   placed database
    wns max -2.39
    tns max -12.48
      -2.392     1 u_rank/phase_q -> u_rank/_3881_ (clock-gate enable)
      -0.818     2 u_cfg_bus/target_q -> u_reg_if/rdata_q
      -0.548     5 u_reg_if/access_addr -> u_reg_if/rdata_q
      -0.055     1 u_bist_ctrl/state_q -> u_rank/best_found_q
-   placed, after repair_timing
+   after repair_timing in this session
    wns max 0.00
    tns max 0.00
 
@@ -39,8 +39,17 @@ What is left before repair are long nets driven by small cells that nothing
 has sized yet (a ``nor2_1`` and an ``o21ai_1`` of 1.8 and 2.0 ns in rank's
 enable). The flow's own ``repair_timing``, run on the placed database in that
 script, resizes four cells and inserts three buffers and closes setup (slack
-+0.013 ns); the flow runs that repair after the clock tree, which is not
-built yet. The database is not written back.
++0.013 ns). ORFS repairs timing only after the clock tree, so the top's
+placement now ends with one setup repair and a second legalization in its
+own hook (flow/sic_demod/placed_repair.tcl, commit after 98c0c3d). Rerun from
+detailed placement, the flow's placed database reads::
+
+   wns max 0.00
+   tns max 0.00
+   worst slack max 0.009
+
+and the floorplan check still passes every item but the scan chains (all 384
+read-register bits within 67.8 um of their pins).
 
 ========================= ============ ============ ========
 run                       WNS (ns)     TNS (ns)     cells
@@ -48,7 +57,7 @@ run                       WNS (ns)     TNS (ns)     cells
 e9ef0d2 RTL               -5.79        -842         17,643
 46c555f RTL               -0.96        -325         n/a
 ff63e6d RTL               -2.39        -12.5        17,562
-ff63e6d, placement repair  +0.01        0           17,562
+ff63e6d, repair in flow    +0.009       0           17,562
 ========================= ============ ============ ========
 
 The top places at 78% of the core including the SRAMs and partitions

@@ -1,6 +1,6 @@
 # Slow-corner timing of a placed level from the placer's parasitic estimate,
-# grouped by start and end register, and again after the flow's own
-# repair_timing when PLACED_REPAIR is 1 (the database is not written back)
+# grouped by start and end register, and again after a repair_timing when
+# PLACED_REPAIR is 1 (the database is not written back)
 set results $::env(PLACED_RESULTS)
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -41,7 +41,7 @@ proc path_groups {} {
   }
 }
 
-puts "placed, before repair"
+puts "placed database"
 report_wns
 report_tns
 path_groups
@@ -49,7 +49,7 @@ path_groups
 if {[info exists ::env(PLACED_REPAIR)] && $::env(PLACED_REPAIR) == 1} {
   repair_timing -setup -skip_pin_swap
   estimate_parasitics -placement
-  puts "placed, after repair_timing"
+  puts "after repair_timing in this session"
   report_wns
   report_tns
   path_groups

@@ -75,7 +75,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sic_demod/regions.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placed.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sic_demod/placed_repair.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8

@@ -40,7 +40,7 @@ parasitic estimate at the slow corner (1.08 V, 125 C, 5% derates).
 | read register to its `A_DOUT` pin | 300 um | all 384 bits within 67.8 um | floorplan check, ff63e6d |
 | strip shape | 5:1 | 7,978.6 x 1,615.3 um (4.94:1) | ff63e6d |
 | partition setup, placed | WNS -0.42 ns or better | +0.22 ns, TNS 0 | runs/partition_timing.rst |
-| top setup, placed | WNS -0.42 ns or better | -2.39 ns before repair, +0.01 ns after `repair_timing` on the placed database | runs/top_timing.rst |
+| top setup, placed | WNS -0.42 ns or better | +0.009 ns, TNS 0, after the top's setup repair at placement (-2.39 ns before it) | runs/top_timing.rst |
 | hold, IR drop, DRC, LVS, flat timing | sign-off | not run: the flow stops at placement | |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
@@ -59,15 +59,13 @@ Closed:
   the project's own floorplan, pins, regions and power grids, and CI
   (`.ci/run`, last run at commit cc150d2: 11 passed, 0 failed in 33 min on
   9 cores).
-- The partition's placed setup timing; the top's placed setup timing after
-  the flow's repair on the placed database.
+- Placed setup timing of both levels at the slow corner: the partition
+  before any repair, the top after one setup repair at the end of its
+  placement step.
 
 Open:
 - The partition is about three times the plan's estimate of 17,000 cells
   and over the locked ceiling (`user_demod:size`).
-- The top misses placed setup by 2.39 ns before repair, on rank's clock-gate
-  enables and the context read data; the repair closes it but is not yet a
-  flow stage.
 - Scan chains, the clock trees, routing, GDS, hold, IR drop, DRC, LVS, flat
   timing, the hand-off views from the final databases and `make signoff`.
 - The twelve bench runs took 46 s in the last sign-off run, over the 40 s
