@@ -12,7 +12,7 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Placed top level](runs/layout_top.png)
 
-The top after placement (flow variant `final`, commit ff63e6d): the two rows
+The top after placement (flow variant `final`, commit 5f6aa97): the two rows
 of residual SRAMs (orange, bank pairs at the partition pitch) over the four
 partitions (grey blocks), the top's own cells in the channel and the drop
 gaps. The partition alone is in [runs/layout_partition.png](runs/layout_partition.png).
@@ -36,11 +36,11 @@ parasitic estimate at the slow corner (1.08 V, 125 C, 5% derates).
 | partition cells | planned 17,000, locked 34,000 | 60,809 (open) | flow synthesis, commit 1db4d6d |
 | top cells of its own | planned 13,000, locked 26,000 | 13,888 (Yosys with clock gates) | commit a622218 |
 | partition utilization | 54% | 53.8% at the floorplan, 57.4% placed | variant `final`, 1db4d6d |
-| channels between partitions | at most 50 um | 39.6 to 40.1 um | floorplan check, ff63e6d |
-| read register to its `A_DOUT` pin | 300 um | all 384 bits within 67.8 um | floorplan check, ff63e6d |
-| strip shape | 5:1 | 7,978.6 x 1,615.3 um (4.94:1) | ff63e6d |
+| channels between partitions | at most 50 um | 39.6 to 40.1 um | floorplan check, commit 5f6aa97 |
+| read register to its `A_DOUT` pin | 300 um | all 384 bits within 67.8 um | floorplan check, commit 5f6aa97 |
+| strip shape | 5:1 | 7,978.6 x 1,615.3 um (4.94:1) | commit 5f6aa97 |
 | partition setup, placed | WNS -0.42 ns or better | +0.22 ns, TNS 0 | runs/partition_timing.rst |
-| top setup, placed | WNS -0.42 ns or better | +0.009 ns, TNS 0, after the top's setup repair at placement (-2.39 ns before it) | runs/top_timing.rst |
+| top setup, placed | WNS -0.42 ns or better | +0.009 ns, TNS 0, after the top's setup repair at placement (-2.39 ns before it) | runs/top_timing.rst, commit 5f6aa97 |
 | hold, IR drop, DRC, LVS, flat timing | sign-off | not run: the flow stops at placement | |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
