@@ -43,16 +43,26 @@ module sym_merge (
   // the output multiplexer a plain AND-OR.
   assign pick_valid = |slot_full_q;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pick[p] = slot_full_q[p]
-                && (last_q[2'(p + 3)]
-                    || (last_q[2'(p + 2)] && !slot_full_q[2'(p + 3)])
-                    || (last_q[2'(p + 1)] && !slot_full_q[2'(p + 2)] && !slot_full_q[2'(p + 3)])
-                    || (last_q[p] && !slot_full_q[2'(p + 1)] && !slot_full_q[2'(p + 2)]
-                        && !slot_full_q[2'(p + 3)]));
-    end
-  end
+  // Neighbours of each slot in round-robin order, as rotations
+  logic [3:0] last_before1;
+  logic [3:0] last_before2;
+  logic [3:0] last_before3;
+  logic [3:0] full_after1;
+  logic [3:0] full_after2;
+  logic [3:0] full_after3;
+
+  assign last_before1 = {last_q[2:0], last_q[3]};
+  assign last_before2 = {last_q[1:0], last_q[3:2]};
+  assign last_before3 = {last_q[0], last_q[3:1]};
+  assign full_after1 = {slot_full_q[0], slot_full_q[3:1]};
+  assign full_after2 = {slot_full_q[1:0], slot_full_q[3:2]};
+  assign full_after3 = {slot_full_q[2:0], slot_full_q[3]};
+
+  assign pick = slot_full_q
+                & (last_before1
+                   | (last_before2 & ~full_after3)
+                   | (last_before3 & ~full_after2 & ~full_after3)
+                   | (last_q & ~full_after1 & ~full_after2 & ~full_after3));
 
   // Slot bookkeeping
   always_comb begin

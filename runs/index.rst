@@ -24,4 +24,6 @@ top, local resets         ff63e6d sic_demod  placement -2.39    -12.5    n/a    
 top, repair at placement  ff63e6d sic_demod  placement +0.009   0        n/a      1,715, 58% tiles  n/a   n/a        top_timing.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ======================
 
-The supply fault of the first top placement is in top_supply.rst.
+The supply fault of the first top placement is in top_supply.rst, and the
+merge's round-robin that Yosys read differently from Verilator in
+merge_cast.rst.
