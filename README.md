@@ -29,8 +29,8 @@ parasitic estimate at the slow corner (1.08 V, 125 C, 5% derates).
 | pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | `signoff run --only design,bench`, workload |
 | window finish (`bench_window_cycles`) | at most 58,982 cycles | 43,624 | same run |
 | testbench against the model | 12 runs pass | 12 of 12 pass, both levels | same run |
-| coverage, lines and branches | 90% | top 98.0% / 97.1%, partition 98.2% / 97.7% | CI run at commit cc150d2 |
-| mutants caught | 26 of 30, 14 of 20 | top 28 / 18, partition 26 / 16 | CI run at commit cc150d2 |
+| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7% | CI run at commit 2ded0ca |
+| mutants caught | 26 of 30, 14 of 20 | top 27 / 17, partition 26 / 16 | CI run at commit 2ded0ca |
 | chip path, read address to accumulator | at most 8 cycles, subtract-and-saturate in one | 7 cycles, one | RTL |
 | fingers per antenna | 3 to 5 | 3 | runs/first_synthesis.rst |
 | partition cells | planned 17,000, locked 34,000 | 60,809 (open) | flow synthesis, commit 1db4d6d |
@@ -57,8 +57,8 @@ Closed:
   pass their bars.
 - Constraints of both modes at both levels, the flow through placement with
   the project's own floorplan, pins, regions and power grids, and CI
-  (`.ci/run`, last run at commit cc150d2: 11 passed, 0 failed in 33 min on
-  9 cores).
+  (`.ci/run`, last run at commit 2ded0ca: 11 passed, 0 failed in 29 min on
+  15 cores).
 - Placed setup timing of both levels at the slow corner: the partition
   before any repair, the top after one setup repair at the end of its
   placement step.
@@ -68,8 +68,9 @@ Open:
   and over the locked ceiling (`user_demod:size`).
 - Scan chains, the clock trees, routing, GDS, hold, IR drop, DRC, LVS, flat
   timing, the hand-off views from the final databases and `make signoff`.
-- The twelve bench runs took 46 s in the last sign-off run, over the 40 s
-  that keeps gate-level runs and mutants short (a note, not a failure).
+- The twelve bench runs take 35 to 40 s of simulation in CI (39.8 s at the
+  top at commit 2ded0ca) and 46 s on a loaded machine, at the edge of the 40 s
+  that keeps gate-level runs and mutants short.
 - The placer's routing estimate at the top reports overflow in 58% of its
   tiles, mostly over macros; global routing will tell.
 
