@@ -11,19 +11,21 @@ export FLOW_DIR = $(CURDIR)/flow
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT)
-PARTITION = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk
+# The partition's variant, which the top's views come from
+PARTITION_VARIANT ?= $(FLOW_VARIANT)
+PARTITION = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(PARTITION_VARIANT)
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk
 
-PARTITION_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(FLOW_VARIANT)
-PARTITION_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/user_demod/$(FLOW_VARIANT)
+PARTITION_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_VARIANT)
+PARTITION_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/user_demod/$(PARTITION_VARIANT)
 TOP_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(FLOW_VARIANT)
 TOP_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(FLOW_VARIANT)
-export PARTITION_VIEWS = $(BUILD)/views/user_demod/$(FLOW_VARIANT)
+export PARTITION_VIEWS ?= $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 
 # Stage of the partition that the top's views come from
 VIEW_STAGE ?= 3_place
 
-.PHONY: all partition top early check-floorplan check-floorplan-partition check-faults clean \
+.PHONY: all partition top early signoff check-floorplan check-floorplan-partition check-faults clean \
   eco-trial cases pictures \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views sic_demod-synth sic_demod-floorplan sic_demod-place \
@@ -128,6 +130,15 @@ pictures: $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$(PARTITION_RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/user_demod.txt \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/user_demod.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD)/pictures/user_demod.txt runs/layout_partition.png 600
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks. It takes hours and runs outside CI; scripts/signoff.sh
+# lists each failure instead of stopping at the first.
+signoff:
+	$(MAKE) user_demod-final
+	$(MAKE) user_demod-views VIEW_STAGE=6_final
+	$(MAKE) sic_demod-final VIEW_STAGE=6_final
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 clean:
 	rm -rf $(ORFS_WORK) $(BUILD)/views

@@ -72,8 +72,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports {sym_valid sym_data* sym_user* 
 # SRAM test and scan
 set_input_delay {*}$outside -max $budget [get_ports {bist_start scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {bist_start scan_en scan_mode scan_in*}]
-set_output_delay {*}$outside -max $budget [get_ports {bist_done bist_fail scan_out*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail scan_out*}]
+set_output_delay {*}$outside -max $budget [get_ports {bist_done bist_fail}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail}]
+
+# Each chain leaves through a lock-up latch that opens on the falling edge, so
+# scan_out changes half a period late and gets 2.5 ns outside. Its only load
+# at the top is the next partition's input latch, open until the rising edge.
+set_output_delay {*}$outside -max 2.5 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Reset
 # rst_n is asserted asynchronously and released again by u_reset_sync in our

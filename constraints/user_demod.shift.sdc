@@ -30,7 +30,8 @@ set budget [expr {0.55 * $period}]
 # Scan chains
 set_input_delay {*}$outside -max $budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+# scan_out changes on the falling edge behind its lock-up latch
+set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Functional ports, held to the same share while shifting

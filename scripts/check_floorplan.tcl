@@ -334,20 +334,178 @@ foreach net [$block getNets] {
 result [expr {$high_straps == 0}] layers/supply_straps "$high_straps supply shapes above $supply_layer"
 
 # Scan chains
-set scan_flops 0
+# Every flop but a synchronizer's first stage is a scan flop on scan_en, and
+# each chain is traced back from its scan output through scan data pins,
+# lock-up latches and buffers to the start that the architecture gives it.
+# Through the port's buffers and the fanout tree that repair builds
+proc from_scan_enable {net} {
+  global enable_nets
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[dict exists $enable_nets $net]} {
+    return [dict get $enable_nets $net]
+  }
+  set ok 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} {
+      set ok 1
+    }
+  }
+  if {!$ok} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+          set ok [from_scan_enable [[$inst findITerm A] getNet]]
+        }
+      }
+    }
+  }
+  dict set enable_nets $net $ok
+  return $ok
+}
+set enable_nets {}
+set scan_flops {}
 set plain_flops 0
+set unlisted_plain {}
+set bad_enable 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
-    incr scan_flops
+    dict set scan_flops [$inst getName] 0
+    if {![from_scan_enable [[$inst findITerm SCE] getNet]]} {
+      incr bad_enable
+    }
   } elseif {[string match sg13g2_df* $master]} {
     incr plain_flops
+    if {![regexp {sync/stage1\$} [$inst getName]]} {
+      lappend unlisted_plain [$inst getName]
+    }
   }
 }
-if {$scan_flops == 0} {
+
+proc chain_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {none {}}
+}
+
+# Returns {start flops latches}, start being port:NAME, pin:INST/PIN or an error
+proc trace_chain {end_port} {
+  global scan_flops
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $end_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return [list "error: no net at $end_port" 0 {}]
+  }
+  set net [$bterm getNet]
+  set flops 0
+  set latches {}
+  for {set step 0} {$step < 100000} {incr step} {
+    lassign [chain_driver $net] kind driver
+    if {$kind eq "port"} {
+      return [list port:$driver $flops $latches]
+    }
+    if {$kind eq "none"} {
+      return [list "error: undriven net [$net getName]" $flops $latches]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      return [list pin:[$inst getName]/[[$driver getMTerm] getName] $flops $latches]
+    }
+    if {[string match sg13g2_sdf* $name]} {
+      if {[dict get $scan_flops [$inst getName]]} {
+        return [list "error: [$inst getName] lies on two chains" $flops $latches]
+      }
+      dict set scan_flops [$inst getName] 1
+      incr flops
+      set next SCD
+    } elseif {[string match sg13g2_dllrq* $name]} {
+      lappend latches [list $flops [$inst getName]]
+      set next D
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+      set next A
+    } else {
+      return [list "error: chain reaches [$inst getName] ($name)" $flops $latches]
+    }
+    set net [[$inst findITerm $next] getNet]
+    if {$net eq "NULL"} {
+      return [list "error: [$inst getName]/$next is open" $flops $latches]
+    }
+  }
+  return [list "error: no start within 100000 cells" $flops $latches]
+}
+
+if {$level eq "user_demod"} {
+  set expected {scan_out[0] port:scan_in[0] scan_out[1] port:scan_in[1]
+    scan_out[2] port:scan_in[2] scan_out[3] port:scan_in[3]}
+  set lockup_ends 1
+} else {
+  set expected {scan_out[0] pin:u_demod3/scan_out[0] scan_out[1] pin:u_demod3/scan_out[1]
+    scan_out[2] pin:u_demod3/scan_out[2] scan_out[3] pin:u_demod3/scan_out[3]
+    scan_out[4] port:scan_in[4]}
+  set lockup_ends 0
+}
+if {[dict size $scan_flops] == 0} {
   result 0 chains "not inserted yet ($plain_flops flops without scan)"
 } else {
-  result [expr {$plain_flops == 0}] chains "$scan_flops scan flops, $plain_flops flops left out of the chains"
+  result [expr {[llength $unlisted_plain] == 0}] chains/plain_flops \
+    "$plain_flops plain flops, [llength $unlisted_plain] of them not a synchronizer's first stage [lrange $unlisted_plain 0 4]"
+  result [expr {$bad_enable == 0}] chains/enable "$bad_enable scan flops without scan_en on SCE"
+  set lengths {}
+  dict for {end start} $expected {
+    lassign [trace_chain $end] found flops latches
+    set ok [expr {$found eq $start}]
+    if {$ok && $lockup_ends} {
+      set ok [expr {[llength $latches] == 1 && [lindex $latches 0 0] == 0}]
+    } elseif {$ok} {
+      set ok [expr {[llength $latches] == 0}]
+    }
+    result $ok chains/$end "from $found, $flops flops, [llength $latches] lock-up latches"
+    lappend lengths $flops
+  }
+  set missing 0
+  dict for {name seen} $scan_flops {
+    if {!$seen} {
+      incr missing
+    }
+  }
+  result [expr {$missing == 0}] chains/complete "[dict size $scan_flops] scan flops, $missing on no chain, lengths $lengths"
+}
+
+# Partitions' chains threaded at the top
+if {$level eq "sic_demod"} {
+  set threaded 1
+  foreach k {0 1 2 3} {
+    set previous port:scan_in\[$k\]
+    foreach index {0 1 2 3} {
+      set pin [[$block findInst u_demod$index] findITerm scan_in\[$k\]]
+      set net [$pin getNet]
+      set found none
+      if {$net ne "NULL"} {
+        lassign [chain_driver $net] kind driver
+        set found [expr {$kind eq "port" ? "port:$driver" :
+          ($kind eq "pin" ? "pin:[[$driver getInst] getName]/[[$driver getMTerm] getName]" : "none")}]
+      }
+      if {$found ne $previous} {
+        puts "  u_demod$index/scan_in\[$k\] is driven by $found"
+        set threaded 0
+      }
+      set previous pin:u_demod$index/scan_out\[$k\]
+    }
+  }
+  result $threaded chains/threaded "chains 0 to 3 run through u_demod0 to u_demod3"
 }
 
 # Misses listed as pending pass on with a note

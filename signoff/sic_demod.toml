@@ -60,5 +60,6 @@ reason = "scan_mode bypasses the reset synchronizers so that the tester drives e
 
 [[inserted]]
 hold = { scan_en = 0 }
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the floorplan joins the test enable of every clock gate that synthesis inferred to scan_en"
+reason = "the flow makes every flop a scan flop with its enable on scan_en, joins the test enable of every clock gate to scan_en, and stitches the chains to scan_out, which the RTL ties low"

@@ -26,7 +26,22 @@ sdc = ["constraints/user_demod.shift.sdc"]
 [timing]
 max_delay_ns = 8.0
 
-# Port budgets: 55% of the period outside the partition, each way
+# Port budgets: 55% of the period outside the partition, each way, but for
+# scan_out, which its lock-up latch drives from the falling edge
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -57,5 +72,11 @@ reason = "scan_mode bypasses u_reset_sync so that the tester drives every flop's
 
 [[inserted]]
 hold = { scan_en = 0 }
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the floorplan joins the test enable of every clock gate that synthesis inferred to scan_en"
+reason = "the flow makes every flop a scan flop with its enable on scan_en, joins the test enable of every clock gate to scan_en, and stitches the chains to scan_out, which the RTL ties low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches at both ends of each scan chain, open while clk is low, so that the chains of neighbouring partitions and the top shift across clock skew"

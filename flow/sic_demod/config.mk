@@ -33,7 +33,8 @@ export LIB_FILES = $(SLOW_LIB_FILES) $(CONTEXT_SRAM_LIB)
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(RESIDUAL_SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/user_demod_slow.lib \
   $(CONTEXT_SRAM_LIB)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(RESIDUAL_SRAM).lef $(PARTITION_VIEWS)/user_demod.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(RESIDUAL_SRAM).gds
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/orfs/results/ihp-sg13g2/user_demod/base/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(RESIDUAL_SRAM).gds $(PARTITION_GDS)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -55,7 +56,7 @@ export MERGE_BAND = 40
 export READ_REGISTER_DEPTH = 40
 export MACRO_HALO = 10
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sic_demod/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/test_enable.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/sic_demod/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sic_demod/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
@@ -74,7 +75,17 @@ export PLACE_DENSITY = 0.60
 # Timing-driven placement stops scan insertion on this kit, so it stays off.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sic_demod/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sic_demod/post_global_place.tcl
+
+# Scan: chain k (0 to 3) runs through chain k of u_demod0 to u_demod3 (the
+# RTL threads them) and then a quarter of the top's clk flops from east to
+# west; chain 4 holds the reg_clk flops (architecture, Clocks, resets and test)
+export SCAN_LOCKUP = 0
+export SCAN_CHAINS = {pin:u_demod3/scan_out[0] port:scan_out[0] clk west} \
+  {pin:u_demod3/scan_out[1] port:scan_out[1] clk west} \
+  {pin:u_demod3/scan_out[2] port:scan_out[2] clk west} \
+  {pin:u_demod3/scan_out[3] port:scan_out[3] clk west} \
+  {port:scan_in[4] port:scan_out[4] reg_clk east}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sic_demod/placed_repair.tcl
 
 # Clock tree and repair
@@ -84,7 +95,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/sic_demod/clock_tree.tcl
 
 # Routing and finishing
 # Decap cells break the Metal1 spacing rule next to some cells, so fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Diodes beside the gates that the partitions drive
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/pre_global_route.tcl

@@ -53,16 +53,17 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # Floorplan
 # The width makes the top a 5:1 strip: four partitions side by side, 40 um
 # apart, against the partition's height plus 640 um for the SRAM rows, the
-# channel, the merge band and the margins. At 997,000 um2 of cells and SRAM,
-# 1,960 um gives a partition 968 um high and a die of 7,979 x 1,608 um. The
+# channel, the merge band and the margins. At 1,146,000 um2 of cells (scan
+# flops included) and SRAM, 2,080 um gives a partition 1,043 um high and a
+# die of 8,459 x 1,683 um. The
 # height follows from 54% utilization (outline.tcl), and PARTITION_HEIGHT
 # freezes it.
-export PARTITION_WIDTH = 1960
+export PARTITION_WIDTH = 2080
 export PARTITION_UTILIZATION = 0.54
 export PARTITION_MARGIN = 7.56
 export MACRO_HALO = 10
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/user_demod/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/test_enable.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/user_demod/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/user_demod/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
@@ -83,14 +84,28 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placed.tcl
 
+# Scan: four chains from scan_in on the west edge to scan_out on the east
+# edge, each with a lock-up latch at both ends (architecture, Clocks, resets
+# and test), stitched by placement after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_LOCKUP = 1
+export SCAN_CHAINS = {port:scan_in[0] port:scan_out[0] clk east} \
+  {port:scan_in[1] port:scan_out[1] clk east} \
+  {port:scan_in[2] port:scan_out[2] clk east} \
+  {port:scan_in[3] port:scan_out[3] clk east}
+
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 250
+export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/user_demod/clock_tree.tcl
 
 # Routing and finishing
 # Decap cells break the Metal1 spacing rule next to some cells, so fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Diodes at the inputs, whose wires at the top the partition's abstract hides
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/user_demod/pre_global_route.tcl
