@@ -25,7 +25,8 @@ export PARTITION_VIEWS ?= $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 # Stage of the partition that the top's views come from
 VIEW_STAGE ?= 3_place
 
-.PHONY: all partition top early signoff check-floorplan check-floorplan-partition check-faults clean \
+.PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
+  check-own-faults check-scan check-four-state check-floorplan check-floorplan-partition check-faults clean \
   eco-trial cases pictures \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views sic_demod-synth sic_demod-floorplan sic_demod-place \
@@ -130,6 +131,41 @@ pictures: $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$(PARTITION_RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/user_demod.txt \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/user_demod.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD)/pictures/user_demod.txt runs/layout_partition.png 600
+
+# Own checks of the final layouts: flat timing across both levels, the
+# partition's port budgets against the top's paths, utilization and
+# channels, and static IR drop of each level and of both together
+STA = sta -no_init -no_splash -threads 2 -exit
+CHECKS = $(BUILD)/checks
+
+check-flat:
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
+check-budgets:
+	FLAT_CORNER=slow $(STA) scripts/check_budgets.tcl
+	FLAT_CORNER=fast $(STA) scripts/check_budgets.tcl
+
+check-outline:
+	openroad -exit -no_init -threads 2 scripts/check_outline.tcl
+
+check-ir:
+	IR_LEVEL=user_demod openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+	IR_LEVEL=sic_demod openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+
+# Each own check must reject its wrong input, for the reason it was made wrong
+check-own-faults:
+	mkdir -p $(CHECKS)
+	FLAT_PARTITION_SPEF=tests/cases/flat_timing_fault/partition.spef $(STA) scripts/flat_timing.tcl \
+	  > $(CHECKS)/fault_flat.log 2>&1; test $$? -ne 0 && grep -q "FAIL (parasitics missing" $(CHECKS)/fault_flat.log
+	BUDGETS_SDC=tests/cases/check_budgets_fault/user_demod.func.sdc $(STA) scripts/check_budgets.tcl \
+	  > $(CHECKS)/fault_budgets.log 2>&1; test $$? -ne 0 && grep -q "input setup" $(CHECKS)/fault_budgets.log
+	OUTLINE_TOP=tests/cases/check_outline_fault/sic_demod.def openroad -exit -no_init -threads 2 scripts/check_outline.tcl \
+	  > $(CHECKS)/fault_outline.log 2>&1; test $$? -ne 0 && grep -q "channel u_demod0-u_demod1 60.00 um" $(CHECKS)/fault_outline.log
+	IR_LEVEL=user_demod IR_LIMITS=tests/cases/ir_drop_fault/user_demod.limits.toml IR_RESULTS=$(CHECKS)/ir_drop_fault \
+	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl \
+	  > $(CHECKS)/fault_ir.log 2>&1; test $$? -ne 0 && grep -q "FAIL (VDD" $(CHECKS)/fault_ir.log
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; scripts/signoff.sh

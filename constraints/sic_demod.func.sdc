@@ -29,6 +29,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # gets a second cycle for setup, and hold stays at the same edge.
   set_multicycle_path -setup 2 -from [get_ports scan_en]
   set_multicycle_path -hold 1 -from [get_ports scan_en]
+  # scan_en is timed against clk; the reg_clk flops take it in shift only,
+  # where both clocks run at 25 MHz from the tester
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # Port drivers and loads

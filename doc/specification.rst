@@ -741,6 +741,30 @@ sg13g2_slgcp_1 for every enable that drives at least four flops, with its
 clock stops then.
 
 
+Clock trees
+-----------
+
+The kit's Liberty allows a fanout of 8 on clock nets too, so every leaf of
+both trees drives at most 8 sinks. In the partition nine flops in ten sit
+behind a clock gate, and the tree builder treats each gate as a sink with the
+latency of its own branch, delaying the free registers to match. Before the
+builder runs, ``flow/user_demod/clock_tree.tcl`` moves each gate to the
+centre of the registers it clocks, and gates cluster only with neighbours
+within 200 um; repeaters on the trunks stand 250 um apart, where 100 um gave
+a chain of twenty buffers. The builder still leaves the root buffer of a small
+gated clock driving up to 32 sinks, so a step after it
+(``flow/common/clock_fanout.tcl``) splits each such buffer into one buffer per
+group of 8 sinks.
+
+At the top, ``clk`` enters at the north edge centre and drives a balanced
+trunk along the channel between the SRAM rows (``flow/sic_demod/clock_tree.tcl``):
+a root buffer at the centre, a repeater and a branch buffer on each side, and
+a tap above each partition's centre, every hop a quarter of the strip. Each
+``clk`` sink moves to its nearest tap, and the tree builder builds below the
+taps only, with each partition's clock pin as a sink at the insertion delay of
+its timing view. ``reg_clk`` and the gated clocks get trees of their own.
+
+
 BIST
 ====
 
@@ -772,17 +796,40 @@ would, and a ``bist_start`` during a running test is ignored.
 Scan
 ====
 
-Scan is full at both levels. A partition has four chains, from ``scan_in[3:0]``
-on its west edge to ``scan_out[3:0]`` on its east edge, each ending in a
-lock-up latch so that the next partition's clock latency cannot cause a hold
-race. Top chain ``k`` (0 to 3) runs from ``scan_in[k]`` through chain ``k`` of
-``u_demod0`` to ``u_demod3``, then through the top's own ``clk`` flops, to
-``scan_out[k]``. Chain 4 holds the ``reg_clk`` flops. ``scan_mode`` bypasses
-the reset synchronizers and ``scan_en`` enables every clock gate. In the
-``shift`` mode both clocks run at 25 MHz with ``scan_en`` and ``scan_mode``
-held at 1.
+Scan is full at both levels. Every flop except the first stage of a
+synchronizer is an sg13g2_sdfrbpq_1 with its ``SCE`` on ``scan_en``, and
+``scan_mode`` bypasses the reset synchronizers. A partition has four chains,
+from ``scan_in[3:0]`` on its west edge to ``scan_out[3:0]`` on its east edge,
+each ending in a lock-up latch (sg13g2_dllrq_1, open while ``clk`` is low). The
+next partition therefore sees a chain's data change on the falling edge, half
+a period away from any skew between the two trees. Top chain ``k`` (0 to 3)
+runs from ``scan_in[k]`` through chain ``k`` of ``u_demod0`` to ``u_demod3``,
+then through a quarter of the top's own ``clk`` flops from east to west, to
+``scan_out[k]``. Chain 4 holds the ``reg_clk`` flops. In the ``shift`` mode
+both clocks run at 25 MHz with ``scan_en`` and ``scan_mode`` held at 1.
 
-The chains are not inserted yet, and ``scan_out`` is tied to 0 until they are.
+The RTL declares the scan ports and ties ``scan_out`` to 0. The flow replaces
+the flops right after the floorplan (``flow/common/scan_replace.tcl``) and
+stitches the chains after global placement (``flow/common/scan_stitch.tcl``):
+the flops of a clock domain are ordered along a serpentine of 30 um columns
+and dealt to the domain's chains in turn, so every chain crosses the block in
+the direction of its ports with short hops. The order is written to
+``scan_chains.rpt`` in the flow's reports.
+
+====================  ======================================================  ==================
+Chain                 Path                                                    Flops
+====================  ======================================================  ==================
+Partition 0 to 3      ``scan_in[k]``, flops, latch, ``scan_out[k]``           2,429 to 2,430
+Top 0 to 3            ``u_demod0`` to ``u_demod3``, then top flops            4 x 2,430 + 1,559
+Top 4                 ``scan_in[4]``, ``reg_clk`` flops, ``scan_out[4]``      87
+====================  ======================================================  ==================
+
+A lock-up latch at the scan input as well would close on the rising edge and
+only add a hold check at the pin, so a partition has one at its outputs only.
+Because the latch changes ``scan_out`` on the falling edge, ``scan_out`` has
+its own budget outside the partition: 2.5 ns in ``func`` and 16 ns in
+``shift``. In ``func`` its only load at the top is the next partition's first
+scan flop, whose scan input ``scan_en`` deselects.
 
 
 Floorplan

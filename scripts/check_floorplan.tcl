@@ -493,10 +493,15 @@ if {$level eq "sic_demod"} {
       set pin [[$block findInst u_demod$index] findITerm scan_in\[$k\]]
       set net [$pin getNet]
       set found none
-      if {$net ne "NULL"} {
+      while {$net ne "NULL"} {
         lassign [chain_driver $net] kind driver
+        if {$kind eq "pin" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+          set net [[[$driver getInst] findITerm A] getNet]
+          continue
+        }
         set found [expr {$kind eq "port" ? "port:$driver" :
           ($kind eq "pin" ? "pin:[[$driver getInst] getName]/[[$driver getMTerm] getName]" : "none")}]
+        break
       }
       if {$found ne $previous} {
         puts "  u_demod$index/scan_in\[$k\] is driven by $found"

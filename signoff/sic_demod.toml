@@ -3,10 +3,14 @@ include = "signoff/sic_demod.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow variant of the top's layout: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/sic_demod/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/sic_demod/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/sic_demod/base/6_final.gds"
+synth = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

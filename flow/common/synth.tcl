@@ -20,7 +20,16 @@ opt -purge
 # Every inferred gate is the kit's scan gate with its test enable tied low here.
 # The floorplan hook then joins each SCE pin to scan_en, because Yosys can only
 # tie the pin to a constant.
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# Modules in CLOCK_GATE_EXPLICIT already run on a gated clock and get no
+# gate of their own below it: the tree builder balances one level of gates
+# against the free registers but not a gate behind another.
+set gated_selection *
+if {[info exists ::env(CLOCK_GATE_EXPLICIT)]} {
+  foreach name $::env(CLOCK_GATE_EXPLICIT) {
+    lappend gated_selection $name* %d
+  }
+}
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$gated_selection
 
 # Latches and flops
 techmap -map $::env(LATCH_MAP_FILE)

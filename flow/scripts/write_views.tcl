@@ -23,12 +23,16 @@ set ::env(WRITE_VIEWS) 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 
+# Extracted parasitics of the final layout, else the placer's estimate; the
+# clock is propagated wherever the source has its tree
 set spef [file rootname $::env(VIEW_SOURCE)].spef
 if {[file exists $spef]} {
   read_spef $spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+if {![string match 3_* [file tail $::env(VIEW_SOURCE)]]} {
+  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 

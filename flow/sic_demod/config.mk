@@ -44,6 +44,8 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8477
 export CLOCK_GATE_MIN_FLOPS = 4
+# The rank runs on its own gated clock (runs/top_clock_tree.rst)
+export CLOCK_GATE_EXPLICIT = rank
 
 # Floorplan
 # North to south: window 0 SRAM row, the channel, window 1 SRAM row, the
@@ -89,13 +91,19 @@ export SCAN_CHAINS = {pin:u_demod3/scan_out[0] port:scan_out[0] clk west} \
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sic_demod/placed_repair.tcl
 
 # Clock tree and repair
+# An own trunk along the channel with the builder below its taps left the
+# gated branches unbalanced, 5 ns apart at the rank (runs/top_clock_tree.rst),
+# so the builder takes the whole clk network from the pin. Its repeaters
+# stand 600 um apart: at 250 um the rank's gated branch, 2 mm along the
+# channel, was 4.4 ns deep and its gate's enable missed by 2.6 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 600
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/sic_demod/clock_tree.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_tree.tcl
 
 # Routing and finishing
 # Decap cells break the Metal1 spacing rule next to some cells, so fill only.

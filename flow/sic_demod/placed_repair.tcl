@@ -3,7 +3,7 @@
 # placement, and the flow repairs timing only after the clock tree, so the
 # top runs one setup repair here and legalizes again.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

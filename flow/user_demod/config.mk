@@ -102,7 +102,7 @@ export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/user_demod/clock_tree.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_tree.tcl
 
 # Routing and finishing
 # Decap cells break the Metal1 spacing rule next to some cells, so fill only.

@@ -1,11 +1,12 @@
-# Clock tree of the partition, before the tree builder
-# Nine flops in ten sit behind a clock gate. The builder treats each gate as a
+# Clock tree, before the tree builder
+# In the partition nine flops in ten sit behind a clock gate. The builder treats each gate as a
 # macro sink with the latency of its own branch and delays the free registers
 # to match, so each gate moves to the centre of the registers it clocks, which
 # keeps its branch short, and gates join only near neighbours in a cluster.
 # Leaves take at most 8 sinks (the kit's fanout limit), and repeaters on the
 # trunks stand CTS_BUF_DISTANCE apart: at 100 um a 2 mm trunk took 20
-# buffers.
+# buffers. At the top the builder also takes each partition's clock pin as a
+# sink at the insertion delay of its timing view.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0

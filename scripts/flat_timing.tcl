@@ -1,0 +1,114 @@
+# Flat setup and hold of the top with its four partitions, one corner and mode a session
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting FLAT_CORNER slow]
+set mode [setting FLAT_MODE func]
+set top_netlist [setting FLAT_TOP_NETLIST build/signoff/sic_demod/layout/final.v]
+set partition_netlist [setting FLAT_PARTITION_NETLIST build/signoff/user_demod/layout/final.v]
+set top_spef [setting FLAT_TOP_SPEF build/signoff/sic_demod/parasitics/$corner.spef]
+set partition_spef [setting FLAT_PARTITION_SPEF build/signoff/user_demod/parasitics/$corner.spef]
+set partitions {u_demod0 u_demod1 u_demod2 u_demod3}
+
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![info exists cell_corner($corner)]} {
+  error "FLAT_CORNER is '$corner', expected slow or fast"
+}
+if {$mode ni {func shift}} {
+  error "FLAT_MODE is '$mode', expected func or shift"
+}
+foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef constraints/sic_demod.$mode.sdc] {
+  if {![file readable $file]} {
+    error "missing input $file"
+  }
+}
+
+# Libraries
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+}
+
+# Netlists
+# The partition is read as a module, never as its timing model, so the top's
+# paths run on into its registers.
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design sic_demod
+foreach instance $partitions {
+  set found [get_cells -quiet $instance]
+  if {[llength $found] != 1 || [get_property $found ref_name] ne "user_demod"} {
+    error "$instance is not an instance of the partition's netlist"
+  }
+}
+
+# Parasitics
+read_spef $top_spef
+foreach instance $partitions {
+  read_spef -path $instance $partition_spef
+}
+
+# Constraints
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc constraints/sic_demod.$mode.sdc
+
+if {[info exists ::flat_timing_load_only]} {
+  return
+}
+
+# Inputs of the run
+puts "flat timing: sic_demod with $partitions, mode $mode, corner $corner"
+puts "  netlists $top_netlist, $partition_netlist"
+puts "  parasitics $top_spef, $partition_spef (once per partition)"
+set failed {}
+
+# Annotation
+# A SPEF whose names miss the netlist leaves its nets without wire, which
+# would pass with optimistic figures, so the count of bare drivers is held
+# to a small share of the nets.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "unparsed annotation report: $annotation"
+}
+set nets [llength [get_nets -hierarchical *]]
+puts [format "  annotation: %d drivers without parasitics and %d partly, of %d nets" $bare $partial $nets]
+if {$bare + $partial > 0.01 * $nets} {
+  lappend failed "parasitics missing on [expr {$bare + $partial}] nets"
+}
+
+# Setup and hold
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  set violators [sta::endpoint_violation_count $side]
+  if {![string is double -strict $worst] || abs($worst) > 1e6} {
+    puts "  $check: no constrained path"
+    lappend failed "$check unconstrained"
+    continue
+  }
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts [format "  %-5s WNS %8.3f ns  TNS %10.3f ns  %6d endpoints below zero  worst %s -> %s" \
+    $check $worst $total $violators $from $to]
+  if {$worst < 0} {
+    lappend failed "$check WNS [format %.3f $worst] ns"
+  }
+}
+
+if {[llength $failed]} {
+  puts "flat_timing $mode $corner: FAIL ([join $failed {, }])"
+  exit 1
+}
+puts "flat_timing $mode $corner: PASS"

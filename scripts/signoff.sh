@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks, on the built layouts
+# Every step runs even when an earlier one fails; the summary lists each one.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+out=build/signoff_all
+mkdir -p $out
+failed=0
+summary=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > $out/$name.log 2>&1; then
+    summary+=("pass  $name ($((SECONDS - start)) s)")
+  else
+    summary+=("FAIL  $name ($((SECONDS - start)) s), see $out/$name.log")
+    failed=$((failed + 1))
+  fi
+}
+
+# The sign-off command, partition first: the top's levels check reads its verdict
+step signoff_user_demod signoff run signoff/user_demod.toml -j $cores
+step signoff_sic_demod signoff run signoff/sic_demod.toml -j $cores
+
+# Floorplan and scan targets of both placed levels
+step check_floorplan make --no-print-directory check-floorplan
+
+# Own checks on the final layouts
+step flat_timing make --no-print-directory check-flat
+step port_budgets make --no-print-directory check-budgets
+step outline make --no-print-directory check-outline
+step ir_drop make --no-print-directory check-ir
+step scan_shift make --no-print-directory check-scan
+step four_state make --no-print-directory check-four-state
+
+# Each own check on its wrong input
+step own_faults make --no-print-directory check-own-faults
+
+for line in "${summary[@]}"; do
+  echo "$line"
+done
+for level in user_demod sic_demod; do
+  echo "$level: $(tail -1 $out/signoff_$level.log)"
+done
+echo "$failed of ${#summary[@]} steps failed"
+[ $failed -eq 0 ]
