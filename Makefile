@@ -154,9 +154,23 @@ check-ir:
 	IR_LEVEL=user_demod openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 	IR_LEVEL=sic_demod openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 
+# Scan shift through every chain of both final netlists, and the four-state
+# reset check in Icarus on the RTL and on the synthesized netlists
+check-scan:
+	scripts/scan_shift.py --level both --stage 6_final
+
+check-four-state:
+	FOURSTATE_SOURCE=rtl scripts/fourstate.sh
+	FOURSTATE_SOURCE=netlist scripts/fourstate.sh
+
 # Each own check must reject its wrong input, for the reason it was made wrong
 check-own-faults:
 	mkdir -p $(CHECKS)
+	! scripts/scan_shift.py --level user_demod --stage 6_final --faults tests/cases/scan_shift_fault/chain_edits.txt \
+	  > $(CHECKS)/fault_scan.log 2>&1
+	grep -q "scan_shift: FAIL" $(CHECKS)/fault_scan.log
+	! scripts/fourstate.sh tests/cases/fourstate_fault > $(CHECKS)/fault_fourstate.log 2>&1
+	grep -q "fourstate: FAIL" $(CHECKS)/fault_fourstate.log
 	FLAT_PARTITION_SPEF=tests/cases/flat_timing_fault/partition.spef $(STA) scripts/flat_timing.tcl \
 	  > $(CHECKS)/fault_flat.log 2>&1; test $$? -ne 0 && grep -q "FAIL (parasitics missing" $(CHECKS)/fault_flat.log
 	BUDGETS_SDC=tests/cases/check_budgets_fault/user_demod.func.sdc $(STA) scripts/check_budgets.tcl \

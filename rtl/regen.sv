@@ -215,7 +215,7 @@ module regen #(
         fund_window[i] <= '0;
       end
     end else if (lead_start_q) begin
-      lead_state <= code_start ? LEAD : IDLE;
+      lead_state <= lead_state_t'(code_start ? LEAD : IDLE);
       supp_fill <= 4'd9;
       fund_fill <= 2'd3;
       supp_blank <= lag_total[1:0] == 2'd0;
