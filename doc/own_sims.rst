@@ -17,7 +17,7 @@ Scan is inserted by the flow after global placement, so the simulation runs on
 a netlist that OpenROAD writes from a placed or final database. The flow lists
 each chain in ``scan_chains.rpt`` of its level, in shift order and with the
 lock-up latches. The script reads both reports, writes the netlists, and builds
-the testbench ``tb/scan_shift_tb.sv`` with Verilator. At the top the partition
+the testbench ``tb/own/scan_shift_tb.sv`` with Verilator. At the top the partition
 netlist is linked in as module ``user_demod``, and top chain ``k`` is the
 concatenation of chain ``k`` in ``u_demod0`` to ``u_demod3`` and the top's own
 part of the chain.
@@ -71,7 +71,7 @@ the verdict.
 Four-state check after reset
 ============================
 
-``tb/fourstate_tb.sv`` runs in Icarus, which keeps X and Z apart from 0 and 1.
+``tb/own/fourstate_tb.sv`` runs in Icarus, which keeps X and Z apart from 0 and 1.
 It asserts ``rst_n`` and ``reg_rst_n`` together for 20 ``clk`` cycles with both
 clocks running and all other inputs idle, releases each in its own clock, and
 starts checking eight ``clk`` and four ``reg_clk`` cycles later. It then reads

@@ -86,7 +86,7 @@ echo "plusargs: ${plusargs[*]:-none}" >> "$log"
 # those notes are dropped from the log.
 start=$(date +%s)
 if ! iverilog -g2012 -o "$work/fourstate.vvp" -s fourstate_tb \
-    "$root/tb/fourstate_tb.sv" "${sources[@]}" 2>&1 \
+    "$root/tb/own/fourstate_tb.sv" "${sources[@]}" 2>&1 \
     | grep -v 'sorry: ifnone with an edge-sensitive path\|sorry: constant selects in always_' >> "$log"; then
   :
 fi

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of both levels on their gate netlists (tb/scan_shift_tb.sv)."""
+"""Scan shift simulation of both levels on their gate netlists (tb/own/scan_shift_tb.sv)."""
 
 import argparse
 import os
@@ -305,7 +305,7 @@ def simulate(level, args, sources, partition_chains, top_chains, log):
         config = work / "partition.vlt"
         config.write_text('`verilator_config\nhier_block -module "user_demod"\n')
         command += ["--hierarchical", "+define+SCAN_TOP_LEVEL", config]
-    command += [ROOT / "tb/scan_shift_tb.sv"] + netlists + sources
+    command += [ROOT / "tb/own/scan_shift_tb.sv"] + netlists + sources
     result = run(command, log, work, 3600)
     (work / "verilator.log").write_text(result.stdout + result.stderr)
     binary = objects / "scan_shift_sim"

@@ -3,6 +3,9 @@
 # pre_global_route.tcl); the gates that their outputs drive at the top are
 # protected here.
 source $::env(FLOW_DIR)/common/diodes.tcl
+
+# The routing capacity that the floorplan stored, set again from the settings
+source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set pins {}
 foreach inst [$block getInsts] {
