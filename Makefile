@@ -29,7 +29,7 @@ VIEW_STAGE ?= 3_place
   check-own-faults check-scan check-four-state check-floorplan check-floorplan-partition check-faults clean \
   eco-trial cases pictures \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-route sic_demod-final
 
 all: sic_demod-place
@@ -53,6 +53,21 @@ user_demod-route:
 
 user_demod-final:
 	$(PARTITION) finish
+
+# ECO of a routed level: repairs on 6_final.odb, then the final report and
+# GDS of the variant ECO_VARIANT
+ECO_VARIANT ?= eco
+ECO_SPEF_DIR ?= $(BUILD)/signoff/user_demod/parasitics
+TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/sic_demod/parasitics
+user_demod-eco:
+	$(PARTITION) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(ECO_VARIANT) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+sic_demod-eco:
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(ECO_VARIANT) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Partition views, one corner a session
 # With several corners loaded, the fast model takes the slow clock-to-output.
@@ -183,11 +198,20 @@ check-own-faults:
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; scripts/signoff.sh
-# lists each failure instead of stopping at the first.
+# lists each failure instead of stopping at the first. The partition's ECO
+# repairs against the sign-off extraction of its routed database, and the top
+# is built on the views and GDS of the partition after its ECO.
+ECO_VIEWS = $(BUILD)/views/user_demod/eco
+ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/eco/6_final.gds
+
 signoff:
 	$(MAKE) user_demod-final
-	$(MAKE) user_demod-views VIEW_STAGE=6_final
-	$(MAKE) sic_demod-final VIEW_STAGE=6_final
+	signoff run signoff/user_demod.toml --only parasitics -D variant=base \
+	  --out $(BUILD)/signoff/user_demod.base -j $(NUM_CORES)
+	$(MAKE) user_demod-eco ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.base/parasitics
+	$(MAKE) user_demod-views PARTITION_VARIANT=eco VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS)
+	$(MAKE) sic_demod-final PARTITION_VARIANT=eco VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS) \
+	  PARTITION_GDS=$(ECO_GDS)
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 clean:

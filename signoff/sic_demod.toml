@@ -6,6 +6,7 @@ patience = 3
 # The flow variant of the top's layout: signoff run ... -D variant=NAME
 [vars]
 variant = "base"
+partition = "eco"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/1_2_yosys.v"
@@ -20,9 +21,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "user_demod"
-lef = "build/views/user_demod/base/user_demod.lef"
-gds = "build/orfs/results/ihp-sg13g2/user_demod/base/6_final.gds"
-lib = { slow = "build/views/user_demod/base/user_demod_slow.lib", typical = "build/views/user_demod/base/user_demod_typ.lib", fast = "build/views/user_demod/base/user_demod_fast.lib" }
+lef = "build/views/user_demod/$partition/user_demod.lef"
+gds = "build/orfs/results/ihp-sg13g2/user_demod/$partition/6_final.gds"
+lib = { slow = "build/views/user_demod/$partition/user_demod_slow.lib", typical = "build/views/user_demod/$partition/user_demod_typ.lib", fast = "build/views/user_demod/$partition/user_demod_fast.lib" }
 
 [[mode]]
 name = "func"

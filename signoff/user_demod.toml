@@ -2,10 +2,15 @@
 include = "signoff/user_demod.limits.toml"
 design = "designs/user_demod.json"
 
+# The flow variant of the layout: base, or eco after the ECO on its routed
+# database (signoff run ... -D variant=eco)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/user_demod/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/user_demod/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/user_demod/base/6_final.gds"
+odb = "build/orfs/results/ihp-sg13g2/user_demod/$variant/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/user_demod/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

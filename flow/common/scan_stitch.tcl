@@ -266,8 +266,13 @@ proc scan_stitch::run {} {
         lappend cells [$flop getName]
       }
       if {$lockups} {
+        # The port gets a buffer of its own behind the latch
         lassign [pin_xy $end_net] x y
-        set latch [lockup scan_lockup_$index $clock_net $net $end_net $x $y]
+        set latched [odb::dbNet_create $block scan_lockup_${index}_q]
+        set latch [lockup scan_lockup_$index $clock_net $net $latched $x $y]
+        set buffer [add_cell sg13g2_buf_4 scan_out_buffer_$index $x $y]
+        [$buffer findITerm A] connect $latched
+        [$buffer findITerm X] connect $end_net
         lappend cells [$latch getName]
       } else {
         # The chain's last flop drives the scan output through a buffer

@@ -1,0 +1,113 @@
+# Timing and electrical ECO on the routed database
+# Run through ORFS ('make run RUN_SCRIPT=...') on the base variant; the result
+# goes to ECO_RESULTS as 6_1_fill.odb and .sdc, from which 'make do-6_report
+# do-gds' of the ECO variant writes the final database, netlist, SPEF and GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+# Constraints with the tree built, and the routed parasitics at both corners
+# The sign-off run's extraction (max RC at slow, min RC at fast) is used
+# where it exists, because the flow's own SPEF is nominal and showed setup
+# 0.4 ns better than sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  if {[info exists ::env(ECO_SPEF_DIR)]} {
+    set found [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+    if {[llength $found] == 1} {
+      set spef [lindex $found 0]
+    }
+  }
+  puts "ECO: parasitics of corner $corner from $spef"
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Cells as they stand, to find what the repairs move, resize or add
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# A buffer in front of every output port that a logic cell drives
+proc buffer_output_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] || [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set name [$bterm getName]_buffer
+      set buffer [odb::dbInst_create $block $master [string map {[ _ ] _} $name]]
+      lassign [$iterm getAvgXY] ok x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set inner [odb::dbNet_create $block [string map {[ _ ] _} $name]_in]
+      $iterm disconnect
+      $iterm connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
+      puts "ECO: buffer added in front of [$bterm getName]"
+    }
+  }
+}
+
+# Repairs
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_output_ports
+global_connect
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a changed cell are routed again
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed cells changed or added, [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Result, then timing on the placer's view of the new wires
+file mkdir $::env(ECO_RESULTS)
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
