@@ -166,8 +166,9 @@ check-outline:
 	openroad -exit -no_init -threads 2 scripts/check_outline.tcl
 
 check-ir:
-	IR_LEVEL=user_demod openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
-	IR_LEVEL=sic_demod openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+	IR_LEVEL=user_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(ECO_VARIANT)/6_final.odb \
+	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+	IR_LEVEL=sic_demod IR_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 
 # Scan shift through every chain of both final netlists, and the four-state
 # reset check in Icarus on the RTL and on the synthesized netlists

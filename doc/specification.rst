@@ -835,12 +835,12 @@ scan flop, whose scan input ``scan_en`` deselects.
 Floorplan
 =========
 
-The block is an east-west strip of 7,978.6 x 1,615.3 um (4.94:1). The chip
+The block is an east-west strip of 8,458.6 x 1,743.8 um (4.85:1). The chip
 sets its height between the front end to the north and the decoder to the
 south. From north to south it holds:
 
 #. window row 0, six residual SRAMs in R0 with their pins facing south,
-#. the channel, 120 um high, with ``pass_seq`` at the centre and ``rank``
+#. the channel, 160 um high, with ``pass_seq`` at the centre and ``rank``
    beside it, the ``rb_bank`` logic beside each pair, ``fe_in`` below the north
    pins, and ``reg_if``, ``csr`` and ``bist_ctrl`` at the west end,
 #. window row 1, six SRAMs in MX with their pins facing north,
@@ -872,25 +872,26 @@ Synthesis then gave about 60,400 cells at ``FINGERS`` = 3, three and a half
 times the estimate, at an average of about 15 um^2. The cell area is about
 twice the plan's. At the planned width of 1,540 um the partition would be
 about 1,230 um high and the top 6,299 x 1,853 um, only 3.4:1. We therefore fix
-the width instead (``PARTITION_WIDTH`` = 1,960 um), which keeps the top at 5:1,
-and the flow sets the height from the synthesized area at 54%. The margin
+the width instead (``PARTITION_WIDTH`` = 2,080 um), which keeps the top near
+5:1, and the flow sets the height from the synthesized area at 54%, counting
+every flop at the area of its scan twin. The margin
 between core and outline stays at 7.56 um, two rows.
 
 ==========================================  ======================  ======================
 Partition item                              Plan                    As built
 ==========================================  ======================  ======================
 ``FINGERS``                                 4                       3
-Cells                                       17,000 (estimate)       60,809
+Cells                                       17,000 (estimate)       60,809 before scan
 Average cell area                           24 um^2 (estimate)      about 15 um^2
-Cell area                                   408,000 um^2            about 904,000 um^2
+Cell area, scan flops included              408,000 um^2            1,052,700 um^2
 Context SRAM, 784.48 x 118.78 um            93,200 um^2             93,200 um^2
-Cells and SRAM                              501,200 um^2            about 997,000 um^2
-Core area at 54%                            928,000 um^2            about 1,846,000 um^2
-Fixed side of the core                      height 612.36 um        width 1,944.48 um
-                                            (162 rows of 3.78 um)   (4,051 sites of 0.48 um)
-Derived side of the core                    width 1,516 um          height 960.12 um
-                                                                    (254 rows)
-Outline                                     1,540 x 630 um          1,959.6 x 975.2 um
+Cells and SRAM                              501,200 um^2            1,145,900 um^2
+Core area at 54%                            928,000 um^2            2,122,600 um^2
+Fixed side of the core                      height 612.36 um        width 2,064.48 um
+                                            (162 rows of 3.78 um)   (4,301 sites of 0.48 um)
+Derived side of the core                    width 1,516 um          height 1,028.16 um
+                                                                    (272 rows)
+Outline                                     1,540 x 630 um          2,079.6 x 1,043.3 um
 ==========================================  ======================  ======================
 
 The height follows the area until the outline is frozen, so each synthesis can
@@ -908,22 +909,22 @@ side.
 =====================================  ==================================  ======================================
 Die item                               Plan                                As built
 =====================================  ==================================  ======================================
-Width                                  4 x 1,540 + 3 x 50 + 2 x 20         4 x 1,959.6 + 3 x 40 + 2 x 10.08
-                                       = 6,350 um                          = 7,978.6 um
-Partition pitch                        1,590 um                            1,999.6 um
-Drop gap between pair edges            1,590 - 1,371 = 219 um              1,999.6 - 1,371.0 = 628.6 um
-Free row end                           about 680 um                        about 1,294 um
+Width                                  4 x 1,540 + 3 x 50 + 2 x 20         4 x 2,079.6 + 3 x 40 + 2 x 10.08
+                                       = 6,350 um                          = 8,458.6 um
+Partition pitch                        1,590 um                            2,119.6 um
+Drop gap between pair edges            1,590 - 1,371 = 219 um              2,119.6 - 1,371.0 = 748.6 um
+Free row end                           about 680 um                        about 1,414 um
 Merge band                             40 um                               40 um
-Partitions                             630 um                              975.2 um
-Row 1 to partitions                    (in the 30 um below)                20 um
+Partitions                             630 um                              1,043.3 um
+Row 1 to partitions                    (in the 30 um below)                40 um
 Two SRAM rows                          440 um                              439.5 um
-Channel                                130 um at most                      120 um
-Edge and row spacing                   30 um                               2 x 10.08 um, core rounded to 420 rows
-Height                                 1,270 um                            1,615.3 um
-Aspect ratio                           5.0:1                               4.94:1
+Channel                                130 um at most                      160 um
+Edge and row spacing                   30 um                               2 x 10.08 um, core rounded to 456 rows
+Height                                 1,270 um                            1,743.8 um
+Aspect ratio                           5.0:1                               4.85:1
 =====================================  ==================================  ======================================
 
-The wider partition makes the drop gaps about 629 um instead of the planned
+The wider partition makes the drop gaps about 749 um instead of the planned
 160 to 200 um, which is more room than the repeaters need. The top's
 floorplan stops with an error if a gap falls below 160 um.
 
@@ -935,7 +936,7 @@ Top pins                                                           Place
 =================================================================  =============================================
 ``fe_``, ``clk``                                                   north edge, 80 um at the centre
 ``dec_``                                                           south edge, 80 um at the centre
-``reg_``, ``reg_clk``, resets, ``bist_``, ``scan_``                west edge, 400 um at the middle
+``reg_``, ``reg_clk``, resets, ``bist_``, ``scan_``                west edge, 400 um level with the channel
 =================================================================  =============================================
 
 =================================================================  =============================================

@@ -2,16 +2,17 @@ Runs
 ====
 
 Every run that decided something. WNS and TNS are at the slow corner
-(1.08 V, 125 C) with 5% derates and, at placement, the placer's parasitic
-estimate, before any timing repair unless the row says so (the last row
-is the flow's placed database after the top's own setup repair at placement). Hold is at the
-fast corner before the clock tree. Overflow is the global placer's routing
-estimate (global routing has not been run). DRC has not been run (no GDS
-yet). Area is the placed design area including the SRAMs.
+(1.08 V, 125 C) with 5% derates. At placement they use the placer's
+parasitic estimate, before any timing repair unless the row says so; after
+the clock tree they are the flow's figures after its repair; for routed
+databases they are the sign-off run's, with its own extraction. Hold is at
+the fast corner. Overflow is the placer's routing estimate before global
+routing was run, and the global router's afterwards. Area is the design
+area including the SRAMs.
 
-========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ======================
+========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 run                       commit  level      stage     WNS ns   TNS ns   hold ns  overflow          DRC   area um2   record
-========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ======================
+========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 first synthesis, F = 4    02a872a user_demod synthesis n/a      n/a      n/a      n/a               n/a   1,313,073  first_synthesis.rst
 bench against the model   ae857a8 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        bench_writeback.rst
 ECO trial                 e773cee user_demod synthesis n/a      n/a      n/a      n/a               n/a   n/a        eco_trial.rst
@@ -22,8 +23,18 @@ top, first placement      e9ef0d2 sic_demod  placement -5.79    -842     +0.04  
 top, pipelined            46c555f sic_demod  placement -0.96    -325     n/a      n/a               n/a   n/a        top_timing.rst
 top, local resets         ff63e6d sic_demod  placement -2.39    -12.5    n/a      1,715, 58% tiles  n/a   9,921,744  top_timing.rst
 top, repair at placement  ff63e6d sic_demod  placement +0.009   0        n/a      1,715, 58% tiles  n/a   n/a        top_timing.rst
-========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ======================
+partition, scan, tree 1   6b45f2a user_demod CTS       -0.28    n/a      -0.71    n/a               n/a   1,349,373  partition_clock_tree.rst
+partition, tree 2         567fb80 user_demod CTS       +0.05    0        met      n/a               n/a   n/a        partition_clock_tree.rst
+partition, global route   567fb80 user_demod GRT       -0.03    n/a      n/a      none              n/a   n/a        partition_clock_tree.rst
+partition, routed         e1b4123 user_demod sign-off  -0.387   n/a      -0.061   none              n/a   1,376,985  partition_signoff.rst
+partition, ECO            e9e709e user_demod sign-off  -0.675   -4.02    met      none              n/a   n/a        partition_signoff.rst
+top, own trunk            567fb80 sic_demod  CTS       n/a      n/a      -3.93    n/a               n/a   n/a        top_clock_tree.rst
+top, builder's tree       567fb80 sic_demod  CTS       -2.49    n/a      -1.16    n/a               n/a   n/a        top_clock_tree.rst
+top, 120 um channel       567fb80 sic_demod  GRT       n/a      n/a      n/a      not converged     n/a   n/a        top_routing.rst
+top, 160 um channel       29c6a15 sic_demod  GRT       n/a      n/a      n/a      10,567 (5 it.)    n/a   n/a        top_routing.rst
+========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the
 merge's round-robin that Yosys read differently from Verilator in
 merge_cast.rst.
+

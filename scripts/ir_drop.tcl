@@ -12,10 +12,11 @@ if {$level ni {user_demod sic_demod}} {
   error "IR_LEVEL is '$level', expected user_demod or sic_demod"
 }
 set database [setting IR_DB build/orfs/results/ihp-sg13g2/$level/base/6_final.odb]
-set spef [setting IR_SPEF build/signoff/$level/parasitics/typical.spef]
+set typical [glob -nocomplain build/signoff/$level/parasitics/typ_*.spef]
+set spef [setting IR_SPEF [expr {[llength $typical] == 1 ? [lindex $typical 0] : "build/signoff/$level/parasitics/typical.spef"}]]
 set limits [setting IR_LIMITS signoff/$level.limits.toml]
 set output [setting IR_RESULTS build/checks/ir_drop]
-set views build/views/user_demod/base
+set views [setting IR_VIEWS build/views/user_demod/eco]
 set supply 1.2
 set total_limit 0.03
 file mkdir $output

@@ -70,7 +70,7 @@ buffer_output_ports
 global_connect
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
@@ -99,7 +99,17 @@ dict for {name net} $nets {
 }
 puts "ECO: $changed cells changed or added, [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again, so diodes and another
+# routing pass follow as in the flow's own routing step
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -108,6 +118,7 @@ check_placement -verbose
 file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+write_sdc $::env(ECO_RESULTS)/6_final.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -146,13 +146,27 @@ proc scan_stitch::centre {inst} {
 }
 
 # Serpentine of columns: east runs the columns west to east
+# With SCAN_ROWS_UM set, the serpentine runs along rows of that height from
+# south to north instead, the first row in the given direction. The top's
+# flops lie in bands north and south of the partitions, and columns that
+# spanned both bands sent a scan net across the partitions in every column.
 proc scan_stitch::serpentine {insts direction} {
   variable column_um
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [expr {round($column_um * $dbu)}]
+  set rows [expr {[info exists ::env(SCAN_ROWS_UM)] && $::env(SCAN_ROWS_UM) > 0}]
+  set width [expr {round(($rows ? $::env(SCAN_ROWS_UM) : $column_um) * $dbu)}]
   set keyed {}
   foreach inst $insts {
     lassign [centre $inst] x y
+    if {$rows} {
+      set row [expr {$y / $width}]
+      set forward [expr {($row % 2) == 0}]
+      if {$direction eq "west"} {
+        set forward [expr {!$forward}]
+      }
+      lappend keyed [list $row [expr {$forward ? $x : -$x}] [$inst getName] $inst]
+      continue
+    }
     set column [expr {$x / $width}]
     if {$direction eq "west"} {
       set column [expr {-$column}]

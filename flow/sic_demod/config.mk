@@ -51,9 +51,9 @@ export CLOCK_GATE_EXPLICIT = rank
 # North to south: window 0 SRAM row, the channel, window 1 SRAM row, the
 # partitions and the merge band. Sizes follow the macros' views (outline.tcl).
 export TOP_MARGIN = 10.08
-export CHANNEL_HEIGHT = 120
+export CHANNEL_HEIGHT = 160
 export PARTITION_CHANNEL = 40
-export PARTITION_SPACE = 20
+export PARTITION_SPACE = 40
 export MERGE_BAND = 40
 export READ_REGISTER_DEPTH = 40
 export MACRO_HALO = 10
@@ -86,6 +86,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sic_demod/post_global_place.tcl
 # RTL threads them) and then a quarter of the top's clk flops from east to
 # west; chain 4 holds the reg_clk flops (architecture, Clocks, resets and test)
 export SCAN_LOCKUP = 0
+export SCAN_ROWS_UM = 60
 export SCAN_CHAINS = {pin:u_demod3/scan_out[0] port:scan_out[0] clk west} \
   {pin:u_demod3/scan_out[1] port:scan_out[1] clk west} \
   {pin:u_demod3/scan_out[2] port:scan_out[2] clk west} \

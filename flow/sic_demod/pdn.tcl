@@ -20,9 +20,12 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 2.0 -spacings 2.0 -core_offsets 4.0
 
 # Residual SRAMs, Metal5 straps across their Metal4 supply pins
+# Metal5 is the only horizontal signal layer over the SRAM rows, so the
+# straps stand 40.32 um apart; at 10.08 um the rows left the long buses no
+# horizontal capacity and the channel overflowed (runs/top_routing.rst).
 define_pdn_grid -macro -name sram -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE \
   -orient {R0 MX MY R180} -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)] -grid_over_pg_pins
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 10.08 -offset 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 40.32 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -1,0 +1,39 @@
+Top global routing: the channel and the SRAM rows
+=================================================
+
+Flow variants ``base`` and ``gate1`` of the top, after the clock tree.
+
+Global routing of the top did not converge. In variant ``base``, with the
+partition's capacity reserve (Metal2 0.65, Metal3 0.5, above 0.15), the
+router ran its 30 extra iterations and started over in the repair that
+follows, still with overflow. Variant ``gate1`` lowered the reserve to
+0.35, 0.25 and 0.1 and still needed extra iterations::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 5/30
+
+The congestion report after five iterations (capped at 20,000 entries)
+places the overflow in the horizontal direction between y = 1,100 and
+1,650 um, the two SRAM rows and the 120 um channel between them, and in the
+20 um strip between the partitions and SRAM row 1:
+
+=====================  ===========================  ==================
+Band (y, um)           Contents                     horizontal overflow
+=====================  ===========================  ==================
+760 to 1,100           partition tops, 20 um strip   about 4,700
+1,100 to 1,300         SRAM row 1                   about 9,500
+1,300 to 1,500         channel, row 0's lower edge  about 27,700
+1,500 to 1,650         SRAM row 0                   about 13,500
+=====================  ===========================  ==================
+
+Of the entries, 14,436 are tiles with no horizontal capacity at all: over
+the SRAM rows, where Metal1 to Metal4 are blocked and the macro grid put a
+2.2 um Metal5 strap every 10.08 um, and over the partitions, whose abstract
+blocks up to Metal5. The long buses (broadcast, regeneration returns, bank
+read data) therefore all had to pass the channel.
+
+The next run (variant ``gate2``) spaces the SRAM rows' Metal5 straps 40.32 um
+apart, which gives Metal5 back to the buses over the rows as the plan
+intended, widens the channel from 120 to 160 um and the strip under row 1
+from 20 to 40 um. The die grows by 60 um in height, to a ratio of about
+4.85:1.

@@ -12,67 +12,88 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Placed top level](runs/layout_top.png)
 
-The top after placement (flow variant `final`, commit 5f6aa97): the two rows
-of residual SRAMs (orange, bank pairs at the partition pitch) over the four
-partitions (grey blocks), the top's own cells in the channel and the drop
-gaps. The partition alone is in [runs/layout_partition.png](runs/layout_partition.png).
-Routing, the clock tree and the GDS are not built yet.
+The top after placement with the current floorplan (flow variant `gate3`,
+commit 29c6a15 and the floorplan changes after it): the two rows of residual
+SRAMs (orange) over the four partitions (grey), and the top's own cells in
+the channel between the rows, the drop gaps and the strip above the
+partitions. It is not routed: global routing of the top does not converge
+yet (runs/top_routing.rst). The routed partition after its ECO is in
+[runs/layout_partition.png](runs/layout_partition.png).
 
 ## Targets and results
 
-Figures come from commit ff63e6d unless the run column names another; the
-records are in [runs/](runs/index.rst). Placement figures use the placer's
-parasitic estimate at the slow corner (1.08 V, 125 C, 5% derates).
+Figures come from the runs named in the last column; their records are in
+[runs/](runs/index.rst). Sign-off figures use the sign-off run's own
+extraction (max RC at the slow corner, min RC at the fast one) and 5%
+derates. Bench, coverage and mutant figures come from the last full CI run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | `signoff run --only design,bench`, workload |
+| pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | sign-off bench, workload |
 | window finish (`bench_window_cycles`) | at most 58,982 cycles | 43,624 | same run |
-| testbench against the model | 12 runs pass | 12 of 12 pass, both levels | same run |
-| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7% | CI run at commit 2ded0ca |
+| testbench against the model | 12 runs pass | 12 of 12 pass, both levels | partition sign-off run on variant `eco` (bench check) |
+| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7% | CI run at commit 2ded0ca; partition coverage check passes on `eco` |
 | mutants caught | 26 of 30, 14 of 20 | top 27 / 17, partition 26 / 16 | CI run at commit 2ded0ca |
-| chip path, read address to accumulator | at most 8 cycles, subtract-and-saturate in one | 7 cycles, one | RTL |
 | fingers per antenna | 3 to 5 | 3 | runs/first_synthesis.rst |
-| partition cells | planned 17,000, locked 34,000 | 60,809 (open) | flow synthesis, commit 1db4d6d |
-| top cells of its own | planned 13,000, locked 26,000 | 13,888 (Yosys with clock gates) | commit a622218 |
-| partition utilization | 54% | 53.8% at the floorplan, 57.4% placed | variant `final`, 1db4d6d |
-| channels between partitions | at most 50 um | 39.6 to 40.1 um | floorplan check, commit 5f6aa97 |
-| read register to its `A_DOUT` pin | 300 um | all 384 bits within 67.8 um | floorplan check, commit 5f6aa97 |
-| strip shape | 5:1 | 7,978.6 x 1,615.3 um (4.94:1) | commit 5f6aa97 |
-| partition setup, placed | WNS -0.42 ns or better | +0.22 ns, TNS 0 | runs/partition_timing.rst |
-| top setup, placed | WNS -0.42 ns or better | +0.009 ns, TNS 0, after the top's setup repair at placement (-2.39 ns before it) | runs/top_timing.rst, commit 5f6aa97 |
-| hold, IR drop, DRC, LVS, flat timing | sign-off | not run: the flow stops at placement | |
+| partition cells | locked 34,000, at most 1.5 times | 56,561 in the final netlist, buffers and ties aside (open) | partition sign-off, size check |
+| partition utilization | 54% | 54.0% in the floorplan with scan flops, 57.8% placed, 65% routed | flow of commit 6b45f2a and after |
+| channels between partitions | at most 50 um | 39.6 to 40.1 um | floorplan check, variant `gate3` |
+| strip shape | 5:1 | 8,458.6 x 1,743.8 um, 4.85:1 | floorplan of variant `gate3` |
+| scan | full, 4 chains a partition, 5 at the top | 9,719 partition flops in 4 chains (2,429 to 2,430), top chains of 11,275 to 11,279 and 87; shift simulation passes on the routed partition | floorplan check; scripts/scan_shift.py on variant `eco` |
+| four-state reset check | no control output unknown after reset | passes on the RTL and both synthesized netlists | scripts/fourstate.sh |
+| partition setup, routed | WNS 0 | -0.387 ns before the ECO, -0.675 ns after it (open) | runs/partition_signoff.rst |
+| partition hold, routed | 0 | -0.061 ns before the ECO, met after it | runs/partition_signoff.rst |
+| partition LVS, equivalence, crossings, routing, clocks | pass | pass | partition sign-off runs, variants `base` and `eco` |
+| partition antenna | pass | pass before the ECO, 23 nets after it (open) | runs/partition_signoff.rst |
+| partition DRC, IR drop | sign-off | DRC not finished in this session; IR not judged yet | |
+| top routing, GDS, sign-off, flat timing | sign-off | not reached: global routing of the top does not converge | runs/top_routing.rst |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
 ## What is closed and what is open
 
-The design is not signed off: no level has a `SIGNOFF PASS`, and the flow
-stops at placement. Every open item stands in [signoff/pending](signoff/pending).
+The design is not signed off: no level has a `SIGNOFF PASS`. Every open
+item stands in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 Closed:
 - The specification, the interface, the design review table with its
   covering runs, the reference model and twelve generated cases.
-- The RTL of both levels at full size; the testbench matches the model
-  bit for bit in all twelve runs at both levels, and coverage and mutants
-  pass their bars.
-- Constraints of both modes at both levels, the flow through placement with
-  the project's own floorplan, pins, regions and power grids, and CI
-  (`.ci/run`, last run at commit 2ded0ca: 11 passed, 0 failed in 29 min on
-  15 cores).
-- Placed setup timing of both levels at the slow corner: the partition
-  before any repair, the top after one setup repair at the end of its
-  placement step.
+- The RTL of both levels at full size; the testbench matches the model bit
+  for bit in all twelve runs at both levels, and coverage and mutants pass
+  their bars.
+- Scan at both levels, inserted and stitched by the flow's own scripts and
+  traced by the floorplan check; the shift simulation passes through every
+  chain of the routed partition, and the four-state check passes.
+- The partition routed to GDS with LVS, equivalence, crossings, routing and
+  clock checks passing, and an ECO stage on its routed database.
 
 Open:
+- The top does not route: its global routing overflows where the long buses
+  cross the SRAM rows and the channel, and where the front-end pins at the
+  north edge centre sit above a bank pair (runs/top_routing.rst). Without
+  a routed top there is no top GDS, no sign-off of the top, no flat timing,
+  no budget check against routed paths and no combined IR drop figure.
+- The partition misses setup by 0.675 ns after its ECO, has 23 antenna
+  violations from the ECO's rerouting, and 5 slew and 1 capacitance pins over
+  their limits; the ECO script has been changed to repair hold without
+  breaking setup and to repair antennas, and its next round (variant `eco2`)
+  had not been judged when these figures were taken.
+- The partition's DRC and IR drop were not judged in a finished sign-off run.
 - The partition is about three times the plan's estimate of 17,000 cells
   and over the locked ceiling (`user_demod:size`).
-- Scan chains, the clock trees, routing, GDS, hold, IR drop, DRC, LVS, flat
-  timing, the hand-off views from the final databases and `make signoff`.
-- The twelve bench runs take 35 to 40 s of simulation in CI (39.8 s at the
-  top at commit 2ded0ca) and 46 s on a loaded machine, at the edge of the 40 s
-  that keeps gate-level runs and mutants short.
-- The placer's routing estimate at the top reports overflow in 58% of its
-  tiles, mostly over macros; global routing will tell.
+- The twelve bench runs take 35 to 40 s of simulation at the top, at the
+  edge of the 40 s that keeps gate-level runs and mutants short.
+- The strip is 4.85:1 instead of 5:1, since the channel grew from 120 to
+  160 um and the space under SRAM row 1 from 20 to 40 um for routing.
+
+Own checks (`make signoff` runs them after the sign-off command; each has a
+wrong input in tests/cases/ that it rejects): flat timing across both levels
+(`scripts/flat_timing.tcl`), the partition's port budgets against the top's
+paths (`scripts/check_budgets.tcl`), utilization and channels
+(`scripts/check_outline.tcl`), static IR drop of each level and their sum
+(`scripts/ir_drop.tcl`), the scan shift simulation (`scripts/scan_shift.py`)
+and the four-state reset check (`scripts/fourstate.sh`). They are described
+in doc/own_checks.rst and doc/own_sims.rst. Flat timing, the budget check
+and the combined IR drop need the routed top and have not run on it.
 
 Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
@@ -83,12 +104,12 @@ decimation are not modelled.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `sic_demod` (top) and `user_demod` (partition) |
-| tb/ | self-checking testbench, twelve runs from tests/cases/ |
+| tb/ | self-checking testbench, twelve runs from tests/cases/; tb/own/ the scan shift and four-state benches |
 | model/ | bit-exact reference model and the case generator |
 | tests/ | model tests (pytest), generated cases, wrong inputs for the own checks |
 | constraints/ | SDC per level and mode (`func`, `shift`) |
 | flow/ | OpenROAD-flow-scripts settings and Tcl hooks per level |
-| scripts/ | floorplan check, flow-log check, ECO trial, layout picture |
+| scripts/ | floorplan check, flow-log check, own sign-off checks and simulations, ECO trial, layout picture |
 | eco/ | the late change as a patch on the frozen RTL |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
@@ -99,7 +120,8 @@ decimation are not modelled.
 The project needs the machine's `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout, Python 3 with
-NumPy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`.
 
 ## Use
 
@@ -107,6 +129,9 @@ NumPy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make user_demod-place             # partition through placement
     make sic_demod-place              # top through placement, on the partition's views
     make check-floorplan              # floorplan and scan targets of the placed levels
+    make user_demod-final             # partition to GDS
+    make user_demod-eco               # ECO on the routed partition, variant eco
+    make signoff                      # every level to GDS, the sign-off command and the own checks (hours)
     scripts/eco_trial.sh              # trial synthesis of the late change
     OMP_NUM_THREADS=1 python3 model/gen_cases.py   # regenerate tests/cases/
     signoff run signoff/sic_demod.toml --only lock,design,bench --out build/signoff/top
