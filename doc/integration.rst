@@ -37,9 +37,9 @@ The Liberty models are extracted from the routed block. Every top input except
 each boundary path appears as a single arc to or from a port register.
 ``dec_ready`` drives the enable of the decoder link's output register.
 
-At the present stage the flow stops before routing, and timing is not closed
-at either level. Scan chains are not inserted, and IR drop, DRC and LVS have
-not been run, so these views are not yet available for hand-off.
+At the present stage the partition is routed and its LVS passes, but its
+timing is not closed, and the top does not route yet, so these views are not
+available for hand-off.
 
 
 Clocks and resets
@@ -70,7 +70,7 @@ is divided inside the block.
 Pins, supplies and layers
 =========================
 
-The block is 7,978.6 x 1,615.3 um. Its pins are grouped as below.
+The block is 8,458.6 x 1,743.8 um. Its pins are grouped as below.
 
 ==================================================  ======================================
 Pins                                                Place
@@ -78,7 +78,7 @@ Pins                                                Place
 ``fe_valid``, ``fe_strobe``, ``fe_data``, ``clk``   north edge, 80 um at the centre
 ``dec_valid``, ``dec_data``, ``dec_tag``,           south edge, 80 um at the centre
 ``dec_ready``
-``reg_``, ``scan_``, ``bist_``, ``reg_clk``,        west edge, 400 um at the middle
+``reg_``, ``scan_``, ``bist_``, ``reg_clk``,        west edge, 400 um level with the channel
 ``rst_n``, ``reg_rst_n``
 ==================================================  ======================================
 
@@ -117,17 +117,16 @@ Scan
 
 The block has five scan chains.
 
-=======  ========  ==============================================================
-Chain    Clock     Path
-=======  ========  ==============================================================
-0 to 3   ``clk``   ``scan_in[k]``, chain ``k`` of ``u_demod0`` to ``u_demod3``, the
-                   top's ``clk`` flops, ``scan_out[k]``
-4        reg_clk   the ``reg_clk`` flops
-=======  ========  ==============================================================
+=======  ===========  ==============================================================  ==========
+Chain    Clock        Path                                                            Length
+=======  ===========  ==============================================================  ==========
+0 to 3   ``clk``      ``scan_in[k]``, chain ``k`` of ``u_demod0`` to ``u_demod3``,      11,275 to
+                      the top's ``clk`` flops, ``scan_out[k]``                          11,279
+4        ``reg_clk``  the ``reg_clk`` flops                                             87
+=======  ===========  ==============================================================  ==========
 
 Every partition chain ends in a lock-up latch, so the chains can be shifted
-with the partitions' own clock latencies. The chains are not inserted yet,
-and ``scan_out`` is tied to 0 until they are. Shift runs at 25 MHz on both clocks
+with the partitions' own clock latencies; the latch adds no shift cycle. Shift runs at 25 MHz on both clocks
 with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` at 1 connects the reset
 pins straight to the flops (the synchronizers are bypassed), and ``scan_en`` at
 1 opens every clock gate. In functional use both must be tied to 0.

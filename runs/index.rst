@@ -32,6 +32,7 @@ top, own trunk            567fb80 sic_demod  CTS       n/a      n/a      -3.93  
 top, builder's tree       567fb80 sic_demod  CTS       -2.49    n/a      -1.16    n/a               n/a   n/a        top_clock_tree.rst
 top, 120 um channel       567fb80 sic_demod  GRT       n/a      n/a      n/a      not converged     n/a   n/a        top_routing.rst
 top, 160 um channel       29c6a15 sic_demod  GRT       n/a      n/a      n/a      10,567 (5 it.)    n/a   n/a        top_routing.rst
+top, rows, west pins      9a3e465 sic_demod  GRT       n/a      n/a      n/a      1,136 (25 it.)    n/a   n/a        top_routing.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the

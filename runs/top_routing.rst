@@ -37,3 +37,26 @@ apart, which gives Metal5 back to the buses over the rows as the plan
 intended, widens the channel from 120 to 160 um and the strip under row 1
 from 20 to 40 um. The die grows by 60 um in height, to a ratio of about
 4.85:1.
+
+Variant ``gate3`` (same changes, with the west pins level with the channel
+and the top's scan chains stitched along rows instead of columns) cut the
+overflow after five iterations from 30,318 (``gate2``) to 10,567 and after
+25 to 1,136, but the router then dropped the clock net's non-default rule
+and went on into further rounds, still with 1,000 to 4,000 overflow. What is
+left lies at the centre of the channel and of SRAM row 1 (x = 3,000 to
+5,000 um), where the residual read data, the four partitions' context read
+data, the regeneration pairs and the broadcast root all meet the pass
+sequencer and ``cfg_bus``::
+
+    bank_data[]         661 overflowed tiles
+    cfg_rdata[]         510
+    u_pass_seq/rg_pair[] 480
+    root_bc_data[]      256
+
+In ``gate1`` and ``gate2`` the scan chains, stitched in columns that spanned
+the merge band and the channel, also sent thousands of scan nets across the
+partitions (``u_sym_merge/slot_data_q[]`` alone 3,339 entries); stitching
+along rows removed them. The next step is to spread that hub along the
+channel, or to carry the context read data through the trunk repeaters
+instead of straight to the centre; global routing of the top had not
+converged when this record was written.

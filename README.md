@@ -52,7 +52,16 @@ derates. Bench, coverage and mutant figures come from the last full CI run.
 ## What is closed and what is open
 
 The design is not signed off: no level has a `SIGNOFF PASS`. Every open
-item stands in [signoff/pending](signoff/pending). The RTL is not frozen yet.
+item stands in [signoff/pending](signoff/pending).
+
+RTL freeze: the RTL is frozen at commit e1b4123. From there on a change to
+rtl/ names, in its commit, the report, review item or failing test that
+calls for it. The top's timing reports already point at two candidates: the
+rank's clock-gate enable, which is combinational from the pass sequencer and
+the partitions' reports (-0.86 ns at the gate after the tree), and the
+context access acknowledge, which runs combinationally from the farthest
+partition across the strip to `reg_if` (-2.05 ns at placement in variant
+`gate1`).
 
 Closed:
 - The specification, the interface, the design review table with its
