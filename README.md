@@ -22,7 +22,7 @@ yet (runs/top_routing.rst). The routed partition after its ECO is in
 
 ## Targets and results
 
-Figures come from the runs named in the last column; their records are in
+Figures come from commit 45da6b3 and the runs named in the last column; their records are in
 [runs/](runs/index.rst). Sign-off figures use the sign-off run's own
 extraction (max RC at the slow corner, min RC at the fast one) and 5%
 derates. Bench, coverage and mutant figures come from the last full CI run.
@@ -45,7 +45,9 @@ derates. Bench, coverage and mutant figures come from the last full CI run.
 | partition hold, routed | 0 | -0.061 ns before the ECO, met after it | runs/partition_signoff.rst |
 | partition LVS, equivalence, crossings, routing, clocks | pass | pass | partition sign-off runs, variants `base` and `eco` |
 | partition antenna | pass | pass before the ECO, 23 nets after it (open) | runs/partition_signoff.rst |
-| partition DRC, IR drop | sign-off | DRC not finished in this session; IR not judged yet | |
+| partition IR drop | 2.0% of 1.2 V (24 mV) | 5.09 mV VDD, 4.60 mV VSS at 160 mW; sign-off ir passes | scripts/ir_drop.tcl and sign-off on variant `eco` |
+| partition DRC | no violation | not finished: the sign-off DRC ran over 55 minutes on each variant | |
+| partition gate-level simulation, RTL against netlist | pass | pass | sign-off on variant `eco` |
 | top routing, GDS, sign-off, flat timing | sign-off | not reached: global routing of the top does not converge | runs/top_routing.rst |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
@@ -86,7 +88,9 @@ Open:
   their limits; the ECO script has been changed to repair hold without
   breaking setup and to repair antennas, and its next round (variant `eco2`)
   had not been judged when these figures were taken.
-- The partition's DRC and IR drop were not judged in a finished sign-off run.
+- The partition's DRC had not finished in either sign-off run when these
+  figures were taken, and the ECO's second round (variant `eco2`) has not
+  been judged by sign-off.
 - The partition is about three times the plan's estimate of 17,000 cells
   and over the locked ceiling (`user_demod:size`).
 - The twelve bench runs take 35 to 40 s of simulation at the top, at the
