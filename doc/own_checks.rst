@@ -61,7 +61,7 @@ itself. The SDC is evaluated with its timing commands replaced by recorders,
 so a changed budget there is picked up without a second copy of the number.
 
 For each ``u_demodN`` the reference is the mean clock arrival at the
-partition's registers in the flat design, measured as the SDC helper
+partition's registers in the flat design, measured as the sign-off SDC library
 measures it (midway between early and late). The margins are:
 
 ================  ==============================================================
