@@ -22,8 +22,12 @@ TOP_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(FLOW_VARIANT)
 TOP_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(FLOW_VARIANT)
 export PARTITION_VIEWS ?= $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 
-# Stage of the partition that the top's views come from
-VIEW_STAGE ?= 3_place
+# Stage of the partition that the top's views come from. It has the
+# partition's clock tree: views of the placed partition carry no clock
+# latency, and on them the top's tree builder balanced the partitions'
+# clock pins 2 ns early, which left hold at -8.6 ns after the tree and ran
+# the hold repair out of buffers (runs/top_clock_tree.rst).
+VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
   check-own-faults check-scan check-four-state check-floorplan check-floorplan-partition check-faults clean \
@@ -83,10 +87,11 @@ $(PARTITION_VIEWS)/user_demod.lef: $(PARTITION_RESULTS)/$(VIEW_STAGE).odb
 	touch $@
 
 $(PARTITION_RESULTS)/$(VIEW_STAGE).odb:
-	$(PARTITION) $(if $(filter 3_place,$(VIEW_STAGE)),place,finish)
+	$(PARTITION) $(if $(filter 3_place,$(VIEW_STAGE)),place,$(if $(filter 4_1_cts,$(VIEW_STAGE)),cts,finish))
 
-# Top steps, on the partition's views
-sic_demod-synth: user_demod-place
+# Top steps, on the partition's views (the views' rule builds the partition's
+# stage that they come from)
+sic_demod-synth:
 	$(MAKE) --no-print-directory user_demod-views
 	$(TOP) synth
 

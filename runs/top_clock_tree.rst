@@ -40,3 +40,22 @@ delay. Before it runs, ``flow/common/clock_tree.tcl`` moves every clock gate to
 the centre of its registers, as in the partition, and the placement repair no
 longer clones clock gates (``-skip_gate_cloning``). The result is in the run
 table.
+
+Views without the partition's tree
+----------------------------------
+
+On a fresh build directory, the top's tree was built on partition views
+written from the placed partition (``3_place``), which carry no clock
+latency: the slow view's ``bist_done`` clock-to-output read 1.26 ns against
+3.40 ns in views written from the partition after its tree (``4_1_cts``).
+The builder balanced the top's registers against the partition pins as if
+their branches ended there; after the tree the flow's repair read setup
+-9.27 ns and hold -8.56 ns on 6,595 endpoints, and the hold repair stopped
+on its buffer limit::
+
+    [INFO RSZ-0032] Inserted 6452 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The Makefile now writes the top's views from the partition after its tree
+(``VIEW_STAGE = 4_1_cts``) unless a later stage is named; ``make signoff``
+names the partition's final database after its ECO.
