@@ -31,10 +31,10 @@ VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
   check-own-faults check-scan check-four-state check-floorplan check-floorplan-partition check-faults clean \
-  eco-trial cases pictures \
+  eco-trial cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
-  sic_demod-cts sic_demod-route sic_demod-final
+  sic_demod-cts sic_demod-grt-resume sic_demod-route sic_demod-final
 
 all: sic_demod-place
 
@@ -105,6 +105,11 @@ sic_demod-place: sic_demod-floorplan
 sic_demod-cts: sic_demod-place
 	$(TOP) cts
 
+# Global routing of the top continued from the database of a route that
+# stopped on congestion before the settings allowed it (grt_resume.tcl)
+sic_demod-grt-resume:
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/grt_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume
+
 sic_demod-route: sic_demod-cts
 	$(TOP) route
 
@@ -151,6 +156,10 @@ pictures: $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$(PARTITION_RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/user_demod.txt \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/user_demod.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD)/pictures/user_demod.txt runs/layout_partition.png 600
+
+# Picture of the routed top from its GDS, wiring and outlines (KLayout)
+picture-routed: $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $< runs/layout_top_routed.png 1600 0
 
 # Own checks of the final layouts: flat timing across both levels, the
 # partition's port budgets against the top's paths, utilization and

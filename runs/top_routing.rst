@@ -60,3 +60,49 @@ along rows removed them. The next step is to spread that hub along the
 channel, or to carry the context read data through the trunk repeaters
 instead of straight to the centre; global routing of the top had not
 converged when this record was written.
+
+Clock nets at minimum rules: 54 tiles over
+------------------------------------------
+
+Flow variant ``base`` at commit 96a1d3c plus the settings of the next commit,
+on partition views written after the partition's clock tree.
+
+The congestion report of ``gate3`` after 25 iterations put most of what was
+left in a handful of tiles under the SRAMs' and partitions' edges, each with
+a usage of about 300 against a capacity of 0 to 2, all on clock root nets
+with the tree builder's double-width, double-spacing rule
+(``clknet_0_u_bank_w0_b1/_351_`` inside SRAM row 1, ``clknet_0_u_sym_merge/_420_``
+at u_demod2's corner, ``clknet_2_0_0_clk_regs``). Signal nets overflowed by 1
+to 3 only. ``flow/sic_demod/pre_global_route.tcl`` now takes every net off
+its non-default rule before routing (167 nets in this run), and the router's
+30 extra iterations ended at::
+
+    Metal2 3, Metal3 6, Metal4 16, Metal5 21, TopMetal1 8
+    Total                         2 /  3 / 54      (max H / max V / total)
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 54 tiles are one track over, between x = 2,765 and 4,788 um: the centre
+of the channel and of SRAM row 1, the strip under it and the drop gap
+between u_demod1 and u_demod2 (x = 4,209 to 4,249 um). The router may now
+finish with such overflow (``-allow_congestion``) and leave it to the
+detailed router. The route of this run was taken up from the database that
+the stopped router wrote (``make sic_demod-grt-resume``); the flow's repair
+block after global routing is skipped because its incremental rerouting
+stopped twice on a maze-routing error next to the overflow::
+
+    [ERROR GRT-0183] Net u_bank_w1_b1/_176_: heap underflow during 3D maze routing.   (antenna repair)
+    [ERROR GRT-0183] Net u_bank_w0_b1/net4278: heap underflow during 3D maze routing. (after repair_design)
+
+On the global routes the slow corner read setup -9.08 ns, TNS -158.9 ns on
+71 endpoints, and hold -2.22 ns. The worst paths end in the pass sequencer,
+the register interface and the rank; their nets were routed far longer
+than their pins' spread, for instance::
+
+    u_pass_seq/rg_pair[127]   2 pins, half-perimeter 919 um, guides 6,682 um, 0.90 pF on an xor2_1
+    u_pass_seq/rg_pair[141]   2 pins, half-perimeter 945 um, guides 6,502 um
+
+The flop of ``rg_pair[127]`` was placed in the drop gap between u_demod1 and
+u_demod2 (x = 4,222, y = 984 um), 130 um below the strip where its driver
+stands, so the route had to leave the congested gap and come back. After
+the tree, after its repair and on the placer's estimate, the worst setup slack
+was -0.17 ns (u_reg_if/_296_/GATE).

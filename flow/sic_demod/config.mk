@@ -114,3 +114,17 @@ export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_tree.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Diodes beside the gates that the partitions drive
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/pre_global_route.tcl
+# With the clock nets at minimum rules the router's 30 extra iterations end
+# with 54 tiles one track over (Metal2 to TopMetal1) at the centre of the
+# channel, of SRAM row 1 and of the gap between u_demod1 and u_demod2
+# (runs/top_routing.rst). The detailed router takes those, so the global
+# router may finish with them; its timing repairs then run in
+# post_global_route.tcl, whose incremental routes allow the same.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair after global routing stopped on a maze-routing error
+# (GRT-0183, heap underflow on u_bank_w1_b1/_176_) with the overflow above,
+# so the top's antennas are repaired after detailed routing only, beside the
+# diodes that pre_global_route.tcl puts at the partitions' loads.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/post_global_route.tcl

@@ -6,6 +6,21 @@ source $::env(FLOW_DIR)/common/diodes.tcl
 
 # The routing capacity that the floorplan stored, set again from the settings
 source $::env(FASTROUTE_TCL)
+
+# Clock nets at minimum width and spacing
+# The tree builder gives its root nets a double-width, double-spacing rule.
+# At the top those nets reach the SRAMs' and partitions' clock pins under the
+# macros' edges, where a tile has room for one or two tracks, and in variant
+# gate3 each such tile read an overflow of about 300 that the router could not
+# remove in 55 extra iterations (runs/top_routing.rst).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Clock nets taken off their non-default rule: $ndr_nets"
 set block [ord::get_db_block]
 set pins {}
 foreach inst [$block getInsts] {
