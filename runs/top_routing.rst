@@ -106,3 +106,15 @@ u_demod2 (x = 4,222, y = 984 um), 130 um below the strip where its driver
 stands, so the route had to leave the congested gap and come back. After
 the tree, after its repair and on the placer's estimate, the worst setup slack
 was -0.17 ns (u_reg_if/_296_/GATE).
+
+A trial with the drop gaps between the partitions closed to cells (flow
+variant ``gap``, a keep-out over each gap added to ``macros.tcl`` for this run
+only) placed the same logic in the strip and the channel instead. It ended
+global routing with more overflow (111 tiles against 54) and, on the global
+routes, setup -5.27 ns with TNS -2,117 ns (against -9.08 and -158.9) and hold
+-1.13 ns, so the gaps stay open to cells. This run also exercised the
+flow's own global routing step on the committed settings from the tree
+onwards: with ``-allow_congestion`` on the router's incremental routes too
+(pre_global_route.tcl), the step ran to its end; without it, a run of
+``base`` from its tree had stopped at the power-recovery reroute with
+GRT-0116.

@@ -98,7 +98,10 @@ dict for {name net} $nets {
   }
 }
 puts "ECO: $changed cells changed or added, [dict size $nets] nets to route again"
-global_route -end_incremental
+# The top's global routes keep single-track overflow for the detailed
+# router (flow/sic_demod/config.mk); without the flag the incremental route
+# stops on it. The partition's routes have none, so it changes nothing there.
+global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 

@@ -21,6 +21,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock nets taken off their non-default rule: $ndr_nets"
+
+# The router may finish with the last single-track overflow
+# (GLOBAL_ROUTE_ARGS in config.mk); the flow's incremental routes after it
+# carry no such flag and stopped on that same overflow (GRT-0116 after the
+# power recovery step, runs/top_routing.rst), so every incremental route of
+# this step allows it too.
+if {[info commands stock_global_route] eq ""} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    stock_global_route {*}$args
+  }
+}
 set block [ord::get_db_block]
 set pins {}
 foreach inst [$block getInsts] {
