@@ -46,3 +46,48 @@ The ECO script now repairs hold without breaking setup and repairs
 antennas after routing, as the flow's routing step does. The round on
 ``eco`` with that script is variant ``eco2``; its figures are in the run
 table when it has run.
+
+Rebuilt from the checkout
+-------------------------
+
+The build folder of the runs above was lost with its machine, so the
+partition was built again from a clean build folder at commit 123151d (the
+flow of the partition is unchanged since), 8 threads, 144 minutes from
+synthesis to the final report. ``signoff run signoff/user_demod.toml -D
+variant=base --record`` on it::
+
+    fail setup/func/slow_1p08V_125C: -0.19736 ns, u_ctx/address_q[0]$_DFFE_PN0P_/Q to
+         u_ctx/clear_estimates[1]$_DFFE_PN0P_/D; 8 of 19831 endpoints miss, by 0.9307 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.02664 ns, u_regen/s_difference[66]$_DFFE_PN0P_/Q to
+         u_combiner/tree_first[154]$_DFF_PN0_/SCD; 12 of 19829 endpoints miss, by 0.09508 ns in all
+    fail hold/shift/fast_1p32V_m40C: the same path
+    fail slew/func/slow_1p08V_125C: 32 pins over; worst g_finger[1].u_finger/operand_b[6]$_DFF_PN0_/D
+         3.116 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst _298_/Y 311 fF (at most 300)
+    PASS antenna, routing, lvs (10 of 10), equiv, structure, crossings, placement,
+         grid, macros, power, ir, coverage, bench, corners, parasitics
+
+Setup in shift is met; the slew and capacitance misses are the same pins in
+both modes. The ECO of this database (``make user_demod-eco``, variant
+``eco``, on the sign-off run's SPEF, which read setup -0.20 ns and hold
+-0.03 ns as sign-off did) changed or added 900 cells, rerouted 1,682 nets
+to 0 violations and then 32 antenna nets to 0 in its repair rounds, in 102
+minutes at 4 threads. Its last ``write_sdc`` stopped on an unset variable;
+the database and SDC it had written were finished by the flow's report and
+GDS steps, and eco.tcl now copies the SDC instead.
+
+The timing, electrical and antenna checks of the sign-off command on the
+ECO variant (``signoff run signoff/user_demod.toml -D variant=eco --only
+parasitics,corners,slack,electrical,antenna``; a partial run, so no
+sign-off)::
+
+    fail setup/func/slow_1p08V_125C: -0.37153 ns, u_ctx/rd_q[1]$_DFFE_PN0P_/Q to
+         u_ctx/clear_estimates[4]$_DFFE_PN0P_/D; 7 of 19831 endpoints miss, by 1.274 ns in all
+    hold: met at every corner (worst +0.041 ns)
+    electrical: slew, capacitance and fanout met; antenna: none
+
+The ECO removes the hold, slew and capacitance misses but leaves setup
+worse on the context block's read-to-clear path, which is the worst setup
+path of every routed partition so far (``u_ctx/rd_q`` or ``u_ctx/address_q``
+to ``u_ctx/clear_estimates``). The full sign-off run was made on ``base``;
+the ECO variant has only the checks above.

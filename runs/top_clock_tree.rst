@@ -49,9 +49,9 @@ written from the placed partition (``3_place``), which carry no clock
 latency: the slow view's ``bist_done`` clock-to-output read 1.26 ns against
 3.40 ns in views written from the partition after its tree (``4_1_cts``).
 The builder balanced the top's registers against the partition pins as if
-their branches ended there; after the tree the flow's repair read setup
--9.27 ns and hold -8.56 ns on 6,595 endpoints, and the hold repair stopped
-on its buffer limit::
+their branches ended there. The flow's repair after the tree started at
+setup -9.27 ns and hold -8.56 ns (6,595 hold endpoints), left setup at
+-5.75 ns, and its hold repair stopped on its buffer limit at -8.14 ns::
 
     [INFO RSZ-0032] Inserted 6452 hold buffers.
     [ERROR RSZ-0060] Max buffer count reached.
@@ -59,3 +59,8 @@ on its buffer limit::
 The Makefile now writes the top's views from the partition after its tree
 (``VIEW_STAGE = 4_1_cts``) unless a later stage is named; ``make signoff``
 names the partition's final database after its ECO.
+
+On views written after the partition's tree, the same flow's repair after
+the tree ended at setup -0.166 ns on 2 endpoints (``u_reg_if/_296_/GATE``,
+the register interface's clock gate) and met hold after 1,189 hold buffers,
+at the placer's parasitic estimate.

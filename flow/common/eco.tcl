@@ -121,7 +121,9 @@ check_placement -verbose
 file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
-write_sdc $::env(ECO_RESULTS)/6_final.sdc
+# A second write_sdc in this session stopped on "can't read ::env(_CELLS)"
+# (partition ECO of this commit's parent), so the final SDC is a copy
+file copy -force $::env(ECO_RESULTS)/6_1_fill.sdc $::env(ECO_RESULTS)/6_final.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
