@@ -33,6 +33,14 @@ top, builder's tree       567fb80 sic_demod  CTS       -2.49    n/a      -1.16  
 top, 120 um channel       567fb80 sic_demod  GRT       n/a      n/a      n/a      not converged     n/a   n/a        top_routing.rst
 top, 160 um channel       29c6a15 sic_demod  GRT       n/a      n/a      n/a      10,567 (5 it.)    n/a   n/a        top_routing.rst
 top, rows, west pins      9a3e465 sic_demod  GRT       n/a      n/a      n/a      1,136 (25 it.)    n/a   n/a        top_routing.rst
+partition, rebuilt        123151d user_demod sign-off  -0.197   -0.93    -0.027   none              n/a   n/a        partition_signoff.rst
+partition, ECO, rebuilt   123151d user_demod sign-off  -0.372   -1.27    +0.041   none              n/a   n/a        partition_signoff.rst
+top, views before tree    123151d sic_demod  CTS       -5.75    -873.1   -8.14    n/a               n/a   n/a        top_clock_tree.rst
+top, views after tree     96a1d3c sic_demod  CTS       -0.166   -0.2     met      n/a               n/a   n/a        top_clock_tree.rst
+top, clocks at min rules  9e613c6 sic_demod  GRT       -9.08    -158.9   -2.22    54 tiles          n/a   n/a        top_routing.rst
+top, drop gaps closed     9e613c6 sic_demod  GRT       -5.27    -2,117   -1.13    111 tiles         n/a   n/a        top_routing.rst
+top, 15 detailed rounds   9e613c6 sic_demod  DRT       n/a      n/a      n/a      n/a               361   n/a        top_routing.rst
+top, 5 detailed rounds    2bb139b sic_demod  DRT       n/a      n/a      n/a      n/a               2,187 n/a        top_routing.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the

@@ -118,3 +118,36 @@ onwards: with ``-allow_congestion`` on the router's incremental routes too
 (pre_global_route.tcl), the step ran to its end; without it, a run of
 ``base`` from its tree had stopped at the power-recovery reroute with
 GRT-0116.
+
+Detailed routing of the top
+---------------------------
+
+Variant ``base``, from the global routes above, at 6 threads. The detailed
+router's violations after each round::
+
+    round     0       3      5      9     10     13    14    15
+    count  31,371  2,627  1,888  1,052   727    444   410   361
+
+The report after round 15 places 340 of the 361 between x = 3,600 and
+4,200 um and y = 1,100 and 1,200 um: the west half of SRAM w1_b1 and the
+strip under it, where the pass sequencer, ``cfg_bus`` and the bank read
+data meet. Nearly all are Metal5 shorts between those nets and the VDD and
+VSS straps over the SRAM (186 of the 361 name a supply net), with some
+Metal4 shorts and Metal5 spacing. Rounds took 4 to 5 minutes each by then,
+and the router writes its database only when it stops, so this run was
+stopped after two hours. A second run with a limit of 12 rounds, at 8
+threads, had come down to 513 violations by its last round when it was
+stopped too, since the antenna repair that follows reruns the
+detailed router in up to five rounds over the same area. The routed top
+comes from a third run of 5 rounds (0 to 4) without antenna repair
+(``DETAILED_ROUTE_END_ITERATION`` and ``SKIP_ANTENNA_REPAIR_POST_DRT`` in
+config.mk), at 11 threads. It ended at 2,187 violations (2,004 shorts, 167
+metal spacing, 16 cut spacing; 1,828 on Metal5, 325 on Metal4, 16 on
+TopMetal1 and Via4 each), 1,591 of them within x = 3,500 to 4,300 um and
+y = 1,050 to 1,250 um. They stand open in signoff/pending. The flow's own
+final report on that database (nominal extraction, not the sign-off's)
+reads setup WNS -9.65 ns and TNS -304.9 ns; the top's sign-off command has
+not been run on it. The cause is the hub's demand for
+Metal5 over SRAM row 1; the next floorplan step is to keep the hub's cells
+off the strip under the bank pair at the centre, or to give the SRAM
+straps over that pair a wider pitch.

@@ -23,7 +23,7 @@ if not os.path.exists(lyp):
 view = lay.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(lyp)
-view.max_hier_levels = depth
+view.max_hier_levels = depth + 1
 view.zoom_fit()
 cell = view.active_cellview().cell
 box = cell.dbbox()

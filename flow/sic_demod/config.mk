@@ -128,14 +128,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # diodes that pre_global_route.tcl puts at the partitions' loads.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/post_global_route.tcl
-# The detailed router stops after 4 rounds, and its antenna repair rounds
-# are skipped. In the first routed top it was still at 361 violations after
-# 15 rounds of 4 to 5 minutes each, nearly all of them Metal5 shorts between
-# the hub's nets and the supply straps over the west half of SRAM w1_b1
-# (x = 3,600 to 4,200 um, runs/top_routing.rst), and each antenna round runs
-# the detailed router again over that area. More rounds do not remove the
-# cause, so until the hub's demand for Metal5 there is cut, the routed top
-# keeps what 4 rounds leave, and it stands with the antenna figures in the
-# sign-off's results.
+# The detailed router stops after round 4 (5 rounds from 0), and its
+# antenna repair rounds are skipped. In the first routed top it was still at
+# 361 violations after 15 rounds of 4 to 5 minutes each, nearly all of them
+# Metal5 shorts between the hub's nets and the supply straps over the west
+# half of SRAM w1_b1 (x = 3,600 to 4,200 um, runs/top_routing.rst), and each
+# antenna round runs the detailed router again over that area. More rounds
+# lower the count slowly without removing the cause, so until the hub's
+# demand for Metal5 there is cut, the routed top keeps what these rounds
+# leave (2,187 violations), open in signoff/pending with its antennas.
 export DETAILED_ROUTE_END_ITERATION = 4
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
