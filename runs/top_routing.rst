@@ -146,8 +146,13 @@ metal spacing, 16 cut spacing; 1,828 on Metal5, 325 on Metal4, 16 on
 TopMetal1 and Via4 each), 1,591 of them within x = 3,500 to 4,300 um and
 y = 1,050 to 1,250 um. They stand open in signoff/pending. The flow's own
 final report on that database (nominal extraction, not the sign-off's)
-reads setup WNS -9.65 ns and TNS -304.9 ns; the top's sign-off command has
-not been run on it. The cause is the hub's demand for
+reads setup WNS -9.65 ns and TNS -304.9 ns. A partial sign-off run on it
+(``signoff run signoff/sic_demod.toml -D variant=base -D partition=base
+--only lock,size,structure,placement,macros,grid,antenna``) passed lock,
+size, structure, placement, macros and grid, and found 557 nets over the
+antenna rule (worst ``bank_data[16]`` on Metal5, ratio 595.6 against 200);
+the partition's inputs were not checked for want of ANTENNAGATEAREA in its
+LEF. Timing, LVS, DRC and the rest of the top's sign-off have not been run. The cause is the hub's demand for
 Metal5 over SRAM row 1; the next floorplan step is to keep the hub's cells
 off the strip under the bank pair at the centre, or to give the SRAM
 straps over that pair a wider pitch.

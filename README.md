@@ -52,7 +52,9 @@ derates. Bench, coverage and mutant figures come from the last full CI run.
 | top global routing | no overflow | 54 tiles one track over, left to the detailed router | runs/top_routing.rst |
 | top detailed routing and GDS | no violation | routed and written to GDS with 2,187 violations after 5 rounds (0 to 4), antenna repair skipped (open) | runs/top_routing.rst |
 | top setup, routed | WNS 0 | -9.65 ns, TNS -304.9 ns in the flow's own final report (nominal extraction); no sign-off run yet (open) | flow report 6_finish.rpt, variant `base` |
-| top sign-off, flat timing, budgets, summed IR drop | sign-off | not run on the routed top yet (open) | |
+| top structure, placement, macros, grid | pass | pass | partial sign-off run on the routed top |
+| top antenna | pass | 557 nets over the rule, repair skipped (open) | same run |
+| top timing, LVS, DRC sign-off, flat timing, budgets, summed IR drop | sign-off | not run on the routed top yet (open) | |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
 ## What is closed and what is open
@@ -90,8 +92,9 @@ Open:
 - The top is routed and has a GDS, but its detailed routing was stopped
   after 5 rounds (0 to 4) with 2,187 violations, nearly all Metal5 shorts between
   the hub's nets and the supply straps over the west half of SRAM w1_b1,
-  and without antenna repair (runs/top_routing.rst). The sign-off command,
-  flat timing, the budget check against routed paths and the summed IR
+  and without antenna repair, which leaves 557 nets over the antenna rule
+  (runs/top_routing.rst). Structure, placement, macros and grid pass in a
+  partial sign-off run; the rest of the sign-off command, flat timing, the budget check against routed paths and the summed IR
   drop have not been run on it. The cause to remove next is the hub's
   demand for Metal5 over that bank pair (pass sequencer, `cfg_bus`, bank
   read data); the 15-round run before it was still at 361 violations.
