@@ -75,6 +75,29 @@ foreach index {0 1 2 3} {
     [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
 
+# Trial, off by default (STRIP_KEEPOUT = 1 turns it on): no cells in the
+# strip under a window 1 pair, nor in the channels between the partitions,
+# which lie under the pairs. It was meant to keep the hub's cells from
+# reaching the channel across SRAM row 1 (the 1,591 detailed-routing
+# violations over u_bank_w1_b1 in the first routed top), but the hub then
+# crowded the channel above the centre pair: global routing ended with 421
+# tiles over against 54, and setup on the global routes read -13.20 ns
+# against -9.08 ns (variant strip, runs/top_routing.rst).
+if {[info exists ::env(STRIP_KEEPOUT)] && $::env(STRIP_KEEPOUT)} {
+  foreach bank {0 1 2} {
+    set west [[dict get $srams 1,$bank,even] getBBox]
+    set east [[dict get $srams 1,$bank,odd] getBBox]
+    create_blockage -region [list [expr {[$west xMin] / double($dbu) - $halo}] $partition_top \
+      [expr {[$east xMax] / double($dbu) + $halo}] $row_y(1)]
+  }
+  foreach index {0 1 2} {
+    set west [[dict get $partitions $index] getBBox]
+    set east [[dict get $partitions [expr {$index + 1}]] getBBox]
+    create_blockage -region [list [expr {[$west xMax] / double($dbu)}] $partition_y \
+      [expr {[$east xMin] / double($dbu)}] $partition_top]
+  }
+}
+
 # The stock macro placer runs right after this file even though every macro
 # is fixed, and its area check stops on the keep-outs made here
 # (MPL-0065), so it is skipped in this session.
