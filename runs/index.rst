@@ -41,6 +41,7 @@ top, clocks at min rules  9e613c6 sic_demod  GRT       -9.08    -158.9   -2.22  
 top, drop gaps closed     9e613c6 sic_demod  GRT       -5.27    -2,117   -1.13    111 tiles         n/a   n/a        top_routing.rst
 top, 15 detailed rounds   9e613c6 sic_demod  DRT       n/a      n/a      n/a      n/a               361   n/a        top_routing.rst
 top, 5 detailed rounds    2bb139b sic_demod  DRT       n/a      n/a      n/a      n/a               2,187 n/a        top_routing.rst
+top, keep-out under row 1 c649b75 sic_demod  GRT       -13.20   -1,750.5 -1.49    421 tiles         n/a   n/a        top_routing.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the

@@ -156,3 +156,39 @@ LEF. Timing, LVS, DRC and the rest of the top's sign-off have not been run. The 
 Metal5 over SRAM row 1; the next floorplan step is to keep the hub's cells
 off the strip under the bank pair at the centre, or to give the SRAM
 straps over that pair a wider pitch.
+
+Trial: no cells under the window 1 pairs (variant ``strip``)
+------------------------------------------------------------
+
+Flow variant ``strip``: the settings of ``base`` with ``STRIP_KEEPOUT = 1``
+in ``flow/sic_demod/macros.tcl``, which keeps cells out of the strip under
+each window 1 pair and out of the three channels between the partitions
+(all of which lie under the pairs), on the views of the routed partition
+``base``, from synthesis to global routing at 8 threads. The aim was to
+take the hub's cells off the strip under ``u_bank_w1_b1``, from where their
+nets crossed SRAM row 1 on Metal5 and TopMetal1.
+
+- After the tree and its repair (``post_cts.tcl``): setup -0.480 ns, TNS
+  -9.3 ns on 17 endpoints (``u_reg_if/_296_/GATE``, the register
+  interface's clock-gate enable); hold met after 2,042 hold buffers
+  (``base``: 1,189).
+- The placer filled the drop gap above ``u_demod1`` densely and laid a band
+  of cells along the channel above the centre pair; the drop gaps above
+  ``u_demod0`` and ``u_demod3`` stayed mostly empty.
+- Global routing, 30 extra iterations, ended with more overflow than
+  ``base`` (54)::
+
+      Metal3 25, Metal4 102, Metal5 215, TopMetal1 79
+      Total                         5 /  3 / 421      (max H / max V / total)
+
+  Of the 413 congested tiles in the final report, all lie within x = 3,500
+  to 5,000 um and y = 1,250 to 1,550 um: the channel above the centre pair
+  and the upper edge of SRAM row 1. The nets named most are the pass
+  sequencer's, ``bank_data[]``, ``root_bc_data[]`` and the rank's.
+- On the global routes (the hook ``post_global_route.tcl``): setup -13.20
+  ns, TNS -1,750.5 ns, hold -1.49 ns, against -9.08, -158.9 and -2.22 ns
+  for ``base``.
+
+The keep-out moved the crowding from the strip into the channel and made
+both overflow and timing worse, so it stays off (``STRIP_KEEPOUT`` unset)
+and the variant was not routed further.
