@@ -34,7 +34,7 @@ VIEW_STAGE ?= 4_1_cts
   eco-trial cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
-  sic_demod-cts sic_demod-grt-resume sic_demod-route sic_demod-final
+  sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final
 
 all: sic_demod-place
 
@@ -109,6 +109,14 @@ sic_demod-cts: sic_demod-place
 # stopped on congestion before the settings allowed it (grt_resume.tcl)
 sic_demod-grt-resume:
 	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/grt_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume
+
+# Detailed routing of the top continued for DRT_RESUME_ITER more rounds on
+# its routed database (drt_resume.tcl), then fill, route, finish and GDS
+sic_demod-drt-resume:
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/drt_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP) do-finish
+	$(TOP) do-gds
 
 sic_demod-route: sic_demod-cts
 	$(TOP) route

@@ -3,7 +3,12 @@
 # goes to ECO_RESULTS as 6_1_fill.odb and .sdc, from which 'make do-6_report
 # do-gds' of the ECO variant writes the final database, netlist, SPEF and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# ECO_SOURCE names another routed stage of the variant (default 6_final)
+set source_stage 6_final
+if {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne ""} {
+  set source_stage $::env(ECO_SOURCE)
+}
+load_design $source_stage.odb $source_stage.sdc
 
 # Constraints with the tree built, and the routed parasitics at both corners
 # The sign-off run's extraction (max RC at slow, min RC at fast) is used
@@ -69,7 +74,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_output_ports
 global_connect
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
+# A later round on an ECO variant may ask for more margin, since the
+# repairs see estimated wires on the nets that they change and the detailed
+# route then lands elsewhere (ECO_SETUP_MARGIN, default 0.05 ns)
+set setup_margin 0.05
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+puts "ECO: setup margin $setup_margin ns"
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -103,16 +116,94 @@ puts "ECO: $changed cells changed or added, [dict size $nets] nets to route agai
 # stops on it. The partition's routes have none, so it changes nothing there.
 global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+# A level whose routing does not converge (the top, flow/sic_demod/config.mk)
+# bounds the detailed router's rounds here as in its flow (ECO_DRT_END_ITER)
+if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_DRT_END_ITER)
+}
 detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rule again, so diodes and another
-# routing pass follow as in the flow's own routing step
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+# routing pass follow. The flow's repair_antennas is not used here: in the
+# second partition ECO (variant eco2) the detailed route after it stopped on
+# DRT-0352 (input route guides are congested) with 35 diodes placed, after
+# the first route had ended with no violation. Instead a diode goes
+# beside each pin that check_antennas names, and those nets, with the nets of
+# any cell that legalization moved, are routed again as above
+# (ECO_ANTENNA_ROUNDS, default 3; 0 leaves the antennas to the report).
+source $::env(FLOW_DIR)/common/diodes.tcl
+proc eco_antenna_pins {report} {
+  set pins {}
+  set net ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      dict set pins [string map {\\ ""} $pin] [string map {\\ ""} $net]
+    }
+  }
+  close $stream
+  set result {}
+  dict for {pin net} $pins {
+    lappend result [list $net $pin]
+  }
+  return $result
 }
+set antenna_rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
+  set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  set report $::env(REPORTS_DIR)/eco_antennas_$round.log
+  check_antennas -report_file $report
+  set pins [eco_antenna_pins $report]
+  if {[llength $pins] == 0} {
+    break
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set items {}
+  set touched {}
+  foreach item $pins {
+    lassign $item name pin
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 940 "ECO: antenna report names $pin on $name, which is not a connected pin"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend items [list [$iterm getNet] $x $y]
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+  diodes_at_pins $items eco_antenna_${round}
+  diodes_finish
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: antenna round $round, [llength $pins] pins, [dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
