@@ -63,6 +63,26 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers so that the tester drives every flop's reset from its pin"
 
+# Register requests cross by a four-phase handshake (architecture, Clocks,
+# resets and test): the request and the acknowledge each pass a two-flop
+# synchroniser, and address, direction, write data and read data are held
+# by their sending side until the other side has taken them under its
+# synchronised handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.core_ack_q", "u_reg_if.xfer_q"]
+reason = "request (reg_clk to clk) and acknowledge (clk to reg_clk) of the four-phase handshake, each into its sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.held_addr_q", "u_reg_if.held_we_q", "u_reg_if.held_wdata_q"]
+reason = "held from the request until its acknowledge; the core loads them under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.rdata_q"]
+reason = "held by the core until the request drops; the register side loads it under the synchronised acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
