@@ -79,15 +79,47 @@ set failed {}
 # A SPEF whose names miss the netlist leaves its nets without wire, which
 # would pass with optimistic figures, so the count of bare drivers is held
 # to a small share of the nets.
+# Drivers whose net reaches no load (the tree builder's dummy loads, the
+# SRAMs' unused second read port) carry no wire in either SPEF and are
+# counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] ||
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "unparsed annotation report: $annotation"
 }
+set bare 0
+set unloaded 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "unannotated" || $name eq ""} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "annotation report names $name, which is not a pin of the netlist"
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    incr unloaded
+  } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
+            [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr unloaded
+  } else {
+    incr bare
+  }
+}
+if {$bare + $unloaded != $listed} {
+  error "annotation report lists $listed unannotated drivers, $bare + $unloaded read"
+}
 set nets [llength [get_nets -hierarchical *]]
-puts [format "  annotation: %d drivers without parasitics and %d partly, of %d nets" $bare $partial $nets]
+puts [format "  annotation: %d drivers without parasitics and %d partly, of %d nets (%d more drive no load)" \
+  $bare $partial $nets $unloaded]
 if {$bare + $partial > 0.01 * $nets} {
   lappend failed "parasitics missing on [expr {$bare + $partial}] nets"
 }
