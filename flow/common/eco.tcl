@@ -141,7 +141,8 @@ proc eco_antenna_pins {report} {
       continue
     }
     if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-      dict set pins [string map {\\ ""} $pin] [string map {\\ ""} $net]
+      # Names stay as the report escapes them, as the database keeps them
+      dict set pins $pin $net
     }
   }
   close $stream
