@@ -223,7 +223,9 @@ check-own-faults:
 # project's own checks. It takes hours and runs outside CI; scripts/signoff.sh
 # lists each failure instead of stopping at the first. The partition's ECO
 # repairs against the sign-off extraction of its routed database, and the top
-# is built on the views and GDS of the partition after its ECO.
+# is built on the views and GDS of the partition after its ECO; its detailed
+# routing, stopped after 5 rounds in the flow, then gets 8 and 20 more
+# (runs/top_signoff.rst).
 ECO_VIEWS = $(BUILD)/views/user_demod/eco
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/eco/6_final.gds
 
@@ -234,6 +236,10 @@ signoff:
 	$(MAKE) user_demod-eco ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.base/parasitics
 	$(MAKE) user_demod-views PARTITION_VARIANT=eco VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS)
 	$(MAKE) sic_demod-final PARTITION_VARIANT=eco VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS) \
+	  PARTITION_GDS=$(ECO_GDS)
+	$(MAKE) sic_demod-drt-resume DRT_RESUME_ITER=8 PARTITION_VARIANT=eco PARTITION_VIEWS=$(ECO_VIEWS) \
+	  PARTITION_GDS=$(ECO_GDS)
+	$(MAKE) sic_demod-drt-resume DRT_RESUME_ITER=20 PARTITION_VARIANT=eco PARTITION_VIEWS=$(ECO_VIEWS) \
 	  PARTITION_GDS=$(ECO_GDS)
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 

@@ -91,3 +91,48 @@ worse on the context block's read-to-clear path, which is the worst setup
 path of every routed partition so far (``u_ctx/rd_q`` or ``u_ctx/address_q``
 to ``u_ctx/clear_estimates``). The full sign-off run was made on ``base``;
 the ECO variant has only the checks above.
+
+The full run of ``base`` again, and a second ECO
+------------------------------------------------
+
+``signoff run signoff/user_demod.toml -D variant=base -j 4 --record`` was
+run again from the start (commit 9eb77df; the variant's layout is the
+same). Its figures repeat those above::
+
+    worst slack (ns)   func slow   func fast   shift slow   shift fast
+    setup              -0.197      +1.199      +1.414       +3.460
+    hold               +0.023      -0.027      +0.023       -0.027
+
+Setup misses on 8 endpoints by 0.93 ns in all (func, slow) and hold on 12
+endpoints by 0.095 ns (fast, both modes). LVS (10 of 10), gatesim (24 of
+24), rtl, equiv, mutants, ir, power, macros and the others pass; electrical
+and size fail as before. DRC: see below.
+
+The worst ECO path of ``eco`` (``u_ctx/rd_q[1]`` to
+``u_ctx/clear_estimates[4]``, -0.372 ns) ran through two ``buf_1`` fanout
+buffers that the ECO's ``repair_design`` had added, one of them driving
+252 fF in 1.42 ns, and ended in a ``nand2_1`` driving 100 fF: the repair
+had met setup by +0.069 ns on the estimated wires of the nets that it
+changed, and the detailed route put them elsewhere. A second round on
+``eco`` (variant ``eco2``, ``ECO_SETUP_MARGIN = 0.2`` on the sign-off
+extraction of ``eco``) started from setup -0.37 ns and hold +0.03 ns,
+inserted 6 buffers for 5 fanout violations, resized 11 cells (setup +0.202
+ns on the estimate) and inserted 63 hold buffers: 362 cells changed and 648
+nets to route again. Its detailed route went from 2,008 to 820, 797, 4 and
+0 violations in 38 minutes at 3 threads. The flow's ``repair_antennas``
+then found 10 nets and placed 35 diodes, and the next detailed route stopped
+on ``DRT-0352`` (input route guides are congested), so no database was
+written. eco.tcl now places its own diodes beside the pins that
+``check_antennas`` names; the run after that change stopped at the same
+point on ``FLW-0940``, since the database keeps bracketed instance names
+escaped as the report prints them, and the third run keeps the names.
+
+DRC of the routed partition
+---------------------------
+
+In that full run of ``base`` the kit's DRC deck ended for the first time,
+after 9,906 s (2.75 hours), with no violation (the context SRAM is a black
+box, and density was not checked, as the command notes). The run wrote
+runs/signoff.csv. It ended ``SIGNOFF FAIL`` on size, slack and electrical,
+which stand open in signoff/pending; its drc and record items failed only
+because their pending rows still stood, and those rows are removed.

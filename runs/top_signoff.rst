@@ -1,0 +1,91 @@
+Top sign-off: the first full run, more routing rounds and an ECO
+=================================================================
+
+Runs on the routed top of flow variant ``base`` (commit 2bb139b, routed in
+5 rounds with 2,187 violations, runs/top_routing.rst), built on the views and
+GDS of the routed partition ``base``.
+
+First full sign-off run of the routed top
+-----------------------------------------
+
+``signoff run signoff/sic_demod.toml -D variant=base -D partition=base -j 4
+--record`` (commit 19d0a3a). Setup and hold are the sign-off's, with its own
+extraction and 5% derates, the partitions timed by their Liberty views:
+
+=====  ============  ===========================  ===========================
+mode   corner        setup WNS (TNS, endpoints)   hold WNS (TNS, endpoints)
+=====  ============  ===========================  ===========================
+func   slow          -11.575 ns (-650, 754)       -0.539 ns (-22.4, 136)
+func   typical       -3.116 ns (-17.1, 17)        -0.436 ns (-26.6, 217)
+func   fast          +1.608 ns                    -0.474 ns (-34.7, 352)
+shift  slow          met (setup); recovery        -0.539 ns (-22.4, 136)
+                     -3.727 ns (-5,556, 4,803)
+shift  typical       +1.118 ns                    -0.436 ns (-26.6, 217)
+shift  fast          +3.866 ns                    -0.474 ns (-34.7, 352)
+=====  ============  ===========================  ===========================
+
+- Recovery in ``func`` at the slow corner: -0.766 ns on 160 endpoints
+  (``u_seq_rst_sync/stage2`` to ``u_pass_seq/fifo_q[617]``). In ``shift``,
+  where ``scan_mode`` bypasses the reset synchronisers, ``rst_n`` reaches
+  4,803 resets 3.7 ns late at 40 ns.
+- The worst setup path runs from ``u_rep0/rg_data[31]`` to
+  ``u_pass_seq/rg_pair_q[123]``: an ``xor2_1`` in the pass sequencer drives
+  a net of 1.0 pF that the router took round the crowded centre (slew 14.8
+  ns). The same nets fail the electrical items: 1,023 pins over the slew
+  limit and 330 over the capacitance limit at the slow corner (worst
+  ``u_cfg_bus/cfg_req[0]`` flop output, 1,617 fF against 300). The top had
+  no repair after global routing (``SKIP_INCREMENTAL_REPAIR``, config.mk).
+- Hold misses lie at the SRAMs' BIST address pins and in ``sym_merge``.
+- clocks: port registers spread 1.07 ns from the mean at the slow corner
+  (``u_sym_merge/sym_ready[3]``, 9 of 91 over 0.5 ns), and 12 clock pins
+  over 150 ps of slew at the typical corner (353 ps at
+  ``u_rep3/rg_data[61]``).
+- routing: the sign-off's own check counts 1,405 shorts (1,690 Metal5 and
+  279 Metal4 short items, 81 Metal5 and 47 Metal4 spacing items, 16 Via4
+  cut spacing), nearly all between the hub's nets and the supply over SRAM
+  ``u_bank_w1_b1``; antenna: 557 nets over the rule, as in the partial run.
+- crossings: 83 crossings of the register interface had no entry (its
+  request and acknowledge synchronisers, and the held address, data and
+  read data). The entries are now in signoff/sic_demod.toml (commit
+  3bf9635); ``--only crossings`` on the same layout then passes.
+- Pass: lock, design, size, structure, placement, grid, coverage, bench
+  (16 of 16; the runs took 43 s), equiv, corners, parasitics, power, sdc,
+  constrained, exceptions.
+
+More detailed-routing rounds on the routed top
+----------------------------------------------
+
+``make sic_demod-drt-resume`` (flow/common/drt_resume.tcl, commit 6487cee)
+runs the detailed router again on the routed database, which keeps its
+wires and reworks the regions with violations. On a copy of ``base`` (flow
+variant ``drt``) at 7 threads, ``DRT_RESUME_ITER = 8``::
+
+    round       0      1      2      3      4      5      6      7      8
+    count   2,188  2,188  2,185  1,994  1,872  1,695  1,506  1,390  1,245
+
+Rounds took 1 to 2 minutes each. Of the 1,245 left (1,150 shorts, 83 metal
+spacing, 12 cut spacing; 1,009 on Metal5 and 221 on Metal4), 966 lie over
+the west half of ``u_bank_w1_b1`` and the strip under it (x = 3,500 to
+4,300 um, y = 1,050 to 1,250 um).
+
+ECO on the routed top, stopped
+------------------------------
+
+``make sic_demod-eco`` (flow/common/eco.tcl) on variant ``drt`` after those
+8 rounds, with the parasitics of the sign-off run above, into variant
+``topeco``, at 7 threads. At the start it read setup -11.58 ns and hold
+-0.54 ns, as sign-off did. ``repair_design`` found 324 slew, 235
+capacitance and 1 fanout violations and inserted 273 buffers and resized
+150 cells; the setup repair took the estimate to -7.59 ns (159 cells
+resized, 53 pin swaps; the detoured nets keep their extracted wire), and the
+hold repair inserted 565 buffers for 698 endpoints. 3,084 cells changed and
+5,505 nets were to be routed again. The detailed router's rounds then
+read::
+
+    round       0       1       2
+    count  71,988  31,146  28,440
+
+and the run was stopped in round 3, after about 50 minutes, since at that
+rate it would not end in the session's time with fewer violations than the
+1,245 it started from. The ECO stays the means for the electrical and hold
+misses once the routing is clean; it was not run again.
