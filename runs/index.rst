@@ -42,6 +42,10 @@ top, drop gaps closed     9e613c6 sic_demod  GRT       -5.27    -2,117   -1.13  
 top, 15 detailed rounds   9e613c6 sic_demod  DRT       n/a      n/a      n/a      n/a               361   n/a        top_routing.rst
 top, 5 detailed rounds    2bb139b sic_demod  DRT       n/a      n/a      n/a      n/a               2,187 n/a        top_routing.rst
 top, keep-out under row 1 c649b75 sic_demod  GRT       -13.20   -1,750.5 -1.49    421 tiles         n/a   n/a        top_routing.rst
+partition, full run again 9eb77df user_demod sign-off  -0.197   -0.93    -0.027   none              0     n/a        partition_signoff.rst
+top, first sign-off       19d0a3a sic_demod  sign-off  -11.575  -650     -0.474   n/a               n/a   n/a        top_signoff.rst
+top, 8 more rounds        6487cee sic_demod  DRT       n/a      n/a      n/a      n/a               1,245 n/a        top_signoff.rst
+top, ECO, stopped         6487cee sic_demod  DRT       n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the

@@ -9,8 +9,13 @@ First full sign-off run of the routed top
 -----------------------------------------
 
 ``signoff run signoff/sic_demod.toml -D variant=base -D partition=base -j 4
---record`` (commit 19d0a3a). Setup and hold are the sign-off's, with its own
-extraction and 5% derates, the partitions timed by their Liberty views:
+--record`` (commit 19d0a3a). The kernel's out-of-memory killer stopped the
+run after about 30 minutes, when the partition's sign-off run, two ECO runs
+and this run's DRC were sharing the machine (48 GB), so the items it had not
+finished (drc, lvs, ir, levels, gatesim, rtl, macros, mutants, record) were
+run again on their own with ``--only`` (below), and its DRC was not run
+again. Setup and hold are the sign-off's, with its own extraction and 5%
+derates, the partitions timed by their Liberty views:
 
 =====  ============  ===========================  ===========================
 mode   corner        setup WNS (TNS, endpoints)   hold WNS (TNS, endpoints)
@@ -51,6 +56,23 @@ shift  fast          +3.866 ns                    -0.474 ns (-34.7, 352)
 - Pass: lock, design, size, structure, placement, grid, coverage, bench
   (16 of 16; the runs took 43 s), equiv, corners, parasitics, power, sdc,
   constrained, exceptions.
+
+The items that the stopped run left were run on the same layout with
+``--only lvs,ir,levels`` (commit 7a87211, out folder sic_demod.lvs) and
+``--only gatesim,rtl,macros,mutants`` (sic_demod.rest):
+
+- lvs: 35 shorts in the extracted layout, among them VDD with VSS and
+  ``bank_data[]`` nets with each other, all from the detailed router's
+  shorts; the other items pass, and the partition counts as unchecked
+  inside until its own run passes.
+- ir: VDD passes; VSS drops 1.41% (16.9 mV) at ``clkbuf_leaf_14_clk``
+  (x = 4,256 um, y = 1,365 um) against 1%. The own IR check reads VDD 6.64 mV
+  and VSS 315 mV at ``clkbuf_2_0_0_u_rank/gated_clk``; the VDD-to-VSS short
+  is a likely cause of both, not yet traced.
+- levels: fails, since the partition's own run ends in FAIL.
+- gatesim (24 of 24), rtl and macros pass; mutants: @MUTANTS@.
+- drc was not run again: the layout keeps the router's shorts, and the
+  kit's deck on the whole top had run for two hours without a result.
 
 More detailed-routing rounds on the routed top
 ----------------------------------------------
