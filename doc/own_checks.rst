@@ -38,7 +38,10 @@ The script reports the worst slack, the total negative slack and the number
 of failing endpoints for setup and for hold, with the worst path's start and
 end. It fails on any negative slack. It also fails when more than 1% of the
 nets have no parasitics, because a SPEF whose names do not match the netlist
-would otherwise give optimistic figures. One session covers one corner and
+would otherwise give optimistic figures. Drivers whose net reaches no load
+(the tree builder's dummy loads and the SRAMs' unused ``B_DOUT`` pins, 3,276
+on the routed top) carry no wire in either SPEF; they are counted and
+printed apart and do not count towards that 1%. One session covers one corner and
 one mode, so the full check is four runs (``func`` and ``shift`` at ``slow``
 and ``fast``).
 
