@@ -46,6 +46,7 @@ partition, full run again 9eb77df user_demod sign-off  -0.197   -0.93    -0.027 
 top, first sign-off       19d0a3a sic_demod  sign-off  -11.575  -650     -0.474   n/a               n/a   n/a        top_signoff.rst
 top, 8 more rounds        6487cee sic_demod  DRT       n/a      n/a      n/a      n/a               1,245 n/a        top_signoff.rst
 top, ECO, stopped         6487cee sic_demod  DRT       n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
+partition, ECO 2, stopped afd5725 user_demod DRT       n/a      n/a      n/a      n/a               n/a   n/a        partition_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the

@@ -126,6 +126,13 @@ written. eco.tcl now places its own diodes beside the pins that
 ``check_antennas`` names; the run after that change stopped at the same
 point on ``FLW-0940``, since the database keeps bracketed instance names
 escaped as the report prints them, and the third run keeps the names.
+That third run (commit afd5725, 3 threads) routed the ECO to 0
+violations again, found antenna faults at 36 pins on its routes, placed a
+diode beside each and routed the 49 nets that they and the legalization
+touched: 1,217, 137 and 84 violations in its first three rounds. It was
+stopped there, about two hours after it started, so that this session's
+records could land; it wrote no database, and ``eco2`` has no sign-off
+figures.
 
 DRC of the routed partition
 ---------------------------

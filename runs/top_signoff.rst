@@ -70,7 +70,7 @@ The items that the stopped run left were run on the same layout with
   and VSS 315 mV at ``clkbuf_2_0_0_u_rank/gated_clk``; the VDD-to-VSS short
   is a likely cause of both, not yet traced.
 - levels: fails, since the partition's own run ends in FAIL.
-- gatesim (24 of 24), rtl and macros pass; mutants: @MUTANTS@.
+- gatesim (24 of 24), rtl, macros and mutants pass.
 - drc was not run again: the layout keeps the router's shorts, and the
   kit's deck on the whole top had run for two hours without a result.
 
