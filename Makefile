@@ -224,7 +224,7 @@ check-own-faults:
 # lists each failure instead of stopping at the first. The partition's ECO
 # repairs against the sign-off extraction of its routed database, and the top
 # is built on the views and GDS of the partition after its ECO; its detailed
-# routing, stopped after 5 rounds in the flow, then gets 8 and 20 more
+# routing, stopped after 5 rounds in the flow, then gets 9 and 21 more
 # (runs/top_signoff.rst).
 ECO_VIEWS = $(BUILD)/views/user_demod/eco
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/eco/6_final.gds

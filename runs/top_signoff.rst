@@ -80,7 +80,7 @@ More detailed-routing rounds on the routed top
 ``make sic_demod-drt-resume`` (flow/common/drt_resume.tcl, commit 6487cee)
 runs the detailed router again on the routed database, which keeps its
 wires and reworks the regions with violations. On a copy of ``base`` (flow
-variant ``drt``) at 7 threads, ``DRT_RESUME_ITER = 8``::
+variant ``drt``) at 7 threads, ``DRT_RESUME_ITER = 8`` (9 rounds, 0 to 8)::
 
     round       0      1      2      3      4      5      6      7      8
     count   2,188  2,188  2,185  1,994  1,872  1,695  1,506  1,390  1,245
@@ -94,7 +94,7 @@ ECO on the routed top, stopped
 ------------------------------
 
 ``make sic_demod-eco`` (flow/common/eco.tcl) on variant ``drt`` after those
-8 rounds, with the parasitics of the sign-off run above, into variant
+9 rounds, with the parasitics of the sign-off run above, into variant
 ``topeco``, at 7 threads. At the start it read setup -11.58 ns and hold
 -0.54 ns, as sign-off did. ``repair_design`` found 324 slew, 235
 capacitance and 1 fanout violations and inserted 273 buffers and resized

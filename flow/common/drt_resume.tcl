@@ -1,5 +1,6 @@
 # Detailed routing continued on a routed database that still has
-# violations (5_2_route.odb of the variant), for DRT_RESUME_ITER more rounds.
+# violations (5_2_route.odb of the variant), for rounds 0 to DRT_RESUME_ITER
+# (the router's -droute_end_iter).
 # The router keeps the existing wires and works on the regions with
 # violations, as in an ECO; the database is written back as 5_2_route.odb,
 # from which the flow's fill, route and finish steps go on

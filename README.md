@@ -23,38 +23,51 @@ it is routed but not clean. The placed top is in
 
 ## Targets and results
 
-Figures come from commit 2bb139b and the runs named in the last column; the build folder was lost with its machine and every level was built again from a clean build folder in that session; their records are in
-[runs/](runs/index.rst). Sign-off figures use the sign-off run's own
-extraction (max RC at the slow corner, min RC at the fast one) and 5%
-derates. Bench, coverage and mutant figures come from the last full CI run.
+Figures come from the runs named in the last column, made at commits
+9eb77df to afd5725 (this README's commit and its parents) on the layouts
+built from a clean build folder at commit 123151d (partition `base`) and
+2bb139b (top `base`); the run records, with the commit of each run, are in
+[runs/](runs/index.rst). Sign-off figures use the
+sign-off run's own extraction (max RC at the slow corner, min RC at the fast
+one) and 5% derates. Bench, coverage and mutant figures come from the last
+full CI run unless the row names a sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | sign-off bench, workload |
+| pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | partition sign-off, bench (runs/signoff.csv) |
 | window finish (`bench_window_cycles`) | at most 58,982 cycles | 43,624 | same run |
-| testbench against the model | 12 runs pass | 12 of 12 pass, both levels | partition sign-off run on variant `eco` (bench check) |
-| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7% | CI run at commit 2ded0ca; partition coverage check passes on `eco` |
-| mutants caught | 26 of 30, 14 of 20 | top 27 / 17, partition 26 / 16 | CI run at commit 2ded0ca |
+| testbench against the model | 12 runs pass | 12 of 12 pass, both levels | both sign-off runs of this session (bench check) |
+| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7%; the coverage checks pass in both sign-off runs of this session | CI run at commit 2ded0ca |
+| mutants caught | 26 of 30, 14 of 20 | top 27 / 17, partition 26 / 16; the partition's mutants check passes in its full run | CI run at commit 2ded0ca |
 | fingers per antenna | 3 to 5 | 3 | runs/first_synthesis.rst |
 | partition cells | locked 34,000, at most 1.5 times | 56,561 in the final netlist, buffers and ties aside (open) | partition sign-off, size check |
-| partition utilization | 54% | 54.0% in the floorplan with scan flops, 57.8% placed, 65% routed | flow of commit 6b45f2a and after |
-| channels between partitions | at most 50 um | 39.6 to 40.1 um | floorplan check, variant `gate3` |
-| strip shape | 5:1 | 8,458.6 x 1,743.8 um, 4.85:1 | floorplan of variant `gate3` |
-| scan | full, 4 chains a partition, 5 at the top | 9,719 partition flops in 4 chains (2,429 to 2,430), top chains of 11,275 to 11,279 and 87; shift simulation passes on the routed partition | floorplan check; scripts/scan_shift.py on variant `eco` (previous machine, not run again) |
+| partition utilization | 54% | 54.98% at the floorplan (own outline check), 65% routed | scripts/check_outline.tcl on `base` |
+| channels between partitions | at most 50 um | 39.6 to 40.1 um | scripts/check_outline.tcl on the top `base` |
+| strip shape | 5:1 | 8,458.6 x 1,743.8 um, 4.85:1 | floorplan of the top |
+| scan | full, 4 chains a partition, 5 at the top | 9,719 partition flops in 4 chains (2,429 to 2,430), top chains of 11,275 to 11,279 and 87; the shift simulation passes through every chain of both routed levels | scripts/scan_shift.py on `base`, stage 6_final |
 | four-state reset check | no control output unknown after reset | passes on the RTL and both synthesized netlists | scripts/fourstate.sh |
-| partition setup, routed | WNS 0 | -0.197 ns, TNS -0.93 ns (8 endpoints) on `base`; -0.372 ns after the ECO (open) | sign-off on `base` (recorded) and timing checks on `eco`, runs/partition_signoff.rst |
-| partition hold, routed | 0 | -0.027 ns, TNS -0.095 ns (12 endpoints) on `base`; met after the ECO (+0.041 ns) | same runs |
-| partition LVS, equivalence, crossings, routing, structure, grid, macros, power, IR | pass | pass | partition sign-off on `base` |
-| partition antenna, slew and capacitance | pass | antenna passes on `base` and `eco`; 32 slew and 2 capacitance pins over on `base`, none on `eco` (open) | runs/partition_signoff.rst |
-| partition IR drop | 2.0% of 1.2 V (24 mV) | sign-off ir passes on `base`; own check 5.09 mV VDD, 4.60 mV VSS at 160 mW on the earlier `eco` | sign-off on `base`; scripts/ir_drop.tcl, previous machine |
-| partition DRC | no violation | not finished: the kit's deck was still running after 100 minutes in the full run on `base` (open) | sign-off on `base` |
-| partition gate-level simulation, RTL against netlist | pass | pass on the earlier `eco`; not finished on `base` when these figures were taken | sign-off runs |
+| partition setup, routed | WNS 0 | func slow -0.197 ns (TNS -0.93 ns, 8 endpoints), func fast +1.199, shift slow +1.414, shift fast +3.460 ns on `base`; -0.372 ns on the ECO variant `eco` (open) | partition sign-off on `base`, recorded; runs/partition_signoff.rst |
+| partition hold, routed | 0 | fast corner -0.027 ns (TNS -0.095 ns, 12 endpoints) in func and shift, slow corner +0.023 ns on `base`; +0.041 ns on `eco` (open) | same runs |
+| partition DRC | no violation | none (the kit's deck, 2.75 hours) | partition sign-off on `base` |
+| partition LVS, equivalence, RTL, gate-level simulation, crossings, routing, antenna, structure, grid, macros, power, IR, mutants | pass | pass | partition sign-off on `base` |
+| partition slew and capacitance | Liberty and SDC limits | 32 slew and 2 capacitance pins over on `base`, none on `eco` (open) | same runs |
+| partition IR drop | 2.0% of 1.2 V (24 mV) | sign-off ir passes; own check 5.17 mV VDD, 5.28 mV VSS at 160 mW | partition sign-off; scripts/ir_drop.tcl on `base` |
 | top global routing | no overflow | 54 tiles one track over, left to the detailed router | runs/top_routing.rst |
-| top detailed routing and GDS | no violation | routed and written to GDS with 2,187 violations after 5 rounds (0 to 4), antenna repair skipped (open) | runs/top_routing.rst |
-| top setup, routed | WNS 0 | -9.65 ns, TNS -304.9 ns in the flow's own final report (nominal extraction); no sign-off run yet (open) | flow report 6_finish.rpt, variant `base` |
-| top structure, placement, macros, grid | pass | pass | partial sign-off run on the routed top |
-| top antenna | pass | 557 nets over the rule, repair skipped (open) | same run |
-| top timing, LVS, DRC sign-off, flat timing, budgets, summed IR drop | sign-off | not run on the routed top yet (open) | |
+| top detailed routing and GDS | no violation | routed and written to GDS with 2,187 violations after the flow's 5 rounds (variant `base`, which the sign-off runs read); 9 more rounds on a copy leave 1,245 (variant `drt`), and 21 more on that were at 342 after their 20th round when these figures were taken (open) | runs/top_signoff.rst |
+| top setup, routed | WNS 0 | func slow -11.575 ns (TNS -650 ns, 754 endpoints), func typical -3.116, func fast +1.608; shift met, but recovery -3.727 ns (4,803 endpoints) at the slow corner (open) | top sign-off on `base`, runs/top_signoff.rst |
+| top hold, routed | 0 | slow -0.539 ns (136 endpoints), fast -0.474 ns (TNS -34.7 ns, 352 endpoints), both modes (open) | same run |
+| top slew, capacitance, clocks | limits | 1,023 slew and 330 capacitance pins over at the slow corner; port registers 1.07 ns from the mean clock arrival, 12 clock pins over 150 ps (open) | same run |
+| top antenna | pass | 557 nets over the rule, no repair (open) | same run |
+| top crossings | pass | pass with the register interface's entries (the full run before them found 83 unlisted) | `--only crossings`, commit 3bf9635 |
+| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, bench, coverage | pass | pass | top sign-off on `base` |
+| top LVS | pass | 35 shorts from the router's shorts, VDD with VSS among them (open) | `--only lvs,ir,levels` on the top `base`, runs/top_signoff.rst |
+| top IR drop (sign-off) | 1.0% | VDD passes; VSS 1.41% (16.9 mV) at `clkbuf_leaf_14_clk` (open) | same run |
+| top gate-level simulation, RTL against netlist, macros, mutants | pass | pass | `--only gatesim,rtl,macros,mutants` on the top `base` |
+| top DRC | no violation | no result: the full run was stopped with the deck still running, and it was not run again on a layout with the router's shorts (open) | runs/top_signoff.rst |
+| top levels | pass | fails while the partition's own run fails (open) | `--only lvs,ir,levels` |
+| flat timing, both levels | WNS 0 | func slow setup -11.655 ns (1,419 endpoints), hold -0.620 ns; func fast hold -0.539 ns (880 endpoints); shift slow setup -7.675 ns (recovery of `rst_n` into the partitions); shift fast hold -0.539 ns (open) | scripts/flat_timing.tcl on `base` |
+| partition port budgets against the top's paths | met | missed at both corners, worst `u_demod2/cfg_rdata[4]` output setup -6.142 ns at the slow corner (open) | scripts/check_budgets.tcl on `base` |
+| static IR drop, top and sum | 1.0% (12 mV), 3% together | VDD 6.64 mV, sum 11.81 mV; VSS 315 mV at one clock buffer of the rank (`clkbuf_2_0_0_u_rank/gated_clk`), sum 320 mV (open) | scripts/ir_drop.tcl on `base` |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
 ## What is closed and what is open
@@ -64,14 +77,15 @@ item stands in [signoff/pending](signoff/pending).
 
 RTL freeze: the RTL is frozen at commit e1b4123. From there on a change to
 rtl/ names, in its commit, the report, review item or failing test that
-calls for it. The top's timing reports already point at two candidates: the
+calls for it. The reports point at three candidates, none changed yet: the
 rank's clock-gate enable, which is combinational from the pass sequencer and
-the partitions' reports (-0.86 ns at the gate after the tree), and the
-context access acknowledge, which runs combinationally from the farthest
-partition across the strip to `reg_if` (-2.05 ns at placement in variant
-`gate1`). The routed partition adds a third: its context block's read-to-clear
-path (`u_ctx/rd_q` or `u_ctx/address_q` to `u_ctx/clear_estimates`), the
-worst setup path of every routed partition so far.
+the partitions' reports (-0.86 ns at the gate after the tree); the register
+interface's clock-gate enable and the context access acknowledge, which run
+combinationally from the farthest partition across the strip to `reg_if`
+(-0.48 ns at `u_reg_if/_296_/GATE` after the tree, runs/top_routing.rst);
+and the partition's context read-to-clear path (`u_ctx/rd_q` or
+`u_ctx/address_q` to `u_ctx/clear_estimates`), the worst setup path of every
+routed partition (runs/partition_signoff.rst).
 
 Closed:
 - The specification, the interface, the design review table with its
@@ -80,32 +94,59 @@ Closed:
   for bit in all twelve runs at both levels, and coverage and mutants pass
   their bars.
 - Scan at both levels, inserted and stitched by the flow's own scripts and
-  traced by the floorplan check; the shift simulation passed through every
-  chain of the routed partition, and the four-state check passes.
-- The partition routed to GDS and signed off in full on variant `base`,
-  with LVS, equivalence, crossings, routing, antenna, grid, macros, power
-  and IR passing; an ECO stage on its routed database (variant `eco`).
-- The top's global routing: clock nets at minimum rules and the router
-  allowed to leave 54 single-track tiles to the detailed router.
+  traced by the floorplan check; the shift simulation passes through every
+  chain of both routed levels, and the four-state check passes.
+- The partition routed to GDS and run through the whole sign-off command on
+  variant `base`: DRC (no violation), LVS, equivalence, RTL, gate-level
+  simulation, crossings, routing, antenna, grid, macros, power, IR and
+  mutants pass; its figures are in runs/signoff.csv.
+- The top routed to GDS and run through every item of the sign-off command
+  but DRC on variant `base` (runs/top_signoff.rst): equivalence, RTL,
+  gate-level simulation, macros, mutants, corners, parasitics, power, SDC,
+  structure, placement and grid pass, and crossings pass with the register
+  interface's entries.
+- The own checks run on both routed levels (below), each seen to reject its
+  wrong input.
 
 Open:
-- The top is routed and has a GDS, but its detailed routing was stopped
-  after 5 rounds (0 to 4) with 2,187 violations, nearly all Metal5 shorts between
-  the hub's nets and the supply straps over the west half of SRAM w1_b1,
-  and without antenna repair, which leaves 557 nets over the antenna rule
-  (runs/top_routing.rst). Structure, placement, macros and grid pass in a
-  partial sign-off run; the rest of the sign-off command, flat timing, the budget check against routed paths and the summed IR
-  drop have not been run on it. The cause to remove next is the hub's
-  demand for Metal5 over that bank pair (pass sequencer, `cfg_bus`, bank
-  read data); the 15-round run before it was still at 361 violations.
-- The partition misses setup on its context block's read-to-clear path
-  (-0.197 ns on `base`, -0.372 ns after the ECO) and hold by 0.027 ns on
-  `base`; `base` also has 32 slew and 2 capacitance pins over their limits.
-  The path needs a change in the context block or its placement.
+- The top's routing is not clean. The flow stops its detailed router after
+  5 rounds (2,187 violations), and 9 and 21 more rounds on the routed
+  database (`make sic_demod-drt-resume`) leave 1,245 and then about 340, nearly all shorts
+  between the hub's nets and the supply over the west half of SRAM
+  `u_bank_w1_b1` and the strip under it. The antenna repair is skipped
+  (557 nets over the rule). A keep-out under the SRAM row moved the crowding
+  into the channel and was worse (runs/top_routing.rst). The hub's demand
+  for Metal5 and TopMetal1 over that pair still has to come down.
+- The top misses timing by far: setup -11.6 ns at the slow corner on nets
+  that the router took round the crowded centre, with no repair after global
+  routing; hold -0.54 ns; 1,023 slew and 330 capacitance pins over; port
+  registers 1.07 ns from the mean clock arrival; in `shift`, the bypassed
+  reset `rst_n` reaches the flops 3.7 ns late at 40 ns, and flat timing sees
+  it 7.7 ns late in the partitions. An ECO on the routed top
+  (runs/top_signoff.rst) repaired slew, capacitance and hold on the
+  estimate, but its routing began at 72,000 violations and was stopped.
+- The partition misses setup on its context read-to-clear path (-0.197 ns
+  on `base`, -0.372 ns after the first ECO) and hold by 0.027 ns, and
+  `base` has 32 slew and 2 capacitance pins over. A second ECO on `eco`
+  with more setup margin routed its changes to 0 violations but did not
+  get through its antenna step in this session (runs/partition_signoff.rst).
+- The partition's port budgets are missed against the top's paths at both
+  corners, worst on the `cfg_` ports (-6.1 ns at the slow corner), on the
+  same long routes of the top.
+- The top's LVS finds 35 shorts, VDD with VSS among them, all from the
+  router's shorts; its VSS drop is 1.41% in the sign-off run and 315 mV at
+  one clock buffer of the rank in the own IR check (VDD 6.6 mV), for which
+  that short is a likely cause, not yet traced; the kit's
+  DRC deck has no result on it; and its levels item fails while the
+  partition's own run fails. The full sign-off run of the top was stopped
+  by the out-of-memory killer with other runs beside it, and its remaining
+  items were run with `--only`, so the top has no record in
+  runs/signoff.csv.
 - The partition is about three times the plan's estimate of 17,000 cells
   and over the locked ceiling (`user_demod:size`).
-- The twelve bench runs take 35 to 40 s of simulation at the top, at the
-  edge of the 40 s that keeps gate-level runs and mutants short.
+- The twelve bench runs took 43 s of simulation at the top in this
+  session's sign-off run, over the 40 s that keeps gate-level runs and
+  mutants short.
 - The strip is 4.85:1 instead of 5:1, since the channel grew from 120 to
   160 um and the space under SRAM row 1 from 20 to 40 um for routing.
 - `make signoff` builds the top on the partition's views after the ECO; the
@@ -114,15 +155,15 @@ Open:
   the session's time did not allow the full chain.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
-wrong input in tests/cases/ that it rejects): flat timing across both levels
+wrong input in tests/cases/ that it rejects, and `make check-own-faults`
+showed each rejection in this session): flat timing across both levels
 (`scripts/flat_timing.tcl`), the partition's port budgets against the top's
 paths (`scripts/check_budgets.tcl`), utilization and channels
 (`scripts/check_outline.tcl`), static IR drop of each level and their sum
 (`scripts/ir_drop.tcl`), the scan shift simulation (`scripts/scan_shift.py`)
 and the four-state reset check (`scripts/fourstate.sh`). They are described
-in doc/own_checks.rst and doc/own_sims.rst. Flat timing, the budget check
-and the combined IR drop need the sign-off run of the routed top and have
-not run on it.
+in doc/own_checks.rst and doc/own_sims.rst. In this session they ran on the
+routed `base` of both levels; `make signoff` has not been run end to end.
 
 Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
