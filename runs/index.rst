@@ -45,6 +45,7 @@ top, keep-out under row 1 c649b75 sic_demod  GRT       -13.20   -1,750.5 -1.49  
 partition, full run again 9eb77df user_demod sign-off  -0.197   -0.93    -0.027   none              0     n/a        partition_signoff.rst
 top, first sign-off       19d0a3a sic_demod  sign-off  -11.575  -650     -0.474   n/a               n/a   n/a        top_signoff.rst
 top, 9 more rounds        6487cee sic_demod  DRT       n/a      n/a      n/a      n/a               1,245 n/a        top_signoff.rst
+top, 21 more rounds       afd5725 sic_demod  DRT       n/a      n/a      n/a      n/a               278   n/a        top_signoff.rst
 top, ECO, stopped         6487cee sic_demod  DRT       n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
 partition, ECO 2, stopped afd5725 user_demod DRT       n/a      n/a      n/a      n/a               n/a   n/a        partition_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================

@@ -90,6 +90,24 @@ spacing, 12 cut spacing; 1,009 on Metal5 and 221 on Metal4), 966 lie over
 the west half of ``u_bank_w1_b1`` and the strip under it (x = 3,500 to
 4,300 um, y = 1,050 to 1,250 um).
 
+Then ``DRT_RESUME_ITER = 20`` on that result (21 rounds, 0 to 20; commit
+afd5725, 7 threads, 2 hours 14 minutes)::
+
+    round       0      1      2      3      4      5      6      7      8      9     10
+    count   1,243  1,244  1,243  1,193  1,159  1,120  1,076  1,032    953    929    713
+    round      11     12     13     14     15     16     17     18     19     20
+    count     631    532    464    423    376    341    842    352    342    278
+
+Rounds took 1 to 2 minutes at first and 10 to 15 at the end. Of the 278
+left (241 shorts, 25 metal spacing, 12 cut spacing; 169 on Metal5, 97 on
+Metal4, 12 on Via4), 275 lie in the same area over ``u_bank_w1_b1`` and 155
+name VDD or VSS; 558 nets break the antenna rule (no repair). The run's
+last line failed after the database was written, because its script had
+been edited while it ran (a comment gained a line); the database is whole,
+and the flow's fill, route and finish steps were run on it by hand
+(``make do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds`` of the
+variant). The sign-off command has not been run on this copy.
+
 ECO on the routed top, stopped
 ------------------------------
 

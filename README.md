@@ -53,7 +53,7 @@ full CI run unless the row names a sign-off run.
 | partition slew and capacitance | Liberty and SDC limits | 32 slew and 2 capacitance pins over on `base`, none on `eco` (open) | same runs |
 | partition IR drop | 2.0% of 1.2 V (24 mV) | sign-off ir passes; own check 5.17 mV VDD, 5.28 mV VSS at 160 mW | partition sign-off; scripts/ir_drop.tcl on `base` |
 | top global routing | no overflow | 54 tiles one track over, left to the detailed router | runs/top_routing.rst |
-| top detailed routing and GDS | no violation | routed and written to GDS with 2,187 violations after the flow's 5 rounds (variant `base`, which the sign-off runs read); 9 more rounds on a copy leave 1,245 (variant `drt`), and 21 more on that were at 342 after their 20th round when these figures were taken (open) | runs/top_signoff.rst |
+| top detailed routing and GDS | no violation | routed and written to GDS with 2,187 violations after the flow's 5 rounds (variant `base`, which the sign-off runs read); 9 more rounds on a copy (variant `drt`) leave 1,245 and 21 more after them 278, 275 of them over `u_bank_w1_b1` (open) | runs/top_signoff.rst |
 | top setup, routed | WNS 0 | func slow -11.575 ns (TNS -650 ns, 754 endpoints), func typical -3.116, func fast +1.608; shift met, but recovery -3.727 ns (4,803 endpoints) at the slow corner (open) | top sign-off on `base`, runs/top_signoff.rst |
 | top hold, routed | 0 | slow -0.539 ns (136 endpoints), fast -0.474 ns (TNS -34.7 ns, 352 endpoints), both modes (open) | same run |
 | top slew, capacitance, clocks | limits | 1,023 slew and 330 capacitance pins over at the slow corner; port registers 1.07 ns from the mean clock arrival, 12 clock pins over 150 ps (open) | same run |
@@ -111,7 +111,7 @@ Closed:
 Open:
 - The top's routing is not clean. The flow stops its detailed router after
   5 rounds (2,187 violations), and 9 and 21 more rounds on the routed
-  database (`make sic_demod-drt-resume`) leave 1,245 and then about 340, nearly all shorts
+  database (`make sic_demod-drt-resume`) leave 1,245 and then 278, nearly all shorts
   between the hub's nets and the supply over the west half of SRAM
   `u_bank_w1_b1` and the strip under it. The antenna repair is skipped
   (557 nets over the rule). A keep-out under the SRAM row moved the crowding
