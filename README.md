@@ -12,12 +12,12 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top (flow variant `base`, commit 2bb139b), drawn from its
-GDS by `make picture-routed`: the top's own wiring and supply grid, with the
-two rows of residual SRAMs, the four partitions and the standard cells as
-outlines. Its detailed routing was stopped after 5 rounds (0 to 4) with
-2,187 violations left over the centre bank pair (runs/top_routing.rst), so
-it is routed but not clean. The placed top is in
+The routed top (flow variant `drt`: `base` of commit 2bb139b with 9 and 21
+more detailed-routing rounds, commit afd5725), drawn from its GDS by
+`make picture-routed FLOW_VARIANT=drt`: the top's own wiring and supply
+grid, with the two rows of residual SRAMs, the four partitions and the
+standard cells as outlines. It is routed but not clean: 278 violations are
+left over the centre bank pair (runs/top_signoff.rst). The placed top is in
 [runs/layout_top.png](runs/layout_top.png) and the routed partition in
 [runs/layout_partition.png](runs/layout_partition.png).
 
