@@ -192,3 +192,50 @@ nets crossed SRAM row 1 on Metal5 and TopMetal1.
 The keep-out moved the crowding from the strip into the channel and made
 both overflow and timing worse, so it stays off (``STRIP_KEEPOUT`` unset)
 and the variant was not routed further.
+
+Taller channel and strip (variant ``wide``)
+-------------------------------------------
+
+Flow variant ``wide``: the settings of ``base`` with ``CHANNEL_HEIGHT`` 240
+um (was 160) and ``PARTITION_SPACE`` 80 um (was 40), on the views of the
+routed partition ``base``, from synthesis to the tree at 6 threads, and with
+the flow's repairs after global routing turned on
+(``SKIP_INCREMENTAL_REPAIR = 0``). Both rows, the channel and the strip
+under row 1 carry the buses east and west (Metal3 and Metal5); the
+congestion reports above put the overflow in the horizontal direction
+between the partitions' tops and SRAM row 0, and the detailed router's
+last faults in the strip under ``u_bank_w1_b1``. The die grows from
+8,458.56 x 1,743.84 um to 8,458.56 x 1,864.80 um (+6.9%).
+
+- After the tree and its repair: setup -0.654 ns on the estimate
+  (``u_reg_if/_296_/GATE``, as before), hold left at -0.36 ns after 1,825
+  hold buffers.
+- Global routing, congestion reports every five extra iterations (tiles
+  over)::
+
+      iteration      5      10     15    20    25    final
+      base       1,680   1,344    870   609   194     54
+      wide       1,024     743    609    21    13      0
+
+  and the final report::
+
+      Metal2 12.6%, Metal3 26.5%, Metal4 3.7%, Metal5 19.4%, TopMetal1 0.8%
+      Total                         0 /  0 /  0      (max H / max V / total)
+
+  with 6,751,540 um of wire (``base``: 7,571,757 um).
+- The flow's repairs after global routing then ran to their end for the
+  first time at the top: ``repair_design`` found 64 slew, 28 capacitance
+  and 1 fanout violations (87 buffers, 32 cells resized), and
+  ``repair_timing`` took setup from -1.114 ns (422 endpoints) to +0.054 ns
+  against its 0.05 ns margin. Its hold repair left -0.133 ns (TNS -0.226
+  ns). After the hold buffers were legalized, the incremental route ended
+  one tile over (GRT-0115), and on its routes three nets read long
+  detours: setup -6.18 ns, TNS -12.34 ns, on
+  ``u_pass_seq/rg_pair[54]`` (0.91 pF from ``_4017_`` at x = 5,401 um to
+  its flop at x = 3,954 um), ``u_cfg_bus/_259_`` (0.74 pF) and
+  ``u_demod2/cfg_rdata[21]`` (0.76 pF). Those three are left to the ECO on
+  the routed database.
+- The step took 23 min 48 s at 6 threads (``base``: 26 min 8 s, without
+  the repairs).
+
+The taller channel and strip are the committed settings from this run on.

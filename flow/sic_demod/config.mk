@@ -51,9 +51,14 @@ export CLOCK_GATE_EXPLICIT = rank
 # North to south: window 0 SRAM row, the channel, window 1 SRAM row, the
 # partitions and the merge band. Sizes follow the macros' views (outline.tcl).
 export TOP_MARGIN = 10.08
-export CHANNEL_HEIGHT = 160
+# The channel and the strip under row 1 were 160 and 40 um high: global
+# routing then ended with 54 tiles over at the hub, and the detailed router
+# left shorts against the SRAM's supply pins over the strip. At 240 and 80 um
+# (variant wide) global routing ends with no overflow and the repairs after
+# it can run (runs/top_routing.rst).
+export CHANNEL_HEIGHT = 240
 export PARTITION_CHANNEL = 40
-export PARTITION_SPACE = 40
+export PARTITION_SPACE = 80
 export MERGE_BAND = 40
 export READ_REGISTER_DEPTH = 40
 export MACRO_HALO = 10
@@ -114,28 +119,26 @@ export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_tree.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Diodes beside the gates that the partitions drive
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/pre_global_route.tcl
-# With the clock nets at minimum rules the router's 30 extra iterations end
-# with 54 tiles one track over (Metal2 to TopMetal1) at the centre of the
-# channel, of SRAM row 1 and of the gap between u_demod1 and u_demod2
-# (runs/top_routing.rst). The detailed router takes those, so the global
-# router may finish with them; its timing repairs then run in
-# post_global_route.tcl, whose incremental routes allow the same.
+# With the clock nets at minimum rules and the channel at 160 um the router's
+# 30 extra iterations ended with 54 tiles one track over; the taller channel
+# and strip above leave none (runs/top_routing.rst). The router may still
+# finish with single-track overflow and leave it to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repairs after global routing run: with no overflow they took
+# setup from -1.11 to -0.17 ns on the global routes (variant wide), where the
+# top without them was routed at -9.08 ns (runs/top_routing.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair after global routing stopped on a maze-routing error
-# (GRT-0183, heap underflow on u_bank_w1_b1/_176_) with the overflow above,
-# so the top's antennas are repaired after detailed routing only, beside the
+# (GRT-0183, heap underflow on u_bank_w1_b1/_176_) next to the old overflow,
+# so the top's antennas are repaired after detailed routing, beside the
 # diodes that pre_global_route.tcl puts at the partitions' loads.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/post_global_route.tcl
-# The detailed router stops after round 4 (5 rounds from 0), and its
-# antenna repair rounds are skipped. In the first routed top it was still at
-# 361 violations after 15 rounds of 4 to 5 minutes each, nearly all of them
-# Metal5 shorts between the hub's nets and the supply straps over the west
-# half of SRAM w1_b1 (x = 3,600 to 4,200 um, runs/top_routing.rst), and each
-# antenna round runs the detailed router again over that area. More rounds
-# lower the count slowly without removing the cause, so until the hub's
-# demand for Metal5 there is cut, the routed top keeps what these rounds
-# leave (2,187 violations), open in signoff/pending with its antennas.
-export DETAILED_ROUTE_END_ITERATION = 4
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing: at most 31 rounds (0 to 30), then up to three rounds of
+# the flow's antenna repair, each with its own detailed route. With the old
+# channel the router was stopped after round 4 and the antenna repair was
+# skipped, since 30 rounds left 278 shorts over SRAM w1_b1 and each antenna
+# round reran them (runs/top_routing.rst).
+export DETAILED_ROUTE_END_ITERATION = 30
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
