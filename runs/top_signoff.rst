@@ -129,3 +129,36 @@ and the run was stopped in round 3, after about 50 minutes, since at that
 rate it would not end in the session's time with fewer violations than the
 1,245 it started from. The ECO stays the means for the electrical and hold
 misses once the routing is clean; it was not run again.
+
+Sign-off run on the routed copy ``drt``, stopped in its DRC
+-----------------------------------------------------------
+
+``signoff run signoff/sic_demod.toml -D variant=drt -D partition=base -j 4
+--record --out build/signoff/sic_demod.drt``, started at commit efca5f3 on
+the copy ``drt`` (278 router violations, above). The items that ended gave::
+
+    routing    155 shorts (134 Metal5 and 89 Metal4 short items, 9 Metal5
+               and 8 Metal4 spacing, 12 Via4 cut spacing), all over
+               u_bank_w1_b1 between the hub's nets and VDD or VSS
+    lvs        4 shorts (base: 35); one joins VDD, VSS and cfg_ack[2]
+    antenna    558 nets over the rule (worst ratio 524 on bank_data[20])
+    slack      func slow setup -11.491 ns (745 endpoints, -648.5 ns),
+               typical -3.066 ns; hold -0.569 ns slow, -0.479 ns fast (384
+               endpoints, -39.1 ns) in both modes; recovery -0.763 ns in
+               func and -3.725 ns in shift (4,808 endpoints)
+    electrical 1,035 slew and 330 capacitance pins over at the slow corner
+    clocks     port registers 1.06 ns from the mean clock arrival (slow)
+    ir         VSS 1.41% at clkbuf_leaf_14_clk, VDD passes
+    pass       lock, design, size, structure, equiv, placement, crossings,
+               bench, coverage, power, grid, parasitics, corners,
+               exceptions, constrained, sdc, macros, gatesim
+
+So the 21 extra rounds took the shorts that LVS sees from 35 to 4, and
+changed timing, electrical and antenna figures little. The DRC item ran
+the kit's deck and the command's extra decks four at a time. The deck
+processes grew to 8 to 16 GB each, and with the top's detailed routing
+of variant ``wide`` (4 GB) beside them the kernel's out-of-memory killer
+stopped three of them within 75 minutes. The run was then stopped, after
+about 1 hour 40 minutes, before its DRC, levels, mutants and rtl items
+ended and before it wrote a record. The top's DRC needs the machine to
+itself, with fewer decks at a time (``-j 2``).
