@@ -23,8 +23,12 @@ step() {
 }
 
 # The sign-off command, partition first: the top's levels check reads its verdict
+# The top's DRC runs its decks in parallel at 8 to 16 GB each, and four at a
+# time ran out of the machine's 48 GB (runs/top_signoff.rst), so the top's
+# run takes two cores.
+top_variant=${TOP_VARIANT:-base}
 step signoff_user_demod signoff run signoff/user_demod.toml -j $cores
-step signoff_sic_demod signoff run signoff/sic_demod.toml -j $cores
+step signoff_sic_demod signoff run signoff/sic_demod.toml -D variant=$top_variant -j 2
 
 # Floorplan and scan targets of both placed levels
 step check_floorplan make --no-print-directory check-floorplan
@@ -33,7 +37,7 @@ step check_floorplan make --no-print-directory check-floorplan
 step flat_timing make --no-print-directory check-flat
 step port_budgets make --no-print-directory check-budgets
 step outline make --no-print-directory check-outline
-step ir_drop make --no-print-directory check-ir
+step ir_drop make --no-print-directory check-ir FLOW_VARIANT=$top_variant
 step scan_shift make --no-print-directory check-scan
 step four_state make --no-print-directory check-four-state
 
