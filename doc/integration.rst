@@ -70,7 +70,7 @@ is divided inside the block.
 Pins, supplies and layers
 =========================
 
-The block is 8,458.6 x 1,743.8 um. Its pins are grouped as below.
+The block is 8,458.6 x 1,864.8 um. Its pins are grouped as below.
 
 ==================================================  ======================================
 Pins                                                Place
@@ -91,7 +91,9 @@ supply.
 
 The block's static IR drop is budgeted at 1.0% (12 mV) at the top level and
 2.0% (24 mV) inside a partition, 3% (36 mV) in all from its supply pins. The
-analysis has not been run yet. The chip's grid adds its own drop up to those
+sign-off command and the own IR check (scripts/ir_drop.tcl) measure it on the
+routed levels; the README gives the latest figures and the runs that made
+them. The chip's grid adds its own drop up to those
 pins, which the chip budgets separately.
 
 The timing budgets at the pins are 3.4 ns of input delay on ``fe_`` and

@@ -835,15 +835,16 @@ scan flop, whose scan input ``scan_en`` deselects.
 Floorplan
 =========
 
-The block is an east-west strip of 8,458.6 x 1,743.8 um (4.85:1). The chip
+The block is an east-west strip of 8,458.6 x 1,864.8 um (4.54:1). The chip
 sets its height between the front end to the north and the decoder to the
 south. From north to south it holds:
 
 #. window row 0, six residual SRAMs in R0 with their pins facing south,
-#. the channel, 160 um high, with ``pass_seq`` at the centre and ``rank``
+#. the channel, 240 um high, with ``pass_seq`` at the centre and ``rank``
    beside it, the ``rb_bank`` logic beside each pair, ``fe_in`` below the north
    pins, and ``reg_if``, ``csr`` and ``bist_ctrl`` at the west end,
-#. window row 1, six SRAMs in MX with their pins facing north,
+#. window row 1, six SRAMs in MX with their pins facing north, 80 um above
+   the partitions,
 #. the four partitions in R0 side by side, 40 um apart,
 #. a merge band 40 um high with ``sym_merge`` at the centre and the ``dec_``
    pins below it.
@@ -916,16 +917,21 @@ Drop gap between pair edges            1,590 - 1,371 = 219 um              2,119
 Free row end                           about 680 um                        about 1,414 um
 Merge band                             40 um                               40 um
 Partitions                             630 um                              1,043.3 um
-Row 1 to partitions                    (in the 30 um below)                40 um
+Row 1 to partitions                    (in the 30 um below)                80 um
 Two SRAM rows                          440 um                              439.5 um
-Channel                                130 um at most                      160 um
-Edge and row spacing                   30 um                               2 x 10.08 um, core rounded to 456 rows
-Height                                 1,270 um                            1,743.8 um
-Aspect ratio                           5.0:1                               4.85:1
+Channel                                130 um at most                      240 um
+Edge and row spacing                   30 um                               2 x 10.08 um, core rounded to 488 rows
+Height                                 1,270 um                            1,864.8 um
+Aspect ratio                           5.0:1                               4.54:1
 =====================================  ==================================  ======================================
 
 The wider partition makes the drop gaps about 749 um instead of the planned
-160 to 200 um, which is more room than the repeaters need. The top's
+160 to 200 um, which is more room than the repeaters need. The channel and
+the space under row 1 are wider than planned because the long buses and the
+pass sequencer's hub did not route in less: at 160 and 40 um the top's
+global routing ended with 54 tiles over and its detailed routing with
+shorts over the centre pair of row 1; at 240 and 80 um it ended with none
+(runs/top_routing.rst). The strip is therefore 4.54:1, not 5:1. The top's
 floorplan stops with an error if a gap falls below 160 um.
 
 Pins and routing
