@@ -48,6 +48,8 @@ top, 9 more rounds        6487cee sic_demod  DRT       n/a      n/a      n/a    
 top, 21 more rounds       afd5725 sic_demod  DRT       n/a      n/a      n/a      n/a               278   n/a        top_signoff.rst
 top, ECO, stopped         6487cee sic_demod  DRT       n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
 partition, ECO 2, stopped afd5725 user_demod DRT       n/a      n/a      n/a      n/a               n/a   n/a        partition_signoff.rst
+top, sign-off of drt      efca5f3 sic_demod  sign-off  -11.491  -648.5   -0.479   n/a               n/a   n/a        top_signoff.rst
+top, 240 um channel       6c1c58a sic_demod  GRT       -6.18    -12.34   -0.13    none              n/a   n/a        top_routing.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the
