@@ -139,7 +139,7 @@ threads). The first was stopped in its detailed route when the machine's
 memory ran short beside the top's DRC (runs/top_signoff.rst). The second
 routed the ECO to 0 violations again (2,008, 820, 797, 4 and 0 in 38
 minutes). It found the same 36 antenna pins and started to route the 49 nets
-of its diodes. It was stopped there, about 65 minutes in, to give its cores
+of its diodes. It was stopped there, about 55 minutes in, to give its cores
 to the top's detailed routing. Neither run wrote a database.
 
 DRC of the routed partition
