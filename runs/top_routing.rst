@@ -239,3 +239,34 @@ last faults in the strip under ``u_bank_w1_b1``. The die grows from
   the repairs).
 
 The taller channel and strip are the committed settings from this run on.
+
+Detailed routing of ``wide``
+----------------------------
+
+Variant ``wide``, from the global routes above, with the committed
+settings: at most 31 detailed-routing rounds, then up to three rounds of
+the flow's antenna repair, each with its own detailed route, at 8 threads.
+The first route ended with no violation after 20 rounds (0 to 19) in about
+35 minutes::
+
+    round       0      1      2     3     4     5     6     7     8    9   10   11   12   13..15  16..18  19
+    count  27,993  5,739  5,203   460   298   252   213   167   119   81   50   45   45    8       1     0
+
+The flow's antenna repair then found 353 nets over the rule and inserted
+1,235 diodes. Legalizing them moved cells, and the detailed route that
+followed started again at 36,380 violations (then 3,768, 2,979, 802, 482,
+355, 207, 57, 37, 35, 15, 15 and 0); the round after 57 stayed at 70% for
+about 40 minutes on a single thread. The second repair round found 79 nets
+and inserted 279 diodes, and its detailed route began at 18,747 (1,780,
+1,294, 612, 319, ...). It was still running when the session's records
+were written, so ``wide`` has no database after detailed routing.
+
+So that the top could be signed off in the session, a copy of ``wide``'s
+global routes (variant ``wide0``) was routed in detail at 5 threads with
+the antenna repair left out (``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the
+command line). Its rounds repeated those of ``wide`` above exactly and
+ended at no violation after 20 rounds in 1 h 14 min; fill, the final
+report and GDS followed. The flow's final report (nominal extraction)
+reads setup WNS -4.87 ns and TNS -132.0 ns, and its check finds 353 nets
+and 505 pins over the antenna rule. The sign-off figures of ``wide0`` are in
+runs/top_signoff.rst.

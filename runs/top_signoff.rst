@@ -162,3 +162,75 @@ stopped three of them within 75 minutes. The run was then stopped, after
 about 1 hour 40 minutes, before its DRC, levels, mutants and rtl items
 ended and before it wrote a record. The top's DRC needs the machine to
 itself, with fewer decks at a time (``-j 2``).
+
+Sign-off items of the routed ``wide0``
+--------------------------------------
+
+``signoff run signoff/sic_demod.toml -D variant=wide0 -D partition=base -j 6
+--only lock,design,size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels``
+(commit 0121a6d; default out folder, so the own checks read it), on the
+top with the 240 um channel, routed with no violation and without antenna
+repair (runs/top_routing.rst). DRC, bench, coverage, mutants, gatesim and
+rtl were left out for the session's time; the DRC needs the machine to
+itself (above).
+
+=====  ============  ===========================  ===========================
+mode   corner        setup WNS (TNS, endpoints)   hold WNS (TNS, endpoints)
+=====  ============  ===========================  ===========================
+func   slow          -6.195 ns (-488.2, 815)      -0.202 ns (-0.93, 9)
+func   typical       -0.047 ns (-0.05, 1)         -0.120 ns (-0.48, 8)
+func   fast          met                          -0.122 ns (-0.61, 15)
+shift  slow          -0.757 ns (-1.26, 3);        -0.202 ns (-0.93, 9)
+                     recovery -5.024 ns (6,034)
+shift  typical       met                          -0.120 ns (-0.48, 8)
+shift  fast          met                          -0.122 ns (-0.61, 15)
+=====  ============  ===========================  ===========================
+
+- The worst setup path runs from ``u_demod2/cfg_rdata[21]`` to
+  ``u_reg_if/rdata_q[21]``, on a net of 0.76 pF that the last incremental
+  global route took round the hub; ``u_pass_seq/_4017_`` (1.01 pF) and
+  ``u_cfg_bus/_259_`` (0.81 pF) are the others named at global routing.
+  Recovery in ``func``: -0.544 ns (141 endpoints, ``u_clk_rst_sync`` to
+  ``u_fe_in``).
+- electrical: 562 slew and 193 capacitance pins over at the slow corner,
+  worst ``u_seq_rst_sync/_6_/B`` (10.87 ns), one of the reset
+  synchronisers' ``rst_n`` inputs, and the three nets above.
+- In ``shift`` the bypassed ``rst_n`` is late at 6,034 resets (-5.0 ns
+  against the 8.0 ns crossing bound) and at ``u_demod3/rst_n``.
+- Hold misses are few: 15 endpoints at the fast corner, worst
+  ``u_reg_if/held_wdata_q[10]`` to ``u_reg_if/reg_ack`` (scan input).
+- clocks: the port registers lie within 0.5 ns of the mean arrival (1.06
+  ns over on ``drt``); 6 clock pins exceed 150 ps of slew at the typical
+  corner (170.7 ps at ``u_bank_w0_b2/bist_pattern_q``).
+- routing: every item passes (no open, no short, no rule fault); the item
+  reported FAIL only because its pending row was still listed. The same
+  holds for ir: VDD 0.53% (6.38 mV) and VSS 0.51% (6.13 mV), against 1%.
+  Both rows are now removed from signoff/pending.
+- antenna: 353 nets over the rule (worst ``mem_addr[2]`` on Metal3, ratio
+  687.9), since this copy was routed without the antenna repair.
+- Pass: lock, design, size, structure, equiv, crossings, placement, macros,
+  grid, power, corners, parasitics, sdc, constrained, exceptions.
+- lvs: 11 of 12 items pass, with no short or open (35 shorts on ``base``,
+  4 on ``drt``); the twelfth counts the partition as unchecked inside
+  until its own run passes. levels fails for the same reason.
+
+ECO on ``wide0``
+----------------
+
+``make sic_demod-eco FLOW_VARIANT=wide0 ECO_VARIANT=wide0eco
+TOP_ECO_SPEF_DIR=build/signoff/sic_demod/parasitics
+PARTITION_VIEWS=build/views/user_demod/base ECO_ANTENNA_ROUNDS=0
+ECO_DRT_END_ITER=20`` at 6 threads, on the extraction of the run above.
+It read setup -6.19 ns and hold -0.20 ns at the start, as sign-off did.
+``repair_design`` found 205 slew and 139 capacitance violations, inserted
+172 buffers and resized 111 cells; the setup repair resized 489 cells and
+took the estimate to -2.275 ns (402 endpoints; it could not rebuffer
+``u_demod2/cfg_rdata[21]`` and some rank nets, RSZ-0075); the hold repair
+inserted 69 buffers and met hold on the estimate. 1,781 cells were changed
+or added and 3,275 nets routed again; the detailed router's rounds::
+
+    round       0      1      2    3    4    5    6    7    8   ...
+    count  25,653  2,238  1,819  170   82   49   48   45   45   ... 1  1  0
+
+ended at no violation. The antenna rounds of the ECO were left out
+(``ECO_ANTENNA_ROUNDS=0``).

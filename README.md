@@ -12,25 +12,31 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top (flow variant `drt`: `base` of commit 2bb139b with 9 and 21
-more detailed-routing rounds, commit afd5725), drawn from its GDS by
-`make picture-routed FLOW_VARIANT=drt`: the top's own wiring and supply
+The routed top (flow variant `wide0`: the floorplan of commit 6c1c58a with
+a 240 um channel and an 80 um strip under SRAM row 1, routed without the
+flow's antenna repair), drawn from its GDS by
+`make picture-routed FLOW_VARIANT=wide0`: the top's own wiring and supply
 grid, with the two rows of residual SRAMs, the four partitions and the
-standard cells as outlines. It is routed but not clean: 278 violations are
-left over the centre bank pair (runs/top_signoff.rst). The placed top is in
+standard cells as outlines. Its detailed routing ended with no violation
+(runs/top_routing.rst). The placed top is in
 [runs/layout_top.png](runs/layout_top.png) and the routed partition in
 [runs/layout_partition.png](runs/layout_partition.png).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made at commits
-9eb77df to afd5725 (this README's commit and its parents) on the layouts
-built from a clean build folder at commit 123151d (partition `base`) and
-2bb139b (top `base`); the run records, with the commit of each run, are in
-[runs/](runs/index.rst). Sign-off figures use the
-sign-off run's own extraction (max RC at the slow corner, min RC at the fast
-one) and 5% derates. Bench, coverage and mutant figures come from the last
-full CI run unless the row names a sign-off run.
+Figures come from the runs named in the last column. The partition's come
+from its layout built at commit 123151d (`base`) and its full sign-off run
+at 9eb77df. The top's come from flow variant `wide0`, built from a clean
+variant folder on the settings of commit 6c1c58a, with the one difference
+that its antenna repair after detailed routing was left out
+(`SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line; the committed
+setting repairs), and from `signoff run ... -D variant=wide0 -D
+partition=base --only ...` at commit 0121a6d; the earlier
+top figures (variants `base` and `drt`) are in runs/top_signoff.rst. The
+run records, with the commit of each run, are in [runs/](runs/index.rst).
+Sign-off figures use the sign-off run's own extraction (max RC at the slow
+corner, min RC at the fast one) and 5% derates. Bench, coverage and mutant
+figures come from the last full CI run unless the row names a sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,8 +48,8 @@ full CI run unless the row names a sign-off run.
 | fingers per antenna | 3 to 5 | 3 | runs/first_synthesis.rst |
 | partition cells | locked 34,000, at most 1.5 times | 56,561 in the final netlist, buffers and ties aside (open) | partition sign-off, size check |
 | partition utilization | 54% | 54.98% at the floorplan (own outline check), 65% routed | scripts/check_outline.tcl on `base` |
-| channels between partitions | at most 50 um | 39.6 to 40.1 um | scripts/check_outline.tcl on the top `base` |
-| strip shape | 5:1 | 8,458.6 x 1,743.8 um, 4.85:1 | floorplan of the top |
+| channels between partitions | at most 50 um | 39.6 to 40.1 um | scripts/check_outline.tcl on the top `base` and `wide0` (`OUTLINE_TOP` set to its 3_place.odb) |
+| strip shape | 5:1 | 8,458.6 x 1,864.8 um, 4.54:1 (open: the channel and the strip under row 1 were widened for routing) | floorplan of the top, runs/top_routing.rst |
 | scan | full, 4 chains a partition, 5 at the top | 9,719 partition flops in 4 chains (2,429 to 2,430), top chains of 11,275 to 11,279 and 87; the shift simulation passes through every chain of both routed levels | scripts/scan_shift.py on `base`, stage 6_final |
 | four-state reset check | no control output unknown after reset | passes on the RTL and both synthesized netlists | scripts/fourstate.sh |
 | partition setup, routed | WNS 0 | func slow -0.197 ns (TNS -0.93 ns, 8 endpoints), func fast +1.199, shift slow +1.414, shift fast +3.460 ns on `base`; -0.372 ns on the ECO variant `eco` (open) | partition sign-off on `base`, recorded; runs/partition_signoff.rst |
@@ -52,22 +58,20 @@ full CI run unless the row names a sign-off run.
 | partition LVS, equivalence, RTL, gate-level simulation, crossings, routing, antenna, structure, grid, macros, power, IR, mutants | pass | pass | partition sign-off on `base` |
 | partition slew and capacitance | Liberty and SDC limits | 32 slew and 2 capacitance pins over on `base`, none on `eco` (open) | same runs |
 | partition IR drop | 2.0% of 1.2 V (24 mV) | sign-off ir passes; own check 5.17 mV VDD, 5.28 mV VSS at 160 mW | partition sign-off; scripts/ir_drop.tcl on `base` |
-| top global routing | no overflow | 54 tiles one track over, left to the detailed router | runs/top_routing.rst |
-| top detailed routing and GDS | no violation | routed and written to GDS with 2,187 violations after the flow's 5 rounds (variant `base`, which the sign-off runs read); 9 more rounds on a copy (variant `drt`) leave 1,245 and 21 more after them 278, 275 of them over `u_bank_w1_b1` (open) | runs/top_signoff.rst |
-| top setup, routed | WNS 0 | func slow -11.575 ns (TNS -650 ns, 754 endpoints), func typical -3.116, func fast +1.608; shift met, but recovery -3.727 ns (4,803 endpoints) at the slow corner (open) | top sign-off on `base`, runs/top_signoff.rst |
-| top hold, routed | 0 | slow -0.539 ns (136 endpoints), fast -0.474 ns (TNS -34.7 ns, 352 endpoints), both modes (open) | same run |
-| top slew, capacitance, clocks | limits | 1,023 slew and 330 capacitance pins over at the slow corner; port registers 1.07 ns from the mean clock arrival, 12 clock pins over 150 ps (open) | same run |
-| top antenna | pass | 557 nets over the rule, no repair (open) | same run |
-| top crossings | pass | pass with the register interface's entries (the full run before them found 83 unlisted) | `--only crossings`, commit 3bf9635 |
-| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, bench, coverage | pass | pass | top sign-off on `base` |
-| top LVS | pass | 35 shorts from the router's shorts, VDD with VSS among them (open) | `--only lvs,ir,levels` on the top `base`, runs/top_signoff.rst |
-| top IR drop (sign-off) | 1.0% | VDD passes; VSS 1.41% (16.9 mV) at `clkbuf_leaf_14_clk` (open) | same run |
-| top gate-level simulation, RTL against netlist, macros, mutants | pass | pass | `--only gatesim,rtl,macros,mutants` on the top `base` |
-| top DRC | no violation | no result: the full run was stopped with the deck still running, and it was not run again on a layout with the router's shorts (open) | runs/top_signoff.rst |
-| top levels | pass | fails while the partition's own run fails (open) | `--only lvs,ir,levels` |
-| flat timing, both levels | WNS 0 | func slow setup -11.655 ns (1,419 endpoints), hold -0.620 ns; func fast hold -0.539 ns (880 endpoints); shift slow setup -7.675 ns (recovery of `rst_n` into the partitions); shift fast hold -0.539 ns (open) | scripts/flat_timing.tcl on `base` |
-| partition port budgets against the top's paths | met | missed at both corners, worst `u_demod2/cfg_rdata[4]` output setup -6.142 ns at the slow corner (open) | scripts/check_budgets.tcl on `base` |
-| static IR drop, top and sum | 1.0% (12 mV), 3% together | VDD 6.64 mV, sum 11.81 mV; VSS 315 mV at one clock buffer of the rank (`clkbuf_2_0_0_u_rank/gated_clk`), sum 320 mV (open) | scripts/ir_drop.tcl on `base` |
+| top global routing | no overflow | none, and the repairs after it ran (variant `wide`; 54 tiles over with the 160 um channel) | runs/top_routing.rst |
+| top detailed routing and GDS | no violation | none after 20 rounds (variant `wide0`, 1 h 14 min at 5 threads), written to GDS; the sign-off routing check passes | runs/top_routing.rst; `--only` run of the top on `wide0`, runs/top_signoff.rst |
+| top setup, routed | WNS 0 | func slow -6.195 ns (TNS -488.2 ns, 815 endpoints), func typical -0.047 ns (1 endpoint); shift slow -0.757 ns on `rst_n` into `u_demod3`, recovery -0.544 ns in func and -5.024 ns in shift (6,034 endpoints) (open) | `--only` run of the top on `wide0`, runs/top_signoff.rst |
+| top hold, routed | 0 | slow -0.202 ns (9 endpoints), fast -0.122 ns (TNS -0.61 ns, 15 endpoints), both modes (open) | same run |
+| top slew, capacitance, clocks | limits | 562 slew and 193 capacitance pins over at the slow corner; 6 clock pins over 150 ps at the typical corner; port registers within 0.5 ns of the mean arrival (open) | same run |
+| top antenna | pass | 353 nets over the rule: `wide0` was routed without the antenna repair (open) | same run |
+| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, macros, crossings, routing, IR | pass | pass; IR VDD 0.53% (6.38 mV), VSS 0.51% (6.13 mV) | same run |
+| top LVS | pass | no short or open: 11 of 12 items pass; the partition counts as unchecked inside until its own run passes (open) | `--only` run of the top on `wide0`, runs/top_signoff.rst |
+| top gate-level simulation, RTL against netlist, mutants, bench, coverage | pass | pass on `base`; not run on `wide0` in this session | top sign-off on `base`, runs/top_signoff.rst |
+| top DRC | no violation | no result: on the copy `drt` the deck's processes ran out of memory four at a time, and it was not run on `wide0` (open) | runs/top_signoff.rst |
+| top levels | pass | fails while the partition's own run fails (open) | `--only` run of the top on `wide0`, runs/top_signoff.rst |
+| flat timing, both levels | WNS 0 | on the top `wide0` with partition `base`: func slow setup -6.583 ns (1,439 endpoints), hold -0.236 ns; func fast hold -0.143 ns (282 endpoints); shift slow setup -9.873 ns (`rst_n` into the partitions' resets, 33,618 endpoints); shift fast hold -0.143 ns (open) | scripts/flat_timing.tcl (`make check-flat`) on the `--only` run of `wide0` |
+| partition port budgets against the top's paths | met | missed at the slow corner, worst `u_demod2/cfg_rdata[18]` output setup -5.478 ns, `pw_valid` -2.828 ns, `scan_in[2]` input setup -0.504 ns; the fast corner was not reached, since the check stops at the first corner that fails (open) | scripts/check_budgets.tcl on `wide0` |
+| static IR drop, top and sum | 1.0% (12 mV), 3% together | top VDD 80.80 mV at one cell, `u_pass_seq/wire10659` (x 4,052 um, y 1,164 um, at the edge of SRAM row 1's halo), average 0.37 mV, cause not traced (the sign-off IR item reads 6.38 mV there); VSS 34.50 mV at a fill cell in the merge band (x 3,455 um, y 42 um); summed with the partition VDD 85.97 mV and VSS 39.78 mV against 36 mV (open) | scripts/ir_drop.tcl on `wide0` |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
 ## What is closed and what is open
@@ -100,31 +104,34 @@ Closed:
   variant `base`: DRC (no violation), LVS, equivalence, RTL, gate-level
   simulation, crossings, routing, antenna, grid, macros, power, IR and
   mutants pass; its figures are in runs/signoff.csv.
-- The top routed to GDS and run through every item of the sign-off command
-  but DRC on variant `base` (runs/top_signoff.rst): equivalence, RTL,
-  gate-level simulation, macros, mutants, corners, parasitics, power, SDC,
-  structure, placement and grid pass, and crossings pass with the register
-  interface's entries.
+- The top routed to GDS with no detailed-routing violation (variant
+  `wide0`, on the floorplan with the 240 um channel): the sign-off command's
+  routing check passes, and so do grid, IR (0.53% VDD, 0.51% VSS), macros,
+  placement, equivalence, crossings, structure, corners, parasitics, power,
+  SDC, constrained and exceptions; the port registers now lie within 0.5 ns
+  of the mean clock arrival. Gate-level simulation, RTL, mutants, bench and
+  coverage passed on the earlier top `base` (runs/top_signoff.rst).
 - The own checks run on both routed levels (below), each seen to reject its
   wrong input.
 
 Open:
-- The top's routing is not clean. The flow stops its detailed router after
-  5 rounds (2,187 violations), and 9 and 21 more rounds on the routed
-  database (`make sic_demod-drt-resume`) leave 1,245 and then 278, nearly all shorts
-  between the hub's nets and the supply over the west half of SRAM
-  `u_bank_w1_b1` and the strip under it. The antenna repair is skipped
-  (557 nets over the rule). A keep-out under the SRAM row moved the crowding
-  into the channel and was worse (runs/top_routing.rst). The hub's demand
-  for Metal5 and TopMetal1 over that pair still has to come down.
-- The top misses timing by far: setup -11.6 ns at the slow corner on nets
-  that the router took round the crowded centre, with no repair after global
-  routing; hold -0.54 ns; 1,023 slew and 330 capacitance pins over; port
-  registers 1.07 ns from the mean clock arrival; in `shift`, the bypassed
-  reset `rst_n` reaches the flops 3.7 ns late at 40 ns, and flat timing sees
-  it 7.7 ns late in the partitions. An ECO on the routed top
-  (runs/top_signoff.rst) repaired slew, capacitance and hold on the
-  estimate, but its routing began at 72,000 violations and was stopped.
+- The top misses timing: setup -6.2 ns at the slow corner (815 endpoints,
+  -0.047 ns at the typical corner) and 562 slew and 193 capacitance pins
+  over, on the reset synchronisers' `rst_n` inputs and on a few nets that
+  the last incremental global route took round the hub; hold -0.20 ns; in
+  `shift` the bypassed `rst_n` reaches 6,034 resets up to 5.0 ns late. The
+  repairs after global routing had met setup on the estimate before the hold
+  buffers were legalized (runs/top_routing.rst). An ECO on the routed top
+  (`make sic_demod-eco`, runs/top_signoff.rst) is the next step; the one
+  started in this session did not finish.
+- The top's antennas: `wide0` was routed without the flow's antenna repair
+  (353 nets over the rule). The committed setting repairs; its run
+  (variant `wide`) was still in its second repair round at the end of the
+  session.
+- The top has no DRC result and no record: its DRC decks need the machine
+  to themselves at two at a time (`scripts/signoff.sh`), and the top's full
+  run has not ended yet. LVS on `wide0` finds no short or open, but
+  counts the partition as unchecked inside until its own run passes.
 - The partition misses setup on its context read-to-clear path (-0.197 ns
   on `base`, -0.372 ns after the first ECO) and hold by 0.027 ns, and
   `base` has 32 slew and 2 capacitance pins over. A second ECO on `eco`
@@ -133,26 +140,19 @@ Open:
 - The partition's port budgets are missed against the top's paths at both
   corners, worst on the `cfg_` ports (-6.1 ns at the slow corner), on the
   same long routes of the top.
-- The top's LVS finds 35 shorts, VDD with VSS among them, all from the
-  router's shorts; its VSS drop is 1.41% in the sign-off run and 315 mV at
-  one clock buffer of the rank in the own IR check (VDD 6.6 mV), for which
-  that short is a likely cause, not yet traced; the kit's
-  DRC deck has no result on it; and its levels item fails while the
-  partition's own run fails. The full sign-off run of the top was stopped
-  by the out-of-memory killer with other runs beside it, and its remaining
-  items were run with `--only`, so the top has no record in
-  runs/signoff.csv.
+- The top's levels item fails while the partition's own run fails.
 - The partition is about three times the plan's estimate of 17,000 cells
   and over the locked ceiling (`user_demod:size`).
 - The twelve bench runs took 43 s of simulation at the top in this
   session's sign-off run, over the 40 s that keeps gate-level runs and
   mutants short.
-- The strip is 4.85:1 instead of 5:1, since the channel grew from 120 to
-  160 um and the space under SRAM row 1 from 20 to 40 um for routing.
-- `make signoff` builds the top on the partition's views after the ECO; the
-  figures here come from the top built on the views of `base` after its
-  tree (runs/top_clock_tree.rst) and signed-off partition `base`, because
-  the session's time did not allow the full chain.
+- The strip is 4.54:1 instead of 5:1, since the channel grew from the
+  plan's 120 to 240 um and the space under SRAM row 1 from 20 to 80 um for
+  routing (runs/top_routing.rst).
+- `make signoff` builds the top on the partition's views after the ECO and
+  runs the top's own ECO; it has not been run end to end. The figures here
+  come from the top built on the views of `base` after its tree and from
+  the signed-off partition `base`.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
 wrong input in tests/cases/ that it rejects, and `make check-own-faults`
@@ -162,8 +162,12 @@ paths (`scripts/check_budgets.tcl`), utilization and channels
 (`scripts/check_outline.tcl`), static IR drop of each level and their sum
 (`scripts/ir_drop.tcl`), the scan shift simulation (`scripts/scan_shift.py`)
 and the four-state reset check (`scripts/fourstate.sh`). They are described
-in doc/own_checks.rst and doc/own_sims.rst. In this session they ran on the
-routed `base` of both levels; `make signoff` has not been run end to end.
+in doc/own_checks.rst and doc/own_sims.rst. Flat timing, the port budgets
+and the top's IR check last ran on the routed top `wide0` with the routed
+partition `base`; the scan shift simulation, the four-state check, the
+outline check and `make check-own-faults` last ran on `base` of both levels
+(commit 8c44498), and not on `wide0`. `make signoff` has not been run end
+to end.
 
 Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
