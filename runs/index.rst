@@ -52,6 +52,7 @@ top, sign-off of drt      efca5f3 sic_demod  sign-off  -11.491  -648.5   -0.479 
 top, 240 um channel       6c1c58a sic_demod  GRT       -6.18    -12.34   -0.13    none              n/a   n/a        top_routing.rst
 top, 240 um, routed       6c1c58a sic_demod  DRT       n/a      n/a      n/a      n/a               0     n/a        top_routing.rst
 top, sign-off of wide0    0121a6d sic_demod  sign-off  -6.195   -488.2   -0.122   n/a               n/a   n/a        top_signoff.rst
+top, ECO on wide0         82d76ae sic_demod  sign-off  -10.278  -806.7   -0.380   n/a               n/a   n/a        top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The supply fault of the first top placement is in top_supply.rst, and the

@@ -233,4 +233,31 @@ or added and 3,275 nets routed again; the detailed router's rounds::
     count  25,653  2,238  1,819  170   82   49   48   45   45   ... 1  1  0
 
 ended at no violation. The antenna rounds of the ECO were left out
-(``ECO_ANTENNA_ROUNDS=0``).
+(``ECO_ANTENNA_ROUNDS=0``). The flow's final report on the result (nominal
+extraction) read setup -8.65 ns and TNS -692.8 ns, against -4.87 and
+-132.0 on ``wide0``. ``signoff run ... -D variant=wide0eco -D
+partition=base -j 8 --only parasitics,slack,electrical,clocks,routing,antenna
+--out build/signoff/sic_demod.wide0eco`` (commit 82d76ae) confirmed that
+the ECO made the top worse:
+
+==========================  ==========================  ==========================
+item                        ``wide0``                   ``wide0eco``
+==========================  ==========================  ==========================
+setup, func slow            -6.195 ns (815, -488.2)     -10.278 ns (842, -806.7)
+setup, func typical         -0.047 ns (1)               -3.182 ns (29)
+recovery, func slow         -0.544 ns (141)             -8.663 ns (209)
+hold, func fast             -0.122 ns (15)              -0.380 ns (45)
+slew / capacitance, slow    562 / 193 pins              863 / 232 pins
+antenna                     353 nets                    501 nets
+==========================  ==========================  ==========================
+
+Its worst setup path, ``u_rep0/rg_data[73]`` to
+``u_pass_seq/rg_pair_q[175]``, and its worst capacitance pins
+(``u_pass_seq/wire11884``, 1,287 fF) lie on nets that the ECO routed
+again: eco.tcl destroys the wires of every net on a changed cell (3,275
+here), and the incremental global route, which may leave overflow at the
+top, sent some of them round the hub, where the repairs had assumed
+short wires. So ``wide0eco`` is not used. The top's ECO needs to keep the
+routes of nets whose cells it only resized, and to bound the detour of the
+nets it routes again; until then the figures of the top are those of
+``wide0``.

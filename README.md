@@ -122,8 +122,11 @@ Open:
   `shift` the bypassed `rst_n` reaches 6,034 resets up to 5.0 ns late. The
   repairs after global routing had met setup on the estimate before the hold
   buffers were legalized (runs/top_routing.rst). An ECO on the routed top
-  (`make sic_demod-eco`, runs/top_signoff.rst) is the next step; the one
-  started in this session did not finish.
+  (`make sic_demod-eco`, variant `wide0eco`) routed its 1,781 changed cells
+  to no violation but made setup worse (-10.3 ns), since it routes again
+  every net of a changed cell and some went round the hub
+  (runs/top_signoff.rst); it is not used, and the ECO script has to keep
+  the routes of resized cells' nets first.
 - The top's antennas: `wide0` was routed without the flow's antenna repair
   (353 nets over the rule). The committed setting repairs; its run
   (variant `wide`) was still in its second repair round at the end of the
