@@ -221,11 +221,12 @@ check-own-faults:
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; scripts/signoff.sh
-# lists each failure instead of stopping at the first. Each level's ECO
-# repairs against the sign-off extraction of its routed database: the
-# partition's first, and the top is built on the views and GDS of the
-# partition after its ECO; the top's own ECO (variant eco) is what the
-# sign-off run and the own checks of the top read.
+# lists each failure instead of stopping at the first. The partition's ECO
+# repairs against the sign-off extraction of its routed database, and the
+# top is built on the views and GDS of the partition after that ECO. The
+# top's own ECO (make sic_demod-eco) is left out: on the routed top it made
+# setup worse, from -6.2 to -10.3 ns, because it routes again every net of
+# a changed cell (runs/top_signoff.rst).
 ECO_VIEWS = $(BUILD)/views/user_demod/eco
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/eco/6_final.gds
 ECO_PARTITION = PARTITION_VARIANT=eco VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_GDS)
@@ -237,10 +238,7 @@ signoff:
 	$(MAKE) user_demod-eco ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.base/parasitics
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=base -D partition=eco \
-	  --out $(BUILD)/signoff/sic_demod.base -j $(NUM_CORES)
-	$(MAKE) sic_demod-eco ECO_VARIANT=eco TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.base/parasitics $(ECO_PARTITION)
-	NUM_CORES=$(NUM_CORES) TOP_VARIANT=eco scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) TOP_VARIANT=base scripts/signoff.sh
 
 clean:
 	rm -rf $(ORFS_WORK) $(BUILD)/views

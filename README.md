@@ -152,8 +152,9 @@ Open:
 - The strip is 4.54:1 instead of 5:1, since the channel grew from the
   plan's 120 to 240 um and the space under SRAM row 1 from 20 to 80 um for
   routing (runs/top_routing.rst).
-- `make signoff` builds the top on the partition's views after the ECO and
-  runs the top's own ECO; it has not been run end to end. The figures here
+- `make signoff` builds the top on the partition's views after the
+  partition's ECO, with the committed antenna repair, and signs off the
+  top without an ECO of its own; it has not been run end to end. The figures here
   come from the top built on the views of `base` after its tree and from
   the signed-off partition `base`.
 
