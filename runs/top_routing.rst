@@ -258,8 +258,9 @@ followed started again at 36,380 violations (then 3,768, 2,979, 802, 482,
 355, 207, 57, 37, 35, 15, 15 and 0); the round after 57 stayed at 70% for
 about 40 minutes on a single thread. The second repair round found 79 nets
 and inserted 279 diodes, and its detailed route began at 18,747 (1,780,
-1,294, 612, 319, ...). It was still running when the session's records
-were written, so ``wide`` has no database after detailed routing.
+1,294, 612, 319, 259, 203, 92); the round after 92 again ran on a single
+thread for over 15 minutes. The run was stopped there so that the session
+could land, so ``wide`` has no database after detailed routing.
 
 So that the top could be signed off in the session, a copy of ``wide``'s
 global routes (variant ``wide0``) was routed in detail at 5 threads with
