@@ -64,7 +64,7 @@ figures come from the last full CI run unless the row names a sign-off run.
 | top hold, routed | 0 | slow -0.202 ns (9 endpoints), fast -0.122 ns (TNS -0.61 ns, 15 endpoints), both modes (open) | same run |
 | top slew, capacitance, clocks | limits | 562 slew and 193 capacitance pins over at the slow corner; 6 clock pins over 150 ps at the typical corner; port registers within 0.5 ns of the mean arrival (open) | same run |
 | top antenna | pass | 353 nets over the rule: `wide0` was routed without the antenna repair (open) | same run |
-| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, macros, crossings, routing, IR | pass | pass; IR VDD 0.53% (6.38 mV), VSS 0.51% (6.13 mV) | same run |
+| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, macros, crossings, routing, IR | pass | pass; IR VDD 0.53% (6.38 mV), VSS 0.51% (6.13 mV) | `--only` run of the top on `wide0`; routing and IR again with `--only routing,ir` after their pending rows were removed (the first run failed them only for those rows), runs/top_signoff.rst |
 | top LVS | pass | no short or open: 11 of 12 items pass; the partition counts as unchecked inside until its own run passes (open) | `--only` run of the top on `wide0`, runs/top_signoff.rst |
 | top gate-level simulation, RTL against netlist, mutants, bench, coverage | pass | pass on `base`; not run on `wide0` in this session | top sign-off on `base`, runs/top_signoff.rst |
 | top DRC | no violation | no result: on the copy `drt` the deck's processes ran out of memory four at a time, and it was not run on `wide0` (open) | runs/top_signoff.rst |
