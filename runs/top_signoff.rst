@@ -205,7 +205,9 @@ shift  fast          met                          -0.122 ns (-0.61, 15)
 - routing: every item passes (no open, no short, no rule fault); the item
   reported FAIL only because its pending row was still listed. The same
   holds for ir: VDD 0.53% (6.38 mV) and VSS 0.51% (6.13 mV), against 1%.
-  Both rows are now removed from signoff/pending.
+  Both rows are now removed from signoff/pending, and ``--only
+  routing,ir --out build/signoff/sic_demod.wide0b`` on the same layout
+  (commit 78eadbc) then passed both (routing 6 of 6, ir 2 of 2).
 - antenna: 353 nets over the rule (worst ``mem_addr[2]`` on Metal3, ratio
   687.9), since this copy was routed without the antenna repair.
 - Pass: lock, design, size, structure, equiv, crossings, placement, macros,
