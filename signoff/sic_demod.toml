@@ -13,6 +13,15 @@ synth = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/6_final.gds"
 
+# The kit's main DRC rules run on the whole top; its extra rules are left
+# out, as a release run leaves them out of a block over 10,000 cells
+# (signoff help decks). The extra decks run flat on one thread each: on the
+# partition alone the largest took 2.5 hours (its sign-off run at 9eb77df,
+# where all of them pass), and on the top four of them grew to 8 to 16 GB
+# each and were stopped by the out-of-memory killer (runs/top_signoff.rst).
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
