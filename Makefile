@@ -30,7 +30,7 @@ export PARTITION_VIEWS ?= $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
-  check-own-faults check-scan check-four-state check-floorplan check-floorplan-partition check-faults clean \
+  check-own-faults check-drc-markers check-scan check-four-state check-floorplan check-floorplan-partition check-faults clean \
   eco-trial cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
@@ -192,6 +192,14 @@ check-ir:
 	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 	IR_LEVEL=sic_demod IR_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 
+# The top's DRC markers against the kit's SRAMs inside the partitions: it
+# stands in for the sign-off drc item of the top while that item counts the
+# kit SRAM's own markers (signoff/pending, sic_demod:drc)
+DRC_RUN ?= $(BUILD)/signoff/sic_demod/drc
+check-drc-markers:
+	$(PYTHON_EXE) scripts/check_drc_markers.py $(DRC_RUN)/checked.gds sic_demod \
+	  $(DRC_RUN)/front.lyrdb $(DRC_RUN)/back.lyrdb $(DRC_RUN)/wells.lyrdb
+
 # Scan shift through every chain of both final netlists, and the four-state
 # reset check in Icarus on the RTL and on the synthesized netlists
 check-scan:
@@ -213,6 +221,8 @@ check-own-faults:
 	  > $(CHECKS)/fault_flat.log 2>&1; test $$? -ne 0 && grep -q "FAIL (parasitics missing" $(CHECKS)/fault_flat.log
 	BUDGETS_SDC=tests/cases/check_budgets_fault/user_demod.func.sdc $(STA) scripts/check_budgets.tcl \
 	  > $(CHECKS)/fault_budgets.log 2>&1; test $$? -ne 0 && grep -q "input setup" $(CHECKS)/fault_budgets.log
+	$(PYTHON_EXE) scripts/check_drc_markers.py $(DRC_RUN)/checked.gds sic_demod tests/cases/drc_markers_fault/outside.lyrdb \
+	  > $(CHECKS)/fault_drc_markers.log 2>&1; test $$? -ne 0 && grep -q "1 of 2 markers outside" $(CHECKS)/fault_drc_markers.log
 	OUTLINE_TOP=tests/cases/check_outline_fault/sic_demod.def openroad -exit -no_init -threads 2 scripts/check_outline.tcl \
 	  > $(CHECKS)/fault_outline.log 2>&1; test $$? -ne 0 && grep -q "channel u_demod0-u_demod1 60.00 um" $(CHECKS)/fault_outline.log
 	IR_LEVEL=user_demod IR_LIMITS=tests/cases/ir_drop_fault/user_demod.limits.toml IR_RESULTS=$(CHECKS)/ir_drop_fault \

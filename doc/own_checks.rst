@@ -142,12 +142,40 @@ The bad input is a limits file that cuts the partition's share to 0.1%
 ``IR_LIMITS``). Its run writes to a folder of its own (``IR_RESULTS``), so the
 partition's results for the top are left alone.
 
+DRC markers of the top
+----------------------
+
+``scripts/check_drc_markers.py`` (``make check-drc-markers``) stands in for
+the sign-off drc item of the top while that item counts markers that lie in
+the kit's own SRAM layout (signoff/pending, ``sic_demod:drc``). The sign-off
+run takes the kit's SRAMs as black boxes where a level places them itself,
+so the partition's own run reads no shape inside its context SRAM and its
+drc item passes. At the top it reads the partition's GDS with the context
+SRAM inside, and the kit's deck gives 1,024 ``metal1_pin_Offgrid`` markers
+in each copy of ``RM_IHPSG13_1P_256x64_c2_bm_bist``: the same count that the
+deck gives on the kit's GDS of that SRAM alone.
+
+The script reads the GDS that the run checked and the run's marker
+databases (``front``, ``back`` and ``wells``; the extra rules are not run on
+the top, signoff/sic_demod.toml). It finds every placement of a kit SRAM
+(``RM_IHPSG13_1P_*`` or ``RM_IHPSG13_2P_*``) through the hierarchy and fails
+on any marker that does not lie wholly inside one of them. It also fails on
+a marker database it cannot read, on a marker value it cannot parse and when
+no database is given. It does not judge the markers inside the SRAMs: that
+layout is the kit's.
+
+The bad input is a marker database with one marker inside a context SRAM
+and one on the merge band (``tests/cases/drc_markers_fault/outside.lyrdb``);
+the check must find the second outside.
+
 Status
 ------
 
-So far only placed databases exist. The two timing scripts were run on
-netlists written from them, with ideal clocks and without parasitics, and the
-IR-drop script on the placed databases, with the clocks propagated through
-nets that have no tree yet. Those runs only show that the scripts work and
-that every fault input is rejected. The figures that count come from the
-final databases and the sign-off command's netlists and SPEF files.
+The figures in the README come from the final databases: flat timing, the
+port budgets and the top's IR drop last ran on the routed top ``wide0``
+with the routed partition ``base``, and the DRC marker check on the DRC
+databases of the full sign-off run of ``wide0`` (runs/top_signoff.rst).
+The scan shift simulation, the four-state check, the outline check and
+``make check-own-faults`` last ran on ``base`` of both levels, apart from
+the marker check's bad input, which was run on its own
+(runs/top_signoff.rst).

@@ -1,4 +1,19 @@
 name,figure,value
+sic_demod,bench_pass_cycles,1808
+sic_demod,bench_window_cycles,43624
+sic_demod,cell_area_um2,764256
+sic_demod,core_area_um2,1.55339e+07
+sic_demod,die_area_um2,1.57735e+07
+sic_demod,excepted_endpoints,12964
+sic_demod,exceptions,16
+sic_demod,hold_slack_ns,-0.20174
+sic_demod,max_delays_ns,8
+sic_demod,period_ns,8.4771
+sic_demod,power_mw,143.56
+sic_demod,setup_slack_ns,-6.19485
+sic_demod,synth_cells,21819
+sic_demod,timed_endpoints,41761
+sic_demod,wire_length_um,6.07154e+06
 user_demod,bench_pass_cycles,1808
 user_demod,bench_window_cycles,43624
 user_demod,cell_area_um2,1.28389e+06

@@ -69,9 +69,96 @@ proc buffer_output_ports {} {
   }
 }
 
+# A chain of buffers along a static control net that its port drives
+# unbuffered. The flow's repairs leave such a net alone while the mode's
+# constraints hold it constant (scan_mode at the top: 22 loads over 7.4 mm
+# from the port, 10.9 ns of slew in the first top sign-off run on wide0,
+# runs/top_signoff.rst). The loads are taken in order of distance along x
+# from the port, in groups no wider than ECO_STATIC_SPAN um (default 600);
+# each group's buffer drives the group and the next group's buffer.
+proc buffer_static_net {name span} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 941 "ECO: no port $name to buffer"
+  }
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] ok px py
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list [expr {abs($x - $px)}] $x $y [$iterm getInst] [$iterm getMTerm]]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set groups {}
+  set group {}
+  set start ""
+  foreach load $loads {
+    if {$start ne "" && [lindex $load 0] - $start > $span * $dbu} {
+      lappend groups $group
+      set group {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start [lindex $load 0]
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  set count 0
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    # The buffer of group k takes every load of groups k onwards
+    # The loads as the timer's pins, matched on the database's own terminals
+    # (names with brackets don't pass get_pins' patterns)
+    set wanted {}
+    foreach later [lrange $groups $k end] {
+      foreach load $later {
+        lassign $load d x y inst mterm
+        dict set wanted [$inst getName]/[$mterm getName] 1
+      }
+    }
+    set first [lindex [lindex $groups $k] 0]
+    set current [[[lindex $first 3] findITerm [[lindex $first 4] getName]] getNet]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets [$current getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [dict exists $wanted [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] != [dict size $wanted]} {
+      utl::error FLW 942 "ECO: found [llength $pins] of [dict size $wanted] loads of $name"
+    }
+    set sx 0
+    set sy 0
+    foreach load [lindex $groups $k] {
+      lassign $load d x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength [lindex $groups $k]]
+    set location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]]
+    set buffer ${name}_static_$k
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location $location -buffer_name $buffer -net_name ${name}_static_net
+    incr count
+  }
+  puts "ECO: $name buffered by a chain of $count buffers over [llength $loads] loads"
+}
+
 # Repairs
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_output_ports
+if {[info exists ::env(ECO_STATIC_NETS)]} {
+  set span 600
+  if {[info exists ::env(ECO_STATIC_SPAN)] && $::env(ECO_STATIC_SPAN) ne ""} {
+    set span $::env(ECO_STATIC_SPAN)
+  }
+  foreach name $::env(ECO_STATIC_NETS) {
+    buffer_static_net $name $span
+  }
+}
 global_connect
 repair_design -match_cell_footprint
 # A later round on an ECO variant may ask for more margin, since the
@@ -84,7 +171,31 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
 puts "ECO: setup margin $setup_margin ns"
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Cells that the repairs left as they were stay where they are while the new
+# and resized ones are legalized (ECO_LOCK, default 1). Unlocked, the
+# legalizer moved neighbours too: the top's first ECO routed 3,275 nets
+# again for 1,781 changed cells, and some went round the hub
+# (runs/top_signoff.rst).
+set lock 1
+if {[info exists ::env(ECO_LOCK)] && $::env(ECO_LOCK) ne ""} {
+  set lock $::env(ECO_LOCK)
+}
+set locked {}
+if {$lock} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO: [llength $locked] unchanged cells locked for legalization"
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net on a changed cell are routed again
@@ -181,7 +292,20 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     dict set touched [[$iterm getNet] getName] [$iterm getNet]
   }
   diodes_at_pins $items eco_antenna_${round}
+  # Only the new diodes move while they are legalized (ECO_LOCK, above)
+  set held {}
+  if {$lock} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+  }
   diodes_finish
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
