@@ -53,7 +53,12 @@ top, 240 um channel       6c1c58a sic_demod  GRT       -6.18    -12.34   -0.13  
 top, 240 um, routed       6c1c58a sic_demod  DRT       n/a      n/a      n/a      n/a               0     n/a        top_routing.rst
 top, sign-off of wide0    0121a6d sic_demod  sign-off  -6.195   -488.2   -0.122   n/a               n/a   n/a        top_signoff.rst
 top, ECO on wide0         82d76ae sic_demod  sign-off  -10.278  -806.7   -0.380   n/a               n/a   n/a        top_signoff.rst
+top, full run of wide0    b0d7f33 sic_demod  sign-off  -6.195   -488.2   -0.122   n/a               4,096 15,773,500 top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
+
+The DRC count of the full run of ``wide0`` is the kit's main rules only, and
+all 4,096 markers lie inside the kit's context SRAM in the partitions
+(top_signoff.rst).
 
 The supply fault of the first top placement is in top_supply.rst, and the
 merge's round-robin that Yosys read differently from Verilator in

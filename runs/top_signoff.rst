@@ -263,3 +263,61 @@ short wires. So ``wide0eco`` is not used. The top's ECO needs to keep the
 routes of nets whose cells it only resized, and to bound the detour of the
 nets it routes again; until then the figures of the top are those of
 ``wide0``.
+
+Full sign-off run of ``wide0``, with its record
+-----------------------------------------------
+
+``signoff run signoff/sic_demod.toml -D variant=wide0 -D partition=base -j 4
+--record`` (commit b0d7f33, default out folder), on the same layout as the
+``--only`` run above. The top's configuration runs the kit's main DRC rules
+and leaves its extra rules out (``[decks] extra_rules = false``), as a
+release run of a block over 10,000 cells does: on the copy ``drt`` the
+extra decks had grown to 8 to 16 GB each and were stopped by the
+out-of-memory killer, and on the partition alone the largest took 2.5
+hours. The run took 3 hours 5 minutes, and its DRC item ended last (11,081 s
+from the start; its front-end and back-end decks ran side by side at up
+to 15 and 11 GB) and wrote the top's first record to runs/signoff.csv. Two ECO
+runs beside it were stopped four times (once by hand, three times by a
+memory watchdog that stops them below 3 GB free), to keep the kernel's
+killer off the decks, and started again as the decks ended.
+
+Its verdict was ``SIGNOFF FAIL``, for one reason: the record item found the
+pending row ``sic_demod:record`` with nothing failing under it (the run
+wrote the record). That row is now removed. Every other failing item stood
+in signoff/pending (``open``): antenna, drc, lvs, slack, clocks,
+electrical and levels. 23 items passed: lock, design, size, structure,
+equiv, placement, bench, crossings, coverage (lines 97.89%, branches
+96.81%), grid, power (143.6 mW), parasitics, gatesim, corners, macros,
+exceptions, constrained, sdc, routing, ir (VDD 0.532%, 6.38 mV; VSS
+0.511%, 6.13 mV), rtl, mutants (27 of 30, control 17 of 20) and goals.
+
+Timing, electrical, clocks, antenna, LVS and levels gave the same figures as
+the ``--only`` run above (setup -6.195 ns, TNS -488.2 ns, 815 endpoints at
+the slow corner in ``func``; hold -0.122 ns at the fast corner; recovery
+-5.024 ns in ``shift``; 562 slew and 193 capacitance pins; 353 antenna
+nets). The record's figures: 21,819 cells after synthesis, cell area
+764,256 um2, core 15.53 mm2, wire length 6.07 m, 41,761 timed endpoints.
+
+DRC: the front-end deck (Activ to contacts) and the well deck found nothing.
+The back-end deck found 4,096 markers, all ``metal1_pin_Offgrid``, at x
+between 700 and 7,800 um and y under 150 um: inside the context SRAM
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``) of each partition. The kit's deck run
+on the kit's GDS of that SRAM alone (``klayout -b -r ihp-sg13g2.drc`` with
+front end and back end off, offgrid on) gives exactly 1,024 such markers, so
+the top's 4,096 are the kit SRAM's own, four copies. The partition's own run
+takes the SRAM as the kit's black box and passes; the top's run reads it
+inside the partition's GDS. The row ``sic_demod:drc`` says so and starts with
+``tool:``. ``make check-drc-markers`` (scripts/check_drc_markers.py) stands
+in: on the three marker databases of this run it found 4 kit SRAM
+placements in the checked GDS and every marker inside one of them::
+
+    inside RM_IHPSG13_1P_256x64_c2_bm_bist: metal1_pin_Offgrid 4096
+    check_drc_markers: PASS (4096 markers, all inside the kit's SRAM cells)
+
+and on its bad input (tests/cases/drc_markers_fault/outside.lyrdb)::
+
+    outside: M1.b at (3455,42;3455.2,42.1)
+    check_drc_markers: FAIL (1 of 2 markers outside the kit's SRAM cells)
+
+The density rules were not run (the command's note: density was not
+checked).

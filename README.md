@@ -30,9 +30,12 @@ at 9eb77df. The top's come from flow variant `wide0`, built from a clean
 variant folder on the settings of commit 6c1c58a, with the one difference
 that its antenna repair after detailed routing was left out
 (`SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line; the committed
-setting repairs), and from `signoff run ... -D variant=wide0 -D
-partition=base --only ...` at commit 0121a6d; the earlier
-top figures (variants `base` and `drt`) are in runs/top_signoff.rst. The
+setting repairs), and from its full sign-off run, `signoff run
+signoff/sic_demod.toml -D variant=wide0 -D partition=base -j 4 --record`
+at commit b0d7f33, which wrote the top's record to runs/signoff.csv; the
+earlier top figures (variants `base` and `drt`, and the `--only` run of
+`wide0` at 0121a6d, which gave the same figures) are in
+runs/top_signoff.rst. The
 run records, with the commit of each run, are in [runs/](runs/index.rst).
 Sign-off figures use the sign-off run's own extraction (max RC at the slow
 corner, min RC at the fast one) and 5% derates. Bench, coverage and mutant
@@ -42,8 +45,8 @@ figures come from the last full CI run unless the row names a sign-off run.
 |---|---|---|---|
 | pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | partition sign-off, bench (runs/signoff.csv) |
 | window finish (`bench_window_cycles`) | at most 58,982 cycles | 43,624 | same run |
-| testbench against the model | 12 runs pass | 12 of 12 pass, both levels | both sign-off runs of this session (bench check) |
-| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7%; the coverage checks pass in both sign-off runs of this session | CI run at commit 2ded0ca |
+| testbench against the model | 12 runs pass | 12 of 12 pass, both levels | partition sign-off at 9eb77df and the top's full run at b0d7f33 (bench check) |
+| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7%; the coverage checks pass in both full sign-off runs (9eb77df, b0d7f33) | CI run at commit 2ded0ca |
 | mutants caught | 26 of 30, 14 of 20 | top 27 / 17, partition 26 / 16; the partition's mutants check passes in its full run | CI run at commit 2ded0ca |
 | fingers per antenna | 3 to 5 | 3 | runs/first_synthesis.rst |
 | partition cells | locked 34,000, at most 1.5 times | 56,561 in the final netlist, buffers and ties aside (open) | partition sign-off, size check |
@@ -59,16 +62,16 @@ figures come from the last full CI run unless the row names a sign-off run.
 | partition slew and capacitance | Liberty and SDC limits | 32 slew and 2 capacitance pins over on `base`, none on `eco` (open) | same runs |
 | partition IR drop | 2.0% of 1.2 V (24 mV) | sign-off ir passes; own check 5.17 mV VDD, 5.28 mV VSS at 160 mW | partition sign-off; scripts/ir_drop.tcl on `base` |
 | top global routing | no overflow | none, and the repairs after it ran (variant `wide`; 54 tiles over with the 160 um channel) | runs/top_routing.rst |
-| top detailed routing and GDS | no violation | none after 20 rounds (variant `wide0`, 1 h 14 min at 5 threads), written to GDS; the sign-off routing check passes | runs/top_routing.rst; `--only` run of the top on `wide0`, runs/top_signoff.rst |
-| top setup, routed | WNS 0 | func slow -6.195 ns (TNS -488.2 ns, 815 endpoints), func typical -0.047 ns (1 endpoint); shift slow -0.757 ns on `rst_n` into `u_demod3`, recovery -0.544 ns in func and -5.024 ns in shift (6,034 endpoints) (open) | `--only` run of the top on `wide0`, runs/top_signoff.rst |
+| top detailed routing and GDS | no violation | none after 20 rounds (variant `wide0`, 1 h 14 min at 5 threads), written to GDS; the sign-off routing check passes | runs/top_routing.rst; full run of the top on `wide0`, runs/top_signoff.rst |
+| top setup, routed | WNS 0 | func slow -6.195 ns (TNS -488.2 ns, 815 endpoints), func typical -0.047 ns (1 endpoint); shift slow -0.757 ns on `rst_n` into `u_demod3`, recovery -0.544 ns in func and -5.024 ns in shift (6,034 endpoints) (open) | full run of the top on `wide0`, runs/top_signoff.rst |
 | top hold, routed | 0 | slow -0.202 ns (9 endpoints), fast -0.122 ns (TNS -0.61 ns, 15 endpoints), both modes (open) | same run |
 | top slew, capacitance, clocks | limits | 562 slew and 193 capacitance pins over at the slow corner; 6 clock pins over 150 ps at the typical corner; port registers within 0.5 ns of the mean arrival (open) | same run |
 | top antenna | pass | 353 nets over the rule: `wide0` was routed without the antenna repair (open) | same run |
-| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, macros, crossings, routing, IR | pass | pass; IR VDD 0.53% (6.38 mV), VSS 0.51% (6.13 mV) | `--only` run of the top on `wide0`; routing and IR again with `--only routing,ir` after their pending rows were removed (the first run failed them only for those rows), runs/top_signoff.rst |
-| top LVS | pass | no short or open: 11 of 12 items pass; the partition counts as unchecked inside until its own run passes (open) | `--only` run of the top on `wide0`, runs/top_signoff.rst |
-| top gate-level simulation, RTL against netlist, mutants, bench, coverage | pass | pass on `base`; not run on `wide0` in this session | top sign-off on `base`, runs/top_signoff.rst |
-| top DRC | no violation | no result: on the copy `drt` the deck's processes ran out of memory four at a time, and it was not run on `wide0` (open) | runs/top_signoff.rst |
-| top levels | pass | fails while the partition's own run fails (open) | `--only` run of the top on `wide0`, runs/top_signoff.rst |
+| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, macros, crossings, routing, IR | pass | pass; IR VDD 0.53% (6.38 mV), VSS 0.51% (6.13 mV); power 143.6 mW | full run of the top on `wide0`, runs/top_signoff.rst |
+| top LVS | pass | no short or open: 11 of 12 items pass; the partition counts as unchecked inside until its own run passes (open) | full run of the top on `wide0`, runs/top_signoff.rst |
+| top gate-level simulation, RTL against netlist, mutants, bench, coverage | pass | pass on `wide0`: gate-level 24 of 24, mutants 27 of 30 and 17 of 20, coverage 97.89% lines and 96.81% branches | full run of the top on `wide0`, runs/top_signoff.rst |
+| top DRC | no violation | the kit's main rules: 4,096 markers, all `metal1_pin_Offgrid` inside the kit's context SRAM in the four partitions (1,024 each, as on the kit's own GDS of that SRAM); none elsewhere. Open as a `tool:` row: the command takes the kit's SRAM as a black box in the partition's run but not inside the partition's GDS at the top; `make check-drc-markers` stands in and passes. The extra rules are not run on the top, as at a release | full run of the top on `wide0`, runs/top_signoff.rst |
+| top levels | pass | fails while the partition's own run fails (open) | full run of the top on `wide0`, runs/top_signoff.rst |
 | flat timing, both levels | WNS 0 | on the top `wide0` with partition `base`: func slow setup -6.583 ns (1,439 endpoints), hold -0.236 ns; func fast hold -0.143 ns (282 endpoints); shift slow setup -9.873 ns (`rst_n` into the partitions' resets, 33,618 endpoints); shift fast hold -0.143 ns (open) | scripts/flat_timing.tcl (`make check-flat`) on the `--only` run of `wide0` |
 | partition port budgets against the top's paths | met | missed at the slow corner, worst `u_demod2/cfg_rdata[18]` output setup -5.478 ns, `pw_valid` -2.828 ns, `scan_in[2]` input setup -0.504 ns; the fast corner was not reached, since the check stops at the first corner that fails (open) | scripts/check_budgets.tcl on `wide0` |
 | static IR drop, top and sum | 1.0% (12 mV), 3% together | top VDD 80.80 mV at one cell, `u_pass_seq/wire10659` (x 4,052 um, y 1,164 um, at the edge of SRAM row 1's halo), average 0.37 mV, cause not traced (the sign-off IR item reads 6.38 mV there); VSS 34.50 mV at a fill cell in the merge band (x 3,455 um, y 42 um); summed with the partition VDD 85.97 mV and VSS 39.78 mV against 36 mV (open) | scripts/ir_drop.tcl on `wide0` |
@@ -105,12 +108,13 @@ Closed:
   simulation, crossings, routing, antenna, grid, macros, power, IR and
   mutants pass; its figures are in runs/signoff.csv.
 - The top routed to GDS with no detailed-routing violation (variant
-  `wide0`, on the floorplan with the 240 um channel): the sign-off command's
-  routing check passes, and so do grid, IR (0.53% VDD, 0.51% VSS), macros,
-  placement, equivalence, crossings, structure, corners, parasitics, power,
-  SDC, constrained and exceptions; the port registers now lie within 0.5 ns
-  of the mean clock arrival. Gate-level simulation, RTL, mutants, bench and
-  coverage passed on the earlier top `base` (runs/top_signoff.rst).
+  `wide0`, on the floorplan with the 240 um channel) and run through the
+  whole sign-off command with its record (commit b0d7f33): routing, grid,
+  IR (0.53% VDD, 0.51% VSS), macros, placement, equivalence, crossings,
+  structure, corners, parasitics, power, SDC, constrained, exceptions,
+  bench, coverage, gate-level simulation, RTL and mutants pass; the port
+  registers lie within 0.5 ns of the mean clock arrival. Every item that
+  fails stands in signoff/pending (runs/top_signoff.rst).
 - The own checks run on both routed levels (below), each seen to reject its
   wrong input.
 
@@ -131,10 +135,14 @@ Open:
   (353 nets over the rule). The committed setting repairs; its run
   (variant `wide`) was still in its second repair round at the end of the
   session.
-- The top has no DRC result and no record: its DRC decks need the machine
-  to themselves at two at a time (`scripts/signoff.sh`), and the top's full
-  run has not ended yet. LVS on `wide0` finds no short or open, but
-  counts the partition as unchecked inside until its own run passes.
+- The top's DRC item fails on 4,096 markers of the kit's own context SRAM
+  inside the partitions (`tool:` row; `make check-drc-markers` stands in
+  and finds no marker elsewhere). The kit's extra DRC rules are not run on
+  the top (signoff/sic_demod.toml), as a release run of a block of this
+  size leaves them out too; the partition's run of commit 9eb77df passed
+  them. The density rules were not run. LVS on `wide0` finds no short or
+  open, but counts the partition as unchecked inside until its own run
+  passes.
 - The partition misses setup on its context read-to-clear path (-0.197 ns
   on `base`, -0.372 ns after the first ECO) and hold by 0.027 ns, and
   `base` has 32 slew and 2 capacitance pins over. A second ECO on `eco`
@@ -146,12 +154,15 @@ Open:
 - The top's levels item fails while the partition's own run fails.
 - The partition is about three times the plan's estimate of 17,000 cells
   and over the locked ceiling (`user_demod:size`).
-- The twelve bench runs took 43 s of simulation at the top in this
-  session's sign-off run, over the 40 s that keeps gate-level runs and
+- The twelve bench runs took 43 s of simulation at the top in its full
+  sign-off run (b0d7f33), over the 40 s that keeps gate-level runs and
   mutants short.
 - The strip is 4.54:1 instead of 5:1, since the channel grew from the
   plan's 120 to 240 um and the space under SRAM row 1 from 20 to 80 um for
   routing (runs/top_routing.rst).
+- The top's full run ended `SIGNOFF FAIL` only because its pending row for
+  the record had nothing failing under it (the run wrote the record); the
+  row is removed, and no run has shown the `OPEN` verdict since.
 - `make signoff` builds the top on the partition's views after the
   partition's ECO, with the committed antenna repair, and signs off the
   top without an ECO of its own; it has not been run end to end. The figures here
@@ -159,16 +170,21 @@ Open:
   the signed-off partition `base`.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
-wrong input in tests/cases/ that it rejects, and `make check-own-faults`
-showed each rejection in this session): flat timing across both levels
+wrong input in tests/cases/ that it rejects; `make check-own-faults`
+showed each rejection at commit 8c44498, and the marker check's rejection
+was run on its own at commit 657e5a0): flat timing across both levels
 (`scripts/flat_timing.tcl`), the partition's port budgets against the top's
 paths (`scripts/check_budgets.tcl`), utilization and channels
 (`scripts/check_outline.tcl`), static IR drop of each level and their sum
-(`scripts/ir_drop.tcl`), the scan shift simulation (`scripts/scan_shift.py`)
-and the four-state reset check (`scripts/fourstate.sh`). They are described
+(`scripts/ir_drop.tcl`), the scan shift simulation (`scripts/scan_shift.py`),
+the four-state reset check (`scripts/fourstate.sh`) and, standing in for the
+top's DRC item, the place of each DRC marker against the kit's SRAMs
+(`scripts/check_drc_markers.py`). They are described
 in doc/own_checks.rst and doc/own_sims.rst. Flat timing, the port budgets
 and the top's IR check last ran on the routed top `wide0` with the routed
-partition `base`; the scan shift simulation, the four-state check, the
+partition `base`, and the DRC marker check on the DRC databases of the
+top's full run (its bad input was run on its own, not through
+`make check-own-faults`); the scan shift simulation, the four-state check, the
 outline check and `make check-own-faults` last ran on `base` of both levels
 (commit 8c44498), and not on `wide0`. `make signoff` has not been run end
 to end.
