@@ -151,3 +151,46 @@ box, and density was not checked, as the command notes). The run wrote
 runs/signoff.csv. It ended ``SIGNOFF FAIL`` on size, slack and electrical,
 which stand open in signoff/pending; its drc and record items failed only
 because their pending rows still stood, and those rows are removed.
+
+Third ECO (``eco3``), with unchanged cells held in place
+--------------------------------------------------------
+
+eco.tcl now locks every cell that the repairs left as they were while the
+new and resized cells are legalized, in the repair step and in each antenna
+round (``ECO_LOCK``, default 1), and routes again only the nets of cells
+that changed. ``make user_demod-eco FLOW_VARIANT=base ECO_VARIANT=eco3
+ECO_SPEF_DIR=build/signoff/user_demod.base/parasitics ECO_SETUP_MARGIN=0.15``
+(6 threads, commit 657e5a0 for the script; started twice before and
+stopped by a memory watchdog beside the top's DRC, runs/top_signoff.rst)
+read setup -0.20 and hold -0.03 ns, as sign-off had. It inserted 28
+buffers for slew and fanout, resized 10 cells for setup and inserted 234
+hold buffers. 72,508 cells were locked; 282 changed or added cells took
+568 nets to route again (the first ECO: 980 cells). The detailed router's
+rounds::
+
+    round     0      1      2   3  4
+    count 2,095  1,129  1,114   3  0
+
+One antenna round placed diodes at 25 pins and routed 8 nets again; the
+second found none.
+
+``signoff run signoff/user_demod.toml -D variant=eco3 -j 4 --only
+lock,design,size,structure,equiv,placement,crossings,grid,power,parasitics,electrical,slack,clocks,constrained,sdc,exceptions,corners,macros,routing,antenna,ir,lvs
+--out build/signoff/user_demod.eco3`` (commit be8f5e1):
+
+- slack: hold met at every corner and in both modes (fast +0.072 ns, slow
+  +0.236 ns); recovery met; setup met everywhere but at the slow corner in
+  ``func``: -0.454 ns on 7 endpoints, ``u_ctx/rd_q[1]`` to
+  ``u_ctx/clear_estimates[4]``. On that path a ``buf_1`` that the ECO's
+  fanout repair added (``fanout12644``) drives 250 fF with a slew of
+  1.56 ns, and the last ``nand2_1`` drives 100 fF.
+- electrical: no pin over a slew, capacitance or fanout limit; the item
+  failed only because the pending row ``user_demod:electrical`` still
+  stood.
+- antenna: 0 nets. LVS: pass (283,485 instances, 72,699 nets). Routing,
+  equiv, IR (VDD 0.087%, VSS 0.073%), clocks, grid, power and the rest:
+  pass. size stays open (56,561 cells).
+
+So ``eco3`` mends hold and the electrical limits of ``base`` but misses
+setup by more (-0.454 against -0.197 ns), on the same context
+read-to-clear path.

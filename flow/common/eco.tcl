@@ -33,9 +33,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Cells as they stand, to find what the repairs move, resize or add
 set block [ord::get_db_block]
+# A cell counts as changed when its master, its place or the net on any of
+# its pins changed: the setup repair swaps the pins of commutative inputs,
+# which leaves master and place as they were
+proc eco_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName]=[$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [eco_signature $inst]
 }
 
 remove_fillers
@@ -169,7 +182,14 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 puts "ECO: setup margin $setup_margin ns"
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+# ECO_SETUP_ARGS adds flags to the setup repair, for example -skip_buffering
+# for a round that may only resize: the nets then keep their routes, and the
+# extraction that the round read stays true for them
+set setup_args {}
+if {[info exists ::env(ECO_SETUP_ARGS)]} {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # Cells that the repairs left as they were stay where they are while the new
 # and resized ones are legalized (ECO_LOCK, default 1). Unlocked, the
@@ -185,7 +205,7 @@ if {$lock} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        [dict get $before $name] eq [eco_signature $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -204,7 +224,7 @@ set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      [dict get $before $name] eq [eco_signature $inst]} {
     continue
   }
   incr changed
