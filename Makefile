@@ -188,7 +188,7 @@ check-outline:
 	openroad -exit -no_init -threads 2 scripts/check_outline.tcl
 
 check-ir:
-	IR_LEVEL=user_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(ECO_VARIANT)/6_final.odb \
+	IR_LEVEL=user_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.odb \
 	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 	IR_LEVEL=sic_demod IR_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 
@@ -232,20 +232,28 @@ check-own-faults:
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; scripts/signoff.sh
 # lists each failure instead of stopping at the first. The partition's ECO
-# repairs against the sign-off extraction of its routed database, and the
-# top is built on the views and GDS of the partition after that ECO. The
-# top's own ECO (make sic_demod-eco) is left out: on the routed top it made
-# setup worse, from -6.2 to -10.3 ns, because it routes again every net of
-# a changed cell (runs/top_signoff.rst).
-ECO_VIEWS = $(BUILD)/views/user_demod/eco
-ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/eco/6_final.gds
-ECO_PARTITION = PARTITION_VARIANT=eco VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_GDS)
+# runs in two rounds, each on the sign-off extraction of the layout before
+# it (runs/partition_signoff.rst): eco3 repairs slew, fanout, setup with
+# 0.15 ns of margin and hold; eco4 only resizes for setup, with 0.1 ns, so
+# that its nets keep the routes that were extracted. The top is built on the
+# views and GDS of eco4. The top's own ECO (make sic_demod-eco) is left out:
+# its first round made setup worse, from -6.2 to -10.3 ns
+# (runs/top_signoff.rst).
+PARTITION_FINAL = eco4
+ECO_VIEWS = $(BUILD)/views/user_demod/$(PARTITION_FINAL)
+ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.gds
+ECO_PARTITION = PARTITION_VARIANT=$(PARTITION_FINAL) VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_GDS)
 
 signoff:
 	$(MAKE) user_demod-final
 	signoff run signoff/user_demod.toml --only parasitics -D variant=base \
 	  --out $(BUILD)/signoff/user_demod.base -j $(NUM_CORES)
-	$(MAKE) user_demod-eco ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.base/parasitics
+	$(MAKE) user_demod-eco FLOW_VARIANT=base ECO_VARIANT=eco3 ECO_SETUP_MARGIN=0.15 \
+	  ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.base/parasitics
+	signoff run signoff/user_demod.toml --only parasitics -D variant=eco3 \
+	  --out $(BUILD)/signoff/user_demod.eco3 -j $(NUM_CORES)
+	$(MAKE) user_demod-eco FLOW_VARIANT=eco3 ECO_VARIANT=$(PARTITION_FINAL) ECO_SETUP_MARGIN=0.1 \
+	  "ECO_SETUP_ARGS=-skip_buffering -skip_pin_swap" ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.eco3/parasitics
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
 	NUM_CORES=$(NUM_CORES) TOP_VARIANT=base scripts/signoff.sh

@@ -54,6 +54,8 @@ top, 240 um, routed       6c1c58a sic_demod  DRT       n/a      n/a      n/a    
 top, sign-off of wide0    0121a6d sic_demod  sign-off  -6.195   -488.2   -0.122   n/a               n/a   n/a        top_signoff.rst
 top, ECO on wide0         82d76ae sic_demod  sign-off  -10.278  -806.7   -0.380   n/a               n/a   n/a        top_signoff.rst
 top, full run of wide0    b0d7f33 sic_demod  sign-off  -6.195   -488.2   -0.122   n/a               4,096 15,773,500 top_signoff.rst
+partition, ECO 3          be8f5e1 user_demod sign-off  -0.454   -1.37    +0.072   none              n/a   n/a        partition_signoff.rst
+partition, ECO 4          d876eda user_demod sign-off  +0.116   0        +0.080   none              n/a   n/a        partition_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and

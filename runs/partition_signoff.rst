@@ -194,3 +194,46 @@ lock,design,size,structure,equiv,placement,crossings,grid,power,parasitics,elect
 So ``eco3`` mends hold and the electrical limits of ``base`` but misses
 setup by more (-0.454 against -0.197 ns), on the same context
 read-to-clear path.
+
+Fourth ECO (``eco4``): resizing only, on the extraction of ``eco3``
+------------------------------------------------------------------
+
+``make user_demod-eco FLOW_VARIANT=eco3 ECO_VARIANT=eco4
+ECO_SPEF_DIR=build/signoff/user_demod.eco3/parasitics ECO_SETUP_MARGIN=0.1
+"ECO_SETUP_ARGS=-skip_buffering -skip_pin_swap"`` (4 threads, eco.tcl as
+committed in d876eda: a cell whose pins changed nets now counts as changed
+too). On the sign-off extraction of ``eco3`` it read setup -0.454 ns, as
+sign-off had. The setup repair resized 4 cells (estimate +0.116 ns); the
+fanout repair added 4 buffers on 2 nets and the hold repair 22 buffers for
+its 0.05 ns margin (hold was met). 72,761 cells were locked; 80 changed or
+added cells took 187 nets to route again (846, 557, 545, 2 and 0
+violations in five rounds); the antenna check after it found nothing.
+
+``signoff run signoff/user_demod.toml -D variant=eco4 -j 6 --only`` (the
+same items as for ``eco3``) ``--out build/signoff/user_demod.eco4``:
+
+==========================  ==========  ==========  ==========  ======
+item                        base        eco3        eco4        limit
+==========================  ==========  ==========  ==========  ======
+setup, func slow (ns)       -0.197      -0.454      +0.116      0
+setup, func fast (ns)       +1.199      +2.341      +2.341      0
+setup, shift slow (ns)      +1.414      +5.521      +5.517      0
+hold, func fast (ns)        -0.027      +0.072      +0.080      0
+hold, func slow (ns)        +0.023      +0.236      +0.245      0
+pins over slew / cap, slow  32 / 2      0 / 0       0 / 0       0
+antenna nets                0           0           0           0
+LVS, routing                pass        pass        pass
+IR VDD / VSS                pass        0.087% /    0.087% /    2%
+                                        0.073%      0.073%
+==========================  ==========  ==========  ==========  ======
+
+(The shift setup of ``base`` is its worst register path; on ``eco3`` and
+``eco4`` the worst shift endpoint is the ``rst_n`` bound.) Every timing and
+electrical item of ``eco4`` passes; the run reported slack and electrical
+as failed only because the pending rows ``user_demod:slack`` and
+``user_demod:electrical`` still stood, and those rows are removed. size
+stays open. ``eco4`` has had no full run yet (DRC, bench, gate-level
+simulation, RTL, mutants and the record), and the top has not yet been
+built on or signed off with its views: the top's figures are on the views
+and GDS of ``base``. make signoff now builds ``eco3`` and ``eco4`` and the
+top on ``eco4``'s views, and both configurations take ``eco4`` by default.

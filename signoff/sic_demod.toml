@@ -6,7 +6,7 @@ patience = 3
 # The flow variant of the top's layout: signoff run ... -D variant=NAME
 [vars]
 variant = "base"
-partition = "eco"
+partition = "eco4"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/1_2_yosys.v"

@@ -26,7 +26,8 @@ standard cells as outlines. Its detailed routing ended with no violation
 
 Figures come from the runs named in the last column. The partition's come
 from its layout built at commit 123151d (`base`) and its full sign-off run
-at 9eb77df. The top's come from flow variant `wide0`, built from a clean
+at 9eb77df, and from the `--only` run of its ECO variant `eco4` (eco.tcl
+of commit d876eda, two rounds on `base`). The top's come from flow variant `wide0`, built from a clean
 variant folder on the settings of commit 6c1c58a, with the one difference
 that its antenna repair after detailed routing was left out
 (`SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line; the committed
@@ -55,11 +56,11 @@ figures come from the last full CI run unless the row names a sign-off run.
 | strip shape | 5:1 | 8,458.6 x 1,864.8 um, 4.54:1 (open: the channel and the strip under row 1 were widened for routing) | floorplan of the top, runs/top_routing.rst |
 | scan | full, 4 chains a partition, 5 at the top | 9,719 partition flops in 4 chains (2,429 to 2,430), top chains of 11,275 to 11,279 and 87; the shift simulation passes through every chain of both routed levels | scripts/scan_shift.py on `base`, stage 6_final |
 | four-state reset check | no control output unknown after reset | passes on the RTL and both synthesized netlists | scripts/fourstate.sh |
-| partition setup, routed | WNS 0 | func slow -0.197 ns (TNS -0.93 ns, 8 endpoints), func fast +1.199, shift slow +1.414, shift fast +3.460 ns on `base`; -0.372 ns on the ECO variant `eco` (open) | partition sign-off on `base`, recorded; runs/partition_signoff.rst |
-| partition hold, routed | 0 | fast corner -0.027 ns (TNS -0.095 ns, 12 endpoints) in func and shift, slow corner +0.023 ns on `base`; +0.041 ns on `eco` (open) | same runs |
-| partition DRC | no violation | none (the kit's deck, 2.75 hours) | partition sign-off on `base` |
-| partition LVS, equivalence, RTL, gate-level simulation, crossings, routing, antenna, structure, grid, macros, power, IR, mutants | pass | pass | partition sign-off on `base` |
-| partition slew and capacitance | Liberty and SDC limits | 32 slew and 2 capacitance pins over on `base`, none on `eco` (open) | same runs |
+| partition setup, routed | WNS 0 | met on the ECO variant `eco4`: func slow +0.116 ns, func fast +2.341 ns, shift slow +5.517 ns; on `base` func slow -0.197 ns (TNS -0.93 ns, 8 endpoints) | `--only` run of `eco4` (runs/partition_signoff.rst); full run of `base`, recorded |
+| partition hold, routed | 0 | met on `eco4`: fast +0.080 ns, slow +0.245 ns, both modes; on `base` fast -0.027 ns (TNS -0.095 ns, 12 endpoints) | same runs |
+| partition DRC | no violation | none on `base` (the kit's deck with its extra rules, 2.75 hours); not run on `eco4` | partition sign-off on `base` |
+| partition LVS, equivalence, RTL, gate-level simulation, crossings, routing, antenna, structure, grid, macros, power, IR, mutants | pass | pass on `base`; on `eco4` LVS, equivalence, crossings, routing, antenna, structure, grid, macros, power and IR pass, and RTL, gate-level simulation and mutants were not run | partition sign-off on `base`; `--only` run of `eco4` |
+| partition slew and capacitance | Liberty and SDC limits | none over on `eco4`; 32 slew and 2 capacitance pins over on `base` | `--only` run of `eco4`; full run of `base` |
 | partition IR drop | 2.0% of 1.2 V (24 mV) | sign-off ir passes; own check 5.17 mV VDD, 5.28 mV VSS at 160 mW | partition sign-off; scripts/ir_drop.tcl on `base` |
 | top global routing | no overflow | none, and the repairs after it ran (variant `wide`; 54 tiles over with the 160 um channel) | runs/top_routing.rst |
 | top detailed routing and GDS | no violation | none after 20 rounds (variant `wide0`, 1 h 14 min at 5 threads), written to GDS; the sign-off routing check passes | runs/top_routing.rst; full run of the top on `wide0`, runs/top_signoff.rst |
@@ -143,11 +144,14 @@ Open:
   them. The density rules were not run. LVS on `wide0` finds no short or
   open, but counts the partition as unchecked inside until its own run
   passes.
-- The partition misses setup on its context read-to-clear path (-0.197 ns
-  on `base`, -0.372 ns after the first ECO) and hold by 0.027 ns, and
-  `base` has 32 slew and 2 capacitance pins over. A second ECO on `eco`
-  with more setup margin routed its changes to 0 violations but did not
-  get through its antenna step in this session (runs/partition_signoff.rst).
+- The partition's ECO variant `eco4` (two ECO rounds on `base`, the
+  second resizing only) meets setup (+0.116 ns), hold (+0.080 ns) and the
+  slew and capacitance limits in an `--only` run, with LVS, routing and
+  antenna clean (runs/partition_signoff.rst), so the rows for the
+  partition's slack and electrical items are removed. It has had no full
+  run yet (DRC, RTL, gate-level simulation, mutants, record), and the top
+  is still built and signed off on the views and GDS of `base`, whose full
+  run missed setup by 0.197 ns and hold by 0.027 ns.
 - The partition's port budgets are missed against the top's paths at both
   corners, worst on the `cfg_` ports (-6.1 ns at the slow corner), on the
   same long routes of the top.
@@ -163,11 +167,11 @@ Open:
 - The top's full run ended `SIGNOFF FAIL` only because its pending row for
   the record had nothing failing under it (the run wrote the record); the
   row is removed, and no run has shown the `OPEN` verdict since.
-- `make signoff` builds the top on the partition's views after the
-  partition's ECO, with the committed antenna repair, and signs off the
-  top without an ECO of its own; it has not been run end to end. The figures here
-  come from the top built on the views of `base` after its tree and from
-  the signed-off partition `base`.
+- `make signoff` builds the partition's two ECO rounds (`eco3`, `eco4`)
+  and the top on the views of `eco4`, with the committed antenna repair,
+  and signs off the top without an ECO of its own; it has not been run end
+  to end. The top's figures here come from the top built on the views of
+  `base` after its tree and signed off with the partition `base`.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
 wrong input in tests/cases/ that it rejects; `make check-own-faults`
