@@ -321,3 +321,36 @@ and on its bad input (tests/cases/drc_markers_fault/outside.lyrdb)::
 
 The density rules were not run (the command's note: density was not
 checked).
+
+Second top ECO (``wide0e2``), stopped
+-------------------------------------
+
+``make sic_demod-eco FLOW_VARIANT=wide0 ECO_VARIANT=wide0e2
+PARTITION_VIEWS=build/views/user_demod/base ECO_STATIC_NETS=scan_mode
+ECO_DRT_END_ITER=20 ECO_ANTENNA_ROUNDS=2`` (5 threads), on the extraction
+of the full run above, with eco.tcl of commit 657e5a0: unchanged cells held
+in place while the new ones are legalized, and ``scan_mode``, which its
+port drove unbuffered to 22 loads over 7.4 mm (10.9 ns of slew at the reset
+synchronisers), given a chain of 8 buffers. It read setup -6.19 and hold
+-0.20 ns at the start. ``repair_design`` inserted 172 buffers and resized
+111 cells (205 slew and 139 capacitance violations); the setup repair
+worked on 980 endpoints and could not rebuffer ``u_demod2/cfg_rdata[21]``
+or ``u_rank/_10393_/Y`` (RSZ-0075) and left some unrepaired (RSZ-0062); the
+hold repair inserted 69 buffers. 34,479 cells were locked; 621 changed or
+added cells took 1,268 nets to route again (the first ECO: 1,781 and
+3,275). The detailed router's rounds::
+
+    route     16,869  1,503  1,195  101  37  20  12  12  0
+    antenna 0 (1,141 pins, 414 nets)
+              37,976  3,635  2,892  492  239  197  42  13  4  4  1  1  0
+    antenna 1 (129 pins, 54 nets)
+              11,367  743  499  73  29  9  9
+
+Its rounds had grown to 7 minutes each, and it was stopped in the seventh
+round of its second antenna route so that this session's records could
+land. It wrote no database and has no sign-off figures. That run's eco.tcl
+took a cell as changed only when its master or place changed, so the 35
+cells whose input pins the setup repair swapped would have kept their old
+routes; eco.tcl now also compares the nets on each cell's pins (commit
+d876eda). OpenROAD's antenna check named 1,141 pins after the first route,
+where the sign-off antenna item counts 353 nets on ``wide0``.
