@@ -130,8 +130,12 @@ Open:
   (`make sic_demod-eco`, variant `wide0eco`) routed its 1,781 changed cells
   to no violation but made setup worse (-10.3 ns), since it routes again
   every net of a changed cell and some went round the hub
-  (runs/top_signoff.rst); it is not used, and the ECO script has to keep
-  the routes of resized cells' nets first.
+  (runs/top_signoff.rst); it is not used. The ECO script now holds
+  unchanged cells in place and buffers `scan_mode`, whose port drives 22
+  loads over 7.4 mm unbuffered (the worst slew pin); its second run on the
+  top (`wide0e2`, 621 changed cells, 1,268 nets) routed clean and then
+  through one antenna round, and was stopped in its second antenna route,
+  with no database (runs/top_signoff.rst).
 - The top's antennas: `wide0` was routed without the flow's antenna repair
   (353 nets over the rule). The committed setting repairs; its run
   (variant `wide`) was still in its second repair round at the end of the
