@@ -354,3 +354,20 @@ cells whose input pins the setup repair swapped would have kept their old
 routes; eco.tcl now also compares the nets on each cell's pins (commit
 d876eda). OpenROAD's antenna check named 1,141 pins after the first route,
 where the sign-off antenna item counts 353 nets on ``wide0``.
+
+The top on the views of ``eco4``
+--------------------------------
+
+The partition's views were written from ``eco4`` (``make user_demod-views
+PARTITION_VARIANT=eco4 VIEW_STAGE=6_final
+PARTITION_VIEWS=build/views/user_demod/eco4``, one corner a session, 2
+minutes), and the routed top ``wide0`` was timed on them: ``signoff run
+signoff/sic_demod.toml -D variant=wide0 -D partition=eco4 -j 8 --only
+parasitics,slack,electrical,clocks --out build/signoff/sic_demod.p_eco4``
+(commit cb4b30b). The top's figures barely move, since its misses are its
+own: setup -6.203 ns at the slow corner in ``func`` (826 endpoints, -492.1
+ns), -0.053 ns at the typical corner; hold -0.202 ns slow and -0.122 ns
+fast; recovery -0.544 ns in ``func`` and -5.025 ns in ``shift``; setup
+-0.764 ns in ``shift`` on ``rst_n`` into ``u_demod3``; the same 562 slew
+and 193 capacitance pins and 6 clock pins. The top was placed and routed on
+the views of ``base``; it has not been built on those of ``eco4``.
