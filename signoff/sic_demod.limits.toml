@@ -131,3 +131,15 @@ max = 2048
 [[goal]]
 figure = "bench_window_cycles"
 max = 58982
+
+# Outline at RTL freeze: four partitions at 54% (2,079.6 x 1,043.3 um) with
+# 40 um channels set the width at 8,458.6 um, and the strip is 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 14500000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.95
+max = 5.05

@@ -1,7 +1,8 @@
 # Demodulator partition: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+# Planned size: twice the corrected estimate of 57,000 cells (FINGERS = 3)
+cells = 114000
 
 [limits]
 ir_drop_pct = 2.0
