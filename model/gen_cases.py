@@ -67,6 +67,7 @@ class Case:
         self.users = {}
         self.settings = {}
         self.fills = 0
+        self.last_file = None
         self.cycles = 0
         self.clip = [0]
         self.new_epoch((1, 1, 1))
@@ -140,11 +141,65 @@ class Case:
         name = f"w{self.fills}.hex"
         write_window(os.path.join(self.folder, name), samples, HEADER)
         self.lines.append(f"fill {name} {rate}")
+        self.last_file = name
         self.fills += 1
         self.epoch_window += 1
         self.cycles += WINDOW_WORDS * rate
         if wait:
             self.lines.append("wait_fill")
+
+    def refill(self, name, rate, words=WINDOW_WORDS):
+        """Sends an existing window file again, or its first words only, which leaves a short window.
+        Every strobe moves the system time on by a window, so the scene moves with it."""
+        self.lines.append(f"fill {name} {rate}" if words == WINDOW_WORDS else f"fill {name} {rate} {words}")
+        self.epoch_window += 1
+        self.cycles += words * rate
+
+    def model(self, extra=()):
+        """The model after the script so far, which may end with passes due."""
+        block = Block(self.folder)
+        block.run_script(self.lines + list(extra), complete=False)
+        return block
+
+    def quiet_pass(self, count):
+        """First pass of window `count` from which on no user sends symbols."""
+        block = self.model()
+        window = next((item for item in block.due if item.count == count), None)
+        if window is None or window.order is None:
+            block = self.model([f"wait_pass {count} 0"])
+            window = block.due[0]
+        first = 0
+        for p, partition in enumerate(block.partitions):
+            for k, u in enumerate(window.order[p]):
+                if block.sends_symbols(partition, u):
+                    first = max(first, k + 1)
+        return first
+
+    def stop_quietly(self, count, between=None):
+        """Waits until window `count` has passed its last user with symbols and declares the stop
+        that the next strobe into its row makes. The passes of users without symbols take as long
+        as any other, so this saves their time and changes no word. `between` adds accesses there."""
+        k = self.quiet_pass(count)
+        if k >= USERS:
+            raise ModelError(f"{self.name}: window {count} has users with symbols in every pass")
+        self.command(f"wait_pass {count} {k}")
+        self.cycles += k * PASS_CYCLES + 400
+        if between is not None:
+            between()
+        self.command(f"stop_quiet {count} {k}")
+
+    def strobe(self):
+        """A one-word window, whose strobe opens the other row."""
+        self.refill(self.last_file, BURST, words=1)
+
+    def end_passes(self, count):
+        """Ends the passes of the last window, `count`, with one-word windows until one opens
+        its row."""
+        self.stop_quietly(count)
+        self.strobe()
+        if any(item.count == count for item in self.model().due):
+            self.strobe()
+        self.command(f"wait_idle {count}")
 
     def passes(self, windows=1):
         self.cycles += round(windows * USERS * PASS_CYCLES)
@@ -157,8 +212,7 @@ class Case:
 
     def order(self):
         """Pass order of every partition for the next window, from the model run so far."""
-        block = Block(self.folder)
-        block.run_script(self.lines)
+        block = self.model()
         return [rank_order(block.rank[p]) for p in range(PARTITIONS)]
 
     # output
@@ -210,8 +264,7 @@ def ordered_users(case, locals_per_partition, top=9.0, ratio=0.8):
 def check_tie(case, partition, users):
     """Stops unless the users (lower index first) reported equal pilot powers in the last
     window, the higher index in the earlier pass."""
-    block = Block(case.folder)
-    block.run_script(case.lines)
+    block = case.model()
     reports = block.rank[partition]
     last = max(item[0] for item in block.pass_log)
     passes = {item[3]: item[1] for item in block.pass_log if item[0] == last and item[2] == partition}
@@ -251,7 +304,9 @@ def case_delay_step():
     User 26 (partition 1) steps +1 and then -1 chip, user 50 (partition 2) steps -1 and
     then +5 chips, so both directions and a long step cross the window edge. With this seed
     local users 5 and 3 of partition 2 report the same pilot power in window 1, in that pass
-    order, so window 2 must break the tie by the lower index."""
+    order, so window 2 must break the tie by the lower index. Each window fills while the one
+    before is despread. The writes of a step land after the last user with symbols of that
+    window, whose passes the next strobe into its row then stops."""
     case = Case("delay_step", case_delay_step.__doc__, seed=219)
     populate(case, [gid for gid in range(96) if gid % 24 < 6], 1.0, 6.0)
     target = case.users[26]
@@ -259,21 +314,27 @@ def case_delay_step():
     other = case.users[50]
     other.delay = 200
     case.set_up()
-    steps = [(+1, -1), (-1, +5)]
     case.fill(BURST)
-    case.command("wait_idle 0")
-    case.passes()
-    for window, (step, other_step) in enumerate(steps, start=1):
-        case.comment(f"reference delay step {step:+d} on user 26, {other_step:+d} on user 50")
-        target.delay += step
-        other.delay += other_step
-        case.write_word(26, 1, halves=(0,))
-        case.write_word(50, 1, halves=(0,))
-        case.fill(BURST)
-        case.command(f"wait_idle {window}")
-        case.passes()
-        if window == 1:
-            check_tie(case, 2, (3, 5))
+
+    def step_writes(step, other_step):
+        def writes():
+            case.comment(f"reference delay step {step:+d} on user 26, {other_step:+d} on user 50")
+            case.write_word(26, 1, halves=(0,))
+            case.write_word(50, 1, halves=(0,))
+        return writes
+
+    target.delay += 1
+    other.delay -= 1
+    case.fill(BURST)
+    case.stop_quietly(0, step_writes(+1, -1))
+    target.delay -= 1
+    other.delay += 5
+    case.fill(BURST)
+    case.stop_quietly(1, step_writes(-1, +5))
+    case.strobe()
+    check_tie(case, 2, (3, 5))
+    case.end_passes(2)
+    case.passes(0.8)
     return case.finish()
 
 
@@ -281,7 +342,8 @@ def case_first_window():
     """First window after enable and after BIST. The context SRAM then holds power-up
     content or the March background, and every symbol before a finger's first in-pass
     refresh must go out as an erasure. The first window after a core reset, over another
-    window's estimates, is in the core_reset case."""
+    window's estimates, is in the core_reset case. The passes of each window are stopped once
+    its last user with symbols is done."""
     case = Case("first_window", case_first_window.__doc__, seed=303)
     # strengths halve with the local index, so window 0 already ranks in index order,
     # which the first window after BIST needs
@@ -289,8 +351,7 @@ def case_first_window():
     case.set_up()
     case.comment("first window after enable")
     case.fill(BURST)
-    case.command("wait_idle 0")
-    case.passes()
+    case.end_passes(0)
     case.comment("first window after BIST, with a loaded system time")
     case.command("bist")
     case.command("bist_expect 0")
@@ -304,8 +365,7 @@ def case_first_window():
     case.write(REG_TIME_LOAD, 1)
     case.write(REG_CTRL, 1)
     case.fill(BURST)
-    case.command(f"idle {SETTLE_CYCLES}")
-    case.cycles += SETTLE_CYCLES
+    case.end_passes(1)
     return case.finish()
 
 
@@ -314,7 +374,8 @@ def case_backpressure():
     partitions must hold chips rather than lose words. Only one partition despreads a user
     with both channels in each pass, and the others send fundamental symbols alone, so that
     partition's high-water hold is the only one that keeps its fifo from overflowing. The
-    heavy partition moves on by one with every pass."""
+    heavy partition moves on by one with every pass. The passes stop after the last user
+    with symbols."""
     case = Case("backpressure", case_backpressure.__doc__, seed=404)
     ordered_users(case, 12, top=6.0, ratio=0.85)
     for partition in range(PARTITIONS):
@@ -324,24 +385,24 @@ def case_backpressure():
     case.set_up()
     case.command("dec_ready spells 8")
     case.fill(BURST)
-    case.command("wait_idle 0")
-    case.passes(1.4)
+    case.end_passes(0)
     case.command("dec_ready always 1")
     return case.finish()
 
 
 def case_core_reset():
-    """rst_n alone in mid-pass (pass 16 of window 0) and in mid-fill (word 1000 of the next
+    """rst_n alone in mid-pass (pass 12 of window 0) and in mid-fill (word 1000 of the next
     fill), each followed at once by a register access. Only local users 0 to 11 are enabled,
     so the passes cut by the reset send no words. The fill cut by the reset is dropped. The
     window after the resets is despread over the estimates of window 0 with every flag
-    clear, so its symbols before a finger's first refresh go out as erasures."""
+    clear, so its symbols before a finger's first refresh go out as erasures. Its passes stop
+    after the last user with symbols."""
     case = Case("core_reset", case_core_reset.__doc__, seed=505)
     ordered_users(case, 12, top=7.0, ratio=0.88)
     case.set_up()
     case.fill(BURST)
-    case.command("wait_pass 0 16")
-    case.passes()
+    case.command(f"wait_pass 0 {case.quiet_pass(0)}")
+    case.passes(0.5)
     case.comment("core reset in mid-pass")
     case.command("core_reset 20")
     case.read(REG_ID)
@@ -358,15 +419,15 @@ def case_core_reset():
     case.write(REG_CTRL, 1)
     case.new_epoch((1, 1, 1))
     case.fill(BURST)
-    case.command("wait_idle 0")
-    case.passes()
+    case.end_passes(0)
     return case.finish()
 
 
 def case_reg_reset():
     """reg_rst_n alone while passes run, twice in one window, with a register access in
     the first cycle after release. The core keeps its state and the decoder stream is
-    unaffected."""
+    unaffected. The second reset comes in the first pass without symbols, and the passes
+    stop there."""
     case = Case("reg_reset", case_reg_reset.__doc__, seed=606)
     populate(case, [gid for gid in range(96) if gid % 24 < 6], 1.0, 6.0)
     case.set_up()
@@ -375,36 +436,43 @@ def case_reg_reset():
     case.command("reg_reset 10")
     case.read(REG_ID)
     case.read(context_address(1, 10 * 2 + 1, 0))
-    case.command("wait_pass 0 14")
-    case.command("reg_reset 5")
-    case.read(REG_CTRL)
-    case.read(REG_PASS_STATE, 0x0000FFE0)
-    case.command("wait_idle 0")
+
+    def second_reset():
+        case.command("reg_reset 5")
+        case.read(REG_CTRL)
+        case.read(REG_PASS_STATE, 0x0000FFE0)
+
+    case.stop_quietly(0, second_reset)
+    case.strobe()
+    case.strobe()
     case.read(context_address(0, 10 * 3 + 9, 0))
-    case.passes()
+    case.passes(0.3)
     return case.finish()
 
 
 def case_regen_snapshot():
     """Writes to a user's offsets, gains and channel enables land after its despread load
     and before its regeneration pass. The regeneration must use the values latched at the
-    despread load, so the residual seen by the next users is unchanged."""
+    despread load, so the residual seen by the next users is unchanged. Window 1 fills while
+    window 0 is despread, and each window's passes stop after its last user with symbols."""
     case = Case("regen_snapshot", case_regen_snapshot.__doc__, seed=707)
     ordered_users(case, 8, top=9.0, ratio=0.75)
     populate(case, [gid for gid in range(96) if 8 <= gid % 24 < 12], 0.8, 2.0)
     case.set_up()
     case.fill(BURST)
-    case.comment("user 53 is despread in pass 5 and regenerated in pass 6")
-    case.command("wait_pass 0 6")
     user = case.users[53]
     user.offsets[0] += 1
     user.gain = [96, 160]
     case.settings[53]["channels"] = [1, 0]
+    case.fill(BURST)
+    case.comment("user 53 is despread in pass 5 and regenerated in pass 6")
+    case.command("wait_pass 0 6")
     case.write_word(53, 2, halves=(0,))
     case.write_word(53, 1, halves=(1,))
     case.write_word(53, 0, halves=(1,))
-    case.command("wait_idle 0")
-    case.fill(BURST)
+    case.stop_quietly(0)
+    case.strobe()
+    case.passes()
     order = case.order()
     rank = order[0].index(2)
     case.comment(f"user 2 is despread in pass {rank} and regenerated in pass {rank + 1}")
@@ -413,8 +481,9 @@ def case_regen_snapshot():
     case.settings[2]["channels"] = [0, 1]
     case.write_word(2, 1, halves=(1,))
     case.write_word(2, 0, halves=(1,))
-    case.command("wait_idle 1")
-    case.passes(2)
+    case.stop_quietly(1)
+    case.strobe()
+    case.passes()
     return case.finish()
 
 
@@ -456,7 +525,11 @@ def case_strobe_stop():
     stronger than local users 4 and 5, so the interrupted user has the lowest index left
     unranked and the next order does not depend on the power that it reports. The decoder
     takes a word only half of the time, so the long erasure bursts must wait for room in the
-    partition fifos."""
+    partition fifos. The other windows stop quietly after their last user with symbols. A
+    lone word after a complete window sets OVERRUN. At the end every user is off, and four
+    windows are stopped around the start of pass 0, each by a strobe that follows a one-word
+    window at a gap that lands the stop in the last cycle of the context load, in the setup
+    and in the first two lead cycles of the partitions."""
     case = Case("strobe_stop", case_strobe_stop.__doc__, seed=909, noise=2.0)
     for partition in range(PARTITIONS):
         for local, amplitude in enumerate((5.0, 4.5, 4.0, 3.5, 0.3, 0.3)):
@@ -465,23 +538,49 @@ def case_strobe_stop():
     case.set_up()
     case.command("dec_ready random 5")
     case.fill(BURST)
-    case.command("wait_idle 0")
+    case.fill(BURST)
+    case.stop_quietly(0)
+    case.fill(BURST)
     case.passes()
-    case.fill(BURST, wait=True)
-    case.fill(BURST, wait=True)
     case.command("wait_pass 1 3")
     case.command("stop_expected 1 3")
     case.fill(BURST)
-    case.command(f"idle {2 * SETTLE_CYCLES}")
-    case.cycles += 2 * SETTLE_CYCLES
+    case.comment("a word after word 3,071 is dropped and sets OVERRUN")
+    case.command("fe_word")
+    case.read(REG_STATUS, 0x2)
+    case.write(REG_STATUS, 0x2)
+    case.read(REG_STATUS, 0x2)
+    case.stop_quietly(2)
+    case.strobe()
+    case.end_passes(3)
+    case.passes(2)
     case.read(REG_STATUS, 0x1)
     case.write(REG_STATUS, 0x1)
     case.read(REG_STATUS, 0x1)
+    case.comment("every user off, then stops around the start of pass 0")
+    for gid in case.users:
+        case.settings[gid]["enable"] = 0
+        case.write_word(gid, 0, halves=(1,))
+    name = case.last_file
+    case.refill(name, BURST)
+    first = case.model().completed
+    gaps = (63, 64, 65, 66)
+    for index, gap in enumerate(gaps):
+        case.refill(name, BURST, words=1)
+        case.command(f"idle {gap}")
+        case.command(f"stop_quiet {first + index} 0")
+        case.cycles += gap
+        case.refill(name, BURST, words=WINDOW_WORDS if index < len(gaps) - 1 else 8)
+    case.command("idle 200")
+    case.cycles += 200
+    case.read(REG_PASS_STATE)
+    case.read(REG_STATUS, 0x7)
     return case.finish()
 
 
 def case_bist():
-    """BIST after a window of traffic, then function again from a loaded system time."""
+    """BIST after a window of traffic, then function again from a loaded system time. Each
+    window's passes stop after its last user with symbols."""
     case = Case("bist", case_bist.__doc__, seed=1010)
     ordered_users(case, 6, top=6.0)
     for partition in range(PARTITIONS):
@@ -489,8 +588,7 @@ def case_bist():
             case.settings[USERS * partition + local]["enable"] = 0
     case.set_up()
     case.fill(BURST)
-    case.command("wait_idle 0")
-    case.passes()
+    case.end_passes(0)
     case.command("bist")
     case.command("bist_expect 0")
     case.read(REG_STATUS, 0x8)
@@ -506,10 +604,11 @@ def case_bist():
     case.read(REG_TIME_LOAD)
     case.write(REG_CTRL, 1)
     case.fill(BURST)
-    case.command(f"idle {SETTLE_CYCLES}")
     case.fill(BURST)
-    case.command(f"idle {SETTLE_CYCLES}")
-    case.cycles += 2 * SETTLE_CYCLES
+    case.stop_quietly(1)
+    case.strobe()
+    case.end_passes(2)
+    case.passes(0.6)
     return case.finish()
 
 
@@ -585,15 +684,16 @@ def case_new_user():
     """A user enabled at delay 351 after power-up, when the context SRAM holds whatever it
     powered up with, and a second one enabled at delay 351 after a core reset over the
     hardware words of the call that used the slot before. With the index-valid flag clear,
-    the first symbols sent are those of the new window."""
+    the first symbols sent are those of the new window. Each window's passes stop after its
+    last user with symbols."""
     case = Case("new_user", case_new_user.__doc__, seed=1212)
     populate(case, [gid for gid in range(96) if gid % 24 < 5], 1.0, 6.0)
     case.add_user(48 + 7, 5.0, delay=MAX_DELAY, kind="rician", k_factor=4.0, speed=30.0)
     old = case.add_user(72 + 9, 4.0, delay=0, kind="static")
     case.set_up()
     case.fill(BURST)
-    case.command("wait_idle 0")
-    case.passes()
+    case.end_passes(0)
+    case.passes(0.3)
     case.command("core_reset 20")
     case.read(REG_ID)
     case.comment("a new call takes the slot of user 81 after the reset")
@@ -603,8 +703,8 @@ def case_new_user():
     case.write(REG_CTRL, 1)
     case.new_epoch((1, 1, 1))
     case.fill(BURST)
-    case.command("wait_idle 0")
-    case.passes()
+    case.end_passes(0)
+    case.passes(0.3)
     return case.finish()
 
 

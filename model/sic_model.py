@@ -494,6 +494,7 @@ class Window:
         self.time = time
         self.residual = data.copy()
         self.row = row
+        self.short = False
         self.table = None
         self.next_pass = 0
         self.loaded = False
@@ -545,6 +546,8 @@ class Block:
         self.next_w = 0
         self.next_row = 0
         self.fill = None
+        self.short_open = False
+        self.complete_open = False
         self.rows = [None, None]
         self.due = []
         self.completed = 0
@@ -712,11 +715,17 @@ class Block:
         self.pinned = True
         self.pinned_accesses = 0
 
-    def stop_window(self, window, k):
+    def stop_window(self, window, k, quiet=False):
         while window.next_pass < k:
             self.run_pass(window)
         if not window.loaded:
             self.begin_pass(window)
+        if quiet:
+            for p, partition in enumerate(self.partitions):
+                for later in range(k, USERS):
+                    if self.sends_symbols(partition, window.order[p][later]):
+                        raise ModelError(f"quiet stop at pass {k} cuts user {later} of partition {p}, "
+                                         "which sends symbols")
         self.end_pass(window, stopped=True)
         for p, partition in enumerate(self.partitions):
             for later in range(k + 1, USERS):
@@ -727,6 +736,11 @@ class Block:
         self.status |= STATUS_STOPPED
         self.finish_window(window)
 
+    def sends_symbols(self, partition, u):
+        base = user_word(u, 0)
+        config = UserConfig(partition.words[base:base + 10], partition.known[base:base + 10])
+        return config.enable and any(config.channel_enable)
+
     # front end
 
     def finish_fill(self):
@@ -736,18 +750,28 @@ class Block:
         self.fill = None
         if window is None:
             return
+        # A short window stays open until the next strobe, which flags it and drops it.
+        if window.short:
+            self.rows[window.row] = None
+            self.short_open = True
+            return
+        self.complete_open = True
         if self.ctrl & 1:
             window.count = self.completed + len(self.due)
             self.due.append(window)
         else:
             self.rows[window.row] = None
 
-    def open_window(self, path, rate):
+    def open_window(self, path, rate, words=WINDOW_WORDS):
         self.finish_fill()
-        self.open_samples(read_window_file(os.path.join(self.case_dir, path)), rate)
+        self.open_samples(read_window_file(os.path.join(self.case_dir, path)), rate, words)
 
-    def open_samples(self, data, rate):
+    def open_samples(self, data, rate, words=WINDOW_WORDS):
         self.finish_fill()
+        if self.short_open:
+            self.status |= STATUS_SHORT
+            self.short_open = False
+        self.complete_open = False
         seq = self.fill_count
         self.fill_count += 1
         row = self.next_row
@@ -758,7 +782,7 @@ class Block:
             if stop is not None:
                 while self.due[0] is not occupant:
                     self.run_pass(self.due[0])
-                self.stop_window(occupant, stop)
+                self.stop_window(occupant, *stop)
             else:
                 while occupant in self.due:
                     self.run_pass(self.due[0])
@@ -773,11 +797,12 @@ class Block:
             time = self.next_time
         self.next_time = advance_time(time, WINDOW_CHIPS)
         window = Window(seq, None, time, data, row)
+        window.short = words < WINDOW_WORDS
         window.w = self.next_w
         self.next_w = (self.next_w + 1) % 8
         self.rows[row] = window
         self.fill = window
-        self.fill_cycles = WINDOW_WORDS * rate
+        self.fill_cycles = words * rate
         self.pinned = False
 
     # register port
@@ -900,9 +925,11 @@ class Block:
         if not self.settled() or self.pinned:
             raise ModelError("BIST while passes may be running")
         self.fill = None
+        self.short_open = False
+        self.complete_open = False
         self.due = []
         self.rows = [None, None]
-        self.count_known = False
+        # PASS_STATE keeps its window count, and no pass is due, so none is cut
         for partition in self.partitions:
             partition.known = [0] * 256
             partition.clear_flags()
@@ -912,8 +939,9 @@ class Block:
 
     # script
 
-    def run_script(self, lines):
-        """Execute script lines; returns them with every reg_read's EXPECT and MASK filled in."""
+    def run_script(self, lines, complete=True):
+        """Execute script lines; returns them with every reg_read's EXPECT and MASK filled in.
+        A script that is not complete may end with passes due or stops declared."""
         out_lines = []
         for line in lines:
             text = line.strip()
@@ -922,7 +950,8 @@ class Block:
                 continue
             fields = text.split()
             command, arguments = fields[0], fields[1:]
-            if command not in ("reg_read", "reg_write", "dec_ready", "reg_reset", "core_reset", "stop_expected"):
+            if command not in ("reg_read", "reg_write", "dec_ready", "reg_reset", "core_reset", "stop_expected",
+                               "stop_quiet"):
                 self.pinned = False
             if command == "reg_write":
                 self.reg_write(int(arguments[0], 16), int(arguments[1], 16))
@@ -943,7 +972,15 @@ class Block:
                     line = f"reg_read {address:04x} {value & mask:08x} {mask:08x}"
                 self.reads.append((address, value & mask, mask))
             elif command == "fill":
-                self.open_window(arguments[0], int(arguments[1]))
+                words = int(arguments[2]) if len(arguments) > 2 else WINDOW_WORDS
+                if not 1 <= words <= WINDOW_WORDS:
+                    raise ModelError(f"fill of {words} words")
+                self.open_window(arguments[0], int(arguments[1]), words)
+            elif command == "fe_word":
+                # a word after word 3,071 is dropped and flagged
+                self.finish_fill()
+                if self.complete_open:
+                    self.status |= STATUS_OVERRUN
             elif command == "wait_fill":
                 self.finish_fill()
             elif command == "wait_pass":
@@ -976,10 +1013,14 @@ class Block:
             elif command == "dec_ready":
                 pass
             elif command == "stop_expected":
-                self.stops[int(arguments[0])] = int(arguments[1])
+                self.stops[int(arguments[0])] = (int(arguments[1]), False)
+            elif command == "stop_quiet":
+                self.stops[int(arguments[0])] = (int(arguments[1]), True)
             else:
                 raise ModelError(f"unknown command {command}")
             out_lines.append(line)
+        if not complete:
+            return out_lines
         if self.due:
             raise ModelError("script ends with passes still due")
         if self.stops:

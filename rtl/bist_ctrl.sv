@@ -2,8 +2,9 @@
 // March C- runs on all twelve SRAMs in parallel, writing through port B and
 // reading through port A. Every bank registers the test controls on their way
 // in and its compare result on the way back, so a read is checked four cycles
-// after its operation register. The partitions start their own tests at the same
-// time, and the result is reported once all five tests are done.
+// after its operation register. The start of the partitions' own tests and
+// their combined result travel along the cfg_stage chain, and the result is
+// reported once all five tests are done.
 module bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,10 +28,10 @@ module bist_ctrl (
   output logic        mem_expect,
   input  logic [5:0]  mem_error,
 
-  // partitions
+  // partitions, all done and any failed
   output logic        part_start,
-  input  logic [3:0]  part_done,
-  input  logic [3:0]  part_fail
+  input  logic        part_done,
+  input  logic        part_fail
 );
 
   typedef enum logic [2:0] {
@@ -52,8 +53,8 @@ module bist_ctrl (
   logic        expect_q [2];
   logic        error_q;
   logic        expect_op_q;
-  logic [3:0]  part_done_q;
-  logic [3:0]  part_fail_q;
+  logic        part_done_q;
+  logic        part_fail_q;
 
   logic        element_up;
   logic        element_read;
@@ -81,8 +82,8 @@ module bist_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
-      part_done_q <= '0;
-      part_fail_q <= '0;
+      part_done_q <= 1'b0;
+      part_fail_q <= 1'b0;
     end else begin
       start_q <= bist_start;
       part_done_q <= part_done;
@@ -158,9 +159,9 @@ module bist_ctrl (
           state_q <= TEST_WAIT_PARTS;
         end
         TEST_WAIT_PARTS: begin
-          if (&part_done_q) begin
+          if (part_done_q) begin
             bist_done <= 1'b1;
-            bist_fail <= error_q || (|part_fail_q);
+            bist_fail <= error_q || part_fail_q;
             state_q <= TEST_IDLE;
           end
         end
@@ -223,10 +224,10 @@ module bist_ctrl (
       TEST_RUN:        busy_next = 1'b1;
       TEST_DRAIN:      busy_next = 1'b1;
       TEST_LEAVE:      busy_next = 1'b1;
-      TEST_WAIT_PARTS: busy_next = !(&part_done_q);
+      TEST_WAIT_PARTS: busy_next = !part_done_q;
       default:         busy_next = 1'b0;
     endcase
   end
-  assign fail_event = (state_q == TEST_WAIT_PARTS) && (&part_done_q) && (error_q || (|part_fail_q));
+  assign fail_event = (state_q == TEST_WAIT_PARTS) && part_done_q && (error_q || part_fail_q);
 
 endmodule

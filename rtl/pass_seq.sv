@@ -34,7 +34,8 @@ module pass_seq (
   output logic        read_row,
   output logic [1:0]  read_bank,
   output logic [8:0]  read_addr,
-  input  logic [63:0] bank_data [6],
+  input  logic [63:0] chain_west,
+  input  logic [63:0] chain_east,
 
   // write-back from the broadcast root
   output logic        wb_valid,
@@ -440,14 +441,9 @@ module pass_seq (
   end
 
   // Chip path cycles 0 to 3
-  // Every bank zeroes its word unless it was read for this chip, so the bank
-  // select is an OR.
-  always_comb begin
-    bank_word = '0;
-    for (int bank = 0; bank < 6; bank++) begin
-      bank_word = bank_word | bank_data[bank];
-    end
-  end
+  // The banks OR their words along a chain from each end of the row, and only
+  // the bank read for this chip gives a word that is not zero.
+  assign bank_word = chain_west | chain_east;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

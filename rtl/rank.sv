@@ -8,7 +8,7 @@ module rank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        clear,
+  input  logic        clear_next,
 
   // sequencer
   input  logic        start,
@@ -34,6 +34,7 @@ module rank (
 
   logic        gated_clk;
   logic        active;
+  logic        clear;
 
   sort_phase_t phase_q;
   logic [4:0]  step_q;
@@ -55,6 +56,17 @@ module rank (
   logic [3:0]  better;
   logic [3:0]  fill_take;
   logic [4:0]  valid_from [4];
+
+  // Test busy level
+  // It enables the clock gate, so it is registered here from its next value
+  // rather than taken from bist_ctrl at the west end of the strip.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= clear_next;
+    end
+  end
 
   assign busy   = (phase_q != SORT_IDLE);
   assign active = start || busy || next || (|pw_valid) || clear;

@@ -1,4 +1,5 @@
-// One residual bank of one window: even and odd SRAM with their read registers
+// One residual bank of one window: even and odd SRAM with their read registers,
+// and one link of the residual select chain towards pass_seq
 module rb_bank #(
   parameter logic       ROW  = 1'b0,
   parameter logic [1:0] BANK = 2'd0
@@ -11,7 +12,10 @@ module rb_bank #(
   input  logic        read_row,
   input  logic [1:0]  read_bank,
   input  logic [8:0]  read_addr,
-  output logic [63:0] read_word,
+
+  // residual select chain, cycle 2 to 3
+  input  logic [63:0] chain_in,
+  output logic [63:0] chain_out,
 
   // front-end fill
   input  logic        fill_valid,
@@ -142,7 +146,11 @@ module rb_bank #(
     end
   end
 
-  // Pass word, zero unless this bank was read for the chip in cycle 2
+  // Select chain link
+  // The word is zero unless this bank was read for the chip, so every link is
+  // an AND-OR gate on the way to the select register in pass_seq. The chain
+  // has no register, so every pair reaches that register in the same cycle
+  // and a bank switch neither drops nor doubles a chip.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_hit_q <= 1'b0;
@@ -153,7 +161,7 @@ module rb_bank #(
     end
   end
 
-  assign read_word = {rd_odd_q, rd_even_q} & {64{pass_select_q}};
+  assign chain_out = ({rd_odd_q, rd_even_q} & {64{pass_select_q}}) | chain_in;
 
   // Test compare against the solid background, registered for the way back
   always_ff @(posedge clk or negedge rst_n) begin

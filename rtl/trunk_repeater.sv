@@ -1,4 +1,4 @@
-// Trunk register pair in the drop gap above one partition
+// Trunk registers at the drop point above one partition
 module trunk_repeater (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,7 +25,15 @@ module trunk_repeater (
   input  logic        rg_valid_in,
   input  logic [79:0] rg_data_in,
   output logic        rg_valid,
-  output logic [79:0] rg_data
+  output logic [79:0] rg_data,
+  input  logic        pw_valid_in,
+  input  logic [4:0]  pw_user_in,
+  input  logic [15:0] pw_power_in,
+  input  logic        pw_est_in,
+  output logic        pw_valid,
+  output logic [4:0]  pw_user,
+  output logic [15:0] pw_power,
+  output logic        pw_est
 );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -40,6 +48,10 @@ module trunk_repeater (
       pass_stop <= 1'b0;
       rg_valid <= 1'b0;
       rg_data <= '0;
+      pw_valid <= 1'b0;
+      pw_user <= '0;
+      pw_power <= '0;
+      pw_est <= 1'b0;
     end else begin
       bc_valid <= bc_valid_in;
       bc_hdr <= bc_hdr_in;
@@ -51,6 +63,10 @@ module trunk_repeater (
       pass_stop <= pass_stop_in;
       rg_valid <= rg_valid_in;
       rg_data <= rg_data_in;
+      pw_valid <= pw_valid_in;
+      pw_user <= pw_user_in;
+      pw_power <= pw_power_in;
+      pw_est <= pw_est_in;
     end
   end
 

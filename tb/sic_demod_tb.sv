@@ -206,6 +206,7 @@ module sic_demod_tb;
   int  fill_seq_count = 0;
   int  fill_seq = -1;
   int  fill_cycles_per_word = 1;
+  int  fill_length = WINDOW_WORDS;
   int  fill_index = 0;
   int  fill_gap = 0;
   bit  fill_active = 0;
@@ -232,7 +233,7 @@ module sic_demod_tb;
         driven_index = fill_index;
         fill_index = fill_index + 1;
         fill_gap = fill_cycles_per_word - 1;
-        if (fill_index == WINDOW_WORDS) begin
+        if (fill_index == fill_length) begin
           fill_active = 0;
         end
       end
@@ -262,6 +263,9 @@ module sic_demod_tb;
         fill_window_w[driven_seq] = strobe_count % 8;
         strobe_count++;
       end
+    end
+    if (fe_valid && driven_index == fill_length - 1 && fill_length < WINDOW_WORDS) begin
+      fill_busy = 0;
     end
     if (fe_valid && driven_index == WINDOW_WORDS - 1) begin
       if (rst_n) begin
@@ -315,7 +319,8 @@ module sic_demod_tb;
     end
   endtask
 
-  task automatic start_fill(string file_name, int cycles_per_word);
+  // A fill of fewer words than a window leaves it short
+  task automatic start_fill(string file_name, int cycles_per_word, int words = WINDOW_WORDS);
     bit ok;
     wait_fill_done();
     @(posedge clk);
@@ -326,6 +331,7 @@ module sic_demod_tb;
     fill_seq = fill_seq_count;
     fill_seq_count++;
     fill_cycles_per_word = (cycles_per_word < 1) ? 1 : cycles_per_word;
+    fill_length = (words < 1 || words > WINDOW_WORDS) ? WINDOW_WORDS : words;
     fill_index = 0;
     fill_busy = 1;
     fill_active = 1;
@@ -768,15 +774,16 @@ module sic_demod_tb;
     int window_w;
     longint start;
     bit reached;
-    // PASS_STATE carries the window count W of the strobes, which runs ahead
-    // of the count of complete windows when a window was fed while disabled.
-    window_w = window % 8;
-    if (window_count_seq.exists(window) && fill_window_w.exists(window_count_seq[window])) begin
-      window_w = fill_window_w[window_count_seq[window]];
-    end
     start = cycle;
     reached = 0;
     while (!reached) begin
+      // PASS_STATE carries the window count W of the strobes, which runs ahead
+      // of the count of complete windows when a window was fed while disabled
+      // or left short. The window may still be filling at the first read.
+      window_w = window % 8;
+      if (window_count_seq.exists(window) && fill_window_w.exists(window_count_seq[window])) begin
+        window_w = fill_window_w[window_count_seq[window]];
+      end
       reg_read(ADDR_PASS_STATE, data);
       if (int'(data[31:16]) > window) begin
         reached = 1;
@@ -885,6 +892,7 @@ module sic_demod_tb;
     logic [31:0] third;
     logic [31:0] data;
     int number;
+    int words;
 
     fields = $sscanf(line, "%s", command);
     if (command == "reg_write") begin
@@ -912,9 +920,20 @@ module sic_demod_tb;
       if (!parsed(fields == 3, line_number, line)) begin
         return;
       end
-      start_fill(case_path(word), number);
+      if ($sscanf(line, "%s %s %d %d", command, word, number, words) != 4) begin
+        words = WINDOW_WORDS;
+      end else if (!parsed(words >= 1 && words <= WINDOW_WORDS, line_number, line)) begin
+        return;
+      end
+      start_fill(case_path(word), number, words);
     end else if (command == "wait_fill") begin
       wait_fill_done();
+    end else if (command == "fe_word") begin
+      // lone word without a strobe once the fill is over
+      wait_fill_done();
+      @(posedge clk);
+      force_word = 1;
+      @(posedge clk);
     end else if (command == "wait_pass") begin
       fields = $sscanf(line, "%s %d %d", command, first, second);
       if (!parsed(fields == 3, line_number, line)) begin
@@ -980,6 +999,16 @@ module sic_demod_tb;
         return;
       end
       seq_stopped[window_count_seq[int'(first)]] = 1;
+    end else if (command == "stop_quiet") begin
+      // A stop that cuts no user with symbols, so every word is compared as usual
+      fields = $sscanf(line, "%s %d %d", command, first, second);
+      if (!parsed(fields == 3, line_number, line)) begin
+        return;
+      end
+      if (!window_count_seq.exists(int'(first))) begin
+        bench_error($sformatf("line %0d: window %0d has not been fed", line_number, first));
+        return;
+      end
     end else begin
       bench_error($sformatf("line %0d: unknown command %s", line_number, command));
     end
