@@ -30,7 +30,7 @@ export PARTITION_VIEWS ?= $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
-  check-own-faults check-drc-markers check-scan check-four-state check-floorplan check-floorplan-partition check-faults clean \
+  check-own-faults check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
@@ -155,42 +155,59 @@ eco-trial:
 cases:
 	OMP_NUM_THREADS=1 python3 model/gen_cases.py
 
-# Small layout pictures of the placed levels for the README
-pictures: $(TOP_RESULTS)/3_place.odb
-	mkdir -p $(BUILD)/pictures
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/sic_demod.txt \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/sic_demod.log 2>&1
-	python3 scripts/layout_picture.py $(BUILD)/pictures/sic_demod.txt runs/layout_top.png 1000
-	PICTURE_ODB=$(PARTITION_RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/user_demod.txt \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/user_demod.log 2>&1
-	python3 scripts/layout_picture.py $(BUILD)/pictures/user_demod.txt runs/layout_partition.png 600
+# Layout pictures for the README: macros, cells by module and the routed
+# broadcast and regeneration buses, drawn from each level's database
+PICTURES ?= $(BUILD)/pictures
+PICTURE_DIR ?= runs
+define picture
+	mkdir -p $(PICTURES)
+	PICTURE_ODB=$(1) PICTURE_BOXES=$(PICTURES)/$(2).txt \
+	  openroad -exit -no_init -threads 2 scripts/layout_picture.tcl > $(PICTURES)/$(2).log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURES)/$(2).txt $(PICTURE_DIR)/layout_$(2).png $(3)
+endef
 
-# Picture of the routed top from its GDS, wiring and outlines (KLayout)
-picture-routed: $(TOP_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/gds_picture.py $< runs/layout_top_routed.png 1600 0
+pictures: $(TOP_RESULTS)/3_place.odb $(PARTITION_RESULTS)/3_place.odb
+	$(call picture,$(TOP_RESULTS)/3_place.odb,top,1600)
+	$(call picture,$(PARTITION_RESULTS)/3_place.odb,partition,800)
+
+picture-routed: $(TOP_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.odb
+	$(call picture,$(TOP_RESULTS)/6_final.odb,top_routed,1600)
+	$(call picture,$(PARTITION_RESULTS)/6_final.odb,partition_routed,800)
 
 # Own checks of the final layouts: flat timing across both levels, the
 # partition's port budgets against the top's paths, utilization and
 # channels, and static IR drop of each level and of both together
 STA = sta -no_init -no_splash -threads 2 -exit
-CHECKS = $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 
 check-flat:
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
+# Every mode and corner is reported before the target fails, so a miss at
+# the slow corner does not hide the fast one
 check-budgets:
-	FLAT_CORNER=slow $(STA) scripts/check_budgets.tcl
-	FLAT_CORNER=fast $(STA) scripts/check_budgets.tcl
+	mkdir -p $(CHECKS)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/check_budgets.tcl \
+	    > $(CHECKS)/budgets_$${mode}_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECKS)/budgets_$${mode}_$$corner.log; \
+	done; done; \
+	for mode in func shift; do for corner in slow fast; do \
+	  grep -h "^  worst margin" $(CHECKS)/budgets_$${mode}_$$corner.log; \
+	  grep -h "^check_budgets $$mode $$corner: \(PASS\|FAIL\)" $(CHECKS)/budgets_$${mode}_$$corner.log \
+	    || echo "check_budgets $$mode $$corner: FAIL (no verdict, see $(CHECKS)/budgets_$${mode}_$$corner.log)"; \
+	done; done; exit $$status
 
 check-outline:
 	openroad -exit -no_init -threads 2 scripts/check_outline.tcl
 
 check-ir:
 	IR_LEVEL=user_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.odb \
-	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
-	IR_LEVEL=sic_demod IR_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+	  IR_RESULTS=$(CHECKS)/ir_drop openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+	IR_LEVEL=sic_demod IR_DB=$(TOP_RESULTS)/6_final.odb IR_VIEWS=$(BUILD)/views/user_demod/$(PARTITION_FINAL) \
+	  IR_RESULTS=$(CHECKS)/ir_drop openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 
 # The top's DRC markers against the kit's SRAMs inside the partitions: it
 # stands in for the sign-off drc item of the top while that item counts the
@@ -209,6 +226,12 @@ check-four-state:
 	FOURSTATE_SOURCE=rtl scripts/fourstate.sh
 	FOURSTATE_SOURCE=netlist scripts/fourstate.sh
 
+# Bench runs with the RTL assertions bound in, the region resets' check
+# included (RTL_CHECKS_REGION_RESETS=0 leaves it out)
+export RTL_CHECKS_REGION_RESETS ?= 1
+check-rtl:
+	scripts/rtl_checks.py
+
 # Each own check must reject its wrong input, for the reason it was made wrong
 check-own-faults:
 	mkdir -p $(CHECKS)
@@ -217,6 +240,12 @@ check-own-faults:
 	grep -q "scan_shift: FAIL" $(CHECKS)/fault_scan.log
 	! scripts/fourstate.sh tests/cases/fourstate_fault > $(CHECKS)/fault_fourstate.log 2>&1
 	grep -q "fourstate: FAIL" $(CHECKS)/fault_fourstate.log
+	! scripts/rtl_checks.py --runs reg_reset --faults tests/cases/rtl_checks_fault/two_banks.edits \
+	  > $(CHECKS)/fault_rtl_select.log 2>&1
+	grep -q "selected together" $(CHECKS)/fault_rtl_select.log
+	! scripts/rtl_checks.py --runs reg_reset --faults tests/cases/rtl_checks_fault/late_region.edits \
+	  > $(CHECKS)/fault_rtl_region.log 2>&1
+	grep -q "some regions released and some not" $(CHECKS)/fault_rtl_region.log
 	FLAT_PARTITION_SPEF=tests/cases/flat_timing_fault/partition.spef $(STA) scripts/flat_timing.tcl \
 	  > $(CHECKS)/fault_flat.log 2>&1; test $$? -ne 0 && grep -q "FAIL (parasitics missing" $(CHECKS)/fault_flat.log
 	BUDGETS_SDC=tests/cases/check_budgets_fault/user_demod.func.sdc $(STA) scripts/check_budgets.tcl \
@@ -228,18 +257,23 @@ check-own-faults:
 	IR_LEVEL=user_demod IR_LIMITS=tests/cases/ir_drop_fault/user_demod.limits.toml IR_RESULTS=$(CHECKS)/ir_drop_fault \
 	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl \
 	  > $(CHECKS)/fault_ir.log 2>&1; test $$? -ne 0 && grep -q "FAIL (VDD" $(CHECKS)/fault_ir.log
+	IR_DB=tests/cases/ir_drop_rail_fault/user_demod.def IR_RESULTS=$(CHECKS)/ir_drop_rail_fault \
+	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl \
+	  > $(CHECKS)/fault_ir_rails.log 2>&1; test $$? -ne 0 && grep -q "FAIL (VSS rails: 1 stretches" $(CHECKS)/fault_ir_rails.log
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; scripts/signoff.sh
 # lists each failure instead of stopping at the first. The partition's ECO
-# runs in two rounds, each on the sign-off extraction of the layout before
+# runs in three rounds, each on the sign-off extraction of the layout before
 # it (runs/partition_signoff.rst): eco3 repairs slew, fanout, setup with
 # 0.15 ns of margin and hold; eco4 only resizes for setup, with 0.1 ns, so
-# that its nets keep the routes that were extracted. The top is built on the
-# views and GDS of eco4. The top's own ECO (make sic_demod-eco) is left out:
+# that its nets keep the routes that were extracted; eco5 only sizes up the
+# reset tree, so that the reset bypass in shift meets the partition's 3.2 ns
+# share of the crossing bound (constraints/user_demod.reset_budget.sdc).
+# The top is built on the views and GDS of eco5. The top's own ECO (make sic_demod-eco) is left out:
 # its first round made setup worse, from -6.2 to -10.3 ns
 # (runs/top_signoff.rst).
-PARTITION_FINAL = eco4
+PARTITION_FINAL = eco5
 ECO_VIEWS = $(BUILD)/views/user_demod/$(PARTITION_FINAL)
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.gds
 ECO_PARTITION = PARTITION_VARIANT=$(PARTITION_FINAL) VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_GDS)
@@ -252,8 +286,13 @@ signoff:
 	  ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.base/parasitics
 	signoff run signoff/user_demod.toml --only parasitics -D variant=eco3 \
 	  --out $(BUILD)/signoff/user_demod.eco3 -j $(NUM_CORES)
-	$(MAKE) user_demod-eco FLOW_VARIANT=eco3 ECO_VARIANT=$(PARTITION_FINAL) ECO_SETUP_MARGIN=0.1 \
+	$(MAKE) user_demod-eco FLOW_VARIANT=eco3 ECO_VARIANT=eco4 ECO_SETUP_MARGIN=0.1 \
 	  "ECO_SETUP_ARGS=-skip_buffering -skip_pin_swap" ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.eco3/parasitics
+	signoff run signoff/user_demod.toml --only parasitics -D variant=eco4 \
+	  --out $(BUILD)/signoff/user_demod.eco4 -j $(NUM_CORES)
+	$(MAKE) user_demod-eco FLOW_VARIANT=eco4 ECO_VARIANT=$(PARTITION_FINAL) ECO_SETUP_MARGIN=0.1 \
+	  "ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap -skip_size_down" \
+	  ECO_EXTRA_SDC=$(CURDIR)/constraints/user_demod.reset_budget.sdc ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.eco4/parasitics
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
 	NUM_CORES=$(NUM_CORES) TOP_VARIANT=base scripts/signoff.sh

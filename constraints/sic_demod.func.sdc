@@ -15,24 +15,30 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# scan_mode is held low in every mode but shift. It only selects the reset
-# synchronizers' bypass, so the flow holds it too and times the reset trees
-# from the synchronizers as they run in the field.
-set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Sign-off holds scan_en low as well
+  # scan_mode is held low in every mode but shift, and sign-off holds
+  # scan_en low as well
+  set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The flow leaves scan_en free so that the shift paths get their hold
-  # repair. It is a static level that the tester sets at least one shift
-  # period ahead of a capture edge, so its tree to the clock gates' SCE pins
-  # gets a second cycle for setup, and hold stays at the same edge.
-  set_multicycle_path -setup 2 -from [get_ports scan_en]
-  set_multicycle_path -hold 1 -from [get_ports scan_en]
-  # scan_en is timed against clk; the reg_clk flops take it in shift only,
+  # The flow leaves both test controls free, so that the shift paths get
+  # their hold repair, scan_en and scan_mode get buffer trees, and the
+  # reset bypass that scan_mode selects is timed against the crossing
+  # bound below. Both are static levels that the tester sets at least one
+  # shift period ahead of a capture edge, so their trees get a second cycle
+  # for setup, and hold stays at the same edge.
+  set_multicycle_path -setup 2 -from [get_ports {scan_en scan_mode}]
+  set_multicycle_path -hold 1 -from [get_ports {scan_en scan_mode}]
+  # They are timed against clk; the reg_clk flops take them in shift only,
   # where both clocks run at 25 MHz from the tester
-  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks reg_clk]
 }
+
+# Slew limit on every pin
+# The partition's timing views carry no limit on their pins, so without it
+# repair_design left 0.76 to 1.0 pF on nets that a partition drives. The
+# value is the kit's default at the slow corner.
+set_max_transition 2.5074 [current_design]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -84,6 +90,10 @@ set_output_delay {*}$register -min 0.0 [get_ports {scan_out[4]}]
 # instead of a capture edge, and no hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# The partitions take 3.2 ns of the bound from their rst_n pin to their
+# last reset pin (constraints/user_demod.reset_budget.sdc), so the top hands
+# rst_n to their pins within the other 4.8 ns.
+set_max_delay 4.8 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_demod0/rst_n u_demod1/rst_n u_demod2/rst_n u_demod3/rst_n}]
 
 # Register port crossing
 # Address, data and read data are held stable for the whole four-phase

@@ -20,6 +20,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Slew limit on every pin, as in func
+set_max_transition 2.5074 [current_design]
+
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -70,6 +73,10 @@ set_output_delay {*}$register -min 0.0 [get_ports {scan_out[4]}]
 # instead of a capture edge, and no hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# The partitions take 3.2 ns of the bound from their rst_n pin to their
+# last reset pin (constraints/user_demod.reset_budget.sdc), so the top hands
+# rst_n to their pins within the other 4.8 ns.
+set_max_delay 4.8 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_demod0/rst_n u_demod1/rst_n u_demod2/rst_n u_demod3/rst_n}]
 
 # Register port crossing
 # Address, data and read data are held stable for the whole four-phase

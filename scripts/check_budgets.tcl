@@ -1,9 +1,17 @@
-# Partition port budgets against the top's paths, in the flat functional session
+# Partition port budgets against the top's paths, in one flat session of one corner and mode
+
+set mode func
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
+  set mode $::env(FLAT_MODE)
+}
+if {$mode ni {func shift}} {
+  error "FLAT_MODE is '$mode', expected func or shift"
+}
 
 # Budgets as the partition's own constraints give them
 # The SDC is evaluated in a child interpreter where the timing commands only
 # record their arguments, so the numbers are never typed twice.
-set partition_sdc constraints/user_demod.func.sdc
+set partition_sdc constraints/user_demod.$mode.sdc
 if {[info exists ::env(BUDGETS_SDC)]} {
   set partition_sdc $::env(BUDGETS_SDC)
 }
@@ -14,7 +22,7 @@ proc record {command args} {
   return ""
 }
 set reader [interp create]
-foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_max_delay} {
+foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_max_delay set_case_analysis} {
   $reader alias $command record $command
 }
 $reader eval {
@@ -28,7 +36,7 @@ $reader eval {
 if {![file readable $partition_sdc]} {
   error "missing input $partition_sdc"
 }
-$reader eval [list set ::env(SIGNOFF_MODE) func]
+$reader eval [list set ::env(SIGNOFF_MODE) $mode]
 $reader eval [list set partition_sdc $partition_sdc]
 $reader eval {
   set channel [open $partition_sdc]
@@ -71,7 +79,7 @@ foreach entry $budgets {
         dict set rules $pattern $direction,$side $value
       }
     }
-    set_max_delay {
+    set_max_delay - set_case_analysis {
       lassign [lindex $words end] kind patterns
       if {$kind eq "ports"} {
         lappend exempt {*}$patterns
@@ -98,8 +106,8 @@ proc budget_of {port direction side} {
   return ""
 }
 
-# Flat design, functional mode
-set ::env(FLAT_MODE) func
+# Flat design in the same mode
+set ::env(FLAT_MODE) $mode
 set flat_timing_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 worst_slack -max
@@ -169,8 +177,9 @@ proc worst_time {pins direction side} {
 # An input is measured at the first cell inside the partition and an output
 # at its driver there, so the few picoseconds of the partition's own wire to
 # the pin are counted against the top, which errs on the safe side.
-puts "port budgets: $partition_sdc, period $period ns, clock $clock_state, corner $corner"
+puts "port budgets: $partition_sdc, period $period ns, clock $clock_state, mode $mode, corner $corner"
 set failed {}
+set overall {}
 foreach instance $partitions {
   set worst {}
   set untimed {}
@@ -230,6 +239,9 @@ foreach instance $partitions {
     }
     lassign [dict get $worst $key] port margin
     puts [format "    %s worst %-16s margin %7.3f ns" $label $port $margin]
+    if {![llength $overall] || $margin < [lindex $overall 1]} {
+      set overall [list "$instance/$port ([string trim $label])" $margin]
+    }
     if {$margin < 0} {
       lappend failed [format "%s %s %s %.3f ns" $instance [string trim $label] $port $margin]
     }
@@ -239,8 +251,11 @@ foreach instance $partitions {
   }
 }
 
+if {[llength $overall]} {
+  puts [format "  worst margin %.3f ns at %s" [lindex $overall 1] [lindex $overall 0]]
+}
 if {[llength $failed]} {
-  puts "check_budgets $corner: FAIL ([join $failed {, }])"
+  puts "check_budgets $mode $corner: FAIL ([join $failed {, }])"
   exit 1
 }
-puts "check_budgets $corner: PASS"
+puts "check_budgets $mode $corner: PASS"

@@ -120,13 +120,8 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set orient [$inst getOrient]
-  if {[$master getName] eq "user_demod"} {
-    set expected R0
-  } elseif {[regexp {_w0_b\d/} $name]} {
-    set expected R0
-  } else {
-    set expected MX
-  }
+  # Partitions and the single SRAM row, pins facing south
+  set expected R0
   result [expr {$orient eq $expected}] macro/$name/orientation "$orient, target $expected"
 
   set box [$inst getBBox]

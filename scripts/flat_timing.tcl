@@ -9,15 +9,18 @@ proc setting {name default} {
 
 set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
-set top_netlist [setting FLAT_TOP_NETLIST build/signoff/sic_demod/layout/final.v]
-set partition_netlist [setting FLAT_PARTITION_NETLIST build/signoff/user_demod/layout/final.v]
+# Sign-off run folders that the netlists and extractions come from
+set top_run [setting FLAT_TOP_RUN build/signoff/sic_demod]
+set partition_run [setting FLAT_PARTITION_RUN build/signoff/user_demod]
+set top_netlist [setting FLAT_TOP_NETLIST $top_run/layout/final.v]
+set partition_netlist [setting FLAT_PARTITION_NETLIST $partition_run/layout/final.v]
 # The sign-off run names its extraction after the corner's Liberty
-proc corner_spef {level corner} {
-  set found [glob -nocomplain build/signoff/$level/parasitics/${corner}_*.spef]
-  return [expr {[llength $found] == 1 ? [lindex $found 0] : "build/signoff/$level/parasitics/$corner.spef"}]
+proc corner_spef {run corner} {
+  set found [glob -nocomplain $run/parasitics/${corner}_*.spef]
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "$run/parasitics/$corner.spef"}]
 }
-set top_spef [setting FLAT_TOP_SPEF [corner_spef sic_demod $corner]]
-set partition_spef [setting FLAT_PARTITION_SPEF [corner_spef user_demod $corner]]
+set top_spef [setting FLAT_TOP_SPEF [corner_spef $top_run $corner]]
+set partition_spef [setting FLAT_PARTITION_SPEF [corner_spef $partition_run $corner]]
 set partitions {u_demod0 u_demod1 u_demod2 u_demod3}
 
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}

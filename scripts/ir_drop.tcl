@@ -36,18 +36,156 @@ if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $text -> share_pct]} {
 set share [expr {$share_pct / 100.0}]
 
 # Libraries at the typical corner, where the supply is 1.2 V
+# A hand-written DEF carries rails and vias only, so it gets the rail check
+# and no analysis.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-if {$level eq "user_demod"} {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+set rails_only [expr {[file extension $database] eq ".def"}]
+if {$rails_only} {
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_def $database
 } else {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-  read_liberty $views/user_demod_typ.lib
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  if {$level eq "user_demod"} {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+  } else {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty $views/user_demod_typ.lib
+  }
+  read_db $database
 }
-read_db $database
 set block [ord::get_db_block]
 if {[$block getName] ne $level} {
   error "$database holds [$block getName], not $level"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# Rails without via stacks
+# pdngen leaves out a rail's via stack up to the straps where the stack would
+# reach into a macro's grid keep-out, and the rail is then fed along its
+# Metal1 alone. On wide0 that cut the VDD rail along SRAM row 1's keep-out
+# and the top rail of the merge band, which PSM showed as single spots of
+# 35 to 80 mV. Every point of a rail must lie within one strap pitch of a via
+# stack, the pitch being the commonest spacing of the stacks along the rails.
+puts "ir_drop: rails of $level in $database"
+set rail_failures {}
+foreach net {VDD VSS} {
+  set found [$block findNet $net]
+  if {$found eq "NULL"} {
+    error "no supply net $net in $database"
+  }
+  set rails {}
+  set stacks [dict create]
+  foreach swire [$found getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "Metal1"} {
+          dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq "Metal1"} {
+        lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  if {![llength $rails]} {
+    error "$net has no Metal1 rails in $database"
+  }
+
+  set spacings [dict create]
+  set placed {}
+  foreach rail $rails {
+    lassign $rail x0 x1 y
+    set xs {}
+    if {[dict exists $stacks $y]} {
+      foreach x [dict get $stacks $y] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+    set xs [lsort -integer -unique $xs]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+      dict incr spacings [expr {[lindex $xs $i] - [lindex $xs $i-1]}]
+    }
+    lappend placed [list $x0 $x1 $y $xs]
+  }
+  set pitch 0
+  set most 0
+  dict for {spacing count} $spacings {
+    if {$count > $most} {
+      set most $count
+      set pitch $spacing
+    }
+  }
+  if {$pitch == 0} {
+    error "$net rails have fewer than two via stacks each in $database"
+  }
+
+  # Stretches fed from one side or from none
+  set stretches {}
+  foreach rail $placed {
+    lassign $rail x0 x1 y xs
+    if {![llength $xs]} {
+      lappend stretches [list Inf $y $x0 $x1]
+      continue
+    }
+    set candidates [list [list [expr {[lindex $xs 0] - $x0}] $y $x0 [lindex $xs 0]]]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+      set gap [expr {[lindex $xs $i] - [lindex $xs $i-1]}]
+      lappend candidates [list [expr {$gap / 2.0}] $y [lindex $xs $i-1] [lindex $xs $i]]
+    }
+    lappend candidates [list [expr {$x1 - [lindex $xs end]}] $y [lindex $xs end] $x1]
+    foreach candidate $candidates {
+      if {[lindex $candidate 0] > $pitch} {
+        lappend stretches $candidate
+      }
+    }
+  }
+  set cut_rails [llength [lsort -unique [lmap stretch $stretches {lindex $stretch 1}]]]
+  puts [format "  %s: %d Metal1 rails, via stacks every %.2f um on most, %d stretches on %d rails reach over %.2f um from a stack" \
+    $net [llength $placed] [expr {double($pitch) / $dbu}] [llength $stretches] $cut_rails [expr {double($pitch) / $dbu}]]
+  if {![llength $stretches]} {
+    continue
+  }
+
+  # Cells on the worst stretches, by the row edge that the rail runs along
+  set stretches [lsort -real -decreasing -index 0 $stretches]
+  set shown [lrange $stretches 0 4]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      set box [$inst getBBox]
+      dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+      dict lappend cells [$box yMax] [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach stretch $shown {
+    lassign $stretch reach y x0 x1
+    set count 0
+    if {[dict exists $cells $y]} {
+      foreach span [dict get $cells $y] {
+        if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+          incr count
+        }
+      }
+    }
+    set distance [expr {$reach eq "Inf" ? "no via stack on the rail" : [format "%.2f um from the nearest via stack" [expr {double($reach) / $dbu}]]}]
+    puts [format "    rail at y %.2f um, x %.2f to %.2f um: %s, %d cells" \
+      [expr {double($y) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] $distance $count]
+  }
+  lappend rail_failures [format "%s rails: %d stretches beyond one pitch" $net [llength $stretches]]
+}
+if {$rails_only} {
+  if {[llength $rail_failures]} {
+    puts "ir_drop $level: FAIL ([join $rail_failures {, }])"
+    exit 1
+  }
+  puts "ir_drop $level: PASS (rails only)"
+  exit 0
 }
 
 # Constraints and parasitics for the power estimate
@@ -219,6 +357,7 @@ if {$level eq "sic_demod"} {
   }
 }
 
+lappend failed {*}$rail_failures
 if {[llength $failed]} {
   puts "ir_drop $level: FAIL ([join $failed {, }])"
   exit 1

@@ -41,6 +41,7 @@ step ir_drop make --no-print-directory check-ir FLOW_VARIANT=$top_variant
 step drc_markers make --no-print-directory check-drc-markers
 step scan_shift make --no-print-directory check-scan
 step four_state make --no-print-directory check-four-state
+step rtl_assertions make --no-print-directory check-rtl
 
 # Each own check on its wrong input
 step own_faults make --no-print-directory check-own-faults

@@ -13,6 +13,9 @@ proc diodes_at_pins {pins prefix} {
   foreach item $pins {
     lassign $item net x y
     set diode [odb::dbInst_create $block $master ${prefix}_$count]
+    if {$diode eq "NULL"} {
+      utl::error FLW 931 "could not create the diode ${prefix}_$count: the name is taken"
+    }
     $diode setLocation [expr {$x - [$master getWidth] / 2}] $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net

@@ -16,6 +16,12 @@ load_design $source_stage.odb $source_stage.sdc
 # 0.4 ns better than sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# A round may add constraints of its own (ECO_EXTRA_SDC), for example the
+# partition's share of the reset bypass in shift
+if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+  puts "ECO: extra constraints from $::env(ECO_EXTRA_SDC)"
+  source $::env(ECO_EXTRA_SDC)
+}
 foreach corner $::env(CORNERS) {
   set spef $::env(RESULTS_DIR)/6_final.spef
   if {[info exists ::env(ECO_SPEF_DIR)]} {
@@ -253,6 +259,8 @@ if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_DRT_END_ITER)
 }
 detailed_route {*}$route_args
+file mkdir $::env(ECO_RESULTS)
+write_db $::env(ECO_RESULTS)/6_eco_routed.odb
 
 # Rerouted nets can break the antenna rule again, so diodes and another
 # routing pass follow. The flow's repair_antennas is not used here: in the
@@ -311,7 +319,9 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     lappend items [list [$iterm getNet] $x $y]
     dict set touched [[$iterm getNet] getName] [$iterm getNet]
   }
-  diodes_at_pins $items eco_antenna_${round}
+  # Names carry the variant, since an ECO on an ECO variant already holds
+  # the diodes of the rounds before it
+  diodes_at_pins $items [file tail $::env(ECO_RESULTS)]_antenna_${round}
   # Only the new diodes move while they are legalized (ECO_LOCK, above)
   set held {}
   if {$lock} {

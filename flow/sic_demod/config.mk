@@ -48,20 +48,25 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export CLOCK_GATE_EXPLICIT = rank
 
 # Floorplan
-# North to south: window 0 SRAM row, the channel, window 1 SRAM row, the
-# partitions and the merge band. Sizes follow the macros' views (outline.tcl).
+# One SRAM row along the north edge, the channel, the partitions and the
+# merge band (architecture, Revision after the first full pass). The
+# partitions fix the width, and the height follows from the 5:1 strip.
 export TOP_MARGIN = 10.08
-# The channel and the strip under row 1 were 160 and 40 um high: global
-# routing then ended with 54 tiles over at the hub, and the detailed router
-# left shorts against the SRAM's supply pins over the strip. At 240 and 80 um
-# (variant wide) global routing ends with no overflow and the repairs after
-# it can run (runs/top_routing.rst).
-export CHANNEL_HEIGHT = 240
+export DIE_ASPECT = 5.0
 export PARTITION_CHANNEL = 40
-export PARTITION_SPACE = 80
 export MERGE_BAND = 40
+export CHANNEL_MIN = 300
 export READ_REGISTER_DEPTH = 40
+# Drop point above each partition's pin group
+export DROP_POINT_WIDTH = 480
+export DROP_POINT_DEPTH = 120
+export DROP_POINT_CELLS = u_rep%/* u_cfg_stage%/*
 export MACRO_HALO = 10
+# The macro grids keep out less than the rows do: pdngen leaves out a rail's
+# via stack whose landing would reach into a grid keep-out, and with both at
+# 10 um the rails along SRAM row 1 and the merge band lost them (80.8 mV at
+# one cell, runs/top_ir_rails.rst). At least one row less than MACRO_HALO.
+export PDN_MACRO_HALO = 6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sic_demod/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/sic_demod/pins.tcl
@@ -84,7 +89,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 # Timing-driven placement stops scan insertion on this kit, so it stays off.
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement counts every tile over a partition, where the
+# top has no routing layer below TopMetal1, as overflowed (59% of the tiles
+# on the single-row floorplan), and it ran 29 rounds for 23 minutes without
+# changing that. The channel is judged by global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sic_demod/post_global_place.tcl
 
 # Scan: chain k (0 to 3) runs through chain k of u_demod0 to u_demod3 (the

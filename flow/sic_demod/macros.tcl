@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
+set x1 [expr {[$core xMax] / double($dbu)}]
 set y0 [expr {[$core yMin] / double($dbu)}]
 set y1 [expr {[$core yMax] / double($dbu)}]
 set halo $::env(MACRO_HALO)
@@ -39,63 +40,53 @@ set partition_y [expr {$y0 + $::env(MERGE_BAND)}]
 foreach index {0 1 2 3} {
   set left [snap [expr {$x0 + $index * $pitch}]]
   place_macro -macro_name [[dict get $partitions $index] getName] -location [list $left $partition_y] -orientation R0
-  dict set partition_centre $index [expr {$left + $partition_width / 2.0}]
 }
-set partition_top [expr {$partition_y + $partition_height}]
 
-# SRAM rows
-# Window 1 is mirrored so that both rows face the channel with their pins.
-set row_y(1) [expr {$partition_top + $::env(PARTITION_SPACE)}]
-set row_y(0) [expr {$y1 - $sram_height}]
-set orientation(0) R0
-set orientation(1) MX
-foreach window {0 1} {
-  foreach bank {0 1 2} {
-    # A bank's pair sits between two drop gaps, even SRAM to the west
-    set middle [expr {([dict get $partition_centre $bank] + [dict get $partition_centre [expr {$bank + 1}]]) / 2.0}]
-    set sram_x(even) [snap [expr {$middle - $sram_width}]]
-    set sram_x(odd) [expr {$sram_x(even) + $sram_width}]
-    foreach half {even odd} {
-      set inst [dict get $srams $window,$bank,$half]
-      # Exact, because snapping the odd SRAM to the tracks would overlap the pair
-      place_macro -macro_name [$inst getName] -location [list $sram_x($half) $row_y($window)] \
-        -orientation $orientation($window) -exact
-    }
-    # Keep-out around the pair as placed; the two abut
-    set west [[dict get $srams $window,$bank,even] getBBox]
-    set east [[dict get $srams $window,$bank,odd] getBBox]
-    create_blockage -region [list [expr {[$west xMin] / double($dbu) - $halo}] [expr {[$west yMin] / double($dbu) - $halo}] \
-      [expr {[$east xMax] / double($dbu) + $halo}] [expr {min($y1, [$east yMax] / double($dbu) + $halo)}]]
+# SRAM row along the north edge, pins facing south
+# Pairs of the two windows alternate from west to east, W0 bank 0, W1 bank 0,
+# W0 bank 1 and so on, three pairs each side of a gap at the centre, which
+# the front end's pins and the fill path pass through.
+set row_y [expr {$y1 - $sram_height}]
+set pair_width [expr {2 * $sram_width}]
+set order {{0 0} {1 0} {0 1} {1 1} {0 2} {1 2}}
+set west_edge $x0
+set east_edge $x1
+foreach slot {0 1 2 5 4 3} {
+  if {$slot < 3} {
+    set left [expr {ceil($west_edge / 0.48 - 1e-6) * 0.48}]
+    set west_edge [expr {$left + $pair_width}]
+  } else {
+    set left [expr {floor(($east_edge - $pair_width) / 0.48 + 1e-6) * 0.48}]
+    set east_edge $left
   }
+  lassign [lindex $order $slot] window bank
+  # Exact, because snapping the odd SRAM to the tracks would overlap the pair
+  place_macro -macro_name [[dict get $srams $window,$bank,even] getName] -location [list $left $row_y] \
+    -orientation R0 -exact
+  place_macro -macro_name [[dict get $srams $window,$bank,odd] getName] -location [list [expr {$left + $sram_width}] $row_y] \
+    -orientation R0 -exact
+}
+
+# Keep-out under each half of the row; the SRAMs abut
+foreach side {west east} {
+  set low 1e9
+  set high -1e9
+  dict for {key inst} $srams {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {($side eq "west") == ($centre < ($x0 + $x1) / 2.0)} {
+      set low [expr {min($low, [$box xMin] / double($dbu))}]
+      set high [expr {max($high, [$box xMax] / double($dbu))}]
+    }
+  }
+  create_blockage -region [list [expr {max($x0, $low - $halo)}] [expr {$row_y - $halo}] \
+    [expr {min($x1, $high + $halo)}] $y1]
 }
 foreach index {0 1 2 3} {
   set inst [dict get $partitions $index]
   set box [$inst getBBox]
   create_blockage -region [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
     [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
-}
-
-# Trial, off by default (STRIP_KEEPOUT = 1 turns it on): no cells in the
-# strip under a window 1 pair, nor in the channels between the partitions,
-# which lie under the pairs. It was meant to keep the hub's cells from
-# reaching the channel across SRAM row 1 (the 1,591 detailed-routing
-# violations over u_bank_w1_b1 in the first routed top), but the hub then
-# crowded the channel above the centre pair: global routing ended with 421
-# tiles over against 54, and setup on the global routes read -13.20 ns
-# against -9.08 ns (variant strip, runs/top_routing.rst).
-if {[info exists ::env(STRIP_KEEPOUT)] && $::env(STRIP_KEEPOUT)} {
-  foreach bank {0 1 2} {
-    set west [[dict get $srams 1,$bank,even] getBBox]
-    set east [[dict get $srams 1,$bank,odd] getBBox]
-    create_blockage -region [list [expr {[$west xMin] / double($dbu) - $halo}] $partition_top \
-      [expr {[$east xMax] / double($dbu) + $halo}] $row_y(1)]
-  }
-  foreach index {0 1 2} {
-    set west [[dict get $partitions $index] getBBox]
-    set east [[dict get $partitions [expr {$index + 1}]] getBBox]
-    create_blockage -region [list [expr {[$west xMax] / double($dbu)}] $partition_y \
-      [expr {[$east xMin] / double($dbu)}] $partition_top]
-  }
 }
 
 # The stock macro placer runs right after this file even though every macro

@@ -24,7 +24,7 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 2.0 -spacings 2.0 
 # straps stand 40.32 um apart; at 10.08 um the rows left the long buses no
 # horizontal capacity and the channel overflowed (runs/top_routing.rst).
 define_pdn_grid -macro -name sram -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE \
-  -orient {R0 MX MY R180} -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)] -grid_over_pg_pins
+  -orient {R0 MX MY R180} -halo [list $::env(PDN_MACRO_HALO) $::env(PDN_MACRO_HALO)] -grid_over_pg_pins
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 40.32 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
@@ -33,5 +33,5 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # They reach the west and east core edges, so their keep-out stops at their
 # sides to let the ring's TopMetal1 sides pass.
 define_pdn_grid -macro -name partition -cells user_demod -voltage_domains CORE \
-  -orient {R0} -halo [list 0 $::env(MACRO_HALO) 0 $::env(MACRO_HALO)] -grid_over_boundary
+  -orient {R0} -halo [list 0 $::env(PDN_MACRO_HALO) 0 $::env(PDN_MACRO_HALO)] -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

@@ -14,13 +14,14 @@ pin_span top $centre_x 80 {fe_* clk}
 pin_span bottom $centre_x 80 {dec_*}
 
 # Register port, resets, SRAM test and scan on the west edge, level with
-# the channel, where reg_if, csr and bist_ctrl sit; at the middle of the edge
-# they faced partition 0, and their nets could only cross it on TopMetal1
-# The SRAMs are placed after the pins, so the channel comes from the outline:
-# window row 0 hangs from the core's north edge and the channel lies below it
+# the channel, where reg_if, csr and bist_ctrl sit: lower down they would
+# face partition 0 and could only cross it on TopMetal1. The macros are
+# placed after the pins, so the channel comes from the outline.
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
-set channel_y [expr {$core_top - [$sram getHeight] / double($dbu) - $::env(CHANNEL_HEIGHT) / 2.0}]
-pin_span left $channel_y 400 {reg_* rst_n bist_* scan_*}
+set partition [[ord::get_db] findMaster user_demod]
+set core [$block getCoreArea]
+set row_bottom [expr {([$core yMax] - [$sram getHeight]) / double($dbu)}]
+set partition_top [expr {([$core yMin] + [$partition getHeight]) / double($dbu) + $::env(MERGE_BAND)}]
+pin_span left [expr {($row_bottom + $partition_top) / 2.0}] 300 {reg_* rst_n bist_* scan_*}
 
 place_constrained_pins

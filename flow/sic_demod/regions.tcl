@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set depth [expr {round($::env(READ_REGISTER_DEPTH) * $dbu)}]
 
-proc cells_matching {pattern {registers_only 0}} {
+proc cells_matching {pattern {registers_only 0} {optional 0}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $pattern [$inst getName]]} {
@@ -20,7 +20,7 @@ proc cells_matching {pattern {registers_only 0}} {
     }
     lappend found $inst
   }
-  if {![llength $found]} {
+  if {![llength $found] && !$optional} {
     utl::error FLW 913 "no cell matches $pattern"
   }
   return $found
@@ -72,43 +72,34 @@ foreach inst [$block getInsts] {
 }
 
 # Read registers along each SRAM's pin edge, so that every A_DOUT wire stays
-# short enough for the 6.6 ns clock-to-output. R0 faces its pins south, MX north.
-set row_top 0
+# short enough for the 6.6 ns clock-to-output. R0 faces its pins south.
 foreach entry $srams {
   lassign $entry inst bank window index half
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set ly [expr {[$box yMin] - $halo - $depth}]
-    set uy [expr {[$box yMin] - $halo}]
-  } else {
-    set ly [expr {[$box yMax] + $halo}]
-    set uy [expr {[$box yMax] + $halo + $depth}]
-    set row_top [expr {max($row_top, [$box yMax])}]
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 915 "[$inst getName] is not placed R0"
   }
+  set ly [expr {[$box yMin] - $halo - $depth}]
+  set uy [expr {[$box yMin] - $halo}]
   set registers [cells_matching "$bank/*rd_${half}_q*" 1]
   region_of read_${window}_${index}_$half [$box xMin] $ly [$box xMax] $uy $registers
   under_pins $inst $registers [$box xMin] [$box xMax]
 }
 
-# Trunk repeaters in the drop gap above each partition, as wide as the gap
-# between the window 1 SRAMs next to it
+# Drop point above each partition's north pin group: its trunk repeater and
+# the other registers that serve that partition alone (DROP_POINT_CELLS,
+# with % for the partition's index)
+set drop_half [expr {round($::env(DROP_POINT_WIDTH) * $dbu / 2.0)}]
+set drop_depth [expr {round($::env(DROP_POINT_DEPTH) * $dbu)}]
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> index
   set box [$inst getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set reach [$box getDX]
-  foreach entry $srams {
-    set sram_box [[lindex $entry 0] getBBox]
-    if {[[lindex $entry 0] getOrient] ne "MX"} {
-      continue
-    }
-    if {[$sram_box xMin] >= $centre} {
-      set reach [expr {min($reach, [$sram_box xMin] - $centre)}]
-    } elseif {[$sram_box xMax] <= $centre} {
-      set reach [expr {min($reach, $centre - [$sram_box xMax])}]
-    }
+  set members {}
+  foreach pattern $::env(DROP_POINT_CELLS) {
+    set pattern [string map [list % $index] $pattern]
+    lappend members {*}[cells_matching $pattern 0 [expr {![string match u_rep* $pattern]}]]
   }
-  set reach [expr {$reach - $halo}]
-  region_of trunk_$index [expr {$centre - $reach}] [expr {[$box yMax] + $halo}] [expr {$centre + $reach}] $row_top \
-    [cells_matching "u_rep$index/*"]
+  region_of drop_$index [expr {$centre - $drop_half}] [expr {[$box yMax] + $halo}] \
+    [expr {$centre + $drop_half}] [expr {[$box yMax] + $halo + $drop_depth}] $members
 }
