@@ -222,3 +222,76 @@ as below.
        rises.
      - ``reg_reset``, ``core_reset``, and the crossing check of sign-off
      - runs pass, crossing check open
+
+
+Review of the floorplan revision
+================================
+
+The move to a single SRAM row along the north edge (specification, Floorplan)
+was reviewed in the same way, against its budgets and its data flow. The
+three faults below were answered in the RTL before any layout of the new
+floorplan, so the timing that covers them is still open. The status is that
+at commit bee439a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-16
+     - A register at every link of the residual select chain sends a chip of
+       W0 bank 0 through read address, SRAM, read register, select,
+       subtract, two link registers, drop repeater, partition input and
+       accumulator, 9 cycles against 8. The turnaround pays only for the pass
+       budget and cannot buy back a cycle of the 8.
+     - high
+     - The select is one AND-OR link per pair (``chain_in`` of ``rb_bank``),
+       combinational on repeated wire from the read registers to the one
+       select register ``chip_word_q`` in ``pass_seq``, so the chip path keeps
+       7 stages. Subtract and saturate stays at the centre.
+     - The specification's stage table with the as-built registers, and the
+       routed top's timing of the select path from the farthest pair at the
+       slow corner
+     - stage table done, timing open
+   * - DR-17
+     - With links of unequal depth, chip 511 from one pair and chip 512 from
+       the next meet at one link register in the same cycle at the bank
+       switch, so every partition loses a chip in every pass, in both windows.
+     - high
+     - Every pair reaches the select register with the same latency, because
+       the chain has no register. The regeneration sum keeps its one fixed
+       latency.
+     - ``workload`` and the other bench runs, which cross every bank switch
+       in every pass and compare every symbol with the model, and a
+       testbench assertion that at most one ``pass_select_q`` of the six is
+       high in a cycle
+     - runs pass, assertion passes (``make check-rtl``)
+   * - DR-18
+     - The rule of a synchronizer per region where a tree would not reach its
+       flops within one period accepts the 7.4 ns core reset tree, whose
+       recovery check at the slow corner sums to about 8.70 ns against 8.48
+       ns. Several synchronizers sampling one release can also free regions a
+       cycle apart.
+     - medium
+     - One synchronizer (``u_clk_rst_sync``) releases the core reset, and the
+       release reaches every region through a root retiming flop at the
+       centre and one in the region, so every region leaves reset in the same
+       cycle and each segment has a whole period. ``rst_n`` asserts every
+       retiming flop, and ``scan_mode`` bypasses them. Segments are judged by
+       their recovery check.
+     - Recovery and removal at every corner in both modes, flat across the
+       levels (the routed top's timing), and a testbench assertion in the
+       reset runs that every bit of ``region_rst_n`` rises in the same cycle
+     - ``core_reset`` and ``reg_reset`` pass, assertion passes (``make check-rtl``), timing open
+
+The review also recomputed these budgets and found them closed: the heights
+and area of the single-row outline (a channel of 366.7 um, 14.31 mm2 and
+5.00:1), about 650 bits at the worst cut of the channel against 1,746 tracks
+on Metal3 and Metal5, about 322 pins in a partition's 160 um pin group, the
+fill path through the gap at the centre of the row, and single-cycle hops of
+at most 4.2 mm.

@@ -55,8 +55,9 @@ Pin                     Edge           Mode ``func``    Mode ``shift``
 ======================  =============  ===============  ====================================
 
 ``reg_clk`` is asynchronous to ``clk``. Both clocks must run whenever a reset
-is released, because each reset is released through two flops in its own
-clock domain. The resets can be driven from any source and at any time, and
+is released, because each reset is released through flops in its own clock
+domain, four for ``rst_n`` (a synchronizer and two retiming flops) and two for
+``reg_rst_n``. The resets can be driven from any source and at any time, and
 they may be asserted separately. The interface specification, section Resets of
 one domain, gives what each does alone. At power-up both are asserted until
 both clocks run.
@@ -130,8 +131,9 @@ Chain    Clock        Path                                                      
 Every partition chain ends in a lock-up latch, so the chains can be shifted
 with the partitions' own clock latencies; the latch adds no shift cycle. Shift runs at 25 MHz on both clocks
 with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` at 1 connects the reset
-pins straight to the flops (the synchronizers are bypassed), and ``scan_en`` at
-1 opens every clock gate. In functional use both must be tied to 0.
+pins straight to the flops (the synchronizers and retiming flops are
+bypassed), and ``scan_en`` at 1 opens every clock gate. In functional use both
+must be tied to 0.
 
 
 BIST

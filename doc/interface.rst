@@ -45,7 +45,7 @@ Port                 Dir   Width  Clock     Budget           Meaning
 ``bist_done``        out   1      clk       out 3.8 ns       level, test finished
 ``bist_fail``        out   1      clk       out 3.8 ns       an SRAM failed, valid while ``bist_done``
 ``scan_en``          in    1      static                     scan shift enable
-``scan_mode``        in    1      static                     test mode, bypasses the reset synchronizers
+``scan_mode``        in    1      static                     test mode, bypasses the reset synchronizers and retiming flops
 ``scan_in``          in    5      shift     in 10 ns         chains 0 to 3 on ``clk``, chain 4 on ``reg_clk``
 ``scan_out``         out   5      shift     out 10 ns        chain outputs, tied 0 before scan insertion
 ===================  ====  =====  ========  ===============  ==============================================
@@ -205,7 +205,7 @@ asynchronous input bounded at 8.0 ns.
 Port            Dir   Width  Meaning
 ==============  ====  =====  ===============================================================
 ``clk``         in    1      core clock
-``rst_n``       in    1      the top's synchronized core reset, synchronized again inside
+``rst_n``       in    1      the top's core reset from the drop point's retiming flop, synchronized again inside
 ``bc_valid``    in    1      residual chip on ``bc_data``, counted from 0 after the header
 ``bc_hdr``      in    1      header on ``bc_data``, two consecutive cycles (header 0, header 1)
 ``bc_data``     in    64     chip word or header
@@ -406,9 +406,9 @@ Kept                        SRAM contents, the crossing's held      every core r
                             and ``bist_fail`` low
 ==========================  ======================================  ======================================
 
-Both resets act at once when asserted and are released by the second edge of
-their own clock after the pin rises, so those two edges still count as
-reset.
+Both resets act at once when asserted. ``reg_rst_n`` is released by the
+second ``reg_clk`` edge after the pin rises and ``rst_n`` by the fourth ``clk``
+edge, so those edges still count as reset.
 
 Core reset alone
 ----------------
@@ -425,7 +425,7 @@ touched, and ``reg_ack`` stays high until ``reg_req`` falls.
 
 After release ``fe_in`` drops words until the next strobe, so a word in the
 first cycle after release that is not a strobe is dropped. A strobe is taken
-from the third clock edge after ``rst_n`` rises, and it opens window 0 with
+from the fifth clock edge after ``rst_n`` rises, and it opens window 0 with
 ``W`` = 0 and the reset system time. A register access in the first cycle after
 release is served normally and reads the reset values.
 

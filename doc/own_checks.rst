@@ -28,10 +28,12 @@ Variable                     Meaning                                            
 ===========================  =====================================================  ================
 ``FLAT_CORNER``              ``slow`` or ``fast``                                   ``slow``
 ``FLAT_MODE``                ``func`` or ``shift``                                  ``func``
-``FLAT_TOP_NETLIST``         top netlist                                            ``build/signoff/sic_demod/layout/final.v``
-``FLAT_PARTITION_NETLIST``   partition netlist                                      ``build/signoff/user_demod/layout/final.v``
-``FLAT_TOP_SPEF``            top parasitics                                         ``build/signoff/sic_demod/parasitics/<corner>.spef``
-``FLAT_PARTITION_SPEF``      partition parasitics                                   ``build/signoff/user_demod/parasitics/<corner>.spef``
+``FLAT_TOP_RUN``             sign-off run folder of the top                         ``build/signoff/sic_demod``
+``FLAT_PARTITION_RUN``       sign-off run folder of the partition                   ``build/signoff/user_demod``
+``FLAT_TOP_NETLIST``         top netlist                                            ``<top run>/layout/final.v``
+``FLAT_PARTITION_NETLIST``   partition netlist                                      ``<partition run>/layout/final.v``
+``FLAT_TOP_SPEF``            top parasitics                                         ``<top run>/parasitics/<corner>_*.spef``
+``FLAT_PARTITION_SPEF``      partition parasitics                                   ``<partition run>/parasitics/<corner>_*.spef``
 ===========================  =====================================================  ================
 
 The script reports the worst slack, the total negative slack and the number
@@ -56,12 +58,14 @@ Partition budgets
 -----------------
 
 Every partition port is registered at the pin, and the partition is closed
-against 55% of the period outside it each way (4.662 ns at 8.4771 ns). The
-top must meet the same numbers. ``scripts/check_budgets.tcl`` loads the flat
-design in functional mode through ``flat_timing.tcl``, so it takes the same
-variables, and reads the budgets from ``constraints/user_demod.func.sdc``
-itself. The SDC is evaluated with its timing commands replaced by recorders,
-so a changed budget there is picked up without a second copy of the number.
+against 55% of the period outside it each way (4.662 ns at 8.4771 ns, 22 ns
+in scan shift). The top must meet the same numbers.
+``scripts/check_budgets.tcl`` loads the flat design for one mode and corner
+through ``flat_timing.tcl``, so it takes the same variables, and reads the
+budgets from the partition's SDC of that mode
+(``constraints/user_demod.<mode>.sdc``) itself. The SDC is evaluated with its
+timing commands replaced by recorders, so a changed budget there is picked up
+without a second copy of the number.
 
 For each ``u_demodN`` the reference is the mean clock arrival at the
 partition's registers in the flat design, measured as the sign-off SDC library
@@ -79,15 +83,44 @@ output hold       (reference - minimum output delay + hold uncertainty) - top's 
 An input is measured at the first cell inside the partition (the port buffer
 at the pin) and an output at its driver. The partition's few picoseconds of
 wire to the pin are therefore counted against the top, which is on the safe
-side. The script prints the worst pin and margin of each kind per partition
-and fails on any negative margin. ``clk`` and ``rst_n`` have no budget
-(``rst_n`` has the 8.0 ns crossing bound instead). Ports with no timed path
-in functional mode, such as the scan pins while ``scan_en`` is held low, are
-listed.
+side. The script prints the worst pin and margin of each kind per partition,
+then the worst margin of the session and its verdict, and fails on any
+negative margin. ``clk`` and ``rst_n`` have no budget (``rst_n`` has the
+8.0 ns crossing bound instead), and neither have the ports that the mode
+holds by case analysis (``scan_en`` and ``scan_mode`` in shift). Ports with
+a budget but no timed path at the top, such as ``scan_en`` and ``scan_mode``
+in functional mode, are listed.
+
+``make check-budgets`` runs the four sessions (``func`` and ``shift`` at
+``slow`` and ``fast``), each into its own log in ``CHECKS``
+(``build/checks`` unless given), prints every session's worst margin and
+verdict, and only then fails if any session failed.
+
+On the routed top ``wide0`` with the routed partition ``base`` (commit
+7faac79, ``make check-budgets FLAT_PARTITION_RUN=build/signoff/user_demod.base``,
+the top's netlist and extraction from its full sign-off run) every session
+fails:
+
+=====  ======  ============  ===========================  ============  ==========
+Mode   Corner  Worst margin  Pin                          Check         Below zero
+=====  ======  ============  ===========================  ============  ==========
+func   slow    -5.478 ns     ``u_demod2/cfg_rdata[18]``   output setup  11
+func   fast    -0.186 ns     ``u_demod1/bc_data[6]``      input hold    6
+shift  slow    -0.241 ns     ``u_demod1/bc_data[6]``      input hold    3
+shift  fast    -0.186 ns     ``u_demod1/bc_data[6]``      input hold    4
+=====  ======  ============  ===========================  ============  ==========
+
+The last column counts the worst margins below zero among the sixteen of a
+session (four kinds in each of four partitions). At the fast corner the hold
+margins of ``bc_data[6]`` (``u_demod1``), ``pass_num[3]`` (``u_demod2``),
+``scan_in[3]`` (``u_demod0``) and ``scan_out[1]`` (``u_demod3``) fail in
+both modes, and in functional mode the setup of ``scan_in[2]`` and
+``scan_in[3]`` into ``u_demod1`` and ``u_demod2`` (-0.037 and -0.178 ns). The
+shift sessions meet every setup budget, with at least 0.686 ns.
 
 The bad input is a partition SDC whose budgets are cut to 1% of the period
 (``tests/cases/check_budgets_fault/user_demod.func.sdc``, given by
-``BUDGETS_SDC``).
+``BUDGETS_SDC``, in functional mode at the slow corner).
 
 Outline
 -------
@@ -130,17 +163,58 @@ which are full-length straps on TopMetal1 in the partition and on TopMetal2 at
 the top. The script writes the spice deck of each rail and checks that every
 source lies on a supply pin.
 
+Before the analysis the script checks the Metal1 rails of both nets. pdngen
+leaves out a rail's via stack up to the straps where the stack would reach
+into a macro grid's keep-out, without a message, and the rail is then fed
+along its own Metal1. For every rail the script finds the stacks from
+Metal1 and fails when a point of the rail lies further from a stack than one
+strap pitch, taken as the commonest spacing of the stacks along the rails
+(75.6 um at both levels). It prints the worst stretches with the number of
+cells along them. A DEF given as ``IR_DB`` is read with the kit's LEF and
+gets this rail check alone, since a hand-written DEF has no cells to draw
+current.
+
 The partition is run first. It leaves its power and worst drops in
-``build/checks/ir_drop/user_demod.txt``. The top's timing views of the
+``user_demod.txt`` of the results folder (``IR_RESULTS``, by default
+``build/checks/ir_drop``). The top's timing views of the
 partition carry no power, so the top's run gives each ``u_demodN`` the
 partition's power (``set_pdnsim_inst_power``), drawn through its supply pins.
 It then checks the sum of both levels' worst drops on each rail against
 36 mV. Without the partition's results the top's run fails.
 
-The bad input is a limits file that cuts the partition's share to 0.1%
+There are two bad inputs. A limits file cuts the partition's share to 0.1%
 (``tests/cases/ir_drop_fault/user_demod.limits.toml``, given by
-``IR_LIMITS``). Its run writes to a folder of its own (``IR_RESULTS``), so the
-partition's results for the top are left alone.
+``IR_LIMITS``), and its run writes to a folder of its own, so the partition's
+results for the top are left alone. A hand-written DEF of three rails
+(``tests/cases/ir_drop_rail_fault/user_demod.def``) has a VSS rail without
+stacks from 151.2 to 529.2 um, which the rail check must report as 189 um
+from the nearest stack.
+
+On the routed top ``wide0`` with the partition ``base`` (the partition's
+typical extraction from its own sign-off run, ``IR_VIEWS`` set to the views
+of ``base``) the rail check found two rails cut off at a keep-out edge, the
+cause of the spots of 80.8 mV on VDD and 34.5 mV on VSS that the script had
+read before. The rail check does not change the analysis, so the figures of
+commit c75fdc2 and commit d324a8c are the same. The third column is the same
+layout with its grid rebuilt by ``flow/sic_demod/pdn.tcl`` at a grid
+keep-out of 6 um instead of 10 um, a trial database that was analysed and
+not routed again (runs/top_ir_rails.rst).
+
+==========================  ===========  ===========  ========================
+Figure                      c75fdc2      d324a8c      grid keep-out 6 um
+==========================  ===========  ===========  ========================
+partition, VDD / VSS        5.17 / 5.28  5.17 / 5.28  (from d324a8c)
+top, VDD                    80.80 mV     80.80 mV     13.30 mV
+top, VSS                    34.50 mV     34.50 mV     4.28 mV
+both levels, VDD            85.97 mV     85.97 mV     18.47 mV
+both levels, VSS            39.78 mV     39.78 mV     9.56 mV
+rail stretches, VDD / VSS   not checked  10 / 4       0 / 0
+verdict of the top          FAIL         FAIL         FAIL (VDD 13.30 mV)
+==========================  ===========  ===========  ========================
+
+The partition's figures are in mV, and its rails pass the check. The
+sign-off command's ir item read 6.38 mV (VDD) and 6.13 mV (VSS) on the same
+top.
 
 DRC markers of the top
 ----------------------
@@ -168,6 +242,22 @@ The bad input is a marker database with one marker inside a context SRAM
 and one on the merge band (``tests/cases/drc_markers_fault/outside.lyrdb``);
 the check must find the second outside.
 
+Layout pictures
+---------------
+
+The pictures are not a check, but they come from the same databases.
+``scripts/layout_picture.tcl`` writes a level's outline, its macros, every
+standard cell with the first level of its hierarchical name, and the routed
+wires of the broadcast and regeneration nets (found by name, and through up
+to two of the flow's buffers). ``scripts/layout_picture.py`` draws them with
+the macros labelled, the cells as a density coloured by module and the buses
+in colour, and leaves out the supply grid. It stops on a line of the dump
+that it cannot parse and on a level for which it has no module groups.
+``make pictures`` draws the placed levels and ``make picture-routed`` the
+routed ones, into ``PICTURE_DIR`` (``runs`` unless given). On ``wide0`` and
+``base`` (``make picture-routed FLOW_VARIANT=wide0 PARTITION_VARIANT=base``)
+the top came out at 1,600 by 369 pixels and 125 kB.
+
 Status
 ------
 
@@ -178,4 +268,7 @@ databases of the full sign-off run of ``wide0`` (runs/top_signoff.rst).
 The scan shift simulation, the four-state check, the outline check and
 ``make check-own-faults`` last ran on ``base`` of both levels, apart from
 the marker check's bad input, which was run on its own
-(runs/top_signoff.rst).
+(runs/top_signoff.rst), and the bad inputs of the port budgets and of the
+IR check, which were run on their own (port budgets at commit 7faac79, IR
+at d324a8c and e6c2c31) and failed as they must (the port budgets' worst margin -10.056 ns, the IR check's partition
+share and its rail stretch of 189 um).

@@ -1,14 +1,236 @@
-=====================================
-Scan shift and four-state simulations
-=====================================
+==================================
+Testbench runs and own simulations
+==================================
 
-Two short gate-level simulations complement the testbench. The scan shift
-simulation proves that every scan chain of both levels shifts with the length
-and order that the flow reports, and the four-state simulation proves that no
-control output of ``sic_demod`` is unknown once both resets have been applied.
-Both write their work under ``build/sims/``, print a one-line verdict and exit
-with a non-zero status when they fail.
+The self-checking testbench ``tb/sic_demod_tb.sv`` drives ``sic_demod`` from
+the cases in ``tests/cases/``, which ``make cases`` writes with
+``model/gen_cases.py`` from the channel generator and the reference model. Each
+case holds a script of bench commands, the window files it fills and the
+decoder words that the model expects, tag by tag and in order. The sign-off
+command runs the twelve cases of ``design.json`` as its ``bench``,
+``coverage`` and ``mutants`` items, and ``tb/sic_demod_port_checks.sv`` checks
+the port protocols in every run. Our own simulations add what the sign-off
+bench cannot do: assertions on signals inside the RTL, a scan shift through
+every chain and a four-state check after reset. Each writes its work under
+``build/sims/``, prints a one-line verdict and exits with a non-zero status
+when it fails.
 
+
+Testbench runs
+==============
+
+The windows column counts the full windows of each run.
+
+====================  ==========================================================  =======
+Run                   What it covers                                              Windows
+====================  ==========================================================  =======
+``workload``          96 users at the service rate over two full windows of       2
+                      passes, the figures ``pass_cycles`` and ``window_cycles``
+                      and the activity for power
+``delay_step``        reference delay steps of +1, -1 and +5 chips across the     3
+                      window edge (DR-1) and a tie in pilot power
+``first_window``      the first window after enable and after BIST, with          2
+                      erasures until a finger's first refresh (DR-2)
+``backpressure``      ``dec_ready`` low for 300 to 600 cycles while symbols       1
+                      flow (DR-3)
+``core_reset``        ``rst_n`` alone in mid-pass and in mid-fill, with a word    2
+                      and a register access in the first cycle after release
+                      (DR-4)
+``reg_reset``         ``reg_rst_n`` alone twice while passes run, with an         1
+                      access in the first cycle after release
+``regen_snapshot``    writes between a user's despread and its regeneration       2
+                      pass (DR-5)
+``disabled``          disabled users, channels and fingers, and the zero          2
+                      regeneration of a partition without a user (DR-6)
+``strobe_stop``       a strobe that stops pass 3 and the erasures owed after      4
+                      it, ``OVERRUN`` after a lone word, ``SHORT``, and four
+                      stops around the start of pass 0
+``bist``              BIST after traffic, then function from a loaded system      3
+                      time
+``register_hazards``  path and mask writes in a user's own pass, hardware         3
+                      words and half writes
+``new_user``          a user enabled over power-up content and one enabled        2
+                      after a core reset, with the index-valid flag clear
+====================  ==========================================================  =======
+
+The scripts use these commands, besides register reads and writes:
+
+=====================  ==========================================================
+Command                Action
+=====================  ==========================================================
+``fill F R [N]``       sends window file ``F`` from a strobe, one word every ``R``
+                       cycles, or only its first ``N`` words, which leaves the
+                       window short
+``fe_word``            one word without a strobe once the fill is over
+``wait_pass W K``      polls ``PASS_STATE`` until pass ``K`` of window ``W`` has
+                       started, then waits 400 cycles for its context load
+``wait_idle W``        polls until the passes of window ``W`` have ended
+``stop_expected W K``  the next strobe into the row stops window ``W`` in pass
+                       ``K``, and the interrupted users' symbols are compared as
+                       a prefix followed by erasures
+``stop_quiet W K``     the same stop, where the model has checked that no user
+                       from pass ``K`` on sends symbols, so every word is
+                       compared as usual
+``core_reset N``,      a reset of one domain for ``N`` cycles, with an access
+``reg_reset N``        in the first cycle after release
+=====================  ==========================================================
+
+Bench time
+----------
+
+Every pass lasts about 1,800 cycles whether its user sends symbols or not,
+and most cases enable only 4 to 12 users in each partition, so most of their
+passes carried nothing to check. The cases now end a window once its last
+user with symbols is done. The script waits for the first pass after which no
+user has symbols (``wait_pass W K``), declares the stop (``stop_quiet W K``),
+and the next strobe into the window's row stops the passes. The following
+window is filled while the one before is despread, as in service, and the
+last window of a run is ended by one or two one-word windows. The model refuses
+such a stop if any user of pass ``K`` or later would send a symbol, and the
+expected decoder words are the same as with full windows (only their sequence
+numbers move past the one-word windows). The ``workload`` and ``disabled``
+runs still run every pass, since the figures and the zero regeneration of
+DR-6 need them. ``register_hazards`` also keeps its first two windows whole,
+because its writes between windows 1 and 2 need a settled core.
+
+The sign-off command measured the total simulation time of the twelve runs
+(``rtl_simulation_s``) as follows, with
+``signoff run signoff/sic_demod.toml --only bench -D variant=base -j 3`` on a
+machine shared with other work, so the figure varies by a few seconds. The
+last row comes from ``--only bench,coverage,mutants``.
+
+===============================================  =======  ================
+Commit                                           Seconds  Note
+===============================================  =======  ================
+c75fdc2, full windows                            43.6     ``bench_before``
+aa6b263, windows stopped after the last user     32.6     ``bench_after1``
+593197b, with the new stops of ``strobe_stop``   31.0     ``tbrun``
+===============================================  =======  ================
+
+``pass_cycles`` (1,808) and ``window_cycles`` (43,624) of the workload run are
+the same before and after.
+
+
+Assertions inside the RTL
+=========================
+
+The sign-off bench may not reach inside the design, so the two assertions of
+``tb/own/sic_demod_rtl_checks.sv`` run in our own build of the same bench.
+``scripts/rtl_checks.py`` copies ``rtl/``, builds the bench with Verilator
+together with the checks, which ``bind`` attaches to ``pass_seq``, and runs
+the twelve runs of ``design.json`` three at a time. A run passes when its last
+bench line is ``BENCH PASS``, no assertion fired and every check printed the
+line that shows it acted.
+
+====================  ===========================================================
+Check                 Rule
+====================  ===========================================================
+residual select       At most one of the six ``u_bank_w*_b*.pass_select_q`` is
+                      high in any cycle, and exactly one whenever ``valid2_q`` of
+                      ``pass_seq`` loads a chip into the select register
+                      ``chip_word_q`` (DR-11 of the design review)
+region resets         Every bit of ``sic_demod.region_rst_n`` is released in the
+                      same cycle, so at every clock edge all are high or all are
+                      low (DR-12)
+====================  ===========================================================
+
+Both checks are on by default. ``RTL_CHECKS_REGION_RESETS=0`` in the
+environment leaves out the region resets' check, which is compiled under the
+define ``SIC_DEMOD_REGION_RESETS``. Every run resets the core at its start,
+and ``core_reset`` and ``new_user`` reset it again in mid-traffic. At commit
+00c2629 ``make check-rtl`` passed all twelve runs with both checks in 47 s.
+
+.. code-block:: sh
+
+   make check-rtl                                # scripts/rtl_checks.py
+   scripts/rtl_checks.py --runs reg_reset --faults tests/cases/rtl_checks_fault/two_banks.edits
+
+``--faults`` applies a file of edits to the copy of ``rtl/`` before the build.
+``tests/cases/rtl_checks_fault/two_banks.edits`` lets a bank's read hit ignore
+the window row, so the bank of the same number in the other row is selected
+too, and the first pass fails with ``banks 001001 selected together``.
+``late_region.edits`` releases region 3 a cycle after the others through an
+extra flop, and the first release fails with ``some regions released and some
+not``. ``make check-own-faults`` runs both.
+A bank that is never selected (a hand edit of ``rb_bank.sv``) also failed, with
+``chip loaded with banks 000000 selected``.
+
+All twelve runs passed with the select check on this RTL (51 s), and with both
+checks on a copy of the RTL with the per-region reset at a14fef8 (53 s),
+where ``core_reset`` showed three releases and ``new_user`` two.
+
+
+Mutant survivors
+================
+
+The top's full sign-off run listed six survivors. Two were caught by stronger
+runs, and four change nothing that the ports can show.
+
+=============================================  ==============================================
+Survivor                                       Answer
+=============================================  ==============================================
+``fe_in.sv:139`` ``!bist_busy_q`` stuck at 0   ``strobe_stop`` sends a lone word after a
+in the logic of ``overrun``                    complete window and reads ``STATUS.OVERRUN``.
+                                               The mutant reads 0 where 1 is expected.
+``pass_ctrl.sv:306`` ``stopped`` stuck at 0    ``strobe_stop`` stops four windows around the
+in ``pass_stop | stopped`` (``u_demod2``)      start of pass 0 and then reads ``PASS_STATE``.
+                                               A stop in the setup or the first lead cycle
+                                               reaches the combiner only for the one cycle of
+                                               ``pass_stop``, while the combiner takes
+                                               ``start`` first. It then waits for chips that
+                                               never come, the top waits in its stop, and the
+                                               next strobe ends the window and drops the
+                                               window after it, so the count reads 7
+                                               against 8.
+``regen.sv:410`` ``previous_i`` never reset    equivalent, see below
+``sym_fifo.sv:42`` ``shown_q`` never reset     equivalent, see below
+``rb_bank.sv:131`` ``read_select`` stuck at 1  equivalent, see below
+in the logic of ``load_q``
+``combiner.sv:429`` ``load_live[1]`` stuck at  equivalent, see below
+0 in the logic of ``partial_written``
+=============================================  ==============================================
+
+Each mutation was applied by hand to a copy of ``rtl/`` outside the
+repository. With the first two, ``strobe_stop`` failed (``MISMATCH read 0002
+... got 00000000, mask 00000002, expected 00000002`` and ``MISMATCH read 0007
+... got 00070100, mask ffff0020, expected 00080000``). Unmutated, all twelve
+runs pass. The other four, applied to every instance, left all twelve runs
+passing, as the arguments below predict.
+
+``previous_i`` of ``regen`` holds the previous chip's term for fingers at an
+odd offset. It is only read in stage 3 of a chip, and stage 2 of that chip
+has loaded it from ``current_i``, which is reset. Every pass starts with a
+priming chip (``PRIME``) before ``pass_ready`` lets requests in, so the
+priming chip's stage 2 overwrites ``previous_i`` with the reset or earlier
+``current_i`` before any read. The priming chip's own sum never reaches the
+answer, because ``stage_5`` follows requests only, and while ``running`` is
+low every answer is zero.
+
+``shown_q`` of ``sym_fifo`` only acts through ``accepted = ready_q &
+shown_q``. ``ready_q`` is reset, and both registers take a new value at the
+first edge after release, so a stale ``shown_q`` meets ``ready_q`` = 0 and
+is replaced by ``sym_valid`` = 0 before it can count.
+
+``load_q`` of ``rb_bank`` enables the read registers. The SRAM model and the
+macro hold ``A_DOUT`` until the next read, and every read is followed by a
+load, so loading in every cycle gives the same register contents, except that
+after a reset the registers hold the old data instead of 0 until the next
+read. They are seen only through ``pass_select_q``, which rises two cycles
+after a read and so after its load, and through ``bist_error``, which
+``bist_ctrl`` samples only four cycles after a BIST read.
+
+``load_valid`` of ``ctx`` is high only during the context load of a pass, in
+the partition's ``LOAD`` state before ``start``. The combiner then has no chip
+in its pipelines, since the previous pass ended with its flush and final
+phases and ``chip_enable`` needs ``RUN`` or the drain, so ``sum_live`` is 0
+and the mutated branch writes nothing to ``partial_written``. A scratch probe
+that bound to ``combiner`` saw ``load_valid`` and ``sum_live`` together in
+none of the twelve runs.
+
+In that run (``signoff run signoff/sic_demod.toml --only
+bench,coverage,mutants -D variant=base -j 3`` at 593197b) the mutants check
+caught 28 of 30 and 18 of 20, with these four as the only survivors, and
+coverage reached 98.4% of lines and 97.2% of branches.
 
 Scan shift
 ==========

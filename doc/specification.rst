@@ -66,8 +66,9 @@ leaves chip cycles empty.
 
 In the RTL the lead takes 61 to 155 cycles for ``D`` = 5 to 351, and longer
 when erasures are owed. ``pass_done`` came 65 cycles after the last chip in
-the first RTL, and the partition's pipelining added about ten. The workload run gives a ``pass_cycles`` of 1,806 and a
-``window_cycles`` of 43,325.
+the first RTL, and the partition's pipelining added about ten. The workload
+run (``signoff run signoff/sic_demod.toml --only bench`` at commit bee439a)
+gives a ``pass_cycles`` of 1,808 and a ``window_cycles`` of 43,624.
 
 A pass produces about 480 decoder words (four users, each 24 fundamental and 96
 supplemental words), which is under a quarter of the link's capacity over the
@@ -198,9 +199,10 @@ The chip stream is valid-qualified. With each chip the broadcast also carries a
 regeneration request (``bc_rq``) for a chip a fixed number of chips ahead, and
 every partition answers its requests in order exactly 5 cycles after the
 request sits in its input register. The four answers come back together, are
-summed at once and wait in a 10-entry fifo in ``pass_seq`` (eight 12-bit sums
-per entry) until their chip is read. Requests therefore run at most 10 chips
-ahead. The sequencer can leave any cycle empty, and the chip stream and the
+added in pairs and then in total over two cycles, and wait in a 12-entry fifo
+in ``pass_seq`` until their chip is read. Each entry holds the eight sums
+clamped to 9 bits, since a sum outside -256 to 255 saturates the residual
+whatever the chip. Requests therefore run at most 12 chips ahead. The sequencer can leave any cycle empty, and the chip stream and the
 requests then stop together. It does so while the registered OR of the four
 ``sym_hold`` levels is high.
 
@@ -227,6 +229,11 @@ that was not reported in that window has ``pw_est`` = 0 and power 0, and a
 report with ``pw_est`` = 0 ranks in the same way as no report. After a core
 reset and after BIST every entry is invalid, so the first window uses index
 order. The sort runs before pass 0 of a window and takes up to 624 cycles.
+
+The reports pass a register at each partition's drop point, so a report
+reaches ``rank`` one cycle after its ``pass_done`` reaches ``pass_seq``. The
+sort of the next window starts two cycles after the last ``pass_done`` at the
+earliest, so the reports of pass 23 are always in.
 
 Symbol merge
 ------------
@@ -611,11 +618,11 @@ dropped, so the new fill is never overwritten.
 
 A strobe that arrives before word 3,071 leaves the window short. ``STATUS.SHORT``
 is set and no pass runs on it. Words after word 3,071 and before the next strobe
-are dropped and set ``STATUS.OVERRUN``. A short window counts as one in which
-no user was reached, so the top sends ``pass_stop`` outside any pass when it
-sees one (after the stop of running passes, if the same strobe caused both). A
-partition that receives ``pass_stop`` while no pass is active clears ``EV`` and
-``PV`` of all its users and raises no ``pass_done``.
+are dropped and set ``STATUS.OVERRUN``. A short window is dropped like one
+that completes while ``CTRL.ENABLE`` is 0, so the valid flags and the rank
+stay as they were and no ``pass_stop`` is sent for it. A partition that
+receives ``pass_stop`` while no pass is active clears ``EV`` and ``PV`` of all
+its users and raises no ``pass_done``.
 
 
 Chip path and timing budgets
@@ -623,20 +630,47 @@ Chip path and timing budgets
 
 The chip path runs from the read address to the farthest despread accumulator
 and may take 8 cycles. It uses 7, and the spare one stays free for the
-floorplan.
+floorplan. The table gives the registers as built.
 
-=======  =================================================  ==================================
-Cycle    Register                                           Place
-=======  =================================================  ==================================
-0        read address                                       ``pass_seq``
-1        SRAM address latch                                 residual SRAM
-2        read register                                      along each SRAM's pin edge
-3        bank select, sum of four regenerations             ``pass_seq``
-4        subtract and saturate (write-back, broadcast)      ``pass_seq``
-5        trunk repeater                                     drop gap above each partition
-6        partition input                                    partition pins
-7        despread accumulator                               finger
-=======  =================================================  ==================================
+=======  ========================================================  ======================================
+Cycle    Register                                                  Place
+=======  ========================================================  ======================================
+0        read address (``read_valid``, ``read_bank``,              ``pass_seq``
+         ``read_addr``)
+1        SRAM address latch                                        residual SRAM
+2        read register (``rd_even_q``, ``rd_odd_q``)               along each SRAM's pin edge
+3        select register (``chip_word_q``) at the end of the       ``pass_seq``
+         select chain, and the sum of four regenerations
+         (``sum_q``)
+4        subtract and saturate (``bc_data``, ``wb_valid``)         ``pass_seq``
+5        trunk repeater (``bc_data`` in ``u_rep0`` to ``u_rep3``)  drop point above each partition
+6        partition input (``chip_data`` in ``bc_in``)              partition pins
+7        despread accumulator                                      finger
+=======  ========================================================  ======================================
+
+Residual select chain
+---------------------
+
+The twelve residual SRAMs lie in one row along the north edge, with the banks
+of the two windows alternating from west to east: ``u_bank_w0_b0``,
+``u_bank_w1_b0``, ``u_bank_w0_b1``, ``u_bank_w1_b1``, ``u_bank_w0_b2`` and
+``u_bank_w1_b2``. Each ``rb_bank`` masks its 64-bit read word with
+``pass_select_q``, which is high only in cycle 2 of a chip read from that
+bank, and ORs it into the word that arrives on ``chain_in``. The west chain
+runs from ``u_bank_w0_b0`` through ``u_bank_w1_b0`` and ``u_bank_w0_b1`` into
+``pass_seq``, and the east chain from ``u_bank_w1_b2`` through
+``u_bank_w0_b2`` and ``u_bank_w1_b1``. ``pass_seq`` ORs the two ends into
+``chip_word_q``. At most one of the six ``pass_select_q`` is high in any
+cycle.
+
+The chain has no register, only one AND-OR gate under each pair on repeated
+wire, so every bank reaches the select register in the same cycle, and a switch
+from one bank to the next neither drops nor doubles a chip. A register on every
+link would not do this. Banks nearer the centre would arrive a cycle early, at
+each bank switch two chips would meet at one register, and the path from the
+farthest bank would take 9 cycles against the 8 allowed. Subtract and saturate
+stays at the centre, because the regeneration sum would otherwise have to reach
+every pair with one fixed latency.
 
 The slow-corner Liberty gives a clock-to-output of 6.6 ns for
 RM_IHPSG13_2P_512x32_c2_bm_bist. Of the 8.48 ns period, the 5% late derate on
@@ -658,6 +692,81 @@ Partition ports are registered at the pins on both sides. Each gets 55% of the
 period outside the partition, so the partition's SDC sets an input and output
 delay of 4.662 ns. ``rst_n`` is the exception (see section Clocks and resets).
 The top's port budgets are in the interface specification.
+
+Drop points
+===========
+
+Each partition's north pin group lies at the centre of its north edge, below
+the channel, and we call that place its drop point. Every signal between a
+partition and the west end of the strip is registered there, as are the
+broadcast, the regeneration return and the pilot power reports. A signal
+that crosses the strip therefore has a register at each end of every hop,
+and no clock-gate enable or acknowledge reaches across the strip through
+logic.
+
+Each drop point holds a ``trunk_repeater`` (``u_rep0`` to ``u_rep3`` from west
+to east), a ``cfg_stage`` (``u_cfg_stage0`` to ``u_cfg_stage3``) and the
+retiming flop of its reset region. Their registers are given below.
+
+==================  ===================================================  ==============================
+Module              Registers                                            Direction
+==================  ===================================================  ==============================
+``trunk_repeater``  ``bc_valid``, ``bc_hdr``, ``bc_data``, ``bc_rq``,    ``pass_seq`` to partition
+                    ``pass_start``, ``pass_user``, ``pass_num``,
+                    ``pass_stop``
+``trunk_repeater``  ``rg_valid``, ``rg_data``                            partition to ``pass_seq``
+``trunk_repeater``  ``pw_valid``, ``pw_user``, ``pw_power``, ``pw_est``  partition to ``rank``
+``cfg_stage``       ``cfg_req``, copies of ``cfg_we``, ``cfg_addr``,     west to partition and east
+                    ``cfg_wdata``, ``request_out``, ``target_out``
+``cfg_stage``       ``ack_out``, ``rdata_out``                           partition and east to west
+``cfg_stage``       ``bist_start_out``                                   west to partition and east
+``cfg_stage``       ``bist_done_out``, ``bist_fail_out``                 partition and east to west
+==================  ===================================================  ==============================
+
+``pass_ready``, ``pass_done`` and ``sym_hold`` go from the partition pins to
+registers in ``pass_seq`` in one cycle, at most about 3 mm from the outer
+drop points, and the ``sym_`` ports meet ``sym_merge`` in the merge band.
+
+``rank`` enables its clock gate with ``start``, ``busy``, ``next``, the OR of
+the four ``pw_valid`` and its own copy of the test busy level. ``start`` and
+``next`` come from ``pass_seq`` beside it, ``pw_valid`` from the drop-point
+registers, and the busy copy is a register in ``rank`` loaded from
+``bist_busy_next``, as ``pass_seq`` and ``fe_in`` load theirs.
+
+Partition control chain
+-----------------------
+
+``cfg_bus`` sits at the west end with ``reg_if``, ``csr`` and ``bist_ctrl``,
+and it reaches the partitions through a chain of four ``cfg_stage`` registers,
+one at each drop point, because a single cycle from the farthest partition to
+``reg_if`` does not close (runs/top_signoff.rst). A context access goes out as
+one request pulse with the target's index. Each stage passes it east one stage
+per cycle, and the target's stage registers it into the partition's ``cfg_req``
+instead. The write enable, address and write data travel beside the request,
+copied at every stage in every cycle, so they reach the partition with its
+request pulse. ``reg_if`` holds them from before the request until after the
+answer, so the partition's copies stay stable until its ``cfg_ack``. The answer
+goes west the same way. A stage registers its own partition's ``cfg_ack`` and
+``cfg_rdata`` when the partition answers, and otherwise the answer from the
+stage to its east, which is zero outside an answer. ``cfg_bus`` registers the
+answer from stage 0 once more, so ``reg_if`` takes ``context_done`` and
+``context_rdata`` from registers beside it and from no partition pin.
+
+The handshake takes any latency. The chain adds ``p`` + 1 cycles out to
+partition ``p``, ``p`` + 1 back and one in ``cfg_bus``. With the partition
+idle, the core's part of a context access, from ``context_start`` to
+``context_done``, takes 11 + 2p cycles for a read and for a write of W0 to W2,
+and 9 + 2p for a write that the partition acknowledges without reading the
+word (W3 to W9 and words 240 to 255). A load or store burst in progress adds
+its remaining length. Accesses still run one at a time.
+
+``bist_ctrl`` sends the start of the partitions' tests east along the same
+stages, so partition ``p`` starts its test ``p`` + 1 cycles after
+``bist_ctrl`` raises ``part_start``. Each stage registers the AND of its
+partition's ``bist_done`` and the stage to its east, and the OR of the
+``bist_fail`` levels, so ``bist_ctrl`` sees one level for all four partitions.
+Both are levels that hold until the next start, so the different delays of
+the partitions do not matter.
 
 Context memory
 ==============
@@ -714,15 +823,48 @@ Clocks and resets
 cross by a four-phase handshake with two-flop synchronizers each way, while
 address and data are held (see the interface specification).
 
-``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
-released synchronously after two edges of their own clock by ``reset_sync``.
-Each partition takes the top's synchronized core reset and synchronizes it
-again with its own ``reset_sync`` (bypassed by ``scan_mode``). Its ``rst_n`` is
-therefore an asynchronous input, bounded at 8.0 ns with ``set_max_delay
--ignore_clock_latency`` and with hold as a false path. Every core flop is
-reset except the crossing's held data and a few pure datapath pipeline
-registers. A core reset leaves the SRAM contents as they are, but it clears
-every valid flag and every rank entry, so nothing stale is used.
+``rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously.
+``reg_rst_n`` is released after two ``reg_clk`` edges by its own
+``reset_sync`` (``u_reg_rst_sync``).
+
+The core reset is released by one synchronizer, ``u_clk_rst_sync``, and the
+release then reaches every region of the strip through the same number of
+retiming flops: a root flop at the centre (``u_root_rst_retime``) and one flop
+in each region (``g_region_rst[r].u_region_rst_retime``). Every region
+therefore leaves reset in the same cycle, after the fourth ``clk`` edge once
+``rst_n`` has risen, and each segment (synchronizer to root, root to region
+flop, region flop to the region's flops) has a whole period. Each retiming
+flop (``reset_retime``) is cleared by ``rst_n`` itself, so assertion stays
+asynchronous everywhere, and ``scan_mode`` bypasses it as it bypasses the
+synchronizers. The region resets form ``region_rst_n`` in ``sic_demod``.
+
+==============  ==================  =============================================================
+Bit             Region              Resets
+==============  ==================  =============================================================
+0               west control        core side of ``reg_if``, ``csr``, ``cfg_bus``, ``bist_ctrl``
+1               fill                ``fe_in``
+2 to 7          banks               ``u_bank_w0_b0``, ``u_bank_w1_b0``, ``u_bank_w0_b1``,
+                                    ``u_bank_w1_b1``, ``u_bank_w0_b2``, ``u_bank_w1_b2``
+8               sequencer           ``pass_seq``
+9               rank                ``rank``
+10              merge               ``sym_merge``
+11 to 14        drop points 0 to 3  trunk repeater, ``cfg_stage`` and the partition's ``rst_n`` pin
+==============  ==================  =============================================================
+
+A segment is judged by its recovery check at the slow corner (tree delay with
+derate, uncertainty, clock skew and the flop's recovery time), not by its tree
+delay alone. In the first routed top the core reset ran from ``u_clk_rst_sync``
+through one tree to the flops of the west end, the fill and the banks, and it
+missed its recovery check by 0.544 ns at ``u_fe_in`` (runs/top_signoff.rst).
+
+Each partition synchronizes its ``rst_n`` again with its own ``reset_sync``
+(bypassed by ``scan_mode``), so all four partitions leave reset together, two
+cycles after the top's regions. Their ``rst_n`` is an asynchronous input,
+bounded at 8.0 ns with ``set_max_delay -ignore_clock_latency`` and with hold
+as a false path. Every core flop is reset except the crossing's held data and
+a few pure datapath pipeline registers. A core reset leaves the SRAM contents
+as they are, but it clears every valid flag and every rank entry, so nothing
+stale is used.
 
 After a core reset ``fe_in`` drops words until the first ``fe_strobe``, and no
 pass runs on a window that such a strobe did not open. This prevents a window
@@ -798,15 +940,16 @@ Scan
 
 Scan is full at both levels. Every flop except the first stage of a
 synchronizer is an sg13g2_sdfrbpq_1 with its ``SCE`` on ``scan_en``, and
-``scan_mode`` bypasses the reset synchronizers. A partition has four chains,
-from ``scan_in[3:0]`` on its west edge to ``scan_out[3:0]`` on its east edge,
-each ending in a lock-up latch (sg13g2_dllrq_1, open while ``clk`` is low). The
-next partition therefore sees a chain's data change on the falling edge, half
-a period away from any skew between the two trees. Top chain ``k`` (0 to 3)
-runs from ``scan_in[k]`` through chain ``k`` of ``u_demod0`` to ``u_demod3``,
-then through a quarter of the top's own ``clk`` flops from east to west, to
-``scan_out[k]``. Chain 4 holds the ``reg_clk`` flops. In the ``shift`` mode
-both clocks run at 25 MHz with ``scan_en`` and ``scan_mode`` held at 1.
+``scan_mode`` bypasses the reset synchronizers and retiming flops. A partition
+has four chains, from ``scan_in[3:0]`` on its west edge to ``scan_out[3:0]`` on
+its east edge, each ending in a lock-up latch (sg13g2_dllrq_1, open while
+``clk`` is low). The next partition therefore sees a chain's data change on the
+falling edge, half a period away from any skew between the two trees. Top chain
+``k`` (0 to 3) runs from ``scan_in[k]`` through chain ``k`` of ``u_demod0`` to
+``u_demod3``, then through a quarter of the top's own ``clk`` flops from east
+to west, to ``scan_out[k]``. Chain 4 holds the ``reg_clk`` flops. In the
+``shift`` mode both clocks run at 25 MHz with ``scan_en`` and ``scan_mode``
+held at 1.
 
 The RTL declares the scan ports and ties ``scan_out`` to 0. The flow replaces
 the flops right after the floorplan (``flow/common/scan_replace.tcl``) and
@@ -835,26 +978,43 @@ scan flop, whose scan input ``scan_en`` deselects.
 Floorplan
 =========
 
-The block is an east-west strip of 8,458.6 x 1,864.8 um (4.54:1). The chip
-sets its height between the front end to the north and the decoder to the
-south. From north to south it holds:
+The block is an east-west strip of 8,458.6 x 1,690.9 um (5.00:1, 14.30 mm^2).
+The chip sets its height between the front end to the north and the decoder
+to the south. From north to south it holds:
 
-#. window row 0, six residual SRAMs in R0 with their pins facing south,
-#. the channel, 240 um high, with ``pass_seq`` at the centre and ``rank``
-   beside it, the ``rb_bank`` logic beside each pair, ``fe_in`` below the north
-   pins, and ``reg_if``, ``csr`` and ``bist_ctrl`` at the west end,
-#. window row 1, six SRAMs in MX with their pins facing north, 80 um above
-   the partitions,
+#. one row of the twelve residual SRAMs in R0 along the north edge, pins
+   facing south, three bank pairs west and three east of a 212.5 um gap at
+   the centre,
+#. the channel, 367.7 um high and free on every layer, with ``pass_seq`` and
+   ``rank`` at the centre, each bank's read registers and select stage under
+   its own pair, ``fe_in`` below the centre gap, ``reg_if``, ``csr``,
+   ``cfg_bus`` and ``bist_ctrl`` at the west end, and the drop point of each
+   partition above its north pin group,
 #. the four partitions in R0 side by side, 40 um apart,
 #. a merge band 40 um high with ``sym_merge`` at the centre and the ``dec_``
    pins below it.
 
-Banks 0, 1 and 2 lie from west to east in both rows, so a pass reads the same
-column in either window. Each bank pair is centred between the centres of two
-neighbouring partitions, so the rows leave a drop gap above partitions 1 and 2
-and a free end above partitions 0 and 3. Each partition's north pin group sits
-below its gap or row end. The trunk repeaters of each partition, which also
-register its regeneration return, are held there by a placement region.
+The pairs of the two windows alternate from west to east: W0 bank 0, W1 bank
+0, W0 bank 1, W1 bank 1, W0 bank 2 and W1 bank 2. Each window therefore spans
+the whole strip, and a bank of either window lies above every partition.
+``fe_`` reaches the channel through the gap at the row's centre.
+
+The top's logic is placed by its connections, with two exceptions held by
+placement regions. Each SRAM's 32 read registers lie in a band 40 um deep
+below its pin edge, every bit under its own ``A_DOUT`` pin, because the
+SRAM's 6.6 ns clock-to-output leaves about 0.7 ns for the wire. Each drop
+point (the trunk repeater and the context access stage of one partition)
+lies in a region 480 um wide and 120 um deep centred above that partition's
+pin group. The placer puts the drop point's reset retiming flop beside them.
+
+This floorplan replaces the first one, which had a row of six SRAMs on each
+side of the channel. There the read data of six banks, four context read
+buses, four regeneration returns and the broadcast root met ``pass_seq``
+between two rows that block Metal1 to Metal4. The channel had to grow to
+240 um and the space under row 1 to 80 um before global routing converged,
+the strip came out at 4.54:1, and the routed top still missed setup by
+6.2 ns on nets that were routed round that hub (runs/top_signoff.rst). At
+this partition size two rows leave about 150 um for the channel at 5:1.
 
 Inside a partition the context SRAM lies centred along the south edge in MX
 with its pins facing the logic to the north, with ``regen`` and ``ctx`` beside
@@ -869,14 +1029,17 @@ row height of 630 um and took the width from the area at 54% utilization.
 Utilization counts the cells and the SRAM against the core area, as the placer
 does.
 
-Synthesis then gave about 60,400 cells at ``FINGERS`` = 3, three and a half
-times the estimate, at an average of about 15 um^2. The cell area is about
-twice the plan's. At the planned width of 1,540 um the partition would be
-about 1,230 um high and the top 6,299 x 1,853 um, only 3.4:1. We therefore fix
-the width instead (``PARTITION_WIDTH`` = 2,080 um), which keeps the top near
+Synthesis then gave about 57,000 logic cells at ``FINGERS`` = 3 (about 66,000
+at 4), at an average of about 15 um^2 on a kit without an adder cell. Each
+finger takes about 4,350 cells and ``regen`` about 14,700. The estimate of
+17,000 was too low, so the planned size is corrected to 57,000 cells and the
+locked ceiling to 114,000, twice that. The routed partition has 56,561 cells,
+buffers and ties aside. With the top's own 14,000 the placed total is about
+240,000 cells, not the 81,000 first estimated.
+
+The width is fixed at 2,080 um instead of the height, which keeps the top at
 5:1, and the flow sets the height from the synthesized area at 54%, counting
-every flop at the area of its scan twin. The margin
-between core and outline stays at 7.56 um, two rows.
+every flop at the area of its scan twin.
 
 ==========================================  ======================  ======================
 Partition item                              Plan                    As built
@@ -895,44 +1058,33 @@ Derived side of the core                    width 1,516 um          height 1,028
 Outline                                     1,540 x 630 um          2,079.6 x 1,043.3 um
 ==========================================  ======================  ======================
 
-The height follows the area until the outline is frozen, so each synthesis can
-move it by a few rows. The cell count is over the locked ceiling of 34,000 and
-is an open issue.
-
 Die size
 --------
 
-The die follows from the partitions and the SRAM rows. The 2P SRAM is 685.49
-x 219.77 um, so a bank pair is 1,371.0 um wide. The core width and height are
-rounded up to whole sites and rows, and the core margin is 10.08 um on every
-side.
+The partitions and their 40 um channels fix the width, and the 5:1 strip
+fixes the height (``DIE_ASPECT`` in the flow). The core is rounded to whole
+sites and rows, with a margin of 10.08 um on every side, and the channel takes
+what the height leaves. The 2P SRAM is 685.49 x 219.77 um.
 
 =====================================  ==================================  ======================================
 Die item                               Plan                                As built
 =====================================  ==================================  ======================================
 Width                                  4 x 1,540 + 3 x 50 + 2 x 20         4 x 2,079.6 + 3 x 40 + 2 x 10.08
                                        = 6,350 um                          = 8,458.6 um
-Partition pitch                        1,590 um                            2,119.6 um
-Drop gap between pair edges            1,590 - 1,371 = 219 um              2,119.6 - 1,371.0 = 748.6 um
-Free row end                           about 680 um                        about 1,414 um
-Merge band                             40 um                               40 um
+Height                                 1,270 um                            8,458.6 / 5, down to 442 rows
+                                                                           + 2 x 10.08 = 1,690.9 um
+SRAM row(s)                            two rows, 440 um                    one row, 219.8 um
+Channel                                110 to 130 um                       367.7 um
 Partitions                             630 um                              1,043.3 um
-Row 1 to partitions                    (in the 30 um below)                80 um
-Two SRAM rows                          440 um                              439.5 um
-Channel                                130 um at most                      240 um
-Edge and row spacing                   30 um                               2 x 10.08 um, core rounded to 488 rows
-Height                                 1,270 um                            1,864.8 um
-Aspect ratio                           5.0:1                               4.54:1
+Merge band                             40 um                               40 um
+SRAM row length                        6 x 685.5 per row                   12 x 685.5 = 8,225.9 um,
+                                                                           212.5 um gap at the centre
+Aspect ratio                           5.0:1                               5.00:1
+Area                                   8.1 mm^2                            14.30 mm^2
 =====================================  ==================================  ======================================
 
-The wider partition makes the drop gaps about 749 um instead of the planned
-160 to 200 um, which is more room than the repeaters need. The channel and
-the space under row 1 are wider than planned because the long buses and the
-pass sequencer's hub did not route in less: at 160 and 40 um the top's
-global routing ended with 54 tiles over and its detailed routing with
-shorts over the centre pair of row 1; at 240 and 80 um it ended with none
-(runs/top_routing.rst). The strip is therefore 4.54:1, not 5:1. The top's
-floorplan stops with an error if a gap falls below 160 um.
+The locked goals hold the outline at most 14.5 mm^2 and between 4.95 and
+5.05:1. The flow stops with an error if the channel falls below 300 um.
 
 Pins and routing
 ----------------
@@ -940,9 +1092,10 @@ Pins and routing
 =================================================================  =============================================
 Top pins                                                           Place
 =================================================================  =============================================
-``fe_``, ``clk``                                                   north edge, 80 um at the centre
+``fe_``, ``clk``                                                   north edge, 80 um at the centre, over the
+                                                                   row's centre gap
 ``dec_``                                                           south edge, 80 um at the centre
-``reg_``, ``reg_clk``, resets, ``bist_``, ``scan_``                west edge, 400 um level with the channel
+``reg_``, ``reg_clk``, resets, ``bist_``, ``scan_``                west edge, 300 um level with the channel
 =================================================================  =============================================
 
 =================================================================  =============================================
@@ -955,27 +1108,19 @@ Partition pins                                                     Place
 ``scan_out``                                                       east edge
 =================================================================  =============================================
 
-The trunk runs from the residual registers of ``pass_seq`` at the channel's
-centre (x about 3,989 um) to the drop point above each partition. The farthest,
-above partitions 0 and 3, are about 3.0 mm away, against 2.4 mm in the plan,
-and that route has the whole of cycle 4 to 5 to itself. The plan expected
-about 1.5 ns for 2.4 mm with repeaters at the slow corner, and the longer
-route has not yet been timed after placement. From the repeater register the
-bus crosses window row 1 (220 um) to the partition pins in cycle 5 to 6, and
-the regeneration returns take the same two steps back.
+Every signal that crosses more than half the strip is registered at the drop
+point of the partition it serves, so no single-cycle hop is longer than the
+4.2 mm from the centre to the farthest drop point or pair. The widest cut of
+the channel, next to the centre, carries about 650 bits: the broadcast and
+write-back (64 bits each), two regeneration returns (80 bits each), the
+select chain (64 bits), the fill data (32 bits), the context access chain
+(about 80 bits) and the controls. The channel has about 875 tracks each on
+Metal3 and Metal5 (0.42 um pitch over 367.7 um), so the buses need no
+TopMetal1 except to cross the SRAM row.
 
-At the channel's centre the long buses are the 64-bit broadcast, four 80-bit
-regeneration returns, the read data of the six bank pairs (64 bits each), the
-64-bit write-back and the 32-bit fill data, about 860 bits. The channel has
-about 285 tracks each on Metal3 and Metal5 (0.42 um pitch over 120 um), and
-with local routing and the grid only about half are free for buses. The buses
-therefore also run east and west on Metal5 over the two SRAM rows (about 1,000
-tracks), which block Metal1 to Metal4, and cross a row on TopMetal1 where they
-must.
-
-``clk`` enters at the north edge centre and its tree runs along the channel,
-with each partition's clock pin taken as a sink at the latency of its timing
-view.
+``clk`` enters at the north edge centre, through the row's gap, and its tree
+runs along the channel, with each partition's clock pin taken as a sink at the
+latency of its timing view.
 
 Power grid
 ----------
@@ -992,8 +1137,16 @@ core ring on TopMetal2 and TopMetal1 joins every stripe. It is needed because
 the TopMetal1 straps stop at the partitions' keep-out, and without the ring
 ``VSS`` north of the partitions was left floating.
 
+The macro grids keep 6 um off the macros, a row less than the 10 um at which
+the rows are cut. pdngen leaves out a rail's via stack whose landing would
+reach into a grid keep-out, and with both at 10 um the rails along SRAM row
+1 and along the merge band lost theirs, which gave 80.8 mV at one cell of
+the first routed top (runs/top_ir_rails.rst). The own IR check now also
+fails on any stretch of a Metal1 rail farther than one strap pitch from a
+via stack.
+
 The static IR drop of the two levels adds, so the 3% limit (36 mV of 1.2 V) is
-shared out as below. The IR-drop analysis has not been run yet.
+shared out as below.
 
 =========  ======  =========
 Level      Share   Limit

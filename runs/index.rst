@@ -56,13 +56,17 @@ top, ECO on wide0         82d76ae sic_demod  sign-off  -10.278  -806.7   -0.380 
 top, full run of wide0    b0d7f33 sic_demod  sign-off  -6.195   -488.2   -0.122   n/a               4,096 15,773,500 top_signoff.rst
 partition, ECO 3          be8f5e1 user_demod sign-off  -0.454   -1.37    +0.072   none              n/a   n/a        partition_signoff.rst
 partition, ECO 4          d876eda user_demod sign-off  +0.116   0        +0.080   none              n/a   n/a        partition_signoff.rst
+top, IR of wide0's rails  d324a8c sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        top_ir_rails.rst
+top, one SRAM row         5188ff5 sic_demod  GRT       +0.26    0        -0.13    none              n/a   11,279,231 top_floorplan.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and
 all 4,096 markers lie inside the kit's context SRAM in the partitions
 (top_signoff.rst).
 
-The supply fault of the first top placement is in top_supply.rst, and the
+The supply fault of the first top placement is in top_supply.rst, the rails
+that the top's grid left without via stacks along the macro keep-outs in
+top_ir_rails.rst, and the
 merge's round-robin that Yosys read differently from Verilator in
 merge_cast.rst.
 

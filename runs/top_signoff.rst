@@ -67,8 +67,9 @@ The items that the stopped run left were run on the same layout with
   inside until its own run passes.
 - ir: VDD passes; VSS drops 1.41% (16.9 mV) at ``clkbuf_leaf_14_clk``
   (x = 4,256 um, y = 1,365 um) against 1%. The own IR check reads VDD 6.64 mV
-  and VSS 315 mV at ``clkbuf_2_0_0_u_rank/gated_clk``; the VDD-to-VSS short
-  is a likely cause of both, not yet traced.
+  and VSS 315 mV at ``clkbuf_2_0_0_u_rank/gated_clk``. Both spots lie on
+  the VSS rail along SRAM row 1's keep-out, which pdngen left without via
+  stacks over each SRAM pair (traced later, runs/top_ir_rails.rst).
 - levels: fails, since the partition's own run ends in FAIL.
 - gatesim (24 of 24), rtl, macros and mutants pass.
 - drc was not run again: the layout keeps the router's shorts, and the

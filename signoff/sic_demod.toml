@@ -6,7 +6,7 @@ patience = 3
 # The flow variant of the top's layout: signoff run ... -D variant=NAME
 [vars]
 variant = "base"
-partition = "eco4"
+partition = "eco5"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/sic_demod/$variant/1_2_yosys.v"
@@ -64,7 +64,7 @@ load_ff = 20
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets from outside, each released through the reset synchronizer of its own clock"
+reason = "asynchronous resets from outside, each released through the reset synchronizer of its own clock; the core reset then reaches every region through a root and a region retiming flop, which rst_n also asserts asynchronously"
 
 [[crossing]]
 scheme = "other"

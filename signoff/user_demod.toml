@@ -2,10 +2,10 @@
 include = "signoff/user_demod.limits.toml"
 design = "designs/user_demod.json"
 
-# The flow variant of the layout: base, or eco4 after the two ECO rounds on
-# its routed database (make signoff; signoff run ... -D variant=eco4)
+# The flow variant of the layout: base, or eco5 after the three ECO rounds on
+# its routed database (make signoff; signoff run ... -D variant=eco5)
 [vars]
-variant = "eco4"
+variant = "eco5"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/user_demod/base/1_2_yosys.v"

@@ -1,0 +1,53 @@
+Top on one SRAM row
+===================
+
+The first routed top, with a row of six SRAMs on each side of the channel,
+reached only 4.54:1 and missed setup by 6.2 ns (top_signoff.rst). The plan's
+revision puts the twelve SRAMs in one row along the north edge and leaves a
+channel of about 370 um with every layer free. We built it together with the
+RTL changes that the same reports called for: the residual select as a chain
+of one AND-OR link per pair, context access and partition test controls as a
+registered chain of drop-point stages, pilot-power reports registered at the
+drop points, and the core reset from one synchronizer through two retiming
+flops to every region (specification, Chip path and timing budgets, Drop
+points, Clocks and resets).
+
+Trial ``row1``: the RTL of commit ba61cd6, the
+flow settings of commit 5188ff5, partition views of ``eco4``, four threads::
+
+   Outline: die 8458.56 x 1690.92 um (5.002:1, 14.303 mm2), channel 367.7 um, row gap 212.5 um
+   Region drop_0: 370 cells in (809.9 1104.9) (1289.9 1224.9) um
+   Scan chain 0: pin:u_demod3/scan_out[0] to port:scan_out[0] in clk, 1671 flops
+
+Global placement without the routability mode took about 5 minutes. With it,
+the placer counted every tile over a partition as overflowed (59% of the
+tiles), ran 29 rounds in 23 minutes and changed nothing (trial ``row0``, old
+RTL), so ``GPL_ROUTABILITY_DRIVEN`` is 0.
+
+========================================  =======================  =======================
+Stage (slow corner, flow's parasitics)    Setup WNS                Hold WNS
+========================================  =======================  =======================
+placement, after its repair               -0.098 ns (TNS -0.58)    n/a
+clock tree, after post_cts.tcl            -0.024 ns (1 endpoint)   met (2,184 buffers)
+global route, after the flow's repairs    +0.26 ns                 -0.13 ns
+========================================  =======================  =======================
+
+Global routing ended with no overflow after 20 extra rounds (3.5 minutes)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          613133        103090           16.81%             0 /  0 /  0
+   Metal3          879622        354173           40.26%             0 /  0 /  0
+   Metal4          866623         27521            3.18%             0 /  0 /  0
+   Metal5         1355674        323136           23.84%             0 /  0 /  0
+   Total          3917078        807922           20.63%             0 /  0 /  0
+
+The floorplan therefore meets both outline goals (14.30 mm2, 5.00:1) and
+passes the test that the plan sets for a floorplan at global route: no
+overflow, and setup met there. The hold misses left at global route
+(-0.13 ns, ``u_sym_merge/slot_data_q``, fed by the partitions' ``sym_data``)
+are for the ECO on the routed database.
+
+The placement picture shows ``pass_seq`` and ``rank`` west of the centre
+rather than at it, and ``fe_in`` near the west end, about 3 mm from the
+``fe_`` pins; the placer follows their connections to the control at the
+west end. Setup is met with it, so no region holds them.

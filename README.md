@@ -14,9 +14,9 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 The routed top (flow variant `wide0`: the floorplan of commit 6c1c58a with
 a 240 um channel and an 80 um strip under SRAM row 1, routed without the
-flow's antenna repair), drawn from its GDS by
-`make picture-routed FLOW_VARIANT=wide0`: the top's own wiring and supply
-grid, with the two rows of residual SRAMs, the four partitions and the
+flow's antenna repair), drawn from its GDS by the KLayout script of
+commit c75fdc2 (`make picture-routed` now draws from the databases): the
+top's own wiring and supply grid, with the two rows of residual SRAMs, the four partitions and the
 standard cells as outlines. Its detailed routing ended with no violation
 (runs/top_routing.rst). The placed top is in
 [runs/layout_top.png](runs/layout_top.png) and the routed partition in
@@ -75,7 +75,7 @@ figures come from the last full CI run unless the row names a sign-off run.
 | top levels | pass | fails while the partition's own run fails (open) | full run of the top on `wide0`, runs/top_signoff.rst |
 | flat timing, both levels | WNS 0 | on the top `wide0` with partition `base`: func slow setup -6.583 ns (1,439 endpoints), hold -0.236 ns; func fast hold -0.143 ns (282 endpoints); shift slow setup -9.873 ns (`rst_n` into the partitions' resets, 33,618 endpoints); shift fast hold -0.143 ns (open) | scripts/flat_timing.tcl (`make check-flat`) on the `--only` run of `wide0` |
 | partition port budgets against the top's paths | met | missed at the slow corner, worst `u_demod2/cfg_rdata[18]` output setup -5.478 ns, `pw_valid` -2.828 ns, `scan_in[2]` input setup -0.504 ns; the fast corner was not reached, since the check stops at the first corner that fails (open) | scripts/check_budgets.tcl on `wide0` |
-| static IR drop, top and sum | 1.0% (12 mV), 3% together | top VDD 80.80 mV at one cell, `u_pass_seq/wire10659` (x 4,052 um, y 1,164 um, at the edge of SRAM row 1's halo), average 0.37 mV, cause not traced (the sign-off IR item reads 6.38 mV there); VSS 34.50 mV at a fill cell in the merge band (x 3,455 um, y 42 um); summed with the partition VDD 85.97 mV and VSS 39.78 mV against 36 mV (open) | scripts/ir_drop.tcl on `wide0` |
+| static IR drop, top and sum | 1.0% (12 mV), 3% together | top VDD 80.80 mV at one cell, `u_pass_seq/wire10659` (x 4,052 um, y 1,164 um, at the edge of SRAM row 1's halo), average 0.37 mV (the sign-off IR item reads 6.38 mV); VSS 34.50 mV at a fill cell in the merge band (x 3,455 um, y 42 um); summed with the partition VDD 85.97 mV and VSS 39.78 mV against 36 mV (open). Both spots lie on rails that the grid left without via stacks along a keep-out (runs/top_ir_rails.rst); with the grid rebuilt at a 6 um keep-out the trial reads VDD 13.30 mV, VSS 4.28 mV, sums 18.47 and 9.56 mV | scripts/ir_drop.tcl on `wide0` |
 | late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
 
 ## What is closed and what is open
@@ -234,7 +234,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make user_demod-final             # partition to GDS
     make user_demod-eco               # ECO on the routed partition, variant eco
     make signoff                      # every level to GDS, the sign-off command and the own checks (hours)
-    make picture-routed               # runs/layout_top_routed.png from the routed top's GDS
+    make picture-routed               # runs/layout_top_routed.png and layout_partition_routed.png from the routed databases
     scripts/eco_trial.sh              # trial synthesis of the late change
     OMP_NUM_THREADS=1 python3 model/gen_cases.py   # regenerate tests/cases/
     signoff run signoff/sic_demod.toml --only lock,design,bench --out build/signoff/top
