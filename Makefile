@@ -2,6 +2,12 @@
 # sic_demod places four copies of it from their views.
 
 NUM_CORES ?= 6
+
+# A fresh checkout dates each file by its last commit, so build/ stays
+# current where content did not change (scripts/restore_mtimes.sh)
+ifndef MTIMES_RESTORED
+export MTIMES_RESTORED := $(shell scripts/restore_mtimes.sh && echo 1)
+endif
 FLOW_VARIANT ?= base
 PLATFORM = ihp-sg13g2
 BUILD = $(CURDIR)/build
