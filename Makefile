@@ -284,21 +284,36 @@ ECO_VIEWS = $(BUILD)/views/user_demod/$(PARTITION_FINAL)
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.gds
 ECO_PARTITION = PARTITION_VARIANT=$(PARTITION_FINAL) VIEW_STAGE=6_final PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_GDS)
 
-signoff:
-	$(MAKE) user_demod-final
+# The partition's ECO rounds, each on the sign-off extraction of the one
+# before, as file targets so that a round whose inputs are unchanged is kept
+PARTITION_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/user_demod
+ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
+
+$(PARTITION_ROOT)/eco3/6_final.gds: $(PARTITION_ROOT)/base/6_final.gds $(ECO_SCRIPTS)
 	signoff run signoff/user_demod.toml --only parasitics -D variant=base \
 	  --out $(BUILD)/signoff/user_demod.base -j $(NUM_CORES)
 	$(MAKE) user_demod-eco FLOW_VARIANT=base ECO_VARIANT=eco3 ECO_SETUP_MARGIN=0.15 \
 	  ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.base/parasitics
+
+$(PARTITION_ROOT)/eco4/6_final.gds: $(PARTITION_ROOT)/eco3/6_final.gds
 	signoff run signoff/user_demod.toml --only parasitics -D variant=eco3 \
 	  --out $(BUILD)/signoff/user_demod.eco3 -j $(NUM_CORES)
 	$(MAKE) user_demod-eco FLOW_VARIANT=eco3 ECO_VARIANT=eco4 ECO_SETUP_MARGIN=0.1 \
 	  "ECO_SETUP_ARGS=-skip_buffering -skip_pin_swap" ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.eco3/parasitics
+
+$(PARTITION_ROOT)/eco5/6_final.gds: $(PARTITION_ROOT)/eco4/6_final.gds $(CURDIR)/constraints/user_demod.reset_budget.sdc
 	signoff run signoff/user_demod.toml --only parasitics -D variant=eco4 \
 	  --out $(BUILD)/signoff/user_demod.eco4 -j $(NUM_CORES)
-	$(MAKE) user_demod-eco FLOW_VARIANT=eco4 ECO_VARIANT=$(PARTITION_FINAL) ECO_SETUP_MARGIN=0.1 \
+	$(MAKE) user_demod-eco FLOW_VARIANT=eco4 ECO_VARIANT=eco5 ECO_SETUP_MARGIN=0.1 \
 	  "ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap -skip_size_down" \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/user_demod.reset_budget.sdc ECO_SPEF_DIR=$(BUILD)/signoff/user_demod.eco4/parasitics
+
+$(PARTITION_ROOT)/base/6_final.gds:
+	$(MAKE) user_demod-final FLOW_VARIANT=base
+
+signoff:
+	$(MAKE) user_demod-final FLOW_VARIANT=base
+	$(MAKE) $(PARTITION_ROOT)/$(PARTITION_FINAL)/6_final.gds
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
 	NUM_CORES=$(NUM_CORES) TOP_VARIANT=base scripts/signoff.sh
