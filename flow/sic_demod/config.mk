@@ -137,11 +137,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # setup from -1.11 to -0.17 ns on the global routes (variant wide), where the
 # top without them was routed at -9.08 ns (runs/top_routing.rst).
 export SKIP_INCREMENTAL_REPAIR = 0
-# Antenna repair after global routing stopped on a maze-routing error
-# (GRT-0183, heap underflow on u_bank_w1_b1/_176_) next to the old overflow,
-# so the top's antennas are repaired after detailed routing, beside the
-# diodes that pre_global_route.tcl puts at the partitions' loads.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Antenna repair after global routing: on the single-row floorplan, with no
+# overflow, three rounds took 320 nets to none with 83 diodes (trial ant,
+# runs/top_floorplan.rst), so the rounds after detailed routing find little
+# to reroute. It had stopped on a maze-routing error next to the overflow of
+# the two-row floorplan.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/post_global_route.tcl
 # Detailed routing: at most 31 rounds (0 to 30), then up to three rounds of
 # the flow's antenna repair, each with its own detailed route. With the old
