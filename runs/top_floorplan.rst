@@ -51,3 +51,39 @@ The placement picture shows ``pass_seq`` and ``rank`` west of the centre
 rather than at it, and ``fe_in`` near the west end, about 3 mm from the
 ``fe_`` pins; the placer follows their connections to the control at the
 west end. Setup is met with it, so no region holds them.
+
+Antenna repair at global routing (trial ``ant``)
+------------------------------------------------
+
+The flow's antenna repair after detailed routing reroutes every net near its
+diodes and reran the whole detailed route in each round, about 30 minutes a
+round on ``row1``. Global routing now ends with no overflow, so we tried the
+repair there again (``MAX_REPAIR_ANTENNAS_ITER_GRT=3``; it had stopped on a
+maze-routing error next to the two-row floorplan's overflow). Trial ``ant``
+is the RTL and settings of commit 75f7478 with that one setting,
+on views of the rebuilt partition ``base`` after its clock tree, at four
+threads::
+
+   [INFO GRT-0012] Found 320 antenna violations.
+   [INFO GRT-0012] Found 19 antenna violations.
+   ...
+   [INFO GRT-0012] Found 0 antenna violations.
+   Total          3917078        805389           20.56%             0 /  0 /  0
+
+==============================  ==============  ==============
+Stage (slow corner, flow)       ``row1``        ``ant``
+==============================  ==============  ==============
+global route, overflow          none            none
+global route, setup WNS         +0.26 ns        +0.164 ns
+global route, hold WNS          -0.13 ns        -0.314 ns
+diodes after global route       0               83
+detailed route, violations      0               0 (7 rounds)
+antenna rounds after routing    killed in 2nd   2 (15, then 9 nets)
+==============================  ==============  ==============
+
+Detailed routing reached no violation in seven rounds. The first antenna
+round after it found 15 nets and added 36 diodes, and its route ended clean
+in five rounds. The second round still found 9 nets, which the flow leaves
+as they are. The whole top took 90 minutes from synthesis to the filled
+database, against more than two hours for ``row1`` without an end. The
+setting is now committed.

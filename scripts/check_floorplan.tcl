@@ -120,8 +120,14 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set orient [$inst getOrient]
-  # Partitions and the single SRAM row, pins facing south
-  set expected R0
+  # The partition's context SRAM sits on the south edge, mirrored so its pins
+  # face north into the partition; the partitions and the top's single SRAM
+  # row are R0.
+  if {[string match RM_IHPSG13_1P_256x64* [$master getName]]} {
+    set expected MX
+  } else {
+    set expected R0
+  }
   result [expr {$orient eq $expected}] macro/$name/orientation "$orient, target $expected"
 
   set box [$inst getBBox]
