@@ -244,6 +244,12 @@ if {$level eq "sic_demod"} {
       if {[$sram_box yMin] < [$box yMax]} {
         continue
       }
+
+      # A row beyond the channel leaves the drop point open
+      if {[setting CHANNEL_MIN] ne "" &&
+          [um [expr {[$sram_box yMin] - [$box yMax]}]] >= [setting CHANNEL_MIN]} {
+        continue
+      }
       if {[$sram_box xMax] <= $centre} {
         set west_edge [expr {max($west_edge, [$sram_box xMax])}]
       } elseif {[$sram_box xMin] >= $centre} {
