@@ -302,7 +302,9 @@ def case_workload():
 def case_delay_step():
     """Two users' reference delays step between windows while the other users run on.
     User 26 (partition 1) steps +1 and then -1 chip, user 50 (partition 2) steps -1 and
-    then +5 chips, so both directions and a long step cross the window edge. With this seed
+    then +5 chips, so both directions and a long step cross the window edge. User 76
+    (partition 3) steps -128 chips with the second step, a distance with only bit 7 set, and
+    its estimates must be dropped as for any step of more than one chip. With this seed
     local users 5 and 3 of partition 2 report the same pilot power in window 1, in that pass
     order, so window 2 must break the tie by the lower index. Each window fills while the one
     before is despread. The writes of a step land after the last user with symbols of that
@@ -313,14 +315,18 @@ def case_delay_step():
     target.delay = 112
     other = case.users[50]
     other.delay = 200
+    far = case.users[76]
     case.set_up()
     case.fill(BURST)
 
-    def step_writes(step, other_step):
+    def step_writes(step, other_step, far_step=0):
         def writes():
             case.comment(f"reference delay step {step:+d} on user 26, {other_step:+d} on user 50")
             case.write_word(26, 1, halves=(0,))
             case.write_word(50, 1, halves=(0,))
+            if far_step:
+                case.comment(f"reference delay step {far_step:+d} on user 76")
+                case.write_word(76, 1, halves=(0,))
         return writes
 
     target.delay += 1
@@ -329,8 +335,9 @@ def case_delay_step():
     case.stop_quietly(0, step_writes(+1, -1))
     target.delay -= 1
     other.delay += 5
+    far.delay -= 128
     case.fill(BURST)
-    case.stop_quietly(1, step_writes(-1, +5))
+    case.stop_quietly(1, step_writes(-1, +5, -128))
     case.strobe()
     check_tie(case, 2, (3, 5))
     case.end_passes(2)
