@@ -27,8 +27,8 @@ Run                   What it covers                                            
 ``workload``          96 users at the service rate over two full windows of       2
                       passes, the figures ``pass_cycles`` and ``window_cycles``
                       and the activity for power
-``delay_step``        reference delay steps of +1, -1 and +5 chips across the     3
-                      window edge (DR-1) and a tie in pilot power
+``delay_step``        reference delay steps of +1, -1, +5 and -128 chips across   3
+                      the window edge (DR-1) and a tie in pilot power
 ``first_window``      the first window after enable and after BIST, with          2
                       erasures until a finger's first refresh (DR-2)
 ``backpressure``      ``dec_ready`` low for 300 to 600 cycles while symbols       1
@@ -163,8 +163,137 @@ where ``core_reset`` showed three releases and ``new_user`` two.
 Mutant survivors
 ================
 
+The sign-off command draws the mutants of each level from its own RTL and
+runs the twelve runs of the top's bench against each. A survivor gets a
+stronger run, or we show below why no port can tell it from the design. The
+runs of this section were made with these commands:
+
+.. code-block:: sh
+
+   signoff run signoff/user_demod.toml --only bench,coverage,mutants --out build/signoff/ud_mut -j 3
+   signoff run signoff/sic_demod.toml --only bench,coverage,mutants --out build/signoff/sd_mut -j 2
+
+==========  ======  ===========  ===========  =========  ==============  =======
+Level       Commit  All caught   Control      Survivors  Lines, branches Bench
+                                 caught                                  seconds
+==========  ======  ===========  ===========  =========  ==============  =======
+partition   75f7478 26 of 30     16 of 20     8          98.6%, 98.0%    15.2
+top         75f7478 28 of 30     18 of 20     4          98.5%, 97.2%    11.8
+==========  ======  ===========  ===========  =========  ==============  =======
+
+The bench seconds are the command's ``rtl_simulation_s``, the simulation
+time of all twelve runs, against the 40 s that the limits allow.
+
+Partition
+---------
+
+One partition survivor was testable. ``delay_step`` now also steps user 76
+from a delay of 320 to 192 chips with the second step. We did not rerun the
+whole mutants item after this change for lack of time. Instead we repeated
+the mutant's own run (``mutants/runs/1.log.cmd`` of the run above) on the new
+case (commit 4cb576d). With the mutant, ``delay_step`` fails on the user's leading erasures
+(``MISMATCH word tag 99 seq 2 at cycle 40730: got fefa05fa, expected
+00000000``), and with no mutant (number 150) it passes with all 8,356 words
+compared.
+
+=============================================  ==============================================
+Survivor                                       Answer
+=============================================  ==============================================
+1: ``ctx.sv:241``, bit 7 of                    caught by the -128 step of ``delay_step``
+``delay_old - delay_new`` stuck at 0
+12: ``user_demod.sv:82``, ``bist_start_q``     equivalent at the top's ports, see below
+never reset
+18: ``ctx.sv:328``, the ``ISSUE`` branch       equivalent at the top's ports, see below
+match stuck at 0 in the logic of
+``cfg_rdata``
+25: ``finger.sv:93``, ``start`` inverted for   equivalent, see below
+``fund_tap_q`` (``g_finger[5]``)
+97: ``finger.sv:93``, ``start`` stuck at 1     equivalent, see below
+for ``fund_tap_q`` (``g_finger[1]``)
+96: ``regen.sv:52``, ``clear`` stuck at 1 in   equivalent, see below
+the clock gate's enable
+109: ``finger.sv:199``, ``chip_enable_q``      equivalent, see below
+stuck at 1 for ``supp_q`` (``g_finger[4]``)
+100: ``finger.sv:229``, ``start`` stuck at 0   not equivalent, left as a survivor
+for ``supp_step`` (``g_finger[4]``)
+=============================================  ==============================================
+
+``bist_start_q`` samples the pin at every edge, and its only load, the
+``bist_start`` term of ``ctx``, is reset by the same ``core_rst_n``. The two
+can only differ if ``bist_start`` is high at the edge that releases
+``core_rst_n``. Counting the edges after ``rst_n`` rises at the top, the
+region resets are released at edge 4 (``reset_sync`` two, root and region
+``reset_retime`` one each) and the partition's ``core_rst_n`` at edge 6.
+``bist_ctrl.start_q`` loads first at edge 5, ``part_start`` at edge 6 and
+``cfg_stage.bist_start_out``, which drives the pin, at edge 7. The pin is
+therefore low at edge 6 in every case, and a reset in mid-test clears the
+whole path at once. A partition driven from its own pins would show the
+difference, but the top never drives it that way.
+
+In the mutant ``cfg_rdata`` also loads the old read register half in the
+``ISSUE`` cycle of a read. ``MODIFY`` overwrites it two cycles later with the
+new data, in the same edge that raises ``cfg_ack``. Writes hold
+``cfg_rdata`` in both versions. ``cfg_stage`` takes ``cfg_rdata`` only under
+``cfg_ack`` (``rdata_out <= cfg_ack ? cfg_rdata : rdata_in``), so the two
+stale cycles never reach ``reg_rdata``.
+
+``fund_tap_q`` is read only in the ``read_fund`` branch of ``tap_value``.
+``read_fund`` is ``fund_live[10]`` of the combiner, which ``start`` clears
+and which fills only from chips, so it stays low for at least ten cycles
+after ``start`` and from the end of each pass until the next ``start``.
+``spread_in`` is formed from ``offsets``, which load at step 2 of the
+context load, and ``lag_max``, which loads in ``SETUP`` one edge before
+``start``. It is therefore constant from the ``start`` edge until the next
+pass's load. Mutant 97 loads ``fund_tap_q`` at every gated edge, so it holds
+that same value whenever ``read_fund`` is high. Mutant 25 skips the load at
+``start`` and loads at every other gated edge. An enabled finger is clocked
+again in the next cycle (``active & enable_q``), long before ``read_fund``
+rises. A disabled finger gets no further edge until the next load, and its
+``tap_value`` stays at the 0 that ``start`` wrote.
+
+With ``clear`` stuck at 1, the gated flops of ``regen`` are clocked in every
+cycle. While the real enable is low, ``running`` is low, so ``chip_step`` is
+only ``prime``, the snapshot registers hold (they change only under
+``clear``, ``capture`` and ``capture_step``), and the lead holds in ``IDLE``
+or ``READY``. The one difference is a lead cut by a stop. ``clear`` drops
+``running`` in ``LEAD``, ``PRIME`` or ``SETTLE``, the design freezes the lead
+there and the mutant finishes it, which moves the decision windows, the chip
+counters, the decision read pointers and the stage 2 to 4 registers. None of
+this reaches ``rg_data``, because an answer needs ``live_5 = live_4 &
+running`` and ``clear`` has also cleared ``snapshot_on``. The next pass is
+pass 0 of a new window, which never sets ``running``. Before the next
+regenerating pass, ``lead_start_q`` reloads the lead state, the fill counts,
+the chip counters and the code copy, the fill rewrites all twelve window
+entries, ``start`` reloads the read pointers of ``decision_buf``, and the
+priming chip rewrites ``current`` and ``previous``.
+
+``supp_q`` in mutant 109 also adds the samples of clock edges without a
+chip. ``bc_in`` zeroes ``chip_data`` outside chips and headers, and a zero
+sample adds ``(0 ^ n) + n = 0`` for either sign, so the sum is unchanged.
+The headers come before ``start`` (``SETUP`` waits for ``header_seen``),
+and ``start`` clears ``supp_q``. Chips arrive only while ``running`` is high,
+except for those in flight when a stop drops it. After a stop the combiner
+goes to its pad phase without a drain, so no later ``supp_end`` reads
+``supp_q`` before the next ``start`` clears it.
+
+Mutant 100 is not equivalent, and no run catches it yet. When a stop ends a
+pass within a few cycles of a supplemental symbol end of finger 4, the
+finger's clock stops with a bit left in ``supp_step``. The design clears it
+at the next ``start``, while the mutant shifts it on, writes one extra entry
+into ``supp_history`` and counts it in ``supp_count``. If finger 4 is enabled
+in that next pass and lags the latest finger by four chips or more, the
+combiner can then read that entry where it should read zero. The runs that
+stop a pass (``strobe_stop``) use one-path users, so finger 4 is disabled
+after the stop. A run that kills it needs multipath users and a stop placed
+on such a cycle, which we have not written.
+
+Top
+---
+
 The top's full sign-off run listed six survivors. Two were caught by stronger
-runs, and four change nothing that the ports can show.
+runs, and four change nothing that the ports can show. The run at 75f7478
+in the table above left the same four (``rb_bank.sv`` now at line 135), and
+the arguments below still hold for the RTL as it stands.
 
 =============================================  ==============================================
 Survivor                                       Answer
@@ -184,7 +313,7 @@ in ``pass_stop | stopped`` (``u_demod2``)      start of pass 0 and then reads ``
                                                against 8.
 ``regen.sv:410`` ``previous_i`` never reset    equivalent, see below
 ``sym_fifo.sv:42`` ``shown_q`` never reset     equivalent, see below
-``rb_bank.sv:131`` ``read_select`` stuck at 1  equivalent, see below
+``rb_bank.sv:135`` ``read_select`` stuck at 1  equivalent, see below
 in the logic of ``load_q``
 ``combiner.sv:429`` ``load_live[1]`` stuck at  equivalent, see below
 0 in the logic of ``partial_written``
