@@ -173,13 +173,13 @@ runs of this section were made with these commands:
    signoff run signoff/user_demod.toml --only bench,coverage,mutants --out build/signoff/ud_mut -j 3
    signoff run signoff/sic_demod.toml --only bench,coverage,mutants --out build/signoff/sd_mut -j 2
 
-==========  ======  ===========  ===========  =========  ==============  =======
-Level       Commit  All caught   Control      Survivors  Lines, branches Bench
-                                 caught                                  seconds
-==========  ======  ===========  ===========  =========  ==============  =======
-partition   75f7478 26 of 30     16 of 20     8          98.6%, 98.0%    15.2
-top         75f7478 28 of 30     18 of 20     4          98.5%, 97.2%    11.8
-==========  ======  ===========  ===========  =========  ==============  =======
+=========  =======  ==========  ==========  =========  ===============  =======
+Level      Commit   All         Control     Survivors  Lines, branches  Bench
+                    caught      caught                                  seconds
+=========  =======  ==========  ==========  =========  ===============  =======
+partition  75f7478  26 of 30    16 of 20    8          98.6%, 98.0%     15.2
+top        75f7478  28 of 30    18 of 20    4          98.5%, 97.2%     11.8
+=========  =======  ==========  ==========  =========  ===============  =======
 
 The bench seconds are the command's ``rtl_simulation_s``, the simulation
 time of all twelve runs, against the 40 s that the limits allow.
