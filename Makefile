@@ -31,7 +31,7 @@ VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
   check-own-faults check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
-  eco-trial cases pictures picture-routed \
+  eco-trial eco-rtl eco-synth eco-delta user_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final
@@ -151,6 +151,50 @@ check-faults:
 eco-trial:
 	scripts/eco_trial.sh $(BUILD)/eco_trial
 
+# Late change: the supplemental weight, as a patch on a copy of rtl/. The
+# frozen RTL and its flow stay as they are, so that make rebuilds the closed
+# partition. ECO_START names the routed variant that the ECO starts from.
+ECO_RTL = $(BUILD)/eco/rtl
+ECO_START ?= $(PARTITION_FINAL)
+ECO_START_DB ?= $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(ECO_START)/6_final.odb
+WEIGHT_VARIANT ?= weco
+WEIGHT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(WEIGHT_VARIANT)
+ECO_DELTA = $(BUILD)/eco/delta
+
+eco-rtl:
+	rm -rf $(ECO_RTL)
+	mkdir -p $(dir $(ECO_RTL))
+	cp -r rtl $(ECO_RTL)
+	patch -s -d $(ECO_RTL) -p2 < eco/supp_weight.patch
+
+# The patched partition synthesized whole, for equivalence (files.synth),
+# from the sources of flow/user_demod/config.mk
+PARTITION_SOURCES = clock_gate sync_2ff reset_sync sram_1p_256x64 code_gen finger chan_est combiner \
+  decision_buf regen ctx sym_fifo pass_ctrl bist bc_in user_demod
+eco-synth: eco-rtl
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=weco_synth \
+	  "VERILOG_FILES=$(patsubst %,$(ECO_RTL)/%.sv,$(PARTITION_SOURCES))" synth
+
+# The new logic alone, mapped to the kit's cells
+eco-delta: eco-rtl
+	mkdir -p $(ECO_DELTA)
+	ECO_RTL=$(ECO_RTL) ECO_DELTA=$(ECO_DELTA) yosys -q -l $(ECO_DELTA)/synth.log -c flow/user_demod/eco_weight_synth.tcl
+
+# The ECO on the closed partition's routed database, then its final report,
+# views and GDS as for the timing ECOs above
+user_demod-weco: eco-delta
+	$(PARTITION) run RUN_SCRIPT=$(FLOW_DIR)/user_demod/eco_weight.tcl RUN_LOG_NAME_STEM=6_eco_weight \
+	  FLOW_VARIANT=$(WEIGHT_VARIANT) ECO_START_DB=$(ECO_START_DB) ECO_DELTA=$(ECO_DELTA)/weight_scale.v \
+	  ECO_RESULTS=$(WEIGHT_RESULTS)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(WEIGHT_VARIANT) do-6_report do-gds
+	$(MAKE) check-eco-share
+
+# At most 3% of the start's instances changed (the requirements, Targets)
+check-eco-share:
+	mkdir -p $(CHECKS)
+	ECO_SHARE_START=$(ECO_START_DB) ECO_SHARE_RESULT=$(WEIGHT_RESULTS)/6_final.odb \
+	  openroad -exit -no_init -threads 2 scripts/check_eco_share.tcl
+
 # Cases of the testbench, from the model
 cases:
 	OMP_NUM_THREADS=1 python3 model/gen_cases.py
@@ -233,7 +277,23 @@ check-rtl:
 	scripts/rtl_checks.py
 
 # Each own check must reject its wrong input, for the reason it was made wrong
-check-own-faults:
+# The ECO's share check gets a 32 by 32 bit product in place of the weight,
+# mapped and inserted as the ECO does it.
+ECO_FAULT = $(BUILD)/eco_share_fault
+check-eco-share-fault:
+	mkdir -p $(CHECKS)
+	rm -rf $(ECO_FAULT)
+	mkdir -p $(ECO_FAULT)/delta
+	cp -r rtl $(ECO_FAULT)/rtl
+	patch -s -d $(ECO_FAULT)/rtl -p2 < tests/cases/eco_share_fault/oversized.patch
+	ECO_RTL=$(ECO_FAULT)/rtl ECO_DELTA=$(ECO_FAULT)/delta \
+	  yosys -q -l $(ECO_FAULT)/delta/synth.log -c flow/user_demod/eco_weight_synth.tcl
+	ECO_START_DB=$(ECO_START_DB) ECO_DELTA=$(ECO_FAULT)/delta/weight_scale.v ECO_FAULT_DB=$(ECO_FAULT)/6_final.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/eco_share_fault/insert.tcl > $(ECO_FAULT)/insert.log 2>&1
+	ECO_SHARE_START=$(ECO_START_DB) ECO_SHARE_RESULT=$(ECO_FAULT)/6_final.odb \
+	  openroad -exit -no_init -threads 2 scripts/check_eco_share.tcl > $(CHECKS)/fault_eco_share.log 2>&1; \
+	  test $$? -ne 0 && grep -q "check_eco_share: FAIL (.* over 3.0%)" $(CHECKS)/fault_eco_share.log
+check-own-faults: check-eco-share-fault
 	mkdir -p $(CHECKS)
 	! scripts/scan_shift.py --level user_demod --stage 6_final --faults tests/cases/scan_shift_fault/chain_edits.txt \
 	  > $(CHECKS)/fault_scan.log 2>&1

@@ -12,7 +12,7 @@ from channel import Scene, User, doppler_hz  # noqa: E402
 from gen_cases import context_address, context_words  # noqa: E402
 from sic_model import (Block, CodeTable, FINGER_COUNT, FINGERS, LC_BITS, LC_TAPS, PN_BITS, PNI_TAPS,  # noqa: E402
                        PNQ_TAPS, REG_CTRL, USERS, WINDOW_CHIPS, advance_time, lfsr_advance, lfsr_back,
-                       lfsr_forward, regenerate)
+                       lfsr_forward, regenerate, supp_gain)
 
 
 def make_user(rng, amplitude, delay=100, offsets=(0,), kind="static", speed=0.0, gains=(128, 128)):
@@ -234,3 +234,18 @@ def test_script_read_mismatch_is_an_error():
     with pytest.raises(ModelError):
         Block().run_script(["reg_write 1001 00000400", "reg_write 0001 00000001", "reg_read 1003 ? ffffffff",
                             "wait_idle 0"])
+
+
+def test_supplemental_weight_truncates_and_saturates():
+    class Config:
+        gain = [128, 203]
+    config = Config()
+    gains = {}
+    for code in range(16):
+        config.weight = min(code, 8)
+        gains[code] = supp_gain(config, weight=True)
+    assert gains[0] == 0
+    assert gains[3] == (203 * 3) >> 3 == 76
+    assert gains[5] == (203 * 5) >> 3 == 126
+    assert all(gains[code] == 203 for code in range(8, 16))
+    assert supp_gain(config) == 203

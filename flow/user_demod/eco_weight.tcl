@@ -1,0 +1,156 @@
+# Supplemental weight ECO on the closed partition's routed database
+# The mapped new logic (ECO_DELTA, from eco_weight_synth.tcl) goes into the
+# database, takes rd_q[51:40] and drives the D pins of supp_gain_q. Every
+# cell of the start stays where it is: the new cells are legalized into free
+# sites beside the context SRAM, and only the nets they touch are routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set start_dir [file dirname $::env(ECO_START_DB)]
+foreach corner $::env(CORNERS) {
+  if {[file exists $start_dir/6_final.spef]} {
+    read_spef -corner $corner $start_dir/6_final.spef
+  }
+}
+
+report_checks -path_delay max -to [get_pins {u_ctx/supp_gain_q*/D}] \
+  -format end -group_path_count 8
+
+source $::env(FLOW_DIR)/user_demod/eco_weight_insert.tcl
+
+remove_fillers
+global_route -start_incremental
+
+# Repairs on the new logic alone
+# Every start cell and net is dont_touch, so slew, fanout, setup and hold
+# are repaired only on the new nets and the gain register's inputs.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $prefix*]
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL" && ![dict exists $start_nets $name]} {
+    unset_dont_touch [get_nets -quiet $name]
+  }
+}
+estimate_parasitics -placement
+repair_design
+# The repair sees placement estimates, which put the new path 0.5 ns better
+# than the final extraction in the first run on base, so it keeps a wide
+# margin (ECO_WEIGHT_SETUP_MARGIN, default 1.0 ns).
+set setup_margin 1.0
+if {[info exists ::env(ECO_WEIGHT_SETUP_MARGIN)] && $::env(ECO_WEIGHT_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_WEIGHT_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+# Legalize the new cells with every start cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of every new or changed cell are routed again
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_weight_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the rerouted nets, one diode a pin and another route
+source $::env(FLOW_DIR)/common/diodes.tcl
+for {set round 0} {$round < 2} {incr round} {
+  set report $::env(REPORTS_DIR)/eco_weight_antennas_$round.log
+  check_antennas -report_file $report
+  set pins [antenna_report_pins $report]
+  if {[llength $pins] == 0} {
+    break
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set items {}
+  set rerouted {}
+  foreach item $pins {
+    lassign $item name pin
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 959 "ECO: antenna report names $pin on $name, which is not a connected pin"
+    }
+    lassign [$iterm getAvgXY] ok px py
+    lappend items [list [$iterm getNet] $px $py]
+    dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
+  }
+  diodes_at_pins $items weight_antenna_$round
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  diodes_finish
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: antenna round $round, [llength $pins] pins"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_weight_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Result for the final report and GDS of the variant
+file mkdir $::env(ECO_RESULTS)
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+file copy -force $::env(ECO_RESULTS)/6_1_fill.sdc $::env(ECO_RESULTS)/6_final.sdc
+estimate_parasitics -global_routing
+report_checks -path_delay max -to [get_pins {u_ctx/supp_gain_q*/D}] \
+  -format end -group_path_count 8
+report_worst_slack -max
+report_worst_slack -min
