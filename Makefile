@@ -285,11 +285,11 @@ check-eco-share-fault:
 	rm -rf $(ECO_FAULT)
 	mkdir -p $(ECO_FAULT)/delta
 	cp -r rtl $(ECO_FAULT)/rtl
-	patch -s -d $(ECO_FAULT)/rtl -p2 < tests/cases/eco_share_fault/oversized.patch
+	patch -s -d $(ECO_FAULT)/rtl -p2 < tests/cases/check_eco_share_fault/oversized.patch
 	ECO_RTL=$(ECO_FAULT)/rtl ECO_DELTA=$(ECO_FAULT)/delta \
 	  yosys -q -l $(ECO_FAULT)/delta/synth.log -c flow/user_demod/eco_weight_synth.tcl
 	ECO_START_DB=$(ECO_START_DB) ECO_DELTA=$(ECO_FAULT)/delta/weight_scale.v ECO_FAULT_DB=$(ECO_FAULT)/6_final.odb \
-	  openroad -exit -no_init -threads 2 tests/cases/eco_share_fault/insert.tcl > $(ECO_FAULT)/insert.log 2>&1
+	  openroad -exit -no_init -threads 2 tests/cases/check_eco_share_fault/insert.tcl > $(ECO_FAULT)/insert.log 2>&1
 	ECO_SHARE_START=$(ECO_START_DB) ECO_SHARE_RESULT=$(ECO_FAULT)/6_final.odb \
 	  openroad -exit -no_init -threads 2 scripts/check_eco_share.tcl > $(CHECKS)/fault_eco_share.log 2>&1; \
 	  test $$? -ne 0 && grep -q "check_eco_share: FAIL (.* over 3.0%)" $(CHECKS)/fault_eco_share.log

@@ -42,6 +42,42 @@ timing is not closed, and the top does not route yet, so these views are not
 available for hand-off.
 
 
+Views before and after the weight ECO
+-------------------------------------
+
+The supplemental weight (interface specification, Supplemental weight) is
+built as an ECO on the closed partition, so there are two sets of partition
+views. The frozen set comes from the partition's final variant
+(``PARTITION_FINAL``, eco5) and is what ``make signoff`` rebuilds from the
+frozen RTL. The changed set comes from variant ``weco``, which ``make
+user_demod-weco`` writes from that database with the patch
+``eco/supp_weight.patch`` applied to a copy of the RTL under ``build/eco/rtl``.
+
+========================  =======================================  ==========================================
+Item                      Before (``eco5``)                        After (``weco``)
+========================  =======================================  ==========================================
+RTL                       ``rtl/``                                 ``build/eco/rtl`` (``make eco-rtl``)
+Database, netlist, GDS    ``results/.../user_demod/eco5``          ``results/.../user_demod/weco``
+Sign-off configuration    ``signoff/user_demod.toml``              ``signoff/user_demod_eco.toml``
+Bench cases               ``tests/cases``                          ``tests/cases/eco``
+========================  =======================================  ==========================================
+
+Outline, pins, pin order, placement of every start cell and the clock tree are
+the same in both sets, and the ECO's configuration holds them in its
+``[frozen]`` table, so the top's floorplan, pin assignment and power grid take
+the changed partition without change. The LEF should not change either, but
+the two have not been compared yet. The Liberty, netlist, SPEF and GDS change and must be written again from
+``weco`` (``make user_demod-views`` with ``PARTITION_VARIANT=weco``
+``VIEW_STAGE=6_final``), and the top is then timed again on them.
+
+Software must write ``w`` = 8 into W1[51:48] of every user for the behaviour
+of the frozen design. A user whose word still holds 0 there, as the frozen
+software writes it, loses its supplemental cancellation.
+
+At the present stage only a trial of the ECO on the routed variant base has
+been run. The eco5 database did not exist yet, so no changed views are
+available for hand-off.
+
 Clocks and resets
 =================
 

@@ -158,6 +158,36 @@ specification, section Context memory.
   after BIST, the content is undefined (power-up content or the March
   background).
 
+Supplemental weight (after the ECO)
+-----------------------------------
+
+The supplemental weight ECO gives the spare bits W1[51:48] of each user a
+meaning. The frozen design ignores them.
+
+=========  ==========  =====  ==================  =======================================
+Word       Bits        Name   Reset and BIST      Meaning
+=========  ==========  =====  ==================  =======================================
+W1         51:48       ``w``  none (SRAM), 0      supplemental regeneration scaled by w/8
+                              after BIST
+=========  ==========  =====  ==================  =======================================
+
+With ``w`` = 8 the partition regenerates the supplemental channel exactly as
+the frozen design does. With ``w`` = 0 it subtracts nothing of that channel,
+and the channel stays in the residual. Codes 9 to 15 act as 8. Other values
+scale the supplemental gain as the specification gives in The late change.
+The field has no reset of its own, because it lives in the context SRAM. After
+BIST it reads 0, so software must write the weight with the rest of W1 before
+it enables the user again, as it must for every software word.
+
+The partition reads the weight with ``GS`` at the user's despread load and
+keeps the product for the regeneration in the next pass, like the rest of the
+regeneration snapshot below. A weight write served before the load is used in
+that pass. A write between the load and the store of the user's own pass, or
+between the load and the regeneration pass, changes nothing that is
+subtracted in this window and counts from the user's next despread load. A
+weight write clears no valid flag. The ``weight_change`` case
+(tests/cases/eco) has one write of each kind.
+
 Handshake and crossing
 ----------------------
 

@@ -272,3 +272,29 @@ the marker check's bad input, which was run on its own
 IR check, which were run on their own (port budgets at commit 7faac79, IR
 at d324a8c and e6c2c31) and failed as they must (the port budgets' worst margin -10.056 ns, the IR check's partition
 share and its rail stretch of 189 um).
+
+ECO share
+---------
+
+The requirements allow an ECO to change at most 3% of the partition's
+instances. ``scripts/check_eco_share.tcl`` (``make check-eco-share``) reads the
+start database (``ECO_SHARE_START``) and the ECO's result
+(``ECO_SHARE_RESULT``) side by side and compares every instance by name. A
+cell counts once when it was added, removed, resized (another master) or
+moved (another place or orientation). Fill cells are left out on both sides,
+because the ECO takes them out where its cells go and fills again after
+routing. The check fails above 3% of the start's instances, and also when
+either database is missing or unreadable, when the start has no cells, or
+when the result equals the start.
+
+Its bad input is ``tests/cases/check_eco_share_fault/oversized.patch``, a 32
+by 32 bit product of the two halves of ``rd_q`` in place of the weight. ``make
+check-eco-share-fault`` (part of ``make check-own-faults``) maps it with the
+ECO's own synthesis script and inserts it into the start database with the
+ECO's own insertion script (``insert.tcl`` there), unrouted, then runs the
+check, which must fail. On the routed partition of variant base it printed::
+
+   start instances  72523 (fill cells left out)
+   added            5174
+   changed          5174, 7.134% of the start (limit 3.0%)
+   check_eco_share: FAIL (5174 cells changed, 7.134% of 72523, over 3.0%)

@@ -1172,3 +1172,15 @@ brings both, and the adder sits after the read register, never straight after
 the SRAM output. Values of ``w`` above 8 act as 8. The frozen design ignores
 the field, and after the change software writes ``w`` = 8 for full
 cancellation. Spare cells are left near the context SRAM.
+
+The weighted gain is ``GS' = (GS * w) >> 3``, truncated, with ``w`` taken as 8
+for codes 9 to 15, so it lies in 0 to 255 and equals ``GS`` at ``w`` = 8. The
+regeneration then uses ``GS'`` in place of ``GS``, that is ``S = ((E_I*GS') >>>
+7, (E_Q*GS') >>> 7)``, and nothing else changes. For example ``GS`` = 203 gives
+126 at ``w`` = 5 and 76 at ``w`` = 3. Because the product is formed when the
+gain register loads at the despread load, the weight follows the snapshot rule
+of the section Regeneration. The reference model gives the changed design with
+``python3 model/sic_model.py --weight CASE``, and ``model/gen_cases.py
+--weight`` writes its cases into tests/cases/eco. There every user carries
+``w`` = 8 unless a case sets another value, and each of the twelve cases of the
+frozen design gives the same decoder words as its frozen copy.

@@ -39,16 +39,37 @@ foreach name [dict keys $touched] {
     unset_dont_touch [get_nets -quiet $name]
   }
 }
+# The new cells are legalized first, so that the estimates see their
+# distances and not one point for all of them
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
-# The repair sees placement estimates, which put the new path 0.5 ns better
-# than the final extraction in the first run on base, so it keeps a wide
-# margin (ECO_WEIGHT_SETUP_MARGIN, default 1.0 ns).
-set setup_margin 1.0
+# The repair sees placement estimates, which put the new path 1.6 ns better
+# than the final extraction in the first runs on base. The new paths alone are
+# therefore tightened by ECO_WEIGHT_SETUP_MARGIN (default 2.5 ns) during the
+# repair, and the exception is taken out again before the SDC is written.
+# A margin on repair_timing itself served no purpose there: its worst
+# endpoints were start paths, which dont_touch keeps as they are.
+set setup_margin 2.5
 if {[info exists ::env(ECO_WEIGHT_SETUP_MARGIN)] && $::env(ECO_WEIGHT_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(ECO_WEIGHT_SETUP_MARGIN)
 }
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+set period [get_property [get_clocks clk] period]
+set new_from [get_cells {u_ctx/rd_q*}]
+set new_to [get_pins {u_ctx/supp_gain_q*/D}]
+set_max_delay [expr {$period - $setup_margin}] -from $new_from -to $new_to
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning
+unset_path_exceptions -from $new_from -to $new_to
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
