@@ -58,6 +58,7 @@ partition, ECO 3          be8f5e1 user_demod sign-off  -0.454   -1.37    +0.072 
 partition, ECO 4          d876eda user_demod sign-off  +0.116   0        +0.080   none              n/a   n/a        partition_signoff.rst
 top, IR of wide0's rails  d324a8c sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        top_ir_rails.rst
 top, one SRAM row         5188ff5 sic_demod  GRT       +0.26    0        -0.13    none              n/a   11,279,231 top_floorplan.rst
+weight ECO, base, flow    n/a     user_demod routed    -0.52    -0.80    n/a      none              0     n/a        eco_weight.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and

@@ -1,0 +1,101 @@
+Supplemental weight ECO
+=======================
+
+The late change scales the supplemental regeneration by ``w/8`` from W1[51:48].
+We first gave it a model option (``--weight``) and cases, then ran the bench
+on the patched RTL, and then ran the ECO stage as a trial on the routed
+partition of variant base, because the final variant eco5 did not exist yet.
+
+Model and bench
+---------------
+
+``python3 model/gen_cases.py --weight`` writes tests/cases/eco: the twelve
+cases of the frozen design with ``w`` = 8 for every user, and the new cases
+``weight_values`` (weights 0, 3, 5, 8, 12 and 15) and ``weight_change``
+(writes before the load, in the user's own pass and in its regeneration pass).
+Each of the twelve copies gives the same decoder words as the frozen case, so
+``w`` = 8 is the frozen design in the model. Run without ``--weight``, the
+model disagrees with the weighted expectations in 9,218 of 10,986 words of
+``weight_values`` and 2,431 of 7,299 of ``weight_change``, so both cases see
+the weight. Generating the frozen cases again left tests/cases unchanged.
+
+At commit 36eaef8 (``make eco-rtl`` first)::
+
+   signoff run signoff/user_demod_eco.toml --only lock,design --out build/signoff/eco_lock -j 2
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   signoff run signoff/user_demod_eco.toml --only design,bench --out build/signoff/eco_bench -j 2
+   PASS  bench        15 of 15 items passed, 42 s
+   signoff run signoff/user_demod.toml --only design,bench --out build/signoff/frozen_bench -j 2
+   PASS  bench        15 of 15 items passed, 41 s
+
+The bench takes twelve runs at most, so the ECO's list drops ``first_window``
+and ``reg_reset`` of the frozen list to make room for the two weight cases.
+Both still pass on the frozen RTL. The partition's bench runs the whole top
+where the partition stands, so this one run covers the workload at both
+levels on the patched RTL. The workload gives ``pass_cycles`` 1,808 and
+``window_cycles`` 43,624, as before.
+
+The new logic
+-------------
+
+``make eco-delta`` selects, in the patched ``ctx``, the input cone of
+``weighted_gain`` less everything that feeds ``rd_q``, and maps it alone with
+the kit's slow Liberty: 104 cells, 1,050 um2, reading rd_q[51:40] and driving
+the eight D pins of ``supp_gain_q``. The ECO adds one sg13g2_buf_2 per read bit
+so that each net of the read register gains one load.
+
+First run: setup missed on the new path
+---------------------------------------
+
+The first run (working tree before 36eaef8, repair at the flow's 0.05 ns
+margin) placed the 116 cells with every start cell locked (largest
+displacement 46.5 um from the registers' centre, which lies beside the
+context SRAM), routed 132 nets again with no violation left and added two
+antenna diodes. The final report then read::
+
+   worst slack max -0.52
+   tns max -0.80
+   Startpoint: u_ctx/rd_q[50]$_DFFE_PN0P_
+   Endpoint: u_ctx/supp_gain_q[6]$_DFFE_PN0P_
+   rd_q[50] (net)  slew 1.27 ns, 9 loads, then the read buffer and eleven levels of _1 cells
+
+The repair had found no setup violation, because its placement estimate put
+the new path about 1.6 ns better than the extraction. The path starts on the
+read register's slow net, which the ECO may not change. The other violating
+path of that report, u_regen to u_combiner at -0.02 ns, is the same in the
+base variant's own report. We therefore tighten the new paths alone by a
+max delay of the period less ``ECO_WEIGHT_SETUP_MARGIN`` (2.5 ns) during the
+repair, after a first legalization, and remove the exception before the SDC
+is written (commit e8dbada). The repair then resized 18 cells and added 23
+buffers on the five endpoints it found.
+
+========================  ===========  ===========  =============
+Figure                    base         ECO run 1    ECO run 3
+========================  ===========  ===========  =============
+WNS (flow report), ns     +0.14        -0.52        RUN3_WNS
+TNS, ns                   0.00         -0.80        RUN3_TNS
+Cells added               n/a          120          RUN3_ADDED
+Share of 72,523           n/a          0.165%       RUN3_SHARE
+Removed, resized, moved   n/a          0, 0, 0      RUN3_OTHER
+========================  ===========  ===========  =============
+
+Share check
+-----------
+
+``make check-eco-share`` passed on run 1 (120 added, nothing removed, resized
+or moved, 0.165% of 72,523 instances without fill). Its fault, a 32 by 32 bit
+product inserted by the same scripts, failed as it must with 5,174 cells,
+7.134% (doc/own_checks.rst).
+
+Not run
+-------
+
+The ECO has not run on eco5, its real start, which did not exist in this
+session, so there are no changed views for hand-off. No full sign-off of
+``signoff/user_demod_eco.toml`` was run: coverage, mutants, gatesim, equiv,
+rtl, frozen, timing with sign-off's extraction, DRC and LVS of the changed
+partition are all unchecked. ``make eco-synth`` wrote the synthesized patched
+RTL for equiv, but equiv was not run. The top has no ECO configuration of its
+own and was not timed on changed views. The LEF of the changed partition was
+not compared with the frozen one.
