@@ -67,18 +67,22 @@ path of that report, u_regen to u_combiner at -0.02 ns, is the same in the
 base variant's own report. We therefore tighten the new paths alone by a
 max delay of the period less ``ECO_WEIGHT_SETUP_MARGIN`` (2.5 ns) during the
 repair, after a first legalization, and remove the exception before the SDC
-is written (commit e8dbada). The repair then resized 18 cells and added 23
-buffers on the five endpoints it found.
+is written (commit e8dbada). In run 3 the repair then resized 18 cells and
+added 23 buffers on the five endpoints it found (WNS on the tightened paths
+from -1.444 to +0.070 ns at its estimate). Its detailed route ended with no
+violation, and the first antenna round put diodes on 6 pins. Run 3 was stopped
+during the detailed route after that round, at the end of the session, so its
+final report, GDS and share are not known.
 
-========================  ===========  ===========  =============
+========================  ===========  ===========  ==================
 Figure                    base         ECO run 1    ECO run 3
-========================  ===========  ===========  =============
-WNS (flow report), ns     +0.14        -0.52        RUN3_WNS
-TNS, ns                   0.00         -0.80        RUN3_TNS
-Cells added               n/a          120          RUN3_ADDED
-Share of 72,523           n/a          0.165%       RUN3_SHARE
-Removed, resized, moved   n/a          0, 0, 0      RUN3_OTHER
-========================  ===========  ===========  =============
+========================  ===========  ===========  ==================
+WNS (flow report), ns     +0.14        -0.52        not finished
+TNS, ns                   0.00         -0.80        not finished
+Cells added               n/a          120          about 143 (estimate)
+Share of 72,523           n/a          0.165%       not measured
+Removed, resized, moved   n/a          0, 0, 0      not measured
+========================  ===========  ===========  ==================
 
 Share check
 -----------
@@ -91,7 +95,8 @@ product inserted by the same scripts, failed as it must with 5,174 cells,
 Not run
 -------
 
-The ECO has not run on eco5, its real start, which did not exist in this
+The ECO with the tightened repair (run 3) did not finish, so whether it meets
+setup on the new path is open. The ECO has not run on eco5, its real start, which did not exist in this
 session, so there are no changed views for hand-off. No full sign-off of
 ``signoff/user_demod_eco.toml`` was run: coverage, mutants, gatesim, equiv,
 rtl, frozen, timing with sign-off's extraction, DRC and LVS of the changed
