@@ -60,7 +60,9 @@ antenna diodes. The final report then read::
    Endpoint: u_ctx/supp_gain_q[6]$_DFFE_PN0P_
    rd_q[50] (net)  slew 1.27 ns, 9 loads, then the read buffer and eleven levels of _1 cells
 
-The repair had found no setup violation, because its placement estimate put
+The repair had found no setup violation. A second run with a 1.0 ns margin on
+the repair and the cells still at one point again found none, and was stopped
+before routing. The repair found nothing because its placement estimate put
 the new path about 1.6 ns better than the extraction. The path starts on the
 read register's slow net, which the ECO may not change. The other violating
 path of that report, u_regen to u_combiner at -0.02 ns, is the same in the
