@@ -237,3 +237,30 @@ simulation, RTL, mutants and the record), and the top has not yet been
 built on or signed off with its views: the top's figures are on the views
 and GDS of ``base``. make signoff now builds ``eco3`` and ``eco4`` and the
 top on ``eco4``'s views, and both configurations take ``eco4`` by default.
+
+Rebuilt on a new machine (commit 75f7478)
+-----------------------------------------
+
+The build folder was lost with its machine once more, so ``make signoff
+NUM_CORES=8`` started from an empty build folder at commit 75f7478. The
+partition's flow took 74 minutes from synthesis to the final report, and
+the three ECO rounds followed on the sign-off extraction of the round
+before. The figures that each round read at its start, and what it changed:
+
+=========  ===========================  ==============  ==================
+Round      Read at start (slow, fast)   Cells changed   Nets routed again
+=========  ===========================  ==============  ==================
+``eco3``   -0.20 / -0.03 ns (``base``)  682             1,637
+``eco4``   -0.41 / +0.06 ns             108             241
+``eco5``   -3.39 / +0.05 ns             193             274
+=========  ===========================  ==============  ==================
+
+``base`` read exactly what its earlier build had (-0.197 ns on the context
+read-to-clear path, 32 slew pins over), so the partition's flow repeats at
+eight threads. ``eco5`` reads ``eco4`` with the reset bypass budget
+(constraints/user_demod.reset_budget.sdc), so its -3.39 ns is the bypass
+against its 3.2 ns share, which the round resizes. It ended with two
+antenna rounds (22 pins, then 8). ``eco3`` and ``eco4`` ran at eight
+threads here, against six and four in their first runs, and changed 682 and
+108 cells against 282 and 80. The full sign-off run of ``eco5`` is the next
+step of ``make signoff``; it had not ended when this record was written.

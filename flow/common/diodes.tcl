@@ -30,24 +30,3 @@ proc diodes_finish {} {
   detailed_placement
   check_placement -verbose
 }
-
-# Pins that a check_antennas report names, as {net pin} pairs
-proc antenna_report_pins {report} {
-  set pins {}
-  set net ""
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      continue
-    }
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-      dict set pins $pin $net
-    }
-  }
-  close $stream
-  set result {}
-  dict for {pin net} $pins {
-    lappend result [list $net $pin]
-  }
-  return $result
-}

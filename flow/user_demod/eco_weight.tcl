@@ -4,6 +4,28 @@
 # cell of the start stays where it is: the new cells are legalized into free
 # sites beside the context SRAM, and only the nets they touch are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# Pins that a check_antennas report names, as {net pin} pairs
+proc antenna_report_pins {report} {
+  set pins {}
+  set net ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      dict set pins $pin $net
+    }
+  }
+  close $stream
+  set result {}
+  dict for {pin net} $pins {
+    lappend result [list $net $pin]
+  }
+  return $result
+}
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
