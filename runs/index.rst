@@ -57,8 +57,11 @@ top, full run of wide0    b0d7f33 sic_demod  sign-off  -6.195   -488.2   -0.122 
 partition, ECO 3          be8f5e1 user_demod sign-off  -0.454   -1.37    +0.072   none              n/a   n/a        partition_signoff.rst
 partition, ECO 4          d876eda user_demod sign-off  +0.116   0        +0.080   none              n/a   n/a        partition_signoff.rst
 top, IR of wide0's rails  d324a8c sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        top_ir_rails.rst
-top, one SRAM row         5188ff5 sic_demod  GRT       +0.26    0        -0.13    none              n/a   11,279,231 top_floorplan.rst
-weight ECO, base, flow    n/a     user_demod routed    -0.52    -0.80    n/a      none              0     n/a        eco_weight.rst
+top, one SRAM row         b7cbd06 sic_demod  GRT       +0.26    0        -0.13    none              n/a   11,279,231 top_floorplan.rst
+weight ECO, base, flow    36eaef8 user_demod routed    -0.52    -0.80    n/a      none              0     n/a        eco_weight.rst
+partition, new machine    75f7478 user_demod sign-off  -0.20    n/a      -0.03    none              n/a   n/a        partition_signoff.rst
+top, antenna at GRT       75f7478 sic_demod  sign-off  -1.350   -29.07   -0.157   none              0     n/a        top_floorplan.rst
+top, make signoff, eco5   75f7478 sic_demod  DRT       -1.522   -26.19   -0.329   none              0     n/a        top_floorplan.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and
@@ -71,3 +74,7 @@ top_ir_rails.rst, and the
 merge's round-robin that Yosys read differently from Verilator in
 merge_cast.rst.
 
+Commits c75fdc2, ba61cd6, 5188ff5, d324a8c and e6c2c31, named by some
+records, were made on a machine that was lost before they landed. Their
+content landed with the rest of that work in commits 681cc49 to 75f7478, so
+the rows that name them give the run's source, not a commit in the history.

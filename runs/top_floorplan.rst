@@ -13,7 +13,8 @@ flops to every region (specification, Chip path and timing budgets, Drop
 points, Clocks and resets).
 
 Trial ``row1``: the RTL of commit ba61cd6, the
-flow settings of commit 5188ff5, partition views of ``eco4``, four threads::
+flow settings of commit 5188ff5 (both lost before they landed, and landed
+as daec17f and b7cbd06), partition views of ``eco4``, four threads::
 
    Outline: die 8458.56 x 1690.92 um (5.002:1, 14.303 mm2), channel 367.7 um, row gap 212.5 um
    Region drop_0: 370 cells in (809.9 1104.9) (1289.9 1224.9) um
