@@ -238,6 +238,22 @@ built on or signed off with its views: the top's figures are on the views
 and GDS of ``base``. make signoff now builds ``eco3`` and ``eco4`` and the
 top on ``eco4``'s views, and both configurations take ``eco4`` by default.
 
+Fifth ECO (``eco5``): the reset bypass budget
+--------------------------------------------
+
+``eco5`` resizes only, on ``eco4``'s extraction, with the reset bypass
+budget of constraints/user_demod.reset_budget.sdc (the partition's 3.2 ns
+share of the 8.0 ns ``shift`` bound). It resized 206 cells, 179 changed
+cells took 250 nets to route again, and two antenna rounds left none. The
+flow's estimate of the bypass went from 5.83 to 2.88 ns. Its full run,
+``signoff run signoff/user_demod.toml -D variant=eco5 -j 4 --record`` from
+the work that later landed as commits 681cc49 to 75f7478, passed lock,
+design, size, structure, placement, crossings, equiv, antenna, grid, macros,
+electrical (19 of 19), parasitics, corners, slack (39 of 39), coverage, lvs
+(10 of 10), power, exceptions, clocks, constrained, sdc, bench (15 of 15)
+and ir. Its drc, gatesim, rtl, mutants, levels and record items were still
+running when the machine was lost, so the run has no verdict and no record.
+
 Rebuilt on a new machine (commit 75f7478)
 -----------------------------------------
 

@@ -88,3 +88,43 @@ in five rounds. The second round still found 9 nets, which the flow leaves
 as they are. The whole top took 90 minutes from synthesis to the filled
 database, against more than two hours for ``row1`` without an end. The
 setting is now committed.
+
+Sign-off timing of ``ant``
+--------------------------
+
+``signoff run signoff/sic_demod.toml --only
+parasitics,slack,electrical,clocks,antenna -D variant=ant -D partition=cts
+-j 4`` on the routed ``ant`` (views of the partition ``base`` after its
+clock tree, so the partition's own figures are estimates)::
+
+   fail setup/func/slow_1p08V_125C: -1.3497 ns, u_bank_w1_b2/pass_select_q$_DFF_PN0_/Q to
+        u_pass_seq/chip_word_q[12]$_DFFE_PN0P_/D; 66 of 15420 endpoints miss, by 29.07 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.15704 ns, u_rank/power_q[106]$_DFFE_PN0P_/Q to
+        u_rep3/pw_user[1]$_DFF_PN0_/SCD; 106 of 15314 endpoints miss, by 3.773 ns in all
+   fail slew/func/slow_1p08V_125C: 524 pins over; worst u_bank_w0_b2/_525_/B 8.241 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 272 pins over; worst fanout6057/X 1564 fF (at most 1200)
+   fail port_skew/func/slow_1p08V_125C/clk: 0.93805 ns (at most 0.5), u_sym_merge/sym_ready[0]
+
+The setup miss is the residual select chain. Each bank's ``a21o_1`` link
+drives the 1.4 mm of wire to the next bank unbuffered::
+
+     1  177.0937    1.1169    0.9856    7.5807 ^ u_bank_w1_b2/_370_/X (sg13g2_a21o_1)
+     1  416.4135    2.6256    2.1100    9.6907 ^ u_bank_w0_b2/_375_/X (sg13g2_a21o_1)
+     1  455.1499    2.8626    2.7151   12.4058 ^ u_bank_w1_b1/_370_/X (sg13g2_a21o_1)
+
+The flow's repairs after global routing read +0.164 ns and saw none of
+these loads, so its estimate of the wires between the banks is far below
+the sign-off extraction. The same nets make most of the slew and
+capacitance misses. The hold misses are the scan inputs of the drop-point
+registers of the pilot-power reports. The top of ``make signoff`` (commit
+75f7478, views of ``eco5``) shows the same picture in the flow's own final
+report: setup -1.52 ns (TNS -26.2 ns), hold -0.33 ns, after detailed routing
+with no violation in 32 minutes at eight threads and 17 antenna nets left
+after three rounds.
+
+The scripted ECO on the routed database (``make sic_demod-eco``) is the fix
+for these classes, since it repairs on the sign-off extraction. On ``ant``
+(variant ``antE``, four threads) it read -1.35 and -0.21 ns, buffered 305
+nets (276 buffers), resized 21 cells for setup (estimate +0.061 ns), added
+280 hold buffers (estimate +0.050 ns), and routed again the 3,718 nets of
+its 1,670 changed cells, with 33,910 cells locked.

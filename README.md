@@ -12,190 +12,102 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top (flow variant `wide0`: the floorplan of commit 6c1c58a with
-a 240 um channel and an 80 um strip under SRAM row 1, routed without the
-flow's antenna repair), drawn from its GDS by the KLayout script of
-commit c75fdc2 (`make picture-routed` now draws from the databases): the
-top's own wiring and supply grid, with the two rows of residual SRAMs, the four partitions and the
-standard cells as outlines. Its detailed routing ended with no violation
-(runs/top_routing.rst). The placed top is in
-[runs/layout_top.png](runs/layout_top.png) and the routed partition in
-[runs/layout_partition.png](runs/layout_partition.png).
+The routed top of `make signoff` at commit 75f7478 (flow variant `base`,
+on the views and GDS of the partition's final variant `eco5`), drawn by
+`make picture-routed`: the twelve residual SRAMs in one row along the
+north edge, the 368 um channel with the top's logic, and the four
+partitions. The routed partition is in
+[runs/layout_partition_routed.png](runs/layout_partition_routed.png).
+The die is 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The partition's come
-from its layout built at commit 123151d (`base`) and its full sign-off run
-at 9eb77df, and from the `--only` run of its ECO variant `eco4` (eco.tcl
-of commit d876eda, two rounds on `base`). The top's come from flow variant `wide0`, built from a clean
-variant folder on the settings of commit 6c1c58a, with the one difference
-that its antenna repair after detailed routing was left out
-(`SKIP_ANTENNA_REPAIR_POST_DRT=1` on the command line; the committed
-setting repairs), and from its full sign-off run, `signoff run
-signoff/sic_demod.toml -D variant=wide0 -D partition=base -j 4 --record`
-at commit b0d7f33, which wrote the top's record to runs/signoff.csv; the
-earlier top figures (variants `base` and `drt`, and the `--only` run of
-`wide0` at 0121a6d, which gave the same figures) are in
-runs/top_signoff.rst. The
-run records, with the commit of each run, are in [runs/](runs/index.rst).
-Sign-off figures use the sign-off run's own extraction (max RC at the slow
-corner, min RC at the fast one) and 5% derates. Bench, coverage and mutant
-figures come from the last full CI run unless the row names a sign-off run.
+Figures come from the build of `make signoff NUM_CORES=8` started from an
+empty build folder at commit 75f7478, and from the top's trial `ant` (the
+same RTL and settings with antenna repair after global routing, now
+committed in 3692781, on views of the partition `base` after its clock
+tree), unless the run column names another. Sign-off figures use the
+sign-off run's own extraction and 5% derates. The run records, with the
+commit of each run, are in [runs/](runs/index.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | partition sign-off, bench (runs/signoff.csv) |
+| pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | `--only bench,coverage,mutants` at 75f7478, doc/own_sims.rst |
 | window finish (`bench_window_cycles`) | at most 58,982 cycles | 43,624 | same run |
-| testbench against the model | 12 runs pass | 12 of 12 pass, both levels | partition sign-off at 9eb77df and the top's full run at b0d7f33 (bench check) |
-| coverage, lines and branches | 90% | top 97.9% / 96.8%, partition 98.2% / 97.7%; the coverage checks pass in both full sign-off runs (9eb77df, b0d7f33) | CI run at commit 2ded0ca |
-| mutants caught | 26 of 30, 14 of 20 | top 27 / 17, partition 26 / 16; the partition's mutants check passes in its full run | CI run at commit 2ded0ca |
-| fingers per antenna | 3 to 5 | 3 | runs/first_synthesis.rst |
-| partition cells | locked 34,000, at most 1.5 times | 56,561 in the final netlist, buffers and ties aside (open) | partition sign-off, size check |
-| partition utilization | 54% | 54.98% at the floorplan (own outline check), 65% routed | scripts/check_outline.tcl on `base` |
-| channels between partitions | at most 50 um | 39.6 to 40.1 um | scripts/check_outline.tcl on the top `base` and `wide0` (`OUTLINE_TOP` set to its 3_place.odb) |
-| strip shape | 5:1 | 8,458.6 x 1,864.8 um, 4.54:1 (open: the channel and the strip under row 1 were widened for routing) | floorplan of the top, runs/top_routing.rst |
-| scan | full, 4 chains a partition, 5 at the top | 9,719 partition flops in 4 chains (2,429 to 2,430), top chains of 11,275 to 11,279 and 87; the shift simulation passes through every chain of both routed levels | scripts/scan_shift.py on `base`, stage 6_final |
-| four-state reset check | no control output unknown after reset | passes on the RTL and both synthesized netlists | scripts/fourstate.sh |
-| partition setup, routed | WNS 0 | met on the ECO variant `eco4`: func slow +0.116 ns, func fast +2.341 ns, shift slow +5.517 ns; on `base` func slow -0.197 ns (TNS -0.93 ns, 8 endpoints) | `--only` run of `eco4` (runs/partition_signoff.rst); full run of `base`, recorded |
-| partition hold, routed | 0 | met on `eco4`: fast +0.080 ns, slow +0.245 ns, both modes; on `base` fast -0.027 ns (TNS -0.095 ns, 12 endpoints) | same runs |
-| partition DRC | no violation | none on `base` (the kit's deck with its extra rules, 2.75 hours); not run on `eco4` | partition sign-off on `base` |
-| partition LVS, equivalence, RTL, gate-level simulation, crossings, routing, antenna, structure, grid, macros, power, IR, mutants | pass | pass on `base`; on `eco4` LVS, equivalence, crossings, routing, antenna, structure, grid, macros, power and IR pass, and RTL, gate-level simulation and mutants were not run | partition sign-off on `base`; `--only` run of `eco4` |
-| partition slew and capacitance | Liberty and SDC limits | none over on `eco4`; 32 slew and 2 capacitance pins over on `base` | `--only` run of `eco4`; full run of `base` |
-| partition IR drop | 2.0% of 1.2 V (24 mV) | sign-off ir passes; own check 5.17 mV VDD, 5.28 mV VSS at 160 mW | partition sign-off; scripts/ir_drop.tcl on `base` |
-| top global routing | no overflow | none, and the repairs after it ran (variant `wide`; 54 tiles over with the 160 um channel) | runs/top_routing.rst |
-| top detailed routing and GDS | no violation | none after 20 rounds (variant `wide0`, 1 h 14 min at 5 threads), written to GDS; the sign-off routing check passes | runs/top_routing.rst; full run of the top on `wide0`, runs/top_signoff.rst |
-| top setup, routed | WNS 0 | func slow -6.195 ns (TNS -488.2 ns, 815 endpoints), func typical -0.047 ns (1 endpoint); shift slow -0.757 ns on `rst_n` into `u_demod3`, recovery -0.544 ns in func and -5.024 ns in shift (6,034 endpoints) (open) | full run of the top on `wide0`, runs/top_signoff.rst |
-| top hold, routed | 0 | slow -0.202 ns (9 endpoints), fast -0.122 ns (TNS -0.61 ns, 15 endpoints), both modes (open) | same run |
-| top slew, capacitance, clocks | limits | 562 slew and 193 capacitance pins over at the slow corner; 6 clock pins over 150 ps at the typical corner; port registers within 0.5 ns of the mean arrival (open) | same run |
-| top antenna | pass | 353 nets over the rule: `wide0` was routed without the antenna repair (open) | same run |
-| top equivalence, corners, parasitics, power, SDC, structure, placement, grid, size, macros, crossings, routing, IR | pass | pass; IR VDD 0.53% (6.38 mV), VSS 0.51% (6.13 mV); power 143.6 mW | full run of the top on `wide0`, runs/top_signoff.rst |
-| top LVS | pass | no short or open: 11 of 12 items pass; the partition counts as unchecked inside until its own run passes (open) | full run of the top on `wide0`, runs/top_signoff.rst |
-| top gate-level simulation, RTL against netlist, mutants, bench, coverage | pass | pass on `wide0`: gate-level 24 of 24, mutants 27 of 30 and 17 of 20, coverage 97.89% lines and 96.81% branches | full run of the top on `wide0`, runs/top_signoff.rst |
-| top DRC | no violation | the kit's main rules: 4,096 markers, all `metal1_pin_Offgrid` inside the kit's context SRAM in the four partitions (1,024 each, as on the kit's own GDS of that SRAM); none elsewhere. Open as a `tool:` row: the command takes the kit's SRAM as a black box in the partition's run but not inside the partition's GDS at the top; `make check-drc-markers` stands in and passes. The extra rules are not run on the top, as at a release | full run of the top on `wide0`, runs/top_signoff.rst |
-| top levels | pass | fails while the partition's own run fails (open) | full run of the top on `wide0`, runs/top_signoff.rst |
-| flat timing, both levels | WNS 0 | on the top `wide0` with partition `base`: func slow setup -6.583 ns (1,439 endpoints), hold -0.236 ns; func fast hold -0.143 ns (282 endpoints); shift slow setup -9.873 ns (`rst_n` into the partitions' resets, 33,618 endpoints); shift fast hold -0.143 ns (open) | scripts/flat_timing.tcl (`make check-flat`) on the `--only` run of `wide0` |
-| partition port budgets against the top's paths | met | missed at the slow corner, worst `u_demod2/cfg_rdata[18]` output setup -5.478 ns, `pw_valid` -2.828 ns, `scan_in[2]` input setup -0.504 ns; the fast corner was not reached, since the check stops at the first corner that fails (open) | scripts/check_budgets.tcl on `wide0` |
-| static IR drop, top and sum | 1.0% (12 mV), 3% together | top VDD 80.80 mV at one cell, `u_pass_seq/wire10659` (x 4,052 um, y 1,164 um, at the edge of SRAM row 1's halo), average 0.37 mV (the sign-off IR item reads 6.38 mV); VSS 34.50 mV at a fill cell in the merge band (x 3,455 um, y 42 um); summed with the partition VDD 85.97 mV and VSS 39.78 mV against 36 mV (open). Both spots lie on rails that the grid left without via stacks along a keep-out (runs/top_ir_rails.rst); with the grid rebuilt at a 6 um keep-out the trial reads VDD 13.30 mV, VSS 4.28 mV, sums 18.47 and 9.56 mV | scripts/ir_drop.tcl on `wide0` |
-| late change (ECO), trial synthesis | at most 3% of the partition | 149 cells against 1,632 | runs/eco_trial.rst, commit 03cdeec |
+| testbench against the model | every run passes | 15 of 15 at both levels; bench time 15.2 s (partition) and 11.8 s (top) against 40 s | same runs |
+| coverage, lines and branches | 90% | partition 98.6% / 98.0%, top 98.5% / 97.2% | same runs |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 / 16, top 28 / 18; one partition survivor (`finger.sv:229`) is not equivalent and has no test yet (doc/own_sims.rst) | same runs |
+| partition cells | locked 114,000 | passes (size item) | partition runs, runs/partition_signoff.rst |
+| die area and aspect | at most 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00:1 | floorplan of the top, runs/top_floorplan.rst |
+| floorplan and scan targets | runs/top_floorplan.rst | 22 of 22 partition, 59 of 59 top items | `make check-floorplan` on partition `base` and top `ant` at 682552c |
+| top global routing | no overflow | none; setup +0.115 ns, hold -0.057 ns on the flow's estimate | `make signoff`, top `base` |
+| top detailed routing | no violation | none after 7 rounds (32 min at 8 threads) | same |
+| top antennas | pass | 17 nets left after three rounds of the flow's repair; 9 on `ant` in the sign-off check (open) | same; trial `ant` |
+| top setup, routed | WNS 0 | func slow -1.350 ns (66 endpoints, TNS -29.07 ns) on the residual select chain between banks; -1.52 ns in the flow's report on `base` (open) | `--only` run on `ant`, runs/top_floorplan.rst |
+| top hold, routed | 0 | fast -0.157 ns (106 endpoints), slow -0.198 ns (open) | same |
+| top slew and capacitance | limits | 524 slew and 272 capacitance pins over at the slow corner, the same chain nets (open) | same |
+| top clocks | 150 ps slew, 0.5 ns port spread | 3 pins at up to 195.6 ps, 7 port registers over at the slow corner (open) | same |
+| partition setup and hold, routed | WNS 0 | each ECO round read the one before on the sign-off extraction: `base` -0.20 / -0.03 ns, `eco3` -0.41 / +0.06 ns, `eco4` -3.39 ns with the reset bypass budget / +0.05 ns; `eco5` has no sign-off reading of this build yet | `make signoff`, runs/partition_signoff.rst |
+| partition sign-off, every item | SIGNOFF PASS | not run to the end on this build; an earlier build of the same settings passed 23 items, slack and electrical among them, before its machine was lost (runs/partition_signoff.rst) | open |
+| top LVS, DRC, IR, levels | pass | not run on the single-row top; on the old floorplan (`wide0`, b0d7f33) LVS had no short or open and DRC markers lay only in the kit's context SRAM | runs/top_signoff.rst |
+| flat timing, port budgets, IR sum | met, 36 mV | not run on the single-row top; on the old floorplan all missed (signoff/pending) | open |
+| late change, instance share | at most 3% | 120 cells added (0.165%) by the ECO stage on the routed partition `base` | `make user_demod-weco` at 36eaef8, runs/eco_weight.rst |
+| late change, timing | WNS 0 | -0.52 ns on the new path in its first run on `base`; the tightened repair has not finished a run (open) | same |
 
 ## What is closed and what is open
 
-The design is not signed off: no level has a `SIGNOFF PASS`. Every open
-item stands in [signoff/pending](signoff/pending).
-
-RTL freeze: the RTL is frozen at commit e1b4123. From there on a change to
-rtl/ names, in its commit, the report, review item or failing test that
-calls for it. The reports point at three candidates, none changed yet: the
-rank's clock-gate enable, which is combinational from the pass sequencer and
-the partitions' reports (-0.86 ns at the gate after the tree); the register
-interface's clock-gate enable and the context access acknowledge, which run
-combinationally from the farthest partition across the strip to `reg_if`
-(-0.48 ns at `u_reg_if/_296_/GATE` after the tree, runs/top_routing.rst);
-and the partition's context read-to-clear path (`u_ctx/rd_q` or
-`u_ctx/address_q` to `u_ctx/clear_estimates`), the worst setup path of every
-routed partition (runs/partition_signoff.rst).
+The design is not signed off: no level has a `SIGNOFF PASS`, and `make
+signoff` has not run end to end. Every open item stands in
+[signoff/pending](signoff/pending).
 
 Closed:
-- The specification, the interface, the design review table with its
-  covering runs, the reference model and twelve generated cases.
-- The RTL of both levels at full size; the testbench matches the model bit
-  for bit in all twelve runs at both levels, and coverage and mutants pass
-  their bars.
-- Scan at both levels, inserted and stitched by the flow's own scripts and
-  traced by the floorplan check; the shift simulation passes through every
-  chain of both routed levels, and the four-state check passes.
-- The partition routed to GDS and run through the whole sign-off command on
-  variant `base`: DRC (no violation), LVS, equivalence, RTL, gate-level
-  simulation, crossings, routing, antenna, grid, macros, power, IR and
-  mutants pass; its figures are in runs/signoff.csv.
-- The top routed to GDS with no detailed-routing violation (variant
-  `wide0`, on the floorplan with the 240 um channel) and run through the
-  whole sign-off command with its record (commit b0d7f33): routing, grid,
-  IR (0.53% VDD, 0.51% VSS), macros, placement, equivalence, crossings,
-  structure, corners, parasitics, power, SDC, constrained, exceptions,
-  bench, coverage, gate-level simulation, RTL and mutants pass; the port
-  registers lie within 0.5 ns of the mean clock arrival. Every item that
-  fails stands in signoff/pending (runs/top_signoff.rst).
-- The own checks run on both routed levels (below), each seen to reject its
-  wrong input.
+- The specification, interface, design review table, reference model and
+  generated cases, with the late change's weight field, its rounding and
+  its cases (w = 0, 3, 5, 8, codes above 8, writes during the user's pass).
+- The RTL of both levels at full size after the single-row floorplan's
+  changes (residual select chain, drop-point stages, retimed reset release,
+  DR-10 to DR-18). The bench matches the model in every run at both levels,
+  and coverage and mutants pass their bars.
+- The single-row floorplan at 5.00:1 and 14.30 mm2: global routing with no
+  overflow, detailed routing with no violation in 7 rounds.
+- The partition rebuilt from an empty build folder through its three ECO
+  rounds, repeating the earlier build's figures for `base`.
+- `make` keeps a stage whose inputs' content is unchanged: each file is dated
+  by its last commit, and the partition's ECO rounds are file targets.
 
 Open:
-- The top misses timing: setup -6.2 ns at the slow corner (815 endpoints,
-  -0.047 ns at the typical corner) and 562 slew and 193 capacitance pins
-  over, on the reset synchronisers' `rst_n` inputs and on a few nets that
-  the last incremental global route took round the hub; hold -0.20 ns; in
-  `shift` the bypassed `rst_n` reaches 6,034 resets up to 5.0 ns late. The
-  repairs after global routing had met setup on the estimate before the hold
-  buffers were legalized (runs/top_routing.rst). An ECO on the routed top
-  (`make sic_demod-eco`, variant `wide0eco`) routed its 1,781 changed cells
-  to no violation but made setup worse (-10.3 ns), since it routes again
-  every net of a changed cell and some went round the hub
-  (runs/top_signoff.rst); it is not used. The ECO script now holds
-  unchanged cells in place and buffers `scan_mode`, whose port drives 22
-  loads over 7.4 mm unbuffered (the worst slew pin); its second run on the
-  top (`wide0e2`, 621 changed cells, 1,268 nets) routed clean and then
-  through one antenna round, and was stopped in its second antenna route,
-  with no database (runs/top_signoff.rst).
-- The top's antennas: `wide0` was routed without the flow's antenna repair
-  (353 nets over the rule). The committed setting repairs; its run
-  (variant `wide`) was still in its second repair round at the end of the
-  session.
-- The top's DRC item fails on 4,096 markers of the kit's own context SRAM
-  inside the partitions (`tool:` row; `make check-drc-markers` stands in
-  and finds no marker elsewhere). The kit's extra DRC rules are not run on
-  the top (signoff/sic_demod.toml), as a release run of a block of this
-  size leaves them out too; the partition's run of commit 9eb77df passed
-  them. The density rules were not run. LVS on `wide0` finds no short or
-  open, but counts the partition as unchecked inside until its own run
-  passes.
-- The partition's ECO variant `eco4` (two ECO rounds on `base`, the
-  second resizing only) meets setup (+0.116 ns), hold (+0.080 ns) and the
-  slew and capacitance limits in an `--only` run, with LVS, routing and
-  antenna clean (runs/partition_signoff.rst), so the rows for the
-  partition's slack and electrical items are removed. It has had no full
-  run yet (DRC, RTL, gate-level simulation, mutants, record), and the top
-  is still built and signed off on the views and GDS of `base`, whose full
-  run missed setup by 0.197 ns and hold by 0.027 ns.
-- The partition's port budgets are missed against the top's paths at both
-  corners, worst on the `cfg_` ports (-6.1 ns at the slow corner), on the
-  same long routes of the top.
-- The top's levels item fails while the partition's own run fails.
-- The partition is about three times the plan's estimate of 17,000 cells
-  and over the locked ceiling (`user_demod:size`).
-- The twelve bench runs took 43 s of simulation at the top in its full
-  sign-off run (b0d7f33), over the 40 s that keeps gate-level runs and
-  mutants short.
-- The strip is 4.54:1 instead of 5:1, since the channel grew from the
-  plan's 120 to 240 um and the space under SRAM row 1 from 20 to 80 um for
-  routing (runs/top_routing.rst).
-- The top's full run ended `SIGNOFF FAIL` only because its pending row for
-  the record had nothing failing under it (the run wrote the record); the
-  row is removed, and no run has shown the `OPEN` verdict since.
-- `make signoff` builds the partition's two ECO rounds (`eco3`, `eco4`)
-  and the top on the views of `eco4`, with the committed antenna repair,
-  and signs off the top without an ECO of its own; it has not been run end
-  to end. The top's figures here come from the top built on the views of
-  `base` after its tree and signed off with the partition `base`.
+- The top misses setup by 1.35 ns on the residual select chain, whose
+  `a21o_1` links drive 1.4 mm of wire between banks unbuffered, a load the
+  flow's estimate after global routing did not show. The same nets give the
+  slew and capacitance misses. The scripted ECO on the routed top buffers
+  them on the sign-off extraction; its run on `ant` (variant `antE`) was
+  routed, and its sign-off reading is the next record. `make signoff` does
+  not include the top's ECO yet.
+- The top's hold (-0.157 ns on the drop-point scan inputs), clock slew and
+  port-register spread, and 9 to 17 antenna nets after the flow's rounds.
+- The partition's full sign-off run on `eco5` of this build, then the top's
+  full run, LVS and DRC on the single-row top, and the own checks (flat
+  timing, port budgets, IR per level and summed, outline, scan shift,
+  four-state) on the final layouts.
+- The late change's ECO on `eco5` and its own full sign-off run
+  (signoff/user_demod_eco.toml), which have not run.
+- The top's DRC keeps its `tool:` row: the command reads the kit's context
+  SRAM inside the partition's GDS at the top, and `make check-drc-markers`
+  stands in.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
-wrong input in tests/cases/ that it rejects; `make check-own-faults`
-showed each rejection at commit 8c44498, and the marker check's rejection
-was run on its own at commit 657e5a0): flat timing across both levels
-(`scripts/flat_timing.tcl`), the partition's port budgets against the top's
-paths (`scripts/check_budgets.tcl`), utilization and channels
+wrong input in tests/cases/ that it rejects, `make check-own-faults`):
+flat timing across both levels (`scripts/flat_timing.tcl`), the partition's
+port budgets against the top's paths at every mode and corner
+(`scripts/check_budgets.tcl`), utilization and channels
 (`scripts/check_outline.tcl`), static IR drop of each level and their sum
-(`scripts/ir_drop.tcl`), the scan shift simulation (`scripts/scan_shift.py`),
-the four-state reset check (`scripts/fourstate.sh`) and, standing in for the
-top's DRC item, the place of each DRC marker against the kit's SRAMs
-(`scripts/check_drc_markers.py`). They are described
-in doc/own_checks.rst and doc/own_sims.rst. Flat timing, the port budgets
-and the top's IR check last ran on the routed top `wide0` with the routed
-partition `base`, and the DRC marker check on the DRC databases of the
-top's full run (its bad input was run on its own, not through
-`make check-own-faults`); the scan shift simulation, the four-state check, the
-outline check and `make check-own-faults` last ran on `base` of both levels
-(commit 8c44498), and not on `wide0`. `make signoff` has not been run end
-to end.
+with the rail check (`scripts/ir_drop.tcl`), the scan shift simulation
+(`scripts/scan_shift.py`), the four-state reset check
+(`scripts/fourstate.sh`), the RTL assertions (`make check-rtl`), the
+late change's instance share (`make check-eco-share`) and the DRC marker
+check (`scripts/check_drc_markers.py`). They are described in
+doc/own_checks.rst and doc/own_sims.rst. On this build only the floorplan
+check and its fault case ran (682552c).
 
 Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
