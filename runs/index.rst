@@ -62,6 +62,7 @@ weight ECO, base, flow    36eaef8 user_demod routed    -0.52    -0.80    n/a    
 partition, new machine    75f7478 user_demod sign-off  -0.20    n/a      -0.03    none              n/a   n/a        partition_signoff.rst
 top, antenna at GRT       75f7478 sic_demod  sign-off  -1.350   -29.07   -0.157   none              0     n/a        top_floorplan.rst
 top, make signoff, eco5   75f7478 sic_demod  DRT       -1.522   -26.19   -0.329   none              0     n/a        top_floorplan.rst
+top, ECO on ant (antE)    3692781 sic_demod  sign-off  -3.330   -210.1   +0.002   n/a               0     n/a        top_floorplan.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and

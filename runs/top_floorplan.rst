@@ -128,3 +128,31 @@ for these classes, since it repairs on the sign-off extraction. On ``ant``
 nets (276 buffers), resized 21 cells for setup (estimate +0.061 ns), added
 280 hold buffers (estimate +0.050 ns), and routed again the 3,718 nets of
 its 1,670 changed cells, with 33,910 cells locked.
+
+The same ``--only`` run on ``antE``::
+
+   fail setup/func/slow_1p08V_125C: -3.3301 ns, u_pass_seq/bc_data[20]$_DFFE_PN0P_/Q to
+        u_rep1/bc_data[20]$_DFF_PN0_/D; 243 of 15420 endpoints miss, by 210.1 ns in all
+   fail recovery/shift/slow_1p08V_125C: -0.025721 ns, rst_n to u_rep0/bc_data[27]$_DFF_PN0_/RESET_B
+   fail slew/func/slow_1p08V_125C: 723 pins over; worst u_bank_w0_b2/_465_/B 10.92 ns (at most 2.507)
+   figures: period_ns=8.4771 setup_slack_ns=-3.3301 hold_slack_ns=0.001892
+
+=======================  ==========  ==========
+Item (sign-off)          ``ant``     ``antE``
+=======================  ==========  ==========
+setup, func slow         -1.350 ns   -3.330 ns
+hold, worst corner       -0.198 ns   +0.002 ns
+antenna nets             9           0
+slew / cap pins, slow    524 / 272   723 / 177
+=======================  ==========  ==========
+
+The ECO met hold and the antenna rule but made setup worse, as on the old
+floorplan: the broadcast bus from ``pass_seq`` to the first drop point, one
+of the nets it routed again, now misses by 3.3 ns, and the chain links
+still drive their wires unbuffered (``u_bank_w0_b2/_465_/B`` at 10.9 ns).
+Its buffers went where the estimate put them, not on the sign-off routes.
+So ``antE`` is not used. The cause to fix next is before routing: the chain
+links and the broadcast segments need repeaters that the flow's estimate
+sees, for example a maximum wire length or capacitance on those nets in the
+top's flow settings, so that the routed top starts near met and the ECO
+only finishes it.

@@ -80,9 +80,11 @@ Open:
   `a21o_1` links drive 1.4 mm of wire between banks unbuffered, a load the
   flow's estimate after global routing did not show. The same nets give the
   slew and capacitance misses. The scripted ECO on the routed top buffers
-  them on the sign-off extraction; its run on `ant` (variant `antE`) was
-  routed, and its sign-off reading is the next record. `make signoff` does
-  not include the top's ECO yet.
+  them on the sign-off extraction, but its run on `ant` (variant `antE`) met
+  hold and the antenna rule and made setup worse (-3.33 ns on the broadcast
+  bus it routed again), as on the old floorplan, so it is not used. The
+  next fix is before routing: repeaters on the chain and broadcast nets that
+  the flow's estimate sees (runs/top_floorplan.rst).
 - The top's hold (-0.157 ns on the drop-point scan inputs), clock slew and
   port-register spread, and 9 to 17 antenna nets after the flow's rounds.
 - The partition's full sign-off run on `eco5` of this build, then the top's
