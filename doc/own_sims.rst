@@ -42,9 +42,10 @@ Run                   What it covers                                            
                       pass (DR-5)
 ``disabled``          disabled users, channels and fingers, and the zero          2
                       regeneration of a partition without a user (DR-6)
-``strobe_stop``       a strobe that stops pass 3 and the erasures owed after      4
-                      it, ``OVERRUN`` after a lone word, ``SHORT``, and four
-                      stops around the start of pass 0
+``strobe_stop``       a strobe that stops pass 3 and the erasures owed after      6
+                      it, ``OVERRUN`` after a lone word, ``SHORT``, four
+                      stops around the start of pass 0, and a stop in the
+                      chips of a two-path user ahead of a three-path user
 ``bist``              BIST after traffic, then function from a loaded system      3
                       time
 ``register_hazards``  path and mask writes in a user's own pass, hardware         3
@@ -214,8 +215,8 @@ for ``fund_tap_q`` (``g_finger[1]``)
 the clock gate's enable
 109: ``finger.sv:199``, ``chip_enable_q``      equivalent, see below
 stuck at 1 for ``supp_q`` (``g_finger[4]``)
-100: ``finger.sv:229``, ``start`` stuck at 0   not equivalent, left as a survivor
-for ``supp_step`` (``g_finger[4]``)
+100: ``finger.sv:229``, ``start`` stuck at 0   caught by the last stop of ``strobe_stop``,
+for ``supp_step`` (``g_finger[4]``)           see below
 =============================================  ==============================================
 
 ``bist_start_q`` samples the pin at every edge, and its only load, the
@@ -276,16 +277,62 @@ except for those in flight when a stop drops it. After a stop the combiner
 goes to its pad phase without a drain, so no later ``supp_end`` reads
 ``supp_q`` before the next ``start`` clears it.
 
-Mutant 100 is not equivalent, and no run catches it yet. When a stop ends a
-pass within a few cycles of a supplemental symbol end of finger 4, the
-finger's clock stops with a bit left in ``supp_step``. The design clears it
-at the next ``start``, while the mutant shifts it on, writes one extra entry
-into ``supp_history`` and counts it in ``supp_count``. If finger 4 is enabled
-in that next pass and lags the latest finger by four chips or more, the
-combiner can then read that entry where it should read zero. The runs that
-stop a pass (``strobe_stop``) use one-path users, so finger 4 is disabled
-after the stop. A run that kills it needs multipath users and a stop placed
-on such a cycle, which we have not written.
+Mutant 100 changes what the ports see, and the last stop of ``strobe_stop``
+now catches it. The finger's clock runs only while the pass is active, so a
+stop that ends the pass a few cycles after a supplemental symbol end of finger
+4 leaves that end in ``supp_step``. After the stop of a user without symbols
+the pad phase is empty, and the clock stops three cycles after the last chip.
+The next context load clocks the finger once more (``estimate_load``). The
+design then clears the bit at ``start``, while the mutant shifts it on. A bit
+that reaches ``supp_step[6]`` after the ``start`` edge writes the stopped
+user's last supplemental product into ``supp_history`` and counts it in
+``supp_count``. This happens for a symbol end in the last three chips before
+the stop. The combiner reads entry ``spread / 4`` of each finger's history,
+and the design returns zero while fewer symbols than that have been written.
+With the extra entry the mutant returns the stale product once, at the first
+symbol for which the count equals the tap, so one supplemental symbol of the
+next user changes. Finger 4 must therefore be enabled and valid in the stopped
+pass and in the next, and lag the latest finger by four chips or more in the
+next.
+
+The end of ``strobe_stop`` sets this up in every partition, from a loaded
+system time. Local user 0 has three paths at offsets 0, 6 and 30 half chips,
+so its finger 4 lags by 12 chips and reads entry 3. Local user 1 has two paths
+with 70% of its power on the second, and both of its channels are off, so it
+sends no symbols. The quiet stop of that window cuts its pass late in the chip
+stream, long after finger 4's first refresh, and the next window then opens
+with user 0. User 1 has a delay of 40 chips plus the partition number, which
+gives finger 4 a different symbol phase in each partition, so three of the
+four partitions leave a bit that the mutant carries on. The addition costs
+10,642 cycles, and ``strobe_stop`` now runs 82,458. ``model/gen_cases.py
+--weight`` writes the same addition into the ECO copy of the case, which gives
+the same decoder words.
+
+We applied the mutant by hand to a copy of ``rtl/`` outside the repository.
+There ``finger`` gets two parameters, its index and a switch that ``user_demod``
+sets, and its ``start`` branch loads ``supp_step`` with the shifted value
+instead of zero in finger 4 alone, in all four partitions as in the sign-off
+command's mutant run. We built the bench on both copies with Verilator as
+``scripts/rtl_checks.py`` does, without the checks, and ran all twelve runs
+with ``+verilator+seed+1``. On the design all twelve pass. On the mutant
+``strobe_stop`` fails in the first supplemental words of the next window in
+partitions 0, 1 and 3, and the other eleven pass.
+
+.. code-block:: text
+
+   MISMATCH word tag 01 seq 16 at cycle 76337: got fbfcf3f5, expected fbfef3f5
+   MISMATCH word tag 31 seq 16 at cycle 76339: got 08f804fa, expected 08fc04fa
+   MISMATCH word tag 91 seq 16 at cycle 76341: got 0b02fff3, expected 0b04fff3
+   BENCH FAIL
+
+The sign-off command's own mutant run agrees. ``signoff run
+signoff/user_demod.toml --only mutants -j 3`` on the RTL of 75f7478 with the
+new case drew the same mutants, and mutant 100 failed in ``strobe_stop`` with
+the same three words. The run caught 27 of 30 and 17 of 20, and its six
+survivors (12, 18, 25, 96, 97 and 109) are the ones argued above. Coverage was
+not run again. With the addition, ``--only lock,design,bench -j 4`` gave an
+``rtl_simulation_s`` of 13.2 s for the partition and 14.4 s for the top, on a
+machine shared with other work, and ``strobe_stop`` takes about 1 s of it.
 
 Top
 ---

@@ -543,7 +543,12 @@ def case_strobe_stop():
     lone word after a complete window sets OVERRUN. At the end every user is off, and four
     windows are stopped around the start of pass 0, each by a strobe that follows a one-word
     window at a gap that lands the stop in the last cycle of the context load, in the setup
-    and in the first two lead cycles of the partitions."""
+    and in the first two lead cycles of the partitions. Last, every partition gets two new
+    calls from a loaded system time, a three-path user and a two-path user with both channels
+    off. The stop of that window cuts the second user while its chips stream, so supplemental
+    symbol ends of finger 4 are still in the finger's multiplier schedule when its clock
+    stops. Finger 4 of the three-path user, which opens the next window, lags the latest
+    finger by 12 chips, and its first symbols must not see them."""
     case = Case("strobe_stop", case_strobe_stop.__doc__, seed=909, noise=2.0)
     for partition in range(PARTITIONS):
         for local, amplitude in enumerate((5.0, 4.5, 4.0, 3.5, 0.3, 0.3)):
@@ -589,6 +594,31 @@ def case_strobe_stop():
     case.cycles += 200
     case.read(REG_PASS_STATE)
     case.read(REG_STATUS, 0x7)
+    case.comment("two new calls in every partition, and a stop in the chips of the second")
+    for user in case.users.values():
+        user.active = False
+    for partition in range(PARTITIONS):
+        first = case.add_user(USERS * partition, 5.0, kind="static", paths=3)
+        first.offsets = [0, 6, 30]
+        pilot = case.add_user(USERS * partition + 1, 4.0, kind="static", paths=2, channels=(0, 0))
+        pilot.offsets = [0, 8]
+        pilot.powers = [0.3, 0.7]
+        # one symbol phase per partition, so that most stops land just after a symbol end
+        pilot.delay = 40 + partition
+        case.write_user(USERS * partition)
+        case.write_user(USERS * partition + 1)
+    time = (0x3C5A0F1E2D4, 0x2B6D, 0x5E13)
+    case.new_epoch(time)
+    case.write(REG_TIME_LC_LO, time[0] & 0xFFFFFFFF)
+    case.write(REG_TIME_LC_HI, time[0] >> 32)
+    case.write(REG_TIME_PN, time[1] | (time[2] << 16))
+    case.write(REG_TIME_LOAD, 1)
+    count = case.model().completed
+    case.fill(BURST)
+    case.fill(BURST)
+    case.stop_quietly(count)
+    case.strobe()
+    case.end_passes(count + 1)
     return case.finish()
 
 
