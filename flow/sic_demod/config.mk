@@ -117,8 +117,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sic_demod/placed_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 600
+# Hold after global routing is repaired with TOP_GRT_HOLD_MARGIN
+# (pre_global_route.tcl): at commit 75f7478 the top read hold -0.057 ns at
+# global routing and -0.33 ns in the final report after detailed routing, on
+# the scan inputs of the drop-point registers. The same margin after the
+# tree (variant rep, 0.3 ns) put 481 delay cells on 12,654 endpoints, some of
+# them on the adder in pass_seq, which then missed setup by 0.51 ns at
+# global routing (runs/top_floorplan.rst).
 export HOLD_SLACK_MARGIN = 0.05
+export TOP_GRT_HOLD_MARGIN = 0.2
 export SETUP_SLACK_MARGIN = 0.05
+# Long nets: repeaters at most TOP_MAX_WIRE_LENGTH um apart after placement,
+# and repair to 70% of the slew and capacitance limits at every repair
+# (flow/sic_demod/placed_repair.tcl). Repeaters stay through the setup
+# repairs, which would otherwise remove them from the critical chain.
+export TOP_MAX_WIRE_LENGTH = 500
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+export SKIP_BUFFER_REMOVAL = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_tree.tcl

@@ -58,3 +58,6 @@ foreach inst [$block getInsts] {
 }
 diodes_at_pins $pins partition_load_diode
 diodes_finish
+
+# Hold margin of the repairs after global routing
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
