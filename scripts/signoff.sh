@@ -27,8 +27,8 @@ step() {
 # time ran out of the machine's 48 GB (runs/top_signoff.rst), so the top's
 # run takes two cores.
 top_variant=${TOP_VARIANT:-base}
-step signoff_user_demod signoff run signoff/user_demod.toml -j $cores
-step signoff_sic_demod signoff run signoff/sic_demod.toml -D variant=$top_variant -j 2
+step signoff_user_demod signoff run signoff/user_demod.toml --record -j $cores
+step signoff_sic_demod signoff run signoff/sic_demod.toml --record -D variant=$top_variant -j 2
 
 # Floorplan and scan targets of both placed levels
 step check_floorplan make --no-print-directory check-floorplan

@@ -61,6 +61,8 @@ export READ_REGISTER_DEPTH = 40
 export DROP_POINT_WIDTH = 480
 export DROP_POINT_DEPTH = 120
 export DROP_POINT_CELLS = u_rep%/* u_cfg_stage%/*
+# Each bank's logic in a band under its read registers
+export BANK_LOGIC_DEPTH = 60
 export MACRO_HALO = 10
 # The macro grids keep out less than the rows do: pdngen leaves out a rail's
 # via stack whose landing would reach into a grid keep-out, and with both at
@@ -95,6 +97,10 @@ export GPL_TIMING_DRIVEN = 0
 # changing that. The channel is judged by global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sic_demod/post_global_place.tcl
+# Balanced buffer trees on every signal net above the kit's fanout limit
+# (fanout_trees.tcl)
+export TOP_TREE_FANOUT = 8
+export TOP_TREE_BUFFER = sg13g2_buf_4
 
 # Scan: chain k (0 to 3) runs through chain k of u_demod0 to u_demod3 (the
 # RTL threads them) and then a quarter of the top's clk flops from east to
@@ -123,9 +129,14 @@ export CTS_BUF_DISTANCE = 600
 # the scan inputs of the drop-point registers. The same margin after the
 # tree (variant rep, 0.3 ns) put 481 delay cells on 12,654 endpoints, some of
 # them on the adder in pass_seq, which then missed setup by 0.51 ns at
-# global routing (runs/top_floorplan.rst).
+# global routing (runs/top_floorplan.rst). With 0.2 ns there, trial rep
+# read +0.11 ns in the flow and -0.157 ns at sign-off, at the fast corner on
+# scan hops between gated branches, so the margin after global routing is
+# 0.35 ns.
 export HOLD_SLACK_MARGIN = 0.05
-export TOP_GRT_HOLD_MARGIN = 0.2
+export TOP_GRT_HOLD_MARGIN = 0.35
+# Longest clock wire without a repeater (pre_global_route.tcl)
+export TOP_CLOCK_WIRE_LENGTH = 500
 export SETUP_SLACK_MARGIN = 0.05
 # Long nets: repeaters at most TOP_MAX_WIRE_LENGTH um apart after placement,
 # and repair to 70% of the slew and capacitance limits at every repair

@@ -86,6 +86,36 @@ foreach entry $srams {
   under_pins $inst $registers [$box xMin] [$box xMax]
 }
 
+# Each bank's other cells in a band below its two SRAMs' read registers
+# The placer had pulled the read decode of u_bank_w1_b2 4 mm west towards
+# pass_seq, and its wire back to B_MEN missed setup by 0.91 ns (trial rep,
+# runs/top_floorplan.rst).
+set bank_depth [expr {round($::env(BANK_LOGIC_DEPTH) * $dbu)}]
+foreach bank [lsort -unique [lmap entry $srams {lindex $entry 1}]] {
+  set lx {}
+  set ux {}
+  foreach entry $srams {
+    lassign $entry inst name
+    if {$name ne $bank} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend lx [$box xMin]
+    lappend ux [$box xMax]
+    set uy [expr {[$box yMin] - $halo - $depth}]
+  }
+  set members {}
+  foreach inst [cells_matching "$bank/*"] {
+    if {[[$inst getMaster] isBlock] ||
+        ([[$inst getMaster] isSequential] && [regexp {rd_(?:even|odd)_q} [$inst getName]])} {
+      continue
+    }
+    lappend members $inst
+  }
+  region_of logic_$bank [tcl::mathfunc::min {*}$lx] [expr {$uy - $bank_depth}] \
+    [tcl::mathfunc::max {*}$ux] $uy $members
+}
+
 # Drop point above each partition's north pin group: its trunk repeater and
 # the other registers that serve that partition alone (DROP_POINT_CELLS,
 # with % for the partition's index)
