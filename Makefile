@@ -40,7 +40,7 @@ VIEW_STAGE ?= 4_1_cts
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
-  sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final
+  sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
 
@@ -377,6 +377,27 @@ signoff:
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
 	NUM_CORES=$(NUM_CORES) TOP_VARIANT=base scripts/signoff.sh
+
+# Hand-off views of both levels from their final databases, before and after
+# the weight ECO, under build/handoff with a MANIFEST.txt (scripts/handoff.sh).
+# The sets are frozen/user_demod, weight/user_demod, frozen/sic_demod and
+# weight/sic_demod. A set whose database is missing stops the target unless
+# HANDOFF_LEAVE_OUT names it.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_PARTITION_ROOT ?= $(PARTITION_ROOT)
+HANDOFF_TOP_ROOT ?= $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_PARTITION ?= $(PARTITION_FINAL)
+HANDOFF_PARTITION_ECO ?= $(WEIGHT_VARIANT)
+HANDOFF_TOP ?= base
+HANDOFF_TOP_ECO ?= $(WEIGHT_VARIANT)
+HANDOFF_LEAVE_OUT ?=
+HANDOFF_SESSIONS ?= 3
+handoff:
+	HANDOFF=$(HANDOFF) HANDOFF_PARTITION_ROOT=$(HANDOFF_PARTITION_ROOT) HANDOFF_TOP_ROOT=$(HANDOFF_TOP_ROOT) \
+	  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_PARTITION=$(HANDOFF_PARTITION) \
+	  HANDOFF_PARTITION_ECO=$(HANDOFF_PARTITION_ECO) HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_TOP_ECO=$(HANDOFF_TOP_ECO) \
+	  HANDOFF_LEAVE_OUT="$(HANDOFF_LEAVE_OUT)" HANDOFF_SESSIONS=$(HANDOFF_SESSIONS) scripts/handoff.sh
 
 clean:
 	rm -rf $(ORFS_WORK) $(BUILD)/views

@@ -41,7 +41,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_max_transition 2.5074 [current_design]
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+if {![info exists ::env(WRITE_VIEWS)]} {
+  # The timing model writer adds the clock ports' driver to every arc, so the
+  # block's hand-off views are written without it.
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {clk reg_clk}]
+}
 set_load 0.020 [all_outputs]
 
 # Core clock ports
