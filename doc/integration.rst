@@ -7,76 +7,138 @@ one two-antenna sector-carrier, and the channel-card ASIC places three of
 them. It is delivered as a routed block with four hardened ``user_demod``
 partitions inside, in IHP SG13G2. The specification describes the function
 and the interface specification the ports and registers. These notes cover
-what the chip team needs to place, connect, time and bring up the block.
+what the chip team needs to place, connect, time and bring up the block, and
+which views we hand over.
 
 
-Hand-off views
-==============
+Instantiation
+=============
 
-The Makefile builds every view from the checkout. They are written under
-``build/`` and are not kept in the repository.
+The chip instantiates ``sic_demod`` as a hard macro, once for each
+sector-carrier. Its netlist, abstract and timing models carry the same name,
+and every port must be connected. In the chip's RTL an instance looks like
+this (the names outside the parentheses are the block's):
 
-==============  ==========================================================================
-View            Content
-==============  ==========================================================================
-GDS             the block with its partitions and SRAMs merged, for chip assembly
-LEF             abstract with pins, obstructions and the supply pins
-Liberty         timing model per corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-                and fast (1.32 V)
-Netlist         Verilog of the routed block after scan insertion, with the partitions
-SPEF            extracted parasitics of the top level and of each partition
-SDC             one per mode, ``func`` and ``shift``
-==============  ==========================================================================
+.. code-block:: systemverilog
 
-The kit's fast Liberty for the standard cells is at -40 C and the one for the
-SRAMs at -55 C. We use the two together as the fast corner, because the kit has
-no pair at one temperature. Hold is signed off at the slow and fast corners.
+   sic_demod u_sic_demod0 (
+     .clk        (core_clk),
+     .rst_n      (core_rst_n),
+     .reg_clk    (reg_clk),
+     .reg_rst_n  (reg_rst_n),
+     .fe_valid   (fe0_valid),
+     .fe_strobe  (fe0_strobe),
+     .fe_data    (fe0_data),
+     .dec_valid  (dec0_valid),
+     .dec_data   (dec0_data),
+     .dec_tag    (dec0_tag),
+     .dec_ready  (dec0_ready),
+     .reg_req    (reg0_req),
+     .reg_we     (reg0_we),
+     .reg_addr   (reg0_addr),
+     .reg_wdata  (reg0_wdata),
+     .reg_ack    (reg0_ack),
+     .reg_rdata  (reg0_rdata),
+     .bist_start (bist_start),
+     .bist_done  (bist0_done),
+     .bist_fail  (bist0_fail),
+     .scan_en    (scan_en),
+     .scan_mode  (scan_mode),
+     .scan_in    (scan0_in),
+     .scan_out   (scan0_out)
+   );
 
-The Liberty models are extracted from the routed block. Every top input except
-``dec_ready`` goes straight into a register and every output comes from one, so
-each boundary path appears as a single arc to or from a port register.
-``dec_ready`` drives the enable of the decoder link's output register.
+The block was placed, routed and checked in orientation R0 only, with the
+front end to the north and the decoder to the south. The four partitions
+``u_demod0`` to ``u_demod3`` exist only inside the block. Their views come
+with it because the block's netlist instantiates ``user_demod`` as a cell, so
+chip-level LVS and any timing run that reads the netlist need the partition's
+netlist as well.
 
-At the present stage the partition is routed and its LVS passes, but its
-timing is not closed, and the top does not route yet, so these views are not
-available for hand-off.
+The block is 8,458.56 x 1,690.92 um (14.30 mm2), the size of the routed top
+of ``make signoff`` at 75f7478 in the README. A partition is 2,079.6 x
+1,043.28 um, as in the abstract that ``make handoff`` wrote from the routed
+partition ``base`` at a173c9d.
 
 
-Views before and after the weight ECO
--------------------------------------
+Pins
+====
 
-The supplemental weight (interface specification, Supplemental weight) is
-built as an ECO on the closed partition, so there are two sets of partition
-views. The frozen set comes from the partition's final variant
-(``PARTITION_FINAL``, eco5) and is what ``make signoff`` rebuilds from the
-frozen RTL. The changed set comes from variant ``weco``, which ``make
-user_demod-weco`` writes from that database with the patch
-``eco/supp_weight.patch`` applied to a copy of the RTL under ``build/eco/rtl``.
+Every pin of the block sits in one of three groups. The spans are those of
+the pin script (flow/sic_demod/pins.tcl). Pins on the north and south edges
+are on Metal2 and Metal4, and pins on the west edge on Metal3 and Metal5.
 
-========================  =======================================  ==========================================
-Item                      Before (``eco5``)                        After (``weco``)
-========================  =======================================  ==========================================
-RTL                       ``rtl/``                                 ``build/eco/rtl`` (``make eco-rtl``)
-Database, netlist, GDS    ``results/.../user_demod/eco5``          ``results/.../user_demod/weco``
-Sign-off configuration    ``signoff/user_demod.toml``              ``signoff/user_demod_eco.toml``
-Bench cases               ``tests/cases``                          ``tests/cases/eco``
-========================  =======================================  ==========================================
+=====================================================  =========================================
+Pins                                                   Place
+=====================================================  =========================================
+``fe_valid``, ``fe_strobe``, ``fe_data[31:0]``,        north edge, 80 um at the centre
+``clk``
+``dec_valid``, ``dec_data[31:0]``, ``dec_tag[7:0]``,   south edge, 80 um at the centre
+``dec_ready``
+``reg_``, ``reg_clk``, ``reg_rst_n``, ``rst_n``,       west edge, 300 um centred on the channel
+``bist_``, ``scan_``                                   between the SRAM row and the partitions
+=====================================================  =========================================
 
-Outline, pins, pin order, placement of every start cell and the clock tree are
-the same in both sets, and the ECO's configuration holds them in its
-``[frozen]`` table, so the top's floorplan, pin assignment and power grid take
-the changed partition without change. The LEF should not change either, but
-the two have not been compared yet. The Liberty, netlist, SPEF and GDS change and must be written again from
-``weco`` (``make user_demod-views`` with ``PARTITION_VARIANT=weco``
-``VIEW_STAGE=6_final``), and the top is then timed again on them.
+The partition's pins follow its own pin script (flow/user_demod/pins.tcl).
+The top connects to them, and the chip never does.
 
-Software must write ``w`` = 8 into W1[51:48] of every user for the behaviour
-of the frozen design. A user whose word still holds 0 there, as the frozen
-software writes it, loses its supplemental cancellation.
+===================================================  ===========================================
+Pins                                                 Place
+===================================================  ===========================================
+``bc_``, ``rg_``, ``pass_``, ``cfg_``, ``pw_``,      north edge, 160 um at the centre, inside the
+``bist_``, ``clk``, ``rst_n``, ``scan_en``,          drop gap that the top leaves above each
+``scan_mode``                                        partition
+``sym_``                                             south edge, 100 um east of the context SRAM
+``scan_in[3:0]``                                     west edge, 40 um at the centre
+``scan_out[3:0]``                                    east edge, 40 um at the centre
+===================================================  ===========================================
 
-At the present stage only a trial of the ECO on the routed variant base has
-been run. The eco5 database did not exist yet, so no changed views are
-available for hand-off.
+
+Port budgets
+============
+
+Each budget is the time outside the block, measured from the mean clock
+arrival at the block's registers, with an sg13g2_buf_2 driving every input
+and 20 fF on every output. The minimum input and output delay is 0 ns on
+every port, measured the same way. Every top input except
+``dec_ready`` goes straight into a register and every output comes from one,
+so each boundary path is a single arc to or from a port register in the
+timing models. ``dec_ready`` drives the enable of the decoder link's output
+register.
+
+==========================================  ===========  ==================  ==================
+Ports                                       Clock        ``func``            ``shift``
+==========================================  ===========  ==================  ==================
+``fe_valid``, ``fe_strobe``, ``fe_data``    ``clk``      3.4 ns in           3.4 ns in
+``dec_ready``                               ``clk``      3.8 ns in           3.8 ns in
+``dec_valid``, ``dec_data``, ``dec_tag``    ``clk``      3.8 ns out          3.8 ns out
+``bist_start``                              ``clk``      3.4 ns in           3.4 ns in
+``bist_done``, ``bist_fail``                ``clk``      3.8 ns out          3.8 ns out
+``scan_in[3:0]``                            ``clk``      3.4 ns in           10 ns in
+``scan_out[3:0]``                           ``clk``      3.8 ns out          10 ns out
+``scan_en``, ``scan_mode``                  ``clk``      held at 0           held at 1
+``reg_req``, ``reg_we``, ``reg_addr``,      ``reg_clk``  10 ns in            10 ns in
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                  ``reg_clk``  10 ns out           10 ns out
+``scan_in[4]``                              ``reg_clk``  3.4 ns in           10 ns in
+``scan_out[4]``                             ``reg_clk``  3.8 ns out          10 ns out
+``rst_n``, ``reg_rst_n``                    none         8.0 ns to every     8.0 ns to every
+                                                         reset pin           reset pin
+==========================================  ===========  ==================  ==================
+
+The resets are asynchronous, so they have a bound on their delay to the
+reset pins instead of a capture edge, and no hold check. In ``shift``, where
+``scan_mode`` takes the resets past the synchronizers, the partitions use 3.2
+ns of the 8.0 ns from their ``rst_n`` pin to their last reset pin, and the
+top brings ``rst_n`` to their pins within the other 4.8 ns.
+
+Inside the block each partition port has 55% of the period outside the
+partition each way, which is 4.662 ns in ``func`` and 22.0 ns in ``shift``.
+Only ``scan_out`` differs, because its lock-up latch launches it on the
+falling edge: it gets 2.5 ns in ``func`` and 16.0 ns in ``shift``. These
+budgets matter to the chip only as the record behind the partition's timing
+models and the flat timing check of both levels.
+
 
 Clocks and resets
 =================
@@ -101,42 +163,45 @@ both clocks run.
 The block's clock tree starts at the ``clk`` pin. The chip should deliver
 ``clk`` to that pin with the uncertainty of the block's SDC (0.25 ns setup,
 0.05 ns hold) and ``reg_clk`` with 0.6 ns setup and 0.05 ns hold. Neither clock
-is divided inside the block.
+is divided inside the block. The timing models give each clock pin the
+insertion delay of the block's own tree (``min_clock_tree_path`` and
+``max_clock_tree_path``), so the chip's tree can balance the block against
+its other sinks from the models alone. The top's models have not been written
+from a routed top yet. For scale, the partition's slow model of ``base``
+gives its ``clk`` pin 2.06 to 2.92 ns (``make handoff`` at a173c9d).
 
 
-Pins, supplies and layers
-=========================
+Supplies and the chip's grid
+============================
 
-The block is 8,458.6 x 1,864.8 um. Its pins are grouped as below.
+Everything runs from one 1.2 V supply. The block has two supply pins,
+``VDD`` and ``VSS``, and the SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on
+``VDD`` and ``VSS!`` on ``VSS``.
 
-==================================================  ======================================
-Pins                                                Place
-==================================================  ======================================
-``fe_valid``, ``fe_strobe``, ``fe_data``, ``clk``   north edge, 80 um at the centre
-``dec_valid``, ``dec_data``, ``dec_tag``,           south edge, 80 um at the centre
-``dec_ready``
-``reg_``, ``scan_``, ``bist_``, ``reg_clk``,        west edge, 400 um level with the channel
-``rst_n``, ``reg_rst_n``
-==================================================  ======================================
+The block routes signals up to TopMetal1. Its grid has TopMetal1 and
+TopMetal2 straps at a 75.6 um pitch, 13.6 um from the core edge, and a core
+ring on TopMetal2 and TopMetal1 in the margin, 4 um off the core. The supply
+pins are the TopMetal2 straps, 4.0 um wide, and the ring's TopMetal2 sides
+(flow/sic_demod/pdn.tcl). The straps run across the whole width of the
+block. TopMetal2 is the kit's top metal, so the chip's grid joins the block on
+that layer, either where the chip's own TopMetal2 straps meet the block's
+straps at its west and east edges or where the chip's supply connections land
+on them. The abstract obstructs Metal1 to TopMetal2 over the whole block, as
+a test abstract of the top showed (What has been run and what is open), so
+no other chip wire may cross it.
 
-The block routes signals up to TopMetal1. Its power grid has TopMetal1 and
-TopMetal2 straps at a 75.6 um pitch and a core ring on TopMetal2 and TopMetal1
-in the margin, and the supply pins ``VDD`` and ``VSS`` are on TopMetal2. The chip
-grid connects to them from above. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are
-both on ``VDD``, and ``VSS!`` on ``VSS``. Everything runs from one 1.2 V
-supply.
+Inside, each partition has its own grid of TopMetal1 straps over the Metal1
+rails, with Metal5 straps over its context SRAM, and its supply pins are the
+TopMetal1 straps (2.2 um wide, same pitch and offset). The top joins them
+with TopVia2 wherever its TopMetal2 straps cross them, and puts Metal5 straps
+over the residual SRAMs' Metal4 supply pins.
 
 The block's static IR drop is budgeted at 1.0% (12 mV) at the top level and
 2.0% (24 mV) inside a partition, 3% (36 mV) in all from its supply pins. The
 sign-off command and the own IR check (scripts/ir_drop.tcl) measure it on the
-routed levels; the README gives the latest figures and the runs that made
-them. The chip's grid adds its own drop up to those
-pins, which the chip budgets separately.
-
-The timing budgets at the pins are 3.4 ns of input delay on ``fe_`` and
-``bist_start``, 3.8 ns on ``dec_ready``, 3.8 ns of output delay on ``dec_``
-and ``bist_`` outputs, and 10 ns each way on the register port. Each is given
-with an sg13g2_buf_2 driver and a 20 fF load.
+routed levels, and the README gives the latest figures and the runs that made
+them. The chip's grid adds its own drop up to those pins, which the chip
+budgets separately.
 
 
 Register map
@@ -154,21 +219,23 @@ addresses 0x0000 to 0x0008 and the partitions' context memories at 0x1000 to
 Scan
 ====
 
-The block has five scan chains.
+The block has five scan chains. The lengths are those of the scan shift run
+on the placed databases (Testbench runs and own simulations, Results).
 
-=======  ===========  ==============================================================  ==========
-Chain    Clock        Path                                                            Length
-=======  ===========  ==============================================================  ==========
-0 to 3   ``clk``      ``scan_in[k]``, chain ``k`` of ``u_demod0`` to ``u_demod3``,      11,275 to
-                      the top's ``clk`` flops, ``scan_out[k]``                          11,279
-4        ``reg_clk``  the ``reg_clk`` flops                                             87
-=======  ===========  ==============================================================  ==========
+=======  ===========  ===================================================  ================
+Chain    Clock        Path                                                 Length
+=======  ===========  ===================================================  ================
+0 to 3   ``clk``      ``scan_in[k]``, chain ``k`` of ``u_demod0`` to       11,275 to 11,279
+                      ``u_demod3``, the top's ``clk`` flops,
+                      ``scan_out[k]``
+4        ``reg_clk``  the ``reg_clk`` flops                                87
+=======  ===========  ===================================================  ================
 
 Every partition chain ends in a lock-up latch, so the chains can be shifted
-with the partitions' own clock latencies; the latch adds no shift cycle. Shift runs at 25 MHz on both clocks
-with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` at 1 connects the reset
-pins straight to the flops (the synchronizers and retiming flops are
-bypassed), and ``scan_en`` at 1 opens every clock gate. In functional use both
+with the partitions' own clock latencies, and the latch adds no shift cycle.
+Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
+``scan_mode`` at 1 connects the reset pins straight to the flops (the
+synchronizers and retiming flops are bypassed), and ``scan_en`` at 1 opens every clock gate. In functional use both
 must be tied to 0.
 
 
@@ -226,3 +293,182 @@ Software keeps to three rules.
 none of them should occur, and a stopped window means that the passes took
 longer than a window, for example behind a decoder that stalls for long
 spells.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes every view of both levels from their routed
+databases, before and after the weight ECO, under ``build/handoff/``. None of
+them is kept in the repository. The target reads the databases and builds
+none. Each run empties ``build/handoff/`` first and ends with
+``MANIFEST.txt``, which lists every file with its size, the database it came
+from and the commit of the checkout that wrote it (with ``+changes`` when
+the checkout had uncommitted edits).
+
+Views come in four sets, one folder each.
+
+=====================  ======================================  ==========================================
+Set                    Database                                Selected by
+=====================  ======================================  ==========================================
+``frozen/user_demod``  ``user_demod/eco5/6_final.odb``         ``HANDOFF_PARTITION_ROOT``,
+                                                               ``HANDOFF_PARTITION`` (``PARTITION_FINAL``)
+``weight/user_demod``  ``user_demod/weco/6_final.odb``         ``HANDOFF_PARTITION_ROOT``,
+                                                               ``HANDOFF_PARTITION_ECO`` (``WEIGHT_VARIANT``)
+``frozen/sic_demod``   ``sic_demod/base/6_final.odb``          ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP``
+``weight/sic_demod``   ``sic_demod/weco/6_final.odb``          ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP_ECO``
+=====================  ======================================  ==========================================
+
+The databases are named relative to ``build/orfs/results/ihp-sg13g2/``,
+which the two root variables point at by default. A set whose database or
+GDS is missing stops the target before any work, with a message that names
+the file and the variables, unless ``HANDOFF_LEAVE_OUT`` names the set. The
+manifest then lists the set as left out. A top set also needs the
+partition set of the same kind, because the top's timing models read the
+partition's. For example, this writes both partition sets from another
+build and leaves the tops out:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_PARTITION_ROOT=/path/to/build/orfs/results/ihp-sg13g2/user_demod \
+     HANDOFF_LEAVE_OUT="frozen/sic_demod weight/sic_demod"
+
+Each set holds the views below, named after its level (here the partition).
+``HANDOFF_SESSIONS`` (3) openroad sessions of one thread each run at once.
+
+=============================  =====================================================================
+File                           Content and how it is made
+=============================  =====================================================================
+``user_demod.gds``             copy of the flow's ``6_final.gds``, with the SRAMs (and at the top,
+                               the partitions) merged in
+``user_demod.lef``             abstract with pins, supply pins and obstructions
+                               (``write_abstract_lef -bloat_occupied_layers``)
+``user_demod_slow.lib``,       timing model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+``_typ.lib``, ``_fast.lib``    fast (1.32 V), one openroad session per corner
+                               (``write_timing_model``), each on its corner's SPEF
+``user_demod.v``               netlist without supply pins (``write_verilog``)
+``user_demod.pg.v``            netlist with ``VDD`` and ``VSS`` on every cell
+                               (``write_verilog -include_pwr_gnd``), for LVS
+``user_demod_slow.spef``,      parasitics per corner
+``_typ.spef``, ``_fast.spef``
+``user_demod.func.sdc``,       constraints per mode, as sign-off reads them on the layout
+``user_demod.shift.sdc``
+=============================  =====================================================================
+
+Both netlists leave out the fill cells, which have no signal pin and no
+devices, as the sign-off command's netlists do. The names are flat, so a
+slash is part of an instance or net name. In the netlists such names are
+escaped identifiers, and the SPEF files use ``|`` as their divider for the
+same reason.
+
+The SPEF of a corner is the sign-off extraction when a run under
+``build/signoff/`` (``HANDOFF_SIGNOFF``) read the same database and its three
+corner files are newer than the database. Otherwise the target extracts the
+layout itself with the kit's OpenRCX rules and gives the result the via
+resistance, divider and capacitance spread (12% up at slow, 12% down at fast,
+written as ``*C_UNIT``) that sign-off uses. On the partition ``base`` both
+ways gave the same parasitics and byte-identical Liberty files. Each timing
+model and SDC session holds the SPEF to the netlist: if more than 1% of the
+nets that have a load come out without parasitics, the session fails.
+
+The Liberty models are written without the clock ports' driving cells,
+because the model writer would add the driver to every arc (the SDCs leave
+them out when ``WRITE_VIEWS`` is set). The kit's fast Liberty for the
+standard cells is at -40 C and the one for the SRAMs at -55 C. We use the two
+together as the fast corner, because the kit has no pair at one
+temperature. Hold is signed off at the slow and fast corners.
+
+The SDC of a mode is the committed constraint file
+(constraints/LEVEL.MODE.sdc) read in the sign-off's way on the final layout
+and written back by ``write_sdc``. Port delays then name the register clock
+pin nearest the mean arrival as their ``-reference_pin``, and the file needs
+none of the project's Tcl. The flow's own views of the partition, which the
+top is built on, come from ``make user_demod-views`` (flow/scripts/write_views.tcl)
+under ``build/views/`` and are not part of the hand-off.
+
+
+Views before and after the weight ECO
+-------------------------------------
+
+The supplemental weight (interface specification, Supplemental weight) is
+built as an ECO on the closed partition, so there are two sets of partition
+views. The frozen set comes from the partition's final variant
+(``PARTITION_FINAL``, eco5) and is what ``make signoff`` rebuilds from the
+frozen RTL. The changed set comes from variant ``weco``, which ``make
+user_demod-weco`` writes from that database with the patch
+``eco/supp_weight.patch`` applied to a copy of the RTL under ``build/eco/rtl``.
+
+========================  =======================================  ==========================================
+Item                      Before (``eco5``)                        After (``weco``)
+========================  =======================================  ==========================================
+RTL                       ``rtl/``                                 ``build/eco/rtl`` (``make eco-rtl``)
+Database, netlist, GDS    ``results/.../user_demod/eco5``          ``results/.../user_demod/weco``
+Hand-off set              ``build/handoff/frozen``                 ``build/handoff/weight``
+Sign-off configuration    ``signoff/user_demod.toml``              ``signoff/user_demod_eco.toml``
+Bench cases               ``tests/cases``                          ``tests/cases/eco``
+========================  =======================================  ==========================================
+
+Outline, pins, pin order, placement of every start cell and the clock tree are
+the same in both sets, and the ECO's configuration holds them in its
+``[frozen]`` table, so the top's floorplan, pin assignment and power grid take
+the changed partition without change. ``make handoff`` compares the two
+abstracts of each level and says in the manifest whether they are the same.
+The Liberty, netlist, SPEF and GDS change. The top is timed again on the
+changed partition's views (``make user_demod-views`` with
+``PARTITION_VARIANT=weco`` ``VIEW_STAGE=6_final``), and the top built on them
+is the set ``weight/sic_demod``. No make target builds that top yet, so its
+variant name (``HANDOFF_TOP_ECO``, weco by default) must be given to match
+the run that makes it.
+
+Software must write ``w`` = 8 into W1[51:48] of every user for the behaviour
+of the frozen design. A user whose word still holds 0 there, as the frozen
+software writes it, loses its supplemental cancellation.
+
+
+What has been run and what is open
+==================================
+
+``make handoff`` has run at a173c9d on one database only, the routed
+partition ``base`` of the build started at 8d1824c. Both partition sets were
+pointed at it (``HANDOFF_PARTITION=base HANDOFF_PARTITION_ECO=base``) and the
+tops were left out, because eco5, weco and a routed top did not exist yet in
+that build. A partition set took about 50 s with three sessions.
+
+==========================  ==============  ============================================================
+View of ``base``            Size            Note
+==========================  ==============  ============================================================
+GDS                         93.0 MB
+LEF                         54 kB           2,079.6 x 1,043.28 um
+Liberty, each corner        266 kB
+Netlist, without and with   14.1, 16.3 MB
+supply pins
+SPEF, each corner           77.3 MB         the sign-off extraction, and a second run with
+                                            ``HANDOFF_SIGNOFF`` pointing nowhere extracted the same values
+SDC, ``func`` and           143 kB each
+``shift``
+==========================  ==============  ============================================================
+
+As a reader's check we timed the handed-off netlist with its slow SPEF and
+``func`` SDC in ``sta``, with only the kit's Liberty files besides. It read
+setup -0.20 ns at the slow corner, the figure that the README gives for
+``base`` on sign-off's extraction, and hold +0.02 ns there.
+
+The top's sessions have only been tried by hand on the top trial ``rep`` after
+its clock tree (``4_cts.odb``, built on partition views of the clock-tree
+stage), with the placer's parasitic estimate in place of a SPEF, since that
+database has no routing. The netlists, the abstract, the slow and fast
+models with the partition's models loaded, and both SDC files were written
+without error. That abstract has the ``VDD`` and ``VSS`` pins on TopMetal2
+straps across the whole width and obstructs Metal1 to TopMetal2. These files
+were a test of the scripts and are not hand-off views.
+
+Not run yet:
+
+* ``make handoff`` on eco5, on weco and on any top, so no top SPEF has been
+  extracted or copied and no top model has been written from real
+  parasitics.
+* No top built on the weco partition exists, and no make target builds one.
+* No chip flow has read any of these views. Nobody has compared the timing
+  models with the flat timing of both levels.
+* The block is not signed off (README), so these views come from the best
+  routed databases, not from signed-off ones.

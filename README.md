@@ -149,6 +149,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make user_demod-eco               # ECO on the routed partition, variant eco
     make signoff                      # every level to GDS, the sign-off command and the own checks (hours)
     make picture-routed               # runs/layout_top_routed.png and layout_partition_routed.png from the routed databases
+    make handoff                      # hand-off views of both levels before and after the weight ECO, build/handoff (Integration notes)
     scripts/eco_trial.sh              # trial synthesis of the late change
     OMP_NUM_THREADS=1 python3 model/gen_cases.py   # regenerate tests/cases/
     signoff run signoff/sic_demod.toml --only lock,design,bench --out build/signoff/top
