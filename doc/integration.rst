@@ -468,6 +468,10 @@ Not run yet:
   extracted or copied and no top model has been written from real
   parasitics.
 * No top built on the weco partition exists, and no make target builds one.
+* ``make handoff`` does not check which partition variant a top was built
+  on. The top's GDS carries the partition's GDS that its flow merged in, so
+  ``HANDOFF_TOP`` and ``HANDOFF_TOP_ECO`` must name tops built on the views
+  of ``HANDOFF_PARTITION`` and ``HANDOFF_PARTITION_ECO``.
 * No chip flow has read any of these views. Nobody has compared the timing
   models with the flat timing of both levels.
 * The block is not signed off (README), so these views come from the best

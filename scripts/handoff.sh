@@ -81,7 +81,7 @@ signoff_parasitics() {
   done
 }
 
-# One openroad session a log, with its variables; at most $sessions at once
+# One openroad session a log, with its variables, at most $sessions at once
 pids=()
 session() {
   local log=$1 script=$2
