@@ -428,11 +428,13 @@ software writes it, loses its supplemental cancellation.
 What has been run and what is open
 ==================================
 
-``make handoff`` has run at a173c9d on one database only, the routed
-partition ``base`` of the build started at 8d1824c. Both partition sets were
-pointed at it (``HANDOFF_PARTITION=base HANDOFF_PARTITION_ECO=base``) and the
-tops were left out, because eco5, weco and a routed top did not exist yet in
-that build. A partition set took about 50 s with three sessions.
+``make handoff`` has run on the routed partition of the build started at
+8d1824c, with the tops left out, because eco5, weco and a routed top did not
+exist yet in that build. At a173c9d both partition sets were pointed at
+``base`` (``HANDOFF_PARTITION=base HANDOFF_PARTITION_ECO=base``). At fb26b5e
+they were pointed at the ECO rounds ``eco3`` and ``eco4``, and each set found
+the sign-off extraction of its own database among the three runs under
+``build/signoff/``. A partition set took about 50 s with three sessions.
 
 ==========================  ==============  ============================================================
 View of ``base``            Size            Note
@@ -448,10 +450,17 @@ SDC, ``func`` and           143 kB each
 ``shift``
 ==========================  ==============  ============================================================
 
-As a reader's check we timed the handed-off netlist with its slow SPEF and
-``func`` SDC in ``sta``, with only the kit's Liberty files besides. It read
-setup -0.20 ns at the slow corner, the figure that the README gives for
-``base`` on sign-off's extraction, and hold +0.02 ns there.
+As a reader's check we timed each handed-off netlist with its slow SPEF and
+``func`` SDC in ``sta``, with only the kit's Liberty files besides.
+
+=========  ===============  ==============  ===============================================
+Database   Setup, slow      Hold, slow      README, on sign-off's extraction
+=========  ===============  ==============  ===============================================
+``base``   -0.20 ns         +0.02 ns        -0.20 ns setup
+``eco3``   -0.41 ns         +0.24 ns        -0.41 ns setup
+``eco4``   +0.12 ns         +0.24 ns        -3.39 ns, with the reset bypass budget, which
+                                            the ``func`` SDC leaves out
+=========  ===============  ==============  ===============================================
 
 The top's sessions have only been tried by hand on the top trial ``rep`` after
 its clock tree (``4_cts.odb``, built on partition views of the clock-tree
