@@ -35,9 +35,8 @@ proc read_parasitics {} {
   report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
   set bare {}
-  set section ""
   foreach line [split $report "\n"] {
-    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    if {[regexp {^Found \d+ } $line]} {
       continue
     }
     set pin [sta::find_pin [string trim $line]]
