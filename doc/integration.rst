@@ -166,9 +166,10 @@ The block's clock tree starts at the ``clk`` pin. The chip should deliver
 is divided inside the block. The timing models give each clock pin the
 insertion delay of the block's own tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so the chip's tree can balance the block against
-its other sinks from the models alone. The top's models have not been written
-from a routed top yet. For scale, the partition's slow model of ``base``
-gives its ``clk`` pin 2.06 to 2.92 ns (``make handoff`` at a173c9d).
+its other sinks from the models alone. In the slow model of the routed top
+trial ``rep`` they read 1.44 to 5.15 ns on ``clk`` and 0.67 to 0.74 ns on
+``reg_clk``, and the partition's slow model of ``base`` gives its own ``clk``
+pin 2.06 to 2.92 ns (``make handoff`` at 52bcfbb).
 
 
 Supplies and the chip's grid
@@ -187,8 +188,8 @@ block. TopMetal2 is the kit's top metal, so the chip's grid joins the block on
 that layer, either where the chip's own TopMetal2 straps meet the block's
 straps at its west and east edges or where the chip's supply connections land
 on them. The abstract obstructs Metal1 to TopMetal2 over the whole block, as
-a test abstract of the top showed (What has been run and what is open), so
-no other chip wire may cross it.
+the abstract of the top trial ``rep`` shows (What has been run and what is
+open), so no other chip wire may cross it.
 
 Inside, each partition has its own grid of TopMetal1 straps over the Metal1
 rails, with Metal5 straps over its context SRAM, and its supply pins are the
@@ -428,30 +429,34 @@ software writes it, loses its supplemental cancellation.
 What has been run and what is open
 ==================================
 
-``make handoff`` has run on the routed partition of the build started at
-8d1824c, with the tops left out, because eco5, weco and a routed top did not
-exist yet in that build. At a173c9d both partition sets were pointed at
-``base`` (``HANDOFF_PARTITION=base HANDOFF_PARTITION_ECO=base``). At fb26b5e
-they were pointed at the ECO rounds ``eco3`` and ``eco4``, and each set found
-the sign-off extraction of its own database among the three runs under
-``build/signoff/``. A partition set took about 50 s with three sessions.
+``make handoff`` has run on the databases of the build started at 8d1824c,
+where eco5, weco and the top of ``make signoff`` did not exist yet. At a173c9d
+both partition sets were pointed at ``base`` (``HANDOFF_PARTITION=base
+HANDOFF_PARTITION_ECO=base``). At fb26b5e they were pointed at the ECO rounds
+``eco3`` and ``eco4``, and each set found the sign-off extraction of its own
+database among the three runs under ``build/signoff/``. At 52bcfbb the frozen
+sets were ``base`` and the routed top trial ``rep`` (``HANDOFF_TOP=rep``),
+which was built on the views of ``base`` after its clock tree, with the
+weight sets left out. A partition set took about 50 s with three sessions,
+and the top's set about a minute.
 
-==========================  ==============  ============================================================
-View of ``base``            Size            Note
-==========================  ==============  ============================================================
-GDS                         93.0 MB
-LEF                         54 kB           2,079.6 x 1,043.28 um
-Liberty, each corner        266 kB
-Netlist, without and with   14.1, 16.3 MB
+==========================  ==============  ==============  ==================================================
+View                        ``base``        Top ``rep``     Note
+==========================  ==============  ==============  ==================================================
+GDS                         93.0 MB         191.7 MB
+LEF                         54 kB           30 kB           2,079.6 x 1,043.28 um and 8,458.56 x 1,690.92 um
+Liberty, each corner        266 kB          140 kB
+Netlist, without and with   14.1, 16.3 MB   6.9, 8.3 MB
 supply pins
-SPEF, each corner           77.3 MB         the sign-off extraction, and a second run with
-                                            ``HANDOFF_SIGNOFF`` pointing nowhere extracted the same values
-SDC, ``func`` and           143 kB each
+SPEF, each corner           77.3 MB         65.4 MB         the sign-off extraction in both, and a second run
+                                                            on ``base`` with ``HANDOFF_SIGNOFF`` pointing
+                                                            nowhere extracted the same values
+SDC, ``func`` and           143 kB each     76 kB each
 ``shift``
-==========================  ==============  ============================================================
+==========================  ==============  ==============  ==================================================
 
-As a reader's check we timed each handed-off netlist with its slow SPEF and
-``func`` SDC in ``sta``, with only the kit's Liberty files besides.
+As a reader's check we timed each handed-off partition netlist with its slow
+SPEF and ``func`` SDC in ``sta``, with only the kit's Liberty files besides.
 
 =========  ===============  ==============  ===============================================
 Database   Setup, slow      Hold, slow      README, on sign-off's extraction
@@ -462,20 +467,17 @@ Database   Setup, slow      Hold, slow      README, on sign-off's extraction
                                             the ``func`` SDC leaves out
 =========  ===============  ==============  ===============================================
 
-The top's sessions have only been tried by hand on the top trial ``rep`` after
-its clock tree (``4_cts.odb``, built on partition views of the clock-tree
-stage), with the placer's parasitic estimate in place of a SPEF, since that
-database has no routing. The netlists, the abstract, the slow and fast
-models with the partition's models loaded, and both SDC files were written
-without error. That abstract has the ``VDD`` and ``VSS`` pins on TopMetal2
-straps across the whole width and obstructs Metal1 to TopMetal2. These files
-were a test of the scripts and are not hand-off views.
+The same read of the top's netlist, with the partition's slow model from
+the same run, gave setup -0.88 ns and hold -0.08 ns at the slow corner. That
+is the trial's own timing and no sign-off figure. The top's abstract has the
+``VDD`` and ``VSS`` pins on TopMetal2 straps across the whole width and
+obstructs Metal1 to TopMetal2.
 
 Not run yet:
 
-* ``make handoff`` on eco5, on weco and on any top, so no top SPEF has been
-  extracted or copied and no top model has been written from real
-  parasitics.
+* ``make handoff`` on eco5, on weco and on the top that ``make signoff``
+  builds (``base`` on the views of eco5). The only top so far is the trial
+  ``rep``, whose views are a test of the target and no hand-off.
 * No top built on the weco partition exists, and no make target builds one.
 * ``make handoff`` does not check which partition variant a top was built
   on. The top's GDS carries the partition's GDS that its flow merged in, so
