@@ -64,6 +64,8 @@ top, antenna at GRT       75f7478 sic_demod  sign-off  -1.350   -29.07   -0.157 
 top, make signoff, eco5   75f7478 sic_demod  DRT       -1.522   -26.19   -0.329   none              0     n/a        top_floorplan.rst
 top, ECO on ant (antE)    3692781 sic_demod  sign-off  -3.330   -210.1   +0.002   n/a               0     n/a        top_floorplan.rst
 bench, coverage, mutants  75f7478 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        ../doc/own_sims.rst
+top, repeaters (rep), GRT 823aafa sic_demod  GRT       +0.05    0        +0.11    none              n/a   11,530,670 top_floorplan.rst
+top, repeaters (rep)      823aafa sic_demod  sign-off  -0.909   -70.61   -0.157   none              0     n/a        top_floorplan.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and

@@ -156,3 +156,62 @@ links and the broadcast segments need repeaters that the flow's estimate
 sees, for example a maximum wire length or capacitance on those nets in the
 top's flow settings, so that the routed top starts near met and the ECO
 only finishes it.
+
+Trial rep: repeaters that the estimate sees
+-------------------------------------------
+
+At commit 823aafa the top's placement ends with ``repair_design
+-max_wire_length 500`` and 30% margins on slew and capacitance, and the setup
+repairs keep their buffers (``SKIP_BUFFER_REMOVAL``). Trial ``rep`` ran it on
+the views of the partition ``base`` after its clock tree, at four threads.
+After placement the repair found 3,018 long wires and inserted 5,768 buffers
+in 3,051 nets. A hold margin of 0.3 ns after the tree first put 481 delay
+cells on 12,654 endpoints, some on the adder in ``pass_seq``, and global
+routing then read -0.51 ns on ``sum_q`` to ``bc_data``; the margin after the
+tree went back to 0.05 ns, and 0.2 ns applies only to the repairs after
+global routing. Global routing then had no overflow (18 extra rounds), setup
++0.05 ns, hold +0.11 ns and no antenna net. The chain path read +1.04 ns
+there, its a21o_1 links now driving repeated wire. Detailed routing ended
+with no violation and one antenna round took 9 nets to none.
+
+``signoff run signoff/sic_demod.toml --only
+parasitics,slack,electrical,clocks,antenna -D variant=rep -D partition=cts
+-j 2``::
+
+   fail setup/func/slow_1p08V_125C: -0.90897 ns, u_pass_seq/read_row$_DFFE_PN0P_/Q to
+        u_bank_w1_b2/u_sram_odd/u_mem/B_MEN; 451 of 15419 endpoints miss, by 70.61 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.31483 ns, u_fe_in/fill_data[22]$_DFF_PN0_/Q to scan_out[0]
+   fail hold/func/fast_1p32V_m40C: -0.15694 ns, u_sym_merge/slot_data_q[16]$_DFFE_PN0P_/Q to
+        u_sym_merge/slot_full_q[2]$_DFFE_PN0P_/SCD; 137 of 15314 endpoints miss
+   fail recovery/shift/slow_1p08V_125C: -0.41918 ns, rst_n to u_cfg_stage2/cfg_wdata[1]$_DFF_PN0_/RESET_B
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_bank_w0_b1/u_sram_odd/u_mem/B_DIN[22] 0.5977 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank_w0_b1/fanout8275/X 311 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 2 pins over; worst load_slew17409/X 31 (at most 8)
+   fail port_skew/func/slow_1p08V_125C/clk: 1.0583 ns (at most 0.5), u_sym_merge/slot_full_q[0]$_DFFE_PN0P_/CLK
+   fail slew/func/typ_1p20V_25C: 203.11 ps (at most 150), u_pass_seq/bc_data[40]$_DFFE_PN0P_/CLK; 4 of 6774 pins over
+   antenna: no net over the rule
+
+The select chain is met, and slew and capacitance fell from 524 and 272 pins
+to one each. The new worst paths have other causes, each read from the
+reports:
+
+* ``read_row`` sits in ``pass_seq`` at x = 1,572 um, and the placer put the
+  read decode of ``u_bank_w1_b2`` (``_709_``) at 3,364 um, halfway to its
+  SRAM at 7,763 um, so its output crossed 4 mm through 13 repeaters to
+  ``B_MEN``. The bank's logic had no place of its own.
+* The region resets and a select net in ``rank`` run through chains of
+  buf_1 and buf_2 from the flow's fanout repair, ten deep (4.7 ns) on
+  ``region_rst_n[13]`` and eight deep (3.5 ns) on the select.
+* The gated leaf of ``bc_data[40]`` reaches four registers spread over
+  1.3 mm.
+* Hold at sign-off is 0.27 ns worse than the flow's figure after global
+  routing, on scan hops between gated branches.
+
+Commit 99ab0aa answers each: every signal net above 8 loads gets a balanced
+tree by recursive bisection after global placement (336 nets, 3,607
+buffers, at most 4 levels; flow/sic_demod/fanout_trees.tcl), each bank's
+other cells go into a 60 um band under its read registers
+(``BANK_LOGIC_DEPTH``), clock wires get repeaters every 500 um before global
+routing, and the hold margin after global routing is 0.35 ns. The port skew
+at ``u_sym_merge/slot_full_q[0]`` (1.06 ns late against the mean) and the
+scan-out path, which carries a 1.3 ns delay cell, have no fix yet.
