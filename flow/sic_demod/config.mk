@@ -132,11 +132,12 @@ export CTS_BUF_DISTANCE = 600
 # global routing (runs/top_floorplan.rst). With 0.2 ns there, trial rep
 # read +0.11 ns in the flow and -0.157 ns at sign-off, at the fast corner on
 # scan hops between gated branches, so the margin after global routing is
-# 0.35 ns.
+# 0.25 ns. With 0.35 ns and repeaters on the clock wires (repair_clock_nets,
+# which chose buf_1 and buf_2), the hold repair after global routing put five
+# delay cells on pass_seq's bc_data[40] and setup read -2.07 ns there
+# (runs/top_floorplan.rst), so clock wires are left to the tree builder.
 export HOLD_SLACK_MARGIN = 0.05
-export TOP_GRT_HOLD_MARGIN = 0.35
-# Longest clock wire without a repeater (pre_global_route.tcl)
-export TOP_CLOCK_WIRE_LENGTH = 500
+export TOP_GRT_HOLD_MARGIN = 0.25
 export SETUP_SLACK_MARGIN = 0.05
 # Long nets: repeaters at most TOP_MAX_WIRE_LENGTH um apart after placement,
 # and repair to 70% of the slew and capacitance limits at every repair

@@ -61,10 +61,3 @@ diodes_finish
 
 # Hold margin of the repairs after global routing
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
-
-# Repeaters on long clock wires
-# A gated leaf in pass_seq reached four bc_data registers spread over 1.3 mm,
-# and their clock pins read 203 ps of slew at the typical corner against
-# 150 (trial rep, runs/top_floorplan.rst).
-repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE_LENGTH)
-detailed_placement
