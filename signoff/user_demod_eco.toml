@@ -22,6 +22,7 @@ gds = "build/orfs/results/ihp-sg13g2/user_demod/$variant/6_final.gds"
 start = "build/orfs/results/ihp-sg13g2/user_demod/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["FILLER*"]
+reason = "fill cells are taken out where the new cells go and put back after routing, so the start's fill is not kept"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -61,6 +61,15 @@ foreach name [dict keys $touched] {
     unset_dont_touch [get_nets -quiet $name]
   }
 }
+# A start net that the new logic loads past the kit's fanout limit of 8 is
+# repaired too: rd_q[48] to rd_q[51] had 9 loads in the first run on eco5.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict exists $start_nets $name] && [llength [$net getITerms]] > 9} {
+    $net setDoNotTouch false
+    puts "ECO: start net $name repaired, [expr {[llength [$net getITerms]] - 1}] loads"
+  }
+}
 # The new cells are legalized first, so that the estimates see their
 # distances and not one point for all of them
 set locked {}
