@@ -62,11 +62,15 @@ foreach name [dict keys $touched] {
   }
 }
 # A start net that the new logic loads past the kit's fanout limit of 8 is
-# repaired too: rd_q[48] to rd_q[51] had 9 loads in the first run on eco5.
+# repaired too, with the cells on it: rd_q[48] to rd_q[51] had 9 loads in the
+# first run on eco5, and with the loads kept the repair stopped (RSZ-3006).
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [dict exists $start_nets $name] && [llength [$net getITerms]] > 9} {
     $net setDoNotTouch false
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch false
+    }
     puts "ECO: start net $name repaired, [expr {[llength [$net getITerms]] - 1}] loads"
   }
 }
