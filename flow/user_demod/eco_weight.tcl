@@ -61,19 +61,66 @@ foreach name [dict keys $touched] {
     unset_dont_touch [get_nets -quiet $name]
   }
 }
-# A start net that the new logic loads past the kit's fanout limit of 8 is
-# repaired too, with the cells on it: rd_q[48] to rd_q[51] had 9 loads in the
-# first run on eco5, and with the loads kept the repair stopped (RSZ-3006).
+# A start net that the new logic loads past the kit's fanout limit of 8
+# gets one new buffer for the new loads and the start loads nearest to them,
+# so that its driver keeps 8. rd_q[48] to rd_q[51] had 9 loads in the first
+# run on eco5. Left to repair_design, with the start cells released, it sized
+# up rd_q[49] and rd_q[50] in place and legalization found them overlapping.
+set split 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [dict exists $start_nets $name] && [llength [$net getITerms]] > 9} {
-    $net setDoNotTouch false
-    foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch false
-    }
-    puts "ECO: start net $name repaired, [expr {[llength [$net getITerms]] - 1}] loads"
+  if {$net eq "NULL" || ![dict exists $start_nets $name]} {
+    continue
   }
+  set new_loads {}
+  set start_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $start [[$iterm getInst] getName]]} {
+      lappend start_loads $iterm
+    } else {
+      lappend new_loads $iterm
+    }
+  }
+  set count [expr {[llength $new_loads] + [llength $start_loads]}]
+  if {$count <= 8 || ![llength $new_loads]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $new_loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set cx [expr {$sum_x / [llength $new_loads]}]
+  set cy [expr {$sum_y / [llength $new_loads]}]
+  set nearest {}
+  foreach iterm $start_loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend nearest [list [expr {abs($x - $cx) + abs($y - $cy)}] $iterm]
+  }
+  set moved $new_loads
+  foreach item [lrange [lsort -integer -index 0 $nearest] 0 [expr {$count - 8 - [llength $new_loads]}]] {
+    lappend moved [lindex $item 1]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${prefix}_fanout_$split]
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${prefix}_fanout_${split}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "ECO: start net $name split, [llength $moved] of $count loads behind ${prefix}_fanout_$split"
+  incr split
 }
+global_connect
+
 # The new cells are legalized first, so that the estimates see their
 # distances and not one point for all of them
 set locked {}
