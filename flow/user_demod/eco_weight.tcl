@@ -110,12 +110,14 @@ foreach name [dict keys $touched] {
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block ${prefix}_fanout_${split}_net]
+  $net setDoNotTouch false
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect $branch
   }
+  $net setDoNotTouch true
   puts "ECO: start net $name split, [llength $moved] of $count loads behind ${prefix}_fanout_$split"
   incr split
 }
