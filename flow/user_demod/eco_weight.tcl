@@ -114,8 +114,12 @@ foreach name [dict keys $touched] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
   foreach iterm $moved {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch false
     $iterm disconnect
     $iterm connect $branch
+    $inst setDoNotTouch $kept
   }
   $net setDoNotTouch true
   puts "ECO: start net $name split, [llength $moved] of $count loads behind ${prefix}_fanout_$split"
