@@ -106,3 +106,41 @@ partition are all unchecked. ``make eco-synth`` wrote the synthesized patched
 RTL for equiv, but equiv was not run. The top has no ECO configuration of its
 own and was not timed on changed views. The LEF of the changed partition was
 not compared with the frozen one.
+
+On eco5, its real start
+-----------------------
+
+The ECO ran on the routed ``eco5`` of this build (``make user_demod-weco
+NUM_CORES=4``) from commit 8d1824c on. Its first run there met setup on the
+new path (flow +0.43 ns), and ``make check-eco-share`` passed with 149 cells
+added. ``signoff run signoff/user_demod_eco.toml --only
+lock,design,frozen,equiv,parasitics,slack,electrical,clocks,antenna,placement
+-j 3`` then passed slack (39 of 39, setup +0.077 ns, hold +0.068 ns), equiv,
+clocks, antenna and placement, and failed two items:
+
+* electrical, fanout: ``u_ctx/rd_q[48]`` to ``rd_q[51]`` drove 9 loads,
+  since the weight taps them and the repairs leave start nets alone;
+* frozen: its fill exception had no reason.
+
+Releasing those nets and their cells to ``repair_design`` first stopped the
+repair (RSZ-3006, loads kept), and then, with the cells released, it sized
+up ``rd_q[49]`` and ``rd_q[50]`` in place and legalization found them
+overlapping (DPL-0033). Commit 6294de6 gives each such net one new buffer,
+which takes the new load and the start load nearest to it (four buffers).
+The run at 6294de6:
+
+* ``check_eco_share``: 163 cells added, none removed, resized or moved,
+  0.224% of the 72,894 start instances (limit 3.0%);
+* the same ``--only`` run: slack 39 of 39 (setup +0.061 ns, hold
+  +0.068 ns), equiv, clocks, antenna and placement pass; electrical fails
+  on 2 pins at the slow corner, ``g_finger[1].u_finger/_6538_/Y`` and the
+  ``operand_b[7]`` register after it at 2.587 ns against 2.507, which the
+  frozen ``eco5`` passes in its own full run; frozen failed only because
+  the fill exception matched nothing, and the exception is now left out
+  of the configuration. That item was not run again.
+
+The slew miss is on a start net that the ECO did not change; the nets that
+detailed routing took again around the new cells are the likely cause and
+were not traced. The full ``signoff run signoff/user_demod_eco.toml
+--record``, the top on the changed views and ``make handoff`` on ``weco``
+have not run.

@@ -215,3 +215,37 @@ other cells go into a 60 um band under its read registers
 routing, and the hold margin after global routing is 0.35 ns. The port skew
 at ``u_sym_merge/slot_full_q[0]`` (1.06 ns late against the mean) and the
 scan-out path, which carries a 1.3 ns delay cell, have no fix yet.
+
+The top on eco5 with fanout trees and bank bands
+------------------------------------------------
+
+The top of ``make signoff`` (variant ``base``, views and GDS of ``eco5``,
+eight threads) was built at 99ab0aa. The fanout trees made the repair after
+placement fast (2 minutes against 10 on ``rep``), placement read WNS 0, the
+tree step inserted 1,938 hold buffers at a 0.05 ns margin, and global
+routing had no overflow and no setup miss before its hold repair. That run
+also had ``repair_clock_nets -max_wire_length 500`` before global routing.
+It chose buf_1 and buf_2 for the clock repeaters, hold read -0.92 ns before
+the repair, and the repair at a 0.35 ns margin then stacked delay cells on
+``pass_seq``'s adder. The flow read setup -2.07 ns (TNS -12.91 ns) after
+global routing, on ``sum_q`` to ``bc_data[40]``, whose capture clock ran
+through three of those repeaters with 0.63 ns of slew. The run was stopped
+at detailed routing.
+
+Commit 0a49ab5 left the clock wires to the tree builder and set the margin
+after global routing to 0.25 ns. The same top, from global routing on:
+
+==========================  ====================  ====================
+Flow figure, global route   99ab0aa               0a49ab5
+==========================  ====================  ====================
+overflow                    none                  none
+hold before its repair      -0.92 ns              -0.150 ns
+setup after the repairs     -2.07 ns, TNS -12.91  -0.28 ns, TNS -0.69
+hold after the repairs      -0.02 ns              +0.19 ns
+antenna nets                0                     0 (one diode)
+==========================  ====================  ====================
+
+The remaining setup miss at global routing is the same adder, where two
+delay cells of the hold repair sit on the path to ``bc_data``, and five
+repeaters carry it to the register (-0.28, -0.18, -0.16 and -0.08 ns on
+four endpoints).

@@ -16,13 +16,10 @@ odb = "build/orfs/results/ihp-sg13g2/user_demod/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/user_demod/$variant/6_final.gds"
 
 # Outline, pins, placement and the clock tree of the closed partition stay as
-# they were. Fill cells are taken out where the new cells are placed and put
-# back after routing, so they are not part of the start's placement.
+# they were
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/user_demod/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "fill cells are taken out where the new cells go and put back after routing, so the start's fill is not kept"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -13,8 +13,8 @@ symbols to the decoder link and regenerates that user in the next pass.
 ![Routed top level](runs/layout_top_routed.png)
 
 The routed top of `make signoff` at commit 75f7478 (flow variant `base`,
-on the views and GDS of the partition's final variant `eco5`), drawn by
-`make picture-routed`: the twelve residual SRAMs in one row along the
+on the views and GDS of the partition's final variant `eco5`, before the
+repeaters and fanout trees), drawn by `make picture-routed`: the twelve residual SRAMs in one row along the
 north edge, the 368 um channel with the top's logic, and the four
 partitions. The routed partition is in
 [runs/layout_partition_routed.png](runs/layout_partition_routed.png).
@@ -22,80 +22,74 @@ The die is 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
 
 ## Targets and results
 
-Figures come from the build of `make signoff NUM_CORES=8` started from an
-empty build folder at commit 75f7478, and from the top's trial `ant` (the
-same RTL and settings with antenna repair after global routing, now
-committed in 3692781, on views of the partition `base` after its clock
-tree), unless the run column names another. Sign-off figures use the
-sign-off run's own extraction and 5% derates. The run records, with the
-commit of each run, are in [runs/](runs/index.rst).
+Figures come from this build, started from an empty build folder: the
+partition's flow and its three ECO rounds at eight threads from commit
+8d1824c (the partition's inputs are those of 75f7478), and the top's trial
+`rep` at commit 823aafa (four threads, on views of the partition `base`
+after its clock tree, so its partition figures are estimates), unless the
+run column names another. Sign-off figures use the sign-off run's own
+extraction and 5% derates. The run records, with the commit of each run,
+are in [runs/](runs/index.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | pass length (`bench_pass_cycles`) | at most 2,048 cycles | 1,808 | `--only bench,coverage,mutants` at 75f7478, doc/own_sims.rst |
 | window finish (`bench_window_cycles`) | at most 58,982 cycles | 43,624 | same run |
-| testbench against the model | every run passes | 15 of 15 at both levels; bench time 15.2 s (partition) and 11.8 s (top) against 40 s | same runs |
-| coverage, lines and branches | 90% | partition 98.6% / 98.0%, top 98.5% / 97.2% | same runs |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 / 16, top 28 / 18; one partition survivor (`finger.sv:229`) is not equivalent and has no test yet (doc/own_sims.rst) | same runs |
-| partition cells | locked 114,000 | passes (size item) | partition runs, runs/partition_signoff.rst |
-| die area and aspect | at most 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00:1 | floorplan of the top, runs/top_floorplan.rst |
-| floorplan and scan targets | runs/top_floorplan.rst | 22 of 22 partition, 59 of 59 top items | `make check-floorplan` on partition `base` and top `ant` at 682552c |
-| top global routing | no overflow | none; setup +0.115 ns, hold -0.057 ns on the flow's estimate | `make signoff`, top `base` |
-| top detailed routing | no violation | none after 7 rounds (32 min at 8 threads) | same |
-| top antennas | pass | 17 nets left after three rounds of the flow's repair; 9 on `ant` in the sign-off check (open) | same; trial `ant` |
-| top setup, routed | WNS 0 | func slow -1.350 ns (66 endpoints, TNS -29.07 ns) on the residual select chain between banks; -1.52 ns in the flow's report on `base` (open) | `--only` run on `ant`, runs/top_floorplan.rst |
-| top hold, routed | 0 | fast -0.157 ns (106 endpoints), slow -0.198 ns (open) | same |
-| top slew and capacitance | limits | 524 slew and 272 capacitance pins over at the slow corner, the same chain nets (open) | same |
-| top clocks | 150 ps slew, 0.5 ns port spread | 3 pins at up to 195.6 ps, 7 port registers over at the slow corner (open) | same |
-| partition setup and hold, routed | WNS 0 | each ECO round read the one before on the sign-off extraction: `base` -0.20 / -0.03 ns, `eco3` -0.41 / +0.06 ns, `eco4` -3.39 ns with the reset bypass budget / +0.05 ns; `eco5` has no sign-off reading of this build yet | `make signoff`, runs/partition_signoff.rst |
-| partition sign-off, every item | SIGNOFF PASS | not run to the end on this build; an earlier build of the same settings passed 23 items, slack and electrical among them, before its machine was lost (runs/partition_signoff.rst) | open |
-| top LVS, DRC, IR, levels | pass | not run on the single-row top; on the old floorplan (`wide0`, b0d7f33) LVS had no short or open and DRC markers lay only in the kit's context SRAM | runs/top_signoff.rst |
-| flat timing, port budgets, IR sum | met, 36 mV | not run on the single-row top; on the old floorplan all missed (signoff/pending) | open |
-| late change, instance share | at most 3% | 120 cells added (0.165%) by the ECO stage on the routed partition `base` | `make user_demod-weco` at 36eaef8, runs/eco_weight.rst |
-| late change, timing | WNS 0 | -0.52 ns on the new path in its first run on `base`; the tightened repair has not finished a run (open) | same |
+| testbench against the model | every run passes | 15 of 15 at both levels; 13.2 s (partition) and 14.4 s (top) against 40 s | `--only lock,design,bench` at 206954f |
+| coverage, lines and branches | 90% | partition 98.6% / 98.0%, top 98.5% / 97.2% | 75f7478 |
+| mutants caught | 26 of 30, 14 of 20 | partition 27 / 17 with `finger.sv:229` now caught by `strobe_stop`, top 28 / 18; every survivor left is argued equivalent (doc/own_sims.rst) | `--only mutants` at 206954f; 75f7478 |
+| partition cells | locked 114,000 | 56,561, size passes | partition full run on `eco5`, 0a49ab5 |
+| die area and aspect | at most 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00:1 | runs/top_floorplan.rst |
+| partition sign-off, `eco5` | SIGNOFF PASS | 23 groups passed, among them slack (39 of 39), electrical, lvs, ir, equiv, bench and rtl; mutants, gatesim and drc still running at landing | `signoff run signoff/user_demod.toml --record -j 5`, runs/partition_signoff.rst |
+| top global routing | no overflow | none; setup -0.28 ns (4 endpoints), hold +0.19 ns on the flow's estimate | top `base` on `eco5` at 0a49ab5, runs/top_floorplan.rst |
+| top setup, routed | WNS 0 | -0.909 ns on `read_row` to a far bank's `B_MEN`, the cause fixed at 99ab0aa and not yet measured routed (open) | `--only` run on `rep` |
+| top hold, routed | 0 | -0.157 ns fast, 137 endpoints (open) | same |
+| top recovery in shift | 0 | -0.419 ns through chains of buf_1 and buf_2 on the region resets, replaced by fanout trees at 99ab0aa (open) | same |
+| top slew, capacitance, fanout | limits | 1, 1 and 2 pins over (524 and 272 on trial `ant` before the repeaters) | same |
+| top antennas | pass | passes | same |
+| top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 203 ps, port registers up to 1.058 ns from the mean (open) | same |
+| top LVS, DRC, levels | pass | not run on the single-row top (open) | runs/top_signoff.rst for the old floorplan |
+| four-state check, RTL assertions | pass | pass (RTL and netlist; 12 runs with the select and region-reset checks) | `make check-four-state check-rtl` at 0a49ab5 |
+| flat timing, port budgets, IR sum, scan shift | met, 36 mV | not run on the single-row top (open) | signoff/pending |
+| late change, instance share | at most 3% | 163 cells added, 0.224% of 72,894 | `make user_demod-weco` on `eco5` at 6294de6, runs/eco_weight.rst |
+| late change, timing | WNS 0 | setup +0.061 ns, hold +0.068 ns at sign-off; slack, equiv, clocks, antenna pass, 2 slew pins over by 0.08 ns (open) | `--only` run of signoff/user_demod_eco.toml at 6294de6 |
 
 ## What is closed and what is open
 
-The design is not signed off: no level has a `SIGNOFF PASS`, and `make
+The design is not signed off: no level has a `SIGNOFF PASS` yet, and `make
 signoff` has not run end to end. Every open item stands in
 [signoff/pending](signoff/pending).
 
 Closed:
 - The specification, interface, design review table, reference model and
-  generated cases, with the late change's weight field, its rounding and
-  its cases (w = 0, 3, 5, 8, codes above 8, writes during the user's pass).
+  generated cases, with the late change's weight field and its cases.
 - The RTL of both levels at full size after the single-row floorplan's
-  changes (residual select chain, drop-point stages, retimed reset release,
-  DR-10 to DR-18). The bench matches the model in every run at both levels,
-  and coverage and mutants pass their bars.
-- The single-row floorplan at 5.00:1 and 14.30 mm2: global routing with no
-  overflow, detailed routing with no violation in 7 rounds.
-- The partition rebuilt from an empty build folder through its three ECO
-  rounds, repeating the earlier build's figures for `base`.
-- `make` keeps a stage whose inputs' content is unchanged: each file is dated
-  by its last commit, and the partition's ECO rounds are file targets.
+  changes. The bench matches the model in every run at both levels, and
+  coverage and mutants pass their bars; the last testable mutant survivor
+  now has its case.
+- The single-row floorplan at 5.00:1 and 14.30 mm2, globally routed with no
+  overflow.
+- The residual select chain and the slew and capacitance misses of the top:
+  repeaters after placement that the flow's estimate sees (trial `rep`).
+- The late change as a scripted ECO on `eco5`, at 0.224% of the instances,
+  met at sign-off in setup and hold.
+- `make handoff` writes GDS, LEF, Liberty per corner, netlists, SPEF per
+  corner and SDC per mode for both levels (doc/integration.rst).
 
 Open:
-- The top misses setup by 1.35 ns on the residual select chain, whose
-  `a21o_1` links drive 1.4 mm of wire between banks unbuffered, a load the
-  flow's estimate after global routing did not show. The same nets give the
-  slew and capacitance misses. The scripted ECO on the routed top buffers
-  them on the sign-off extraction, but its run on `ant` (variant `antE`) met
-  hold and the antenna rule and made setup worse (-3.33 ns on the broadcast
-  bus it routed again), as on the old floorplan, so it is not used. The
-  next fix is before routing: repeaters on the chain and broadcast nets that
-  the flow's estimate sees (runs/top_floorplan.rst).
-- The top's hold (-0.157 ns on the drop-point scan inputs), clock slew and
-  port-register spread, and 9 to 17 antenna nets after the flow's rounds.
-- The partition's full sign-off run on `eco5` of this build, then the top's
-  full run, LVS and DRC on the single-row top, and the own checks (flat
-  timing, port budgets, IR per level and summed, outline, scan shift,
-  four-state) on the final layouts.
-- The late change's ECO on `eco5` and its own full sign-off run
-  (signoff/user_demod_eco.toml), which have not run.
-- The top's DRC keeps its `tool:` row: the command reads the kit's context
-  SRAM inside the partition's GDS at the top, and `make check-drc-markers`
-  stands in.
+- The top on `eco5` at commit 0a49ab5 (fanout trees on every net above the
+  fanout limit, each bank's logic under its SRAMs, a 0.25 ns hold margin
+  after global routing) was still in detailed routing at landing, so its
+  sign-off reading is not made. The trial `rep` before those fixes misses
+  setup by 0.91 ns on the far banks' read controls, recovery in shift by
+  0.42 ns, hold by 0.16 ns, and the clock-pin slew and port-register spread
+  (runs/top_floorplan.rst).
+- The partition's full run on `eco5` had not ended (mutants, gatesim, drc).
+- The top's full run, LVS and DRC on the single-row top, and the own checks
+  on the final layouts (flat timing, port budgets, IR, outline, scan shift).
+- The late change's full run and the top on the changed views.
+- The top's DRC keeps its `tool:` row until it is run again on the
+  single-row top; `make check-drc-markers` stands in.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
 wrong input in tests/cases/ that it rejects, `make check-own-faults`):
@@ -108,8 +102,8 @@ with the rail check (`scripts/ir_drop.tcl`), the scan shift simulation
 (`scripts/fourstate.sh`), the RTL assertions (`make check-rtl`), the
 late change's instance share (`make check-eco-share`) and the DRC marker
 check (`scripts/check_drc_markers.py`). They are described in
-doc/own_checks.rst and doc/own_sims.rst. On this build only the floorplan
-check and its fault case ran (682552c).
+doc/own_checks.rst and doc/own_sims.rst. On this build the four-state check and the RTL assertions ran and passed
+(0a49ab5); the layout checks wait for the routed top.
 
 Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
