@@ -66,6 +66,9 @@ top, ECO on ant (antE)    3692781 sic_demod  sign-off  -3.330   -210.1   +0.002 
 bench, coverage, mutants  75f7478 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        ../doc/own_sims.rst
 top, repeaters (rep), GRT 823aafa sic_demod  GRT       +0.05    0        +0.11    none              n/a   11,530,670 top_floorplan.rst
 top, repeaters (rep)      823aafa sic_demod  sign-off  -0.909   -70.61   -0.157   none              0     n/a        top_floorplan.rst
+top, eco5, clock buffers  99ab0aa sic_demod  GRT       -2.07    -12.91   -0.02    none              n/a   n/a        top_floorplan.rst
+top, eco5, trees, bands   0a49ab5 sic_demod  GRT       -0.28    -0.69    +0.19    none              n/a   n/a        top_floorplan.rst
+weight ECO on eco5        6294de6 user_demod sign-off  +0.061   0        +0.068   none              n/a   n/a        eco_weight.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and
