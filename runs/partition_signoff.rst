@@ -280,3 +280,20 @@ antenna rounds (22 pins, then 8). ``eco3`` and ``eco4`` ran at eight
 threads here, against six and four in their first runs, and changed 682 and
 108 cells against 282 and 80. The full sign-off run of ``eco5`` is the next
 step of ``make signoff``; it had not ended when this record was written.
+
+Rebuilt again, and the full run of eco5 (commit 0a49ab5)
+--------------------------------------------------------
+
+The machine was replaced again and the build folder was empty. ``make
+<eco5 6_final.gds> NUM_CORES=8`` from commit 8d1824c rebuilt ``base`` and
+the three rounds in two hours, and each round changed exactly what it had
+before (682, 108 and 193 cells), so the partition's flow and its ECO rounds
+repeat at eight threads on a new machine.
+
+``signoff run signoff/user_demod.toml --record -j 5`` on ``eco5`` then
+passed, in this order: lock, design, size (56,561 of 114,000 cells),
+structure, crossings, antenna, placement, equiv, coverage, bench (15 of
+15, with ``strobe_stop``'s new stop), grid, electrical (19 of 19),
+parasitics, slack (39 of 39), corners, macros, lvs (10 of 10), constrained,
+sdc, power, ir and rtl. Mutants, gatesim and drc with the extra rules were
+still running when this record was written, so the run has no verdict yet.
