@@ -136,8 +136,9 @@ The run at 6294de6:
   on 2 pins at the slow corner, ``g_finger[1].u_finger/_6538_/Y`` and the
   ``operand_b[7]`` register after it at 2.587 ns against 2.507, which the
   frozen ``eco5`` passes in its own full run; frozen failed only because
-  the fill exception matched nothing, and the exception is now left out
-  of the configuration. That item was not run again.
+  the fill exception matched nothing. With the exception left out of the
+  configuration, ``--only frozen`` passes 6 of 6 items (ports, pins, pin
+  order, outline, placement and clock tree against ``eco5``).
 
 The slew miss is on a start net that the ECO did not change; the nets that
 detailed routing took again around the new cells are the likely cause and

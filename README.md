@@ -52,7 +52,7 @@ are in [runs/](runs/index.rst).
 | four-state check, RTL assertions | pass | pass (RTL and netlist; 12 runs with the select and region-reset checks) | `make check-four-state check-rtl` at 0a49ab5 |
 | flat timing, port budgets, IR sum, scan shift | met, 36 mV | not run on the single-row top (open) | signoff/pending |
 | late change, instance share | at most 3% | 163 cells added, 0.224% of 72,894 | `make user_demod-weco` on `eco5` at 6294de6, runs/eco_weight.rst |
-| late change, timing | WNS 0 | setup +0.061 ns, hold +0.068 ns at sign-off; slack, equiv, clocks, antenna pass, 2 slew pins over by 0.08 ns (open) | `--only` run of signoff/user_demod_eco.toml at 6294de6 |
+| late change, timing | WNS 0 | setup +0.061 ns, hold +0.068 ns at sign-off; slack, equiv, clocks, antenna, placement and frozen pass, 2 slew pins over by 0.08 ns (open) | `--only` run of signoff/user_demod_eco.toml at 6294de6 |
 
 ## What is closed and what is open
 
