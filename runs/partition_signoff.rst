@@ -295,5 +295,9 @@ passed, in this order: lock, design, size (56,561 of 114,000 cells),
 structure, crossings, antenna, placement, equiv, coverage, bench (15 of
 15, with ``strobe_stop``'s new stop), grid, electrical (19 of 19),
 parasitics, slack (39 of 39), corners, macros, lvs (10 of 10), constrained,
-sdc, power, ir and rtl. Mutants, gatesim and drc with the extra rules were
-still running when this record was written, so the run has no verdict yet.
+sdc, power, ir and rtl. The run then ended without a verdict: it had been
+started in the same process group as the top's flow, and stopping that flow
+at 23:46 with a signal to its group stopped the sign-off run too. Mutants,
+gatesim, drc with the extra rules, levels and record did not run, and no
+figures were recorded. The mutants item ran on its own at 206954f (27 of 30
+and 17 of 20, doc/own_sims.rst); the rest waits for a full run.
