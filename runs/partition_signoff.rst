@@ -300,4 +300,6 @@ started in the same process group as the top's flow, and stopping that flow
 at 23:46 with a signal to its group stopped the sign-off run too. Mutants,
 gatesim, drc with the extra rules, levels and record did not run, and no
 figures were recorded. The mutants item ran on its own at 206954f (27 of 30
-and 17 of 20, doc/own_sims.rst); the rest waits for a full run.
+and 17 of 20, doc/own_sims.rst), and ``--only gatesim -j 4`` on ``eco5`` at
+5493676 passed 24 of 24 items in 389 s. drc, levels and record wait for a
+full run.

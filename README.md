@@ -40,7 +40,7 @@ are in [runs/](runs/index.rst).
 | mutants caught | 26 of 30, 14 of 20 | partition 27 / 17 with `finger.sv:229` now caught by `strobe_stop`, top 28 / 18; every survivor left is argued equivalent (doc/own_sims.rst) | `--only mutants` at 206954f; 75f7478 |
 | partition cells | locked 114,000 | 56,561, size passes | partition full run on `eco5`, 0a49ab5 |
 | die area and aspect | at most 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00:1 | runs/top_floorplan.rst |
-| partition sign-off, `eco5` | SIGNOFF PASS | 23 groups passed, among them slack (39 of 39), electrical, lvs, ir, equiv, bench and rtl; the run was stopped before mutants, gatesim and drc, so it has no verdict | `signoff run signoff/user_demod.toml --record -j 5`, runs/partition_signoff.rst |
+| partition sign-off, `eco5` | SIGNOFF PASS | 23 groups passed, among them slack (39 of 39), electrical, lvs, ir, equiv, bench and rtl; the run was stopped before mutants, gatesim and drc, so it has no verdict; gatesim then passed 24 of 24 on its own (`--only gatesim` at 5493676) | `signoff run signoff/user_demod.toml --record -j 5`, runs/partition_signoff.rst |
 | top global routing | no overflow | none; setup -0.28 ns (4 endpoints), hold +0.19 ns on the flow's estimate | top `base` on `eco5` at 0a49ab5, runs/top_floorplan.rst |
 | top setup, routed | WNS 0 | -0.909 ns on `read_row` to a far bank's `B_MEN`, the cause fixed at 99ab0aa and not yet measured routed (open) | `--only` run on `rep` |
 | top hold, routed | 0 | -0.157 ns fast, 137 endpoints (open) | same |
