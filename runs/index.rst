@@ -68,8 +68,22 @@ top, repeaters (rep), GRT 823aafa sic_demod  GRT       +0.05    0        +0.11  
 top, repeaters (rep)      823aafa sic_demod  sign-off  -0.909   -70.61   -0.157   none              0     n/a        top_floorplan.rst
 top, eco5, clock buffers  99ab0aa sic_demod  GRT       -2.07    -12.91   -0.02    none              n/a   n/a        top_floorplan.rst
 top, eco5, trees, bands   0a49ab5 sic_demod  GRT       -0.28    -0.69    +0.19    none              n/a   n/a        top_floorplan.rst
+partition, new machine 2  8d1824c user_demod ECO       n/a      n/a      n/a      none              n/a   n/a        partition_signoff.rst
+partition full run, eco5  0a49ab5 user_demod sign-off  met      0        met      none              n/a   n/a        partition_signoff.rst
+partition gatesim, eco5   5493676 user_demod netlist   n/a      n/a      n/a      n/a               n/a   n/a        partition_signoff.rst
+top, rep, hold 0.3 at CTS 823aafa sic_demod  GRT       -0.51    -2.28    +0.21    none              n/a   n/a        top_floorplan.rst
+weight ECO on eco5, run 1 8d1824c user_demod sign-off  +0.077   0        +0.068   none              n/a   n/a        eco_weight.rst
+weight ECO, repair stops  5265f51 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        eco_weight.rst
 weight ECO on eco5        6294de6 user_demod sign-off  +0.061   0        +0.068   none              n/a   n/a        eco_weight.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
+
+The partition's full run on ``eco5`` at 0a49ab5 passed slack, electrical,
+LVS and 20 other groups and was stopped before mutants, gatesim and drc, so
+its slack shows as met with no figure recorded. The weight ECO's row
+"repair stops" stands for the runs at 5265f51 and 5c82111, which stopped in
+repair_design (RSZ-3006) and in legalization (DPL-0033). The top on ``eco5``
+at 0a49ab5 was still in its antenna rounds after detailed routing when the
+session ended, and has no routed figure.
 
 The DRC count of the full run of ``wide0`` is the kit's main rules only, and
 all 4,096 markers lie inside the kit's context SRAM in the partitions
