@@ -29,7 +29,7 @@ partition's flow and its three ECO rounds at eight threads from commit
 after its clock tree, so its partition figures are estimates), unless the
 run column names another. Sign-off figures use the sign-off run's own
 extraction and 5% derates. The run records, with the commit of each run,
-are in [runs/](runs/index.rst).
+are in [runs/](runs/index.rst). The table stands as of commit b1b5df0.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ are in [runs/](runs/index.rst).
 | top hold, routed | 0 | -0.157 ns fast, 137 endpoints (open) | same |
 | top recovery in shift | 0 | -0.419 ns through chains of buf_1 and buf_2 on the region resets, replaced by fanout trees at 99ab0aa (open) | same |
 | top slew, capacitance, fanout | limits | 1, 1 and 2 pins over (524 and 272 on trial `ant` before the repeaters) | same |
-| top antennas | pass | passes | same |
+| top antennas | pass | passes on `rep`; the top on `eco5` at 0a49ab5 has no routed reading (open) | same |
 | top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 203 ps, port registers up to 1.058 ns from the mean (open) | same |
 | top LVS, DRC, levels | pass | not run on the single-row top (open) | runs/top_signoff.rst for the old floorplan |
 | four-state check, RTL assertions | pass | pass (RTL and netlist; 12 runs with the select and region-reset checks) | `make check-four-state check-rtl` at 0a49ab5 |
