@@ -44,6 +44,37 @@ foreach corner $::env(CORNERS) {
 report_checks -path_delay max -to [get_pins {u_ctx/supp_gain_q*/D}] \
   -format end -group_path_count 8
 
+# Start nets whose slew at the slow corner, in the start's own extraction,
+# lies within ECO_SLEW_HEADROOM (default 15%) of the kit's limit. Sign-off's
+# extraction reads such a net about 11% slower than the flow's, and the ECO's
+# detailed route moves neighbouring wires: on the first run on eco5,
+# g_finger[1].u_finger/_0019_ (a221oi_1 driving 570 um) read 2.157 ns in the
+# start and 2.587 ns in sign-off after the ECO, against 2.507. Each such net
+# gets a new buffer beside its driver for all of its loads (below), so that
+# no start cell is resized or moved.
+set slew_headroom 0.15
+if {[info exists ::env(ECO_SLEW_HEADROOM)] && $::env(ECO_SLEW_HEADROOM) ne ""} {
+  set slew_headroom $::env(ECO_SLEW_HEADROOM)
+}
+set slew_limit [expr {(1.0 - $slew_headroom) * 2.5074}]
+set_max_transition $slew_limit [current_design]
+set slow_nets {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+  if {![llength $pin]} {
+    utl::error FLW 956 "ECO: slew report names $name, which is not a pin"
+  }
+  dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+unset_max_transition [current_design]
+puts "ECO: [dict size $slow_nets] start nets within [expr {100 * $slew_headroom}]% of the slew limit: [dict keys $slow_nets]"
+
 source $::env(FLOW_DIR)/user_demod/eco_weight_insert.tcl
 
 remove_fillers
@@ -124,6 +155,48 @@ foreach name [dict keys $touched] {
   $net setDoNotTouch true
   puts "ECO: start net $name split, [llength $moved] of $count loads behind ${prefix}_fanout_$split"
   incr split
+}
+# A buffer beside the driver of each start net near its slew limit
+set slew_master [$db findMaster sg13g2_buf_4]
+set relief 0
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 958 "ECO: start net $name near its slew limit is not in the database"
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+    utl::error FLW 957 "ECO: start net $name near its slew limit has no single cell driver and cell loads"
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $slew_master ${prefix}_slew_$relief]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${prefix}_slew_${relief}_net]
+  $net setDoNotTouch false
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch false
+    $iterm disconnect
+    $iterm connect $branch
+    $inst setDoNotTouch $kept
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $net setDoNotTouch true
+  dict set touched $name $net
+  dict set touched [$branch getName] $branch
+  puts "ECO: start net $name near its slew limit, [llength $loads] loads behind ${prefix}_slew_$relief"
+  incr relief
 }
 global_connect
 
