@@ -57,22 +57,14 @@ if {[info exists ::env(ECO_SLEW_HEADROOM)] && $::env(ECO_SLEW_HEADROOM) ne ""} {
   set slew_headroom $::env(ECO_SLEW_HEADROOM)
 }
 set slew_limit [expr {(1.0 - $slew_headroom) * 2.5074}]
-set_max_transition $slew_limit [current_design]
 set slow_nets {}
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    continue
+foreach pin [get_pins -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $slew_limit} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set slow_nets [$net getName] 1
   }
-  set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
-  if {![llength $pin]} {
-    utl::error FLW 956 "ECO: slew report names $name, which is not a pin"
-  }
-  dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
 }
-unset_max_transition [current_design]
 puts "ECO: [dict size $slow_nets] start nets within [expr {100 * $slew_headroom}]% of the slew limit: [dict keys $slow_nets]"
 
 source $::env(FLOW_DIR)/user_demod/eco_weight_insert.tcl
