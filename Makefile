@@ -36,7 +36,7 @@ export PARTITION_VIEWS ?= $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
-  check-own-faults check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
+  check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
@@ -253,6 +253,13 @@ check-budgets:
 check-outline:
 	openroad -exit -no_init -threads 2 scripts/check_outline.tcl
 
+# The kit's antenna deck made stricter (scripts/antenna_strict.sh), on the
+# top's GDS with the partitions in it: nets across a partition's edge, whose
+# abstract gives no antenna values, are judged here
+ANTENNA_GDS ?= $(TOP_RESULTS)/6_final.gds
+check-antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) sic_demod $(CHECKS)/antenna_strict
+
 check-ir:
 	IR_LEVEL=user_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.odb \
 	  IR_RESULTS=$(CHECKS)/ir_drop openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
@@ -301,6 +308,11 @@ check-eco-share-fault:
 	  test $$? -ne 0 && grep -q "check_eco_share: FAIL (.* over 3.0%)" $(CHECKS)/fault_eco_share.log
 check-own-faults: check-eco-share-fault
 	mkdir -p $(CHECKS)
+	mkdir -p $(CHECKS)/antenna_strict_fault
+	$(PYTHON_EXE) tests/cases/antenna_strict_fault/make_gds.py $(CHECKS)/antenna_strict_fault/fault.gds
+	! scripts/antenna_strict.sh $(CHECKS)/antenna_strict_fault/fault.gds ANTENNA_FAULT $(CHECKS)/antenna_strict_fault \
+	  > $(CHECKS)/fault_antenna_strict.log 2>&1
+	grep -q "over: Ant.b_Metal1 ratio 1384" $(CHECKS)/fault_antenna_strict.log
 	! scripts/scan_shift.py --level user_demod --stage 6_final --faults tests/cases/scan_shift_fault/chain_edits.txt \
 	  > $(CHECKS)/fault_scan.log 2>&1
 	grep -q "scan_shift: FAIL" $(CHECKS)/fault_scan.log

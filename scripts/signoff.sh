@@ -39,6 +39,7 @@ step port_budgets make --no-print-directory check-budgets
 step outline make --no-print-directory check-outline
 step ir_drop make --no-print-directory check-ir FLOW_VARIANT=$top_variant
 step drc_markers make --no-print-directory check-drc-markers
+step antenna_strict make --no-print-directory check-antenna-strict FLOW_VARIANT=$top_variant
 step scan_shift make --no-print-directory check-scan
 step four_state make --no-print-directory check-four-state
 step rtl_assertions make --no-print-directory check-rtl
