@@ -242,6 +242,31 @@ The bad input is a marker database with one marker inside a context SRAM
 and one on the merge band (``tests/cases/drc_markers_fault/outside.lyrdb``);
 the check must find the second outside.
 
+Antennas across the partitions' edges
+-------------------------------------
+
+The partition's abstract carries no antenna values, so the flow's
+check_antennas and the sign-off antenna item at the top pass nets that end
+on a partition's input gates however long their top-level wire is. The
+kit's own ``antenna.drc`` does not catch them either: it takes a net as
+protected when any diode joins it, even one that only a higher metal
+reaches. ``scripts/antenna_strict.sh`` (``make check-antenna-strict``) runs
+a copy of the kit's deck, made in build/ at run time by the three edits
+that the sign-off command's notes give for IHP SG13G2, on the top's GDS with
+the partitions in it: a layer's area counts only while no diode of more than
+0.16 um2 joins the net up to that layer. The script checks that each edit
+took, and then reads the marker database: an ``Ant.b`` marker fails when the
+net's cumulative metal ratio up to the marker's layer exceeds 220 (the rule
+is 200; those notes let a ratio up to 220 stand), and a marker of any other
+rule fails outright. A missing or unreadable report, or a marker without its
+ratios, fails too.
+
+The bad input is written at run time by
+``tests/cases/antenna_strict_fault/make_gds.py``: one gate with a
+12 x 12 um Metal1 plate and no diode (a ratio of 1,384) and one with a
+1 x 1 um plate. ``make check-own-faults`` requires the check to fail and to
+name the first gate's ratio.
+
 Layout pictures
 ---------------
 

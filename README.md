@@ -101,8 +101,9 @@ port budgets against the top's paths at every mode and corner
 with the rail check (`scripts/ir_drop.tcl`), the scan shift simulation
 (`scripts/scan_shift.py`), the four-state reset check
 (`scripts/fourstate.sh`), the RTL assertions (`make check-rtl`), the
-late change's instance share (`make check-eco-share`) and the DRC marker
-check (`scripts/check_drc_markers.py`). They are described in
+late change's instance share (`make check-eco-share`), the DRC marker
+check (`scripts/check_drc_markers.py`) and the kit's antenna deck made
+stricter on the top's GDS (`scripts/antenna_strict.sh`). They are described in
 doc/own_checks.rst and doc/own_sims.rst. On this build the four-state check and the RTL assertions ran and passed
 (0a49ab5); the layout checks wait for the routed top.
 
