@@ -303,3 +303,36 @@ figures were recorded. The mutants item ran on its own at 206954f (27 of 30
 and 17 of 20, doc/own_sims.rst), and ``--only gatesim -j 4`` on ``eco5`` at
 5493676 passed 24 of 24 items in 389 s. drc, levels and record wait for a
 full run.
+
+The full run of eco5 with its verdict (commit 8d1824c's layout, run at 1a27a86)
+---------------------------------------------------------------------------------
+
+The layout is the ``eco5`` rebuilt above (its inputs unchanged since
+8d1824c). ``signoff run signoff/user_demod.toml --record -j 5``, started in
+a session of its own at 02:43 with the top's detailed routing and the weight
+ECO beside it, ended after 76 minutes with **SIGNOFF PASS user_demod**: 28
+groups passed, and frozen, rebuilt, levels, goals, faults and record are
+not applicable. The drc item (862 KLayout rules, the extra rules included)
+took 4,538 s from the run's start and passed. Figures from its report:
+
+============================== ======================= ======================
+item                           slow (1.08 V, 125 C)    fast (1.32 V, -40 C)
+============================== ======================= ======================
+setup, func                    +0.118 ns, TNS 0        +2.348 ns
+hold, func                     +0.247 ns               +0.070 ns, TNS 0
+setup, shift                   +6.517 ns               +7.406 ns
+hold, shift                    +0.247 ns               +0.070 ns
+recovery / removal, func       +4.276 / +1.275 ns      +6.717 / +0.447 ns
+recovery, shift                +4.696 ns               +6.724 ns
+output setup / hold, func      +0.780 / +0.537 ns      +1.199 / +0.181 ns
+============================== ======================= ======================
+
+* clocks: clock-pin slew 100.1 ps at the typical corner (at most 150),
+  port registers within 0.153 ns of the mean (312 registers);
+* lvs: 283,209 instances, 72,734 nets and 319 ports compared, no open,
+  short or port fault;
+* ir: VDD 1.04 mV (0.087%), VSS 0.875 mV (0.073%);
+* mutants: 27 of 30 (all) and 17 of 20 (control); gatesim 24 of 24;
+  bench 15 of 15; electrical 19 of 19; slack 39 of 39;
+* figures (runs/signoff.csv): 1,289,500 um2 of cells, 3.54 m of wire,
+  27.97 mW.

@@ -16,16 +16,16 @@ sic_demod,timed_endpoints,41761
 sic_demod,wire_length_um,6.07154e+06
 user_demod,bench_pass_cycles,1808
 user_demod,bench_window_cycles,43624
-user_demod,cell_area_um2,1.28389e+06
+user_demod,cell_area_um2,1.2895e+06
 user_demod,core_area_um2,2.12212e+06
 user_demod,die_area_um2,2.16961e+06
-user_demod,excepted_endpoints,13800
+user_demod,excepted_endpoints,13844
 user_demod,exceptions,8
-user_demod,hold_slack_ns,-0.026647
+user_demod,hold_slack_ns,0.070438
 user_demod,max_delays_ns,8
 user_demod,period_ns,8.4771
-user_demod,power_mw,28.0593
-user_demod,setup_slack_ns,-0.197355
+user_demod,power_mw,27.9719
+user_demod,setup_slack_ns,0.118169
 user_demod,synth_cells,60808
-user_demod,timed_endpoints,53814
-user_demod,wire_length_um,3.52846e+06
+user_demod,timed_endpoints,53836
+user_demod,wire_length_um,3.53924e+06
