@@ -37,7 +37,7 @@ VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
   check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
-  eco-trial eco-rtl eco-synth eco-delta user_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
+  eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
@@ -194,6 +194,25 @@ user_demod-weco: eco-delta
 	  ECO_RESULTS=$(WEIGHT_RESULTS)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(WEIGHT_VARIANT) do-6_report do-gds
 	$(MAKE) check-eco-share
+
+# The top on the changed partition. The ECO keeps the partition's outline,
+# pins and pin order ([frozen] in signoff/user_demod_eco.toml), so the closed
+# top's database stands as it is: its netlist, placement and wires are copied
+# to the variant weco, and only its GDS is merged again, with the changed
+# partition's GDS. signoff/sic_demod_eco.toml times it on the changed
+# partition's views, which are written one corner a session as for eco5.
+WEIGHT_VIEWS = $(BUILD)/views/user_demod/$(WEIGHT_VARIANT)
+TOP_WEIGHT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
+TOP_WEIGHT_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
+TOP_WEIGHT_FILES = 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+sic_demod-weco:
+	$(MAKE) --no-print-directory user_demod-views PARTITION_VARIANT=$(WEIGHT_VARIANT) VIEW_STAGE=6_final \
+	  PARTITION_VIEWS=$(WEIGHT_VIEWS)
+	rm -rf $(TOP_WEIGHT_RESULTS) $(TOP_WEIGHT_LOGS)
+	mkdir -p $(TOP_WEIGHT_RESULTS)
+	cp $(addprefix $(TOP_RESULTS)/,$(TOP_WEIGHT_FILES)) $(TOP_WEIGHT_RESULTS)/
+	$(TOP) FLOW_VARIANT=$(WEIGHT_VARIANT) PARTITION_GDS=$(WEIGHT_RESULTS)/6_final.gds \
+	  PARTITION_VIEWS=$(WEIGHT_VIEWS) do-gds
 
 # At most 3% of the start's instances changed (the requirements, Targets)
 check-eco-share:
