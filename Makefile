@@ -202,6 +202,9 @@ user_demod-weco: eco-delta
 # partition's GDS. signoff/sic_demod_eco.toml times it on the changed
 # partition's views, which are written one corner a session as for eco5.
 WEIGHT_VIEWS = $(BUILD)/views/user_demod/$(WEIGHT_VARIANT)
+# The closed top's variant
+TOP_FINAL ?= base
+TOP_FINAL_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_FINAL)
 TOP_WEIGHT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
 TOP_WEIGHT_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
 TOP_WEIGHT_FILES = 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
@@ -210,7 +213,7 @@ sic_demod-weco:
 	  PARTITION_VIEWS=$(WEIGHT_VIEWS)
 	rm -rf $(TOP_WEIGHT_RESULTS) $(TOP_WEIGHT_LOGS)
 	mkdir -p $(TOP_WEIGHT_RESULTS)
-	cp $(addprefix $(TOP_RESULTS)/,$(TOP_WEIGHT_FILES)) $(TOP_WEIGHT_RESULTS)/
+	cp $(addprefix $(TOP_FINAL_RESULTS)/,$(TOP_WEIGHT_FILES)) $(TOP_WEIGHT_RESULTS)/
 	$(TOP) FLOW_VARIANT=$(WEIGHT_VARIANT) PARTITION_GDS=$(WEIGHT_RESULTS)/6_final.gds \
 	  PARTITION_VIEWS=$(WEIGHT_VIEWS) do-gds
 
@@ -249,6 +252,25 @@ picture-routed: $(TOP_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.odb
 STA = sta -no_init -no_splash -threads 2 -exit
 CHECKS ?= $(BUILD)/checks
 
+# The own checks on the final layouts read the sign-off runs' netlists and
+# extractions. CHECK_SET=weight points them at the design after the weight
+# ECO (the partition weco and the top on it) instead of the closed one.
+CHECK_SET ?= frozen
+ifeq ($(CHECK_SET),weight)
+CHECK_PARTITION_VARIANT = $(WEIGHT_VARIANT)
+CHECK_TOP_VARIANT = $(WEIGHT_VARIANT)
+CHECK_PARTITION_RUN = build/signoff/user_demod_eco
+CHECK_TOP_RUN = build/signoff/sic_demod_eco
+else
+CHECK_PARTITION_VARIANT = $(PARTITION_FINAL)
+CHECK_TOP_VARIANT = $(FLOW_VARIANT)
+CHECK_PARTITION_RUN = build/signoff/user_demod
+CHECK_TOP_RUN = build/signoff/sic_demod
+endif
+CHECK_RESULTS = $(CHECKS)/$(CHECK_SET)
+export FLAT_TOP_RUN ?= $(CHECK_TOP_RUN)
+export FLAT_PARTITION_RUN ?= $(CHECK_PARTITION_RUN)
+
 check-flat:
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; \
@@ -257,16 +279,16 @@ check-flat:
 # Every mode and corner is reported before the target fails, so a miss at
 # the slow corner does not hide the fast one
 check-budgets:
-	mkdir -p $(CHECKS)
+	mkdir -p $(CHECK_RESULTS)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/check_budgets.tcl \
-	    > $(CHECKS)/budgets_$${mode}_$$corner.log 2>&1 || status=1; \
-	  cat $(CHECKS)/budgets_$${mode}_$$corner.log; \
+	    > $(CHECK_RESULTS)/budgets_$${mode}_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECK_RESULTS)/budgets_$${mode}_$$corner.log; \
 	done; done; \
 	for mode in func shift; do for corner in slow fast; do \
-	  grep -h "^  worst margin" $(CHECKS)/budgets_$${mode}_$$corner.log; \
-	  grep -h "^check_budgets $$mode $$corner: \(PASS\|FAIL\)" $(CHECKS)/budgets_$${mode}_$$corner.log \
-	    || echo "check_budgets $$mode $$corner: FAIL (no verdict, see $(CHECKS)/budgets_$${mode}_$$corner.log)"; \
+	  grep -h "^  worst margin" $(CHECK_RESULTS)/budgets_$${mode}_$$corner.log; \
+	  grep -h "^check_budgets $$mode $$corner: \(PASS\|FAIL\)" $(CHECK_RESULTS)/budgets_$${mode}_$$corner.log \
+	    || echo "check_budgets $$mode $$corner: FAIL (no verdict, see $(CHECK_RESULTS)/budgets_$${mode}_$$corner.log)"; \
 	done; done; exit $$status
 
 check-outline:
@@ -275,15 +297,17 @@ check-outline:
 # The kit's antenna deck made stricter (scripts/antenna_strict.sh), on the
 # top's GDS with the partitions in it: nets across a partition's edge, whose
 # abstract gives no antenna values, are judged here
-ANTENNA_GDS ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_GDS ?= $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(CHECK_TOP_VARIANT)/6_final.gds
 check-antenna-strict:
-	scripts/antenna_strict.sh $(ANTENNA_GDS) sic_demod $(CHECKS)/antenna_strict
+	scripts/antenna_strict.sh $(ANTENNA_GDS) sic_demod $(CHECK_RESULTS)/antenna_strict
 
 check-ir:
-	IR_LEVEL=user_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.odb \
-	  IR_RESULTS=$(CHECKS)/ir_drop openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
-	IR_LEVEL=sic_demod IR_DB=$(TOP_RESULTS)/6_final.odb IR_VIEWS=$(BUILD)/views/user_demod/$(PARTITION_FINAL) \
-	  IR_RESULTS=$(CHECKS)/ir_drop openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+	IR_LEVEL=user_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(CHECK_PARTITION_VARIANT)/6_final.odb \
+	  IR_SPEF=$$(ls $(CHECK_PARTITION_RUN)/parasitics/typ_*.spef) \
+	  IR_RESULTS=$(CHECK_RESULTS)/ir_drop openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
+	IR_LEVEL=sic_demod IR_DB=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(CHECK_TOP_VARIANT)/6_final.odb \
+	  IR_VIEWS=$(BUILD)/views/user_demod/$(CHECK_PARTITION_VARIANT) IR_SPEF=$$(ls $(CHECK_TOP_RUN)/parasitics/typ_*.spef) \
+	  IR_RESULTS=$(CHECK_RESULTS)/ir_drop openroad -exit -no_init -threads 2 scripts/ir_drop.tcl
 
 # The top's DRC markers against the kit's SRAMs inside the partitions: it
 # stands in for the sign-off drc item of the top while that item counts the
@@ -296,7 +320,9 @@ check-drc-markers:
 # Scan shift through every chain of both final netlists, and the four-state
 # reset check in Icarus on the RTL and on the synthesized netlists
 check-scan:
-	scripts/scan_shift.py --level both --stage 6_final
+	scripts/scan_shift.py --level both --stage 6_final --work $(CHECK_RESULTS)/scan_shift \
+	  --partition-odb $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(CHECK_PARTITION_VARIANT)/6_final.odb \
+	  --top-odb $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(CHECK_TOP_VARIANT)/6_final.odb
 
 check-four-state:
 	FOURSTATE_SOURCE=rtl scripts/fourstate.sh
@@ -407,7 +433,10 @@ signoff:
 	$(MAKE) $(PARTITION_ROOT)/$(PARTITION_FINAL)/6_final.gds
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
-	NUM_CORES=$(NUM_CORES) TOP_VARIANT=base scripts/signoff.sh
+	$(MAKE) eco-synth
+	$(MAKE) user_demod-weco
+	$(MAKE) sic_demod-weco
+	NUM_CORES=$(NUM_CORES) TOP_VARIANT=$(TOP_FINAL) scripts/signoff.sh
 
 # Hand-off views of both levels from their final databases, before and after
 # the weight ECO, under build/handoff with a MANIFEST.txt (scripts/handoff.sh).

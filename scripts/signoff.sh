@@ -29,18 +29,23 @@ step() {
 top_variant=${TOP_VARIANT:-base}
 step signoff_user_demod signoff run signoff/user_demod.toml --record -j $cores
 step signoff_sic_demod signoff run signoff/sic_demod.toml --record -D variant=$top_variant -j 2
+# The late change: the partition after the weight ECO, and the top on it
+step signoff_user_demod_eco signoff run signoff/user_demod_eco.toml --record -j $cores
+step signoff_sic_demod_eco signoff run signoff/sic_demod_eco.toml --record -D start=$top_variant -j 2
 
 # Floorplan and scan targets of both placed levels
 step check_floorplan make --no-print-directory check-floorplan
 
-# Own checks on the final layouts
-step flat_timing make --no-print-directory check-flat
-step port_budgets make --no-print-directory check-budgets
+# Own checks on the final layouts, before the weight ECO and after it
+for set in frozen weight; do
+  step flat_timing_$set make --no-print-directory check-flat CHECK_SET=$set
+  step port_budgets_$set make --no-print-directory check-budgets CHECK_SET=$set
+  step ir_drop_$set make --no-print-directory check-ir CHECK_SET=$set FLOW_VARIANT=$top_variant
+  step antenna_strict_$set make --no-print-directory check-antenna-strict CHECK_SET=$set FLOW_VARIANT=$top_variant
+  step scan_shift_$set make --no-print-directory check-scan CHECK_SET=$set FLOW_VARIANT=$top_variant
+done
 step outline make --no-print-directory check-outline
-step ir_drop make --no-print-directory check-ir FLOW_VARIANT=$top_variant
 step drc_markers make --no-print-directory check-drc-markers
-step antenna_strict make --no-print-directory check-antenna-strict FLOW_VARIANT=$top_variant
-step scan_shift make --no-print-directory check-scan
 step four_state make --no-print-directory check-four-state
 step rtl_assertions make --no-print-directory check-rtl
 
@@ -50,7 +55,7 @@ step own_faults make --no-print-directory check-own-faults
 for line in "${summary[@]}"; do
   echo "$line"
 done
-for level in user_demod sic_demod; do
+for level in user_demod sic_demod user_demod_eco sic_demod_eco; do
   echo "$level: $(tail -1 $out/signoff_$level.log)"
 done
 echo "$failed of ${#summary[@]} steps failed"
