@@ -145,3 +145,32 @@ detailed routing took again around the new cells are the likely cause and
 were not traced. The full ``signoff run signoff/user_demod_eco.toml
 --record``, the top on the changed views and ``make handoff`` on ``weco``
 have not run.
+
+Start nets near the slew limit (commits 7511495 and 493a2bd)
+------------------------------------------------------------
+
+The two pins were traced this time. ``g_finger[1].u_finger/_6538_`` is an
+``a221oi_1`` that drives the ``operand_b[7]`` register 570 um away, and its
+net, ``_0019_``, read 2.157 ns of slew in the start's own extraction
+(``eco5/6_final.spef``) and 2.324 ns in the ECO's (``weco/6_final.spef``):
+the ECO's detailed route had moved its wire. Sign-off's extraction reads it
+about 11% slower again (2.587 ns). The start had no margin there: of all
+start nets, three read within 15% of the limit in the start's extraction
+(``_0019_``, ``g_finger[2].u_finger/_0161_`` and ``u_regen/_00680_``).
+
+The ECO now finds those nets before it changes anything (each load pin's
+slew at the slow corner above 85% of 2.507 ns, ``ECO_SLEW_HEADROOM``) and
+gives each a new ``sg13g2_buf_4`` beside its driver for all of its loads,
+so that no start cell is resized or moved. The run at 493a2bd (``make
+user_demod-weco NUM_CORES=3``, about 40 minutes):
+
+* ``check_eco_share``: 165 cells added (163 in the run before; the three
+  new buffers are among them), none removed, resized or moved, 0.226% of
+  the start (limit 3.0%): PASS;
+* ``signoff run signoff/user_demod_eco.toml --only
+  parasitics,electrical,slack,frozen,antenna -j 3``: all five pass;
+  electrical 19 of 19, slack 39 of 39 (setup +0.0076 ns at the slow corner,
+  hold +0.068 ns at the fast), frozen 6 of 6, antenna 1 of 1.
+
+Setup fell from +0.061 to +0.008 ns; the worst path is a start path, and
+the ECO's setup repair keeps start cells as they are.
