@@ -75,7 +75,7 @@ top, rep, hold 0.3 at CTS 823aafa sic_demod  GRT       -0.51    -2.28    +0.21  
 weight ECO on eco5, run 1 8d1824c user_demod sign-off  +0.077   0        +0.068   none              n/a   n/a        eco_weight.rst
 weight ECO, repair stops  5265f51 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        eco_weight.rst
 weight ECO on eco5        6294de6 user_demod sign-off  +0.061   0        +0.068   none              n/a   n/a        eco_weight.rst
-partition full run, eco5  1a27a86 user_demod sign-off  +0.118   0        +0.070   none              0     2,169,600  partition_signoff.rst
+partition full run, eco5  0b5bb43 user_demod sign-off  +0.118   0        +0.070   none              0     2,169,600  partition_signoff.rst
 weight ECO, slew buffers  493a2bd user_demod sign-off  +0.008   0        +0.068   none              n/a   n/a        eco_weight.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 

@@ -304,7 +304,7 @@ and 17 of 20, doc/own_sims.rst), and ``--only gatesim -j 4`` on ``eco5`` at
 5493676 passed 24 of 24 items in 389 s. drc, levels and record wait for a
 full run.
 
-The full run of eco5 with its verdict (commit 8d1824c's layout, run at 1a27a86)
+The full run of eco5 with its verdict (commit 8d1824c's layout, run at 0b5bb43)
 ---------------------------------------------------------------------------------
 
 The layout is the ``eco5`` rebuilt above (its inputs unchanged since
