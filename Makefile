@@ -39,7 +39,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
@@ -73,6 +73,16 @@ user_demod-eco:
 	$(PARTITION) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(ECO_VARIANT) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# The top's clock repeaters on its routed database (eco_clock.tcl), on the
+# sign-off extraction of the routed top, as the variant TOP_CLOCK_VARIANT
+TOP_CLOCK_VARIANT ?= tclk
+TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
+sic_demod-clock-eco:
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/sic_demod/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock \
+	  ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_CLOCK_SPEF_DIR) \
+	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_CLOCK_VARIANT)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(TOP_CLOCK_VARIANT) do-6_report do-gds
 
 sic_demod-eco:
 	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
