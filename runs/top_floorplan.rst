@@ -249,3 +249,54 @@ The remaining setup miss at global routing is the same adder, where two
 delay cells of the hold repair sit on the path to ``bc_data``, and five
 repeaters carry it to the register (-0.28, -0.18, -0.16 and -0.08 ns on
 four endpoints).
+
+The routed top on eco5 (commit 0a49ab5's layout)
+-------------------------------------------------
+
+Detailed routing of that top was resumed in a new session (``make
+sic_demod-final`` with the ``eco5`` views, eight threads, from its saved
+global route): 30 rounds left 7 violations and the router then cleared
+them; the flow's antenna repair found 58 nets (78 diodes), then 1 (1 diode),
+and routed clean after each. The stage took 2.5 hours, most of it in the
+reroutes after the antenna rounds. The flow's last report read setup
+-0.93 ns and hold -0.20 ns.
+
+``signoff run signoff/sic_demod.toml --only
+parasitics,slack,electrical,clocks,antenna --out build/signoff/sic_demod.base
+-j 3``:
+
+* antenna: passes (the partition's inputs are not judged, for want of
+  ANTENNAGATEAREA in its LEF);
+* slack: setup -1.562 ns at the slow corner in func (242 endpoints, TNS
+  -89.3 ns); hold -0.162 ns slow, -0.133 ns typical, -0.143 ns fast (2, 7
+  and 10 endpoints) in both modes; output setup -0.119 ns on ``scan_out[2]``;
+* electrical: 3 pins over the slew limit at the slow corner, the worst
+  ``u_bank_w0_b1/u_sram_odd/u_mem/A_BIST_ADDR[0]`` at 0.833 ns against
+  0.595, each driven by a ``buf_1`` of the flow's slew repair;
+* clocks: 4 clock pins over 150 ps at the typical corner (205.2 ps at
+  ``u_rep3/rg_data[23]``); 2 of 90 port registers more than 0.5 ns from the
+  mean arrival (``u_sym_merge/sym_ready[0]`` 0.954 ns slow, 0.720 typical,
+  0.577 fast).
+
+The setup misses, grouped by start and end (a script over the sign-off
+run's own netlist and extraction):
+
+=====  ========  ===============================================================
+count  worst ns  path
+=====  ========  ===============================================================
+32     -1.562    ``u_reg_if/access_addr`` to ``u_reg_if/rdata_q``
+7      -1.311    ``u_pass_seq/sum_q`` to ``u_pass_seq/bc_data``
+50     -1.146    ``u_fe_in/fill_valid`` to the banks' SRAM pins (B_ADDR, B_DIN, B_MEN, B_WEN)
+129    -0.394    ``u_pass_seq/due_row_q`` to ``u_rank/report_q`` and ``power_q``
+3      -0.149    ``u_pass_seq/done_seen_q`` to ``u_rank/order_q``
+2      -0.119    ``u_fe_in/fill_data`` to ``scan_out``
+=====  ========  ===============================================================
+
+The worst three groups start with two ``dlygate4sd3_1`` of the hold repair
+(1.6 ns together) on the register's output, ahead of the branch to the
+setup-critical logic, and the register-file decode behind ``access_addr``
+has ``nand2_1`` and ``nor2_2`` gates with 0.7 to 1.2 ns of slew. The
+clock misses are wires: ``rg_data[23]`` hangs on a leaf net whose buffer
+stands 1.1 mm away, and the wire from ``wire11480`` to
+``clkbuf_leaf_251_clk_regs`` (1.5 mm) reaches that buffer with 0.99 ns of
+slew and 0.52 ns of delay, which makes ``sym_ready[0]`` late.
