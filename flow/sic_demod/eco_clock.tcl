@@ -110,6 +110,11 @@ if {[eco_clock_setting ECO_CLOCK_DRY 0]} {
   exit
 }
 
+# The incremental route starts before any edit, so that it sees the new
+# nets as new (started after them, it left them unrouted)
+remove_fillers
+global_route -start_incremental
+
 set added 0
 set touched {}
 dict for {name sinks} $slow_sinks {
@@ -121,6 +126,16 @@ dict for {name sinks} $slow_sinks {
     }
   }
   lassign [$driver getAvgXY] ok dx dy
+  # A buffer that the flow's wire-length repair put on a clock net (named
+  # wire*) is passed: the chain starts on its input net, beside it, so that
+  # the far group does not wait for it too (wire11480 before
+  # clkbuf_leaf_251_clk_regs)
+  set source $net
+  set driver_inst [$driver getInst]
+  if {[string match wire* [$driver_inst getName]] && [[$driver_inst getMaster] getName] eq "sg13g2_buf_16"} {
+    set source [[$driver_inst findITerm A] getNet]
+    puts "ECO clock: $name starts on [$source getName], ahead of [$driver_inst getName]"
+  }
   # Groups of sinks near each other
   set groups {}
   foreach item $sinks {
@@ -154,7 +169,7 @@ dict for {name sinks} $slow_sinks {
     set length [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
     set count [expr {max(1, int(ceil($length / $spacing)))}]
     # The chain: repeater k of count stands k/count of the way to the group
-    set upstream $net
+    set upstream $source
     for {set k 1} {$k <= $count} {incr k} {
       set fraction [expr {double($k) / $count}]
       set x [expr {int($dx + $fraction * ($cx - $dx))}]
@@ -185,7 +200,6 @@ puts "ECO clock: $added repeaters added"
 global_connect
 
 # Only the new repeaters move while they are legalized
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_rep_* [$inst getName]]} {
@@ -200,7 +214,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # The touched nets are routed again
-global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
