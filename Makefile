@@ -39,7 +39,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
@@ -83,6 +83,21 @@ sic_demod-clock-eco:
 	  ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_CLOCK_SPEF_DIR) \
 	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_CLOCK_VARIANT)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(TOP_CLOCK_VARIANT) do-6_report do-gds
+
+# The top's ECO on its routed database, both steps, each on the sign-off
+# extraction of the database before it: clock repeaters (variant tclk), then
+# the timing round of flow/common/eco.tcl with the top's share of the reset
+# bypass (constraints/sic_demod.reset_budget.sdc), as the variant teco
+TOP_ECO_VARIANT ?= teco
+sic_demod-top-eco:
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(FLOW_VARIANT) \
+	  --out $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-clock-eco
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_CLOCK_VARIANT) \
+	  --out $(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_CLOCK_VARIANT) ECO_VARIANT=$(TOP_ECO_VARIANT) \
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 \
+	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
 sic_demod-eco:
 	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
