@@ -11,8 +11,8 @@
 #   the mean of the port registers (limit 0.5).
 # This step reads the routed database with the sign-off extraction, finds
 # every clock-net sink whose slew at the slow corner exceeds
-# ECO_CLOCK_SINK_SLEW (0.2 ns) at a register or ECO_CLOCK_BUFFER_SLEW
-# (0.4 ns) at a clock buffer, and gives each group of such sinks on a net
+# ECO_CLOCK_SINK_SLEW (0.2 ns) at a register or clock gate, and gives each
+# group of such sinks on a net
 # (sinks within ECO_CLOCK_GROUP um of each other) a chain of sg13g2_buf_16
 # from the driver to the group, one every ECO_CLOCK_SPACING um (default 450)
 # along the driver-to-group line, the last beside the group. The new cells
@@ -38,7 +38,10 @@ proc eco_clock_setting {name default} {
   return $default
 }
 set sink_slew [eco_clock_setting ECO_CLOCK_SINK_SLEW 0.2]
-set buffer_slew [eco_clock_setting ECO_CLOCK_BUFFER_SLEW 0.4]
+# Tree buffers are left out by default (ECO_CLOCK_BUFFER_SLEW unset). With
+# 0.4 ns, four repeaters went in ahead of clkbuf_leaf_251_clk_regs and made
+# sym_ready[0] 0.22 ns later, not earlier (1.177 ns from the mean).
+set buffer_slew [eco_clock_setting ECO_CLOCK_BUFFER_SLEW 1e9]
 set group_span [eco_clock_setting ECO_CLOCK_GROUP 150]
 set spacing [eco_clock_setting ECO_CLOCK_SPACING 450]
 
