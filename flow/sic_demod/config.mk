@@ -171,6 +171,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # to reroute. It had stopped on a maze-routing error next to the overflow of
 # the two-row floorplan.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Repaired there to 70% of the limit (pre_global_route.tcl)
+export TOP_ANTENNA_RATIO_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/post_global_route.tcl
 # Detailed routing: at most 31 rounds (0 to 30), then up to three rounds of
 # the flow's antenna repair, each with its own detailed route. With the old

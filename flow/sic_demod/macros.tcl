@@ -31,7 +31,6 @@ set partition_master [[dict get $partitions 0] getMaster]
 set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 set sram_master [[dict get $srams 0,0,even] getMaster]
-set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set pitch [expr {$partition_width + $::env(PARTITION_CHANNEL)}]
 
@@ -47,24 +46,44 @@ foreach index {0 1 2 3} {
 # W0 bank 1 and so on, three pairs each side of a gap at the centre, which
 # the front end's pins and the fill path pass through.
 set row_y [expr {$y1 - $sram_height}]
-set pair_width [expr {2 * $sram_width}]
 set order {{0 0} {1 0} {0 1} {1 1} {0 2} {1 2}}
-set west_edge $x0
-set east_edge $x1
+# Only the outer pair of each half is snapped to the grid, and the pairs
+# abut exactly, in database units. 0.38 um between two pairs left a PWell
+# sliver between their nBuLay and NWell that the kit's well rules flag
+# (NBL.c, NBL.d, NW.b1 on the routed top on eco5, runs/top_floorplan.rst),
+# where abutting SRAMs are clean.
+set grid [expr {round(0.48 * $dbu)}]
+set sram_dbu [$sram_master getWidth]
+set west_edge [expr {(([$core xMin] + $grid - 1) / $grid) * $grid}]
+set east_edge [expr {([$core xMax] / $grid) * $grid}]
 foreach slot {0 1 2 5 4 3} {
   if {$slot < 3} {
-    set left [expr {ceil($west_edge / 0.48 - 1e-6) * 0.48}]
-    set west_edge [expr {$left + $pair_width}]
+    set left $west_edge
+    set west_edge [expr {$left + 2 * $sram_dbu}]
   } else {
-    set left [expr {floor(($east_edge - $pair_width) / 0.48 + 1e-6) * 0.48}]
+    set left [expr {$east_edge - 2 * $sram_dbu}]
     set east_edge $left
   }
   lassign [lindex $order $slot] window bank
   # Exact, because snapping the odd SRAM to the tracks would overlap the pair
-  place_macro -macro_name [[dict get $srams $window,$bank,even] getName] -location [list $left $row_y] \
-    -orientation R0 -exact
-  place_macro -macro_name [[dict get $srams $window,$bank,odd] getName] -location [list [expr {$left + $sram_width}] $row_y] \
-    -orientation R0 -exact
+  place_macro -macro_name [[dict get $srams $window,$bank,even] getName] \
+    -location [list [expr {$left / double($dbu)}] $row_y] -orientation R0 -exact
+  place_macro -macro_name [[dict get $srams $window,$bank,odd] getName] \
+    -location [list [expr {($left + $sram_dbu) / double($dbu)}] $row_y] -orientation R0 -exact
+}
+
+# Each half of the row must come out as one abutted run
+set edges {}
+dict for {key inst} $srams {
+  set box [$inst getBBox]
+  lappend edges [list [$box xMin] [$box xMax]]
+}
+set edges [lsort -integer -index 0 $edges]
+for {set i 1} {$i < [llength $edges]} {incr i} {
+  set gap [expr {[lindex $edges $i 0] - [lindex $edges [expr {$i - 1}] 1]}]
+  if {$i != 6 && $gap != 0} {
+    utl::error FLW 913 "residual SRAMs $i and [expr {$i + 1}] from the west stand $gap database units apart, not abutted"
+  }
 }
 
 # Keep-out under each half of the row; the SRAMs abut

@@ -36,6 +36,20 @@ if {[info commands stock_global_route] eq ""} {
     stock_global_route {*}$args
   }
 }
+# Antenna repair after global routing with a ratio margin, so that detailed
+# routes a little longer than the global ones stay within the rule. On the
+# top on eco5 the rounds after detailed routing found 58 nets, then 1, and
+# each round routed the top again (2.5 hours for the stage).
+if {[info commands stock_repair_antennas] eq ""} {
+  rename repair_antennas stock_repair_antennas
+  proc repair_antennas {args} {
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin $::env(TOP_ANTENNA_RATIO_MARGIN)
+    }
+    stock_repair_antennas {*}$args
+  }
+}
+
 set block [ord::get_db_block]
 set pins {}
 foreach inst [$block getInsts] {
@@ -57,6 +71,27 @@ foreach inst [$block getInsts] {
   }
 }
 diodes_at_pins $pins partition_load_diode
+
+# A diode beside each partition input that the partition leaves without one
+# Its own diodes cover its signal inputs only, and the strict antenna deck
+# read ratios up to 391 on the routed top on eco5 at the centre of each
+# partition's north edge, where its clock pin lies (runs/top_floorplan.rst).
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "user_demod"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set type [[$iterm getMTerm] getSigType]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || $type in {SIGNAL POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend pins [list $net $x $y]
+  }
+}
+diodes_at_pins $pins partition_input_diode
 diodes_finish
 
 # Hold margin of the repairs after global routing
