@@ -22,14 +22,16 @@ The die is 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
 
 ## Targets and results
 
-Figures come from this build, started from an empty build folder: the
-partition's flow and its three ECO rounds at eight threads from commit
-8d1824c (the partition's inputs are those of 75f7478), and the top's trial
-`rep` at commit 823aafa (four threads, on views of the partition `base`
-after its clock tree, so its partition figures are estimates), unless the
-run column names another. Sign-off figures use the sign-off run's own
-extraction and 5% derates. The run records, with the commit of each run,
-are in [runs/](runs/index.rst). The table stands as of commit b1b5df0.
+The partition's figures come from its final variant `eco5` (the flow and
+its three ECO rounds at eight threads, inputs unchanged since commit
+8d1824c) and its full sign-off run at commit 0b5bb43. The top's come from
+its variant `base` built on the views and GDS of `eco5` (layout of commit
+0a49ab5, sign-off `--only` runs at c6aadb7), unless the run column names
+another. Sign-off figures use the sign-off run's own extraction and 5%
+derates. The run records, with the commit of each run, are in
+[runs/](runs/index.rst). The table stands as of commit 1cf7ee2, whose top
+flow changes (SRAM pairs abutted, diodes at the partitions' clock pins,
+antenna repair to 70% after global routing) are not yet built.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,27 +39,30 @@ are in [runs/](runs/index.rst). The table stands as of commit b1b5df0.
 | window finish (`bench_window_cycles`) | at most 58,982 cycles | 43,624 | same run |
 | testbench against the model | every run passes | 15 of 15 at both levels; 13.2 s (partition) and 14.4 s (top) against 40 s | `--only lock,design,bench` at 206954f |
 | coverage, lines and branches | 90% | partition 98.6% / 98.0%, top 98.5% / 97.2% | 75f7478 |
-| mutants caught | 26 of 30, 14 of 20 | partition 27 / 17 with `finger.sv:229` now caught by `strobe_stop`, top 28 / 18; every survivor left is argued equivalent (doc/own_sims.rst) | `--only mutants` at 206954f; 75f7478 |
-| partition cells | locked 114,000 | 56,561, size passes | partition full run on `eco5`, 0a49ab5 |
+| mutants caught | 26 of 30, 14 of 20 | partition 27 / 17, top 28 / 18; every survivor left is argued equivalent (doc/own_sims.rst) | partition full run at 0b5bb43; top `--only mutants` at 206954f |
+| partition sign-off, `eco5` | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups; setup +0.118 ns slow and +2.348 ns fast in func, +6.517 ns in shift; hold +0.247 ns slow, +0.070 ns fast; clock-pin slew 100 ps; LVS clean; DRC with the extra rules clean; IR 1.04 mV (VDD) | `signoff run signoff/user_demod.toml --record -j 5` at 0b5bb43, runs/partition_signoff.rst |
+| partition cells | locked 114,000 | 56,561 | same run |
 | die area and aspect | at most 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00:1 | runs/top_floorplan.rst |
-| partition sign-off, `eco5` | SIGNOFF PASS | 23 groups passed, among them slack (39 of 39), electrical, lvs, ir, equiv, bench and rtl; the run was stopped before mutants, gatesim and drc, so it has no verdict; gatesim then passed 24 of 24 on its own (`--only gatesim` at 5493676) | `signoff run signoff/user_demod.toml --record -j 5`, runs/partition_signoff.rst |
 | top global routing | no overflow | none; setup -0.28 ns (4 endpoints), hold +0.19 ns on the flow's estimate | top `base` on `eco5` at 0a49ab5, runs/top_floorplan.rst |
-| top setup, routed | WNS 0 | -0.909 ns on `read_row` to a far bank's `B_MEN`, the cause fixed at 99ab0aa and not yet measured routed (open) | `--only` run on `rep` |
-| top hold, routed | 0 | -0.157 ns fast, 137 endpoints (open) | same |
-| top recovery in shift | 0 | -0.419 ns through chains of buf_1 and buf_2 on the region resets, replaced by fanout trees at 99ab0aa (open) | same |
-| top slew, capacitance, fanout | limits | 1, 1 and 2 pins over (524 and 272 on trial `ant` before the repeaters) | same |
-| top antennas | pass | passes on `rep`; the top on `eco5` at 0a49ab5 has no routed reading (open) | same |
-| top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 203 ps, port registers up to 1.058 ns from the mean (open) | same |
-| top LVS, DRC, levels | pass | not run on the single-row top (open) | runs/top_signoff.rst for the old floorplan |
+| top setup, routed | WNS 0 | -1.562 ns at the slow corner in func, 242 endpoints, TNS -89.3 ns, behind hold cells on shared register outputs (open) | `--only parasitics,slack,electrical,clocks,antenna` at c6aadb7 |
+| top hold, routed | 0 | -0.162 ns slow, -0.143 ns fast, on a scan hop into the clock reset synchronizer (open) | same |
+| top slew, capacitance, fanout | limits | 3 SRAM BIST pins over the slew limit (0.833 ns against 0.595), none over capacitance or fanout (open) | same |
+| top antennas | pass | signoff's antenna item passes; the kit's deck made stricter gives 28 markers over 220 at the partitions' north-edge pins, worst ratio 391.5 (open) | same run; `make check-antenna-strict` at c6aadb7 |
+| top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 205 ps, port registers up to 0.954 ns from the mean (open) | same |
+| top LVS | pass | passes | `--only drc,lvs` at c6aadb7 |
+| top DRC | no marker | 40 well-rule markers at the four 0.38 um gaps between SRAM pairs, fixed in the flow at 1cf7ee2 and not yet built (open) | same |
+| top levels | pass | the partition's passing run went with its machine and must be made again; the top has no full run (open) | signoff/pending |
+| flat timing | met | func slow setup -1.660 ns, fast hold -0.209 ns, shift slow setup -0.576 ns on the reset bypass (open) | `make check-flat` on top `base` at c6aadb7 |
+| port budgets, IR sum, scan shift | met, 36 mV | not run on the single-row top (open) | signoff/pending |
 | four-state check, RTL assertions | pass | pass (RTL and netlist; 12 runs with the select and region-reset checks) | `make check-four-state check-rtl` at 0a49ab5 |
-| flat timing, port budgets, IR sum, scan shift | met, 36 mV | not run on the single-row top (open) | signoff/pending |
-| late change, instance share | at most 3% | 163 cells added, 0.224% of 72,894 | `make user_demod-weco` on `eco5` at 6294de6, runs/eco_weight.rst |
-| late change, timing | WNS 0 | setup +0.061 ns, hold +0.068 ns at sign-off; slack, equiv, clocks, antenna, placement and frozen pass, 2 slew pins over by 0.08 ns (open) | `--only` run of signoff/user_demod_eco.toml at 6294de6 |
+| late change, instance share | at most 3% | 165 cells added, 0.226% of the start's instances | `make user_demod-weco` on `eco5` at 493a2bd, runs/eco_weight.rst |
+| late change, sign-off | SIGNOFF PASS | SIGNOFF FAIL with 28 groups passed: setup +0.008 ns, hold +0.068 ns, frozen, equiv and slew pass; mutants caught 25 of 30 against the bar of 85%, since the ECO bench had left out two of the frozen bench's runs (open) | `signoff run signoff/user_demod_eco.toml --record -j 3` at 493a2bd, runs/eco_weight.rst |
 
 ## What is closed and what is open
 
-The design is not signed off: no level has a `SIGNOFF PASS` yet, and `make
-signoff` has not run end to end. Every open item stands in
+The partition `user_demod` is signed off: its final variant `eco5` ended
+its full run in `SIGNOFF PASS` (commit 0b5bb43). The top is not signed off,
+and `make signoff` has not run end to end. Every open item stands in
 [signoff/pending](signoff/pending).
 
 Closed:
@@ -65,32 +70,29 @@ Closed:
   generated cases, with the late change's weight field and its cases.
 - The RTL of both levels at full size after the single-row floorplan's
   changes. The bench matches the model in every run at both levels, and
-  coverage and mutants pass their bars; the last testable mutant survivor
-  now has its case.
+  coverage and mutants pass their bars.
+- The partition, SIGNOFF PASS on `eco5`.
 - The single-row floorplan at 5.00:1 and 14.30 mm2, globally routed with no
-  overflow.
-- The residual select chain and the slew and capacitance misses of the top:
-  repeaters after placement that the flow's estimate sees (trial `rep`).
-- The late change as a scripted ECO on `eco5`, at 0.224% of the instances,
-  met at sign-off in setup and hold.
+  overflow, and the routed top's LVS and signoff antenna item.
+- The late change as a scripted ECO on `eco5`, at 0.226% of the instances,
+  met in setup, hold and slew at sign-off.
 - `make handoff` writes GDS, LEF, Liberty per corner, netlists, SPEF per
   corner and SDC per mode for both levels (doc/integration.rst).
 
 Open:
-- The top on `eco5` at commit 0a49ab5 (fanout trees on every net above the
-  fanout limit, each bank's logic under its SRAMs, a 0.25 ns hold margin
-  after global routing) was still in detailed routing at landing, so its
-  sign-off reading is not made. The trial `rep` before those fixes misses
-  setup by 0.91 ns on the far banks' read controls, recovery in shift by
-  0.42 ns, hold by 0.16 ns, and the clock-pin slew and port-register spread
-  (runs/top_floorplan.rst).
-- The partition's full run on `eco5`: it passed 23 groups and was stopped
-  before mutants, gatesim and drc, by a signal meant for the top's flow.
-- The top's full run, LVS and DRC on the single-row top, and the own checks
-  on the final layouts (flat timing, port budgets, IR, outline, scan shift).
-- The late change's full run and the top on the changed views.
-- The top's DRC keeps its `tool:` row until it is run again on the
-  single-row top; `make check-drc-markers` stands in.
+- The routed top's setup (-1.562 ns), hold (-0.162 ns), three slew pins,
+  clock-pin slew and port-register spread. The top's ECO on its routed
+  database (`make sic_demod-top-eco`: clock repeaters, then a timing round
+  with the reset budget) is the fix, and has not run to its end.
+- The top's DRC: 40 well-rule markers between SRAM pairs. The flow now
+  abuts the pairs (commit 1cf7ee2), and the top has not been built with it.
+- The strict antenna deck on the top's GDS, fixed in the same commit and not
+  yet built.
+- Flat timing (the reset bypass in shift is 0.58 ns over), port budgets, IR
+  and scan shift on the final layouts.
+- The late change's full run, short of the mutant bar, and the top on the
+  changed partition.
+- The top's full run, and with it the levels item.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
 wrong input in tests/cases/ that it rejects, `make check-own-faults`):
@@ -104,8 +106,10 @@ with the rail check (`scripts/ir_drop.tcl`), the scan shift simulation
 late change's instance share (`make check-eco-share`), the DRC marker
 check (`scripts/check_drc_markers.py`) and the kit's antenna deck made
 stricter on the top's GDS (`scripts/antenna_strict.sh`). They are described in
-doc/own_checks.rst and doc/own_sims.rst. On this build the four-state check and the RTL assertions ran and passed
-(0a49ab5); the layout checks wait for the routed top.
+doc/own_checks.rst and doc/own_sims.rst. The four-state check and the RTL assertions ran and passed (0a49ab5). On
+the routed top on `eco5`, flat timing and the strict antenna deck ran and
+failed (c6aadb7, figures above); port budgets, IR and scan shift have not
+run on it.
 
 Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
