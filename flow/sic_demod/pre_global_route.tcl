@@ -72,26 +72,6 @@ foreach inst [$block getInsts] {
 }
 diodes_at_pins $pins partition_load_diode
 
-# A diode beside each partition input that the partition leaves without one
-# Its own diodes cover its signal inputs only, and the strict antenna deck
-# read ratios up to 391 on the routed top on eco5 at the centre of each
-# partition's north edge, where its clock pin lies (runs/top_floorplan.rst).
-set pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "user_demod"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set type [[$iterm getMTerm] getSigType]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || $type in {SIGNAL POWER GROUND}} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok x y
-    lappend pins [list $net $x $y]
-  }
-}
-diodes_at_pins $pins partition_input_diode
 diodes_finish
 
 # Hold margin of the repairs after global routing

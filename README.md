@@ -29,9 +29,8 @@ its variant `base` built on the views and GDS of `eco5` (layout of commit
 0a49ab5, sign-off `--only` runs at c6aadb7), unless the run column names
 another. Sign-off figures use the sign-off run's own extraction and 5%
 derates. The run records, with the commit of each run, are in
-[runs/](runs/index.rst). The table stands as of commit 1cf7ee2, whose top
-flow changes (SRAM pairs abutted, diodes at the partitions' clock pins,
-antenna repair to 70% after global routing) are not yet built.
+[runs/](runs/index.rst). The top flow's later changes (SRAM pairs abutted,
+antenna repair to 70% of the limit after global routing) are not yet built.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,7 +49,7 @@ antenna repair to 70% after global routing) are not yet built.
 | top antennas | pass | signoff's antenna item passes; the kit's deck made stricter gives 28 markers over 220 at the partitions' north-edge pins, worst ratio 391.5 (open) | same run; `make check-antenna-strict` at c6aadb7 |
 | top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 205 ps, port registers up to 0.954 ns from the mean (open) | same |
 | top LVS | pass | passes | `--only drc,lvs` at c6aadb7 |
-| top DRC | no marker | 40 well-rule markers at the four 0.38 um gaps between SRAM pairs, fixed in the flow at 1cf7ee2 and not yet built (open) | same |
+| top DRC | no marker | 40 well-rule markers at the four 0.38 um gaps between SRAM pairs, fixed in the flow and not yet built (open) | same |
 | top levels | pass | the partition's passing run went with its machine and must be made again; the top has no full run (open) | signoff/pending |
 | flat timing | met | func slow setup -1.660 ns, fast hold -0.209 ns, shift slow setup -0.576 ns on the reset bypass (open) | `make check-flat` on top `base` at c6aadb7 |
 | port budgets, IR sum, scan shift | met, 36 mV | not run on the single-row top (open) | signoff/pending |
@@ -85,9 +84,9 @@ Open:
   database (`make sic_demod-top-eco`: clock repeaters, then a timing round
   with the reset budget) is the fix, and has not run to its end.
 - The top's DRC: 40 well-rule markers between SRAM pairs. The flow now
-  abuts the pairs (commit 1cf7ee2), and the top has not been built with it.
-- The strict antenna deck on the top's GDS, fixed in the same commit and not
-  yet built.
+  abuts the pairs, and the top has not been built with it.
+- The strict antenna deck on the top's GDS: 28 markers on about four nets
+  at the partitions' north-edge pins, not yet named.
 - Flat timing (the reset bypass in shift is 0.58 ns over), port budgets, IR
   and scan shift on the final layouts.
 - The late change's full run, short of the mutant bar, and the top on the
