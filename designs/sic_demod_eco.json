@@ -40,11 +40,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=tests/cases/eco",
-      "+test=weight_values +cases=tests/cases/eco",
-      "+test=weight_change +cases=tests/cases/eco",
+      "+test=weights +cases=tests/cases/eco",
       "+test=delay_step +cases=tests/cases/eco",
       "+test=backpressure +cases=tests/cases/eco",
       "+test=core_reset +cases=tests/cases/eco",
+      "+test=reg_reset +cases=tests/cases/eco",
       "+test=regen_snapshot +cases=tests/cases/eco",
       "+test=disabled +cases=tests/cases/eco",
       "+test=strobe_stop +cases=tests/cases/eco",

@@ -185,7 +185,7 @@ regeneration snapshot below. A weight write served before the load is used in
 that pass. A write between the load and the store of the user's own pass, or
 between the load and the regeneration pass, changes nothing that is
 subtracted in this window and counts from the user's next despread load. A
-weight write clears no valid flag. The ``weight_change`` case
+weight write clears no valid flag. The ``weights`` case
 (tests/cases/eco) has one write of each kind.
 
 Handshake and crossing

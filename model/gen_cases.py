@@ -754,15 +754,20 @@ def case_new_user():
 
 # Cases of the late change
 
-def case_weight_values():
+def case_weights():
     """Supplemental weights 0, 3, 5, 8, 12 and 15 on the local users 0 to 5 of every
-    partition, in an order that moves by one from partition to partition, over two windows.
-    Weight 0 leaves the supplemental channel in the residual, 8 cancels it as the frozen
-    design does, 3 and 5 truncate (GS * w) >> 3, and codes above 8 act as 8. Local users 6
-    to 11 are weaker and are despread after the weighted ones, so their symbols depend on
-    what was subtracted. The supplemental gains differ between users so that the truncation
-    drops bits."""
-    case = Case("weight_values", case_weight_values.__doc__, seed=1313)
+    partition, in an order that moves by one from partition to partition, over two windows,
+    and weight writes in mid-traffic in window 0. Weight 0 leaves the supplemental channel in
+    the residual, 8 cancels it as the frozen design does, 3 and 5 truncate (GS * w) >> 3, and
+    codes above 8 act as 8. Local users 6 to 11 are weaker and are despread after the weighted
+    ones, so their symbols depend on what was subtracted. The supplemental gains differ
+    between users so that the truncation drops bits. User 2 (partition 0, weight 5) gets
+    weight 2 in its own pass, between its despread load and its store, and user 27
+    (partition 1, weight 12) gets weight 0 in the pass that regenerates it. Both
+    regenerations in window 0 still use the weight latched at the despread load, and the new
+    weights count from window 1. User 54 (partition 2, weight 8) gets weight 5 in the same
+    window before its load, so it is used at once. A weight write changes no valid flag."""
+    case = Case("weights", case_weights.__doc__, seed=1313)
     ordered_users(case, 12, top=8.0, ratio=0.8)
     weights = (0, 3, 5, 8, 12, 15)
     supp_gains = (128, 100, 77, 150, 91, 203)
@@ -774,27 +779,8 @@ def case_weight_values():
     case.set_up()
     case.fill(BURST)
     case.fill(BURST)
-    case.stop_quietly(0)
-    case.strobe()
-    case.end_passes(1)
-    case.passes(0.8)
-    return case.finish()
 
-
-def case_weight_change():
-    """Weight writes in mid-traffic. User 2 (partition 0) gets weight 2 in its own pass,
-    between its despread load and its store, and user 27 (partition 1) gets weight 0 in the
-    pass that regenerates it. Both regenerations in window 0 still use weight 8, latched at
-    the despread load, and the new weights count from window 1. User 52 (partition 2) gets
-    weight 5 in the same window before its load, so it is used at once. A weight write
-    changes no valid flag."""
-    case = Case("weight_change", case_weight_change.__doc__, seed=1414)
-    ordered_users(case, 8, top=9.0, ratio=0.75)
-    for gid in case.users:
-        case.users[gid].gain = [128, 160]
-    case.set_up()
-    case.fill(BURST)
-    case.fill(BURST)
+    # weight writes in window 0
     order = case.order()
     own, regenerated, early = 2, 24 + 3, 48 + 6
     events = sorted([(order[0].index(own % 24), "own"),
@@ -815,6 +801,7 @@ def case_weight_change():
             case.settings[early]["weight"] = 5
             case.write_word(early, 1, halves=(1,))
             case.read(context_address(2, 10 * (early % 24) + 1, 1))
+
     case.stop_quietly(0)
     case.strobe()
     case.end_passes(1)
@@ -825,7 +812,7 @@ def case_weight_change():
 CASE_LIST = [case_workload, case_delay_step, case_first_window, case_backpressure, case_core_reset,
              case_reg_reset, case_regen_snapshot, case_disabled, case_strobe_stop, case_bist,
              case_register_hazards, case_new_user]
-WEIGHT_CASE_LIST = [case_weight_values, case_weight_change]
+WEIGHT_CASE_LIST = [case_weights]
 
 
 def main(argv):
