@@ -248,9 +248,10 @@ check-eco-share:
 	ECO_SHARE_START=$(ECO_START_DB) ECO_SHARE_RESULT=$(WEIGHT_RESULTS)/6_final.odb \
 	  openroad -exit -no_init -threads 2 scripts/check_eco_share.tcl
 
-# Cases of the testbench, from the model
+# Cases of the testbench, from the model, and their copies for the weight ECO
 cases:
 	OMP_NUM_THREADS=1 python3 model/gen_cases.py
+	OMP_NUM_THREADS=1 python3 model/gen_cases.py --weight
 
 # Layout pictures for the README: macros, cells by module and the routed
 # broadcast and regeneration buses, drawn from each level's database
