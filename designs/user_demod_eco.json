@@ -64,7 +64,7 @@
       "+test=regen_snapshot +cases=tests/cases/eco",
       "+test=disabled +cases=tests/cases/eco",
       "+test=strobe_stop +cases=tests/cases/eco",
-      "+test=bist +cases=tests/cases/eco",
+      "+test=first_window_bist +cases=tests/cases/eco",
       "+test=register_hazards +cases=tests/cases/eco",
       "+test=new_user +cases=tests/cases/eco"
     ]

@@ -359,6 +359,11 @@ def case_first_window():
     window's estimates, is in the core_reset case. The passes of each window are stopped once
     its last user with symbols is done."""
     case = Case("first_window", case_first_window.__doc__, seed=303)
+    first_window_steps(case)
+    return case.finish()
+
+
+def first_window_steps(case):
     # strengths halve with the local index, so window 0 already ranks in index order,
     # which the first window after BIST needs
     ordered_users(case, 4, top=8.0, ratio=0.5)
@@ -380,7 +385,6 @@ def case_first_window():
     case.write(REG_CTRL, 1)
     case.fill(BURST)
     case.end_passes(1)
-    return case.finish()
 
 
 def case_backpressure():
@@ -626,13 +630,19 @@ def case_bist():
     """BIST after a window of traffic, then function again from a loaded system time. Each
     window's passes stop after its last user with symbols."""
     case = Case("bist", case_bist.__doc__, seed=1010)
+    bist_steps(case)
+    return case.finish()
+
+
+def bist_steps(case, first=0):
+    """`first` is the count of the first window, which follows the windows before."""
     ordered_users(case, 6, top=6.0)
     for partition in range(PARTITIONS):
         for local in range(1, 6):
             case.settings[USERS * partition + local]["enable"] = 0
     case.set_up()
     case.fill(BURST)
-    case.end_passes(0)
+    case.end_passes(first)
     case.command("bist")
     case.command("bist_expect 0")
     case.read(REG_STATUS, 0x8)
@@ -649,11 +659,10 @@ def case_bist():
     case.write(REG_CTRL, 1)
     case.fill(BURST)
     case.fill(BURST)
-    case.stop_quietly(1)
+    case.stop_quietly(first + 1)
     case.strobe()
-    case.end_passes(2)
+    case.end_passes(first + 2)
     case.passes(0.6)
-    return case.finish()
 
 
 def case_register_hazards():
@@ -809,10 +818,23 @@ def case_weights():
     return case.finish()
 
 
+def case_first_window_bist():
+    """The cases first_window and bist in one run, each with every step and check it has
+    alone. The first window after enable and the first window after BIST come first, as
+    the first_window case has them, since the first needs the context SRAM as it powered
+    up. The steps of the bist case follow on the same core without a reset, with their own
+    users and system time, and their window counts run on from the windows before."""
+    case = Case("first_window_bist", case_first_window_bist.__doc__, seed=303)
+    first_window_steps(case)
+    case.comment("steps of the bist case")
+    bist_steps(case, first=case.model().completed)
+    return case.finish()
+
+
 CASE_LIST = [case_workload, case_delay_step, case_first_window, case_backpressure, case_core_reset,
              case_reg_reset, case_regen_snapshot, case_disabled, case_strobe_stop, case_bist,
              case_register_hazards, case_new_user]
-WEIGHT_CASE_LIST = [case_weights]
+WEIGHT_CASE_LIST = [case_weights, case_first_window_bist]
 
 
 def main(argv):
