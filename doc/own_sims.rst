@@ -216,7 +216,7 @@ the clock gate's enable
 109: ``finger.sv:199``, ``chip_enable_q``      equivalent, see below
 stuck at 1 for ``supp_q`` (``g_finger[4]``)
 100: ``finger.sv:229``, ``start`` stuck at 0   caught by the last stop of ``strobe_stop``,
-for ``supp_step`` (``g_finger[4]``)           see below
+for ``supp_step`` (``g_finger[4]``)            see below
 =============================================  ==============================================
 
 ``bist_start_q`` samples the pin at every edge, and its only load, the
@@ -407,6 +407,107 @@ In that run (``signoff run signoff/sic_demod.toml --only
 bench,coverage,mutants -D variant=base -j 3`` at 593197b) the mutants check
 caught 28 of 30 and 18 of 20, with these four as the only survivors, and
 coverage reached 98.4% of lines and 97.2% of branches.
+
+Late change
+-----------
+
+The late change (``eco/supp_weight.patch``, which ``make eco-rtl`` applies to a
+copy of ``rtl/`` in ``build/eco/rtl``) has its own bench lists in
+``designs/user_demod_eco.json`` and ``designs/sic_demod_eco.json``. They run
+the cases of ``tests/cases/eco``, which ``model/gen_cases.py --weight`` writes
+with the weight field set. The bench takes twelve runs at most, so two runs
+each hold the steps and checks of two cases. The other ten runs are the
+frozen cases of the same names with ``w`` = 8 for every user.
+
+=====================  ==========================================================
+Run                    What it holds
+=====================  ==========================================================
+``weights``            weights 0, 3, 5, 8, 12 and 15, and weight writes before a
+                       user's load, in its own pass and in its regeneration pass
+``first_window_bist``  the steps of ``first_window``, then those of ``bist`` on
+                       the same core without a reset, with their own users and
+                       system time
+=====================  ==========================================================
+
+``first_window`` comes first, because its first window needs the context SRAM
+as it powered up. The merged run compares 10,392 decoder words and 6 reads,
+where the two cases alone compare 3,532 and 6,001 words and 2 and 4 reads.
+It runs 100,363 cycles, against 45,296 and 58,105 for the two alone.
+
+The runs below were made at ac05235 after ``make eco-rtl``, each on its own
+but on a machine shared with other work:
+
+.. code-block:: sh
+
+   signoff run signoff/user_demod_eco.toml --only lock,design,bench --out build/signoff/eco_bench_p -j 2
+   signoff run signoff/sic_demod_eco.toml --only lock,design,bench --out build/signoff/eco_bench_t -j 2
+   signoff run signoff/user_demod_eco.toml --only mutants --out build/signoff/eco_mutants -j 4
+   signoff run signoff/sic_demod_eco.toml --only mutants --out build/signoff/eco_mutants_top -j 4
+
+=========  =======  ==========  ==========  =========  =======
+Level      Commit   All         Control     Survivors  Bench
+                    caught      caught                 seconds
+=========  =======  ==========  ==========  =========  =======
+partition  ac05235  26 of 30    17 of 20    7          19.4
+top        ac05235  28 of 30    18 of 20    4          17.6
+=========  =======  ==========  ==========  =========  =======
+
+Both levels pass the bars (85% of all and 70% of control at the partition, the
+same at the top). The bench seconds are ``rtl_simulation_s``. Coverage was not
+run for the late change. The command replaced one partition mutant that only
+a clock gate's test pin shows. At the top it replaced two that it proved
+equivalent (``bc_in.sv:23`` and ``pass_ctrl.sv:214``) and one set aside.
+
+The partition survivors are those of the frozen partition, under the same
+numbers but for 24 (25 there), and one new one. ``finger``, ``regen`` and
+``user_demod`` are unchanged by the patch, and in ``ctx`` the patch only
+changes what ``supp_gain_q`` loads, so the arguments above hold. ``ctx.sv``
+lines are 9 further down than in ``rtl/``.
+
+=============================================  ==============================================
+Survivor                                       Answer
+=============================================  ==============================================
+5: ``pass_ctrl.sv:233``, the ``LOAD`` case     equivalent, see below
+match stuck at 1 in the logic of
+``supp_index_valid``
+12: ``user_demod.sv:82``, ``bist_start_q``     equivalent at the top's ports, as 12 above
+never reset
+18: ``ctx.sv:337``, the ``ISSUE`` branch       equivalent at the top's ports, as 18 above
+match stuck at 0 in the logic of               (``ctx.sv:328`` of ``rtl/``)
+``cfg_rdata``
+24: ``finger.sv:93``, ``start`` inverted for   equivalent, as 25 above
+``fund_tap_q`` (``g_finger[5]``)
+96: ``regen.sv:52``, ``clear`` stuck at 1 in   equivalent, as 96 above
+the clock gate's enable
+97: ``finger.sv:93``, ``start`` stuck at 1     equivalent, as 97 above
+for ``fund_tap_q`` (``g_finger[1]``)
+109: ``finger.sv:199``, ``chip_enable_q``      equivalent, as 109 above
+stuck at 1 for ``supp_q`` (``g_finger[4]``)
+=============================================  ==============================================
+
+Mutant 1 (``ctx.sv:250``, bit 7 of ``delay_old - delay_new`` stuck at 0) is
+caught by ``delay_step``, whose ECO copy now has the -128 chip step of the
+frozen case.
+
+In mutant 5, ``supp_index_valid`` takes ``index_flag[user][1]`` at every W0
+beat of a context load (``load_valid`` with ``load_index`` 0), whatever the
+state of ``pass_ctrl``. The design takes it only in ``LOAD``, and every W0
+beat comes in ``LOAD``. ``ctx`` starts a load burst only from
+``load_pending``, which only ``load_start`` sets, and ``pass_ctrl`` raises
+``load_start`` once a pass, on its step from ``IDLE`` to ``LOAD``. The W0
+beat follows the burst's first read by two cycles, and ``pass_ctrl`` leaves
+``LOAD`` only after ``load_seen`` has shown the W9 beat of the same burst,
+nine cycles later. A BIST or a register access only delays the burst while
+``pass_ctrl`` waits in ``LOAD``, and ``core_rst_n`` clears both state
+machines and the beat pipeline together. The command left the mutant
+undecided, since the proof needs this invariant of two state machines. A
+scratch probe, bound to
+``pass_ctrl`` in a build of the ECO bench outside the repository, counted
+1,472 W0 beats over the twelve ECO runs at ac05235, none outside ``LOAD``.
+
+The four top survivors (``regen.sv:410``, ``sym_fifo.sv:42``,
+``rb_bank.sv:135`` and ``combiner.sv:429``) are the ones argued for the frozen
+top above, and the patch changes none of the logic the arguments use.
 
 Scan shift
 ==========

@@ -174,3 +174,35 @@ user_demod-weco NUM_CORES=3``, about 40 minutes):
 
 Setup fell from +0.061 to +0.008 ns; the worst path is a start path, and
 the ECO's setup repair keeps start cells as they are.
+
+Bench lists and mutants
+-----------------------
+
+The first full run of the late change (``signoff run
+signoff/user_demod_eco.toml --record -j 3`` at 493a2bd) failed only in
+mutants, with 25 of 30 caught against the bar of 85%. Its survivors were
+``ctx.sv:250``, ``pass_ctrl.sv:233``, ``user_demod.sv:82``, ``ctx.sv:337`` and
+``finger.sv:93``. Since then the ECO copy of ``delay_step`` has the -128 chip
+step of the frozen case (6bd3994), and the bench lists hold the frozen runs
+``reg_reset`` and ``first_window`` again. ``weight_values`` and
+``weight_change`` became one case, ``weights`` (a3a6c8f), and ``first_window``
+and ``bist`` run as one case, ``first_window_bist`` (ac05235), each with every
+check of both.
+
+At ac05235, after ``make eco-rtl``, on a machine shared with other work:
+
+==========================================  ======  ===================================  =======
+Run                                         Result  Figure                               Seconds
+==========================================  ======  ===================================  =======
+bench of ``signoff/user_demod_eco.toml``    pass    ``rtl_simulation_s`` 19.4            37
+bench of ``signoff/sic_demod_eco.toml``     pass    ``rtl_simulation_s`` 17.6            37
+bench of ``signoff/user_demod.toml``        pass    ``rtl_simulation_s`` 21.2            38
+mutants of ``signoff/user_demod_eco.toml``  pass    26 of 30 and 17 of 20 caught         553
+mutants of ``signoff/sic_demod_eco.toml``   pass    28 of 30 and 18 of 20 caught         895
+==========================================  ======  ===================================  =======
+
+The seconds are those of the check, with the bench's build. The bench runs
+used ``--only lock,design,bench -j 2`` and the mutant runs ``--only mutants
+-j 4``. Every survivor of both levels is argued equivalent in
+doc/own_sims.rst (Mutant survivors, Late change). The other groups of the
+full run were not run again.
