@@ -1,7 +1,10 @@
 # SIC demodulator: the partition user_demod is hardened first, then the top
 # sic_demod places four copies of it from their views.
 
-NUM_CORES ?= 6
+# The flow repeats exactly only at a fixed thread count: the partition, its
+# ECO rounds and the top were built at eight, the weight ECO at three
+NUM_CORES ?= 8
+WEIGHT_CORES ?= 3
 
 # A fresh checkout dates each file by its last commit, so build/ stays
 # current where content did not change (scripts/restore_mtimes.sh)
@@ -216,8 +219,9 @@ eco-delta: eco-rtl
 user_demod-weco: eco-delta
 	$(PARTITION) run RUN_SCRIPT=$(FLOW_DIR)/user_demod/eco_weight.tcl RUN_LOG_NAME_STEM=6_eco_weight \
 	  FLOW_VARIANT=$(WEIGHT_VARIANT) ECO_START_DB=$(ECO_START_DB) ECO_DELTA=$(ECO_DELTA)/weight_scale.v \
-	  ECO_RESULTS=$(WEIGHT_RESULTS)
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(WEIGHT_VARIANT) do-6_report do-gds
+	  ECO_RESULTS=$(WEIGHT_RESULTS) NUM_CORES=$(WEIGHT_CORES)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(WEIGHT_VARIANT) NUM_CORES=$(WEIGHT_CORES) \
+	  do-6_report do-gds
 	$(MAKE) check-eco-share
 
 # The top on the changed partition. The ECO keeps the partition's outline,
