@@ -336,3 +336,25 @@ output setup / hold, func      +0.780 / +0.537 ns      +1.199 / +0.181 ns
   bench 15 of 15; electrical 19 of 19; slack 39 of 39;
 * figures (runs/signoff.csv): 1,289,500 um2 of cells, 3.54 m of wire,
   27.97 mW.
+
+Rebuilt on a third new machine (commit cead094)
+-----------------------------------------------
+
+The build folder went with its machine again. ``make
+build/orfs/results/ihp-sg13g2/user_demod/eco5/6_final.gds NUM_CORES=8``
+from an empty build folder at commit cead094 (the partition's inputs
+unchanged since 8d1824c) took 2 hours 25 minutes, with a mutant run and the
+strict antenna deck beside it. Each round read and changed exactly what it
+had on the two machines before:
+
+=========  ===========================  ==============  ==================
+Round      Read at start (slow, fast)   Cells changed   Antenna rounds
+=========  ===========================  ==============  ==================
+``eco3``   -0.20 / -0.03 ns (``base``)  682             34 pins, then none
+``eco4``   -0.41 / +0.06 ns             108             4 pins, then none
+``eco5``   -3.39 / +0.05 ns             193             22 pins, then 8
+=========  ===========================  ==============  ==================
+
+``scripts/antenna_strict.sh`` on the GDS of ``base`` alone found no marker
+(``antenna_strict: 0 markers``), so the 28 markers that the deck gave on the
+top's GDS (signoff/pending) do not come from inside the partition.
