@@ -90,7 +90,9 @@ sic_demod-clock-eco:
 # The top's ECO on its routed database, both steps, each on the sign-off
 # extraction of the database before it: clock repeaters (variant tclk), then
 # the timing round of flow/common/eco.tcl with the top's share of the reset
-# bypass (constraints/sic_demod.reset_budget.sdc), as the variant teco
+# bypass (constraints/sic_demod.reset_budget.sdc), as the variant teco. The
+# round first takes setup-critical loads off the hold chains of scan hops
+# (flow/sic_demod/eco_hold_split.tcl).
 TOP_ECO_VARIANT ?= teco
 sic_demod-top-eco:
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(FLOW_VARIANT) \
@@ -100,6 +102,7 @@ sic_demod-top-eco:
 	  --out $(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_CLOCK_VARIANT) ECO_VARIANT=$(TOP_ECO_VARIANT) \
 	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 \
+	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_hold_split.tcl \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
 sic_demod-eco:

@@ -168,6 +168,10 @@ proc buffer_static_net {name span} {
 
 # Repairs
 set_dont_use $::env(DONT_USE_CELLS)
+# Edits of a level's own ahead of the repairs (ECO_PRE_REPAIR_TCL)
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 buffer_output_ports
 if {[info exists ::env(ECO_STATIC_NETS)]} {
   set span 600
