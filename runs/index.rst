@@ -78,6 +78,8 @@ weight ECO on eco5        6294de6 user_demod sign-off  +0.061   0        +0.068 
 partition full run, eco5  0b5bb43 user_demod sign-off  +0.118   0        +0.070   none              0     2,169,600  partition_signoff.rst
 weight ECO, slew buffers  493a2bd user_demod sign-off  +0.008   0        +0.068   none              n/a   n/a        eco_weight.rst
 weight ECO, bench, mutant ac05235 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        eco_weight.rst
+partition, new machine 3  cead094 user_demod ECO       n/a      n/a      n/a      none              n/a   n/a        partition_signoff.rst
+top, eco5 again, GRT      73f26d4 sic_demod  GRT       -0.29    -0.46    -0.04    none              n/a   n/a        top_floorplan.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The partition's full run on ``eco5`` at 0a49ab5 passed slack, electrical,

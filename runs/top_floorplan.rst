@@ -300,3 +300,42 @@ clock misses are wires: ``rg_data[23]`` hangs on a leaf net whose buffer
 stands 1.1 mm away, and the wire from ``wire11480`` to
 ``clkbuf_leaf_251_clk_regs`` (1.5 mm) reaches that buffer with 0.99 ns of
 slew and 0.52 ns of delay, which makes ``sym_ready[0]`` late.
+
+The top on eco5 built again (commit 73f26d4)
+--------------------------------------------
+
+The build folder went with its machine, so the top was built again from
+synthesis (``make sic_demod-final`` with the ``eco5`` views, eight threads)
+at commit 73f26d4, with two changes to its flow. The residual SRAM pairs
+now abut in database units, and the floorplan stops on any gap inside a
+half of the row (every gap read 0, and 212.5 um at the centre). The antenna
+repair after global routing works to 70% of the limit, so that the rounds
+after detailed routing, each of which routed the top again, find less.
+
+Global routing ended with no overflow. The antenna repair found 152 nets at
+70% of the limit and took them to none with 190 jumpers and 16 diodes, on
+top of the 742 diodes beside the gates that the partitions drive. The
+flow's report after its repairs:
+
+=====================  ===============  ===============
+figure                 this build       commit 0a49ab5
+=====================  ===============  ===============
+setup WNS, slow        -0.29 ns         -0.28 ns
+setup TNS              -0.46 ns         -0.69 ns
+hold WNS               -0.04 ns         +0.19 ns
+overflow               none             none
+=====================  ===============  ===============
+
+The hold repair after global routing (margin 0.25 ns) found 6,986
+endpoints and added 14 cells, stopping on RSZ-0064 at -0.036 ns on
+``u_rep1/rg_data[76]``. A count over this database's delay cells shows
+where the setup misses of the routed top come from. Of its 8,906
+``dlygate`` cells, 6,705 sit first on a flop's output. Behind 4,664 of
+those lie only scan inputs, behind 828 only functional logic, and behind
+1,213 both, where a scan hop's padding delays the flop's logic as well
+(u_rank 3,069 of the 6,705, u_pass_seq 1,528, u_fe_in 397). The top's
+timing ECO now takes the setup-critical loads of such chains back onto the
+flop's own net where their hold slack allows it
+(flow/sic_demod/eco_hold_split.tcl). On this global route, at the slow
+corner with placement parasitics, it moved 3 loads, none on the worst path;
+the routed database with sign-off's extraction is where it is meant to act.
