@@ -358,3 +358,10 @@ Round      Read at start (slow, fast)   Cells changed   Antenna rounds
 ``scripts/antenna_strict.sh`` on the GDS of ``base`` alone found no marker
 (``antenna_strict: 0 markers``), so the 28 markers that the deck gave on the
 top's GDS (signoff/pending) do not come from inside the partition.
+
+``signoff run signoff/user_demod.toml --record -j 4`` on this rebuilt
+``eco5``, started at commit 73f26d4 beside the top's flow and the weight
+ECO's full run, ended after 87 minutes (drc 4,424 s) with **SIGNOFF PASS
+user_demod**: the same 28 groups passed, and every recorded figure equals
+the run at 0b5bb43 (setup +0.11817 ns, hold +0.070438 ns, 56,561 cells),
+so runs/signoff.csv did not change.
