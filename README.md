@@ -43,19 +43,19 @@ antenna repair to 70% of the limit after global routing) are not yet built.
 | partition cells | locked 114,000 | 56,561 | same run |
 | die area and aspect | at most 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00:1 | runs/top_floorplan.rst |
 | top global routing | no overflow | none; setup -0.28 ns (4 endpoints), hold +0.19 ns on the flow's estimate | top `base` on `eco5` at 0a49ab5, runs/top_floorplan.rst |
-| top setup, routed | WNS 0 | -1.562 ns at the slow corner in func, 242 endpoints, TNS -89.3 ns, behind hold cells on shared register outputs (open) | `--only parasitics,slack,electrical,clocks,antenna` at c6aadb7 |
-| top hold, routed | 0 | -0.162 ns slow, -0.143 ns fast, on a scan hop into the clock reset synchronizer (open) | same |
+| top setup, routed | WNS 0 | -1.198 ns at the slow corner in func, 54 endpoints, TNS -12.34 ns, on the top rebuilt at 73f26d4 (-1.562 ns on the build before), behind hold cells on shared register outputs (open) | `--only parasitics,slack,electrical,clocks,antenna` at 52528b4 |
+| top hold, routed | 0 | -0.049 ns fast, 5 endpoints on scan hops in pass_seq (open) | same |
 | top slew, capacitance, fanout | limits | 3 SRAM BIST pins over the slew limit (0.833 ns against 0.595), none over capacitance or fanout (open) | same |
 | top antennas | pass | signoff's antenna item passes; the kit's deck made stricter gives 28 markers over 220 at the partitions' north-edge pins, worst ratio 391.5 (open) | same run; `make check-antenna-strict` at c6aadb7 |
 | top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 205 ps, port registers up to 0.954 ns from the mean (open) | same |
 | top LVS | pass | passes | `--only drc,lvs` at c6aadb7 |
-| top DRC | no marker | 40 well-rule markers at the four 0.38 um gaps between SRAM pairs, fixed in the flow and not yet built (open) | same |
+| top DRC | no marker | 1 marker (M2.b) on the rebuilt top, whose abutted SRAM pairs removed the 40 well-rule markers (open) | `--only drc,lvs` at 52528b4 |
 | top levels | pass | the partition's passing run went with its machine and must be made again; the top has no full run (open) | signoff/pending |
 | flat timing | met | func slow setup -1.660 ns, fast hold -0.209 ns, shift slow setup -0.576 ns on the reset bypass (open) | `make check-flat` on top `base` at c6aadb7 |
 | port budgets, IR sum, scan shift | met, 36 mV | not run on the single-row top (open) | signoff/pending |
 | four-state check, RTL assertions | pass | pass (RTL and netlist; 12 runs with the select and region-reset checks) | `make check-four-state check-rtl` at 0a49ab5 |
 | late change, instance share | at most 3% | 165 cells added, 0.226% of the start's instances | `make user_demod-weco` on `eco5` at 493a2bd, runs/eco_weight.rst |
-| late change, sign-off | SIGNOFF PASS | SIGNOFF FAIL with 28 groups passed: setup +0.008 ns, hold +0.068 ns, frozen, equiv and slew pass; mutants caught 25 of 30 against the bar of 85%, since the ECO bench had left out two of the frozen bench's runs (open) | `signoff run signoff/user_demod_eco.toml --record -j 3` at 493a2bd, runs/eco_weight.rst |
+| late change, sign-off | SIGNOFF PASS | full run at 73f26d4: SIGNOFF FAIL with 26 groups passed, mutants 26 of 30 now over the bar; size, equiv and gatesim failed because `make eco-synth` had not been run, and pass on their own once it was (`--only size,equiv,gatesim`); the run before, at 493a2bd, had 28 groups passed: setup +0.008 ns, hold +0.068 ns, frozen, equiv and slew pass; mutants caught 25 of 30 against the bar of 85%, since the ECO bench had left out two of the frozen bench's runs (open) | `signoff run signoff/user_demod_eco.toml --record -j 3` at 493a2bd, runs/eco_weight.rst |
 
 ## What is closed and what is open
 
