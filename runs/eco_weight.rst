@@ -206,3 +206,17 @@ used ``--only lock,design,bench -j 2`` and the mutant runs ``--only mutants
 -j 4``. Every survivor of both levels is argued equivalent in
 doc/own_sims.rst (Mutant survivors, Late change). The other groups of the
 full run were not run again.
+
+Full run on the rebuilt eco5 (commit 73f26d4)
+---------------------------------------------
+
+``make user_demod-weco`` ran at three threads on the rebuilt ``eco5``:
+165 cells added, 0.226%, ``check_eco_share: PASS``. Then ``signoff run
+signoff/user_demod_eco.toml --record -j 3`` ended in SIGNOFF FAIL. 26
+groups passed, mutants among them (26 of 30 and 17 of 20). size, equiv and
+gatesim failed because their synthesized netlist
+(``weco_synth/1_2_yosys.v``) had not been built: ``make eco-synth``, which
+``make signoff`` runs, was left out by hand. Once it was built, ``--only
+size,equiv,gatesim -j 3`` passed all three (gatesim 24 of 24). The run's
+``--record`` dropped ``synth_cells`` from runs/signoff.csv, for want of
+that netlist. A new full run is needed for the verdict.

@@ -80,6 +80,9 @@ weight ECO, slew buffers  493a2bd user_demod sign-off  +0.008   0        +0.068 
 weight ECO, bench, mutant ac05235 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        eco_weight.rst
 partition, new machine 3  cead094 user_demod ECO       n/a      n/a      n/a      none              n/a   n/a        partition_signoff.rst
 top, eco5 again, GRT      73f26d4 sic_demod  GRT       -0.29    -0.46    -0.04    none              n/a   n/a        top_floorplan.rst
+top, eco5 again, routed   52528b4 sic_demod  sign-off  -1.198   -12.34   -0.049   none              1     n/a        top_floorplan.rst
+partition full run again  73f26d4 user_demod sign-off  +0.118   0        +0.070   none              0     2,169,600  partition_signoff.rst
+weight ECO full run       73f26d4 user_demod sign-off  +0.008   0        +0.068   none              0     n/a        eco_weight.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The partition's full run on ``eco5`` at 0a49ab5 passed slack, electrical,

@@ -339,3 +339,36 @@ flop's own net where their hold slack allows it
 (flow/sic_demod/eco_hold_split.tcl). On this global route, at the slow
 corner with placement parasitics, it moved 3 loads, none on the worst path;
 the routed database with sign-off's extraction is where it is meant to act.
+
+The detailed route of this build took 31 minutes and left 76 antenna
+violations. Two rounds of the flow's repair took them to 9 and then 3, each
+with a detailed route of its own. The top took 6,232 s from synthesis to
+its final report. The repair to 70% after global routing mostly inserted
+jumpers (190), which detailed routing did not keep, so it did not cut those
+rounds.
+
+Sign-off of the routed build, run at commit 52528b4, with ``signoff run
+signoff/sic_demod.toml -D variant=base``. One run was ``--only
+parasitics,slack,electrical,clocks,antenna -j 4`` and the other ``--only
+drc,lvs -j 2``:
+
+=======================  ==========================  ==========================
+item                     this build (73f26d4)        build before (0a49ab5)
+=======================  ==========================  ==========================
+setup, func slow         -1.198 ns, 54 endpoints     -1.562 ns, 242 endpoints
+setup TNS                -12.34 ns                   -89.3 ns
+hold, fast               -0.049 ns, 5 endpoints      -0.143 ns
+output setup             -0.316 ns (scan_out[1])     -0.119 ns (scan_out[2])
+slew pins over           5 (SRAM B_DIN, B_MEN)       3 (SRAM BIST pins)
+clock-pin slew, typical  269.5 ps                    205.2 ps
+port spread, slow        1.020 ns                    0.954 ns
+antenna nets             2 (u_rep0 hold cells)       0
+DRC markers              1 (M2.b)                    40 (NBL.c, NBL.d, NW.b1)
+LVS                      pass, 11 of 11              pass
+=======================  ==========================  ==========================
+
+The worst setup path is still ``u_reg_if/access_addr`` to ``rdata_q``. The
+two antenna nets are ``part_rg_data[303]`` and ``part_rg_data[316]`` on
+Metal4 (ratios 219.90 and 257.33). The M2.b marker at (6192.96, 1401.71) um
+is not yet traced. The stricter antenna deck on this build's GDS did not
+finish before the session ended.

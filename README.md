@@ -24,13 +24,15 @@ The die is 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
 
 The partition's figures come from its final variant `eco5` (the flow and
 its three ECO rounds at eight threads, inputs unchanged since commit
-8d1824c) and its full sign-off run at commit 0b5bb43. The top's come from
-its variant `base` built on the views and GDS of `eco5` (layout of commit
-0a49ab5, sign-off `--only` runs at c6aadb7), unless the run column names
-another. Sign-off figures use the sign-off run's own extraction and 5%
-derates. The run records, with the commit of each run, are in
-[runs/](runs/index.rst). The top flow's later changes (SRAM pairs abutted,
-antenna repair to 70% of the limit after global routing) are not yet built.
+8d1824c). Its full sign-off run passed at commit 0b5bb43, and again on this
+machine's rebuild, started at 73f26d4, with the same figures. The top's
+routed figures come from its variant `base`, built again at 73f26d4 on the
+views and GDS of `eco5` with the SRAM pairs abutted. Its sign-off `--only`
+runs were made at 52528b4. Where a row names c6aadb7, the figure is from
+the build before (layout of 0a49ab5). Sign-off figures use the sign-off
+run's own extraction and 5% derates. The run records, with the commit of
+each run, are in [runs/](runs/index.rst). The table stands as of commit
+6a4ac18.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,16 +41,16 @@ antenna repair to 70% of the limit after global routing) are not yet built.
 | testbench against the model | every run passes | 15 of 15 at both levels; 13.2 s (partition) and 14.4 s (top) against 40 s | `--only lock,design,bench` at 206954f |
 | coverage, lines and branches | 90% | partition 98.6% / 98.0%, top 98.5% / 97.2% | 75f7478 |
 | mutants caught | 26 of 30, 14 of 20 | partition 27 / 17, top 28 / 18; every survivor left is argued equivalent (doc/own_sims.rst) | partition full run at 0b5bb43; top `--only mutants` at 206954f |
-| partition sign-off, `eco5` | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups; setup +0.118 ns slow and +2.348 ns fast in func, +6.517 ns in shift; hold +0.247 ns slow, +0.070 ns fast; clock-pin slew 100 ps; LVS clean; DRC with the extra rules clean; IR 1.04 mV (VDD) | `signoff run signoff/user_demod.toml --record -j 5` at 0b5bb43, runs/partition_signoff.rst |
+| partition sign-off, `eco5` | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups, at 0b5bb43 and again at 73f26d4; setup +0.118 ns slow and +2.348 ns fast in func, +6.517 ns in shift; hold +0.247 ns slow, +0.070 ns fast; clock-pin slew 100 ps; LVS clean; DRC with the extra rules clean; IR 1.04 mV (VDD) | `signoff run signoff/user_demod.toml --record -j 5` at 0b5bb43, runs/partition_signoff.rst |
 | partition cells | locked 114,000 | 56,561 | same run |
 | die area and aspect | at most 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00:1 | runs/top_floorplan.rst |
 | top global routing | no overflow | none; setup -0.28 ns (4 endpoints), hold +0.19 ns on the flow's estimate | top `base` on `eco5` at 0a49ab5, runs/top_floorplan.rst |
 | top setup, routed | WNS 0 | -1.198 ns at the slow corner in func, 54 endpoints, TNS -12.34 ns, on the top rebuilt at 73f26d4 (-1.562 ns on the build before), behind hold cells on shared register outputs (open) | `--only parasitics,slack,electrical,clocks,antenna` at 52528b4 |
 | top hold, routed | 0 | -0.049 ns fast, 5 endpoints on scan hops in pass_seq (open) | same |
-| top slew, capacitance, fanout | limits | 3 SRAM BIST pins over the slew limit (0.833 ns against 0.595), none over capacitance or fanout (open) | same |
-| top antennas | pass | signoff's antenna item passes; the kit's deck made stricter gives 28 markers over 220 at the partitions' north-edge pins, worst ratio 391.5 (open) | same run; `make check-antenna-strict` at c6aadb7 |
-| top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 205 ps, port registers up to 0.954 ns from the mean (open) | same |
-| top LVS | pass | passes | `--only drc,lvs` at c6aadb7 |
+| top slew, capacitance, fanout | limits | 5 SRAM pins over the slew limit (0.777 ns against 0.595), none over capacitance or fanout (open) | `--only` at 52528b4 |
+| top antennas | pass | 2 nets over the rule at hold cells on the rebuilt top (`--only` at 52528b4); the stricter deck gave 28 markers over 220 on the build before, worst ratio 391.5 (open) | `make check-antenna-strict` at c6aadb7 |
+| top clocks | 150 ps slew, 0.5 ns port spread | 4 pins at up to 269.5 ps, port registers up to 1.020 ns from the mean (open) | `--only` at 52528b4 |
+| top LVS | pass | passes, 11 of 11 | `--only drc,lvs` at 52528b4 |
 | top DRC | no marker | 1 marker (M2.b) on the rebuilt top, whose abutted SRAM pairs removed the 40 well-rule markers (open) | `--only drc,lvs` at 52528b4 |
 | top levels | pass | the partition's passing run went with its machine and must be made again; the top has no full run (open) | signoff/pending |
 | flat timing | met | func slow setup -1.660 ns, fast hold -0.209 ns, shift slow setup -0.576 ns on the reset bypass (open) | `make check-flat` on top `base` at c6aadb7 |
@@ -78,19 +80,24 @@ Closed:
 - `make handoff` writes GDS, LEF, Liberty per corner, netlists, SPEF per
   corner and SDC per mode for both levels (doc/integration.rst).
 
-Open:
-- The routed top's setup (-1.562 ns), hold (-0.162 ns), three slew pins,
-  clock-pin slew and port-register spread. The top's ECO on its routed
-  database (`make sic_demod-top-eco`: clock repeaters, then a timing round
-  with the reset budget) is the fix, and has not run to its end.
-- The top's DRC: 40 well-rule markers between SRAM pairs. The flow now
-  abuts the pairs, and the top has not been built with it.
-- The strict antenna deck on the top's GDS: 28 markers on about four nets
-  at the partitions' north-edge pins, not yet named.
-- Flat timing (the reset bypass in shift is 0.58 ns over), port budgets, IR
-  and scan shift on the final layouts.
-- The late change's full run, short of the mutant bar, and the top on the
-  changed partition.
+Open (each row of [signoff/pending](signoff/pending)):
+- The routed top's setup (-1.198 ns), hold (-0.049 ns), five slew pins,
+  clock-pin slew (269.5 ps) and port-register spread (1.020 ns), read on the
+  top rebuilt at 73f26d4 (`--only` run at 52528b4). The fix is the top's ECO
+  on its routed database: `make sic_demod-top-eco`, with clock repeaters, the
+  hold-chain split and a timing round that carries the reset budget. It has
+  not run.
+- The top's antenna item: two nets at `u_rep0` hold cells (ratios 219.9 and
+  257.3 against 200).
+- The top's DRC: one M2.b marker, not yet traced. The abutted SRAM pairs
+  removed the 40 well-rule markers.
+- The strict antenna deck on the top's GDS: 28 markers on the build before,
+  and no finished reading on this one.
+- Flat timing (the reset bypass in shift is 0.58 ns over on the build
+  before), port budgets, IR and scan shift on the final layouts.
+- The late change's full run: SIGNOFF FAIL at 73f26d4, only because its
+  synthesized netlist had not been built. Size, equiv and gatesim pass
+  once it is. The top on the changed partition has not been built.
 - The top's full run, and with it the levels item.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
