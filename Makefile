@@ -42,7 +42,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
@@ -103,6 +103,26 @@ sic_demod-top-eco:
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_CLOCK_VARIANT) ECO_VARIANT=$(TOP_ECO_VARIANT) \
 	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 \
 	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_hold_split.tcl \
+	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+	$(MAKE) --no-print-directory sic_demod-top-eco2
+
+# The second timing round, on the sign-off extraction of teco (runs/top_signoff.rst):
+# the south strip's port registers onto a local branch of the clock
+# (flow/sic_demod/eco_port_clock.tcl), the hold-chain split again, repairs
+# with 0.15 ns of setup margin and 20% of slew margin, then a diode beside
+# each gate on a partition output that has none near it
+# (flow/sic_demod/eco_partition_diodes.tcl), as the variant teco2.
+TOP_ECO2_VARIANT ?= teco2
+sic_demod-top-eco2:
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO_VARIANT) \
+	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO_VARIANT) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-eco-round2
+
+sic_demod-eco-round2:
+	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_VARIANT=$(TOP_ECO2_VARIANT) \
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
+	  "ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_port_clock.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl" \
+	  ECO_POST_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
 sic_demod-eco:

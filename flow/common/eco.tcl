@@ -169,8 +169,11 @@ proc buffer_static_net {name span} {
 # Repairs
 set_dont_use $::env(DONT_USE_CELLS)
 # Edits of a level's own ahead of the repairs (ECO_PRE_REPAIR_TCL)
+# (one script or a list of them, sourced in order)
 if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
-  source $::env(ECO_PRE_REPAIR_TCL)
+  foreach script $::env(ECO_PRE_REPAIR_TCL) {
+    source $script
+  }
 }
 buffer_output_ports
 if {[info exists ::env(ECO_STATIC_NETS)]} {
@@ -183,7 +186,15 @@ if {[info exists ::env(ECO_STATIC_NETS)]} {
   }
 }
 global_connect
-repair_design -match_cell_footprint
+# A round may ask the design repair for a slew margin in percent
+# (ECO_SLEW_MARGIN), where the routes that it changes land longer than
+# estimated: the top's first round left 7 SRAM pins over their limit
+# after routing, 5 to 30% over
+set design_args {}
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+  lappend design_args -slew_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design -match_cell_footprint {*}$design_args
 # A later round on an ECO variant may ask for more margin, since the
 # repairs see estimated wires on the nets that they change and the detailed
 # route then lands elsewhere (ECO_SETUP_MARGIN, default 0.05 ns)
@@ -201,6 +212,13 @@ if {[info exists ::env(ECO_SETUP_ARGS)]} {
 }
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Edits of a level's own after the repairs (ECO_POST_REPAIR_TCL), such as
+# cells that must sit beside what the repairs added
+if {[info exists ::env(ECO_POST_REPAIR_TCL)] && $::env(ECO_POST_REPAIR_TCL) ne ""} {
+  foreach script $::env(ECO_POST_REPAIR_TCL) {
+    source $script
+  }
+}
 # Cells that the repairs left as they were stay where they are while the new
 # and resized ones are legalized (ECO_LOCK, default 1). Unlocked, the
 # legalizer moved neighbours too: the top's first ECO routed 3,275 nets
