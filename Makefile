@@ -98,6 +98,7 @@ sic_demod-top-eco:
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(FLOW_VARIANT) \
 	  --out $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sic_demod-clock-eco
+	cp $(TOP_RESULTS)/1_2_yosys.v $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_CLOCK_VARIANT)/1_2_yosys.v
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_CLOCK_VARIANT) \
 	  --out $(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_CLOCK_VARIANT) ECO_VARIANT=$(TOP_ECO_VARIANT) \
@@ -110,25 +111,34 @@ sic_demod-top-eco:
 # the south strip's port registers onto a local branch of the clock
 # (flow/sic_demod/eco_port_clock.tcl), the hold-chain split again, repairs
 # with 0.15 ns of setup margin and 20% of slew margin, then a diode beside
-# each gate on a partition output that has none near it
-# (flow/sic_demod/eco_partition_diodes.tcl), as the variant teco2.
+# each gate that the strict antenna deck marks on teco's GDS
+# (flow/sic_demod/eco_partition_diodes.tcl), as the variant teco2. The deck
+# fails on its markers, so its report stands as the round's input whenever
+# the deck wrote one; a deck that stopped leaves none, and make stops.
 TOP_ECO2_VARIANT ?= teco2
+ECO_DIODE_REPORT ?= $(BUILD)/checks/antenna_strict_$(TOP_ECO_VARIANT)/antenna.lyrdb
 sic_demod-top-eco2:
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO_VARIANT) \
 	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO_VARIANT) -j $(NUM_CORES)
+	scripts/antenna_strict.sh $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO_VARIANT)/6_final.gds sic_demod \
+	  $(dir $(ECO_DIODE_REPORT)) || test -s $(ECO_DIODE_REPORT)
 	$(MAKE) --no-print-directory sic_demod-eco-round2
 
 sic_demod-eco-round2:
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_VARIANT=$(TOP_ECO2_VARIANT) \
 	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
 	  "ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_port_clock.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl" \
-	  ECO_POST_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl \
+	  ECO_POST_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl ECO_DIODE_REPORT=$(ECO_DIODE_REPORT) \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
+# The round's netlist from synthesis is the start's (files.synth of the
+# sign-off configuration), since an ECO round only buffers, sizes and adds
+# diodes and delay cells
 sic_demod-eco:
 	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(ECO_VARIANT) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(TOP_RESULTS)/1_2_yosys.v $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(ECO_VARIANT)/1_2_yosys.v
 
 # Partition views, one corner a session
 # With several corners loaded, the fast model takes the slow clock-to-output.
