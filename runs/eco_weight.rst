@@ -220,3 +220,22 @@ gatesim failed because their synthesized netlist
 size,equiv,gatesim -j 3`` passed all three (gatesim 24 of 24). The run's
 ``--record`` dropped ``synth_cells`` from runs/signoff.csv, for want of
 that netlist. A new full run is needed for the verdict.
+
+Full run with the synthesized netlist (commit 82afbc6)
+------------------------------------------------------
+
+With ``weco_synth/1_2_yosys.v`` built by ``make eco-synth`` and the same
+``weco`` database, ``signoff run signoff/user_demod_eco.toml --record -j 3``
+(started at commit 82afbc6, 4,861 s) ended in **SIGNOFF PASS
+user_demod_eco: 29 passed**; not applicable: rebuilt, levels, goals,
+faults, record. Its figures:
+
+- setup +0.0076 ns, hold +0.068 ns (``setup_slack_ns``, ``hold_slack_ns``);
+- ``synth_cells`` 60,978 (recorded again in runs/signoff.csv), 56,743
+  placed cells against the 114,000 planned;
+- mutants 26 of 30 (86.7%, bar 85%) and 17 of 20 on control (85%, bar
+  70%); the survivors are those argued in doc/own_sims.rst;
+- coverage 98.59% of lines (1,398 of 1,418) and 98.04% of branches;
+- bench 15 of 15, gatesim 24 of 24, equiv 6 of 6 (compared with scan_en =
+  0, the scan outputs not compared), frozen 6 of 6, LVS 10 of 10, DRC with
+  the extra rules 3 of 3, IR 2 of 2, power 27.97 mW.

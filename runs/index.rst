@@ -83,6 +83,8 @@ top, eco5 again, GRT      73f26d4 sic_demod  GRT       -0.29    -0.46    -0.04  
 top, eco5 again, routed   52528b4 sic_demod  sign-off  -1.198   -12.34   -0.049   none              1     n/a        top_floorplan.rst
 partition full run again  73f26d4 user_demod sign-off  +0.118   0        +0.070   none              0     2,169,600  partition_signoff.rst
 weight ECO full run       73f26d4 user_demod sign-off  +0.008   0        +0.068   none              0     n/a        eco_weight.rst
+weight ECO full run, PASS 82afbc6 user_demod sign-off  +0.008   0        +0.068   none              0     2,169,600  eco_weight.rst
+top ECO round 1 (teco)    451ef6b sic_demod  sign-off  -0.571   -2.10    +0.051   none              n/a   n/a        top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The partition's full run on ``eco5`` at 0a49ab5 passed slack, electrical,

@@ -41,5 +41,6 @@ user_demod_eco,max_delays_ns,8
 user_demod_eco,period_ns,8.4771
 user_demod_eco,power_mw,27.9746
 user_demod_eco,setup_slack_ns,0.007599
+user_demod_eco,synth_cells,60978
 user_demod_eco,timed_endpoints,53836
 user_demod_eco,wire_length_um,3.55411e+06
