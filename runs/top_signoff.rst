@@ -372,3 +372,65 @@ fast; recovery -0.544 ns in ``func`` and -5.025 ns in ``shift``; setup
 -0.764 ns in ``shift`` on ``rst_n`` into ``u_demod3``; the same 562 slew
 and 193 capacitance pins and 6 clock pins. The top was placed and routed on
 the views of ``base``; it has not been built on those of ``eco4``.
+
+The top's ECO on eco5, first round (``tclk``, ``teco``)
+-------------------------------------------------------
+
+``make sic_demod-top-eco`` with the partition's ``eco5`` (8 threads,
+commit 82afbc6, 12:13 to 13:03 UTC): the sign-off extraction of ``base``,
+then the clock step (flow/sic_demod/eco_clock.tcl, variant ``tclk``) and
+the timing round of flow/common/eco.tcl on ``tclk``'s extraction (variant
+``teco``).
+
+- Clock step: 4 clock nets had sinks over 0.2 ns of slew at the slow
+  corner (up to 0.379 ns at ``u_sym_merge/_842_/CLK``); 13 sg13g2_buf_16
+  repeaters went in, 2 or 3 per sink group 623 to 1,222 um from its
+  driver.
+- Timing round: the hold-chain split (flow/sic_demod/eco_hold_split.tcl)
+  took 7 functional loads off hold chains and removed 2 delay cells left
+  without a load; ``repair_design`` inserted 2 buffers; the setup repair
+  (0.1 ns margin) worked on 81 endpoints from -1.197 ns and resized 61
+  cells; the hold repair inserted 14 buffers. 127 cells changed, 305 nets
+  routed again; detailed routing ended with 0 violations; the antenna
+  round placed 12 diodes on 5 nets and ended with none.
+
+``signoff run signoff/sic_demod.toml --only
+parasitics,slack,electrical,clocks,antenna -D variant=teco -j 4`` (commit
+82afbc6, 3 minutes):
+
+- setup -0.571 ns at the slow corner in ``func``, 8 of 15,419 endpoints,
+  TNS -2.10 ns (``base``: -1.198 ns, 54 endpoints), worst
+  ``u_pass_seq/state_q[7]`` to ``bc_data[40]``, where
+  ``u_pass_seq/_4782_`` (a21oi_2) drives 189 fF at 1.23 ns of slew; next
+  ``u_reg_if/access_addr[3]`` to ``rdata_q[3]`` (-0.508 ns) behind a
+  0.94 ns delay cell;
+- hold +0.051 ns: met at every corner and mode;
+- antenna: met (the row for the two nets of ``base`` is to be removed);
+- electrical: 7 pins over their slew limit at the slow corner, 5 of them
+  SRAM inputs (``u_bank_w0_b1/u_sram_odd`` ``B_DIN[16]`` 0.778 ns against
+  0.595, ``B_MEN`` and ``B_WEN`` 0.756 ns);
+- clocks: clock-pin slew met (``base``: 269.5 ps); 9 of 89 port registers
+  more than 0.5 ns from the mean arrival at the slow corner
+  (``u_sym_merge/sym_ready[0]`` 1.018 ns), 0.761 typical, 0.603 fast.
+
+The late port registers are the symbol merge's ready and slot flags in the
+strip under the partitions along the south edge. An own STA session on the
+same extraction (slow corner) traced their clock: the tree builder hung
+their four leaf buffers on the register tree, whose way into the strip is
+a wire of about 1.1 mm through a gap between partitions
+(``clkbuf_6_10__f_clk_regs`` to ``wire11488``: 0.97 ns of slew at its end,
+0.46 ns of wire delay). The other tree of the same clock already has a
+leaf in the strip (``clknet_leaf_28_clk``, the merge's clock gates), about
+0.7 ns ahead of the mean. The hold repair had padded these registers' data
+inputs against the late clock: four dlygate4sd3_1 (2.9 ns) sit ahead of
+``sym_ready[0]``, whose setup slack was 0.66 ns.
+
+The strict antenna deck (scripts/antenna_strict.sh) on the rebuilt
+``base``'s GDS, 80 minutes at one thread: 74 markers, 24 of them over the
+ratio of 220 (worst 248.4), all on 8 delay cells of the hold repair at
+``u_rep0``, ``u_rep1`` and ``u_rep2`` on ``part_rg_data`` (with 2 markers
+inside a partition below the limit). The top's flow had put a diode beside
+each gate that a partition drives before global routing, and the hold
+repairs then put delay cells in front of those gates: 532 of the 737 gates
+on partition outputs have no diode within 20 um (own odb query on
+``teco``).
