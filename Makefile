@@ -42,7 +42,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
@@ -123,12 +123,31 @@ sic_demod-top-eco2:
 	scripts/antenna_strict.sh $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO_VARIANT)/6_final.gds sic_demod \
 	  $(dir $(ECO_DIODE_REPORT)) || test -s $(ECO_DIODE_REPORT)
 	$(MAKE) --no-print-directory sic_demod-eco-round2
+	$(MAKE) --no-print-directory sic_demod-top-eco3
 
 sic_demod-eco-round2:
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_VARIANT=$(TOP_ECO2_VARIANT) \
 	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
 	  "ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_port_clock.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl" \
 	  ECO_POST_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl ECO_DIODE_REPORT=$(ECO_DIODE_REPORT) \
+	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+
+# The third timing round, on the sign-off extraction of teco2
+# (runs/top_signoff.rst): the drivers of SRAM inputs over 0.5 ns of slew
+# made stronger (flow/sic_demod/eco_macro_pin_drivers.tcl), and the
+# hold-chain split looking up to three buffers past a chain
+# (ECO_SPLIT_BUFFER_DEPTH), as the variant teco3, the top's final layout.
+TOP_ECO3_VARIANT ?= teco3
+sic_demod-top-eco3:
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO2_VARIANT) \
+	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO2_VARIANT) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-eco-round3
+
+sic_demod-eco-round3:
+	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO2_VARIANT) ECO_VARIANT=$(TOP_ECO3_VARIANT) \
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO2_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
+	  "ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl" \
+	  ECO_SPLIT_BUFFER_DEPTH=3 \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
 # The round's netlist from synthesis is the start's (files.synth of the

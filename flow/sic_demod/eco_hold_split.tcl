@@ -33,7 +33,7 @@ proc eco_arrival_gap {pin start kind} {
   return $gap
 }
 
-proc eco_split_hold_chains {setup_limit hold_margin} {
+proc eco_split_hold_chains {setup_limit hold_margin {buffer_limit 0}} {
   set block [ord::get_db_block]
   set moves {}
   foreach inst [$block getInsts] {
@@ -57,29 +57,46 @@ proc eco_split_hold_chains {setup_limit hold_margin} {
     set depth 0
     while {$net ne "NULL" && $depth < 8} {
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
+      # The chain's own net first, then, up to ECO_SPLIT_BUFFER_DEPTH
+      # buffers deep, the nets of buffers whose loads cannot all leave
+      set level [list $net]
+      set buffer_depth 0
+      while {[llength $level] > 0} {
+        set further {}
+        foreach here $level {
+          foreach iterm [$here getITerms] {
+            if {[$iterm isOutputSignal]} {
+              continue
+            }
+            if {[eco_chain_cell [$iterm getInst]]} {
+              if {$here eq $net} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+              }
+              continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+              continue
+            }
+            set pin [eco_sta_pin $iterm]
+            set setup [get_property $pin slack_max]
+            set hold [get_property $pin slack_min]
+            if {$setup eq "INF" || $hold eq "INF" || $setup >= $setup_limit} {
+              continue
+            }
+            set loss [eco_arrival_gap $pin $start_pin min]
+            set gain [eco_arrival_gap $pin $start_pin max]
+            if {$loss >= 1e9 || $hold - $loss < $hold_margin} {
+              if {$buffer_depth < $buffer_limit &&
+                  [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend further [[[$iterm getInst] findITerm X] getNet]
+              }
+              continue
+            }
+            lappend moves [list $iterm $here $start_net $setup $gain $hold $loss]
+          }
         }
-        if {[eco_chain_cell [$iterm getInst]]} {
-          set next [[[$iterm getInst] findITerm X] getNet]
-          continue
-        }
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          continue
-        }
-        set pin [eco_sta_pin $iterm]
-        set setup [get_property $pin slack_max]
-        set hold [get_property $pin slack_min]
-        if {$setup eq "INF" || $hold eq "INF" || $setup >= $setup_limit} {
-          continue
-        }
-        set loss [eco_arrival_gap $pin $start_pin min]
-        set gain [eco_arrival_gap $pin $start_pin max]
-        if {$loss >= 1e9 || $hold - $loss < $hold_margin} {
-          continue
-        }
-        lappend moves [list $iterm $net $start_net $setup $gain $hold $loss]
+        set level $further
+        incr buffer_depth
       }
       set net $next
       incr depth
@@ -142,4 +159,15 @@ set split_setup 0.3
 if {[info exists ::env(ECO_SPLIT_SETUP)] && $::env(ECO_SPLIT_SETUP) ne ""} {
   set split_setup $::env(ECO_SPLIT_SETUP)
 }
-eco_split_hold_chains $split_setup $::env(HOLD_SLACK_MARGIN)
+# A load behind buffers after the chain (ECO_SPLIT_BUFFER_DEPTH, default 0)
+# is looked at where the buffer itself cannot leave the chain, since a
+# hold-critical load shares it: on teco2 every setup miss ran from
+# u_reg_if/access_addr[3] through hold13220 (0.94 ns) and two buffers to
+# u_csr/_182_ (hold slack 2.50 ns), while the same buffers also feed
+# u_cfg_stage0/addr_out[3] (hold slack 0.845 ns). The moved load is driven
+# from the flop's net, and the design repair buffers its longer wire.
+set split_buffers 0
+if {[info exists ::env(ECO_SPLIT_BUFFER_DEPTH)] && $::env(ECO_SPLIT_BUFFER_DEPTH) ne ""} {
+  set split_buffers $::env(ECO_SPLIT_BUFFER_DEPTH)
+}
+eco_split_hold_chains $split_setup $::env(HOLD_SLACK_MARGIN) $split_buffers
