@@ -434,3 +434,55 @@ each gate that a partition drives before global routing, and the hold
 repairs then put delay cells in front of those gates: 532 of the 737 gates
 on partition outputs have no diode within 20 um (own odb query on
 ``teco``).
+
+The top's ECO on eco5, second round (``teco2``)
+-----------------------------------------------
+
+``make sic_demod-eco-round2`` (8 threads, commit 52f40dd, 13:52 to 14:08
+UTC) on ``teco`` with the sign-off extraction of ``teco``; the strict
+deck's report came from ``base`` (the section above) and was given by
+``ECO_DIODE_REPORT``, since the deck on ``teco`` was still running (the
+Makefile's chain runs it on ``teco`` first). The marked cells are unchanged
+between the two: the first round locked every cell it did not change.
+
+- flow/sic_demod/eco_port_clock.tcl: the four leaf buffers of the south
+  strip onto ``clknet_leaf_28_clk`` through one new sg13g2_buf_16, 17
+  registers moved, 2 register-tree buffers left without a load removed, 42
+  of the 57 delay cells in the moved registers' data cones removed (those
+  whose every endpoint is a moved register).
+- Hold split: 2 functional loads taken off hold chains.
+- ``repair_design`` (20% slew margin) saw 19 slew and 1 fanout violations
+  and inserted 4 buffers; the setup repair (0.15 ns margin) worked on 40
+  endpoints from -0.571 ns and resized 32 cells; the hold repair inserted 6
+  buffers (7 endpoints, worst -0.144 ns at ``u_sym_merge/_842_/GATE``).
+- flow/sic_demod/eco_partition_diodes.tcl: 8 diodes beside the 8 cells that
+  the deck marked. 108 cells changed, 539 nets routed again; detailed
+  routing ended with 0 violations, and one antenna round (3 diodes, 2 nets)
+  with 0.
+
+A first attempt of this round (commit 451ef6b) gave a diode to each of the
+532 gates on partition outputs without one within 20 um. It routed 1,059
+nets again, and the detailed router ended its 20 rounds with 59 violations,
+82 after an antenna round: shorts where it ran ``cfg_rdata``,
+``part_pw_power`` and ``part_pw_user`` wires over ``u_demod1`` and
+``u_demod2`` on Metal5 and TopMetal1. It was stopped, and the diodes now
+follow the deck's markers.
+
+``signoff run signoff/sic_demod.toml --only
+parasitics,slack,electrical,clocks,antenna -D variant=teco2 -j 4`` (commit
+52f40dd, 3 minutes):
+
+- setup -0.361 ns at the slow corner in ``func``, 4 of 15,419 endpoints,
+  TNS -0.477 ns, all ``u_reg_if/rdata_q`` from ``u_reg_if/access_addr[3]``,
+  whose delay cell ``hold13220`` (0.94 ns) and two buffers after it feed
+  both ``u_csr/_182_`` (hold slack 2.50 ns) and
+  ``u_cfg_stage0/addr_out[3]`` (hold slack 0.845 ns; own STA session);
+- hold +0.055 ns: met;
+- clocks: met, clock-pin slew and port registers (the row is to be removed);
+- antenna: met;
+- electrical: 7 pins over their slew limit at the slow corner: 6 SRAM
+  inputs (``u_bank_w0_b1/u_sram_odd`` ``B_DIN[16]`` 0.785 ns against
+  0.595, driven by an sg13g2_buf_1 220 um away; ``B_MEN``/``B_WEN`` 0.725
+  ns and those of ``u_bank_w1_b2/u_sram_even`` 0.665 ns, each pair driven
+  by one sg13g2_nand2_1; ``A_BIST_ADDR[2]`` 0.627 ns) and
+  ``u_pass_seq/_4785_/B`` (2.509 ns against 2.507).
