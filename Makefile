@@ -42,7 +42,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-top-eco4 sic_demod-eco-round4 sic_demod-metal-patch sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
@@ -142,12 +142,40 @@ sic_demod-top-eco3:
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO2_VARIANT) \
 	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO2_VARIANT) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sic_demod-eco-round3
+	$(MAKE) --no-print-directory sic_demod-top-eco4
 
 sic_demod-eco-round3:
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO2_VARIANT) ECO_VARIANT=$(TOP_ECO3_VARIANT) \
 	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO2_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
 	  "ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl" \
 	  ECO_SPLIT_BUFFER_DEPTH=3 \
+	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+
+# The fourth timing round, on the sign-off extraction of teco3: the same
+# drivers' step with a buffer in front of SRAM pins whose driver is already
+# the strongest of its footprint, and standard-cell inputs over 2.0 ns, as
+# the variant teco4
+TOP_ECO4_VARIANT ?= teco4
+sic_demod-top-eco4:
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO3_VARIANT) \
+	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO3_VARIANT) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-eco-round4
+	$(MAKE) --no-print-directory sic_demod-metal-patch
+
+# Metal patches on teco4 (flow/sic_demod/metal_patch.tcl), as the variant
+# teco5, the top's final layout
+TOP_PATCH_VARIANT ?= teco5
+sic_demod-metal-patch:
+	$(TOP) FLOW_VARIANT=$(TOP_ECO4_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/sic_demod/metal_patch.tcl RUN_LOG_NAME_STEM=6_metal_patch \
+	  ECO_START_DB=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO4_VARIANT)/6_final.odb \
+	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_PATCH_VARIANT)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(TOP_PATCH_VARIANT) do-6_report do-gds
+	cp $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO4_VARIANT)/1_2_yosys.v $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_PATCH_VARIANT)/
+
+sic_demod-eco-round4:
+	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO3_VARIANT) ECO_VARIANT=$(TOP_ECO4_VARIANT) \
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO3_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
+	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl ECO_CELL_SLEW=2.0 ECO_SLEW_BUFFER=1 \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
 # The round's netlist from synthesis is the start's (files.synth of the
@@ -284,7 +312,7 @@ user_demod-weco: eco-delta
 # partition's views, which are written one corner a session as for eco5.
 WEIGHT_VIEWS = $(BUILD)/views/user_demod/$(WEIGHT_VARIANT)
 # The closed top's variant
-TOP_FINAL ?= base
+TOP_FINAL ?= teco5
 TOP_FINAL_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_FINAL)
 TOP_WEIGHT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
 TOP_WEIGHT_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
@@ -293,7 +321,7 @@ sic_demod-weco:
 	$(MAKE) --no-print-directory user_demod-views PARTITION_VARIANT=$(WEIGHT_VARIANT) VIEW_STAGE=6_final \
 	  PARTITION_VIEWS=$(WEIGHT_VIEWS)
 	rm -rf $(TOP_WEIGHT_RESULTS) $(TOP_WEIGHT_LOGS)
-	mkdir -p $(TOP_WEIGHT_RESULTS)
+	mkdir -p $(TOP_WEIGHT_RESULTS) $(TOP_WEIGHT_LOGS)
 	cp $(addprefix $(TOP_FINAL_RESULTS)/,$(TOP_WEIGHT_FILES)) $(TOP_WEIGHT_RESULTS)/
 	$(TOP) FLOW_VARIANT=$(WEIGHT_VARIANT) PARTITION_GDS=$(WEIGHT_RESULTS)/6_final.gds \
 	  PARTITION_VIEWS=$(WEIGHT_VIEWS) do-gds
@@ -515,6 +543,7 @@ signoff:
 	$(MAKE) $(PARTITION_ROOT)/$(PARTITION_FINAL)/6_final.gds
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
+	$(MAKE) sic_demod-top-eco $(ECO_PARTITION)
 	$(MAKE) eco-synth
 	$(MAKE) user_demod-weco
 	$(MAKE) sic_demod-weco
@@ -531,7 +560,7 @@ HANDOFF_TOP_ROOT ?= $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_PARTITION ?= $(PARTITION_FINAL)
 HANDOFF_PARTITION_ECO ?= $(WEIGHT_VARIANT)
-HANDOFF_TOP ?= base
+HANDOFF_TOP ?= $(TOP_FINAL)
 HANDOFF_TOP_ECO ?= $(WEIGHT_VARIANT)
 HANDOFF_LEAVE_OUT ?=
 HANDOFF_SESSIONS ?= 3

@@ -305,6 +305,11 @@ def simulate(level, args, sources, partition_chains, top_chains, log):
         config = work / "partition.vlt"
         config.write_text('`verilator_config\nhier_block -module "user_demod"\n')
         command += ["--hierarchical", "+define+SCAN_TOP_LEVEL", config]
+        # With -j 2 the hierarchical build made the partition's library
+        # twice at once: on the top's ECO variants teco2 and teco3 one build
+        # stopped with a bus error in cc1plus, the next at the link, with
+        # the other build's libuser_demod.a files gone. One job here.
+        command[command.index("-j") + 1] = "1"
     command += [ROOT / "tb/own/scan_shift_tb.sv"] + netlists + sources
     result = run(command, log, work, 3600)
     (work / "verilator.log").write_text(result.stdout + result.stderr)

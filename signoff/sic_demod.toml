@@ -3,9 +3,11 @@ include = "signoff/sic_demod.limits.toml"
 design = "design.json"
 patience = 3
 
-# The flow variant of the top's layout: signoff run ... -D variant=NAME
+# The flow variant of the top's layout: signoff run ... -D variant=NAME.
+# teco5 is the routed top after its four ECO rounds and a metal patch
+# (make sic_demod-top-eco)
 [vars]
-variant = "base"
+variant = "teco5"
 partition = "eco5"
 
 [files]

@@ -11,53 +11,80 @@
 # the slew at every input pin of a macro (the sign-off extraction is loaded)
 # and gives the driver of each pin over ECO_MACRO_SLEW ns (default 0.5, some
 # 16% under the limit, as rerouted nets land longer) the strongest master of
-# its footprint up to four times its drive, before the repairs.
+# its footprint up to four times its drive, before the repairs. Where the
+# driver is already the strongest of its footprint (teco3: sg13g2_nand2_2
+# into B_MEN and B_WEN of u_bank_w0_b1/u_sram_odd, 0.639 ns), an
+# sg13g2_buf_8 goes in front of the pins over the limit, at their centre.
+# Inputs of standard cells are read the same way against ECO_CELL_SLEW
+# (2.0 ns for teco4, under the constraints' 2.5074): on teco3
+# u_pass_seq/_4785_/B stood at 2.515 ns.
 set macro_slew 0.5
 if {[info exists ::env(ECO_MACRO_SLEW)] && $::env(ECO_MACRO_SLEW) ne ""} {
   set macro_slew $::env(ECO_MACRO_SLEW)
 }
+# Both of the later additions are off unless set, so that teco3 rebuilds
+# as it was: ECO_CELL_SLEW (ns) for standard-cell inputs, and
+# ECO_SLEW_BUFFER = 1 for the buffer in front of the pins
+set cell_slew 1e9
+if {[info exists ::env(ECO_CELL_SLEW)] && $::env(ECO_CELL_SLEW) ne ""} {
+  set cell_slew $::env(ECO_CELL_SLEW)
+}
+set slew_buffer 0
+if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER) ne ""} {
+  set slew_buffer $::env(ECO_SLEW_BUFFER)
+}
 
-proc eco_macro_pin_drivers {limit} {
+proc eco_pin_slew {iterm} {
+  set pin [sta::get_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set value [get_property $pin slew_max_$edge]
+    if {[string is double -strict $value]} {
+      set slew [expr {max($slew, $value)}]
+    }
+  }
+  return $slew
+}
+
+proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set swapped 0
-  set seen {}
+  # Loads over their bound, by the net that drives them
+  set over {}
   foreach inst [$block getInsts] {
-    # The kit's SRAMs; the partitions' views give their inputs no limit
-    if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-      continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      # The kit's SRAMs; the partitions' views give their inputs no limit
+      if {![string match RM_IHPSG13_* [$master getName]]} {
+        continue
+      }
+      set limit $macro_limit
+    } else {
+      set limit $cell_limit
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      set pin [sta::get_pin_error pin [$inst getName]/[[$iterm getMTerm] getName]]
-      set slew 0.0
-      foreach edge {rise fall} {
-        set value [get_property $pin slew_max_$edge]
-        if {[string is double -strict $value]} {
-          set slew [expr {max($slew, $value)}]
-        }
+      set slew [eco_pin_slew $iterm]
+      if {$slew > $limit} {
+        dict lappend over [$net getName] [list $iterm $slew]
       }
-      if {$slew <= $limit} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set cell [$driver getInst]
-      if {[dict exists $seen [$cell getName]]} {
-        continue
-      }
-      dict set seen [$cell getName] 1
-      set name [[$cell getMaster] getName]
-      if {![regexp {^(sg13g2_.*_)([0-9]+)$} $name -> stem drive]} {
-        puts "ECO macro pins: [$inst getName]/[[$iterm getMTerm] getName] [format %.3f $slew] ns, driver $name left as it is"
-        continue
-      }
-      set stronger ""
+    }
+  }
+  set swapped 0
+  set buffered 0
+  dict for {name loads} $over {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    set master_name [[$cell getMaster] getName]
+    set stronger ""
+    if {[regexp {^(sg13g2_.*_)([0-9]+)$} $master_name -> stem drive]} {
       foreach candidate [list [expr {$drive * 4}] [expr {$drive * 2}]] {
         set master [$db findMaster $stem$candidate]
         if {$master ne "NULL" && ![$master isBlock]} {
@@ -65,20 +92,47 @@ proc eco_macro_pin_drivers {limit} {
           break
         }
       }
-      if {$stronger eq ""} {
-        puts "ECO macro pins: [$inst getName]/[[$iterm getMTerm] getName] [format %.3f $slew] ns, no stronger $stem* than $name"
-        continue
-      }
-      puts "ECO macro pins: [$inst getName]/[[$iterm getMTerm] getName] [format %.3f $slew] ns, [$cell getName] $name to [$stronger getName]"
+    }
+    set first [lindex $loads 0]
+    set label "[[[lindex $first 0] getInst] getName]/[[[lindex $first 0] getMTerm] getName] [format %.3f [lindex $first 1]] ns"
+    if {$stronger ne ""} {
+      puts "ECO slew pins: $label, [$cell getName] $master_name to [$stronger getName]"
       $cell swapMaster $stronger
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
       incr swapped
+      continue
     }
+    if {[[$cell getMaster] isBlock] || !$slew_buffer} {
+      puts "ECO slew pins: $label, no stronger master than $master_name, left as it is"
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # The strongest of its footprint already: a buffer at the loads' centre
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      lappend pins [sta::get_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set n [llength $loads]
+    set location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]]
+    puts "ECO slew pins: $label, [$cell getName] is the strongest $master_name: sg13g2_buf_8 in front of $n pins"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
+    incr buffered
   }
-  puts "ECO macro pins: $swapped drivers of macro inputs over $limit ns made stronger"
+  puts "ECO slew pins: [dict size $over] nets with loads over their bound, $swapped drivers made stronger, $buffered buffers added"
 }
 
-eco_macro_pin_drivers $macro_slew
+eco_macro_pin_drivers $macro_slew $cell_slew $slew_buffer
