@@ -38,8 +38,17 @@ foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef con
 }
 
 # Libraries
+# The standard cells' Liberty is the one that the flow and the sign-off
+# runs read, from the flow's platform: the kit's own copy is a later
+# revision (0.1.4 against 0.1.3, other tables), and with it the flat top
+# read the partition's worst register path 0.28 ns worse than the
+# partition's sign-off run did (teco3, runs/top_signoff.rst)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+if {![file readable $platform_lib/sg13g2_stdcell_$cell_corner($corner).lib]} {
+  error "missing input $platform_lib/sg13g2_stdcell_$cell_corner($corner).lib"
+}
+read_liberty $platform_lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
 }

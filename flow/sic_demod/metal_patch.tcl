@@ -32,11 +32,20 @@ foreach patch $patches {
   if {$layer eq "NULL"} {
     utl::error FLW 971 "metal patch: no layer $layer_name"
   }
-  # The DEF writer keeps special wires only on special nets
-  $net setSpecial
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] NONE
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 972 "metal patch: net $name has no routed wire"
+  }
+  # The path's point on the 5 nm grid, inside the rectangle
+  set cx [expr {round(($x1 + $x2) / 2.0 * $dbu / 5.0) * 5}]
+  set cy [expr {round(($y1 + $y2) / 2.0 * $dbu / 5.0) * 5}]
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $cx $cy
+  $encoder addRect [expr {round($x1 * $dbu) - $cx}] [expr {round($y1 * $dbu) - $cy}] \
+    [expr {round($x2 * $dbu) - $cx}] [expr {round($y2 * $dbu) - $cy}]
+  $encoder end
   puts "metal patch: $layer_name ($x1 $y1 $x2 $y2) on $name"
 }
 
