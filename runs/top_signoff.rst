@@ -486,3 +486,86 @@ parasitics,slack,electrical,clocks,antenna -D variant=teco2 -j 4`` (commit
   ns and those of ``u_bank_w1_b2/u_sram_even`` 0.665 ns, each pair driven
   by one sg13g2_nand2_1; ``A_BIST_ADDR[2]`` 0.627 ns) and
   ``u_pass_seq/_4785_/B`` (2.509 ns against 2.507).
+
+The top's ECO on eco5, rounds three and four and the metal patch (``teco3``, ``teco4``, ``teco5``)
+------------------------------------------------------------------------------------------------
+
+Each round ran at 8 threads on the sign-off extraction of the round before
+(``make sic_demod-eco-round3``, ``-round4``, ``sic_demod-metal-patch``).
+
+- ``teco3`` (commit 8f77ebe): flow/sic_demod/eco_macro_pin_drivers.tcl made
+  6 drivers of SRAM inputs over 0.5 ns stronger (sg13g2_buf_1 to buf_4,
+  nand2_1 to nand2_2, two scan flops to sdfrbpq_2; five sg13g2_o21ai_1
+  between 0.51 and 0.575 ns have no stronger twin and were left); the
+  hold-chain split with ``ECO_SPLIT_BUFFER_DEPTH=3`` took 10 functional
+  loads off hold chains, ``u_csr/_182_/A`` among them (setup -0.361 ns,
+  hold slack 0.769 ns, 0.522 ns of it lost); the setup repair resized 2
+  cells. 19 cells changed, 52 nets routed again, 0 violations after
+  detailed routing and one antenna round. ``--only`` run (commit 8f77ebe):
+  setup +0.040 ns, hold +0.055 ns, clocks and antenna met, 3 pins over
+  their slew limit (``u_bank_w0_b1/u_sram_odd`` ``B_MEN``/``B_WEN`` 0.639
+  ns behind an sg13g2_nand2_2, ``u_pass_seq/_4785_/B`` 2.515 ns against
+  2.507).
+- ``teco4`` (commit 35fbbb3): the same step with ``ECO_SLEW_BUFFER=1`` and
+  ``ECO_CELL_SLEW=2.0`` put an sg13g2_buf_8 in front of the loads over
+  their bound on 12 nets whose driver is the strongest of its kind; the
+  setup repair resized 1 cell. 27 cells changed; the round routed 1,554
+  nets again, and detailed routing ended with 0 violations. ``--only`` run:
+  **slack, electrical, clocks and antenna all pass**: setup +0.157 ns,
+  hold +0.052 ns (their pending rows were then removed).
+- ``teco5`` (commit cf8a869): flow/sic_demod/metal_patch.tcl adds one
+  Metal2 rectangle to the routed wire of ``u_bank_w0_b2/rd_even_q[20]``
+  over the notch that the M2.b marker measured (a KLayout space check of
+  the merged Metal2 there: 1 marker on ``teco4``'s GDS, none on
+  ``teco5``'s). A first version added it as a special wire of a net made
+  special; the top's full run then failed its placement item
+  (``check_placement: blocked layers (1): u_bank_w0_b2/_367_``), and it was
+  stopped and started again on the rectangle version, whose placement
+  item passes.
+
+Figures per mode and corner on ``teco5`` (``--only
+parasitics,slack,electrical,clocks,antenna``, the special-wire version of
+the patch, whose nets and cells are those of the final one):
+
+=============  ===========  ===========  ===========  ===========
+mode, corner   setup ns     hold ns      recovery ns  removal ns
+=============  ===========  ===========  ===========  ===========
+func slow      +0.157       +0.312       +2.589       +0.757
+func typical   +1.686       +0.151       +4.796       +0.419
+func fast      +2.462       +0.052       +5.988       +0.248
+shift slow     +1.162       +0.312       +0.871       n/a
+shift typical  +3.360       +0.151       +3.593       n/a
+shift fast     +3.910       +0.052       +5.124       n/a
+=============  ===========  ===========  ===========  ===========
+
+Own checks on ``teco5`` with the partition ``eco5`` (commit cf8a869 for
+flat timing, the run folder ``build/signoff/sic_demod.teco5`` above):
+
+- ``make check-flat``: PASS in both modes at both corners. func slow setup
+  +0.004 ns (``u_fe_in/fill_data[5]`` to ``scan_out[2]``), hold +0.247 ns;
+  func fast setup +2.438, hold +0.052 ns; shift slow setup +0.386 ns (on
+  ``rst_n`` into ``u_demod3``), hold +0.247 ns; shift fast setup +4.905,
+  hold +0.052 ns. With the kit's own standard-cell Liberty (revision
+  0.1.4; sign-off and the flow read the platform's 0.1.3) the same check on
+  ``teco3`` had read func slow setup -0.161 ns inside ``u_demod1/u_regen``
+  (46 endpoints) and fast hold -0.004 ns, where the partition's own run
+  reads +0.118 ns; the script now reads the platform's copy.
+- ``make check-budgets``: FAIL. The partition's port budgets against the
+  top's paths miss at 7 pins in func slow (worst ``u_demod2/scan_in[3]``
+  input setup -0.675 ns; output hold ``u_demod3/pw_power[15]`` -0.488 ns,
+  ``u_demod2/pw_user[4]`` -0.411 ns, ``u_demod0/bist_fail`` -0.143 ns), 4 in
+  func fast (worst -0.201 ns) and 3 in shift slow (-0.488 ns); flat timing
+  across the same pins passes.
+- ``make check-ir``: PASS. Partition VDD 5.17 mV, VSS 5.30 mV (limit 24);
+  top VDD 9.94 mV, VSS 4.27 mV (limit 12), no rail stretch over 75.6 um
+  from a via stack; both levels VDD 15.11 mV, VSS 9.57 mV (limit 36).
+- ``make check-scan`` on ``teco4``, whose netlist ``teco5`` keeps: PASS,
+  every chain of the partition (4 of 2,429 to 2,430 flops) and of the top
+  (11,386 to 11,391 flops and the top's own 87) shifts with 0 errors. Two
+  earlier tries on ``teco2`` and ``teco3`` did not build the top's bench:
+  Verilator's hierarchical build at two jobs made the partition's library
+  twice at once (a bus error in cc1plus, then a failed link); the script
+  now builds that bench with one job.
+- scripts/antenna_strict.sh on ``teco2``'s GDS: PASS, 18 markers, worst
+  cumulative ratio 218.5, none over 220 (38 minutes); on ``teco`` before the
+  diodes: 74 markers, 24 over 220, worst 248.4, the same as ``base``.
