@@ -84,7 +84,11 @@ top, eco5 again, routed   52528b4 sic_demod  sign-off  -1.198   -12.34   -0.049 
 partition full run again  73f26d4 user_demod sign-off  +0.118   0        +0.070   none              0     2,169,600  partition_signoff.rst
 weight ECO full run       73f26d4 user_demod sign-off  +0.008   0        +0.068   none              0     n/a        eco_weight.rst
 weight ECO full run, PASS 82afbc6 user_demod sign-off  +0.008   0        +0.068   none              0     2,169,600  eco_weight.rst
-top ECO round 1 (teco)    451ef6b sic_demod  sign-off  -0.571   -2.10    +0.051   none              n/a   n/a        top_signoff.rst
+top ECO round 1 (teco)    82afbc6 sic_demod  sign-off  -0.571   -2.10    +0.051   none              n/a   n/a        top_signoff.rst
+top ECO round 2 (teco2)   52f40dd sic_demod  sign-off  -0.361   -0.48    +0.055   none              n/a   n/a        top_signoff.rst
+top ECO round 3 (teco3)   8f77ebe sic_demod  sign-off  +0.040   0        +0.055   none              n/a   n/a        top_signoff.rst
+top ECO round 4 (teco4)   35fbbb3 sic_demod  sign-off  +0.157   0        +0.052   none              n/a   n/a        top_signoff.rst
+top final, own checks     cf8a869 both       flat      +0.004   0        +0.052   none              n/a   n/a        top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The partition's full run on ``eco5`` at 0a49ab5 passed slack, electrical,
