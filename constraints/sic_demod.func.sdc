@@ -95,10 +95,11 @@ set_output_delay {*}$register -min 0.0 [get_ports {scan_out[4]}]
 # instead of a capture edge, and no hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-# The partitions take 3.2 ns of the bound from their rst_n pin to their
-# last reset pin (constraints/user_demod.reset_budget.sdc), so the top hands
-# rst_n to their pins within the other 4.8 ns.
-set_max_delay 4.8 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_demod0/rst_n u_demod1/rst_n u_demod2/rst_n u_demod3/rst_n}]
+# The partitions' share of the bound (3.2 ns from their rst_n pin, the top
+# 4.8 ns to it) is set in the shift mode only: in func, scan_mode is 0 and
+# the partitions' rst_n comes from the region retiming flops, so no path
+# runs from the port to those pins (the top's full run on teco5 read that
+# exception as matching no path).
 
 # Register port crossing
 # Address, data and read data are held stable for the whole four-phase
