@@ -429,6 +429,17 @@ software writes it, loses its supplemental cancellation.
 What has been run and what is open
 ==================================
 
+``make handoff`` ran on the final databases at commit 22216a1 (with the
+working copy's edits to this file only), in 4 minutes 28 seconds with three
+sessions: the partition ``eco5`` (frozen) and ``weco`` (weight), the top
+``teco5`` (frozen) and the top on ``weco`` (weight). Every set was written,
+52 files in its MANIFEST.txt; the SPEF of each set is the sign-off
+extraction of its own database (``build/signoff/user_demod``,
+``user_demod_eco`` and ``sic_demod``). The top's func SDC of that run still
+held the maximum delay from ``rst_n`` to the partitions' ``rst_n`` pins,
+which commit 3d3142e removed since it matches no path in func.
+
+Before that:
 ``make handoff`` has run on the databases of the build started at 8d1824c,
 where eco5, weco and the top of ``make signoff`` did not exist yet. At a173c9d
 both partition sets were pointed at ``base`` (``HANDOFF_PARTITION=base
