@@ -569,3 +569,45 @@ flat timing, the run folder ``build/signoff/sic_demod.teco5`` above):
 - scripts/antenna_strict.sh on ``teco2``'s GDS: PASS, 18 markers, worst
   cumulative ratio 218.5, none over 220 (38 minutes); on ``teco`` before the
   diodes: 74 markers, 24 over 220, worst 248.4, the same as ``base``.
+
+Full runs of the top on teco5 and of the top on the changed partition
+----------------------------------------------------------------------
+
+``signoff run signoff/sic_demod.toml --record -D variant=teco5 -j 2``
+(started at commit cf8a869, 4,065 s to its last item): **SIGNOFF FAIL
+sic_demod: 29 passed; failed: exceptions**. Every other group passed:
+lock, design, size, structure, equiv, crossings, antenna, placement, grid,
+parasitics, electrical, slack (setup +0.157 ns, hold +0.052 ns), corners,
+LVS (11 of 11), bench (16 of 16), clocks, constrained, sdc, **DRC (3 of 3:
+the M2.b marker is gone with the metal patch)**, macros, coverage, power
+(150.85 mW), routing, IR, rtl, gatesim (24 of 24), mutants (28 of 30 and 18
+of 20), levels and goals (die 14.30 mm2 at 5.0023:1). The exceptions item
+failed on one line: ``set_max_delay`` from ``rst_n`` to the partitions'
+``rst_n`` pins in the func SDC matches no path in func, since scan_mode is 0
+there and those pins are driven by the region retiming flops. Commit
+3d3142e removed it from the func SDC (the shift SDC keeps it).
+
+``signoff run signoff/sic_demod_eco.toml --record -D start=teco5 -j 2``
+(started at commit 8770b12, 4,202 s): **SIGNOFF FAIL sic_demod_eco: 29
+passed; failed: frozen, exceptions**. slack (setup +0.157 ns, hold +0.052
+ns), electrical, clocks, DRC, LVS, bench, gatesim, mutants and levels
+passed. The func SDC was edited (3d3142e) while this run was in progress,
+and its exceptions item then named three lines of the new file (101, 107,
+109) as matching no path, lines that the run's timing sessions had read
+with other numbers; its result does not stand for either version of the
+file. The frozen item stopped with "frozen.start is the final layout
+itself": the top's database after the late change is the closed top's
+byte for byte (``cmp`` of ``teco5`` and ``weco`` ``6_final.odb``: equal;
+the partition's LEF is unchanged), which the item cannot take as a start;
+it is listed in signoff/pending with the ``cmp`` standing in.
+
+Runs of ``--only exceptions,constrained,sdc,slack`` on both
+configurations with the fixed SDC were started at commit b9d0227 and had
+not ended when this record was written.
+
+``make check-own-faults`` (commit cf8a869 and after): the first run
+stopped at the DRC-marker case, whose input (the top run's
+``drc/checked.gds``) the full run had not yet written; the second stopped
+at the flat-timing case, whose command alone then returned 1 and printed
+its expected ``FAIL (parasitics missing`` line when run by hand; a third
+run had not ended when this record was written.
