@@ -45,12 +45,12 @@ commit is the one that the run started from. Records: [runs/](runs/index.rst).
 | top recovery / removal | 0 | +0.871 / +0.248 ns (worst of modes and corners) | same | same run |
 | top slew, capacitance, fanout; clock-pin slew; port-register spread | limits | all met | same | same run |
 | top antenna (sign-off item) | pass | pass | same | same run |
-| top DRC and LVS, full run | pass | see below | see below | `signoff run signoff/sic_demod.toml --record -D variant=teco5` at 8770b12; `signoff/sic_demod_eco.toml` at 8770b12 |
+| top full run | SIGNOFF PASS | FAIL: 29 groups pass (DRC, LVS 11 of 11, bench, gatesim, mutants 28/30 and 18/20, levels, goals), exceptions fails on one func-mode max delay that matches no path, removed at 3d3142e | FAIL: 29 pass; frozen cannot take a byte-identical start (tool row), exceptions read across a mid-run SDC edit | `signoff run signoff/sic_demod.toml --record -D variant=teco5` at cf8a869; `signoff/sic_demod_eco.toml --record -D start=teco5` at 8770b12 |
 | flat timing, both modes, slow and fast | met | met: func slow setup +0.004 ns, fast hold +0.052 ns | not run | `make check-flat` on teco5 at cf8a869 |
 | IR drop, top and both levels | 12 mV, 36 mV | top 9.94 mV, both 15.11 mV (VDD) | not run | `make check-ir` on teco5 |
 | scan shift, every chain | 0 errors | 0 errors | not run | `make check-scan` on teco4 (netlist of teco5) |
 | port budgets | met | 7 pins miss, worst -0.675 ns (open) | not run | `make check-budgets` on teco5 |
-| strict antenna deck | ratio 220 | 218.5 on teco2; teco5 running (open) | not run | `make check-antenna-strict` |
+| strict antenna deck | ratio 220 | pass: 18 markers, worst 216.4 | not run | `make check-antenna-strict FLOW_VARIANT=teco5` at cf8a869 |
 | die area, aspect | 14.5 mm2, 4.95 to 5.05 | 14.30 mm2, 5.00 | same | runs/top_floorplan.rst |
 | pass length, window finish | 2,048, 58,982 cycles | 1,808, 43,624 | same | bench at 82afbc6 |
 
@@ -61,16 +61,19 @@ Signed off: the partition before the late change (`eco5`, SIGNOFF PASS at
 instances changed).
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top's full runs on `teco5` and on the changed partition: their
-  verdicts are in runs/top_signoff.rst when they have ended.
+- The top is not signed off: its full run on `teco5` (cf8a869) passed 29
+  groups and failed only exceptions, on a func-mode max delay that matches
+  no path; the SDC fix (3d3142e) has no full run yet.
+- The top on the changed partition: 29 groups pass; frozen stays open as a
+  `tool:` row (its database equals the closed top's byte for byte, `cmp`
+  stands in), and exceptions must be run again on the fixed SDC.
 - Port budgets: 7 partition pins miss their budgets against the top's
   paths, though flat timing across them passes.
-- The strict antenna deck on the final top's GDS.
 - The own checks on the changed design (`CHECK_SET=weight`).
 - Release 1.0: `make signoff` from a clean checkout has not run end to end
-  since the top's ECO chain was added; its parts take about 8 hours
-  (partition 2 h 25 min, top 1 h 45 min, ECO chain 1 h 30 min, sign-off
-  runs 3 h), beyond one session here.
+  since the top's ECO chain was added; its parts took about 8 hours on this
+  machine (partition 2 h 25 min, top 1 h 45 min, the ECO chain about 1 h 30
+  min, the sign-off runs about 3 h), more than one session here.
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
 wrong input in tests/cases/ that it rejects, `make check-own-faults`):
@@ -90,7 +93,7 @@ Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
-The figures of this README stand as of commit 8770b12.
+The figures of this README stand as of commit e0faaa2.
 
 ## Layout of the repository
 
