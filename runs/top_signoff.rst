@@ -601,13 +601,20 @@ byte for byte (``cmp`` of ``teco5`` and ``weco`` ``6_final.odb``: equal;
 the partition's LEF is unchanged), which the item cannot take as a start;
 it is listed in signoff/pending with the ``cmp`` standing in.
 
-Runs of ``--only exceptions,constrained,sdc,slack`` on both
-configurations with the fixed SDC were started at commit b9d0227 and had
-not ended when this record was written.
+Runs of ``--only exceptions,constrained,sdc,slack`` on both configurations
+with the fixed SDC (commit b9d0227, ``-D variant=teco5`` and ``-D
+start=teco5``, about 6 minutes each): exceptions 3 of 3, constrained, sdc
+and slack pass in both (setup +0.157 ns, hold +0.052 ns, 17 exceptions).
+Neither is a full run.
 
-``make check-own-faults`` (commit cf8a869 and after): the first run
-stopped at the DRC-marker case, whose input (the top run's
-``drc/checked.gds``) the full run had not yet written; the second stopped
-at the flat-timing case, whose command alone then returned 1 and printed
-its expected ``FAIL (parasitics missing`` line when run by hand; a third
-run had not ended when this record was written.
+``make check-own-faults`` (commit cf8a869 and after), three runs: the
+first stopped at the DRC-marker case, whose input (the top run's
+``drc/checked.gds``) the full run had not yet written; the second at the
+flat-timing case, whose command alone then returned 1 and printed its
+expected ``FAIL (parasitics missing`` line when run by hand; the third
+passed every case up to the DRC-marker one, which still rejects its wrong
+input but with "2 of 2 markers outside" where the case expects "1 of 2":
+scripts/check_drc_markers.py found 0 kit SRAM placements in the top's new
+``checked.gds``, so it no longer recognises the marker inside the kit's
+SRAM that the case holds. That check is not fixed; it is listed in
+signoff/pending.
