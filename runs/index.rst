@@ -89,7 +89,17 @@ top ECO round 2 (teco2)   52f40dd sic_demod  sign-off  -0.361   -0.48    +0.055 
 top ECO round 3 (teco3)   8f77ebe sic_demod  sign-off  +0.040   0        +0.055   none              n/a   n/a        top_signoff.rst
 top ECO round 4 (teco4)   35fbbb3 sic_demod  sign-off  +0.157   0        +0.052   none              n/a   n/a        top_signoff.rst
 top final, own checks     cf8a869 both       flat      +0.004   0        +0.052   none              n/a   n/a        top_signoff.rst
+top full run, teco5       cf8a869 sic_demod  sign-off  +0.157   0        +0.052   none              0     14,302,700 top_signoff.rst
+top on weco, full run     8770b12 sic_demod  sign-off  +0.157   0        +0.052   none              0     14,302,700 top_signoff.rst
+fixed SDC, both tops      b9d0227 sic_demod  sign-off  +0.157   0        +0.052   none              n/a   n/a        top_signoff.rst
+strict antenna, teco5     cf8a869 sic_demod  GDS       n/a      n/a      n/a      n/a               0     n/a        top_signoff.rst
+own faults, three runs    cf8a869 both       checks    n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
+
+The top's full run on ``teco5`` failed only its exceptions item and the
+run of the top on ``weco`` failed frozen and exceptions (top_signoff.rst);
+the DRC column there counts the sign-off drc item's markers. The strict
+antenna row counts markers over the allowed ratio (18 below it).
 
 The partition's full run on ``eco5`` at 0a49ab5 passed slack, electrical,
 LVS and 20 other groups and was stopped before mutants, gatesim and drc, so

@@ -70,6 +70,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - Port budgets: 7 partition pins miss their budgets against the top's
   paths, though flat timing across them passes.
 - The own checks on the changed design (`CHECK_SET=weight`).
+- `make check-own-faults` stops at the DRC-marker case: the marker check
+  finds no kit SRAM in the top's new checked GDS (runs/top_signoff.rst).
 - Release 1.0: `make signoff` from a clean checkout has not run end to end
   since the top's ECO chain was added; its parts took about 8 hours on this
   machine (partition 2 h 25 min, top 1 h 45 min, the ECO chain about 1 h 30
@@ -93,7 +95,7 @@ Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
-The figures of this README stand as of commit e0faaa2.
+The figures of this README stand as of commit 1be2436.
 
 ## Layout of the repository
 
