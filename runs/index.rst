@@ -94,6 +94,7 @@ top on weco, full run     8770b12 sic_demod  sign-off  +0.157   0        +0.052 
 fixed SDC, both tops      b9d0227 sic_demod  sign-off  +0.157   0        +0.052   none              n/a   n/a        top_signoff.rst
 strict antenna, teco5     cf8a869 sic_demod  GDS       n/a      n/a      n/a      n/a               0     n/a        top_signoff.rst
 own faults, three runs    cf8a869 both       checks    n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
+top full run, teco5, PASS c9de5f5 sic_demod  sign-off  +0.157   0        +0.052   none              0     14,302,700 top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The top's full run on ``teco5`` failed only its exceptions item and the

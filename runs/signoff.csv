@@ -6,7 +6,7 @@ sic_demod,core_area_um2,1.40666e+07
 sic_demod,die_area_um2,1.43027e+07
 sic_demod,die_aspect,5.00234
 sic_demod,excepted_endpoints,13902
-sic_demod,exceptions,18
+sic_demod,exceptions,17
 sic_demod,hold_slack_ns,0.051598
 sic_demod,max_delays_ns,12.8
 sic_demod,period_ns,8.4771

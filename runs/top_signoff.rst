@@ -618,3 +618,31 @@ scripts/check_drc_markers.py found 0 kit SRAM placements in the top's new
 ``checked.gds``, so it no longer recognises the marker inside the kit's
 SRAM that the case holds. That check is not fixed; it is listed in
 signoff/pending.
+
+Full run of the top on teco5 with the fixed SDC
+-----------------------------------------------
+
+``signoff run signoff/sic_demod.toml --record -D variant=teco5 -j 2``
+(started at commit c9de5f5 with a clean worktree, 67 min 12 s of wall
+time, 4,022 s to its last item): **SIGNOFF PASS sic_demod: 30 passed; not
+applicable: frozen, rebuilt, faults, record**. Figures from its
+report.json:
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+Mode   Setup slow   Setup typ    Setup fast   Hold slow    Hold typ     Hold fast
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+func   +0.157 ns    +1.686 ns    +2.462 ns    +0.312 ns    +0.151 ns    +0.052 ns
+shift  +0.871 ns    +3.360 ns    +3.910 ns    +0.312 ns    +0.151 ns    +0.052 ns
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+The worst setup is met, so TNS is 0 in every session. DRC 0 markers (3 of
+3 items), LVS 11 of 11, exceptions 3 of 3 (17 exceptions), router
+violations 0, mutants 93.3% and 90.0% (28 of 30, 18 of 20), lines 98.5%,
+power 150.85 mW, the sign-off IR item 1.72 mV, clock slew 101.9 ps, port
+skew 0.332 ns, die 14,302,748 um2 at 5.0023:1, 47,468 placed cells at the
+top and 246,734 in all levels. runs/signoff.csv holds the recorded figures.
+The shift setup figure at the slow corner (+0.871 ns) equals the worst
+recovery slack that the ``--only`` run on the same layout reported, whose
+shift setup figure was +1.162 ns; which check the full run's figure comes
+from was not traced.
+
