@@ -39,10 +39,10 @@ export PARTITION_VIEWS ?= $(BUILD)/views/user_demod/$(FLOW_VARIANT)
 VIEW_STAGE ?= 4_1_cts
 
 .PHONY: all partition top early signoff check-flat check-budgets check-outline check-ir \
-  check-own-faults check-antenna-strict check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
+  check-own-faults check-antenna-strict budget-hold-list check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-top-eco4 sic_demod-eco-round4 sic_demod-metal-patch sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-top-eco4 sic_demod-eco-round4 sic_demod-metal-patch sic_demod-top-eco5 sic_demod-eco-round5 sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
@@ -161,6 +161,7 @@ sic_demod-top-eco4:
 	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO3_VARIANT) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sic_demod-eco-round4
 	$(MAKE) --no-print-directory sic_demod-metal-patch
+	$(MAKE) --no-print-directory sic_demod-top-eco5
 
 # Metal patches on teco4 (flow/sic_demod/metal_patch.tcl), as the variant
 # teco5, the top's final layout
@@ -171,6 +172,22 @@ sic_demod-metal-patch:
 	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_PATCH_VARIANT)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(TOP_PATCH_VARIANT) do-6_report do-gds
 	cp $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO4_VARIANT)/1_2_yosys.v $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_PATCH_VARIANT)/
+
+# The fifth round, on the sign-off extraction of teco5: a delay cell at the
+# top beside the load of every partition output that misses the output hold
+# budget (flow/sic_demod/eco_budget_hold.tcl, on the list of make
+# budget-hold-list), as the variant teco6, the top's final layout
+TOP_ECO6_VARIANT ?= teco6
+sic_demod-top-eco5:
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_PATCH_VARIANT) \
+	  --out $(BUILD)/signoff/sic_demod.$(TOP_PATCH_VARIANT) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-eco-round5
+
+sic_demod-eco-round5:
+	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_PATCH_VARIANT) ECO_VARIANT=$(TOP_ECO6_VARIANT) \
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_PATCH_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
+	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_budget_hold.tcl \
+	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
 sic_demod-eco-round4:
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO3_VARIANT) ECO_VARIANT=$(TOP_ECO4_VARIANT) \
@@ -423,6 +440,23 @@ check-ir:
 # stands in for the sign-off drc item of the top while that item counts the
 # kit SRAM's own markers (signoff/pending, sic_demod:drc)
 DRC_RUN ?= $(BUILD)/signoff/sic_demod/drc
+# The partition outputs whose top paths miss the output hold budget, for
+# the top's budget ECO (flow/sic_demod/eco_budget_hold.tcl): the check's
+# func sessions at both corners, every pin below BUDGET_HOLD_TARGET listed,
+# into the committed flow/sic_demod/budget_hold_pins.txt. The sessions
+# fail while pins miss, so their verdicts are read by the generator, which
+# stops on a log without one.
+BUDGET_HOLD_TARGET ?= 0.05
+budget-hold-list:
+	mkdir -p $(CHECK_RESULTS)
+	for corner in slow fast; do \
+	  FLAT_MODE=func FLAT_CORNER=$$corner BUDGETS_LIST_BELOW=$(BUDGET_HOLD_TARGET) $(STA) scripts/check_budgets.tcl \
+	    > $(CHECK_RESULTS)/budget_hold_$$corner.log 2>&1 || true; \
+	done
+	scripts/budget_hold_list.py $(BUDGET_HOLD_TARGET) $(CHECK_RESULTS)/budget_hold_slow.log \
+	  $(CHECK_RESULTS)/budget_hold_fast.log flow/sic_demod/budget_hold_pins.txt \
+	  "the top in $(FLAT_TOP_RUN) with the partition in $(FLAT_PARTITION_RUN), commit $$(git rev-parse --short HEAD)"
+
 check-drc-markers:
 	$(PYTHON_EXE) scripts/check_drc_markers.py $(DRC_RUN)/checked.gds sic_demod \
 	  $(DRC_RUN)/front.lyrdb $(DRC_RUN)/back.lyrdb $(DRC_RUN)/wells.lyrdb
@@ -483,9 +517,12 @@ check-own-faults: check-eco-share-fault
 	  > $(CHECKS)/fault_flat.log 2>&1; test $$? -ne 0 && grep -q "FAIL (parasitics missing" $(CHECKS)/fault_flat.log
 	BUDGETS_SDC=tests/cases/check_budgets_fault/user_demod.func.sdc $(STA) scripts/check_budgets.tcl \
 	  > $(CHECKS)/fault_budgets.log 2>&1; test $$? -ne 0 && grep -q "input setup" $(CHECKS)/fault_budgets.log
-	$(PYTHON_EXE) scripts/check_drc_markers.py $(DRC_RUN)/checked.gds sic_demod tests/cases/drc_markers_fault/outside.lyrdb \
+	scripts/budget_hold_list.py 0.05 tests/cases/budget_hold_fault/slow.log tests/cases/budget_hold_fault/slow.log \
+	  $(CHECKS)/fault_budget_hold.txt > $(CHECKS)/fault_budget_hold.log 2>&1; \
+	  test $$? -ne 0 && grep -q "pass_user\[3\] misses in max" $(CHECKS)/fault_budget_hold.log
+	$(PYTHON_EXE) scripts/check_drc_markers.py $(TOP_FINAL_RESULTS)/6_final.gds sic_demod tests/cases/drc_markers_fault/outside.lyrdb \
 	  > $(CHECKS)/fault_drc_markers.log 2>&1; test $$? -ne 0 && grep -q "1 of 2 markers outside" $(CHECKS)/fault_drc_markers.log
-	OUTLINE_TOP=tests/cases/check_outline_fault/sic_demod.def openroad -exit -no_init -threads 2 scripts/check_outline.tcl \
+	OUTLINE_TOP=tests/cases/check_outline_fault/sic_demod.def OUTLINE_PARTITION_LEF=$(ECO_VIEWS)/user_demod.lef openroad -exit -no_init -threads 2 scripts/check_outline.tcl \
 	  > $(CHECKS)/fault_outline.log 2>&1; test $$? -ne 0 && grep -q "channel u_demod0-u_demod1 60.00 um" $(CHECKS)/fault_outline.log
 	IR_LEVEL=user_demod IR_LIMITS=tests/cases/ir_drop_fault/user_demod.limits.toml IR_RESULTS=$(CHECKS)/ir_drop_fault \
 	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl \
@@ -503,9 +540,9 @@ check-own-faults: check-eco-share-fault
 # that its nets keep the routes that were extracted; eco5 only sizes up the
 # reset tree, so that the reset bypass in shift meets the partition's 3.2 ns
 # share of the crossing bound (constraints/user_demod.reset_budget.sdc).
-# The top is built on the views and GDS of eco5. The top's own ECO (make sic_demod-eco) is left out:
-# its first round made setup worse, from -6.2 to -10.3 ns
-# (runs/top_signoff.rst).
+# The top is built on the views and GDS of eco5, then through its ECO chain
+# (make sic_demod-top-eco: clock repeaters, five timing rounds and a metal
+# patch, runs/top_signoff.rst) to the variant TOP_FINAL.
 PARTITION_FINAL = eco5
 ECO_VIEWS = $(BUILD)/views/user_demod/$(PARTITION_FINAL)
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.gds

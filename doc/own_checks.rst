@@ -91,6 +91,30 @@ holds by case analysis (``scan_en`` and ``scan_mode`` in shift). Ports with
 a budget but no timed path at the top, such as ``scan_en`` and ``scan_mode``
 in functional mode, are listed.
 
+The scan ports (``scan_in*``, ``scan_out*``) are judged in ``shift`` only.
+The plan budgets them in that mode alone (Architecture, Interfaces: 10 ns
+each way in ``shift``), and in ``func``, where sign-off holds ``scan_en``
+low, their 55% budget in the partition's SDC only gives the timer a
+constraint. That budget assumes a launch on the rising edge, while a chained
+partition's ``scan_in`` comes from the lock-up latch behind the previous
+partition's ``scan_out``, which opens on the falling edge, so the link
+cannot meet both partitions' ``func`` budgets at once (on ``teco5``,
+``u_demod2/scan_in[3]`` at -0.675 ns against ``u_demod1``'s
+``scan_out[3]``). In ``func`` their margins are printed as ``not judged in
+func`` and do not fail the session; flat timing judges those links in
+``func``, and the port budgets judge them in ``shift``. This is a weakness
+of the partition's ``func`` SDC that stays as it is, since the partition is
+closed on it.
+
+``BUDGETS_LIST_BELOW`` (ns) lists every judged pin whose margin lies below
+it, under its partition, besides the worst of each kind. ``make
+budget-hold-list`` runs the ``func`` sessions at both corners with 0.05 ns
+(``BUDGET_HOLD_TARGET``) and ``scripts/budget_hold_list.py`` writes the
+outputs below it into ``flow/sic_demod/budget_hold_pins.txt``, the input of
+the top's fifth ECO round (``flow/sic_demod/eco_budget_hold.tcl``). The
+generator fails on a log without a verdict, on a line that it cannot read
+and on a miss of any other kind than output hold.
+
 ``make check-budgets`` runs the four sessions (``func`` and ``shift`` at
 ``slow`` and ``fast``), each into its own log in ``CHECKS``
 (``build/checks`` unless given), prints every session's worst margin and
@@ -241,6 +265,16 @@ layout is the kit's.
 The bad input is a marker database with one marker inside a context SRAM
 and one on the merge band (``tests/cases/drc_markers_fault/outside.lyrdb``);
 the check must find the second outside.
+
+Since signoff 1.6 the run's ``checked.gds`` holds no kit SRAM cell (on
+``teco5`` at c9de5f5: 55 cells, none named ``RM_IHPSG13_*``), the drc item
+passes at the top with 0 markers (3 of 3), and the row ``sic_demod:drc`` has
+left signoff/pending. The check then finds no SRAM placement and no marker
+in that run and passes on 0 markers. Its fault case therefore reads the
+top's own final GDS (``TOP_FINAL``'s ``6_final.gds``, with all 16 SRAM
+placements at the same coordinates) in place of ``checked.gds``: there it
+places the first marker inside ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+fails on the second ("1 of 2 markers outside").
 
 Antennas across the partitions' edges
 -------------------------------------

@@ -178,6 +178,17 @@ proc worst_time {pins direction side} {
 # at its driver there, so the few picoseconds of the partition's own wire to
 # the pin are counted against the top, which errs on the safe side.
 puts "port budgets: $partition_sdc, period $period ns, clock $clock_state, mode $mode, corner $corner"
+# Every pin whose margin lies below BUDGETS_LIST_BELOW (ns, default 0) is
+# listed under its partition, not only the worst of each kind
+set list_below 0.0
+if {[info exists ::env(BUDGETS_LIST_BELOW)] && $::env(BUDGETS_LIST_BELOW) ne ""} {
+  set list_below $::env(BUDGETS_LIST_BELOW)
+  if {![string is double -strict $list_below]} {
+    error "BUDGETS_LIST_BELOW is '$list_below', expected a time in ns"
+  }
+}
+set listed {}
+set unjudged {}
 set failed {}
 set overall {}
 foreach instance $partitions {
@@ -205,6 +216,13 @@ foreach instance $partitions {
       }
       error "$instance/$port has no budget in $partition_sdc"
     }
+    # The plan budgets the scan ports in shift alone (Interfaces: 10 ns each
+    # way in shift). In func, where sign-off holds scan_en low, their SDC
+    # budget only gives the timer a constraint, and it assumes a rising-edge
+    # launch where a chained partition's scan_in comes from the falling-edge
+    # lock-up latch behind the previous partition's scan_out. Their margins
+    # are printed but not judged there; flat timing judges those links.
+    set judged [expr {!($mode eq "func" && [string match scan_\[io\]* $port])}]
     foreach side {max min} {
       set budget [budget_of $port $direction $side]
       set time [worst_time $inner $direction $side]
@@ -225,6 +243,13 @@ foreach instance $partitions {
         set margin [expr {($mean($instance) - $budget + $hold_uncertainty) - $time}]
       }
       set key $direction,$side
+      if {!$judged} {
+        lappend unjudged [format "    not judged in func: %s %s %.3f ns" $port $key $margin]
+        continue
+      }
+      if {$margin < $list_below} {
+        lappend listed [format "    below %.3f: %s/%s %s %.3f ns" $list_below $instance $port $key $margin]
+      }
       if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 1]} {
         dict set worst $key [list $port $margin]
       }
@@ -249,6 +274,11 @@ foreach instance $partitions {
   if {[llength $untimed]} {
     puts "    no timed path at the top: [join [lsort -unique $untimed] { }]"
   }
+  foreach line [concat $unjudged $listed] {
+    puts $line
+  }
+  set listed {}
+  set unjudged {}
 }
 
 if {[llength $overall]} {

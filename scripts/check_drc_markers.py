@@ -8,6 +8,13 @@ black boxes where a level places them itself, so the partition's own run
 passes, but at the top it reads the partition's GDS with the SRAM's shapes
 inside.
 
+Since signoff 1.6 the run's checked GDS holds no kit SRAM cell at all (the
+top's checked.gds on teco5 at c9de5f5: 55 cells, none RM_IHPSG13_*), so
+the drc item judges only what lies outside them and passed at the top
+(3 of 3, 0 markers); this check then finds no SRAM and no marker, and
+passes. Its fault case (make check-own-faults) reads the top's own final
+GDS, which has all 16 SRAM placements at the same coordinates.
+
 Reads the GDS that the markers were found on and the marker databases
 (KLayout .lyrdb) of the run, and finds every placement of the kit's SRAM
 cells (RM_IHPSG13_*) in the GDS. It fails on any marker that does not lie
