@@ -164,7 +164,7 @@ sic_demod-top-eco4:
 	$(MAKE) --no-print-directory sic_demod-top-eco5
 
 # Metal patches on teco4 (flow/sic_demod/metal_patch.tcl), as the variant
-# teco5, the top's final layout
+# teco5, on which the fifth round (below) builds the final layout
 TOP_PATCH_VARIANT ?= teco5
 sic_demod-metal-patch:
 	$(TOP) FLOW_VARIANT=$(TOP_ECO4_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/sic_demod/metal_patch.tcl RUN_LOG_NAME_STEM=6_metal_patch \
@@ -329,7 +329,7 @@ user_demod-weco: eco-delta
 # partition's views, which are written one corner a session as for eco5.
 WEIGHT_VIEWS = $(BUILD)/views/user_demod/$(WEIGHT_VARIANT)
 # The closed top's variant
-TOP_FINAL ?= teco5
+TOP_FINAL ?= teco6
 TOP_FINAL_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_FINAL)
 TOP_WEIGHT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
 TOP_WEIGHT_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)

@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# teco5 is the routed top after its four ECO rounds and a metal patch
+# teco6 is the routed top after its five ECO rounds and a metal patch
 # (make sic_demod-top-eco)
 [vars]
-variant = "teco5"
+variant = "teco6"
 partition = "eco5"
 
 [files]
