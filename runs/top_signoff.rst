@@ -646,3 +646,58 @@ recovery slack that the ``--only`` run on the same layout reported, whose
 shift setup figure was +1.162 ns; which check the full run's figure comes
 from was not traced.
 
+
+Fifth ECO round: the partitions' output hold budget (teco6)
+-----------------------------------------------------------
+
+With the listing added to scripts/check_budgets.tcl (``BUDGETS_LIST_BELOW``)
+the check on ``teco5`` (the ``--only`` run's netlist and extraction,
+partition ``eco5``) named 75 partition outputs below 0.05 ns of output hold
+margin at the slow or the fast corner: 34 of ``u_demod0``, 9 of
+``u_demod2`` and 32 of ``u_demod3``, the worst ``u_demod3/pw_power[15]``
+at -0.488 ns slow and -0.201 ns fast. Flat timing meets hold on all of
+them (``pw_power[15]``: +0.593 ns slow). The cause is the top's clock: its
+drop-point registers take the outputs up to 0.84 ns after the partition's
+mean clock arrival (``u_rep3/pw_power[15]`` at 5.277 ns against
+``u_demod3``'s 4.439 ns at slow), while each partition was closed on a
+minimum output delay of 0 ns from that mean. The listing is committed as
+flow/sic_demod/budget_hold_pins.txt (make budget-hold-list).
+
+The other misses of that check were scan ports in ``func``
+(``u_demod1`` to ``u_demod3`` ``scan_in`` input setup, down to -0.675 ns,
+and ``u_demod3/scan_out[3]`` output setup, -0.119 ns). A chained
+partition's ``scan_in`` comes from the previous partition's falling-edge
+lock-up latch, which the partition's ``func`` budget for ``scan_in`` (a
+rising-edge launch) does not describe, and the plan budgets scan ports in
+``shift`` only. The check now prints them as not judged in ``func``
+(doc/own_checks.rst); they are unchanged on ``teco6``.
+
+``make sic_demod-eco-round5`` (commit f0f6907's scripts, 6 threads, on the
+sign-off extraction of ``teco5``): flow/sic_demod/eco_budget_hold.tcl put a
+delay cell beside the load of each of the 75 outputs (51
+``sg13g2_dlygate4sd1_1``, 3 ``sg13g2_dlygate4sd2_1``, 21
+``sg13g2_dlygate4sd3_1``); repair_design mended 5 slew misses, setup and
+hold repair found nothing to do; 150 cells changed or added, 289 nets
+routed again, the detailed route ended with 0 violations after 13
+iterations, one antenna round put diodes at 12 pins, and its route ended
+with 0 violations too. About 55 minutes to the final GDS.
+
+``signoff run signoff/sic_demod.toml --only parasitics,slack,electrical,clocks,antenna
+-D variant=teco6 --out build/signoff/sic_demod.teco6 -j 4`` (commit
+f0f6907, 3 min 50 s): all five groups pass, setup +0.140 ns (slow, func),
+hold +0.052 ns (fast).
+
+``make check-budgets`` on that run (``FLAT_TOP_RUN=build/signoff/sic_demod.teco6``,
+partition ``eco5``, commit 7ff4d35): **PASS in all four sessions**.
+
+=====  ======  ============  ===========================  ============
+Mode   Corner  Worst margin  Pin                          Check
+=====  ======  ============  ===========================  ============
+func   slow    +0.101 ns     ``u_demod3/pw_power[15]``    output hold
+func   fast    +0.043 ns     ``u_demod3/cfg_rdata[12]``   output hold
+shift  slow    +0.101 ns     ``u_demod3/pw_power[15]``    output hold
+shift  fast    +0.043 ns     ``u_demod3/cfg_rdata[12]``   output hold
+=====  ======  ============  ===========================  ============
+
+Not judged in ``func``: the scan ports, worst ``u_demod2/scan_in[3]`` at
+-0.675 ns slow and -0.061 ns fast, as on ``teco5``.
