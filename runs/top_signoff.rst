@@ -701,3 +701,45 @@ shift  fast    +0.043 ns     ``u_demod3/cfg_rdata[12]``   output hold
 
 Not judged in ``func``: the scan ports, worst ``u_demod2/scan_in[3]`` at
 -0.675 ns slow and -0.061 ns fast, as on ``teco5``.
+
+Full run of the top on teco6
+----------------------------
+
+``signoff run signoff/sic_demod.toml --record -D variant=teco6 -j 2``
+(started at commit 7ff4d35 with a clean worktree, 70 min 23 s): **SIGNOFF
+PASS sic_demod: 30 passed; not applicable: frozen, rebuilt, faults,
+record**. Figures from its report.json:
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+Mode   Setup slow   Setup typ    Setup fast   Hold slow    Hold typ     Hold fast
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+func   +0.140 ns    +1.686 ns    +2.462 ns    +0.311 ns    +0.152 ns    +0.052 ns
+shift  +0.869 ns    +3.354 ns    +3.906 ns    +0.311 ns    +0.152 ns    +0.052 ns
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+TNS is 0 in every session. DRC 0 markers (3 of 3 items), LVS 11 of 11,
+exceptions 3 of 3 (17 exceptions), router violations 0, mutants 93.3% and
+90.0%, lines 98.5%, power 150.85 mW, the sign-off IR item 1.72 mV, clock
+slew 101.9 ps, port skew 0.333 ns, 47,555 placed cells at the top (87 more
+than ``teco5``: the 75 delay cells and 12 diodes), die 14,302,748 um2 at
+5.0023:1. The metal patch of ``teco5`` survived the round: DRC has no M2.b
+marker.
+
+Own checks on teco6 with eco5 (CHECK_SET=frozen)
+------------------------------------------------
+
+At commit 7ff4d35, on the ``--only`` run's netlist and extraction
+(``build/signoff/sic_demod.teco6``, the same database as the full run) and
+the partition's full run (``build/signoff/user_demod``):
+
+- ``make check-flat``: PASS in both modes at both corners. func slow setup
+  +0.003 ns (``u_fe_in/fill_data[5]`` to ``scan_out[2]``), func fast hold
+  +0.052 ns, shift slow setup +0.380 ns (``rst_n`` to a partition reset
+  pin), shift fast setup +4.901 ns, hold +0.247 ns at slow; TNS 0.
+- ``make check-budgets``: PASS in all four sessions, worst +0.043 ns
+  (above).
+- ``make check-ir``: PASS. Partition VDD 5.17 mV, VSS 5.30 mV (limit 24);
+  top VDD 9.96 mV, VSS 4.27 mV (limit 12); both levels VDD 15.13 mV, VSS
+  9.57 mV (limit 36).
+- ``make check-scan``: PASS, every chain of both levels, 0 errors (top
+  chains 0 to 3 of 11,386 to 11,391 flops and chain 4 of 87), 9 min 29 s.
