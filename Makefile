@@ -42,7 +42,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict budget-hold-list check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-top-eco4 sic_demod-eco-round4 sic_demod-metal-patch sic_demod-top-eco5 sic_demod-eco-round5 sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-top-eco4 sic_demod-eco-round4 sic_demod-metal-patch sic_demod-top-eco5 sic_demod-eco-round5 sic_demod-top-eco6 sic_demod-eco-round6 sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
 
 all: sic_demod-place
@@ -187,6 +187,26 @@ sic_demod-eco-round5:
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_PATCH_VARIANT) ECO_VARIANT=$(TOP_ECO6_VARIANT) \
 	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_PATCH_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
 	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_budget_hold.tcl \
+	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+
+# The sixth round, not yet in the chain: the strict antenna deck on teco6
+# marks one delay cell's gate over the ratio of 220 (u_rep0/hold19434 on
+# part_rg_data[299], 312.8, runs/top_signoff.rst); a diode beside each
+# marked gate (flow/sic_demod/eco_partition_diodes.tcl, as in the second
+# round), as the variant teco7
+TOP_ECO7_VARIANT ?= teco7
+ECO6_DIODE_REPORT ?= $(BUILD)/checks/antenna_strict_$(TOP_ECO6_VARIANT)/antenna.lyrdb
+sic_demod-top-eco6:
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO6_VARIANT) \
+	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO6_VARIANT) -j $(NUM_CORES)
+	scripts/antenna_strict.sh $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO6_VARIANT)/6_final.gds sic_demod \
+	  $(dir $(ECO6_DIODE_REPORT)) || test -s $(ECO6_DIODE_REPORT)
+	$(MAKE) --no-print-directory sic_demod-eco-round6
+
+sic_demod-eco-round6:
+	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO6_VARIANT) ECO_VARIANT=$(TOP_ECO7_VARIANT) \
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO6_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
+	  ECO_POST_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl ECO_DIODE_REPORT=$(ECO6_DIODE_REPORT) \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
 sic_demod-eco-round4:

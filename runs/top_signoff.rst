@@ -743,3 +743,49 @@ the partition's full run (``build/signoff/user_demod``):
   9.57 mV (limit 36).
 - ``make check-scan``: PASS, every chain of both levels, 0 errors (top
   chains 0 to 3 of 11,386 to 11,391 flops and chain 4 of 87), 9 min 29 s.
+- scripts/antenna_strict.sh on ``teco6``'s GDS (``make
+  check-antenna-strict FLOW_VARIANT=teco6``, 47 min 47 s): **FAIL**, 26
+  markers, 8 of them over the ratio of 220, all on one gate: the A pin of
+  ``u_rep0/hold19434`` (``sg13g2_dlygate4sd3_1``, a hold cell of the
+  flow's repair) on ``part_rg_data[299]``, a ``u_demod0`` output, at a
+  cumulative ratio of 312.8 (Metal4 239.3), counted at Metal4, Metal5,
+  TopMetal1 and TopMetal2 for each of its two polygons. On ``teco5`` the
+  same deck passed (18 markers, worst 216.4): the round routed that net
+  again (it is not one of the 75, so a neighbour's legalization or a slew
+  repair touched it). The flow's check_antennas and the sign-off antenna
+  item pass, since the partition's abstract has no antenna values. A sixth
+  round, a diode beside each marked gate as in the second round (make
+  sic_demod-top-eco6, variant ``teco7``), was started at 7ff4d35's files;
+  its results follow below if it finished in this session.
+
+Top on the changed partition, on teco6
+--------------------------------------
+
+``make sic_demod-weco`` copied ``teco6``'s database (``cmp``: the ``weco``
+and ``teco6`` ``6_final.odb`` are equal) and merged its GDS with ``weco``'s
+partition GDS. ``signoff run signoff/sic_demod_eco.toml --record -D
+start=teco6 -j 2`` (started at commit 7ff4d35 with a clean worktree, 73 min
+54 s): **SIGNOFF OPEN sic_demod_eco: 30 passed; open: frozen**. frozen
+stops with "frozen.start is the final layout itself", as at 8770b12; it is
+the ``tool:`` row of signoff/pending, with the ``cmp`` above standing in.
+Setup +0.140 ns func slow, +1.686 typ, +2.462 fast, shift +0.869 / +3.354 /
++3.906 ns; hold +0.311 slow, +0.152 typ, +0.052 fast in both modes; DRC 0,
+LVS, exceptions 3 of 3 (17), mutants 93.3% and 90.0%, bench 1,808 and
+43,624 cycles, power 150.86 mW.
+
+Own checks on the changed design (CHECK_SET=weight), at 7ff4d35, with the
+top's netlist and extraction from ``build/signoff/sic_demod.teco6`` (the
+same database as ``weco``'s top; ``CHECK_TOP_RUN`` given on the command
+line) and the partition's from the weight ECO's full run
+(``build/signoff/user_demod_eco``):
+
+- ``make check-flat``: PASS in both modes at both corners; func slow setup
+  +0.002 ns, func fast hold +0.052 ns, shift slow setup +0.380 ns, shift
+  fast +4.899 ns, hold at slow +0.243 ns; TNS 0.
+- ``make check-budgets``: PASS in all four sessions, worst +0.043 ns
+  (``u_demod3/cfg_rdata[12]``, fast) and +0.100 ns (``pw_power[15]``, slow).
+- ``make check-ir``: PASS; partition ``weco`` VDD 5.17 mV, VSS 5.30 mV;
+  top VDD 9.96 mV, VSS 4.27 mV; both levels VDD 15.13 mV, VSS 9.57 mV.
+- ``make check-scan``: PASS, every chain of both levels, 0 errors.
+- ``make check-antenna-strict CHECK_SET=weight`` on the top's ``weco`` GDS:
+  started, result below if it finished in this session.
