@@ -176,12 +176,13 @@ sic_demod-metal-patch:
 # The fifth round, on the sign-off extraction of teco5: a delay cell at the
 # top beside the load of every partition output that misses the output hold
 # budget (flow/sic_demod/eco_budget_hold.tcl, on the list of make
-# budget-hold-list), as the variant teco6, the top's final layout
+# budget-hold-list), as the variant teco6
 TOP_ECO6_VARIANT ?= teco6
 sic_demod-top-eco5:
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_PATCH_VARIANT) \
 	  --out $(BUILD)/signoff/sic_demod.$(TOP_PATCH_VARIANT) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sic_demod-eco-round5
+	$(MAKE) --no-print-directory sic_demod-top-eco6
 
 sic_demod-eco-round5:
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_PATCH_VARIANT) ECO_VARIANT=$(TOP_ECO6_VARIANT) \
@@ -189,11 +190,11 @@ sic_demod-eco-round5:
 	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_budget_hold.tcl \
 	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
 
-# The sixth round, not yet in the chain: the strict antenna deck on teco6
+# The sixth round: the strict antenna deck on teco6
 # marks one delay cell's gate over the ratio of 220 (u_rep0/hold19434 on
 # part_rg_data[299], 312.8, runs/top_signoff.rst); a diode beside each
 # marked gate (flow/sic_demod/eco_partition_diodes.tcl, as in the second
-# round), as the variant teco7
+# round), as the variant teco7, the top's final layout
 TOP_ECO7_VARIANT ?= teco7
 ECO6_DIODE_REPORT ?= $(BUILD)/checks/antenna_strict_$(TOP_ECO6_VARIANT)/antenna.lyrdb
 sic_demod-top-eco6:
@@ -349,7 +350,7 @@ user_demod-weco: eco-delta
 # partition's views, which are written one corner a session as for eco5.
 WEIGHT_VIEWS = $(BUILD)/views/user_demod/$(WEIGHT_VARIANT)
 # The closed top's variant
-TOP_FINAL ?= teco6
+TOP_FINAL ?= teco7
 TOP_FINAL_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_FINAL)
 TOP_WEIGHT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
 TOP_WEIGHT_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)

@@ -26,7 +26,7 @@ step() {
 # The top's DRC runs its decks in parallel at 8 to 16 GB each, and four at a
 # time ran out of the machine's 48 GB (runs/top_signoff.rst), so the top's
 # run takes two cores.
-top_variant=${TOP_VARIANT:-teco6}
+top_variant=${TOP_VARIANT:-teco7}
 step signoff_user_demod signoff run signoff/user_demod.toml --record -j $cores
 step signoff_sic_demod signoff run signoff/sic_demod.toml --record -D variant=$top_variant -j 2
 # The late change: the partition after the weight ECO, and the top on it

@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# teco6 is the routed top after its five ECO rounds and a metal patch
+# teco7 is the routed top after its six ECO rounds and a metal patch
 # (make sic_demod-top-eco)
 [vars]
-variant = "teco6"
+variant = "teco7"
 partition = "eco5"
 
 [files]

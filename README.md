@@ -128,7 +128,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make sic_demod-place              # top through placement, on the partition's views
     make check-floorplan              # floorplan and scan targets of the placed levels
     make user_demod-final             # partition to GDS
-    make sic_demod-top-eco            # the top's ECO chain on its routed database, to variant teco6
+    make sic_demod-top-eco            # the top's ECO chain on its routed database, to variant teco7
     make user_demod-weco              # the late change (weight) as an ECO on the closed partition
     make sic_demod-weco               # the top on the changed partition
     make signoff                      # every level to GDS, the sign-off command and the own checks (hours)
