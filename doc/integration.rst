@@ -316,7 +316,7 @@ Set                    Database                                Selected by
                                                                ``HANDOFF_PARTITION`` (``PARTITION_FINAL``)
 ``weight/user_demod``  ``user_demod/weco/6_final.odb``         ``HANDOFF_PARTITION_ROOT``,
                                                                ``HANDOFF_PARTITION_ECO`` (``WEIGHT_VARIANT``)
-``frozen/sic_demod``   ``sic_demod/teco5/6_final.odb``         ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP``
+``frozen/sic_demod``   ``sic_demod/teco7/6_final.odb``         ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP``
 ``weight/sic_demod``   ``sic_demod/weco/6_final.odb``          ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP_ECO``
 =====================  ======================================  ==========================================
 
@@ -417,9 +417,9 @@ abstracts of each level and says in the manifest whether they are the same.
 The Liberty, netlist, SPEF and GDS change. The top is timed again on the
 changed partition's views (``make user_demod-views`` with
 ``PARTITION_VARIANT=weco`` ``VIEW_STAGE=6_final``), and the top built on them
-is the set ``weight/sic_demod``. No make target builds that top yet, so its
-variant name (``HANDOFF_TOP_ECO``, weco by default) must be given to match
-the run that makes it.
+is the set ``weight/sic_demod``, which ``make sic_demod-weco`` builds as the
+variant ``weco`` (``HANDOFF_TOP_ECO``): a copy of the closed top's database
+(``TOP_FINAL``) with its GDS merged again around the changed partition's.
 
 Software must write ``w`` = 8 into W1[51:48] of every user for the behaviour
 of the frozen design. A user whose word still holds 0 there, as the frozen
@@ -429,15 +429,21 @@ software writes it, loses its supplemental cancellation.
 What has been run and what is open
 ==================================
 
-``make handoff`` ran on the final databases at commit 22216a1 (with the
-working copy's edits to this file only), in 4 minutes 28 seconds with three
-sessions: the partition ``eco5`` (frozen) and ``weco`` (weight), the top
-``teco5`` (frozen) and the top on ``weco`` (weight). Every set was written,
-52 files in its MANIFEST.txt; the SPEF of each set is the sign-off
-extraction of its own database (``build/signoff/user_demod``,
-``user_demod_eco`` and ``sic_demod``). The top's func SDC of that run still
-held the maximum delay from ``rst_n`` to the partitions' ``rst_n`` pins,
-which commit 3d3142e removed since it matches no path in func.
+``make handoff`` ran on the partition ``eco5`` and ``weco``, the top
+``teco6`` and the top on ``weco`` built from ``teco6``, at commit 0c111b8,
+in 3 minutes 53 seconds with three sessions; every set was written (55
+lines in MANIFEST.txt), each SPEF the sign-off extraction of its own
+database. The final top is ``teco7``, which adds one diode to ``teco6``
+(runs/top_signoff.rst); ``make handoff`` has not run on it, so the top sets
+must be written again from ``teco7`` before they are handed over. An
+earlier run on ``teco5`` at 22216a1 wrote 52 files.
+
+The partition's port budgets hold against the final top in both modes at
+both corners (``make check-budgets`` on ``teco6`` and on the top on
+``weco``, worst +0.043 ns, runs/top_signoff.rst), after the top's fifth ECO
+round put a delay cell at the top beside the load of 75 partition outputs
+whose output hold margin was below 0.05 ns. The scan ports are judged in
+``shift`` only, where the plan budgets them (doc/own_checks.rst).
 
 Before that:
 ``make handoff`` has run on the databases of the build started at 8d1824c,
@@ -486,15 +492,11 @@ obstructs Metal1 to TopMetal2.
 
 Not run yet:
 
-* ``make handoff`` on eco5, on weco and on the top that ``make signoff``
-  builds (``base`` on the views of eco5). The only top so far is the trial
-  ``rep``, whose views are a test of the target and no hand-off.
-* No top built on the weco partition exists, and no make target builds one.
 * ``make handoff`` does not check which partition variant a top was built
   on. The top's GDS carries the partition's GDS that its flow merged in, so
   ``HANDOFF_TOP`` and ``HANDOFF_TOP_ECO`` must name tops built on the views
   of ``HANDOFF_PARTITION`` and ``HANDOFF_PARTITION_ECO``.
-* No chip flow has read any of these views. Nobody has compared the timing
-  models with the flat timing of both levels.
-* The block is not signed off (README), so these views come from the best
-  routed databases, not from signed-off ones.
+* No chip flow has read any of these views, and the timing models have not
+  been compared with the flat timing of both levels path by path; flat
+  timing and the port budgets were run on the databases themselves.
+* What the README lists as open applies to these views too.

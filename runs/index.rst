@@ -101,6 +101,10 @@ own checks, teco6         7ff4d35 both       flat      +0.003   0        +0.052 
 top on weco, teco6, OPEN  7ff4d35 sic_demod  sign-off  +0.140   0        +0.052   none              0     14,302,700 top_signoff.rst
 own checks, weight        7ff4d35 both       flat      +0.002   0        +0.052   none              n/a   n/a        top_signoff.rst
 strict antenna, teco6     7ff4d35 sic_demod  GDS       n/a      n/a      n/a      n/a               8     n/a        top_signoff.rst
+top ECO round 6 (teco7)   2e079a7 sic_demod  sign-off  +0.140   0        +0.052   none              n/a   n/a        top_signoff.rst
+top full run, teco7, PASS 7cfead5 sic_demod  sign-off  +0.140   0        +0.052   none              0     14,302,700 top_signoff.rst
+top on weco, teco7, OPEN  7cfead5 sic_demod  sign-off  +0.140   0        +0.052   none              0     14,302,700 top_signoff.rst
+own checks, teco7, both   7cfead5 both       flat      +0.002   0        +0.052   none              0     n/a        top_signoff.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The top's full run on ``teco5`` failed only its exceptions item and the

@@ -789,3 +789,62 @@ line) and the partition's from the weight ECO's full run
 - ``make check-scan``: PASS, every chain of both levels, 0 errors.
 - ``make check-antenna-strict CHECK_SET=weight`` on the top's ``weco`` GDS:
   started, result below if it finished in this session.
+
+Sixth ECO round: a diode at the strict deck's gate (teco7)
+-----------------------------------------------------------
+
+``make sic_demod-eco-round6`` (the files of commit 0c111b8, whose Makefile
+adds the round, 8 threads, on the sign-off extraction of ``teco6``, with
+``teco6``'s strict-deck report as ``ECO_DIODE_REPORT``):
+flow/sic_demod/eco_partition_diodes.tcl read 6 marker polygons, 1 top-level
+cell holding them (``u_rep0/hold19434``; the other markers, all under the
+ratio of 220, lie inside a partition or an SRAM) and put one diode beside
+its A pin. Repairs found nothing to do; 1 cell added, 1 net routed again,
+the detailed route ended with 0 violations, no antenna round was needed.
+13 minutes to the final GDS.
+
+``signoff run signoff/sic_demod.toml --only parasitics,slack,electrical,clocks,antenna
+-D variant=teco7 --out build/signoff/sic_demod.teco7 -j 4`` (commit
+2e079a7, 3 min 42 s): all five groups pass, setup +0.140 ns (slow,
+func), hold +0.052 ns (fast).
+
+Own checks on ``teco7`` with ``eco5`` (CHECK_SET=frozen, on that run's
+netlist and extraction, commit 7cfead5): flat timing PASS in both modes at
+both corners (func slow setup +0.003 ns, fast hold +0.052 ns, the same
+paths as on ``teco6``); port budgets PASS in all four sessions (worst
++0.043 ns fast, +0.101 ns slow); IR PASS (top VDD 9.96 mV, both levels
+15.13 mV); scan shift PASS, every chain, 0 errors.
+
+Full runs and own checks on teco7
+---------------------------------
+
+``signoff run signoff/sic_demod.toml --record -D variant=teco7 -j 2``
+(started at commit 7cfead5, 74 min 24 s): **SIGNOFF PASS sic_demod: 30
+passed; not applicable: frozen, rebuilt, faults, record**. Setup func
++0.140 / +1.686 / +2.462 ns (slow, typ, fast), shift +0.869 ns slow and
++3.906 ns fast; hold +0.311 ns slow and +0.052 ns fast; TNS 0; DRC 0
+markers, LVS, exceptions, mutants 93.3% and 90.0%, power 150.85 mW,
+47,556 placed cells.
+
+``signoff run signoff/sic_demod_eco.toml --record -D start=teco7 -j 2``
+(started at commit 7cfead5, after ``make sic_demod-weco`` copied teco7,
+``cmp`` equal, 80 min 13 s): **SIGNOFF OPEN sic_demod_eco: 30 passed; open:
+frozen** (the ``tool:`` row). The same timing figures, DRC 0, power
+150.86 mW.
+
+``make check-antenna-strict FLOW_VARIANT=teco7`` (51 min): **PASS**, 18
+markers, worst 216.4, 0 over 220: the diode mended ``u_rep0/hold19434``.
+``make check-antenna-strict CHECK_SET=weight`` on the top's ``weco`` GDS
+(51 min): **PASS**, 18 markers, worst 216.4.
+
+Own checks with ``CHECK_SET=weight CHECK_TOP_RUN=build/signoff/sic_demod.teco7``
+(the top's database equals ``weco``'s; partition from
+``build/signoff/user_demod_eco``), commit 7cfead5: flat timing PASS in both
+modes at both corners (func slow setup +0.002 ns, fast hold +0.052 ns);
+port budgets PASS in all four sessions (worst +0.043 ns fast, +0.100 ns
+slow); IR PASS (both levels VDD 15.13 mV); scan shift PASS, every chain, 0
+errors.
+
+Not run on teco7: ``make handoff`` (last run on teco6 at 0c111b8) and
+``make check-own-faults`` (last run at f0f6907's files, every case
+passed).
