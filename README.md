@@ -62,8 +62,10 @@ the column after the late change.
 
 Signed off (SIGNOFF PASS): the partition before the late change (`eco5`,
 73f26d4), the partition after it (`weco`, 82afbc6, 0.226% of the
-instances changed) and the top before it (`teco7`, 7cfead5). Every own
-check passes on both configurations at 7cfead5.
+instances changed) and the top before it (`teco7`, 7cfead5). Flat
+timing, port budgets, IR, scan shift and the strict antenna deck pass on
+both configurations at 7cfead5; the other own checks were not run again
+this time.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 - The top on the changed partition ends OPEN: the frozen item cannot take
