@@ -95,6 +95,8 @@ fixed SDC, both tops      b9d0227 sic_demod  sign-off  +0.157   0        +0.052 
 strict antenna, teco5     cf8a869 sic_demod  GDS       n/a      n/a      n/a      n/a               0     n/a        top_signoff.rst
 own faults, three runs    cf8a869 both       checks    n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
 top full run, teco5, PASS c9de5f5 sic_demod  sign-off  +0.157   0        +0.052   none              0     14,302,700 top_signoff.rst
+budget listing, teco5     c9de5f5 both       flat      n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
+own faults, all cases     f0f6907 both       checks    n/a      n/a      n/a      n/a               n/a   n/a        top_signoff.rst
 top ECO round 5 (teco6)   f0f6907 sic_demod  sign-off  +0.140   0        +0.052   none              n/a   n/a        top_signoff.rst
 top full run, teco6, PASS 7ff4d35 sic_demod  sign-off  +0.140   0        +0.052   none              0     14,302,700 top_signoff.rst
 own checks, teco6         7ff4d35 both       flat      +0.003   0        +0.052   none              n/a   n/a        top_signoff.rst
