@@ -43,7 +43,8 @@ VIEW_STAGE ?= 4_1_cts
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-top-eco4 sic_demod-eco-round4 sic_demod-metal-patch sic_demod-top-eco5 sic_demod-eco-round5 sic_demod-top-eco6 sic_demod-eco-round6 sic_demod-synth sic_demod-floorplan sic_demod-place \
-  sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff
+  sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff \
+  release-partition release-top release-weight release-top-weight
 
 all: sic_demod-place
 
@@ -552,18 +553,20 @@ check-own-faults: check-eco-share-fault
 	  openroad -exit -no_init -threads 2 scripts/ir_drop.tcl \
 	  > $(CHECKS)/fault_ir_rails.log 2>&1; test $$? -ne 0 && grep -q "FAIL (VSS rails: 1 stretches" $(CHECKS)/fault_ir_rails.log
 
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks. It takes hours and runs outside CI; scripts/signoff.sh
-# lists each failure instead of stopping at the first. The partition's ECO
-# runs in three rounds, each on the sign-off extraction of the layout before
-# it (runs/partition_signoff.rst): eco3 repairs slew, fanout, setup with
-# 0.15 ns of margin and hold; eco4 only resizes for setup, with 0.1 ns, so
-# that its nets keep the routes that were extracted; eco5 only sizes up the
-# reset tree, so that the reset bypass in shift meets the partition's 3.2 ns
-# share of the crossing bound (constraints/user_demod.reset_budget.sdc).
-# The top is built on the views and GDS of eco5, then through its ECO chain
-# (make sic_demod-top-eco: clock repeaters, five timing rounds and a metal
-# patch, runs/top_signoff.rst) to the variant TOP_FINAL.
+# Every level from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. It takes hours and runs outside CI;
+# scripts/release.sh runs its parts side by side and lists each failure
+# instead of stopping at the first. The partition's ECO runs in three
+# rounds, each on the sign-off extraction of the layout before it
+# (runs/partition_signoff.rst): eco3 repairs slew, fanout, setup with 0.15
+# ns of margin and hold; eco4 only resizes for setup, with 0.1 ns, so that
+# its nets keep the routes that were extracted; eco5 only sizes up the reset
+# tree, so that the reset bypass in shift meets the partition's 3.2 ns share
+# of the crossing bound (constraints/user_demod.reset_budget.sdc). The top
+# is built on the views and GDS of eco5, then through its ECO chain (make
+# sic_demod-top-eco: clock repeaters, timing rounds, a metal patch, the
+# port-budget round and a diode round, runs/top_signoff.rst) to the variant
+# TOP_FINAL.
 PARTITION_FINAL = eco5
 ECO_VIEWS = $(BUILD)/views/user_demod/$(PARTITION_FINAL)
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.gds
@@ -596,16 +599,26 @@ $(PARTITION_ROOT)/eco5/6_final.gds: $(PARTITION_ROOT)/eco4/6_final.gds $(CURDIR)
 $(PARTITION_ROOT)/base/6_final.gds:
 	$(MAKE) user_demod-final FLOW_VARIANT=base
 
-signoff:
+# The parts of make signoff, which scripts/release.sh runs side by side where
+# they do not depend on each other
+release-partition:
 	$(MAKE) user_demod-final FLOW_VARIANT=base
 	$(MAKE) $(PARTITION_ROOT)/$(PARTITION_FINAL)/6_final.gds
 	$(MAKE) user_demod-views $(ECO_PARTITION)
+
+release-top:
 	$(MAKE) sic_demod-final $(ECO_PARTITION)
 	$(MAKE) sic_demod-top-eco $(ECO_PARTITION)
+
+release-weight:
 	$(MAKE) eco-synth
 	$(MAKE) user_demod-weco
+
+release-top-weight:
 	$(MAKE) sic_demod-weco
-	NUM_CORES=$(NUM_CORES) TOP_VARIANT=$(TOP_FINAL) scripts/signoff.sh
+
+signoff:
+	NUM_CORES=$(NUM_CORES) TOP_VARIANT=$(TOP_FINAL) scripts/release.sh
 
 # Hand-off views of both levels from their final databases, before and after
 # the weight ECO, under build/handoff with a MANIFEST.txt (scripts/handoff.sh).
