@@ -17,7 +17,8 @@
 #      to 16 GB each, runs/top_signoff.rst), and the checks that read no
 #      sign-off run
 #   4  the own checks that read the sign-off runs, the two strict antenna
-#      decks beside the rest, then each own check on its wrong input
+#      decks beside the rest, each own check on its wrong input, and the
+#      hand-off views of both levels (make handoff)
 #
 # Every step whose inputs exist runs even when another failed; a step whose
 # input failed is listed as not run. The checks in 4 need the layouts built,
@@ -123,6 +124,7 @@ wait
     make --no-print-directory check-scan CHECK_SET=weight FLOW_VARIANT=$top_variant
   after drc_markers "top" make --no-print-directory check-drc-markers
   after own_faults "top" make --no-print-directory check-own-faults
+  after handoff "top top_weight" make --no-print-directory handoff
 ) &
 wait
 
