@@ -429,14 +429,17 @@ software writes it, loses its supplemental cancellation.
 What has been run and what is open
 ==================================
 
-``make handoff`` ran on the partition ``eco5`` and ``weco``, the top
+``make handoff`` last wrote the partition sets (``eco5`` and ``weco``) at
+commit 6b55fdb, from the databases and sign-off extractions of the release
+run ``make signoff`` (runs/release.rst), with the two top sets left out
+(``HANDOFF_LEAVE_OUT``): 25 files in 1 min 20 s. The release run was
+stopped in the top's ECO chain, so the top sets were last written on
 ``teco6`` and the top on ``weco`` built from ``teco6``, at commit 0c111b8,
-in 3 minutes 53 seconds with three sessions; every set was written (55
-lines in MANIFEST.txt), each SPEF the sign-off extraction of its own
-database. The final top is ``teco7``, which adds one diode to ``teco6``
-(runs/top_signoff.rst); ``make handoff`` has not run on it, so the top sets
-must be written again from ``teco7`` before they are handed over. An
-earlier run on ``teco5`` at 22216a1 wrote 52 files.
+in 3 minutes 53 seconds with three sessions (55 lines in MANIFEST.txt, each
+SPEF the sign-off extraction of its own database). The final top is
+``teco7``, which adds one diode to ``teco6`` (runs/top_signoff.rst); the
+top sets must be written again from ``teco7`` before they are handed over.
+An earlier run on ``teco5`` at 22216a1 wrote 52 files.
 
 The partition's port budgets hold against the final top in both modes at
 both corners (``make check-budgets`` on ``teco6`` and on the top on

@@ -107,6 +107,9 @@ top ECO round 6 (teco7)   2e079a7 sic_demod  sign-off  +0.140   0        +0.052 
 top full run, teco7, PASS 7cfead5 sic_demod  sign-off  +0.140   0        +0.052   none              0     14,302,700 top_signoff.rst
 top on weco, teco7, OPEN  7cfead5 sic_demod  sign-off  +0.140   0        +0.052   none              0     14,302,700 top_signoff.rst
 own checks, teco7, both   7cfead5 both       flat      +0.002   0        +0.052   none              0     n/a        top_signoff.rst
+release run, eco5, PASS   6b55fdb user_demod sign-off  +0.118   0        +0.070   none              0     2,169,605  release.rst
+release run, weco, PASS   6b55fdb user_demod sign-off  +0.008   0        +0.068   none              0     2,169,605  release.rst
+release run, top, stopped 6b55fdb sic_demod  ECO chain n/a      n/a      n/a      n/a               n/a   n/a        release.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The top's full run on ``teco5`` failed only its exceptions item and the

@@ -27,17 +27,19 @@ a partition at three fingers per antenna (specification, Partition size).
 Before the late change: the partition `eco5` and the top `teco7` on it.
 After it: the partition `weco` (the weight ECO on `eco5`) and the top on it
 (`weco`, the top's database with the changed partition). Sign-off figures
-are the sign-off command's, with its own extraction and 5% derates; the
-commit is the one that the run started from. Records: [runs/](runs/index.rst).
+are the sign-off command's, with its own extraction and 5% derates, worst
+over every endpoint of the mode and corner; the commit is the one that the
+run started from. Records: [runs/](runs/index.rst).
 
 | target | limit | before the late change | after it | run |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (29 groups) | `signoff run signoff/user_demod.toml --record` at 73f26d4; `signoff/user_demod_eco.toml --record` at 82afbc6 |
-| partition setup, func slow / fast | 0 | +0.118 / +2.348 ns | +0.008 / +2.348 ns | same runs |
+| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (29 groups) | `signoff run signoff/user_demod.toml --record` and `signoff/user_demod_eco.toml --record` in the release run `make signoff` at 6b55fdb (runs/release.rst) |
+| partition setup, func slow / fast | 0 | +0.118 / +1.199 ns | +0.008 / +1.199 ns | same runs |
 | partition hold, func slow / fast | 0 | +0.247 / +0.070 ns | +0.243 / +0.068 ns | same runs |
-| partition setup / hold, shift slow / fast | 0 | +6.517 / +0.070 ns | +6.517 / +0.068 ns | same runs |
+| partition setup / hold, shift slow / fast | 0 | +3.042 / +0.070 ns | +3.041 / +0.068 ns | same runs |
 | partition cells | at most 114,000 | 56,561 | 56,743 | same runs |
-| late change, changed instances | at most 3% | n/a | 165 added, 0.226% | `make user_demod-weco`, runs/eco_weight.rst |
+| partition DRC, LVS, mutants | 0, clean, 85% and 70% | 0, 10 of 10, 90.0% and 85.0% | 0, 10 of 10, 86.7% and 85.0% | same runs |
+| late change, changed instances | at most 3% | n/a | 165 added, 0.226% | `make user_demod-weco` in the release run at 6b55fdb |
 | top sign-off | SIGNOFF PASS | **PASS** (30 groups) | OPEN: 30 groups pass, frozen is a `tool:` row | `signoff run signoff/sic_demod.toml --record -D variant=teco7`; `signoff/sic_demod_eco.toml --record -D start=teco7`, both at 7cfead5 |
 | top setup, func slow / typ / fast | 0 | +0.140 / +1.686 / +2.462 ns | same | same runs |
 | top setup, shift slow / fast | 0 | +0.869 / +3.906 ns | same | same runs |
@@ -60,27 +62,30 @@ the column after the late change.
 
 ## What is signed off and what is open
 
-Signed off (SIGNOFF PASS): the partition before the late change (`eco5`,
-73f26d4), the partition after it (`weco`, 82afbc6, 0.226% of the
-instances changed) and the top before it (`teco7`, 7cfead5). Flat
-timing, port budgets, IR, scan shift and the strict antenna deck pass on
-both configurations at 7cfead5; the other own checks were not run again
-this time.
+Signed off (SIGNOFF PASS): the partition before the late change (`eco5`)
+and after it (`weco`, 0.226% of the instances changed), both in the
+release run `make signoff` started at 6b55fdb from a clean checkout and an
+empty build folder (runs/release.rst), and the top before the late change
+(`teco7`, full run at 7cfead5). Flat timing, port budgets, IR, scan shift
+and the strict antenna deck pass on both configurations at 7cfead5.
 
 Open, each in [signoff/pending](signoff/pending) or below:
+- Release 1.0 is not made. The release run `make signoff` at 6b55fdb
+  (its parts side by side, scripts/release.sh) rebuilt and signed off both
+  partitions, each ECO round changing exactly what it had on the machines
+  before, but was stopped in the top's ECO chain when the session had to
+  land: its critical path (partition 92 min, top flow 66 min, an ECO chain
+  of about three hours, two top runs of 74 to 80 min, own checks) is
+  longer than a session here. The top's figures above come from the chain
+  run round by round, each round's commit in runs/top_signoff.rst.
 - The top on the changed partition ends OPEN: the frozen item cannot take
   a start equal to the final database, which it is by design (the weight
   ECO keeps the partition's LEF). It is a `tool:` row; `cmp` of the two
-  databases stands in. Tried again with signoff 1.6d at 7ff4d35 and
-  7cfead5.
-- Release 1.0 is not made: `make signoff` from a clean checkout has not run
-  end to end since the top's ECO chain grew to six rounds; its parts take
-  about 8 to 9 hours here (partition 2 h 25 min, top 1 h 45 min, the ECO
-  chain about 2 h, four sign-off runs of 70 to 80 min), more than a
-  session. The figures above come from the chain run round by round on
-  this build, each round's commit in runs/top_signoff.rst.
-- `make handoff` last ran on `teco6` (0c111b8), not on `teco7`, and `make
-  check-own-faults` last ran at f0f6907's files.
+  databases stands in. Tried with signoff 1.6d at 7ff4d35 and 7cfead5; the
+  release run did not reach it this time.
+- `make handoff` wrote the partition sets from the release run's
+  databases; the top sets were last written on `teco6` (0c111b8), not on
+  `teco7`. `make check-own-faults` last ran at f0f6907's files.
 - The port-budget check judges the scan ports in `shift` only (below).
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
@@ -105,7 +110,8 @@ Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
-The figures of this README stand as of commit 7cfead5.
+The figures of this README stand as of commit 6b55fdb for the partition
+rows and 7cfead5 for the top rows and own checks.
 
 ## Layout of the repository
 
@@ -141,7 +147,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make sic_demod-top-eco            # the top's ECO chain on its routed database, to variant teco7
     make user_demod-weco              # the late change (weight) as an ECO on the closed partition
     make sic_demod-weco               # the top on the changed partition
-    make signoff                      # every level to GDS, the sign-off command and the own checks (hours)
+    make signoff                      # the release run: every level to GDS, the sign-off command, own checks, handoff (about 7.5 h or more)
     make picture-routed               # runs/layout_top_routed.png and layout_partition_routed.png from the routed databases
     make handoff                      # hand-off views of both levels before and after the weight ECO, build/handoff (Integration notes)
     scripts/eco_trial.sh              # trial synthesis of the late change
