@@ -31,29 +31,36 @@ weight ECO sign-off run     05:35           06:31           56 min     SIGNOFF P
 top: flow to base           05:03           06:09           66 min     built
 top: clock round tclk       06:09           06:18           9 min      built
 top: round teco             06:18           06:34           16 min     built; 127 cells, 305 nets, as before
-top: round teco2            06:34           @TECO2@         @T2@       built; 108 cells, 539 nets, as before
-top: rounds teco3 to teco7  @TECO2@         not ended       n/a        @CHAIN@
+top: round teco2            06:34           07:25           51 min     built; 108 cells, 539 nets, as before
+top: round teco3            07:25           07:48           23 min     built; 19 cells, 52 nets, as before
+top: round teco4            07:48           08:03           15 min     built; 27 cells, 1,554 nets, as before
+top: metal patch (teco5)    08:03           08:07           4 min      built
+top: round 5 (teco6)        08:07           not ended       n/a        150 cells, 289 nets, as before;
+                                                                       routing when stopped
+top: round 6 (teco7)        not started     n/a             n/a        n/a
 two top sign-off runs,      not started     n/a             n/a        n/a
 own checks, handoff
 ==========================  ==============  ==============  =========  ======================================
 
 The top's ECO rounds took longer here than the rest of the run would
-suggest: ``teco2`` alone took @T2@, most of it in its detailed route. With
-the rounds still to come (``teco3``, ``teco4``, the metal patch, ``teco5``,
-``teco6`` with the strict antenna deck on its GDS, and ``teco7``), the top
-cannot reach its sign-off runs and own checks within the session that
-started the run. The release run was therefore stopped at @STOP@, when the
-session's work had to land, and it has no overall verdict.
+suggest: ``teco2`` alone took 51 min, 48 of them in its ECO step (repair,
+incremental global and detailed route). With the rounds still to come
+(the end of round 5, the strict antenna deck on ``teco6`` and round 6), the top could not reach its sign-off runs
+and own checks within the session that started the run. The release run
+was therefore stopped at about 08:35 UTC, when the session's work had to land, and
+it has no overall verdict.
 
 Measured critical path of ``make signoff`` on this machine: the partition
-(92 min), the top's flow (66 min), its ECO chain (at least @CHAINMIN@ for
-the rounds that ended, about three hours in all if the later rounds take
-as long as the earlier ones did), then the two top sign-off runs beside
-each other (74 and 80 min on the last machine) and the own checks (the
-strict antenna deck took 51 min there). That is about seven and a half
-hours or more, longer than the six hours within which a session's work
-must land here, so the release run cannot end inside one session on this
-kind of machine.
+(92 min), the top's flow (66 min), its ECO chain (118 min for the five
+rounds and the metal patch that ended; with round 5, the strict antenna
+deck on ``teco6``, which took 51 min on the last machine, and round 6,
+about three and a half hours in all), then the two top sign-off runs beside each
+other (74 and 80 min on the last machine) and the own checks. That is about
+eight hours, longer than the six hours within which a session's work must
+land here, so the release run as committed cannot end inside one session
+on this kind of machine. The rounds ``teco`` to ``teco4`` and round 5 changed
+exactly the cells and nets that they had before (runs/top_signoff.rst), so
+the top's chain repeats here too as far as it ran.
 
 The partition's flow and its three ECO rounds changed exactly what they
 had on the three machines before (682, 108 and 193 cells;

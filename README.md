@@ -75,7 +75,7 @@ Open, each in [signoff/pending](signoff/pending) or below:
   partitions, each ECO round changing exactly what it had on the machines
   before, but was stopped in the top's ECO chain when the session had to
   land: its critical path (partition 92 min, top flow 66 min, an ECO chain
-  of about three hours, two top runs of 74 to 80 min, own checks) is
+  of about three and a half hours, two top runs of 74 to 80 min, own checks) is
   longer than a session here. The top's figures above come from the chain
   run round by round, each round's commit in runs/top_signoff.rst.
 - The top on the changed partition ends OPEN: the frozen item cannot take
