@@ -47,7 +47,7 @@ suggest: ``teco2`` alone took 51 min, 48 of them in its ECO step (repair,
 incremental global and detailed route). With the rounds still to come
 (the end of round 5, the strict antenna deck on ``teco6`` and round 6), the top could not reach its sign-off runs
 and own checks within the session that started the run. The release run
-was therefore stopped at about 08:35 UTC, when the session's work had to land, and
+was therefore stopped at about 08:20 UTC, when the session's work had to land, and
 it has no overall verdict.
 
 Measured critical path of ``make signoff`` on this machine: the partition
