@@ -110,6 +110,8 @@ own checks, teco7, both   7cfead5 both       flat      +0.002   0        +0.052 
 release run, eco5, PASS   6b55fdb user_demod sign-off  +0.118   0        +0.070   none              0     2,169,605  release.rst
 release run, weco, PASS   6b55fdb user_demod sign-off  +0.008   0        +0.068   none              0     2,169,605  release.rst
 release run, top, stopped 6b55fdb sic_demod  ECO chain n/a      n/a      n/a      n/a               n/a   n/a        release.rst
+partition alone, stopped  c394158 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        release.rst
+RTL checks, four-state    c394158 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        release.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The top's full run on ``teco5`` failed only its exceptions item and the

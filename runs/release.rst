@@ -14,6 +14,14 @@ c394158 (same partition inputs) was stopped in its first ECO round, after
 it had shown the same 682 changed cells as before, and the build folder was
 emptied again, so that the release run started from nothing.
 
+Beside that build, on the empty build folder at c394158: ``make check-rtl``
+passed (12 runs with the residual-select and region-reset checks, 12 s);
+``make check-four-state`` passed on the RTL (403 ``clk`` and 170
+``reg_clk`` edges) and then failed, as it must, on the netlist half, since
+no top netlist existed yet (``fourstate: FAIL (no netlist
+.../sic_demod/base/1_2_yosys.v)``). Neither was run again on the release
+run's layouts.
+
 Parts and times
 ---------------
 
