@@ -1,6 +1,6 @@
 --- a/rtl/ctx.sv
 +++ b/rtl/ctx.sv
-@@ -205,6 +205,15 @@
+@@ -207,6 +207,15 @@
      end
    end
  
@@ -16,7 +16,7 @@
    // load data follows its read by two cycles
    logic [1:0] load_live;
    logic [3:0] load_step [2];
-@@ -220,7 +229,7 @@
+@@ -222,7 +231,7 @@
        load_step[0] <= step;
        load_step[1] <= load_step[0];
        if (load_valid & (load_index == 4'd1)) begin

@@ -74,7 +74,9 @@ module bist (
 
   assign last_word = down ? (word == 8'd0) : (word == 8'd255);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequence drives the macro's BIST pins, so its reset is synchronous and a reset never
+  // moves those pins between clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= '0;

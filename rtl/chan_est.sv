@@ -90,13 +90,8 @@ module chan_est (
       pc_a_q <= '0;
       refresh_pending <= 1'b0;
       refresh_final <= 1'b0;
-      estimate_i <= '0;
-      estimate_q <= '0;
       estimate_valid <= 1'b0;
-    end else if (estimate_load) begin
-      estimate_i <= estimate_i_in;
-      estimate_q <= estimate_q_in;
-    end else if (start) begin
+    end else if (start & !estimate_load) begin
       sum_i <= '0;
       sum_q <= '0;
       pc_a_i <= '0;
@@ -104,7 +99,7 @@ module chan_est (
       refresh_pending <= 1'b0;
       refresh_final <= 1'b0;
       estimate_valid <= estimate_valid_in;
-    end else begin
+    end else if (!estimate_load) begin
       if (any_chip & a_end) begin
         pc_a_i <= 14'(sum_next_i >>> 4);
         pc_a_q <= 14'(sum_next_q >>> 4);
@@ -122,10 +117,20 @@ module chan_est (
       refresh_pending <= pilot_chip & refresh_chip;
       refresh_final <= chip_index == 11'd1151;
       if (refresh_pending) begin
-        estimate_i <= saturate13(scaled_i);
-        estimate_q <= saturate13(scaled_q);
         estimate_valid <= 1'b1;
       end
+    end
+  end
+
+  // The estimate reaches the context SRAM's write data, so a reset must not change it between
+  // clock edges. It has no reset, because every pass loads it before it is used or stored.
+  always_ff @(posedge clk) begin
+    if (estimate_load) begin
+      estimate_i <= estimate_i_in;
+      estimate_q <= estimate_q_in;
+    end else if (!start & refresh_pending) begin
+      estimate_i <= saturate13(scaled_i);
+      estimate_q <= saturate13(scaled_q);
     end
   end
 

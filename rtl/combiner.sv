@@ -11,6 +11,7 @@ module combiner #(
   input  logic                      rst_n,
   input  logic                      start,
   input  logic                      stop,
+  input  logic                      clear,
   input  logic [8:0]                delay,
   input  logic [4:0]                lag_max,
   input  logic [4:0]                spread,
@@ -144,7 +145,7 @@ module combiner #(
       for (int i = 0; i < FUND_DEPTH; i++) begin
         fund_meta[i] <= '0;
       end
-    end else if (start | stop) begin
+    end else if (start | stop | clear) begin
       supp_live <= '0;
       fund_live <= '0;
     end else begin
@@ -253,7 +254,7 @@ module combiner #(
       sum_meta <= '0;
       sum_value <= '0;
     end else begin
-      sum_live <= (value_fund | value_supp) & !stop;
+      sum_live <= (value_fund | value_supp) & !stop & !clear;
       sum_fund <= value_fund;
       sum_meta <= value_meta;
       sum_value <= 22'(scaled) + 22'(stored_partial);
@@ -351,7 +352,7 @@ module combiner #(
       if (start) begin
         fund_count <= '0;
         supp_count <= '0;
-      end else if (emit) begin
+      end else if (emit & !clear) begin
         if (emit_fund) begin
           fund_word <= {emit_symbol, fund_word[23:8]};
           fund_count <= fund_count + 2'd1;
@@ -379,8 +380,6 @@ module combiner #(
       phase <= IDLE;
       lead_index <= '0;
       chip_count <= '0;
-      supp_next <= '0;
-      fund_next <= '0;
       supp_loaded <= '0;
       fund_loaded <= '0;
       supp_symbol <= '0;
@@ -392,15 +391,14 @@ module combiner #(
       fund_partials_usable <= 1'b0;
       supp_partials_usable <= 1'b0;
       spread_q <= '0;
-      partial_written <= '0;
       final_count <= '0;
       sign_a <= 1'b0;
       sign_b <= 1'b0;
-      pilot_power <= '0;
       for (int i = 0; i < 12; i++) begin
         partial_old[i] <= '0;
-        partial_new[i] <= '0;
       end
+    end else if (clear) begin
+      phase <= IDLE;
     end else if (start) begin
       phase <= ERASE;
       lead_index <= first_index;
@@ -411,17 +409,12 @@ module combiner #(
       fund_partials_usable <= partial_valid_in & fund_index_valid;
       supp_partials_usable <= partial_valid_in & supp_index_valid;
       spread_q <= spread;
-      partial_written <= '0;
       fund_loaded <= fund_index_in;
       supp_loaded <= supp_index_in;
       fund_symbol <= fund_first;
       supp_symbol <= supp_first;
       sign_a <= 1'b0;
       sign_b <= 1'b0;
-      pilot_power <= '0;
-      // next indices now, and the erasures owed from them in the next cycle
-      fund_next <= fund_index_valid ? fund_index_in : {window, 7'd0} - {2'd0, window, 5'd0};
-      supp_next <= supp_index_valid ? supp_index_in : {window, 9'd0} - {2'd0, window, 7'd0};
       fund_erasures <= '0;
       supp_erasures <= '0;
     end else if (load_valid) begin
@@ -451,15 +444,12 @@ module combiner #(
         chip_count <= chip_count + 12'd1;
       end
 
-      // erasures go out before the first chip, and the next index follows each one so that
-      // a stop in the middle keeps the count exact
+      // erasures go out before the first chip
       if (erase_now) begin
         if (fund_erasures != 9'd0) begin
           fund_erasures <= fund_erasures - 9'd1;
-          fund_next <= fund_increment(fund_next);
         end else begin
           supp_erasures <= supp_erasures - 11'd1;
-          supp_next <= supp_increment(supp_next);
         end
       end
 
@@ -467,22 +457,8 @@ module combiner #(
       if (sum_live) begin
         if (sum_fund) begin
           fund_symbol <= fund_increment(fund_symbol);
-          if (send_now) begin
-            fund_next <= fund_increment(fund_symbol);
-          end
-          if (sum_partial & sum_has_chips & (fund_gap < 10'd3)) begin
-            partial_new[4'(fund_gap[1:0])] <= partial_value;
-            partial_written[4'(fund_gap[1:0])] <= 1'b1;
-          end
         end else begin
           supp_symbol <= supp_increment(supp_symbol);
-          if (send_now) begin
-            supp_next <= supp_increment(supp_symbol);
-          end
-          if (sum_partial & sum_has_chips & (supp_gap < 12'd9)) begin
-            partial_new[3 + 32'(supp_gap[3:0])] <= partial_value;
-            partial_written[3 + 32'(supp_gap[3:0])] <= 1'b1;
-          end
         end
       end
 
@@ -528,9 +504,6 @@ module combiner #(
           if (final_count == 6'd15) begin
             sign_b <= tree_sum[31];
           end
-          if (final_count == 6'd17) begin
-            pilot_power <= (tree_sum[31:8] > 24'd65535) ? 16'hffff : tree_sum[23:8];
-          end
           if (final_count == 6'd19) begin
             phase <= FINISHED;
           end
@@ -538,6 +511,69 @@ module combiner #(
         default: begin
         end
       endcase
+    end
+  end
+
+  // The next indices, the written partials and the pilot power reach the context SRAM's write
+  // data, so their reset is synchronous and a reset during a store never moves those pins
+  // between clock edges. The partial values have no reset, because only written ones count.
+  logic pass_update;
+
+  assign pass_update = !clear & !start & !load_valid & !stop_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fund_next <= '0;
+      supp_next <= '0;
+      partial_written <= '0;
+      pilot_power <= '0;
+    end else if (!clear & start) begin
+      partial_written <= '0;
+      pilot_power <= '0;
+      // next indices now, and the erasures owed from them in the next cycle
+      fund_next <= fund_index_valid ? fund_index_in : {window, 7'd0} - {2'd0, window, 5'd0};
+      supp_next <= supp_index_valid ? supp_index_in : {window, 9'd0} - {2'd0, window, 7'd0};
+    end else if (pass_update) begin
+      // the next index follows each erasure, so that a stop in the middle keeps the count exact
+      if (erase_now) begin
+        if (fund_erasures != 9'd0) begin
+          fund_next <= fund_increment(fund_next);
+        end else begin
+          supp_next <= supp_increment(supp_next);
+        end
+      end
+      if (sum_live) begin
+        if (sum_fund) begin
+          if (send_now) begin
+            fund_next <= fund_increment(fund_symbol);
+          end
+          if (sum_partial & sum_has_chips & (fund_gap < 10'd3)) begin
+            partial_written[4'(fund_gap[1:0])] <= 1'b1;
+          end
+        end else begin
+          if (send_now) begin
+            supp_next <= supp_increment(supp_symbol);
+          end
+          if (sum_partial & sum_has_chips & (supp_gap < 12'd9)) begin
+            partial_written[3 + 32'(supp_gap[3:0])] <= 1'b1;
+          end
+        end
+      end
+      if ((phase == FINAL) & (final_count == 6'd17)) begin
+        pilot_power <= (tree_sum[31:8] > 24'd65535) ? 16'hffff : tree_sum[23:8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_update & sum_live & sum_partial & sum_has_chips) begin
+      if (sum_fund) begin
+        if (fund_gap < 10'd3) begin
+          partial_new[4'(fund_gap[1:0])] <= partial_value;
+        end
+      end else if (supp_gap < 12'd9) begin
+        partial_new[3 + 32'(supp_gap[3:0])] <= partial_value;
+      end
     end
   end
 

@@ -39,14 +39,16 @@ module ctx #(
   output logic        bist_finished
 );
 
-  // register access pins and the held request
+  // Register access pins and the held request. Every flop whose output reaches a pin of the
+  // macro has a synchronous reset, so that a reset during a write cannot move the macro's
+  // controls, address or data between clock edges.
   logic        request_q;
   logic        write_q;
   logic [8:0]  address_q;
   logic [31:0] data_q;
   logic        pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
       write_q <= 1'b0;
@@ -263,52 +265,33 @@ module ctx #(
   assign fund_off = rd_q[43] & !merged[43];
   assign supp_off = rd_q[44] & !merged[44];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // burst and access starts
+  logic start_free;
+  logic take_load;
+  logic take_store;
+  logic take_access;
+  logic write_direct;
+
+  assign start_free = (state == IDLE) & !bist_pending & !bist_busy;
+  assign take_load = start_free & load_pending;
+  assign take_store = start_free & !load_pending & store_pending;
+  assign take_access = start_free & !load_pending & !store_pending & pending;
+  assign write_direct = write_q & (!user_word | (word_slot >= 4'd3));
+
+  // sequence state and burst step, which drive the macro
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      load_pending <= 1'b0;
-      store_pending <= 1'b0;
-      bist_pending <= 1'b0;
-      pending <= 1'b0;
       step <= '0;
-      cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
-      clear_valid <= 1'b0;
-      clear_user <= '0;
-      clear_estimates <= '0;
-      clear_partials <= 1'b0;
-      clear_indices <= '0;
     end else begin
-      cfg_ack <= 1'b0;
-      clear_valid <= 1'b0;
-      if (load_start) begin
-        load_pending <= 1'b1;
-      end
-      if (store_start) begin
-        store_pending <= 1'b1;
-      end
-      // a start during a running test is ignored
-      if (bist_start & !bist_busy) begin
-        bist_pending <= 1'b1;
-      end else if (bist_go) begin
-        bist_pending <= 1'b0;
-      end
-      if (request_q) begin
-        pending <= 1'b1;
-      end
-
       case (state)
         IDLE: begin
           step <= '0;
-          if (bist_pending | bist_busy) begin
-            state <= IDLE;
-          end else if (load_pending) begin
+          if (take_load) begin
             state <= LOAD;
-            load_pending <= 1'b0;
-          end else if (store_pending) begin
+          end else if (take_store) begin
             state <= STORE;
-            store_pending <= 1'b0;
-          end else if (pending) begin
+          end else if (take_access) begin
             state <= ISSUE;
           end
         end
@@ -325,19 +308,71 @@ module ctx #(
           end
         end
         ISSUE: begin
-          if (write_q & (!user_word | (word_slot >= 4'd3))) begin
-            state <= IDLE;
-            pending <= 1'b0;
-            cfg_ack <= 1'b1;
-          end else begin
-            state <= WAIT;
-          end
+          state <= write_direct ? IDLE : WAIT;
         end
         WAIT: begin
           state <= MODIFY;
         end
         default: begin
           state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // requests, acknowledge and clear flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+      store_pending <= 1'b0;
+      bist_pending <= 1'b0;
+      pending <= 1'b0;
+      cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+      clear_valid <= 1'b0;
+      clear_user <= '0;
+      clear_estimates <= '0;
+      clear_partials <= 1'b0;
+      clear_indices <= '0;
+    end else begin
+      cfg_ack <= 1'b0;
+      clear_valid <= 1'b0;
+      if (load_start) begin
+        load_pending <= 1'b1;
+      end
+      if (store_start) begin
+        store_pending <= 1'b1;
+      end
+      if (take_load) begin
+        load_pending <= 1'b0;
+      end
+      if (take_store) begin
+        store_pending <= 1'b0;
+      end
+      if (request_q) begin
+        pending <= 1'b1;
+      end
+
+      // A start during a running test is ignored. An accepted start ends the pass, so the
+      // bursts that it has not begun yet are dropped, as a reset drops them.
+      if (bist_start & !bist_busy) begin
+        bist_pending <= 1'b1;
+        load_pending <= 1'b0;
+        store_pending <= 1'b0;
+      end else if (bist_go) begin
+        bist_pending <= 1'b0;
+      end
+
+      case (state)
+        IDLE, LOAD, STORE, WAIT: begin
+        end
+        ISSUE: begin
+          if (write_direct) begin
+            pending <= 1'b0;
+            cfg_ack <= 1'b1;
+          end
+        end
+        default: begin
           pending <= 1'b0;
           cfg_ack <= 1'b1;
           if (!write_q) begin

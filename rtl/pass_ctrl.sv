@@ -15,6 +15,8 @@ module pass_ctrl #(
   input  logic [4:0]               pass_user,
   input  logic [4:0]               pass_num,
   input  logic                     pass_stop,
+  input  logic                     clear,
+  output logic                     busy,
   output logic                     pass_ready,
   output logic                     pass_done,
   output logic                     pw_valid,
@@ -136,20 +138,16 @@ module pass_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask <= '0;
-      user_enable <= 1'b0;
       fund_enable <= 1'b0;
       supp_enable <= 1'b0;
       delay <= '0;
       finger_enable <= '0;
       fund_gain <= '0;
       offsets <= '0;
-      fund_index <= '0;
-      supp_index <= '0;
     end else if (load_valid) begin
       case (load_index)
         4'd0: begin
           mask <= read_word[41:0];
-          user_enable <= read_word[42];
           fund_enable <= read_word[42] & read_word[43];
           supp_enable <= read_word[42] & read_word[44];
         end
@@ -161,13 +159,44 @@ module pass_ctrl #(
         4'd2: begin
           offsets <= read_word[6*TAPS-1:0];
         end
-        4'd9: begin
-          fund_index <= read_word[33:24];
-          supp_index <= read_word[45:34];
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  // The loaded values, user and flags that reach the context store data have a synchronous
+  // reset, so that a reset during a store never moves the SRAM's pins between clock edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      user_enable <= 1'b0;
+      fund_index <= '0;
+      supp_index <= '0;
+    end else if (load_valid & (load_index == 4'd0)) begin
+      user_enable <= read_word[42];
+    end else if (load_valid & (load_index == 4'd9)) begin
+      fund_index <= read_word[33:24];
+      supp_index <= read_word[45:34];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      user <= '0;
+      started <= 1'b0;
+      stopped <= 1'b0;
+    end else begin
+      if (pass_stop & (state != IDLE)) begin
+        stopped <= 1'b1;
+      end
+      if ((state == IDLE) & pass_start) begin
+        user <= pass_user;
+        stopped <= 1'b0;
+        started <= 1'b0;
+      end
+      if ((state == SETUP) & !stopped) begin
+        started <= 1'b1;
+      end
     end
   end
 
@@ -175,12 +204,9 @@ module pass_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      user <= '0;
       user_select <= '0;
       header_seen <= 1'b0;
       load_seen <= 1'b0;
-      stopped <= 1'b0;
-      started <= 1'b0;
       recording <= 1'b0;
       lead_wait <= '0;
       regen_on <= 1'b0;
@@ -211,21 +237,15 @@ module pass_ctrl #(
       if (load_valid & (load_index == 4'd9)) begin
         load_seen <= 1'b1;
       end
-      if (pass_stop & (state != IDLE)) begin
-        stopped <= 1'b1;
-      end
 
       case (state)
         IDLE: begin
           if (pass_start) begin
             state <= LOAD;
-            user <= pass_user;
             user_select <= 24'd1 << pass_user;
             regen_on <= pass_num != 5'd0;
             header_seen <= header_done;
             load_seen <= 1'b0;
-            stopped <= 1'b0;
-            started <= 1'b0;
             recording <= 1'b0;
             load_start <= 1'b1;
           end
@@ -253,7 +273,6 @@ module pass_ctrl #(
           end else begin
             state <= LEAD;
             start <= 1'b1;
-            started <= 1'b1;
             lead_wait <= 2'd3;
           end
         end
@@ -298,9 +317,24 @@ module pass_ctrl #(
           pw_est <= !stopped & user_enable & (valid_final != '0);
         end
       endcase
+
+      // A BIST start ends the pass as a reset does, with no report. A context burst already
+      // running completes on its own, so the user stays for its address.
+      if (clear) begin
+        state <= IDLE;
+        recording <= 1'b0;
+        regen_on <= 1'b0;
+        pass_ready <= 1'b0;
+        pass_done <= 1'b0;
+        pw_valid <= 1'b0;
+        load_start <= 1'b0;
+        store_start <= 1'b0;
+        start <= 1'b0;
+      end
     end
   end
 
+  assign busy = state != IDLE;
   assign active = (state == LEAD) | (state == RUN) | (state == FINISH) | start;
   assign running = state == RUN;
   assign stop = (pass_stop | stopped) & ((state == LEAD) | (state == RUN) | (state == FINISH));

@@ -3,6 +3,7 @@ module sym_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        clear,
   input  logic        push,
   input  logic [37:0] push_data,
   output logic [4:0]  count,
@@ -61,6 +62,15 @@ module sym_fifo (
       sym_valid <= remaining != 5'd0;
       if (remaining != 5'd0) begin
         sym_word <= storage[read_pointer + 4'(accepted)];
+      end
+
+      // buffered words are dropped as in a reset
+      if (clear) begin
+        shown_q <= 1'b0;
+        sym_valid <= 1'b0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
       end
     end
   end

@@ -62,8 +62,11 @@ module user_demod #(
   assign scan_out = '0;
 
   // The top's reset reaches four partitions across the strip, so we release it
-  // again in our own clock here and give the reset tree a whole period.
+  // again in our own clock here and give the reset tree a whole period. The flops that drive
+  // the context SRAM take it as a synchronous reset.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_sync u_reset_sync (
     .clk       (clk),
@@ -94,6 +97,16 @@ module user_demod #(
       bist_start_q <= bist_start;
     end
   end
+
+  // A BIST start ends a pass as a core reset does. The pass sequence, the combiner and the
+  // regeneration snapshot are cleared at once, and the soft-symbol buffer drops its words when
+  // a pass was in progress.
+  logic pass_busy;
+  logic pass_clear;
+  logic buffer_clear;
+
+  assign pass_clear = bist_start_q;
+  assign buffer_clear = bist_start_q & pass_busy;
 
   // broadcast input
   logic        chip_valid;
@@ -216,6 +229,8 @@ module user_demod #(
     .pass_user        (pass_user_q),
     .pass_num         (pass_num_q),
     .pass_stop        (pass_stop_q),
+    .clear            (pass_clear),
+    .busy             (pass_busy),
     .pass_ready       (pass_ready),
     .pass_done        (pass_done),
     .pw_valid         (pw_valid),
@@ -379,6 +394,7 @@ module user_demod #(
     .rst_n                 (core_rst_n),
     .start            (start),
     .stop             (stop),
+    .clear            (pass_clear),
     .delay            (delay),
     .lag_max          (lag_max),
     .spread           (spread),
@@ -449,7 +465,7 @@ module user_demod #(
     .scan_en       (scan_en),
     .capture       (capture),
     .capture_on    (valid_final != '0),
-    .clear         (pass_stop_q),
+    .clear         (pass_stop_q | pass_clear),
     .finger_on     (valid_final),
     .gain_pairs    (gain_pairs),
     .offsets       (offsets),
@@ -480,6 +496,7 @@ module user_demod #(
     .clk       (clk),
     .rst_n          (core_rst_n),
     .scan_en   (scan_en),
+    .clear     (buffer_clear),
     .push      (word_push),
     .push_data ({burst_user, word_data}),
     .count     (fifo_count),
