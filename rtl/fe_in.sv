@@ -1,8 +1,9 @@
 // Front-end fill and system time.
 // Words are written into the fill window in arrival order, and a strobe opens
 // the other window. The long-code and PN states run two chips per cycle
-// towards the next window's chip 0, and the chip-0 states of each window row
-// are kept for the headers of its passes.
+// towards the next window's chip 0, and each row takes its window's chip-0
+// states when the running states pass them, so a burst of strobes only
+// lengthens the steps owed.
 module fe_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,7 +50,15 @@ module fe_in (
   localparam logic [14:0] PNI_TAPS = 15'h23A1;
   localparam logic [14:0] PNQ_TAPS = 15'h1C79;
   localparam logic [11:0] WORDS    = 12'd3072;
-  localparam logic [13:0] WINDOW_DOUBLE_STEPS = 14'd768;
+
+  // The owed count is kept modulo PERIOD, the number of double steps after
+  // which all three registers repeat, lcm(2^42 - 1, 2^15 - 1). It is reduced
+  // once its top bit is set, far above the two windows that can still wait
+  // for a capture, so no burst of strobes can wrap it.
+  localparam int          OWED_BITS = 56;
+  localparam logic [OWED_BITS-1:0] PERIOD         = 56'h49_23FF_FFFF_EDB7;
+  localparam logic [OWED_BITS-1:0] WINDOW_STEPS   = 56'd768;
+  localparam logic [OWED_BITS-1:0] PREVIOUS_STEPS = 56'd1536;
 
   function automatic logic [41:0] lc_step(input logic [41:0] state);
     lc_step = {state[40:0], 1'b0} ^ (state[41] ? LC_TAPS : 42'd0);
@@ -71,9 +80,8 @@ module fe_in (
   logic [41:0] lc_q;
   logic [14:0] pni_q;
   logic [14:0] pnq_q;
-  logic [13:0] remaining_q;
-  logic        pending_q;
-  logic        pending_row_q;
+  logic [OWED_BITS-1:0] owed_q;
+  logic        load_waiting_q;
 
   logic [41:0] chip0_lc_q  [2];
   logic [14:0] chip0_pni_q [2];
@@ -86,7 +94,10 @@ module fe_in (
   logic        word_accept;
   logic [11:0] word_index;
   logic        stepping;
-  logic        capture_now;
+  logic        newest_due;
+  logic        previous_due;
+  logic        newest_pending;
+  logic [OWED_BITS-1:0] owed_delta;
 
   // Pin registers and the local copy of the test busy level
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,8 +124,10 @@ module fe_in (
 
   // Fill registers
   // The write lands one cycle after the word is accepted, so that the banks at
-  // the far end of the strip see a register and not the accept decode.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the far end of the strip see a register and not the accept decode. They
+  // drive the SRAM pins through the bank decode, so their reset is synchronous
+  // and a core reset never moves a pin between clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
       fill_row <= 1'b0;
@@ -161,48 +174,65 @@ module fe_in (
     end
   end
 
-  // System time: two chips per cycle until the next window's chip 0 is reached
-  assign stepping    = (remaining_q != 14'd0);
-  assign capture_now = pending_q && (remaining_q == WINDOW_DOUBLE_STEPS) && !strobe_event;
+  // System time
+  // owed_q counts the double steps from the running states to chip 0 of the
+  // next window to open. The newest window, in row_q, reaches its chip 0 at
+  // 768 and the window before it, in the other row, at 1,536.
+  assign stepping       = (owed_q != '0);
+  assign newest_due     = (owed_q == WINDOW_STEPS) && !load_waiting_q;
+  assign previous_due   = (owed_q == PREVIOUS_STEPS);
+  assign newest_pending = (owed_q > WINDOW_STEPS) && !load_waiting_q;
 
+  always_comb begin
+    case ({strobe_event, owed_q[OWED_BITS-1], stepping})
+      3'b001:  owed_delta = '1;
+      3'b011:  owed_delta = -PERIOD - 56'd1;
+      3'b100:  owed_delta = WINDOW_STEPS;
+      3'b101:  owed_delta = WINDOW_STEPS - 56'd1;
+      3'b111:  owed_delta = WINDOW_STEPS - PERIOD - 56'd1;
+      default: owed_delta = '0;
+    endcase
+  end
+
+  // A TIME_LOAD strobe while the newest window still waits for its chip 0
+  // keeps the old time running until that window is captured
+  // (load_waiting_q), and only then restarts from the loaded window's stored
+  // chip-0 states. A strobe that reopens the waiting window's row restarts
+  // at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lc_q <= 42'd1;
       pni_q <= 15'd1;
       pnq_q <= 15'd1;
-      remaining_q <= '0;
-      pending_q <= 1'b0;
-      pending_row_q <= 1'b0;
+      owed_q <= '0;
+      load_waiting_q <= 1'b0;
     end else if (bist_busy_q) begin
       lc_q <= 42'd1;
       pni_q <= 15'd1;
       pnq_q <= 15'd1;
-      remaining_q <= '0;
-      pending_q <= 1'b0;
-      pending_row_q <= 1'b0;
-    end else if (strobe_event && time_load_arm) begin
+      owed_q <= '0;
+      load_waiting_q <= 1'b0;
+    end else if (strobe_event && time_load_arm && !newest_pending) begin
       lc_q <= time_lc;
       pni_q <= time_pni;
       pnq_q <= time_pnq;
-      remaining_q <= WINDOW_DOUBLE_STEPS;
-      pending_q <= 1'b0;
+      owed_q <= WINDOW_STEPS;
+      load_waiting_q <= 1'b0;
+    end else if (load_waiting_q && (strobe_event || previous_due)) begin
+      lc_q <= chip0_lc_q[row_q];
+      pni_q <= chip0_pni_q[row_q];
+      pnq_q <= chip0_pnq_q[row_q];
+      owed_q <= strobe_event ? PREVIOUS_STEPS : WINDOW_STEPS;
+      load_waiting_q <= 1'b0;
     end else begin
       if (stepping) begin
         lc_q <= lc_step(lc_step(lc_q));
         pni_q <= pn_step(pn_step(pni_q, PNI_TAPS), PNI_TAPS);
         pnq_q <= pn_step(pn_step(pnq_q, PNQ_TAPS), PNQ_TAPS);
       end
-      // A strobe that comes before the previous window's steps are done leaves
-      // the new chip-0 state pending, and it is taken when the count passes it.
-      if (strobe_event) begin
-        remaining_q <= remaining_q + WINDOW_DOUBLE_STEPS - {13'd0, stepping};
-        pending_q <= stepping;
-        pending_row_q <= !row_q;
-      end else begin
-        remaining_q <= remaining_q - {13'd0, stepping};
-        if (capture_now) begin
-          pending_q <= 1'b0;
-        end
+      owed_q <= owed_q + owed_delta;
+      if (strobe_event && time_load_arm) begin
+        load_waiting_q <= 1'b1;
       end
     end
   end
@@ -210,6 +240,9 @@ module fe_in (
   assign time_load_done = strobe_event && time_load_arm;
 
   // Chip-0 states per window row
+  // A strobe writes the row it opens. The running states are taken into the
+  // newest row and the row before it when they reach their chip 0, so a
+  // complete window that waits keeps its own states while the next one fills.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int row = 0; row < 2; row++) begin
@@ -221,23 +254,33 @@ module fe_in (
       chip0_ready_q <= '0;
     end else if (bist_busy_q) begin
       chip0_ready_q <= '0;
-    end else if (strobe_event) begin
-      chip0_w_q[!row_q] <= w_q + 3'd1;
-      chip0_ready_q[!row_q] <= time_load_arm || !stepping;
-      if (time_load_arm) begin
-        chip0_lc_q[!row_q] <= time_lc;
-        chip0_pni_q[!row_q] <= time_pni;
-        chip0_pnq_q[!row_q] <= time_pnq;
-      end else begin
+    end else begin
+      if (newest_due) begin
+        chip0_lc_q[row_q] <= lc_q;
+        chip0_pni_q[row_q] <= pni_q;
+        chip0_pnq_q[row_q] <= pnq_q;
+        chip0_ready_q[row_q] <= 1'b1;
+      end
+
+      if (strobe_event) begin
+        chip0_w_q[!row_q] <= w_q + 3'd1;
+        if (time_load_arm) begin
+          chip0_lc_q[!row_q] <= time_lc;
+          chip0_pni_q[!row_q] <= time_pni;
+          chip0_pnq_q[!row_q] <= time_pnq;
+          chip0_ready_q[!row_q] <= 1'b1;
+        end else begin
+          chip0_lc_q[!row_q] <= lc_q;
+          chip0_pni_q[!row_q] <= pni_q;
+          chip0_pnq_q[!row_q] <= pnq_q;
+          chip0_ready_q[!row_q] <= !stepping && !load_waiting_q;
+        end
+      end else if (previous_due) begin
         chip0_lc_q[!row_q] <= lc_q;
         chip0_pni_q[!row_q] <= pni_q;
         chip0_pnq_q[!row_q] <= pnq_q;
+        chip0_ready_q[!row_q] <= 1'b1;
       end
-    end else if (capture_now) begin
-      chip0_lc_q[pending_row_q] <= lc_q;
-      chip0_pni_q[pending_row_q] <= pni_q;
-      chip0_pnq_q[pending_row_q] <= pnq_q;
-      chip0_ready_q[pending_row_q] <= 1'b1;
     end
   end
 

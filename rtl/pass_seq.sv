@@ -91,7 +91,7 @@ module pass_seq (
   logic        pass_row_q;
   logic [4:0]  pass_k_q;
   logic [2:0]  pass_w_q;
-  logic [1:0]  age_q;
+  logic        reports_q;
 
   logic        bist_busy;
   logic        hold_q;
@@ -130,7 +130,6 @@ module pass_seq (
   logic        stop_event;
   logic        pass_active;
   logic        done_all;
-  logic        cur_age;
   logic        issue_rq;
   logic        issue_chip;
   logic        pop;
@@ -168,11 +167,10 @@ module pass_seq (
   assign done_all = &done_seen_q;
 
   // Window scheduling
-  assign cur_age       = (fill_row_current != due_row_q);
   // In S_IDLE busy is low, so hdr_row is due_row_q, and the ready bit is picked
   // here rather than through hdr_row, which would be a round trip to fe_in.
   assign start_window  = (state_q == S_IDLE) && due_q && hdr_ready[due_row_q] && !open_event;
-  assign reports_valid = (age_q == {1'b0, cur_age} + 2'd1);
+  assign reports_valid = reports_q;
   assign rank_start    = start_window;
   assign hdr_row       = busy ? pass_row_q : due_row_q;
 
@@ -193,17 +191,16 @@ module pass_seq (
       state_q <= S_IDLE;
       due_q <= 1'b0;
       due_row_q <= 1'b0;
-      pass_row_q <= 1'b0;
       pass_k_q <= '0;
       pass_w_q <= '0;
       busy <= 1'b0;
-      age_q <= 2'd3;
+      reports_q <= 1'b0;
       guard_q <= '0;
     end else if (bist_busy) begin
       state_q <= S_IDLE;
       due_q <= 1'b0;
       busy <= 1'b0;
-      age_q <= 2'd3;
+      reports_q <= 1'b0;
     end else begin
       // The newest complete window is due until its row reopens. CTRL.ENABLE counts only at
       // completion, so clearing it later lets the window's passes finish.
@@ -214,11 +211,10 @@ module pass_seq (
         due_q <= 1'b0;
       end
 
-      // age of the collected reports, in strobes since their window opened
+      // The reports collected from here on are those of the last window whose
+      // passes ran. Dropped windows leave them for the next sort.
       if (start_window) begin
-        age_q <= {1'b0, cur_age};
-      end else if (open_event && (age_q != 2'd3)) begin
-        age_q <= age_q + 2'd1;
+        reports_q <= 1'b1;
       end
 
       if (guard_q != GUARD) begin
@@ -230,7 +226,6 @@ module pass_seq (
           if (start_window) begin
             due_q <= 1'b0;
             busy <= 1'b1;
-            pass_row_q <= due_row_q;
             pass_w_q <= hdr_w;
             pass_k_q <= '0;
             state_q <= S_SORT;
@@ -287,6 +282,17 @@ module pass_seq (
       if (window_end) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Row under passes
+  // It selects the SRAMs' read enable and write-back, so its reset is
+  // synchronous and a core reset never moves a pin between clock edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_row_q <= 1'b0;
+    end else if (start_window && !bist_busy) begin
+      pass_row_q <= due_row_q;
     end
   end
 
@@ -445,11 +451,22 @@ module pass_seq (
   // the bank read for this chip gives a word that is not zero.
   assign bank_word = chain_west | chain_east;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The read address drives the SRAM pins through the bank decode, so its
+  // reset is synchronous, as is that of the write-back below.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_addr <= '0;
       read_bank <= '0;
+    end else begin
+      read_valid <= issue_chip;
+      read_bank <= chip_count_q[10:9];
+      read_addr <= chip_count_q[8:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       valid1_q <= 1'b0;
       valid2_q <= 1'b0;
       valid3_q <= 1'b0;
@@ -459,9 +476,6 @@ module pass_seq (
       chip_word_q <= '0;
       sum_q <= '0;
     end else begin
-      read_valid <= issue_chip;
-      read_bank <= chip_count_q[10:9];
-      read_addr <= chip_count_q[8:0];
       valid1_q <= read_valid && !kill;
       valid2_q <= valid1_q && !kill;
       valid3_q <= valid2_q && !kill;
@@ -495,21 +509,32 @@ module pass_seq (
   assign header0 = {19'd0, pass_w_q, hdr_lc};
   assign header1 = {33'd0, hdr_pnq, 1'b0, hdr_pni};
 
-  // Broadcast root and write-back
+  // Broadcast root
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
       bc_hdr <= 1'b0;
-      bc_data <= '0;
       bc_rq <= 1'b0;
       pass_start <= 1'b0;
       pass_num <= '0;
       pass_stop <= 1'b0;
-      wb_valid <= 1'b0;
-      wb_chip_q <= '0;
     end else begin
       bc_valid <= valid3_q && !kill;
       bc_hdr <= (state_q == S_HDR0 || state_q == S_HDR1) && !kill;
+      bc_rq <= issue_rq;
+      pass_start <= (state_q == S_START) && !kill;
+      pass_num <= pass_k_q;
+      pass_stop <= stop_event;
+    end
+  end
+
+  // Write-back, with bc_data as its data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bc_data <= '0;
+      wb_valid <= 1'b0;
+      wb_chip_q <= '0;
+    end else begin
       if (state_q == S_HDR0) begin
         bc_data <= header0;
       end else if (state_q == S_HDR1) begin
@@ -517,10 +542,6 @@ module pass_seq (
       end else if (valid3_q) begin
         bc_data <= residual;
       end
-      bc_rq <= issue_rq;
-      pass_start <= (state_q == S_START) && !kill;
-      pass_num <= pass_k_q;
-      pass_stop <= stop_event;
       // A stop empties the chip path in the strobe's own cycle, so no write-back
       // reaches the reopened row.
       wb_valid <= valid3_q && !kill;

@@ -79,20 +79,28 @@ module rb_bank #(
   assign odd_data   = (fill_select && fill_half) ? fill_data : wb_data[63:32];
 
   // Test controls, registered here because the controller sits at the far end of the strip
-  always_ff @(posedge clk or negedge rst_n) begin
+  // They drive the SRAM pins, so their reset is synchronous and a core reset
+  // never moves a pin between clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
       bist_read_q <= 1'b0;
       bist_write_q <= 1'b0;
       bist_addr_q <= '0;
       bist_pattern_q <= 1'b0;
-      bist_expect_q <= 1'b0;
     end else begin
       bist_en_q <= bist_en;
       bist_read_q <= bist_read;
       bist_write_q <= bist_write;
       bist_addr_q <= bist_addr;
       bist_pattern_q <= bist_pattern;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_expect_q <= 1'b0;
+    end else begin
       bist_expect_q <= bist_expect;
     end
   end

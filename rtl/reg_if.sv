@@ -35,6 +35,8 @@ module reg_if (
   logic        armed_q;
   logic        xfer_q;
   logic        core_ack_seen;
+  logic        running_q;
+  logic        request_out_q;
   logic        reg_idle;
 
   // core side
@@ -54,14 +56,25 @@ module reg_if (
   logic        is_context;
 
   // Request side in reg_clk
-  assign reg_idle = !armed_q && !xfer_q && !core_ack_seen && !reg_ack;
+  // The held access loads only while the handshake is idle on both sides.
+  // request_out_q has no reset, so a register reset cannot unfreeze the held
+  // access in the edge it clears the request level. running_q keeps it frozen
+  // through the reset, which lasts at least two reg_clk edges, longer than the
+  // core needs to see the request fall and stop taking it.
+  assign reg_idle = !armed_q && !xfer_q && !core_ack_seen && !reg_ack && !request_out_q && running_q;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_q <= 1'b0;
+      running_q <= 1'b0;
     end else begin
       req_q <= reg_req;
+      running_q <= 1'b1;
     end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    request_out_q <= armed_q || xfer_q;
   end
 
   // Held access: no reset, loaded only while the handshake is idle and
@@ -121,7 +134,6 @@ module reg_if (
       state_q <= CORE_IDLE;
       abandoned_q <= 1'b0;
       core_ack_q <= 1'b0;
-      rdata_q <= '0;
       access_addr <= '0;
       access_we <= 1'b0;
       access_wdata <= '0;
@@ -140,13 +152,11 @@ module reg_if (
           if (is_context) begin
             state_q <= CORE_CONTEXT;
           end else begin
-            rdata_q <= access_we ? 32'd0 : csr_rdata;
             state_q <= CORE_DATA;
           end
         end
         CORE_CONTEXT: begin
           if (context_done) begin
-            rdata_q <= access_we ? 32'd0 : context_rdata;
             state_q <= CORE_DATA;
           end
         end
@@ -172,6 +182,16 @@ module reg_if (
       if ((state_q == CORE_DECODE || state_q == CORE_CONTEXT) && !xfer_seen) begin
         abandoned_q <= 1'b1;
       end
+    end
+  end
+
+  // Read data: no reset, so a core reset never changes the word that the
+  // register side may be taking with an acknowledge from before the reset
+  always_ff @(posedge clk) begin
+    if (state_q == CORE_DECODE && !is_context) begin
+      rdata_q <= access_we ? 32'd0 : csr_rdata;
+    end else if (state_q == CORE_CONTEXT && context_done) begin
+      rdata_q <= access_we ? 32'd0 : context_rdata;
     end
   end
 
