@@ -256,7 +256,7 @@ reset would, without setting ``STATUS.STOPPED``. During the test front-end
 words are ignored and register accesses to the context memories wait until it
 ends.
 
-The test leaves every SRAM holding the March background and clears every
+The test leaves every word of every SRAM at 0 and clears every
 valid flag and rank entry. After it, software must:
 
 #. rewrite W0, W1 and W2 of every user of every partition, and words 240 to

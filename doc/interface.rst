@@ -42,7 +42,7 @@ Port                 Dir   Width  Clock     Budget           Meaning
 ``reg_ack``          out   1      reg_clk   out 10 ns        four-phase acknowledge
 ``reg_rdata``        out   32     reg_clk   out 10 ns        read data, valid while ``reg_ack`` is high
 ``bist_start``       in    1      clk       in 3.4 ns        one-cycle pulse, starts the SRAM test
-``bist_done``        out   1      clk       out 3.8 ns       level, test finished
+``bist_done``        out   1      clk       out 3.8 ns       level, test finished, falls at the edge after the one that takes ``bist_start``
 ``bist_fail``        out   1      clk       out 3.8 ns       an SRAM failed, valid while ``bist_done``
 ``scan_en``          in    1      static                     scan shift enable
 ``scan_mode``        in    1      static                     test mode, bypasses the reset synchronizers and retiming flops
@@ -124,14 +124,15 @@ Bit    Name           Set when
 Bits     Field
 =======  ======================================================================
 4:0      the pass running, or the last pass run while idle
-5        busy, high from the ``pass_start`` of pass 0 until the last
+5        busy, high from the start of the window's sort, up to about 624
+         cycles before the ``pass_start`` of pass 0, until the last
          ``pass_done`` of the window's last pass (23, or the stopped one)
 8:6      ``W`` of the window under passes, or of the last one
 31:16    windows whose passes have ended (after pass 23 or a stop), mod 65,536
 =======  ======================================================================
 
 A window that gets no passes (short, or complete while ``CTRL.ENABLE`` is 0)
-does not count in [31:16].
+does not count in [31:16], and neither does a window whose passes a BIST ends.
 
 ``PASS_CYCLES_MAX`` [15:0] is the longest pass, from its first header cycle to
 the last ``pass_done``, of the last window whose passes have ended, and
@@ -154,9 +155,8 @@ specification, section Context memory.
 * Writes to W0, W1 and W2 of a user and to words 240 to 255 are stored as
   written. A 32-bit write changes only its half of the word.
 * Writes to W3 to W9 of any user are acknowledged and ignored.
-* Reads return the stored half word. Before software has written a word, and
-  after BIST, the content is undefined (power-up content or the March
-  background).
+* Reads return the stored half word. Before software has written a word
+  after power-up, the content is undefined. After BIST every word reads 0.
 
 Supplemental weight (after the ECO)
 -----------------------------------
@@ -201,7 +201,10 @@ other times.
 The register side captures the address, write enable and write data into held
 registers while the handshake is idle. They freeze one ``reg_clk`` cycle
 before its request level rises and do not change until the handshake is idle
-again. Its request level crosses into ``clk`` through a two-flop
+again. They also stay frozen while the register side is in reset and in the
+``reg_clk`` edge after its request level falls, so a register reset never
+hands the core an access that the bus shows during the reset (Register reset
+alone gives the reset's minimum length). Its request level crosses into ``clk`` through a two-flop
 synchronizer, and the core's acknowledge level crosses back through another.
 Once the register side has seen the acknowledge it raises ``reg_ack`` and drops
 its request level. ``reg_ack`` then stays high until ``reg_req`` falls, whatever
@@ -241,7 +244,9 @@ Port            Dir   Width  Meaning
 ``bc_data``     in    64     chip word or header
 ``bc_rq``       in    1      pulse, requests the next regeneration chip (0, 1, 2 ...) of the pass
 ``rg_valid``    out   1      answer to a request
-``rg_data``     out   80     eight 10-bit samples, zero when nothing is regenerated
+``rg_data``     out   80     eight 10-bit samples, zero when nothing is regenerated, sample
+                             ``i`` at ``[10i+9:10i]`` with ``i`` = 4 x half + 2 x antenna + (0 for
+                             I, 1 for Q), the order of the chip word
 ``pass_start``  in    1      pulse, a pass begins, with ``pass_user`` and ``pass_num``
 ``pass_user``   in    5      local index (0 to 23) of the user to despread
 ``pass_num``    in    5      pass number (0 to 23)
@@ -265,7 +270,7 @@ Port            Dir   Width  Meaning
 ``sym_ready``   in    1      the merge accepts the word
 ``sym_hold``    out   1      level, the sequencer must leave chip cycles empty
 ``bist_start``  in    1      pulse, starts the March test of the context SRAM
-``bist_done``   out   1      level, high after the test until the next ``bist_start``
+``bist_done``   out   1      level, high after the test until the test starts again (Pass protocol)
 ``bist_fail``   out   1      valid with ``bist_done``
 ``scan_en``     in    1      scan shift enable
 ``scan_mode``   in    1      test mode
@@ -304,6 +309,20 @@ words and the ``pw_`` report (power 0, ``pw_est`` 0), store the interrupted
 user and pulse ``pass_done``. During the context load it first lets the load
 finish. A ``pass_stop`` outside a pass clears ``EV`` and ``PV`` of all users
 and gives no ``pass_done``.
+
+A ``bist_start`` ends a pass in progress as a core reset would. The partition
+sends no report and no ``pass_done``, drops ``pass_ready`` and takes the
+next ``pass_start`` after the test as a fresh one. A load or store burst
+already running completes first. ``bist_done`` falls when the partition's
+test starts, at the second edge after its pin register takes ``bist_start`` at
+the earliest, later when a context access or burst is in progress.
+
+The last chance to interrupt a pass is one edge before ``pass_done``. A
+``pass_stop`` that the partition's pin register takes at the clock edge just
+before the first edge at which ``pass_done`` is high finds the pass complete,
+so the report and the store are those of the full pass, and only the users not
+despread since pass 0 are cleared. One taken at that edge or later is a stop
+outside a pass.
 
 A ``sym_`` word transfers at every edge where ``sym_valid`` and ``sym_ready``
 are both high at the partition's pins, and the word does not change until
@@ -398,8 +417,8 @@ accesses to contexts wait until the end. Other register accesses proceed. A
 load or store burst already running in a partition completes before that
 partition's test starts. A ``bist_start`` during a test is ignored.
 
-After the test, all valid flags and rank entries are clear and every SRAM holds
-the March background (0 in the residual SRAMs). Words are dropped until the
+After the test, all valid flags and rank entries are clear and every word of
+every SRAM reads 0. Words are dropped until the
 next strobe, which opens row 0 with ``W`` = 0 and the reset system time unless
 ``TIME_LOAD`` is armed. The registers keep their values, ``STATUS``,
 ``PASS_STATE`` and ``PASS_CYCLES_MAX`` included.

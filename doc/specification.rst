@@ -141,7 +141,11 @@ next window opened then takes the written states, and ``TIME_LOAD`` clears.
 ``fe_in`` advances the three registers two chips per cycle during the fill, so
 the 1,536 steps to the next window take 768 cycles. A strobe that arrives
 before the previous window's steps are done leaves the new chip-0 state
-pending, and passes on the new window wait for it.
+pending, and passes on the new window wait for it. Any number of strobes can
+be pending. A complete window that waits keeps its own chip-0 state when a
+later strobe opens the other row, and a strobe that takes ``TIME_LOAD`` while
+the window before it still waits starts the loaded time only once that
+window's state is reached.
 
 All three registers are Galois LFSRs. One step is one chip.
 
@@ -224,7 +228,9 @@ Ranking
 
 ``rank`` orders each partition's 24 users by ``pw_est`` (descending), then
 ``pw_power`` (descending), then local index (ascending), from the reports of
-the window directly before. Reports from older windows do not count. A user
+the last window whose passes ran, all 24 or up to a stop. Windows dropped
+since then (short, complete while ``CTRL.ENABLE`` is 0, or dropped while
+waiting) change nothing, and reports from older windows do not count. A user
 that was not reported in that window has ``pw_est`` = 0 and power 0, and a
 report with ``pw_est`` = 0 ranks in the same way as no report. After a core
 reset and after BIST every entry is invalid, so the first window uses index
@@ -578,7 +584,7 @@ The flags clear as follows.
      - both ``IV``, ``PV``, every ``EV``
    * - Stopped window, interrupted user
      - ``EV``, ``PV`` (the index is stored)
-   * - Stopped or short window, users not reached
+   * - Stopped window, users not reached
      - ``EV``, ``PV``
 
 A step of one chip or less keeps the estimate. A move on W1 or W2 is judged
@@ -609,6 +615,17 @@ them. ``STATUS.STOPPED`` is set. The erasures of the lost symbols go out at
 those users' next pass through the delta rule. A stop that arrives during the
 context load lets the load finish and then stores the loaded indices with
 ``EV`` and ``PV`` clear. A stop also turns off the regeneration snapshot.
+
+A stop that reaches the partitions between two passes finds no pass active,
+so each partition clears ``EV`` and ``PV`` of all its users, those despread
+earlier in the window included. Near the end of a pass each partition takes
+the stop by its own position, so the four can differ: one may abandon the
+pass while another has already completed it.
+
+A strobe that reopens the row while the sort runs, before pass 0, stops the
+window too. ``STATUS.STOPPED`` is set, the window counts in ``PASS_STATE``,
+its ``PASS_CYCLES_MAX`` entry is 0, and every partition clears ``EV`` and
+``PV`` of all its users.
 
 The windows-completed count of ``PASS_STATE`` rises when a window's passes
 end, whether all 24 ran or they were stopped.
@@ -862,7 +879,12 @@ Each partition synchronizes its ``rst_n`` again with its own ``reset_sync``
 cycles after the top's regions. Their ``rst_n`` is an asynchronous input,
 bounded at 8.0 ns with ``set_max_delay -ignore_clock_latency`` and with hold
 as a false path. Every core flop is reset except the crossing's held data and
-a few pure datapath pipeline registers. A core reset leaves the SRAM contents
+a few pure datapath pipeline registers. The flops whose outputs reach an
+SRAM's pins (the fill registers, the read address, the broadcast and
+write-back registers, the row under passes, the banks' test controls, and in
+each partition the context access and burst state and the stored values)
+take their reset synchronously, so a core reset moves those pins only at a
+clock edge and never writes a word. A core reset leaves the SRAM contents
 as they are, but it clears every valid flag and every rank entry, so nothing
 stale is used.
 
@@ -925,10 +947,10 @@ and leaves a background of 0. The test takes about 5,130 cycles, plus the wait
 of each partition for a context access or burst in progress, because a
 partition's ``bist`` starts only after it.
 
-At the end ``bist_done`` rises and stays high until the next ``bist_start``,
-and ``bist_fail`` shows whether any SRAM failed. ``STATUS.BIST_FAIL`` records a
-failure. All valid flags and rank entries are cleared. The SRAMs hold the March
-background, so software must rewrite the software words W0 to W2 of every user
+At the end ``bist_done`` rises and stays high until the clock edge after the
+one that takes the next ``bist_start``, and ``bist_fail`` shows whether any SRAM failed. ``STATUS.BIST_FAIL`` records a
+failure. All valid flags and rank entries are cleared. Every word of every
+SRAM reads 0, so software must rewrite the software words W0 to W2 of every user
 before it enables passes again.
 
 A ``bist_start`` that arrives while passes run ends them as a core reset
