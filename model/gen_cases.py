@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from channel import Scene, User, doppler_hz, write_window  # noqa: E402
 from sic_model import (Block, ModelError, CONTEXT_BASE, FINGER_COUNT, FINGERS, MAX_DELAY, PARTITIONS, USERS,  # noqa: E402
                        REG_CTRL, REG_ID, REG_PASS_STATE, REG_STATUS, REG_TIME_LC_HI, REG_TIME_LC_LO,
-                       REG_TIME_LOAD, REG_TIME_PN, SETTLE_CYCLES, WINDOW_WORDS, rank_order)
+                       REG_TIME_LOAD, REG_TIME_PN, SETTLE_CYCLES, WINDOW_CHIPS, WINDOW_WORDS, FUND, rank_order)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -32,6 +32,12 @@ PASS_CYCLES = 1800
 
 # March C- is ten operations on each of the 512 words of the larger SRAMs
 BIST_CYCLES = 6000
+
+# fe_in steps the system time two chips per cycle
+STEP_CYCLES = WINDOW_CHIPS // 2
+
+# One access of a core reset sweep: the reset, the access after it and the handshake
+RESET_SWEEP_CYCLES = 100
 
 
 def context_address(partition, word, half):
@@ -84,6 +90,11 @@ class Case:
     def new_epoch(self, time):
         self.scene = Scene(time, windows=8, noise=self.noise, seed=int(self.rng.integers(1 << 30)))
         self.epoch_window = 0
+
+    def continue_epoch(self):
+        """A new epoch from the system time of the next window opened, for scenarios that run
+        past the eight windows of one scene."""
+        self.new_epoch(self.model().next_time)
 
     def add_user(self, gid, amplitude, paths=None, delay=None, kind="rayleigh", speed=30.0,
                  k_factor=None, gains=(128, 128), channels=(1, 1), fingers=None, enable=1, active=True):
@@ -199,6 +210,13 @@ class Case:
         """A one-word window, whose strobe opens the other row."""
         self.refill(self.last_file, BURST, words=1)
 
+    def strobes(self, count):
+        """One-word windows on `count` consecutive cycles. The system time then steps for
+        `count` windows at two chips per cycle."""
+        self.command(f"strobes {count}")
+        self.epoch_window += count
+        self.cycles += count * (1 + STEP_CYCLES)
+
     def end_passes(self, count):
         """Ends the passes of the last window, `count`, with one-word windows until one opens
         its row."""
@@ -280,6 +298,145 @@ def check_tie(case, partition, users):
         raise ModelError(f"{case.name}: users {users} of partition {partition} do not tie as intended")
 
 
+def check_ranked(case, count):
+    """Stops unless window `count` runs its passes in another order than local index order
+    in some partition."""
+    block = case.model([f"wait_pass {count} 0"])
+    order = block.due[0].order
+    if all(order[p] == list(range(USERS)) for p in range(PARTITIONS)):
+        raise ModelError(f"{case.name}: window {count} ranks in index order")
+
+
+def dropped_windows(case, count):
+    """A short window and a window complete while CTRL.ENABLE is 0, each dropped and followed
+    by a window that the reports of the last window whose passes ran must rank. `count` is
+    the window count of the first of them."""
+    case.continue_epoch()
+    case.comment(f"a short window of 2,000 words, then window {count} ranked by window {count - 1}")
+    case.refill(case.last_file, BURST, words=2000)
+    case.fill(BURST)
+    check_ranked(case, count)
+    case.end_passes(count)
+    case.passes(0.3)
+    case.comment(f"a window complete while CTRL.ENABLE is 0, then window {count + 1} ranked by window {count}")
+    case.write(REG_CTRL, 0)
+    case.fill(BURST)
+    case.command("wait_fill")
+    case.command("idle 3000")
+    case.cycles += 3000
+    case.write(REG_CTRL, 1)
+    case.fill(BURST)
+    check_ranked(case, count + 1)
+    case.end_passes(count + 1)
+    case.passes(0.3)
+
+
+def bist_during_passes(case):
+    """A core reset, then BIST in pass 4 of window 0 while window 1 waits complete. After the
+    test the software words are written again and two windows run from the reset system time.
+    The core reset leaves no rank, so window 0 runs in index order."""
+    count = 0
+    case.comment(f"core reset, then BIST in pass 4 of window {count}, with the next window complete and waiting")
+    case.command("core_reset 20")
+    case.read(REG_ID)
+    case.write(REG_CTRL, 1)
+    case.new_epoch((1, 1, 1))
+    case.fill(BURST)
+    case.fill(BURST)
+    case.command(f"wait_pass {count} 4")
+    case.cycles += 4 * PASS_CYCLES + 400
+    case.write(REG_CTRL, 0)
+    case.command("bist")
+    case.command("bist_expect 0")
+    case.cycles += BIST_CYCLES
+    case.read(REG_PASS_STATE, 0xFFFF0020)
+    case.comment("software words again, and two windows from the reset system time")
+    case.new_epoch((1, 1, 1))
+    case.set_up()
+    case.fill(BURST)
+    case.fill(BURST)
+    case.stop_quietly(count)
+    case.strobe()
+    case.end_passes(count + 1)
+    case.passes(0.6)
+
+
+def strobe_burst(case, count):
+    """A core reset, `count` strobes on consecutive cycles and a full window, whose chip-0
+    state is the reset state advanced by `count` windows and whose passes wait for it."""
+    case.comment(f"core reset, a burst of {count} strobes and a full window")
+    case.command("core_reset 20")
+    case.read(REG_ID)
+    case.write(REG_CTRL, 1)
+    case.strobes(count)
+    case.continue_epoch()
+    case.fill(BURST)
+    case.end_passes(0)
+
+
+def pending_chip0(case):
+    """A full window that completes while its chip-0 state is still pending after a burst of
+    ten strobes, and a short window opened in the other row before the steps reach it, once
+    plainly and once with TIME_LOAD armed. The waiting window keeps its own chip-0 state."""
+    case.comment("core reset, and local user 0 of every partition alone")
+    case.command("core_reset 20")
+    case.read(REG_ID)
+    for gid, user in case.users.items():
+        if gid % USERS != 0:
+            user.active = False
+            case.settings[gid]["enable"] = 0
+            case.write_word(gid, 0, halves=(1,))
+    case.write(REG_CTRL, 1)
+    for time_load in (False, True):
+        count = case.model().completed
+        case.comment(f"ten strobes, window {count} complete while its chip-0 state is pending, "
+                     f"and a short window{' that takes TIME_LOAD' if time_load else ''}")
+        case.strobes(10)
+        case.continue_epoch()
+        case.fill(BURST)
+        case.command("wait_fill")
+        if time_load:
+            time = (0x1D3C5B7A968, 0x3A5C, 0x5C3A)
+            case.write(REG_TIME_LC_LO, time[0] & 0xFFFFFFFF)
+            case.write(REG_TIME_LC_HI, time[0] >> 32)
+            case.write(REG_TIME_PN, time[1] | (time[2] << 16))
+            case.write(REG_TIME_LOAD, 1)
+        else:
+            case.command("idle 500")
+            case.cycles += 500
+        case.refill(case.last_file, BURST, words=50)
+        case.end_passes(count)
+
+
+def reset_during_accesses(case):
+    """Core resets at every point of a read of ID, of a read of a context word and of a
+    context write. Each access returns the value that is the same before and after the reset,
+    and the write is performed."""
+    case.comment("core resets at every point of a read of ID, a context read and a context write")
+    case.command(f"core_reset_read {REG_ID:04x} ? ffffffff")
+    read_word = context_address(3, 10 * 2 + 1, 0)
+    case.command(f"core_reset_read {read_word:04x} ? ffffffff")
+    gid = USERS * 1 + 3
+    case.users[gid].gain[FUND] ^= 0x55
+    write_word = context_address(1, 10 * 3 + 1, 1)
+    case.command(f"core_reset_write {write_word:04x} {case.context_words(gid)[1] >> 32:08x}")
+    case.cycles += 3 * 120 * RESET_SWEEP_CYCLES
+    for index in range(3):
+        case.read(context_address(1, 10 * 3 + index, 1))
+
+
+def reset_with_bus_write(case):
+    """Register-side resets while a read of ID crosses, with a write on the bus during each
+    reset that was never requested, to TIME_LC_LO and to a plain storage word."""
+    case.comment("register-side resets in a read of ID, with unrequested writes on the bus")
+    case.write(REG_TIME_LC_LO, 0x0A5A71DD)
+    case.command(f"reg_reset_bus {REG_TIME_LC_LO:04x} dead0004 ? ffffffff")
+    word = context_address(2, 250, 1)
+    case.write(word, 0x3C96A55A)
+    case.command(f"reg_reset_bus {word:04x} dead0003 ? ffffffff")
+    case.cycles += 2 * 48 * 60
+
+
 def enable_locals(case, locals_list, write=True):
     for partition in range(PARTITIONS):
         for local in locals_list:
@@ -315,7 +472,9 @@ def case_delay_step():
     local users 5 and 3 of partition 2 report the same pilot power in window 1, in that pass
     order, so window 2 must break the tie by the lower index. Each window fills while the one
     before is despread. The writes of a step land after the last user with symbols of that
-    window, whose passes the next strobe into its row then stops."""
+    window, whose passes the next strobe into its row then stops. After that a short window of
+    2,000 words and a window that completes while CTRL.ENABLE is 0 are dropped, and the window
+    after each must run in the rank order of the last window whose passes ran."""
     case = Case("delay_step", case_delay_step.__doc__, seed=219)
     populate(case, [gid for gid in range(96) if gid % 24 < 6], 1.0, 6.0)
     target = case.users[26]
@@ -349,6 +508,7 @@ def case_delay_step():
     check_tie(case, 2, (3, 5))
     case.end_passes(2)
     case.passes(0.8)
+    dropped_windows(case, 3)
     return case.finish()
 
 
@@ -414,7 +574,9 @@ def case_core_reset():
     so the passes cut by the reset send no words. The fill cut by the reset is dropped. The
     window after the resets is despread over the estimates of window 0 with every flag
     clear, so its symbols before a finger's first refresh go out as erasures. Its passes stop
-    after the last user with symbols."""
+    after the last user with symbols. Last, core resets fall at every point of a read of ID, a
+    read of a context word of partition 3 and a context write in partition 1, at reg_clk
+    periods of 20 and 40 ns. Each read returns its value, and the write is performed."""
     case = Case("core_reset", case_core_reset.__doc__, seed=505)
     ordered_users(case, 12, top=7.0, ratio=0.88)
     case.set_up()
@@ -438,6 +600,7 @@ def case_core_reset():
     case.new_epoch((1, 1, 1))
     case.fill(BURST)
     case.end_passes(0)
+    reset_during_accesses(case)
     return case.finish()
 
 
@@ -445,7 +608,9 @@ def case_reg_reset():
     """reg_rst_n alone while passes run, twice in one window, with a register access in
     the first cycle after release. The core keeps its state and the decoder stream is
     unaffected. The second reset comes in the first pass without symbols, and the passes
-    stop there."""
+    stop there. Last, register-side resets fall while a read of ID crosses, at a reg_clk
+    period of 21.4 ns, and during each the bus shows a write to TIME_LC_LO or to a plain
+    storage word. Neither write was requested, so both words keep their values."""
     case = Case("reg_reset", case_reg_reset.__doc__, seed=606)
     populate(case, [gid for gid in range(96) if gid % 24 < 6], 1.0, 6.0)
     case.set_up()
@@ -465,6 +630,7 @@ def case_reg_reset():
     case.strobe()
     case.read(context_address(0, 10 * 3 + 9, 0))
     case.passes(0.3)
+    reset_with_bus_write(case)
     return case.finish()
 
 
@@ -552,7 +718,9 @@ def case_strobe_stop():
     off. The stop of that window cuts the second user while its chips stream, so supplemental
     symbol ends of finger 4 are still in the finger's multiplier schedule when its clock
     stops. Finger 4 of the three-path user, which opens the next window, lags the latest
-    finger by 12 chips, and its first symbols must not see them."""
+    finger by 12 chips, and its first symbols must not see them. After a core reset, 24 strobes
+    on consecutive cycles open short windows, and the full window after them has the reset
+    chip-0 state advanced by 24 windows. Its passes wait until the time registers reach it."""
     case = Case("strobe_stop", case_strobe_stop.__doc__, seed=909, noise=2.0)
     for partition in range(PARTITIONS):
         for local, amplitude in enumerate((5.0, 4.5, 4.0, 3.5, 0.3, 0.3)):
@@ -623,12 +791,15 @@ def case_strobe_stop():
     case.stop_quietly(count)
     case.strobe()
     case.end_passes(count + 1)
+    strobe_burst(case, 24)
     return case.finish()
 
 
 def case_bist():
     """BIST after a window of traffic, then function again from a loaded system time. Each
-    window's passes stop after its last user with symbols."""
+    window's passes stop after its last user with symbols. Then, after a core reset, a BIST cuts
+    pass 4 of a window while the next window waits complete. After the test the software words
+    are written again, and two windows from the reset system time must decode in full."""
     case = Case("bist", case_bist.__doc__, seed=1010)
     bist_steps(case)
     return case.finish()
@@ -663,6 +834,7 @@ def bist_steps(case, first=0):
     case.strobe()
     case.end_passes(first + 2)
     case.passes(0.6)
+    bist_during_passes(case)
 
 
 def case_register_hazards():
@@ -738,7 +910,10 @@ def case_new_user():
     powered up with, and a second one enabled at delay 351 after a core reset over the
     hardware words of the call that used the slot before. With the index-valid flag clear,
     the first symbols sent are those of the new window. Each window's passes stop after its
-    last user with symbols."""
+    last user with symbols. Last, with local user 0 of every partition alone, a full window
+    completes while its chip-0 state is still pending after ten strobes, and a short window
+    opens the other row before the time registers reach that state, once plainly and once
+    taking an armed TIME_LOAD. The waiting window keeps its own chip-0 state."""
     case = Case("new_user", case_new_user.__doc__, seed=1212)
     populate(case, [gid for gid in range(96) if gid % 24 < 5], 1.0, 6.0)
     case.add_user(48 + 7, 5.0, delay=MAX_DELAY, kind="rician", k_factor=4.0, speed=30.0)
@@ -758,6 +933,7 @@ def case_new_user():
     case.fill(BURST)
     case.end_passes(0)
     case.passes(0.3)
+    pending_chip0(case)
     return case.finish()
 
 

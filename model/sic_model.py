@@ -564,9 +564,7 @@ class Block:
         self.completed = 0
         self.count_known = True
         self.rank = [dict() for _ in range(PARTITIONS)]
-        self.rank_ambiguous = False
         self.rank_alternative = [dict() for _ in range(PARTITIONS)]
-        self.time_known = True
         self.pinned = False
         self.pinned_accesses = 0
         for partition in self.partitions:
@@ -593,10 +591,6 @@ class Block:
                     other.update(self.rank_alternative[p])
                     if rank_order(other) != window.order[p]:
                         raise ModelError("rank order after a stop depends on the interrupted user's power")
-            # whether BIST keeps the rank table is left open, so both orders must agree
-            if self.rank_ambiguous and window.order != [list(range(USERS))] * PARTITIONS:
-                raise ModelError("first window after BIST: rank order differs from index order")
-            self.rank_ambiguous = False
             for partition in self.partitions:
                 partition.regen = None
         total = np.zeros((WINDOW_CHIPS, 2, 2, 2), dtype=np.int64)
@@ -797,9 +791,6 @@ class Block:
             else:
                 while occupant in self.due:
                     self.run_pass(self.due[0])
-        if not self.time_known and not self.time_regs[3] & 1:
-            raise ModelError("window opened after BIST without TIME_LOAD")
-        self.time_known = True
         if self.time_regs[3] & 1:
             time = (self.time_regs[0] | ((self.time_regs[1] & 0x3FF) << 32),
                     self.time_regs[2] & 0x7FFF, (self.time_regs[2] >> 16) & 0x7FFF)
@@ -836,7 +827,7 @@ class Block:
         elif address == REG_STATUS:
             self.status &= ~data & 0xF
         elif REG_TIME_LC_LO <= address <= REG_TIME_LOAD:
-            self.check_settled("TIME write")
+            # the time registers act only at the next strobe, which the script orders
             width = (0xFFFFFFFF, 0x3FF, 0x7FFF7FFF, 1)[address - REG_TIME_LC_LO]
             self.time_regs[address - REG_TIME_LC_LO] = data & width
 
@@ -932,21 +923,30 @@ class Block:
                         raise ModelError("core reset inside a pass that sends symbols")
         self.reg_reset_core()
 
-    def bist(self):
-        if not self.settled() or self.pinned:
-            raise ModelError("BIST while passes may be running")
+    def bist(self, pinned):
+        """BIST, either with no window due or at a pass that wait_pass has pinned. The cut
+        pass's words are listed in full, and the testbench takes any prefix of them."""
+        if self.due and not pinned:
+            raise ModelError("BIST while passes run at an unknown point")
+        if self.due:
+            self.end_pass(self.due[0])
         self.fill = None
         self.short_open = False
         self.complete_open = False
         self.due = []
         self.rows = [None, None]
-        # PASS_STATE keeps its window count, and no pass is due, so none is cut
+        self.stops = {}
+        # PASS_STATE keeps its window count, and a window whose passes the test ends does not count
         for partition in self.partitions:
             partition.known = [0] * 256
             partition.clear_flags()
+            partition.current = None
             partition.regen = None
-        self.rank_ambiguous = True
-        self.time_known = False
+        self.rank = [dict() for _ in range(PARTITIONS)]
+        self.rank_alternative = [dict() for _ in range(PARTITIONS)]
+        self.next_time = (1, 1, 1)
+        self.next_w = 0
+        self.next_row = 0
 
     # script
 
@@ -961,27 +961,31 @@ class Block:
                 continue
             fields = text.split()
             command, arguments = fields[0], fields[1:]
+            pinned = self.pinned
             if command not in ("reg_read", "reg_write", "dec_ready", "reg_reset", "core_reset", "stop_expected",
                                "stop_quiet"):
                 self.pinned = False
             if command == "reg_write":
                 self.reg_write(int(arguments[0], 16), int(arguments[1], 16))
             elif command == "reg_read":
-                address = int(arguments[0], 16)
                 if self.pinned:
                     self.pinned_accesses += 1
-                value, mask = self.reg_read(address)
-                if len(arguments) >= 3 and arguments[1] != "?":
-                    want_value, want_mask = int(arguments[1], 16), int(arguments[2], 16)
-                    if want_mask & ~mask:
-                        raise ModelError(f"reg_read {arguments[0]}: mask {want_mask:08x} covers bits the model cannot predict ({mask:08x})")
-                    if want_value != value & want_mask:
-                        raise ModelError(f"reg_read {arguments[0]}: script expects {want_value:08x}, model gives {value & want_mask:08x}")
-                else:
-                    if len(arguments) >= 3:
-                        mask &= int(arguments[2], 16)
-                    line = f"reg_read {address:04x} {value & mask:08x} {mask:08x}"
-                self.reads.append((address, value & mask, mask))
+                line = self.expected_read(command, arguments, []) or line
+            elif command == "core_reset_read":
+                # core resets during a read, which returns the value after the reset
+                self.core_reset()
+                line = self.expected_read(command, arguments, []) or line
+            elif command == "core_reset_write":
+                # core resets during a write, which is performed again after them
+                self.core_reset()
+                self.reg_write(int(arguments[0], 16), int(arguments[1], 16))
+            elif command == "reg_reset_bus":
+                # register-side resets during a read of ID, with a write of ADDRESS on the bus that
+                # was never requested, so ADDRESS keeps its value
+                line = self.expected_read(command, arguments[:1] + arguments[2:], arguments[1:2]) or line
+            elif command == "strobes":
+                for _ in range(int(arguments[0])):
+                    self.open_samples(np.zeros((WINDOW_CHIPS, 2, 2, 2), dtype=np.int64), 1, 1)
             elif command == "fill":
                 words = int(arguments[2]) if len(arguments) > 2 else WINDOW_WORDS
                 if not 1 <= words <= WINDOW_WORDS:
@@ -1017,7 +1021,7 @@ class Block:
             elif command == "reg_reset":
                 pass
             elif command == "bist":
-                self.bist()
+                self.bist(pinned)
             elif command == "bist_expect":
                 if int(arguments[0]) != 0:
                     raise ModelError("the model expects a passing BIST")
@@ -1037,6 +1041,25 @@ class Block:
         if self.stops:
             raise ModelError(f"declared stops that did not happen: {self.stops}")
         return out_lines
+
+    def expected_read(self, command, arguments, extra):
+        """A read of ADDRESS EXPECT MASK, checked against the model, or with EXPECT '?' the
+        script line filled in. `extra` are fields of the command between ADDRESS and EXPECT."""
+        address = int(arguments[0], 16)
+        value, mask = self.reg_read(address)
+        if len(arguments) >= 3 and arguments[1] != "?":
+            want_value, want_mask = int(arguments[1], 16), int(arguments[2], 16)
+            if want_mask & ~mask:
+                raise ModelError(f"{command} {arguments[0]}: mask {want_mask:08x} covers bits the model cannot predict ({mask:08x})")
+            if want_value != value & want_mask:
+                raise ModelError(f"{command} {arguments[0]}: script expects {want_value:08x}, model gives {value & want_mask:08x}")
+            self.reads.append((address, value & mask, mask))
+            return None
+        if len(arguments) >= 3:
+            mask &= int(arguments[2], 16)
+        self.reads.append((address, value & mask, mask))
+        fields = [f"{address:04x}"] + extra + [f"{value & mask:08x}", f"{mask:08x}"]
+        return " ".join([command] + fields)
 
     def write_expect(self, path, header):
         with open(path, "w") as handle:

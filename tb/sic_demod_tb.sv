@@ -214,13 +214,26 @@ module sic_demod_tb;
   bit  force_word = 0;
   int  driven_seq = -1;
   int  driven_index = -1;
+  int  burst_left = 0;
+  bit  driven_burst = 0;
   longint fill_end_cycle [int];
 
   always @(negedge clk) begin
     fe_valid <= 1'b0;
     fe_strobe <= 1'b0;
     driven_index = -1;
-    if (fill_active) begin
+    driven_burst = 0;
+    if (burst_left > 0) begin
+      // Each strobe of a burst is a one-word window of its own
+      fe_valid <= 1'b1;
+      fe_strobe <= 1'b1;
+      fe_data <= fill_words[0];
+      driven_seq = fill_seq_count;
+      fill_seq_count++;
+      driven_index = 0;
+      driven_burst = 1;
+      burst_left = burst_left - 1;
+    end else if (fill_active) begin
       // A strobe is never pulled forward, because the core takes one only
       // from the third edge after its reset ends.
       if (fill_gap > 0 && !(force_word && fill_index != 0)) begin
@@ -264,7 +277,11 @@ module sic_demod_tb;
         strobe_count++;
       end
     end
-    if (fe_valid && driven_index == fill_length - 1 && fill_length < WINDOW_WORDS) begin
+    if (fe_valid && driven_burst) begin
+      if (burst_left == 0) begin
+        fill_busy = 0;
+      end
+    end else if (fe_valid && driven_index == fill_length - 1 && fill_length < WINDOW_WORDS) begin
       fill_busy = 0;
     end
     if (fe_valid && driven_index == WINDOW_WORDS - 1) begin
@@ -337,12 +354,18 @@ module sic_demod_tb;
     fill_active = 1;
   endtask
 
+  task automatic start_strobes(int count);
+    wait_fill_done();
+    @(posedge clk);
+    fill_busy = 1;
+    burst_left = count;
+  endtask
+
   // Register port master
   int reg_timeout = 20000;
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit start_now = 0);
-    int waited;
     if (!start_now) begin
       @(negedge reg_clk);
     end
@@ -351,6 +374,12 @@ module sic_demod_tb;
     reg_wdata = wdata;
     reg_req = 1;
 
+    wait_reg_ack(addr, rdata);
+    end_reg_access(addr);
+  endtask
+
+  task automatic wait_reg_ack(logic [15:0] addr, output logic [31:0] rdata);
+    int waited;
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -361,7 +390,10 @@ module sic_demod_tb;
       end
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
+  endtask
 
+  task automatic end_reg_access(logic [15:0] addr);
+    int waited;
     @(negedge reg_clk);
     reg_req = 0;
     waited = 0;
@@ -680,13 +712,7 @@ module sic_demod_tb;
   bit held_done = 0;
   bit ignore_overrun = 0;
 
-  task automatic apply_core_reset(int cycles);
-    logic [31:0] data;
-    bit held_access;
-
-    @(posedge clk);
-    #(clk_period_ns / 4.0);
-    rst_n = 0;
+  task automatic forget_core_state();
     drop_fed_windows();
     ctrl_enable = 0;
     ignore_overrun = 0;
@@ -694,6 +720,16 @@ module sic_demod_tb;
     window_count = 0;
     window_count_seq.delete();
     strobe_count = 0;
+  endtask
+
+  task automatic apply_core_reset(int cycles);
+    logic [31:0] data;
+    bit held_access;
+
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 0;
+    forget_core_state();
 
     // A register request raised during the reset is held by the master and
     // must complete only after release, so it is started here when the reset
@@ -766,6 +802,79 @@ module sic_demod_tb;
     compare_read(ADDR_ID, data, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
+  // Core resets at every point of one access. The access is raised, rst_n falls OFFSET clk
+  // cycles later for 3 to 22 cycles, and the master then waits for its acknowledge. A read must
+  // return the value that is the same before and after the reset, whichever form the core
+  // takes: the acknowledge from before the reset, or the access performed again after it.
+  task automatic core_reset_sweep(bit write, logic [15:0] addr, logic [31:0] wdata,
+                                  logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] data;
+    real periods [2] = '{20.0, 40.0};
+    forget_core_state();
+    foreach (periods[index]) begin
+      reg_clk_period_ns = periods[index];
+      for (int offset = 0; offset < 60; offset++) begin
+        @(negedge reg_clk);
+        reg_we = write;
+        reg_addr = addr;
+        reg_wdata = wdata;
+        reg_req = 1;
+        repeat (offset + 1) @(posedge clk);
+        #(clk_period_ns / 4.0);
+        rst_n = 0;
+        repeat (3 + offset % 20) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1;
+        wait_reg_ack(addr, data);
+        if (!write) begin
+          if ((data & mask) !== expected) begin
+            $display("BENCH core reset %0d cycles after the request of %04h, reg_clk %0.1f ns",
+                     offset + 1, addr, reg_clk_period_ns);
+          end
+          compare_read(addr, data, expected, mask);
+        end
+        end_reg_access(addr);
+      end
+    end
+    reg_clk_period_ns = 20.0;
+  endtask
+
+  // Register-side resets while a read of ID crosses. During each reset the master has
+  // dropped the request and the bus shows a write of WDATA to ADDR, which was never requested
+  // and must not be performed, so a read of ADDR after release still returns EXPECTED.
+  task automatic reg_reset_bus_sweep(logic [15:0] addr, logic [31:0] wdata, logic [31:0] expected,
+                                     logic [31:0] mask);
+    logic [31:0] data;
+    real delay_ns;
+    reg_clk_period_ns = 21.4;
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      @(negedge reg_clk);
+      reg_we = 0;
+      reg_addr = ADDR_ID;
+      reg_wdata = '0;
+      reg_req = 1;
+      delay_ns = 20.0 + 1.25 * attempt;
+      #(delay_ns);
+      reg_rst_n = 0;
+      reg_req = 0;
+      reg_we = 1;
+      reg_addr = addr;
+      reg_wdata = wdata;
+      repeat (2 + attempt % 3) @(negedge reg_clk);
+      reg_rst_n = 1;
+      reg_access(0, addr, '0, data);
+      compare_read(addr, data, expected, mask);
+
+      // A performed write is undone, so that every attempt is judged alone
+      if ((data & mask) !== expected) begin
+        $display("BENCH register reset %0.2f ns after the request, bus write %08h to %04h",
+                 delay_ns, wdata, addr);
+        reg_write(addr, expected);
+      end
+    end
+    reg_clk_period_ns = 20.0;
+  endtask
+
   // Script commands
   int wait_timeout = 400000;
 
@@ -824,6 +933,7 @@ module sic_demod_tb;
   endtask
 
   task automatic run_bist();
+    logic [31:0] data;
     int waited;
     @(negedge clk);
     bist_start = 1;
@@ -847,6 +957,23 @@ module sic_demod_tb;
       end
     end
     $display("BENCH BIST done after %0d cycles, fail %0b", waited + 8, bist_fail);
+
+    // Every word of a window that the test cut has come out by now. Its leftovers go, so that
+    // erasure words of the next window are not taken as the rest of the cut one.
+    for (int tag = 0; tag < 256; tag++) begin
+      while (expect_seq[tag].size() > 0 && seq_truncatable.exists(expect_seq[tag][0])) begin
+        words_dropped++;
+        pop_expected(tag, cycle);
+      end
+    end
+
+    // A window whose passes the test ended does not count, so the count of complete windows
+    // restarts from the core's own, which the case checks against the model right after.
+    reg_read(ADDR_PASS_STATE, data);
+    for (int window = int'(data[31:16]); window_count_seq.exists(window); window++) begin
+      window_count_seq.delete(window);
+    end
+    window_count = int'(data[31:16]);
   endtask
 
   task automatic set_ready_mode(string mode, int seed);
@@ -926,6 +1053,30 @@ module sic_demod_tb;
         return;
       end
       start_fill(case_path(word), number, words);
+    end else if (command == "strobes") begin
+      fields = $sscanf(line, "%s %d", command, number);
+      if (!parsed(fields == 2 && number >= 1, line_number, line)) begin
+        return;
+      end
+      start_strobes(number);
+    end else if (command == "core_reset_read") begin
+      fields = $sscanf(line, "%s %h %h %h", command, first, second, third);
+      if (!parsed(fields == 4, line_number, line)) begin
+        return;
+      end
+      core_reset_sweep(0, first[15:0], '0, second, third);
+    end else if (command == "core_reset_write") begin
+      fields = $sscanf(line, "%s %h %h", command, first, second);
+      if (!parsed(fields == 3, line_number, line)) begin
+        return;
+      end
+      core_reset_sweep(1, first[15:0], second, '0, '0);
+    end else if (command == "reg_reset_bus") begin
+      fields = $sscanf(line, "%s %h %h %h %h", command, first, second, third, data);
+      if (!parsed(fields == 5, line_number, line)) begin
+        return;
+      end
+      reg_reset_bus_sweep(first[15:0], second, third, data);
     end else if (command == "wait_fill") begin
       wait_fill_done();
     end else if (command == "fe_word") begin

@@ -11,8 +11,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 from channel import Scene, User, doppler_hz  # noqa: E402
 from gen_cases import context_address, context_words  # noqa: E402
 from sic_model import (Block, CodeTable, FINGER_COUNT, FINGERS, LC_BITS, LC_TAPS, PN_BITS, PNI_TAPS,  # noqa: E402
-                       PNQ_TAPS, REG_CTRL, USERS, WINDOW_CHIPS, advance_time, lfsr_advance, lfsr_back,
-                       lfsr_forward, regenerate, supp_gain)
+                       PNQ_TAPS, REG_CTRL, USERS, WINDOW_CHIPS, WINDOW_WORDS, advance_time, lfsr_advance, lfsr_back,
+                       lfsr_forward, rank_order, regenerate, supp_gain)
 
 
 def make_user(rng, amplitude, delay=100, offsets=(0,), kind="static", speed=0.0, gains=(128, 128)):
@@ -249,3 +249,92 @@ def test_supplemental_weight_truncates_and_saturates():
     assert gains[5] == (203 * 5) >> 3 == 126
     assert all(gains[code] == 203 for code in range(8, 16))
     assert supp_gain(config) == 203
+
+
+def enabled_block(users):
+    block = Block()
+    for gid in range(4 * USERS):
+        if gid in users:
+            write_user(block, gid, users[gid])
+        else:
+            partition, local = divmod(gid, USERS)
+            block.reg_write(context_address(partition, 10 * local, 1), 0)
+    block.reg_write(REG_CTRL, 1)
+    return block
+
+
+def pass_order(block, seq, partition=0):
+    return [entry[3] for entry in block.pass_log if entry[0] == seq and entry[2] == partition]
+
+
+def test_dropped_windows_keep_the_rank():
+    rng = np.random.default_rng(17)
+    users = {local: make_user(rng, amplitude, delay=40 * local, offsets=(0,))
+             for local, amplitude in enumerate((2.0, 7.0, 4.5))}
+    block = enabled_block(users)
+    scene = Scene((1, 1, 1), 6, noise=1.0, seed=3)
+    windows = [scene.window(index, list(users.values())) for index in range(6)]
+
+    block.open_samples(windows[0], 1)
+    block.finish_fill()
+    block.settle_all()
+    ranked = [u for u in rank_order(block.rank[0]) if u in users]
+    assert ranked != sorted(users)
+
+    # a short window, then a full one in the order of window 0
+    block.open_samples(windows[1], 1, words=2000)
+    block.open_samples(windows[2], 1)
+    block.finish_fill()
+    block.settle_all()
+    assert pass_order(block, 2) == ranked
+    ranked = [u for u in rank_order(block.rank[0]) if u in users]
+
+    # a window complete while CTRL.ENABLE is 0, then a full one in the order of window 2
+    block.reg_write(REG_CTRL, 0)
+    block.open_samples(windows[3], 1)
+    block.finish_fill()
+    block.reg_write(REG_CTRL, 1)
+    block.open_samples(windows[4], 1)
+    block.finish_fill()
+    block.settle_all()
+    assert pass_order(block, 3) == []
+    assert pass_order(block, 4) == ranked
+
+
+def test_bist_in_passes_restarts_time_rank_and_count():
+    rng = np.random.default_rng(18)
+    users = {local: make_user(rng, amplitude, delay=30, offsets=(0,)) for local, amplitude in enumerate((3.0, 6.0))}
+    block = enabled_block(users)
+    scene = Scene((1, 1, 1), 4, noise=1.0, seed=4)
+    for index in range(2):
+        block.open_samples(scene.window(index, list(users.values())), 1)
+    block.finish_fill()
+    block.settle_all()
+    assert block.completed == 2 and block.rank[0]
+
+    block.open_samples(scene.window(2, list(users.values())), 1)
+    block.open_samples(scene.window(3, list(users.values())), 1)
+    block.finish_fill()
+    block.run_until(2, 1)
+    block.bist(pinned=True)
+    # the cut pass is listed, the waiting window is dropped and neither counts
+    assert [entry[1] for entry in block.pass_log if entry[0] == 2 and entry[2] == 0] == [0, 1]
+    assert not block.due and block.completed == 2
+    assert all(not rank for rank in block.rank)
+    assert not any(any(flags) for flags in block.partitions[0].ev)
+
+    block.open_samples(np.zeros((WINDOW_CHIPS, 2, 2, 2), dtype=np.int64), 1)
+    window = block.fill
+    assert (window.time, window.w, window.row) == ((1, 1, 1), 0, 0)
+
+
+def test_strobe_burst_advances_time_by_whole_windows():
+    block = Block()
+    block.reg_write(REG_CTRL, 1)
+    silent = np.zeros((WINDOW_CHIPS, 2, 2, 2), dtype=np.int64)
+    for _ in range(24):
+        block.open_samples(silent, 1, words=1)
+    block.open_samples(silent, 1, words=WINDOW_WORDS)
+    window = block.fill
+    assert window.time == advance_time((1, 1, 1), 24 * WINDOW_CHIPS)
+    assert (window.w, window.row) == (24 % 8, 0)
