@@ -535,6 +535,9 @@ check-own-faults: check-eco-share-fault
 	! scripts/rtl_checks.py --runs reg_reset --faults tests/cases/rtl_checks_fault/late_region.edits \
 	  > $(CHECKS)/fault_rtl_region.log 2>&1
 	grep -q "some regions released and some not" $(CHECKS)/fault_rtl_region.log
+	! scripts/rtl_checks.py --runs core_reset --faults tests/cases/rtl_checks_fault/async_context.edits \
+	  > $(CHECKS)/fault_rtl_sram_pins.log 2>&1
+	grep -q "ASSERTION sram pins: .*u_ctx.* changed between clk edges" $(CHECKS)/fault_rtl_sram_pins.log
 	FLAT_PARTITION_SPEF=tests/cases/flat_timing_fault/partition.spef $(STA) scripts/flat_timing.tcl \
 	  > $(CHECKS)/fault_flat.log 2>&1; test $$? -ne 0 && grep -q "FAIL (parasitics missing" $(CHECKS)/fault_flat.log
 	BUDGETS_SDC=tests/cases/check_budgets_fault/user_demod.func.sdc $(STA) scripts/check_budgets.tcl \

@@ -27,31 +27,42 @@ Run                   What it covers                                            
 ``workload``          96 users at the service rate over two full windows of       2
                       passes, the figures ``pass_cycles`` and ``window_cycles``
                       and the activity for power
-``delay_step``        reference delay steps of +1, -1, +5 and -128 chips across   3
-                      the window edge (DR-1) and a tie in pilot power
+``delay_step``        reference delay steps of +1, -1, +5 and -128 chips across   6
+                      the window edge (DR-1), a tie in pilot power, and a short
+                      window and a window complete while ``CTRL.ENABLE`` is 0,
+                      each followed by a full window ranked from the last
+                      window whose passes ran
 ``first_window``      the first window after enable and after BIST, with          2
                       erasures until a finger's first refresh (DR-2)
 ``backpressure``      ``dec_ready`` low for 300 to 600 cycles while symbols       1
                       flow (DR-3)
 ``core_reset``        ``rst_n`` alone in mid-pass and in mid-fill, with a word    2
                       and a register access in the first cycle after release
-                      (DR-4)
+                      (DR-4), and reads and a write cut by a core reset at
+                      every point of the handshake, at ``reg_clk`` 20 and 40 ns
 ``reg_reset``         ``reg_rst_n`` alone twice while passes run, with an         1
-                      access in the first cycle after release
+                      access in the first cycle after release, and a read cut
+                      by ``reg_rst_n`` while the bus shows a write, at
+                      ``reg_clk`` 21.4 ns
 ``regen_snapshot``    writes between a user's despread and its regeneration       2
                       pass (DR-5)
 ``disabled``          disabled users, channels and fingers, and the zero          2
                       regeneration of a partition without a user (DR-6)
 ``strobe_stop``       a strobe that stops pass 3 and the erasures owed after      6
                       it, ``OVERRUN`` after a lone word, ``SHORT``, four
-                      stops around the start of pass 0, and a stop in the
-                      chips of a two-path user ahead of a three-path user
-``bist``              BIST after traffic, then function from a loaded system      3
-                      time
+                      stops around the start of pass 0, a stop in the
+                      chips of a two-path user ahead of a three-path user,
+                      and 24 strobes on consecutive cycles before a full
+                      window
+``bist``              BIST after traffic, then function from a loaded system      7
+                      time, and BIST in pass 4 of two back-to-back windows,
+                      then two windows from the reset system time
 ``register_hazards``  path and mask writes in a user's own pass, hardware         3
                       words and half writes
-``new_user``          a user enabled over power-up content and one enabled        2
-                      after a core reset, with the index-valid flag clear
+``new_user``          a user enabled over power-up content and one enabled        4
+                      after a core reset, with the index-valid flag clear, and
+                      a strobe into the other row while a complete window
+                      waits for its chip-0 state
 ====================  ==========================================================  =======
 
 The scripts use these commands, besides register reads and writes:
@@ -74,6 +85,14 @@ Command                Action
                        compared as usual
 ``core_reset N``,      a reset of one domain for ``N`` cycles, with an access
 ``reg_reset N``        in the first cycle after release
+``strobes N``          ``N`` one-word windows on consecutive cycles
+``core_reset_read``    a read (or write, then read back) of ``A``, cut by
+``A D M``,             ``rst_n`` held 3 to 22 cycles at 1 to 60 cycles after the
+``core_reset_write``   request, at ``reg_clk`` 20 and 40 ns; each read must
+``A D``                return ``D`` under mask ``M``
+``reg_reset_bus``      a read of ID cut by ``reg_rst_n`` 20 to 79 ns after the
+``A W D M``            request at ``reg_clk`` 21.4 ns while the bus shows a
+                       write of ``W`` to ``A``; ``A`` must still read ``D``
 =====================  ==========================================================
 
 Bench time
@@ -115,7 +134,7 @@ the same before and after.
 Assertions inside the RTL
 =========================
 
-The sign-off bench may not reach inside the design, so the two assertions of
+The sign-off bench may not reach inside the design, so the assertions of
 ``tb/own/sic_demod_rtl_checks.sv`` run in our own build of the same bench.
 ``scripts/rtl_checks.py`` copies ``rtl/``, builds the bench with Verilator
 together with the checks, which ``bind`` attaches to ``pass_seq``, and runs
@@ -133,13 +152,18 @@ residual select       At most one of the six ``u_bank_w*_b*.pass_select_q`` is
 region resets         Every bit of ``sic_demod.region_rst_n`` is released in the
                       same cycle, so at every clock edge all are high or all are
                       low (DR-12)
+SRAM pins             No enable, address, data or mask pin of the 16 SRAMs
+                      changes outside the time step of a ``clk`` edge, so an
+                      asynchronous reset never moves them inside a macro's setup
+                      window; it also counts the core resets that fall in an access
 ====================  ===========================================================
 
-Both checks are on by default. ``RTL_CHECKS_REGION_RESETS=0`` in the
+All three checks are on by default. ``RTL_CHECKS_REGION_RESETS=0`` in the
 environment leaves out the region resets' check, which is compiled under the
 define ``SIC_DEMOD_REGION_RESETS``. Every run resets the core at its start,
 and ``core_reset`` and ``new_user`` reset it again in mid-traffic. At commit
-00c2629 ``make check-rtl`` passed all twelve runs with both checks in 47 s.
+248e55d, with the SRAM pins' check added, ``scripts/rtl_checks.py`` passed
+all twelve runs with the three checks in 32 s.
 
 .. code-block:: sh
 
@@ -152,7 +176,10 @@ the window row, so the bank of the same number in the other row is selected
 too, and the first pass fails with ``banks 001001 selected together``.
 ``late_region.edits`` releases region 3 a cycle after the others through an
 extra flop, and the first release fails with ``some regions released and some
-not``. ``make check-own-faults`` runs both.
+not``. ``async_context.edits`` gives the context SRAM's sequence state its
+asynchronous reset back, and ``core_reset`` fails with ``sram pins ...
+u_ctx ... changed between clk edges`` when a reset cuts a context read. ``make
+check-own-faults`` runs all three.
 A bank that is never selected (a hand edit of ``rb_bank.sv``) also failed, with
 ``chip loaded with banks 000000 selected``.
 

@@ -31,6 +31,7 @@ endmodule
 ACTED = {
     "residual select": "CHECK residual select: first chip",
     "region resets": "CHECK region resets: all released together",
+    "sram pins": "CHECK sram pins:",
 }
 
 
@@ -154,7 +155,7 @@ def main():
     if args.faults:
         work = work.with_name(work.name + "_" + Path(args.faults).stem)
     work.mkdir(parents=True, exist_ok=True)
-    checks = ["residual select"] + (["region resets"] if args.region_resets else [])
+    checks = ["residual select", "sram pins"] + (["region resets"] if args.region_resets else [])
     start = time.time()
     with open(work / "rtl_checks.log", "w") as log:
         def verdict(text):
