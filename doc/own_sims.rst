@@ -34,8 +34,9 @@ Run                   What it covers                                            
                       window whose passes ran
 ``first_window``      the first window after enable and after BIST, with          2
                       erasures until a finger's first refresh (DR-2)
-``backpressure``      ``dec_ready`` low for 300 to 600 cycles while symbols       1
-                      flow (DR-3)
+``backpressure``      ``dec_ready`` low for 300 to 600 cycles while symbols       2
+                      flow (DR-3), then a window with ``dec_ready`` high in
+                      about one cycle of 16
 ``core_reset``        ``rst_n`` alone in mid-pass and in mid-fill, with a word    2
                       and a register access in the first cycle after release
                       (DR-4), and reads and a write cut by a core reset at
@@ -200,6 +201,8 @@ runs of this section were made with these commands:
 
    signoff run signoff/user_demod.toml --only bench,coverage,mutants --out build/signoff/ud_mut -j 3
    signoff run signoff/sic_demod.toml --only bench,coverage,mutants --out build/signoff/sd_mut -j 2
+   signoff run signoff/user_demod.toml --only lock,design,bench,coverage,mutants --out build/check/user_demod -j 3
+   signoff run signoff/sic_demod.toml --only lock,design,bench,coverage,mutants --out build/check/sic_demod -j 3
 
 =========  =======  ==========  ==========  =========  ===============  =======
 Level      Commit   All         Control     Survivors  Lines, branches  Bench
@@ -207,6 +210,8 @@ Level      Commit   All         Control     Survivors  Lines, branches  Bench
 =========  =======  ==========  ==========  =========  ===============  =======
 partition  75f7478  26 of 30    16 of 20    8          98.6%, 98.0%     15.2
 top        75f7478  28 of 30    18 of 20    4          98.5%, 97.2%     11.8
+partition  99d8553  26 of 30    17 of 20    7          98.4%, 98.0%     22.4
+top        99d8553  27 of 30    18 of 20    5          98.4%, 97.2%     24.2
 =========  =======  ==========  ==========  =========  ===============  =======
 
 The bench seconds are the command's ``rtl_simulation_s``, the simulation
@@ -434,6 +439,160 @@ In that run (``signoff run signoff/sic_demod.toml --only
 bench,coverage,mutants -D variant=base -j 3`` at 593197b) the mutants check
 caught 28 of 30 and 18 of 20, with these four as the only survivors, and
 coverage reached 98.4% of lines and 97.2% of branches.
+
+Draw at 99d8553
+---------------
+
+After the changes for the BIST start during passes, the register crossing and
+the system time, the sign-off command drew the mutants again from the RTL of
+99d8553 (the table of runs above). One of the twelve survivors, top 8, shows
+at the ports and is now caught by ``backpressure``. The other eleven change
+nothing that the top's ports can show, as argued below, and remain. Several
+are the mutants of the earlier draw under new numbers or lines.
+
+The arguments take in the new synchronous clear of the partition: the
+registered ``bist_start_q`` of ``user_demod`` is now the ``clear`` of
+``pass_ctrl``, of the combiner and, with ``pass_stop_q``, of ``regen``, and
+together with a busy pass sequence it drops the words of ``sym_fifo``.
+``finger.sv`` and ``regen.sv`` have not changed since the earlier draw.
+
+=============================================  ==============================================
+Partition survivor                             Answer
+=============================================  ==============================================
+6: ``pass_ctrl.sv:253``, the ``LOAD`` case     equivalent, as 5 of the late change, see below
+match stuck at 1 in the logic of
+``supp_index_valid``
+12: ``user_demod.sv:85``, ``bist_start_q``     equivalent at the top's ports, as 12 above,
+never reset                                    see below
+24: ``finger.sv:93``, ``start`` inverted for   equivalent, as 25 above
+``fund_tap_q`` (``g_finger[5]``)
+30: ``finger.sv:328``, ``pair_sum`` never      equivalent, see below
+reset (``g_finger[2]``)
+97: ``regen.sv:52``, ``clear`` stuck at 1 in   equivalent, as 96 above, see below
+the clock gate's enable
+98: ``finger.sv:93``, ``start`` stuck at 1     equivalent, as 97 above
+for ``fund_tap_q`` (``g_finger[1]``)
+108: ``finger.sv:199``, ``chip_enable_q``      equivalent, as 109 above, see below
+stuck at 1 for ``supp_q`` (``g_finger[4]``)
+=============================================  ==============================================
+
+=============================================  ==============================================
+Top survivor                                   Answer
+=============================================  ==============================================
+0: ``regen.sv:410``, ``previous_i`` never      equivalent, as above
+reset (``u_demod2``)
+8: ``chan_est.sv:43``, the term                caught by the second window of
+``chip_enable & !drain & segment_current``     ``backpressure``, see below
+stuck at 1 in the logic of ``pilot_chip``
+(``u_demod1``, ``g_finger[0]``)
+23: ``sym_fifo.sv:43``, ``shown_q`` never      equivalent, as ``sym_fifo.sv:42`` above, see
+reset (``u_demod0``)                           below
+101: ``rb_bank.sv:143``, ``read_select``       equivalent, as ``rb_bank.sv:135`` above
+stuck at 1 in the logic of ``load_q``
+(``u_bank_w1_b0``)
+103: ``combiner.sv:522``, ``!clear`` stuck at  equivalent, see below
+1 in ``!clear & !start``, the logic of
+``pass_update`` (``u_demod1``)
+=============================================  ==============================================
+
+In mutant 8, ``pilot_chip`` is ``!pc_quarter`` alone, so ``refresh_pending``
+rises at every clocked edge of the finger whose ``chip_index`` is a refresh
+chip of the pilot (255, 511, 767, 1023 or 1151), whether a chip comes or not.
+``chip_index`` moves only with a chip, so the two differ when the chip stream
+stands still while the finger's next chip is such a refresh chip. The mutant
+then takes the estimate without that chip and clears the sum, and if the
+stream stands longer it takes an estimate of zero. When the chip comes it
+takes one more estimate from that single chip, so the finger weights the
+symbols of the next 256 chips with almost nothing. The other two terms make
+no difference. In the previous segment a finger counts from 1,536 minus its
+lag of at most 382 chips, and the drain runs at most 46 chips past the
+window from the same index, so the only refresh chips that either reaches,
+1,279 and 1,535, lie in the power-control quarter. The stream stands only
+under ``sym_hold``. The spells of ``dec_ready`` in the first window of
+``backpressure`` raise the sequencer's hold 24 times in the run, pass starts
+included, and the mutant survived them.
+
+The second window of ``backpressure`` runs with ``dec_ready`` high in one
+cycle of 16 (bench command ``dec_ready sparse``), so the fifos stay near the
+high-water mark and the chips stop and start again many times. A probe
+bound to ``pass_seq`` in a build outside the repository counted 333 rises of
+the hold over the new run, against 24 before. The window adds 6,912 decoder
+words and 113,824 cycles, and the run now takes 159,292. The earlier words
+of the case are unchanged, the ECO copy of the case changed in the same way,
+and ``make cases`` left every other case byte for byte as it was. We rebuilt
+the command's mutant bench of the top
+(``mutants/bench0/build.log.cmd``, with ``rtl/`` and the mutated netlist
+copied outside the repository) with the new bench and repeated the mutant's
+run on ``backpressure``. With mutant 8 it fails in partition 1's user 30
+(173 of 8,972 words wrong), and with no mutant (number 150) it passes with
+all 8,972 words compared.
+
+.. code-block:: text
+
+   MISMATCH word tag 3c seq 3 at cycle 136028: got 0000ff00, expected 000000ff
+   MISMATCH word tag 3c seq 3 at cycle 136157: got ff0000ff, expected ff00ffff
+   BENCH FAIL
+
+With the new window, ``signoff run signoff/sic_demod.toml --only
+lock,design,bench -j 3`` passed all twelve runs with an ``rtl_simulation_s``
+of 27.9 s over 1,417,625 clk cycles, on a machine shared with other work.
+The mutants item was not run again.
+
+In mutant 6, a ``bist_start`` in ``LOAD`` now sends ``pass_ctrl`` to
+``IDLE`` while a load burst that ``ctx`` has begun runs on, so the W0 beat
+can come outside ``LOAD``. The mutant then loads ``supp_index_valid`` with
+the flag of the cut user, and the design keeps its old value. The flag is
+read only by the combiner at ``start``, which follows ``SETUP``, which
+follows ``LOAD`` only once ``load_seen`` has shown a W9 beat after the next
+``pass_start``. The burst of that pass reads W0 in ``LOAD`` first, and both
+versions load the flag again. The top sends no ``pass_start`` while the test
+runs, which lasts far longer than the ten beats of the cut burst. Outside a
+BIST start, the argument of 5 of the late change holds.
+
+Mutant 12 of this draw is 12 of the earlier one. ``bist_start_q`` now also
+drives the clears of ``pass_ctrl``, the combiner, ``regen`` and
+``sym_fifo``. All of them take the same ``core_rst_n`` as the test request of
+``ctx``. The mutant still differs only when the pin is high at the edge that
+releases ``core_rst_n``, and the reset and test start paths of the top are
+as counted above, so the pin is low at that edge.
+
+``pair_sum`` of mutant 30 is clocked by the finger's gated clock and loads
+``first_q`` plus ``product_q`` at each of its edges. Both are reset, so at the
+first gated edge during or after a reset the mutant loads 0, as the design
+holds, and from then on the two are equal. Before that edge ``pair_sum`` has
+no reader: ``supp_history`` and ``final_value`` load only at gated edges, and
+``regen`` takes ``gain_pair`` only in the three cycles after a capture, late
+in a pass that begins with a ``start`` edge.
+
+Mutant 97 also meets the ``clear`` of a BIST start, in any state of the pass.
+It acts as a stop's clear does: ``running`` falls, ``snapshot_on`` is
+cleared, and ``running`` rises again only at a ``lead_start`` after a
+capture, and the ``lead_start_q`` of that pass reloads the lead. Mutant
+108: after a BIST start the pass is idle and ``chip_enable`` stays low until
+the next ``start``, which clears ``supp_q``. The chip flag left in
+``chip_enable_q`` can give one more symbol end at the finger's next edge, in
+the next context load, where the flag is 1 in both versions and they do the
+same. The further edges of the load change only ``supp_q``.
+
+``shown_q`` of mutant 23 is now also cleared with the buffered words. The
+partition clock runs through a reset, and ``core_rst_n`` stays low for at
+least two of its edges, at which the mutant loads the ``sym_valid`` that the
+reset holds at 0. The argument above holds besides.
+
+Mutant 103 lets ``pass_update`` act in the cycle of a BIST start. Only
+``fund_next``, ``supp_next``, ``partial_written``, ``partial_new`` and
+``pilot_power`` can then differ. They are read by the context store of the
+same pass, by its power report, and by the combiner's own erasure, send and
+partial steps, which need the ``ERASE`` phase or a live symbol. The clear
+ends both and sends ``pass_ctrl`` to ``IDLE``, with no store and no report.
+A store burst already running was begun in ``STORE``, after the combiner was
+done, and the combiner then sits in ``FINISHED``, where neither an erasure
+nor a symbol nor the pilot power step can act. The next ``start`` loads the
+other four, and ``partial_new`` counts only where ``partial_written`` is
+set. A pass stopped before its ``start`` stores the loaded indices, zero
+partials and zero power, and reports zero power. No port sees the extra
+update.
+
 
 Late change
 -----------

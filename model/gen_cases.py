@@ -553,7 +553,8 @@ def case_backpressure():
     with both channels in each pass, and the others send fundamental symbols alone, so that
     partition's high-water hold is the only one that keeps its fifo from overflowing. The
     heavy partition moves on by one with every pass. The passes stop after the last user
-    with symbols."""
+    with symbols. The next window runs with dec_ready high in one cycle of 16, so the fifos
+    stay near the high-water mark and the chips stop and start again many times."""
     case = Case("backpressure", case_backpressure.__doc__, seed=404)
     ordered_users(case, 12, top=6.0, ratio=0.85)
     for partition in range(PARTITIONS):
@@ -564,6 +565,11 @@ def case_backpressure():
     case.command("dec_ready spells 8")
     case.fill(BURST)
     case.end_passes(0)
+    count = case.model().completed
+    case.comment(f"dec_ready high in one cycle of 16 through window {count}: the chips stop and go")
+    case.command("dec_ready sparse 3")
+    case.fill(BURST)
+    case.end_passes(count)
     case.command("dec_ready always 1")
     return case.finish()
 

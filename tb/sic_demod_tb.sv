@@ -160,7 +160,7 @@ module sic_demod_tb;
   end
 
   // Decoder ready patterns
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_SPELLS} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_SPELLS, READY_SPARSE} ready_mode_t;
 
   ready_mode_t ready_mode = READY_ALWAYS;
   logic [31:0] ready_state = 32'h1234_5679;
@@ -183,6 +183,10 @@ module sic_demod_tb;
       READY_RANDOM: begin
         ready_state = next_random(ready_state);
         dec_ready <= ready_state[16];
+      end
+      READY_SPARSE: begin
+        ready_state = next_random(ready_state);
+        dec_ready <= ready_state[19:16] == 4'd0;
       end
       default: begin
         if (ready_spell > 0) begin
@@ -988,6 +992,8 @@ module sic_demod_tb;
       ready_mode = READY_RANDOM;
     end else if (mode == "spells") begin
       ready_mode = READY_SPELLS;
+    end else if (mode == "sparse") begin
+      ready_mode = READY_SPARSE;
     end else begin
       bench_error({"unknown dec_ready mode ", mode});
     end
