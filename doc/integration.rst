@@ -166,10 +166,20 @@ The block's clock tree starts at the ``clk`` pin. The chip should deliver
 is divided inside the block. The timing models give each clock pin the
 insertion delay of the block's own tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so the chip's tree can balance the block against
-its other sinks from the models alone. In the slow model of the routed top
-trial ``rep`` they read 1.44 to 5.15 ns on ``clk`` and 0.67 to 0.74 ns on
-``reg_clk``, and the partition's slow model of ``base`` gives its own ``clk``
-pin 2.06 to 2.92 ns (``make handoff`` at 52bcfbb).
+its other sinks from the models alone. The partition's slow model of its
+final layout ``eco5`` gives its ``clk`` pin 1.93 to 2.68 ns (the views that
+``make release-partition`` wrote from the build of ee15c38). The top's
+figures come from the slow model of its final layout, which is being built
+again on the mended RTL (README).
+
+The partition's tree is built by the flow's tree builder after
+``flow/common/clock_tree.tcl`` has moved each clock gate to its registers,
+and ``flow/common/clock_fanout.tcl`` splits the root buffers of small gated
+clocks. At the top the builder takes the whole ``clk`` network from the pin,
+with each partition's clock pin as a sink at its view's insertion delay and
+repeaters 600 um apart, and the top's first ECO step
+(``flow/sic_demod/eco_clock.tcl``) adds repeaters towards sinks with slow
+clock edges. The specification, section Clock trees, gives the reasons.
 
 
 Supplies and the chip's grid

@@ -912,21 +912,23 @@ The kit's Liberty allows a fanout of 8 on clock nets too, so every leaf of
 both trees drives at most 8 sinks. In the partition nine flops in ten sit
 behind a clock gate, and the tree builder treats each gate as a sink with the
 latency of its own branch, delaying the free registers to match. Before the
-builder runs, ``flow/user_demod/clock_tree.tcl`` moves each gate to the
-centre of the registers it clocks, and gates cluster only with neighbours
-within 200 um; repeaters on the trunks stand 250 um apart, where 100 um gave
-a chain of twenty buffers. The builder still leaves the root buffer of a small
-gated clock driving up to 32 sinks, so a step after it
+builder runs, ``flow/common/clock_tree.tcl`` (both levels) moves each gate to
+the centre of the registers it clocks, and gates cluster only with neighbours
+within 200 um. In the partition the builder's repeaters stand 250 um apart,
+where 100 um gave a chain of twenty buffers. The builder still leaves the
+root buffer of a small gated clock driving up to 32 sinks, so a step after it
 (``flow/common/clock_fanout.tcl``) splits each such buffer into one buffer per
 group of 8 sinks.
 
-At the top, ``clk`` enters at the north edge centre and drives a balanced
-trunk along the channel between the SRAM rows (``flow/sic_demod/clock_tree.tcl``):
-a root buffer at the centre, a repeater and a branch buffer on each side, and
-a tap above each partition's centre, every hop a quarter of the strip. Each
-``clk`` sink moves to its nearest tap, and the tree builder builds below the
-taps only, with each partition's clock pin as a sink at the insertion delay of
-its timing view. ``reg_clk`` and the gated clocks get trees of their own.
+At the top, ``clk`` enters at the north edge centre, and the tree builder
+takes the whole ``clk`` network from the pin, with each partition's clock pin
+as a sink at the insertion delay of its timing view. Its repeaters stand
+600 um apart (``flow/sic_demod/config.mk``), because at 250 um the rank's
+gated branch, 2 mm along the channel, was 4.4 ns deep. After routing, the
+top's first ECO step (``flow/sic_demod/eco_clock.tcl``) adds a chain of
+sg13g2_buf_16 repeaters towards each group of sinks whose clock slew exceeds
+0.2 ns at the slow corner, so the final top carries those repeaters too.
+``reg_clk`` and the gated clocks get trees of their own.
 
 
 BIST
