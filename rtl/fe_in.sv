@@ -51,14 +51,15 @@ module fe_in (
   localparam logic [14:0] PNQ_TAPS = 15'h1C79;
   localparam logic [11:0] WORDS    = 12'd3072;
 
-  // The owed count is kept modulo PERIOD, the number of double steps after
-  // which all three registers repeat, lcm(2^42 - 1, 2^15 - 1). It is reduced
-  // once its top bit is set, far above the two windows that can still wait
-  // for a capture, so no burst of strobes can wrap it.
-  localparam int          OWED_BITS = 56;
-  localparam logic [OWED_BITS-1:0] PERIOD         = 56'h49_23FF_FFFF_EDB7;
-  localparam logic [OWED_BITS-1:0] WINDOW_STEPS   = 56'd768;
-  localparam logic [OWED_BITS-1:0] PREVIOUS_STEPS = 56'd1536;
+  // The double steps owed are windows_q * 768 + steps_q. steps_q runs down
+  // the current window from 768 to 1 and is 0 only when nothing is owed, and
+  // windows_q counts the whole windows behind it. windows_q wraps at
+  // WINDOW_PERIOD, lcm(2^42 - 1, 2^15 - 1) / 3, since that many windows are
+  // 256 whole periods of all three registers, so no burst of strobes loses
+  // time.
+  localparam logic [9:0]  WINDOW_STEPS  = 10'd768;
+  localparam int          WINDOW_BITS   = 53;
+  localparam logic [WINDOW_BITS-1:0] WINDOW_PERIOD = 53'h18_6155_5555_4F3D;
 
   function automatic logic [41:0] lc_step(input logic [41:0] state);
     lc_step = {state[40:0], 1'b0} ^ (state[41] ? LC_TAPS : 42'd0);
@@ -80,7 +81,10 @@ module fe_in (
   logic [41:0] lc_q;
   logic [14:0] pni_q;
   logic [14:0] pnq_q;
-  logic [OWED_BITS-1:0] owed_q;
+  logic [9:0]  steps_q;
+  logic [WINDOW_BITS-1:0] windows_q;
+  logic        stepping_q;
+  logic        windows_owed_q;
   logic        load_waiting_q;
 
   logic [41:0] chip0_lc_q  [2];
@@ -97,7 +101,11 @@ module fe_in (
   logic        newest_due;
   logic        previous_due;
   logic        newest_pending;
-  logic [OWED_BITS-1:0] owed_delta;
+  logic        window_end;
+  logic        windows_one;
+  logic        windows_wrap;
+  logic [WINDOW_BITS-1:0] windows_up;
+  logic [WINDOW_BITS-1:0] windows_down;
 
   // Pin registers and the local copy of the test busy level
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,24 +183,28 @@ module fe_in (
   end
 
   // System time
-  // owed_q counts the double steps from the running states to chip 0 of the
-  // next window to open. The newest window, in row_q, reaches its chip 0 at
-  // 768 and the window before it, in the other row, at 1,536.
-  assign stepping       = (owed_q != '0);
-  assign newest_due     = (owed_q == WINDOW_STEPS) && !load_waiting_q;
-  assign previous_due   = (owed_q == PREVIOUS_STEPS);
-  assign newest_pending = (owed_q > WINDOW_STEPS) && !load_waiting_q;
+  // The owed steps run from the running states to chip 0 of the next window
+  // to open. The newest window, in row_q, reaches its chip 0 at 768 owed
+  // steps (no window behind) and the window before it, in the other row, at
+  // 1,536 (one window behind).
+  //
+  // stepping_q and windows_owed_q always equal steps_q != 0 and
+  // windows_q != 0. They are flops so that the enables of the 72 time flops
+  // and the TIME_LOAD select come straight from a register, not from a wide
+  // OR behind the counters.
+  assign stepping       = stepping_q;
+  assign window_end     = (steps_q[9:1] == '0);
+  assign windows_one    = (windows_q == WINDOW_BITS'(1));
+  assign windows_wrap   = (windows_q == WINDOW_PERIOD - WINDOW_BITS'(1));
+  assign newest_due     = !windows_owed_q && (steps_q == WINDOW_STEPS) && !load_waiting_q;
+  assign previous_due   = windows_one && (steps_q == WINDOW_STEPS);
+  assign newest_pending = windows_owed_q && !load_waiting_q;
 
-  always_comb begin
-    case ({strobe_event, owed_q[OWED_BITS-1], stepping})
-      3'b001:  owed_delta = '1;
-      3'b011:  owed_delta = -PERIOD - 56'd1;
-      3'b100:  owed_delta = WINDOW_STEPS;
-      3'b101:  owed_delta = WINDOW_STEPS - 56'd1;
-      3'b111:  owed_delta = WINDOW_STEPS - PERIOD - 56'd1;
-      default: owed_delta = '0;
-    endcase
-  end
+  // Window count
+  // Both neighbours are built apart and only then selected, so that the
+  // increment, its wrap and the decrement stay short parallel carry chains.
+  assign windows_up   = windows_wrap ? '0 : windows_q + WINDOW_BITS'(1);
+  assign windows_down = windows_q - WINDOW_BITS'(1);
 
   // A TIME_LOAD strobe while the newest window still waits for its chip 0
   // keeps the old time running until that window is captured
@@ -204,25 +216,37 @@ module fe_in (
       lc_q <= 42'd1;
       pni_q <= 15'd1;
       pnq_q <= 15'd1;
-      owed_q <= '0;
+      steps_q <= '0;
+      windows_q <= '0;
+      stepping_q <= 1'b0;
+      windows_owed_q <= 1'b0;
       load_waiting_q <= 1'b0;
     end else if (bist_busy_q) begin
       lc_q <= 42'd1;
       pni_q <= 15'd1;
       pnq_q <= 15'd1;
-      owed_q <= '0;
+      steps_q <= '0;
+      windows_q <= '0;
+      stepping_q <= 1'b0;
+      windows_owed_q <= 1'b0;
       load_waiting_q <= 1'b0;
     end else if (strobe_event && time_load_arm && !newest_pending) begin
       lc_q <= time_lc;
       pni_q <= time_pni;
       pnq_q <= time_pnq;
-      owed_q <= WINDOW_STEPS;
+      steps_q <= WINDOW_STEPS;
+      windows_q <= '0;
+      stepping_q <= 1'b1;
+      windows_owed_q <= 1'b0;
       load_waiting_q <= 1'b0;
     end else if (load_waiting_q && (strobe_event || previous_due)) begin
       lc_q <= chip0_lc_q[row_q];
       pni_q <= chip0_pni_q[row_q];
       pnq_q <= chip0_pnq_q[row_q];
-      owed_q <= strobe_event ? PREVIOUS_STEPS : WINDOW_STEPS;
+      steps_q <= WINDOW_STEPS;
+      windows_q <= strobe_event ? WINDOW_BITS'(1) : '0;
+      stepping_q <= 1'b1;
+      windows_owed_q <= strobe_event;
       load_waiting_q <= 1'b0;
     end else begin
       if (stepping) begin
@@ -230,7 +254,23 @@ module fe_in (
         pni_q <= pn_step(pn_step(pni_q, PNI_TAPS), PNI_TAPS);
         pnq_q <= pn_step(pn_step(pnq_q, PNQ_TAPS), PNQ_TAPS);
       end
-      owed_q <= owed_q + owed_delta;
+
+      // A strobe adds one window. At the end of a window the next one owed,
+      // or the strobe's, reloads the steps.
+      if (window_end) begin
+        steps_q <= (strobe_event || windows_owed_q) ? WINDOW_STEPS : '0;
+        stepping_q <= strobe_event || windows_owed_q;
+      end else begin
+        steps_q <= steps_q - 10'd1;
+      end
+      if (strobe_event && !window_end) begin
+        windows_q <= windows_up;
+        windows_owed_q <= !windows_wrap;
+      end else if (!strobe_event && window_end && windows_owed_q) begin
+        windows_q <= windows_down;
+        windows_owed_q <= !windows_one;
+      end
+
       if (strobe_event && time_load_arm) begin
         load_waiting_q <= 1'b1;
       end
