@@ -212,6 +212,7 @@ partition  75f7478  26 of 30    16 of 20    8          98.6%, 98.0%     15.2
 top        75f7478  28 of 30    18 of 20    4          98.5%, 97.2%     11.8
 partition  99d8553  26 of 30    17 of 20    7          98.4%, 98.0%     22.4
 top        99d8553  27 of 30    18 of 20    5          98.4%, 97.2%     24.2
+top        d289fd1  28 of 30    18 of 20    4          98.6%, 97.4%     24.6
 =========  =======  ==========  ==========  =========  ===============  =======
 
 The bench seconds are the command's ``rtl_simulation_s``, the simulation
@@ -448,7 +449,10 @@ the system time, the sign-off command drew the mutants again from the RTL of
 99d8553 (the table of runs above). One of the twelve survivors, top 8, shows
 at the ports and is now caught by ``backpressure``. The other eleven change
 nothing that the top's ports can show, as argued below, and remain. Several
-are the mutants of the earlier draw under new numbers or lines.
+are the mutants of the earlier draw under new numbers or lines. The top's
+run at d289fd1, with the new ``fe_in`` count and the second
+``backpressure`` window, caught mutant 8 and drew the same four other
+survivors (0, 23, 101 and 103).
 
 The arguments take in the new synchronous clear of the partition: the
 registered ``bist_start_q`` of ``user_demod`` is now the ``clear`` of
