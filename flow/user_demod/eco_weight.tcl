@@ -79,6 +79,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $prefix*]
+# The supplies stay free, since removing a new buffer disconnects its supply
+# pins as well (ODB-0372 on VSS in the first run on the mended partition)
+unset_dont_touch [get_nets -quiet {VDD VSS}]
 foreach name [dict keys $touched] {
   if {[$block findNet $name] ne "NULL" && ![dict exists $start_nets $name]} {
     unset_dont_touch [get_nets -quiet $name]
