@@ -112,6 +112,11 @@ release run, weco, PASS   6b55fdb user_demod sign-off  +0.008   0        +0.068 
 release run, top, stopped 6b55fdb sic_demod  ECO chain n/a      n/a      n/a      n/a               n/a   n/a        release.rst
 partition alone, stopped  c394158 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        release.rst
 RTL checks, four-state    c394158 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        release.rst
+bench, faults mended      248e55d both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+partition, mended, base   ee15c38 user_demod ECO       -1.00    n/a      -0.04    none              n/a   n/a        mended_rtl.rst
+partition, mended, eco5   5659899 user_demod sign-off  +0.036   0        +0.047   none              0     2,185,327  mended_rtl.rst
+weight ECO, run 1 stops   5659899 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+top, mended RTL, stopped  875412f sic_demod  GRT       -1.54    -82.0    n/a      n/a               n/a   n/a        mended_rtl.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The top's full run on ``teco5`` failed only its exceptions item and the

@@ -1,0 +1,156 @@
+Relayout after the mended faults
+================================
+
+Seven faults of the RTL were mended at both levels (commits ee15c38 for the
+partition and 875412f for the top, tests in 248e55d, 99d8553 and dae04d2):
+
+#. a window dropped for ``CTRL.ENABLE`` = 0, a short window or a waiting
+   window whose row reopened made the next window run in index order
+   (``pass_seq`` counted every strobe into the reports' age);
+#. a ``bist_start`` during passes left each partition inside the cut pass
+   with ``pass_ready`` high, so it ignored every later ``pass_start``;
+#. a burst of 22 or more strobes wrapped the 14-bit count of owed time
+   steps in ``fe_in`` and stopped the time registers early;
+#. a strobe while a complete window waited for its chip-0 state moved the
+   single pending capture to the new row, and the waiting window never ran;
+#. a core reset cleared ``rdata_q``, which the register side was about to
+   take with an acknowledge from before the reset;
+#. the held access of the register crossing loaded from the bus during a
+   register-side reset, and the core then performed that access;
+#. the flops that drive the SRAMs' pins were reset asynchronously, so a
+   reset just before an edge could move a pin inside the macro's setup
+   window and write a mixed address.
+
+Each mend changes the netlist of its level, so both levels were laid out
+again from the new RTL with the committed flow, as ``make signoff`` does it.
+
+Tests
+-----
+
+Each fault has a scenario in the bench (or, for the SRAM pins, an
+assertion in ``make check-rtl``) that fails on the RTL before the mend and
+passes after it (doc/own_sims.rst). The failing lines on the old RTL:
+
+.. code-block:: text
+
+   delay_step   MISMATCH word tag 61 seq 6 at cycle 53110: got f506fa00, expected f8070003
+   bist         MISMATCH word tag 39 seq 9 at cycle 82227: got 0404ff00, expected 00000000
+   strobe_stop  MISMATCH word tag 31 seq 43: got fc000000, expected f4000000
+   new_user     BENCH ERROR ... PASS_STATE 00000000 never reached window 0 pass 1
+   core_reset   MISMATCH read 0000: got 00000000, expected 51c00001
+   reg_reset    MISMATCH read 0003: got dead0004, expected 0a5a71dd
+   rtl checks   ASSERTION sram pins: ...u_demod3.u_ctx...u_sram_pin_check changed between clk edges
+
+On the mended RTL (HEAD dae04d2) the twelve bench runs pass in 27.9 s of
+simulation (1,417,625 ``clk`` cycles, against 1,126,960 before the new
+scenarios), ``make check-rtl`` passes with its three checks, and the weight
+ECO's bench passes on the patched copy. The mutants item passed at both
+levels at 99d8553 (partition 26 of 30 and 17 of 20, top 27 of 30 and 18 of
+20); one survivor that the ports can show got a new window in
+``backpressure``, the others are argued in doc/own_sims.rst.
+
+Not tested: a waiting window dropped because its row reopens (the model
+cannot express it), bursts longer than 24 strobes, the window after one
+that waited, and a reset that falls inside a store burst.
+
+Partition
+---------
+
+The partition was built by ``make release-partition NUM_CORES=8`` from
+commit ee15c38 (the later commits change no partition input), from an empty
+build folder, from 20:59 to 23:25 UTC with the helpers' simulations beside
+it. The flow and its three ECO rounds ran as committed:
+
+==========  ==================================================  ==================
+Step        Figures                                             Before the mend
+==========  ==================================================  ==================
+base        global route: clk slack +0.026 ns (flow estimate);  682, 108, 193
+            sign-off extraction: setup -1.00 ns at              cells in the
+            ``u_ctx/clear_estimates[5]``, hold -0.04 ns         three rounds
+eco3        668 cells changed or added, 1,808 nets routed
+            again; setup +0.06 ns, hold +0.07 ns after it
+eco4        88 cells, 199 nets
+eco5        218 cells, 313 nets (reset tree sized up against
+            constraints/user_demod.reset_budget.sdc)
+==========  ==================================================  ==================
+
+The base's worst path moved into ``ctx``, whose request and burst
+registers now take the reset synchronously and so have the reset in their
+data logic; the first round repaired it, as it did the old worst paths.
+The slow views of ``eco5`` give the partition's ``clk`` pin an insertion
+delay of 1.93 to 2.68 ns.
+
+The weight ECO (``make release-weight``) stopped in its first run, in the
+setup repair of the new logic:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm u_ctx/weight_scale_read_51/VSS of dont_touch net VSS
+   Error: eco_weight.tcl, 224 ODB-0372
+
+The script makes every start net dont_touch, the supplies included, and the
+repair now removed three of the new buffers (the new partition's placement
+gave a worse start, -2.21 ns against the tightened bound on the new paths),
+which disconnects their supply pins too. flow/user_demod/eco_weight.tcl
+leaves VDD and VSS free; the second run went through.
+
+Sign-off of the partition: ``signoff run signoff/user_demod.toml --record
+-j 4`` at 5659899 on ``eco5``, from 23:25 to 00:47 UTC beside the top's
+flow and the weight ECO, gave SIGNOFF PASS with 28 groups:
+
+==============================  ======================  ======================
+Figure                          Before the mend         Mended RTL
+                                (6b55fdb)
+==============================  ======================  ======================
+setup, func slow / typ / fast   +0.118 / +1.042 /       +0.036 / +0.954 /
+                                +1.199 ns               +1.129 ns
+hold, func slow / fast          +0.247 / +0.070 ns      +0.259 / +0.047 ns
+setup, shift slow / fast        +3.042 / +3.461 ns      +2.924 / +3.390 ns
+logic cells, placed cells       56,561, 72,893          57,037, 74,110
+die                             2,079.6 x 1,043.28 um   2,079.6 x 1,050.84 um
+DRC, LVS                        0, 10 of 10             0, 10 of 10
+mutants, all and control        90.0%, 85.0%            86.7%, 85.0%
+IR drop                         1.04 mV                 0.91 mV
+==============================  ======================  ======================
+
+The outline follows the synthesized area (flow/user_demod/outline.tcl), so
+the partition is two rows taller, and the top takes the new abstract.
+
+Top
+---
+
+The top's flow (``make sic_demod-final`` on the views and GDS of ``eco5``)
+ran first on 875412f. Its tree step's repair met a path of 3 ns of logic
+from the new 56-bit count of owed time steps in ``fe_in`` and strung
+buffers on it, 232 ``rebuffer`` cells in the design against 35 after
+placement. With placement estimates after the tree:
+
+.. code-block:: text
+
+   Startpoint: u_fe_in/owed_q[1]$_DFF_PN0_
+   Endpoint: u_fe_in/owed_q[7]$_DFF_PN0_
+   5.92 v u_fe_in/owed_q[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+   8.55 v u_fe_in/_3372_/Y (sg13g2_nand2_2)
+   ...  58 rebuffer cells, buf_1 to buf_8, all within 50 um
+   14.70 ^ u_fe_in/_3719_/Y (sg13g2_o21ai_1)
+   -1.38   slack (VIOLATED)
+
+Global routing's repair then stalled at -1.54 ns (StTNS -82.0) on
+``u_fe_in/owed_q[7]``, with buffer removal off for the top (config.mk), so
+the run was stopped there. The count's general 56-bit adder with a
+five-way operand, its compare against 768 and the 56-bit OR that enables
+the 72 time flops were the cause, not the tree or the floorplan.
+
+``fe_in`` now keeps the count as whole windows and steps within one
+(d289fd1): a 10-bit step count and a 53-bit window count with separate
+increment and decrement, and two flops that hold "steps owed" and "windows
+owed". A k-induction proof of the old and new module side by side showed
+every output and register equal while fewer than 2^55 steps are owed, and
+60 million cycles of random co-simulation found no difference. Synthesized
+alone with the flow's ABC script, the levels into the count fell from 18 to
+12 and the highest fanout of a count bit from 34 to 12. The bench, the RTL
+checks and the top's mutants (28 of 30 and 18 of 20) pass on it.
+
+The second run of the top's flow, on d289fd1, reached global routing with
+setup at -0.476 ns before repair and -0.031 ns after it, on the scan
+enables of the partitions, and no ``fe_in`` path among the worst.
