@@ -154,3 +154,30 @@ checks and the top's mutants (28 of 30 and 18 of 20) pass on it.
 The second run of the top's flow, on d289fd1, reached global routing with
 setup at -0.476 ns before repair and -0.031 ns after it, on the scan
 enables of the partitions, and no ``fe_in`` path among the worst.
+The run then finished to GDS (23:56 to 02:02 UTC, beside the sign-off
+runs). The flow's final report reads setup at -3.16 ns (TNS -38.25 ns, 64
+endpoints) and 9 hold endpoints below 0, with 4 slew and 2 fanout misses.
+The worst path is cycle 4 of the chip path in ``pass_seq``, from
+``sum_q[46]`` through the subtract and saturate into ``bc_data[44]``,
+which now also carries the region reset in its data logic. The hold repair
+after global routing (``TOP_GRT_HOLD_MARGIN``, 0.25 ns) put four delay
+cells on it (``hold13596``, ``hold11924``, ``hold12008``, ``hold12009``,
+0.64 to 0.80 ns each), and the launch clock arrives through the gated
+branch of ``pass_seq``:
+
+.. code-block:: text
+
+   Startpoint: u_pass_seq/sum_q[46]$_DFFE_PN0P_
+   Endpoint: u_pass_seq/bc_data[44]$_SDFFE_PN0P_
+    5.35 v u_pass_seq/sum_q[46]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    6.80 v u_pass_seq/hold11924/X (sg13g2_dlygate4sd3_1)
+   11.14 v u_pass_seq/hold12009/X (sg13g2_dlygate4sd3_1)
+   15.75 ^ u_pass_seq/bc_data[44]$_SDFFE_PN0P_/D (sg13g2_sdfrbpq_2)
+   -3.16   slack (VIOLATED)
+
+This is the kind of miss that the top's ECO rounds met on the layout before
+the mend (delay cells of the hold repair on setup-critical paths,
+flow/sic_demod/eco_hold_split.tcl). The routed base is the start of the
+top's ECO chain on the mended RTL; which of the chain's rounds it needs,
+and in what form, is the next work. The sign-off extraction and timing of
+this base were not finished when this record was written.
