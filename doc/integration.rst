@@ -439,6 +439,13 @@ software writes it, loses its supplemental cancellation.
 What has been run and what is open
 ==================================
 
+The RTL was changed at both levels after the runs below (runs/mended_rtl.rst).
+The partition has been laid out again from it (``eco5`` and ``weco``, both
+SIGNOFF PASS), two rows taller than before, and the top only to its routed
+base, ahead of its ECO rounds. ``make
+handoff`` has not run on these layouts, so every set named below comes from
+the RTL before the change and must be written again before hand-over.
+
 ``make handoff`` last wrote the partition sets (``eco5`` and ``weco``) at
 commit 6b55fdb, from the databases and sign-off extractions of the release
 run ``make signoff`` (runs/release.rst), with the two top sets left out

@@ -117,11 +117,14 @@ partition, mended, base   ee15c38 user_demod ECO       -1.00    n/a      -0.04  
 partition, mended, eco5   5659899 user_demod sign-off  +0.036   0        +0.047   none              0     2,185,327  mended_rtl.rst
 weight ECO, run 1 stops   5659899 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
 top, mended RTL, stopped  875412f sic_demod  GRT       -1.54    -82.0    n/a      n/a               n/a   n/a        mended_rtl.rst
+weight ECO, mended, weco  6c64755 user_demod sign-off  +0.035   0        +0.048   none              0     2,185,327  mended_rtl.rst
 top, mended RTL, base     d289fd1 sic_demod  routed    -3.16    -38.25   n/a      none              n/a   n/a        mended_rtl.rst
+top, mended, base timing  d289fd1 sic_demod  sign-off  -3.861   -145.4   -0.118   none              n/a   n/a        mended_rtl.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The row "top, mended RTL, base" gives the flow's final report of the routed
-base, not a sign-off run's figures, since its sign-off run had not ended.
+base; the row after it gives the sign-off command's timing of the same
+database (``--only parasitics,slack,clocks,electrical``).
 
 The top's full run on ``teco5`` failed only its exceptions item and the
 run of the top on ``weco`` failed frozen and exceptions (top_signoff.rst);

@@ -181,3 +181,30 @@ flow/sic_demod/eco_hold_split.tcl). The routed base is the start of the
 top's ECO chain on the mended RTL; which of the chain's rounds it needs,
 and in what form, is the next work. The sign-off extraction and timing of
 this base were not finished when this record was written.
+
+The sign-off command's timing of the base (``signoff run
+signoff/sic_demod.toml --only parasitics,slack,clocks,electrical -D
+variant=base`` at d289fd1, 02:03 to 02:07 UTC) failed slack, clocks and
+electrical:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C | -3.8611 ns, u_pass_seq/sum_q[46]$_DFFE_PN0P_/Q to u_pass_seq/bc_data[44]$_SDFFE_PN0P_/D; 608 of 15520 endpoints miss, by 145.4 ns in all
+   fail setup/shift/slow_1p08V_125C | -0.61257 ns, rst_n to u_pass_seq/bc_data[46]$_SDFFE_PP0P_/D; 19 of 15504 endpoints miss
+   fail hold/func/fast_1p32V_m40C | -0.11824 ns, u_demod3/rg_data[14] to u_rep3/rg_data[14]$_DFF_PN0_/D; 10 of 15415 endpoints miss
+   fail output_setup/func/slow_1p08V_125C | -0.029155 ns, u_fe_in/fill_data[25]$_SDFF_PN0_/Q to scan_out[3]
+   fail port_skew/func/slow_1p08V_125C/clk | 0.50412 ns (at most 0.5), u_sym_merge/slot_full_q[3]$_DFFE_PN0P_/CLK
+   fail slew/func/typ_1p20V_25C | 253.12 ps (at most 150), u_bank_w1_b2/read_hit_q$_DFF_PN0_/CLK; 2 of 6826 pins over
+   fail slew/func/slow_1p08V_125C | 5 pins over; worst u_bank_w0_b1/u_sram_odd/u_mem/B_ADDR[0] 0.7545 ns (at most 0.5952)
+
+Two of these are new with the mend. The synchronous resets of the flops at
+the SRAM pins put ``rst_n`` into the data logic of ``bc_data``, and in
+``shift``, where ``scan_mode`` bypasses the reset synchronizers, that path
+is held to the 8.0 ns bound on the reset. The rest are of the kinds that
+the top's ECO rounds answered before the mend (runs/top_signoff.rst).
+
+Weight ECO: ``signoff run signoff/user_demod_eco.toml --record -j 3`` on
+``weco`` (6c64755's files, 00:23 to 02:07 UTC) gave SIGNOFF PASS with 29
+groups, frozen 6 of 6: func setup +0.035 / +0.954 / +1.129 ns (slow, typ,
+fast), hold +0.259 / +0.048 ns, shift setup +2.925 / +3.390 ns, DRC 0, LVS
+10 of 10, mutants 86.7% and 85.0%.
