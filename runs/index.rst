@@ -113,6 +113,10 @@ release run, top, stopped 6b55fdb sic_demod  ECO chain n/a      n/a      n/a    
 partition alone, stopped  c394158 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        release.rst
 RTL checks, four-state    c394158 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        release.rst
 bench, faults mended      248e55d both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+mutants, mended RTL       99d8553 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        ../doc/own_sims.rst
+SRAM pins check, fault    99d8553 both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        ../doc/own_sims.rst
+fe_in count, proof        d289fd1 sic_demod  RTL       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+top mutants, fe_in count  d289fd1 sic_demod  RTL       n/a      n/a      n/a      n/a               n/a   n/a        ../doc/own_sims.rst
 partition, mended, base   ee15c38 user_demod ECO       -1.00    n/a      -0.04    none              n/a   n/a        mended_rtl.rst
 partition, mended, eco5   5659899 user_demod sign-off  +0.036   0        +0.047   none              0     2,185,327  mended_rtl.rst
 weight ECO, run 1 stops   5659899 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst

@@ -79,8 +79,10 @@ Open, each in [signoff/pending](signoff/pending) or below:
   -3.861 ns at the slow corner (608 endpoints), shift setup -0.613 ns from
   `rst_n` into the synchronous resets of `bc_data`, hold -0.118 ns on
   `rg_data[14]` from a partition, port skew 0.504 ns, two clock pins at
-  253 ps of slew and five SRAM address pins over their slew limit. The
-  top's ECO rounds start from there.
+  253 ps of slew and five SRAM address pins over their slew limit. These
+  stand as the rows `sic_demod:slack`, `sic_demod:clocks` and
+  `sic_demod:electrical` in signoff/pending. The top's ECO rounds start from
+  there.
 - The top's ECO chain (`make sic_demod-top-eco`, flow/sic_demod/eco_*.tcl
   and metal_patch.tcl) ran at 7cfead5 on the layout before the mend. Some of
   its rounds name cells and wires of that layout (the port clock's leaf
