@@ -224,7 +224,10 @@ module pass_seq (
       case (state_q)
         S_IDLE: begin
           if (start_window) begin
-            due_q <= 1'b0;
+            // A window that completes in this cycle stays due behind this one
+            if (!complete_event) begin
+              due_q <= 1'b0;
+            end
             busy <= 1'b1;
             pass_w_q <= hdr_w;
             pass_k_q <= '0;
