@@ -118,7 +118,9 @@ completes. They start once the passes of the previous window have ended, and
 clearing ``CTRL.ENABLE`` later does not stop them. A window that completes
 while ``CTRL.ENABLE`` is 0 is dropped, and it leaves the valid flags and the
 rank as they were. Only the newest complete window waits for passes. It is
-dropped if its row reopens before its passes start.
+dropped if its row reopens before its passes start. A complete window whose
+passes have not started is dropped when the next window completes, also while
+it waits for its chip-0 state.
 
 Words that arrive after a core reset and before the first strobe are dropped
 without setting ``OVERRUN``.
