@@ -60,10 +60,12 @@ Run                   What it covers                                            
                       then two windows from the reset system time
 ``register_hazards``  path and mask writes in a user's own pass, hardware         3
                       words and half writes
-``new_user``          a user enabled over power-up content and one enabled        4
-                      after a core reset, with the index-valid flag clear, and
-                      a strobe into the other row while a complete window
-                      waits for its chip-0 state
+``new_user``          a user enabled over power-up content and one enabled        18
+                      after a core reset, with the index-valid flag clear, a
+                      strobe into the other row while a complete window
+                      waits for its chip-0 state, and a window that completes
+                      from 3 cycles before to 3 after the start of the passes
+                      of a window waiting for its chip-0 state
 ====================  ==========================================================  =======
 
 The scripts use these commands, besides register reads and writes:
@@ -94,7 +96,51 @@ Command                Action
 ``reg_reset_bus``      a read of ID cut by ``reg_rst_n`` 20 to 79 ns after the
 ``A W D M``            request at ``reg_clk`` 21.4 ns while the bus shows a
                        write of ``W`` to ``A``; ``A`` must still read ``D``
+``completion_sweep``   for each offset from ``F`` to ``L``, a core reset, nine
+``A B F L``            one-word windows, window file ``A``, and window file ``B``
+                       placed so that it completes at that offset from the start
+                       of ``A``'s passes, then ends with a core reset (below)
 =====================  ==========================================================
+
+Completion at the start of a waiting window
+-------------------------------------------
+
+After nine one-word windows, window A completes long before the time
+registers reach its chip-0 state, and its passes start in that cycle. The
+first strobe at the pins in cycle ``s`` puts the start at ``s + 9 x 768 + 3``,
+and a word at the pins completes its window one cycle after it is taken
+(both measured once on the RTL, with a probe of ``start_window`` and
+``complete_event`` in a copy of the bench). ``completion_sweep`` in
+``new_user`` places the last word of window B so that B completes from 3
+cycles before that start to 3 cycles after it, with local user 0 of every
+partition enabled and ``CTRL.ENABLE`` set. At each offset the bench reads
+``PASS_STATE`` until passes run. Before the start, B drops A: the first
+passes must carry B's ``W`` (2), with no window counted. From the start
+cycle on, they must carry A's ``W`` (1). A strobe into A's row then stops A
+after pass 0, and B's passes must follow, with one window counted. Every
+window whose passes run must send decoder words from all four partitions.
+The model has no cycles to place B against A's start, so the bench checks
+the sweep itself and counts its words by partition. The model takes the
+command as the windows it opens and a core reset.
+
+The first offset at which A runs is the start cycle, so a change of the
+start's timing fails the check at offset -1 or 0 rather than letting the
+sweep pass by the collision. With the bench's ``START_LATENCY`` set to 2 in a
+copy, offset 0 failed (``passes of W 2, where A (W 1) had started``), and
+with 4, offset -1 failed.
+
+``signoff run signoff/sic_demod.toml --only lock,design,bench -j 4`` on a
+copy of the tree with ``rtl/pass_seq.sv`` of 121d272, where the start of A's
+passes cleared the due flag that B's completion set in the same cycle,
+failed ``new_user`` at offset 0 alone:
+
+.. code-block:: text
+
+   BENCH ERROR at 1130537.061 ns (cycle 133349): completion sweep offset 0: passes of B never started after A's, PASS_STATE 00010041
+
+On the RTL of a43f23a all twelve runs passed. ``new_user`` grew from 77,678
+to 154,746 cycles, and ``rtl_simulation_s`` from 25.2 s to 26.5 s on a
+machine shared with other work.
 
 Bench time
 ----------

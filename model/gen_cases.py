@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from channel import Scene, User, doppler_hz, write_window  # noqa: E402
 from sic_model import (Block, ModelError, CONTEXT_BASE, FINGER_COUNT, FINGERS, MAX_DELAY, PARTITIONS, USERS,  # noqa: E402
                        REG_CTRL, REG_ID, REG_PASS_STATE, REG_STATUS, REG_TIME_LC_HI, REG_TIME_LC_LO,
-                       REG_TIME_LOAD, REG_TIME_PN, SETTLE_CYCLES, WINDOW_CHIPS, WINDOW_WORDS, FUND, rank_order)
+                       REG_TIME_LOAD, REG_TIME_PN, SETTLE_CYCLES, WINDOW_CHIPS, WINDOW_WORDS, FUND, advance_time,
+                       rank_order)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -153,15 +154,20 @@ class Case:
 
     # traffic
 
-    def fill(self, rate, wait=False):
+    def window_file(self):
+        """Writes the next window of the scene to a file of its own and returns its name."""
         users = [user for user in self.users.values()]
         samples = self.scene.window(self.epoch_window, users, clip_count=self.clip)
         name = f"w{self.fills}.hex"
         write_window(os.path.join(self.folder, name), samples, HEADER)
-        self.lines.append(f"fill {name} {rate}")
-        self.last_file = name
         self.fills += 1
         self.epoch_window += 1
+        return name
+
+    def fill(self, rate, wait=False):
+        name = self.window_file()
+        self.lines.append(f"fill {name} {rate}")
+        self.last_file = name
         self.cycles += WINDOW_WORDS * rate
         if wait:
             self.lines.append("wait_fill")
@@ -406,6 +412,20 @@ def pending_chip0(case):
             case.cycles += 500
         case.refill(case.last_file, BURST, words=50)
         case.end_passes(count)
+
+
+def completion_sweep(case, first=-3, last=3):
+    """Window B completes at offsets `first` to `last` cycles from the start of the passes of
+    window A, which waits for its chip-0 state after nine strobes. Each point starts from a
+    core reset, and the bench places B and checks the passes of both windows."""
+    strobes = 9
+    case.comment(f"from a core reset each, {strobes} strobes, window A waiting for its chip-0 state and "
+                 f"window B completing {first} to {last} cycles from the start of A's passes")
+    case.new_epoch(advance_time((1, 1, 1), strobes * WINDOW_CHIPS))
+    names = [case.window_file(), case.window_file()]
+    case.command(f"completion_sweep {names[0]} {names[1]} {first} {last}")
+    points = last - first + 1
+    case.cycles += points * (strobes * STEP_CYCLES + 3 * PASS_CYCLES)
 
 
 def reset_during_accesses(case):
@@ -919,7 +939,11 @@ def case_new_user():
     last user with symbols. Last, with local user 0 of every partition alone, a full window
     completes while its chip-0 state is still pending after ten strobes, and a short window
     opens the other row before the time registers reach that state, once plainly and once
-    taking an armed TIME_LOAD. The waiting window keeps its own chip-0 state."""
+    taking an armed TIME_LOAD. The waiting window keeps its own chip-0 state. After that,
+    with the same users, a window A waits for its chip-0 state after nine strobes, and a
+    window B completes from three cycles before the start of A's passes to three cycles after
+    it, from a core reset at each point. B completing earlier drops A, and from the start
+    cycle on A's passes run and B's follow."""
     case = Case("new_user", case_new_user.__doc__, seed=1212)
     populate(case, [gid for gid in range(96) if gid % 24 < 5], 1.0, 6.0)
     case.add_user(48 + 7, 5.0, delay=MAX_DELAY, kind="rician", k_factor=4.0, speed=30.0)
@@ -940,6 +964,7 @@ def case_new_user():
     case.end_passes(0)
     case.passes(0.3)
     pending_chip0(case)
+    completion_sweep(case)
     return case.finish()
 
 

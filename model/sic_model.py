@@ -1027,6 +1027,14 @@ class Block:
                     raise ModelError("the model expects a passing BIST")
             elif command == "dec_ready":
                 pass
+            elif command == "completion_sweep":
+                # The bench places and checks this sweep itself, since the model has no cycles to set
+                # a completion against the start of a waiting window's passes. Each point opens nine
+                # one-word windows, A and B, and from offset 0 on the strobe that stops A. The sweep
+                # ends with a core reset.
+                first, last = int(arguments[2]), int(arguments[3])
+                self.core_reset()
+                self.fill_count += sum(11 + (offset >= 0) for offset in range(first, last + 1))
             elif command == "stop_expected":
                 self.stops[int(arguments[0])] = (int(arguments[1]), False)
             elif command == "stop_quiet":

@@ -272,12 +272,14 @@ module sic_demod_tb;
   int  window_count_seq [int];
   int  strobe_count = 0;
   int  fill_window_w [int];
+  longint strobe_cycle [int];
 
   always @(posedge clk) begin
     if (fe_valid && driven_index == 0) begin
       strobe_since_reset = rst_n;
       if (rst_n) begin
         fill_window_w[driven_seq] = strobe_count % 8;
+        strobe_cycle[strobe_count] = cycle;
         strobe_count++;
       end
     end
@@ -659,12 +661,20 @@ module sic_demod_tb;
     pop_expected(tag, when);
   endfunction
 
+  // Words of a completion sweep are counted by partition, not compared
+  bit sweep_active = 0;
+  int sweep_words [4];
+
   always @(posedge clk) begin
     if (rst_n && dec_valid === 1'b1 && dec_ready) begin
       if (int'(dec_tag) == trace_tag || trace_tag == 256) begin
         $display("TRACE tag %02h data %08h at cycle %0d", dec_tag, dec_data, cycle);
       end
-      check_word(int'(dec_tag), dec_data, cycle);
+      if (sweep_active) begin
+        sweep_words[int'(dec_tag) / 48]++;
+      end else begin
+        check_word(int'(dec_tag), dec_data, cycle);
+      end
     end
   end
 
@@ -914,6 +924,176 @@ module sic_demod_tb;
     end
   endtask
 
+  // Completion sweep
+  // Window A opens after nine one-word windows, so its passes wait for its chip-0 state,
+  // which the time registers reach 9 x 768 cycles after the first strobe. Window B then
+  // completes OFFSET cycles from the start of A's passes. B completing earlier drops A and
+  // runs. From the start cycle on A runs, a strobe into its row stops it after pass 0, and
+  // B must follow. The model has no cycles to place B against that start, so the bench
+  // checks these windows itself, from PASS_STATE and from the words of each partition.
+  localparam int STEP_CYCLES = 768;
+  localparam int SWEEP_STROBES = 9;
+  localparam int SWEEP_TIMEOUT = 20000;
+
+  // Measured on the RTL: the passes of A can start 3 cycles after the 9 x 768 steps from
+  // the first strobe at the pins, and a word at the pins completes its window one cycle
+  // later. A change of either moves A's start off offset 0, and the check of the first
+  // passes at offset -1 or 0 then fails, so the sweep cannot miss the collision unseen.
+  localparam int START_LATENCY = 3;
+  localparam int COMPLETE_LATENCY = 1;
+
+  function automatic void sweep_error(int offset, string text);
+    bench_error($sformatf("completion sweep offset %0d: %s", offset, text));
+  endfunction
+
+  // Polls until the passes of W (any W if negative) are at PASS or later
+  task automatic poll_sweep_state(int window_w, int pass, output logic [31:0] data,
+                                  output bit reached);
+    longint start;
+    start = cycle;
+    reached = 0;
+    while (cycle - start < SWEEP_TIMEOUT) begin
+      reg_read(ADDR_PASS_STATE, data);
+      if (data[5] && (window_w < 0 || int'(data[8:6]) == window_w) && int'(data[4:0]) >= pass) begin
+        reached = 1;
+        return;
+      end
+      repeat (32) @(posedge clk);
+    end
+  endtask
+
+  function automatic void check_sweep_words(int offset, string window_name);
+    for (int partition = 0; partition < 4; partition++) begin
+      if (sweep_words[partition] == 0) begin
+        sweep_error(offset, $sformatf("no decoder word of partition %0d in %s", partition,
+                                      window_name));
+      end
+      sweep_words[partition] = 0;
+    end
+  endfunction
+
+  // The C++ that Verilator 5.046 emits for a return from this task does not compile, so
+  // each step runs only while the point holds, and a failed point leaves the rest to the
+  // next point's core reset.
+  task automatic sweep_point(string file_a, string file_b, int offset);
+    logic [31:0] data;
+    longint target;
+    int seq_b;
+    int window_a;
+    int window_b;
+    bit reached;
+
+    apply_core_reset(20);
+    reg_write(ADDR_CTRL, 32'h1);
+    ctrl_enable = 1;
+    start_strobes(SWEEP_STROBES);
+    start_fill(file_a, 1);
+    wait_fill_done();
+    window_a = SWEEP_STROBES % 8;
+    window_b = (SWEEP_STROBES + 1) % 8;
+
+    // B's word 0 goes out WINDOW_WORDS - 1 cycles before its last, one edge after start_fill
+    target = strobe_cycle[0] + SWEEP_STROBES * STEP_CYCLES + START_LATENCY - COMPLETE_LATENCY
+             + offset;
+    reached = cycle < target - WINDOW_WORDS - 1;
+    if (!reached) begin
+      sweep_error(offset, "window A ended too late for B");
+    end else begin
+      while (cycle < target - WINDOW_WORDS - 1) begin
+        @(posedge clk);
+      end
+      start_fill(file_b, 1);
+      seq_b = fill_seq;
+      wait_fill_done();
+      reached = fill_end_cycle.exists(seq_b) && fill_end_cycle[seq_b] == target;
+      if (!reached) begin
+        sweep_error(offset, $sformatf("last word of B not at cycle %0d", target));
+      end
+    end
+    for (int partition = 0; partition < 4; partition++) begin
+      sweep_words[partition] = 0;
+    end
+
+    // First window under passes
+    if (reached) begin
+      poll_sweep_state(-1, 0, data, reached);
+      if (!reached) begin
+        sweep_error(offset, "no passes started");
+      end
+    end
+    if (reached) begin
+      $display("BENCH completion sweep offset %0d: first passes on W %0d, PASS_STATE %08h", offset,
+               data[8:6], data);
+      compare_read(ADDR_PASS_STATE, data, 32'h0, 32'hFFFF_0000);
+      if (offset < 0 && int'(data[8:6]) != window_b) begin
+        sweep_error(offset, $sformatf("passes of W %0d, where B (W %0d) dropped A", data[8:6],
+                                      window_b));
+        reached = 0;
+      end else if (offset >= 0 && int'(data[8:6]) != window_a) begin
+        sweep_error(offset, $sformatf("passes of W %0d, where A (W %0d) had started", data[8:6],
+                                      window_a));
+        reached = 0;
+      end
+    end
+
+    // A's pass 0, then a strobe into A's row
+    if (reached && offset >= 0) begin
+      poll_sweep_state(window_a, 1, data, reached);
+      if (!reached) begin
+        sweep_error(offset, $sformatf("pass 1 of A never started, PASS_STATE %08h", data));
+      end
+    end
+    if (reached && offset >= 0) begin
+      repeat (400) @(posedge clk);
+      check_sweep_words(offset, "A");
+      start_strobes(1);
+      wait_fill_done();
+      poll_sweep_state(window_b, 0, data, reached);
+      if (!reached) begin
+        sweep_error(offset, $sformatf("passes of B never started after A's, PASS_STATE %08h",
+                                      data));
+      end else begin
+        compare_read(ADDR_PASS_STATE, data, 32'h0001_0000, 32'hFFFF_0000);
+      end
+    end
+
+    // B's pass 0
+    if (reached) begin
+      poll_sweep_state(window_b, 1, data, reached);
+      if (!reached) begin
+        sweep_error(offset, $sformatf("pass 1 of B never started, PASS_STATE %08h", data));
+      end
+    end
+    if (reached) begin
+      repeat (400) @(posedge clk);
+      check_sweep_words(offset, "B");
+    end
+  endtask
+
+  task automatic completion_sweep(string file_a, string file_b, int first, int last);
+    longint start;
+    if (first >= 0 || last < 0) begin
+      bench_error("a completion sweep must hold offsets -1 and 0");
+    end
+
+    // Words owed from before go to the model's queues, not to the sweep
+    start = cycle;
+    while (words_outstanding(0) > 0) begin
+      if (cycle - start > SWEEP_TIMEOUT) begin
+        bench_error("words still owed before the completion sweep");
+        break;
+      end
+      repeat (100) @(posedge clk);
+    end
+
+    sweep_active = 1;
+    for (int offset = first; offset <= last; offset++) begin
+      sweep_point(file_a, file_b, offset);
+    end
+    apply_core_reset(20);
+    sweep_active = 0;
+  endtask
+
   // Context read abandoned during BIST. The read waits for the end of the
   // test, a register-side reset drops it, and the ID read issued at release
   // must return the ID rather than the context word once the test is over.
@@ -1019,6 +1199,7 @@ module sic_demod_tb;
   task automatic run_command(string line, int line_number);
     string command;
     string word;
+    string second_file;
     int fields;
     logic [31:0] first;
     logic [31:0] second;
@@ -1146,6 +1327,12 @@ module sic_demod_tb;
         return;
       end
       repeat (number) @(posedge clk);
+    end else if (command == "completion_sweep") begin
+      fields = $sscanf(line, "%s %s %s %d %d", command, word, second_file, number, words);
+      if (!parsed(fields == 5, line_number, line)) begin
+        return;
+      end
+      completion_sweep(case_path(word), case_path(second_file), number, words);
     end else if (command == "stop_expected") begin
       fields = $sscanf(line, "%s %d %d", command, first, second);
       if (!parsed(fields == 3, line_number, line)) begin
