@@ -42,7 +42,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict budget-hold-list check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-top-eco2 sic_demod-eco-round2 sic_demod-top-eco3 sic_demod-eco-round3 sic_demod-top-eco4 sic_demod-eco-round4 sic_demod-metal-patch sic_demod-top-eco5 sic_demod-eco-round5 sic_demod-top-eco6 sic_demod-eco-round6 sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff \
   release-partition release-top release-weight release-top-weight
 
@@ -78,9 +78,34 @@ user_demod-eco:
 	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(ECO_VARIANT) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# The top's clock repeaters on its routed database (eco_clock.tcl), on the
-# sign-off extraction of the routed top, as the variant TOP_CLOCK_VARIANT
-TOP_CLOCK_VARIANT ?= tclk
+# The top's ECO chain on its routed base, each round on the sign-off
+# extraction of the round before (runs/mended_rtl.rst), as file targets so
+# that a round whose inputs are unchanged is kept:
+#   mclk   clock repeaters towards sinks with slow clock edges
+#          (flow/sic_demod/eco_clock.tcl)
+#   meco1  a timing round of flow/common/eco.tcl, ahead of its repairs:
+#          stronger drivers or a buffer beside the driver for slow SRAM
+#          inputs, slow inputs over 2.0 ns and slow inputs on failing setup
+#          paths (flow/sic_demod/eco_macro_pin_drivers.tcl), and
+#          setup-critical loads taken off the hold chains of scan hops
+#          (flow/sic_demod/eco_hold_split.tcl); with the top's share of the
+#          reset bypass in shift (constraints/sic_demod.reset_budget.sdc)
+#   meco2  the same round again on meco1, after the port registers of the
+#          south strip move onto a local clock branch
+#          (flow/sic_demod/eco_port_clock.tcl): on the base their clock came
+#          1.066 ns after the port registers' mean at the slow corner
+# The chain of the layout before the RTL's mend (variants tclk and teco to
+# teco7, runs/top_signoff.rst) ran at commit 7cfead5. Two of its steps name
+# cells and wires of that layout, flow/sic_demod/metal_patch.tcl and the
+# list flow/sic_demod/budget_hold_pins.txt of flow/sic_demod/eco_budget_hold.tcl;
+# they stay in the tree for that record and are not built here, as is
+# flow/sic_demod/eco_partition_diodes.tcl, whose input is the strict
+# antenna deck's report on a layout.
+TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
+# The top's final variant, the last round of the chain
+TOP_FINAL ?= meco2
+ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
+TOP_CLOCK_VARIANT ?= mclk
 TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
 sic_demod-clock-eco:
 	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/sic_demod/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock \
@@ -88,134 +113,37 @@ sic_demod-clock-eco:
 	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_CLOCK_VARIANT)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(TOP_CLOCK_VARIANT) do-6_report do-gds
 
-# The top's ECO on its routed database, both steps, each on the sign-off
-# extraction of the database before it: clock repeaters (variant tclk), then
-# the timing round of flow/common/eco.tcl with the top's share of the reset
-# bypass (constraints/sic_demod.reset_budget.sdc), as the variant teco. The
-# round first takes setup-critical loads off the hold chains of scan hops
-# (flow/sic_demod/eco_hold_split.tcl).
-TOP_ECO_VARIANT ?= teco
-sic_demod-top-eco:
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(FLOW_VARIANT) \
-	  --out $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sic_demod-clock-eco
-	cp $(TOP_RESULTS)/1_2_yosys.v $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_CLOCK_VARIANT)/1_2_yosys.v
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_CLOCK_VARIANT) \
-	  --out $(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_CLOCK_VARIANT) ECO_VARIANT=$(TOP_ECO_VARIANT) \
-	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_CLOCK_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 \
-	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_hold_split.tcl \
-	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
-	$(MAKE) --no-print-directory sic_demod-top-eco2
+TOP_ROUND_STEPS = $(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl
+TOP_ROUND = ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
+  ECO_CELL_SLEW=2.0 ECO_SLEW_BUFFER=2 ECO_PATH_SLEW=0.6 \
+  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+TOP_ROUND_INPUTS = $(TOP_ROUND_STEPS) $(ECO_SCRIPTS) $(CURDIR)/constraints/sic_demod.reset_budget.sdc
 
-# The second timing round, on the sign-off extraction of teco (runs/top_signoff.rst):
-# the south strip's port registers onto a local branch of the clock
-# (flow/sic_demod/eco_port_clock.tcl), the hold-chain split again, repairs
-# with 0.15 ns of setup margin and 20% of slew margin, then a diode beside
-# each gate that the strict antenna deck marks on teco's GDS
-# (flow/sic_demod/eco_partition_diodes.tcl), as the variant teco2. The deck
-# fails on its markers, so its report stands as the round's input whenever
-# the deck wrote one; a deck that stopped leaves none, and make stops.
-TOP_ECO2_VARIANT ?= teco2
-ECO_DIODE_REPORT ?= $(BUILD)/checks/antenna_strict_$(TOP_ECO_VARIANT)/antenna.lyrdb
-sic_demod-top-eco2:
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO_VARIANT) \
-	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO_VARIANT) -j $(NUM_CORES)
-	scripts/antenna_strict.sh $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO_VARIANT)/6_final.gds sic_demod \
-	  $(dir $(ECO_DIODE_REPORT)) || test -s $(ECO_DIODE_REPORT)
-	$(MAKE) --no-print-directory sic_demod-eco-round2
-	$(MAKE) --no-print-directory sic_demod-top-eco3
+# A timing round: the sign-off extraction of variant $(1), then the round
+# on it as variant $(2), with the steps $(3) ahead of the repairs
+define top_round
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(1) \
+	  --out $(BUILD)/signoff/sic_demod.$(1) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(1) ECO_VARIANT=$(2) \
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(1)/parasitics $(TOP_ROUND) "ECO_PRE_REPAIR_TCL=$(3)"
+endef
 
-sic_demod-eco-round2:
-	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_VARIANT=$(TOP_ECO2_VARIANT) \
-	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
-	  "ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_port_clock.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl" \
-	  ECO_POST_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl ECO_DIODE_REPORT=$(ECO_DIODE_REPORT) \
-	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+$(TOP_ROOT)/base/6_final.gds:
+	$(MAKE) sic_demod-final FLOW_VARIANT=base
 
-# The third timing round, on the sign-off extraction of teco2
-# (runs/top_signoff.rst): the drivers of SRAM inputs over 0.5 ns of slew
-# made stronger (flow/sic_demod/eco_macro_pin_drivers.tcl), and the
-# hold-chain split looking up to three buffers past a chain
-# (ECO_SPLIT_BUFFER_DEPTH), as the variant teco3, the top's final layout.
-TOP_ECO3_VARIANT ?= teco3
-sic_demod-top-eco3:
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO2_VARIANT) \
-	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO2_VARIANT) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sic_demod-eco-round3
-	$(MAKE) --no-print-directory sic_demod-top-eco4
+$(TOP_ROOT)/mclk/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(FLOW_DIR)/sic_demod/eco_clock.tcl
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=base \
+	  --out $(BUILD)/signoff/sic_demod.base -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-clock-eco FLOW_VARIANT=base TOP_CLOCK_VARIANT=mclk
+	cp $(TOP_ROOT)/base/1_2_yosys.v $(TOP_ROOT)/mclk/1_2_yosys.v
 
-sic_demod-eco-round3:
-	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO2_VARIANT) ECO_VARIANT=$(TOP_ECO3_VARIANT) \
-	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO2_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
-	  "ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl" \
-	  ECO_SPLIT_BUFFER_DEPTH=3 \
-	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+$(TOP_ROOT)/meco1/6_final.gds: $(TOP_ROOT)/mclk/6_final.gds $(TOP_ROUND_INPUTS)
+	$(call top_round,mclk,meco1,$(TOP_ROUND_STEPS))
 
-# The fourth timing round, on the sign-off extraction of teco3: the same
-# drivers' step with a buffer in front of SRAM pins whose driver is already
-# the strongest of its footprint, and standard-cell inputs over 2.0 ns, as
-# the variant teco4
-TOP_ECO4_VARIANT ?= teco4
-sic_demod-top-eco4:
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO3_VARIANT) \
-	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO3_VARIANT) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sic_demod-eco-round4
-	$(MAKE) --no-print-directory sic_demod-metal-patch
-	$(MAKE) --no-print-directory sic_demod-top-eco5
+$(TOP_ROOT)/meco2/6_final.gds: $(TOP_ROOT)/meco1/6_final.gds $(TOP_ROUND_INPUTS) $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
+	$(call top_round,meco1,meco2,$(FLOW_DIR)/sic_demod/eco_port_clock.tcl $(TOP_ROUND_STEPS))
 
-# Metal patches on teco4 (flow/sic_demod/metal_patch.tcl), as the variant
-# teco5, on which the fifth round (below) builds the final layout
-TOP_PATCH_VARIANT ?= teco5
-sic_demod-metal-patch:
-	$(TOP) FLOW_VARIANT=$(TOP_ECO4_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/sic_demod/metal_patch.tcl RUN_LOG_NAME_STEM=6_metal_patch \
-	  ECO_START_DB=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO4_VARIANT)/6_final.odb \
-	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_PATCH_VARIANT)
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(TOP_PATCH_VARIANT) do-6_report do-gds
-	cp $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO4_VARIANT)/1_2_yosys.v $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_PATCH_VARIANT)/
-
-# The fifth round, on the sign-off extraction of teco5: a delay cell at the
-# top beside the load of every partition output that misses the output hold
-# budget (flow/sic_demod/eco_budget_hold.tcl, on the list of make
-# budget-hold-list), as the variant teco6
-TOP_ECO6_VARIANT ?= teco6
-sic_demod-top-eco5:
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_PATCH_VARIANT) \
-	  --out $(BUILD)/signoff/sic_demod.$(TOP_PATCH_VARIANT) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sic_demod-eco-round5
-	$(MAKE) --no-print-directory sic_demod-top-eco6
-
-sic_demod-eco-round5:
-	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_PATCH_VARIANT) ECO_VARIANT=$(TOP_ECO6_VARIANT) \
-	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_PATCH_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
-	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_budget_hold.tcl \
-	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
-
-# The sixth round: the strict antenna deck on teco6
-# marks one delay cell's gate over the ratio of 220 (u_rep0/hold19434 on
-# part_rg_data[299], 312.8, runs/top_signoff.rst); a diode beside each
-# marked gate (flow/sic_demod/eco_partition_diodes.tcl, as in the second
-# round), as the variant teco7, the top's final layout
-TOP_ECO7_VARIANT ?= teco7
-ECO6_DIODE_REPORT ?= $(BUILD)/checks/antenna_strict_$(TOP_ECO6_VARIANT)/antenna.lyrdb
-sic_demod-top-eco6:
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(TOP_ECO6_VARIANT) \
-	  --out $(BUILD)/signoff/sic_demod.$(TOP_ECO6_VARIANT) -j $(NUM_CORES)
-	scripts/antenna_strict.sh $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_ECO6_VARIANT)/6_final.gds sic_demod \
-	  $(dir $(ECO6_DIODE_REPORT)) || test -s $(ECO6_DIODE_REPORT)
-	$(MAKE) --no-print-directory sic_demod-eco-round6
-
-sic_demod-eco-round6:
-	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO6_VARIANT) ECO_VARIANT=$(TOP_ECO7_VARIANT) \
-	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO6_VARIANT)/parasitics ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
-	  ECO_POST_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl ECO_DIODE_REPORT=$(ECO6_DIODE_REPORT) \
-	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
-
-sic_demod-eco-round4:
-	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(TOP_ECO3_VARIANT) ECO_VARIANT=$(TOP_ECO4_VARIANT) \
-	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(TOP_ECO3_VARIANT)/parasitics ECO_SETUP_MARGIN=0.15 ECO_SLEW_MARGIN=20 \
-	  ECO_PRE_REPAIR_TCL=$(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl ECO_CELL_SLEW=2.0 ECO_SLEW_BUFFER=1 \
-	  ECO_EXTRA_SDC=$(CURDIR)/constraints/sic_demod.reset_budget.sdc ECO_DRT_END_ITER=20
+sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 
 # The round's netlist from synthesis is the start's (files.synth of the
 # sign-off configuration), since an ECO round only buffers, sizes and adds
@@ -350,8 +278,6 @@ user_demod-weco: eco-delta
 # partition's GDS. signoff/sic_demod_eco.toml times it on the changed
 # partition's views, which are written one corner a session as for eco5.
 WEIGHT_VIEWS = $(BUILD)/views/user_demod/$(WEIGHT_VARIANT)
-# The closed top's variant
-TOP_FINAL ?= teco7
 TOP_FINAL_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_FINAL)
 TOP_WEIGHT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
 TOP_WEIGHT_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/sic_demod/$(WEIGHT_VARIANT)
@@ -567,9 +493,8 @@ check-own-faults: check-eco-share-fault
 # tree, so that the reset bypass in shift meets the partition's 3.2 ns share
 # of the crossing bound (constraints/user_demod.reset_budget.sdc). The top
 # is built on the views and GDS of eco5, then through its ECO chain (make
-# sic_demod-top-eco: clock repeaters, timing rounds, a metal patch, the
-# port-budget round and a diode round, runs/top_signoff.rst) to the variant
-# TOP_FINAL.
+# sic_demod-top-eco: clock repeaters and timing rounds, runs/mended_rtl.rst)
+# to the variant TOP_FINAL.
 PARTITION_FINAL = eco5
 ECO_VIEWS = $(BUILD)/views/user_demod/$(PARTITION_FINAL)
 ECO_GDS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.gds
@@ -578,7 +503,6 @@ ECO_PARTITION = PARTITION_VARIANT=$(PARTITION_FINAL) VIEW_STAGE=6_final PARTITIO
 # The partition's ECO rounds, each on the sign-off extraction of the one
 # before, as file targets so that a round whose inputs are unchanged is kept
 PARTITION_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/user_demod
-ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 
 $(PARTITION_ROOT)/eco3/6_final.gds: $(PARTITION_ROOT)/base/6_final.gds $(ECO_SCRIPTS)
 	signoff run signoff/user_demod.toml --only parasitics -D variant=base \

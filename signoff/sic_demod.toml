@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# teco7 is the routed top after its six ECO rounds and a metal patch
+# meco2 is the routed top after its clock step and two timing rounds
 # (make sic_demod-top-eco)
 [vars]
-variant = "teco7"
+variant = "meco2"
 partition = "eco5"
 
 [files]

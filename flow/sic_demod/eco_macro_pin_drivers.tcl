@@ -33,6 +33,17 @@ set slew_buffer 0
 if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER) ne ""} {
   set slew_buffer $::env(ECO_SLEW_BUFFER)
 }
+# ECO_PATH_SLEW (ns), off unless set: a standard-cell input over it whose
+# setup slack is negative is taken as well. On the mended RTL's first top
+# round (runs/mended_rtl.rst) the chip path of pass_seq missed by 2.3 ns
+# with an sg13g2_o21ai_1 driving 93 fF at 1.41 ns of slew and an
+# sg13g2_nand2_2 driving 125 fF at 0.89 ns, both the strongest of their
+# footprint, and the setup repair's rebuffering failed on both drivers
+# (RSZ-0075) and left them as they were.
+set path_slew 1e9
+if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) ne ""} {
+  set path_slew $::env(ECO_PATH_SLEW)
+}
 
 proc eco_pin_slew {iterm} {
   set pin [sta::get_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -46,11 +57,22 @@ proc eco_pin_slew {iterm} {
   return $slew
 }
 
-proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer} {
+proc eco_pin_setup_slack {iterm} {
+  set pin [sta::get_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer path_limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   # Loads over their bound, by the net that drives them
   set over {}
+  # Nets whose buffer goes beside the driver rather than at the loads
+  set at_driver {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -70,6 +92,9 @@ proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer} {
       set slew [eco_pin_slew $iterm]
       if {$slew > $limit} {
         dict lappend over [$net getName] [list $iterm $slew]
+      } elseif {![$master isBlock] && $slew > $path_limit && [eco_pin_setup_slack $iterm] < 0} {
+        dict lappend over [$net getName] [list $iterm $slew]
+        dict set at_driver [$net getName] 1
       }
     }
   }
@@ -105,7 +130,7 @@ proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer} {
       incr swapped
       continue
     }
-    if {[[$cell getMaster] isBlock] || !$slew_buffer} {
+    if {[[$cell getMaster] isBlock] || (!$slew_buffer && ![dict exists $at_driver $name])} {
       puts "ECO slew pins: $label, no stronger master than $master_name, left as it is"
       continue
     }
@@ -127,7 +152,17 @@ proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer} {
     set dbu [$block getDbUnitsPerMicron]
     set n [llength $loads]
     set location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]]
-    puts "ECO slew pins: $label, [$cell getName] is the strongest $master_name: sg13g2_buf_8 in front of $n pins"
+    set where "at their centre"
+    # A buffer at the loads' centre leaves the weak driver the whole wire to
+    # it (an SRAM pin's buffer on the d289fd1 base read 2.9 ns at its input,
+    # runs/mended_rtl.rst). With ECO_SLEW_BUFFER = 2, and always for the
+    # loads taken by ECO_PATH_SLEW, it goes beside the driver.
+    if {$slew_buffer == 2 || [dict exists $at_driver $name]} {
+      lassign [$driver getAvgXY] ok x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set where "beside the driver"
+    }
+    puts "ECO slew pins: $label, [$cell getName] is the strongest $master_name: sg13g2_buf_8 in front of $n pins, $where"
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
       -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
     incr buffered
@@ -135,4 +170,4 @@ proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer} {
   puts "ECO slew pins: [dict size $over] nets with loads over their bound, $swapped drivers made stronger, $buffered buffers added"
 }
 
-eco_macro_pin_drivers $macro_slew $cell_slew $slew_buffer
+eco_macro_pin_drivers $macro_slew $cell_slew $slew_buffer $path_slew

@@ -24,15 +24,61 @@
 # and no longer serve hold, so every delay cell in the fan-in cone of a
 # moved register's data input whose fan-out reaches no other endpoint is
 # removed; the round's hold repair then adds what the new clock needs.
-# A named cell or net that is missing stops the step (FLW 960 to 962).
-set port_clock_leaves {clkbuf_leaf_252_clk_regs clkbuf_leaf_253_clk_regs clkbuf_leaf_254_clk_regs clkbuf_leaf_255_clk_regs}
-set port_clock_source clknet_leaf_28_clk
+#
+# The leaves and the source are found in the database: the leaves are the
+# register tree's leaf buffers (clkbuf_leaf_*_clk_regs) that clock a
+# register of u_sym_merge, and the source is the net of the other tree's
+# leaf (clknet_leaf_*_clk) on the clock pin of the merge's clock gates.
+# ECO_PORT_CLOCK_LEAVES and ECO_PORT_CLOCK_SOURCE name them instead where
+# set. A named cell or net that is missing, no leaf, or a source that is not
+# one net stops the step (FLW 960 to 964).
+
+proc eco_pc_driver_name {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc eco_pc_find {} {
+  set leaves {}
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_sym_merge/* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL" && [string match clkbuf_leaf_*_clk_regs [eco_pc_driver_name $net]]} {
+        dict set leaves [eco_pc_driver_name $net] 1
+      }
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL" && [string match clknet_leaf_*_clk [$net getName]]} {
+        dict set sources [$net getName] 1
+      }
+    }
+  }
+  if {[dict size $leaves] == 0} {
+    utl::error FLW 963 "ECO port clock: no leaf of the register tree clocks u_sym_merge"
+  }
+  if {[dict size $sources] != 1} {
+    utl::error FLW 964 "ECO port clock: the merge's clock gates hang on [dict size $sources] leaf nets of clk, not one"
+  }
+  return [list [lsort [dict keys $leaves]] [lindex [dict keys $sources] 0]]
+}
+
+lassign [eco_pc_find] port_clock_leaves port_clock_source
 if {[info exists ::env(ECO_PORT_CLOCK_LEAVES)] && $::env(ECO_PORT_CLOCK_LEAVES) ne ""} {
   set port_clock_leaves $::env(ECO_PORT_CLOCK_LEAVES)
 }
 if {[info exists ::env(ECO_PORT_CLOCK_SOURCE)] && $::env(ECO_PORT_CLOCK_SOURCE) ne ""} {
   set port_clock_source $::env(ECO_PORT_CLOCK_SOURCE)
 }
+puts "ECO port clock: leaves $port_clock_leaves, source $port_clock_source"
 
 proc eco_pc_sequential {inst} {
   set master [$inst getMaster]
