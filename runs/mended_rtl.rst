@@ -208,3 +208,96 @@ Weight ECO: ``signoff run signoff/user_demod_eco.toml --record -j 3`` on
 groups, frozen 6 of 6: func setup +0.035 / +0.954 / +1.129 ns (slow, typ,
 fast), hold +0.259 / +0.048 ns, shift setup +2.925 / +3.390 ns, DRC 0, LVS
 10 of 10, mutants 86.7% and 85.0%.
+
+A window lost at the start of a waiting window
+----------------------------------------------
+
+A window that completed in the cycle in which the waiting window's passes
+started was lost: the completion set ``due_q``, and the start, later in the
+same always block of ``pass_seq``, cleared it. ``due_q`` is now cleared at
+the start only when no window completes in that cycle (92828a1). The
+bench's ``new_user`` run ends with ``completion_sweep``, which places a
+window's completion from 3 cycles before to 3 after that start
+(doc/own_sims.rst, 46a1120). ``signoff run signoff/sic_demod.toml --only
+lock,design,bench -j 4`` on a copy of the tree with ``rtl/pass_seq.sv`` of
+121d272 failed at offset 0 alone:
+
+.. code-block:: text
+
+   BENCH ERROR at 1130537.061 ns (cycle 133349): completion sweep offset 0: passes of B never started after A's, PASS_STATE 00010041
+
+On 46a1120, ``signoff run signoff/sic_demod.toml --only
+lock,design,bench,coverage,mutants -j 3`` passed all five groups: bench 16
+of 16, lines 98.6% and branches 97.4%, mutants 93.3% and 90.0% (28 of 30
+and 18 of 20; the survivors are 0, 23, 101 and 103, as at d289fd1), bench
+time 24.1 s.
+
+The top's flow, third run (92828a1)
+-----------------------------------
+
+``make sic_demod-final`` with the partition's ``eco5`` views and GDS, 8
+threads, from 03:10 UTC. At global routing the setup repair took the worst
+slack from -0.762 ns (``u_fe_in/windows_q[50]``) to -0.330 ns, and the
+hold repair with ``TOP_GRT_HOLD_MARGIN`` (0.25 ns) then found 8,374
+endpoints under its margin and inserted 1,453 delay cells in its first
+pass; the stage ended at setup -1.46 ns (TNS -31.74 ns) and hold -0.03 ns
+(5_1_grt.log, 42:38). The hold repair after global routing costs setup on
+paths that share a net with a scan hop; this is the mechanism behind the
+chip path's miss on both runs of the mended RTL.
+
+Trial rounds on the base of d289fd1
+-----------------------------------
+
+While the third run routed, the rounds of the old chain were tried at 4
+threads on a copy of the d289fd1 base (variant ``pbase``; the trials are
+not part of the build). Each was timed by ``signoff run
+signoff/sic_demod.toml --only parasitics,slack,clocks,electrical``.
+
+- Clock repeaters (flow/sic_demod/eco_clock.tcl): 3 clock nets with sinks
+  over their bound (``u_sym_merge/_850_/CLK`` 0.369 ns), 8 repeaters.
+- Timing round of flow/common/eco.tcl with the hold-chain split, setup
+  margin 0.1 ns and the reset budget: 35 functional loads taken off hold
+  chains, 6 delay cells removed, 113 cells resized, 40 hold buffers; 247
+  cells changed, 579 nets routed again. Sign-off: setup -2.339 ns (39
+  endpoints), from ``u_pass_seq/sum_q[28]`` to ``bc_data[28]``; hold +0.035
+  ns; clocks met (port skew and clock slew both); the shift setup miss on
+  ``rst_n`` gone; 5 SRAM pins over their slew limit.
+- A second round of the same kind with the old chain's SRAM pin drivers
+  (buffer at the loads' centre) made it worse: setup -3.717 ns, and a new
+  buffer's input at 2.91 ns of slew, since its weak driver
+  (``u_bank_w0_b1/_499_``, sg13g2_o21ai_1) then drove the whole wire to it.
+
+The path of the first round, read in its setup report:
+
+.. code-block:: text
+
+    5.18 ^ u_pass_seq/sum_q[28]$_DFFE_PN0P_/CLK      (gated branch of pass_seq)
+    5.96 ^ u_pass_seq/sum_q[28]$_DFFE_PN0P_/Q        180 fF
+   11.68 ^ u_pass_seq/_7149_/Y (sg13g2_o21ai_1)      93 fF, 1.41 ns slew
+   12.85 v u_pass_seq/_7159_/Y (sg13g2_nand2_2)      125 fF, 0.89 ns slew
+   14.78 v u_pass_seq/wire5681/X (sg13g2_buf_8)      last of 4 repeaters over 1.75 mm
+   14.98 v u_pass_seq/bc_data[28]$_SDFFE_PN0P_/D
+   -2.339   slack (VIOLATED)
+
+The subtract and saturate stood beside ``sum_q`` (x about 3,350 um), and
+the placer had put seven of the lane's ``bc_data`` registers at x about
+1,600 um, beside the SRAMs at the west end of the row. ``bc_data`` drives
+all twelve SRAMs of the row and the four repeaters; its own paths had 2.2
+to 3.2 ns of slack. The rebuffering of the setup repair failed on both weak
+drivers (RSZ-0075) and left them.
+
+A third trial round moved such registers and the last gates of their lane
+beside the logic that feeds them, removing the repeaters on the way (14
+registers, 49 cells moved, 33 repeaters removed), and put a buffer beside
+each weak driver of a slow input on a failing path. The repair's own view
+went from -0.923 to -0.588 ns, but sign-off read setup -4.078 ns (1,926
+endpoints), 52 pins over the slew limit (``u_pass_seq/_7191_/A2`` 6.66 ns)
+and 602.74 ps of clock slew at the moved ``bc_data[26]``. Two causes: the
+moved cells' nets kept the extraction that the round had read, so the
+design repair saw their old short wires and left the new long ones
+unbuffered; and each moved register stayed on its clock leaf 1.7 mm away.
+Moving cells in a timing round of this kind needs their clock and their
+nets' parasitics handled too, so that step was dropped. The buffer beside
+a weak driver (``ECO_SLEW_BUFFER=2`` and ``ECO_PATH_SLEW`` in
+flow/sic_demod/eco_macro_pin_drivers.tcl) stays in the chain; these
+trials did not measure it alone.
