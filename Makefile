@@ -94,6 +94,9 @@ user_demod-eco:
 #          south strip move onto a local clock branch
 #          (flow/sic_demod/eco_port_clock.tcl): on the base their clock came
 #          1.066 ns after the port registers' mean at the slow corner
+#   meco3  a round that only resizes for setup (ECO_SETUP_ARGS), so that the
+#          nets keep the routes that were extracted: meco2 missed setup by
+#          0.160 ns on 8 endpoints of pass_seq's subtract and saturate
 # The chain of the layout before the RTL's mend (variants tclk and teco to
 # teco7, runs/top_signoff.rst) ran at commit 7cfead5. Two of its steps name
 # cells and wires of that layout, flow/sic_demod/metal_patch.tcl and the
@@ -103,7 +106,7 @@ user_demod-eco:
 # antenna deck's report on a layout.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= meco2
+TOP_FINAL ?= meco3
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 TOP_CLOCK_VARIANT ?= mclk
 TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
@@ -120,12 +123,13 @@ TOP_ROUND = ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
 TOP_ROUND_INPUTS = $(TOP_ROUND_STEPS) $(ECO_SCRIPTS) $(CURDIR)/constraints/sic_demod.reset_budget.sdc
 
 # A timing round: the sign-off extraction of variant $(1), then the round
-# on it as variant $(2), with the steps $(3) ahead of the repairs
+# on it as variant $(2), with the steps $(3) ahead of the repairs and the
+# settings $(4)
 define top_round
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=$(1) \
 	  --out $(BUILD)/signoff/sic_demod.$(1) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sic_demod-eco FLOW_VARIANT=$(1) ECO_VARIANT=$(2) \
-	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(1)/parasitics $(TOP_ROUND) "ECO_PRE_REPAIR_TCL=$(3)"
+	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(1)/parasitics $(TOP_ROUND) "ECO_PRE_REPAIR_TCL=$(3)" $(4)
 endef
 
 $(TOP_ROOT)/base/6_final.gds:
@@ -142,6 +146,9 @@ $(TOP_ROOT)/meco1/6_final.gds: $(TOP_ROOT)/mclk/6_final.gds $(TOP_ROUND_INPUTS)
 
 $(TOP_ROOT)/meco2/6_final.gds: $(TOP_ROOT)/meco1/6_final.gds $(TOP_ROUND_INPUTS) $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
 	$(call top_round,meco1,meco2,$(FLOW_DIR)/sic_demod/eco_port_clock.tcl $(TOP_ROUND_STEPS))
+
+$(TOP_ROOT)/meco3/6_final.gds: $(TOP_ROOT)/meco2/6_final.gds $(TOP_ROUND_INPUTS)
+	$(call top_round,meco2,meco3,,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap")
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

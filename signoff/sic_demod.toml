@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# meco2 is the routed top after its clock step and two timing rounds
+# meco3 is the routed top after its clock step and three timing rounds
 # (make sic_demod-top-eco)
 [vars]
-variant = "meco2"
+variant = "meco3"
 partition = "eco5"
 
 [files]
