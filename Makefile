@@ -97,6 +97,10 @@ user_demod-eco:
 #   meco3  a round that only resizes for setup (ECO_SETUP_ARGS), so that the
 #          nets keep the routes that were extracted: meco2 missed setup by
 #          0.160 ns on 8 endpoints of pass_seq's subtract and saturate
+#   meco4  the slow-pin drivers' step again, where a weak driver on a failing
+#          path now hands its loads with slack to a buffer, then a round
+#          that only resizes: meco3 missed by 0.046 ns on 4 endpoints, behind
+#          an sg13g2_o21ai_1 whose second load's wire gave it 1.61 ns of slew
 # The chain of the layout before the RTL's mend (variants tclk and teco to
 # teco7, runs/top_signoff.rst) ran at commit 7cfead5. Two of its steps name
 # cells and wires of that layout, flow/sic_demod/metal_patch.tcl and the
@@ -106,7 +110,7 @@ user_demod-eco:
 # antenna deck's report on a layout.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= meco3
+TOP_FINAL ?= meco4
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 TOP_CLOCK_VARIANT ?= mclk
 TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
@@ -149,6 +153,9 @@ $(TOP_ROOT)/meco2/6_final.gds: $(TOP_ROOT)/meco1/6_final.gds $(TOP_ROUND_INPUTS)
 
 $(TOP_ROOT)/meco3/6_final.gds: $(TOP_ROOT)/meco2/6_final.gds $(TOP_ROUND_INPUTS)
 	$(call top_round,meco2,meco3,,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap")
+
+$(TOP_ROOT)/meco4/6_final.gds: $(TOP_ROOT)/meco3/6_final.gds $(TOP_ROUND_INPUTS)
+	$(call top_round,meco3,meco4,$(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# meco3 is the routed top after its clock step and three timing rounds
+# meco4 is the routed top after its clock step and four timing rounds
 # (make sic_demod-top-eco)
 [vars]
-variant = "meco3"
+variant = "meco4"
 partition = "eco5"
 
 [files]

@@ -44,6 +44,10 @@ set path_slew 1e9
 if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) ne ""} {
   set path_slew $::env(ECO_PATH_SLEW)
 }
+set ::eco_path_spare 0
+if {[info exists ::env(ECO_PATH_SPARE)] && $::env(ECO_PATH_SPARE) ne ""} {
+  set ::eco_path_spare $::env(ECO_PATH_SPARE)
+}
 
 proc eco_pin_slew {iterm} {
   set pin [sta::get_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -137,6 +141,26 @@ proc eco_macro_pin_drivers {macro_limit cell_limit slew_buffer path_limit} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+    # With ECO_PATH_SPARE = 1: on a failing path whose driver also drives
+    # loads with 0.5 ns of slack or more, the buffer takes those loads
+    # instead, so that the driver keeps only the critical ones and the wire
+    # to them (meco3: u_pass_seq/_7262_, an
+    # sg13g2_o21ai_1, drove 106 fF at 1.61 ns of slew, most of it the wire
+    # to a second load, after the buffer beside it took the critical one)
+    if {$::eco_path_spare && [dict exists $at_driver $name]} {
+      set spare {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] eq "NULL"} {
+          continue
+        }
+        if {[eco_pin_setup_slack $iterm] >= 0.5} {
+          lappend spare [list $iterm [eco_pin_slew $iterm]]
+        }
+      }
+      if {[llength $spare] > 0} {
+        set loads $spare
+      }
     }
     # The strongest of its footprint already: a buffer at the loads' centre
     set pins {}
