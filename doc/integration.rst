@@ -168,9 +168,13 @@ insertion delay of the block's own tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so the chip's tree can balance the block against
 its other sinks from the models alone. The partition's slow model of its
 final layout ``eco5`` gives its ``clk`` pin 1.93 to 2.68 ns (the views that
-``make release-partition`` wrote from the build of ee15c38). The top's
-figures come from the slow model of its final layout, which is being built
-again on the mended RTL (README).
+``make release-partition`` wrote from the build of ee15c38). The top's last
+layout on the mended RTL, ``meco4``, which is not yet signed off (README),
+clocks its own ``clk`` registers 4.58 to 5.78 ns after the pin at the slow
+corner (mean 4.94 ns, 3.14 ns typical, 2.15 ns fast) and its ``reg_clk``
+registers 1.04 ns after theirs on average, in the sign-off command's timing
+of that layout (runs/mended_rtl.rst); its timing models have not been
+written yet.
 
 The partition's tree is built by the flow's tree builder after
 ``flow/common/clock_tree.tcl`` has moved each clock gate to its registers,
@@ -326,7 +330,7 @@ Set                    Database                                Selected by
                                                                ``HANDOFF_PARTITION`` (``PARTITION_FINAL``)
 ``weight/user_demod``  ``user_demod/weco/6_final.odb``         ``HANDOFF_PARTITION_ROOT``,
                                                                ``HANDOFF_PARTITION_ECO`` (``WEIGHT_VARIANT``)
-``frozen/sic_demod``   ``sic_demod/meco3/6_final.odb``         ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP``
+``frozen/sic_demod``   ``sic_demod/meco4/6_final.odb``         ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP``
 ``weight/sic_demod``   ``sic_demod/weco/6_final.odb``          ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP_ECO``
 =====================  ======================================  ==========================================
 
@@ -441,10 +445,10 @@ What has been run and what is open
 
 The RTL was changed at both levels after the runs below (runs/mended_rtl.rst).
 The partition has been laid out again from it (``eco5`` and ``weco``, both
-SIGNOFF PASS), two rows taller than before, and the top only to its routed
-base, ahead of its ECO rounds. ``make
-handoff`` has not run on these layouts, so every set named below comes from
-the RTL before the change and must be written again before hand-over.
+SIGNOFF PASS), two rows taller than before, and the top through its new ECO
+chain to ``meco4``, which is not yet signed off. ``make handoff`` has not run
+on these layouts, so every set named below comes from the RTL before the
+change and must be written again before hand-over.
 
 ``make handoff`` last wrote the partition sets (``eco5`` and ``weco``) at
 commit 6b55fdb, from the databases and sign-off extractions of the release

@@ -930,6 +930,10 @@ gated branch, 2 mm along the channel, was 4.4 ns deep. After routing, the
 top's first ECO step (``flow/sic_demod/eco_clock.tcl``) adds a chain of
 sg13g2_buf_16 repeaters towards each group of sinks whose clock slew exceeds
 0.2 ns at the slow corner, so the final top carries those repeaters too.
+A later ECO step (``flow/sic_demod/eco_port_clock.tcl``) hangs the leaf
+buffers of the symbol merge's port registers, which the builder fed through
+a gap between partitions, on one buffer from the leaf that clocks the
+merge's clock gates beside them.
 ``reg_clk`` and the gated clocks get trees of their own.
 
 
@@ -989,8 +993,10 @@ the direction of its ports with short hops. The order is written to
 Chain                 Path                                                    Flops
 ====================  ======================================================  ==================
 Partition 0 to 3      ``scan_in[k]``, flops, latch, ``scan_out[k]``           2,429 to 2,430
-Top 0 to 3            ``u_demod0`` to ``u_demod3``, then top flops            4 x 2,430 + 1,559
-Top 4                 ``scan_in[4]``, ``reg_clk`` flops, ``scan_out[4]``      87
+Top 0 to 3            ``u_demod0`` to ``u_demod3``, then top flops            4 x 2,430 + 1,683
+                                                                              to 1,684 (chain 3:
+                                                                              4 x 2,429 + 1,683)
+Top 4                 ``scan_in[4]``, ``reg_clk`` flops, ``scan_out[4]``      89
 ====================  ======================================================  ==================
 
 A lock-up latch at the scan input as well would close on the rising edge and

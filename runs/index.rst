@@ -124,6 +124,14 @@ top, mended RTL, stopped  875412f sic_demod  GRT       -1.54    -82.0    n/a    
 weight ECO, mended, weco  6c64755 user_demod sign-off  +0.035   0        +0.048   none              0     2,185,327  mended_rtl.rst
 top, mended RTL, base     d289fd1 sic_demod  routed    -3.16    -38.25   n/a      none              n/a   n/a        mended_rtl.rst
 top, mended, base timing  d289fd1 sic_demod  sign-off  -3.861   -145.4   -0.118   none              n/a   n/a        mended_rtl.rst
+lost window, bench        46a1120 sic_demod  RTL       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+top mutants, 46a1120      46a1120 sic_demod  RTL       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+trial rounds, d289fd1     92828a1 sic_demod  sign-off  -2.339   n/a      +0.035   none              n/a   n/a        mended_rtl.rst
+top, third run, base      1f6ba9a sic_demod  sign-off  -2.645   -363.4   -0.064   none              n/a   n/a        mended_rtl.rst
+top, meco1                1f6ba9a sic_demod  sign-off  -0.684   -5.02    +0.058   none              n/a   n/a        mended_rtl.rst
+top, meco2                1f6ba9a sic_demod  sign-off  -0.160   -0.53    +0.051   none              n/a   n/a        mended_rtl.rst
+top, meco3                2b09bd1 sic_demod  sign-off  -0.046   -0.10    n/a      none              n/a   n/a        mended_rtl.rst
+top, meco4                7ea167e sic_demod  sign-off  -0.001   -0.001   +0.052   none              n/a   n/a        mended_rtl.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The row "top, mended RTL, base" gives the flow's final report of the routed

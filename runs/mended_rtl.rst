@@ -301,3 +301,118 @@ nets' parasitics handled too, so that step was dropped. The buffer beside
 a weak driver (``ECO_SLEW_BUFFER=2`` and ``ECO_PATH_SLEW`` in
 flow/sic_demod/eco_macro_pin_drivers.tcl) stays in the chain; these
 trials did not measure it alone.
+
+The top's ECO chain on the third run (mclk to meco4)
+----------------------------------------------------
+
+The third run's base finished at 06:19 UTC (3 h 06 min at 8 threads); its
+detailed router ended with 3 Metal2 shorts beside ``u_bank_w1_b0``, which
+the first ECO round's router cleared. ``signoff run signoff/sic_demod.toml
+--only parasitics,slack,clocks,electrical -D variant=base`` at 1f6ba9a's
+files: func setup -2.645 ns at the slow corner (1,076 endpoints, worst
+``u_pass_seq/sum_q[46]`` to ``bc_data[40]``; also ``u_fe_in/fill_row`` to
+SRAM ``B_MEN`` -1.363 ns and ``u_fe_in/open_event`` to 635 ``u_rank``
+registers, -0.959 ns), hold -0.064 ns (34 endpoints at the fast corner),
+shift setup -0.723 ns (``rst_n`` into ``bc_data[46]``), port skew 1.066 ns
+(``u_sym_merge/sym_ready[1]``), clock slew 258 ps, 4 SRAM pins over their
+slew limit.
+
+Then ``make sic_demod-top-eco`` (8 threads; the chain of 1f6ba9a for
+``mclk`` to ``meco2``, 2b09bd1 for ``meco3`` and 7ea167e for ``meco4``),
+each round timed by the sign-off
+command's ``--only`` run on the round's database:
+
+- ``mclk`` (flow/sic_demod/eco_clock.tcl): 5 sinks on 5 clock nets over
+  0.2 ns of slew (``u_sym_merge/_849_/CLK`` 0.507 ns), 12 repeaters.
+- ``meco1`` (06:35 to 07:06): 88 buffers beside weak drivers and 24
+  drivers made stronger (``ECO_PATH_SLEW=0.6``), 35 functional loads taken
+  off hold chains; the setup repair resized 112 cells (its own view from
+  -1.721 to -0.001 ns); 73 hold buffers; 521 cells changed, 1,627 nets
+  routed again, 0 router violations. Sign-off: setup -0.684 ns (21
+  endpoints, all but three in the subtract and saturate), hold +0.058 ns,
+  shift met, clock slew met, port skew 1.068 ns, 2 SRAM pins at 0.635 ns.
+- ``meco2`` (07:07 to 07:21): flow/sic_demod/eco_port_clock.tcl found the
+  leaves ``clkbuf_leaf_264`` to ``267_clk_regs`` and the source
+  ``clknet_leaf_27_clk``, moved 17 registers and removed 47 of 66 delay
+  cells in their data cones; 6 more slow-pin buffers, 32 cells resized, 15
+  hold buffers; 117 cells changed, 274 nets. Sign-off: setup -0.160 ns (8
+  endpoints, TNS -0.53 ns); clocks (port skew 0.320 ns) and electrical met.
+- ``meco3`` (07:29 to 07:42), a round that only resizes for setup: 22
+  cells resized, 20 changed, 33 nets. Sign-off: setup -0.046 ns (4
+  endpoints), the repair's own figure.
+- ``meco4`` (07:51 to 08:03), the slow-pin step with ``ECO_PATH_SPARE=1``
+  and a round that only resizes: ``u_pass_seq/_7262_`` (sg13g2_o21ai_1,
+  1.61 ns of slew at the buffer beside it) handed its other load to a new
+  buffer; 4 cells changed, 8 nets.
+
+``signoff run signoff/sic_demod.toml --only
+parasitics,slack,clocks,electrical,antenna,routing,equiv,structure,crossings,placement,macros,grid,power,ir,corners,sdc,constrained,exceptions,size
+-D variant=meco4 -j 8`` (08:03 to 08:08, the files of 7ea167e): 16 groups pass (antenna,
+routing with 0 router violations, equiv, structure, crossings, placement,
+macros, grid, power, IR 2.58 mV, corners, parasitics, sdc, constrained,
+exceptions, size); clocks and electrical meet every item and fail only on
+their pending rows, which were then removed; slack misses on one endpoint:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C | -0.001254 ns, u_bank_w1_b1/u_sram_even/u_mem/A_DOUT[23] to u_bank_w1_b1/rd_even_q[23]$_DFFE_PN0P_/D; 1 of 15520 endpoints miss
+
+That path is the SRAM's read: ``A_CLK`` at 5.89 ns, 6.93 ns of
+clock-to-output, the register under its pin. It stood at -0.0013 ns from
+``meco1`` on, and the setup repair's resizing left it. Setup slow / typ /
+fast in ``func``: -0.001 / +1.771 / +2.497 ns; hold +0.171 / +0.133 /
++0.052 ns; ``shift`` setup +0.612 / +3.390 / +3.925 ns, hold +0.052 ns at
+the fast corner. Mean clock arrival at the top's ``clk`` registers 4.94 ns
+at the slow corner (4.58 to 5.78 ns over 6,735 sinks), 3.14 ns typical,
+2.15 ns fast; ``reg_clk`` 1.04 ns slow. 49,953 placed cells, 6,829
+registers. The DRC, LVS, gate simulation and record items were not run in
+this session (the top's DRC item alone took about three hours before).
+
+The partition's sign-off run was repeated at 2b09bd1's files
+(``signoff run signoff/user_demod.toml --record -j 4``), since the top's
+``levels`` item reads it and found it older than ``rtl/pass_seq.sv``.
+
+``make check-four-state`` fails on the mended RTL: Icarus 13 stops on
+``rtl/ctx.sv`` line 311 (``state <= write_direct ? IDLE : WAIT;``, "This
+assignment requires an explicit cast"), which Verilator and slang accept.
+The line came with the partition's mend (ee15c38); the same kind of line in
+``regen`` got a cast in e1b4123. The netlist half of the check passes
+(``FOURSTATE_SOURCE=netlist``: 403 ``clk`` and 170 ``reg_clk`` edges, 33
+s). The cast is an RTL change of the signed-off partition, so it waits for
+the partition's next layout.
+
+Own checks on ``meco4`` with the partition ``eco5`` (``FLOW_VARIANT=meco4``,
+CHECK_SET frozen, on the sign-off run above in build/signoff/sic_demod, at
+7ea167e's files):
+
+- ``make check-flat``: func slow FAIL (setup -0.001 ns, the same SRAM read
+  endpoint; hold +0.177 ns); func fast, shift slow and shift fast PASS.
+- ``make check-budgets``: FAIL in every mode and corner on the partitions'
+  output hold budgets (func slow: ``u_demod0`` ``pw_user[3]`` -0.484 ns,
+  ``u_demod1`` ``sym_user[4]`` -0.388 ns, ``u_demod2`` ``pw_user[4]``
+  -0.376 ns, ``u_demod3`` ``pw_user[0]`` -0.293 ns; func fast also
+  ``u_demod1`` input hold ``sym_ready`` -0.055 ns). The layout before the
+  mend met them with its budget-hold round (flow/sic_demod/eco_budget_hold.tcl),
+  whose list names that layout's pins; the new chain has no such round yet.
+- ``make check-scan``: SCAN SHIFT PASS at both levels.
+- ``make check-ir``: the partition PASS (VDD 8.95 mV of 24.0); the top
+  FAIL, VSS 15.80 mV against 12.0 (worst at a filler at 4,312.3, 1,674.5
+  um, by the north edge), VDD 5.06 mV; both levels together 14.01 and 19.34
+  mV of 36.0.
+- ``make check-outline``: FAIL, the mended partition's utilization at its
+  floorplan is 55.02% against 54% within one point; the channels are 39.60
+  to 40.08 um.
+- ``scripts/antenna_strict.sh`` on ``meco2``'s GDS (07:24 to 08:06, one
+  thread): FAIL, 130 markers, 82 over the ratio of 220, worst 542.5 (on
+  Metal3 and Metal4). ``meco3`` and ``meco4`` changed 24 cells, so the
+  markers stand for ``meco4`` too, unchecked. A first start on the base's
+  GDS ran 42 minutes and could not write its report, since its output folder
+  was given as a relative path and the deck writes beside the input GDS.
+
+The top on the changed partition: ``make sic_demod-weco`` with
+``TOP_FINAL=meco4`` wrote the weight views one corner a session and merged
+the GDS; ``cmp`` of ``sic_demod/meco4/6_final.odb`` and
+``sic_demod/weco/6_final.odb`` reads them equal, and ``signoff run
+signoff/sic_demod_eco.toml --only frozen -D start=meco4`` (signoff 1.6d)
+stopped as before with ``frozen.start is the final layout itself``, so the
+``tool:`` row stays.

@@ -12,28 +12,32 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top as it was signed off before the RTL faults below were
-mended (variant `teco6`, commit 0c111b8, drawn by `make picture-routed
-FLOW_VARIANT=teco6 PARTITION_VARIANT=eco5`; its final `teco7` adds one
-diode): the twelve residual SRAMs in one row along the
-north edge, the channel with the top's logic, and the four partitions. Die
-8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1. The placed total is about
-240,000 cells (4 x 56,561 in the partitions and about 14,000 of the top's
-own logic, buffers and ties aside), against the mission's estimate of
-81,000, which counted 17,000 cells a partition: synthesis gave about 57,000
-a partition at three fingers per antenna (specification, Partition size).
+The routed top on the mended RTL, its last layout `meco4` (commit 7ea167e,
+drawn by `make picture-routed FLOW_VARIANT=meco4 PARTITION_VARIANT=eco5`,
+which also draws runs/layout_partition_routed.png): the twelve residual
+SRAMs in one row along the north edge, the channel with the top's logic,
+and the four partitions. Die 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
+The top places 49,953 cells of its own (22,419 logic cells by the sign-off
+command's count) and each partition 74,110 (57,037 logic), against the
+mission's estimate of 81,000 in all, which counted 17,000 cells a
+partition: synthesis gave about 57,000 a partition at three fingers per
+antenna (specification, Partition size).
 
 ## Targets and results
 
-Seven faults of the RTL (the rank after a dropped window, BIST during
+Eight faults of the RTL (the rank after a dropped window, BIST during
 passes, long strobe bursts, a strobe while a window waits for its chip-0
-state, two resets of one side of the register crossing, and asynchronous
-resets at the SRAM pins) were mended at both levels, each with a test that
-fails before the mend (runs/mended_rtl.rst, doc/own_sims.rst). Both levels
-must therefore be laid out again. The partition has been, before and after
-the late change: `eco5` and `weco` (the weight ECO on `eco5`) below come
-from the mended RTL. The top's base has been routed again on the mended
-RTL, but not its ECO rounds, so it has no sign-off verdict on it (below).
+state, two resets of one side of the register crossing, asynchronous resets
+at the SRAM pins, and a window lost when it completes in the cycle in which
+the waiting window's passes start) were mended, each with a test that fails
+before the mend (runs/mended_rtl.rst, doc/own_sims.rst). Both levels are
+laid out again on the mended RTL. The partition is signed off before and
+after the late change (`eco5`, `weco`). The top was routed again from
+92828a1's RTL and taken through its new ECO chain (`make
+sic_demod-top-eco`, variants `mclk` and `meco1` to `meco4`); its last
+layout `meco4` misses setup by 0.0013 ns on one SRAM read endpoint, and its
+DRC, LVS and full sign-off run have not run on it, so it has no sign-off
+verdict (below).
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -49,16 +53,18 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | partition DRC, LVS, mutants | 0, clean, 85% and 70% | 0, 10 of 10, 86.7% and 85.0% | 0, 10 of 10, 86.7% and 85.0% | same runs |
 | partition IR drop | 12 mV | 0.91 mV | 0.91 mV | same runs |
 | late change, changed instances | at most 3% | n/a | 194 added, 0.262% | `make release-weight` at 6c64755's flow (check-eco-share) |
-| top sign-off, both columns | SIGNOFF PASS | OPEN: base routed, ECO rounds not run; the base misses setup by 3.861 ns | OPEN: not built | `signoff run signoff/sic_demod.toml --only parasitics,slack,clocks,electrical -D variant=base` at d289fd1 |
-| mutants caught, top | 85% and 70% | 93.3% and 90.0% | not run on the patched RTL | `signoff run signoff/sic_demod.toml --only lock,design,bench,coverage,mutants -j 3` at d289fd1 |
+| top sign-off | SIGNOFF PASS | OPEN: 16 groups pass, slack misses by 0.0013 ns; DRC, LVS, gate simulation and the full run not run on `meco4` | OPEN: not built on `meco4` | `signoff run signoff/sic_demod.toml --only parasitics,slack,clocks,electrical,antenna,routing,equiv,structure,crossings,placement,macros,grid,power,ir,corners,sdc,constrained,exceptions,size -D variant=meco4 -j 8` on the files of 7ea167e (runs/mended_rtl.rst) |
+| top setup, func slow / typ / fast | 0 | -0.001 / +1.771 / +2.497 ns (1 endpoint: `u_bank_w1_b1` SRAM read into `rd_even_q[23]`) | not built | same run |
+| top hold, func slow / typ / fast | 0 | +0.171 / +0.133 / +0.052 ns | not built | same run |
+| top setup / hold, shift | 0 | +0.612 ns slow / +0.052 ns fast | not built | same run |
+| top clocks, slew, IR drop | met | port skew 0.320 ns, clock slew 118 ps, IR 2.58 mV | not built | same run |
+| mutants caught, top | 85% and 70% | 93.3% and 90.0% | not run on the patched RTL | `signoff run signoff/sic_demod.toml --only lock,design,bench,coverage,mutants -j 3` at 46a1120 |
 | pass length, window finish | 2,048, 58,982 cycles | 1,808, 43,624 | same | bench in the runs above |
 
-The top's other targets (setup and hold at every mode and corner, DRC,
-LVS, die area and aspect, flat timing, port budgets, IR drop of the top and
-of both levels, scan shift and the strict antenna deck) were last met on the
-RTL before the mend: the top `teco7` at 7cfead5 was SIGNOFF PASS (30
-groups), and its own checks passed there (runs/top_signoff.rst). On the
-mended RTL only the base's timing has been measured.
+The top's other targets (DRC, LVS, flat timing, port budgets, scan shift
+and the strict antenna deck) were last all met on the RTL before the mend:
+the top `teco7` at 7cfead5 was SIGNOFF PASS (30 groups), and its own checks
+passed there (runs/top_signoff.rst).
 
 ## What is signed off and what is open
 
@@ -66,40 +72,48 @@ Signed off (SIGNOFF PASS) on the mended RTL: the partition before the late
 change (`eco5`) and after it (`weco`, 0.262% of the instances changed).
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top on the mended RTL. Its flow's first run on 875412f stopped at
-  global routing with setup at -1.54 ns on `u_fe_in/owed_q[7]`, where the
-  repair had strung 58 buffers on the new 56-bit count of owed time steps;
-  `fe_in` now counts whole windows and steps within one (d289fd1, proved
-  equal to the 56-bit count). The second run, on d289fd1, routed the base
-  with no overflow and no router violation; its final report reads setup
-  at -3.16 ns (64 endpoints), on the chip path's subtract and saturate in
-  `pass_seq`, where the hold repair after global routing put four delay
-  cells (runs/mended_rtl.rst). The sign-off command's timing of that base
-  (`--only parasitics,slack,clocks,electrical` at d289fd1) reads func setup
-  -3.861 ns at the slow corner (608 endpoints), shift setup -0.613 ns from
-  `rst_n` into the synchronous resets of `bc_data`, hold -0.118 ns on
-  `rg_data[14]` from a partition, port skew 0.504 ns, two clock pins at
-  253 ps of slew and five SRAM address pins over their slew limit. These
-  stand as the rows `sic_demod:slack`, `sic_demod:clocks` and
-  `sic_demod:electrical` in signoff/pending. The top's ECO rounds start from
-  there.
-- The top's ECO chain (`make sic_demod-top-eco`, flow/sic_demod/eco_*.tcl
-  and metal_patch.tcl) ran at 7cfead5 on the layout before the mend. Some of
-  its rounds name cells and wires of that layout (the port clock's leaf
-  buffers, the metal patch at one marker, the list of outputs in
-  flow/sic_demod/budget_hold_pins.txt), so they do not apply to a new
-  layout as they stand. Which rounds the new top needs is decided on its
-  routed database; `make signoff` reaches that chain too and must not be
-  used for a release before then.
+- The top on the mended RTL (`sic_demod:slack`): `meco4` misses setup by
+  0.0013 ns on the read of `u_bank_w1_b1/u_sram_even` into
+  `rd_even_q[23]` (6.93 ns of clock-to-output at the slow corner); every
+  other mode and corner meets setup and hold, and the clocks and
+  electrical rows were removed once they passed. The path stood at that
+  figure from `meco1` on, and the setup repair's resizing left it.
+- The strict antenna deck (`scripts/antenna_strict.sh`) on `meco2`'s GDS
+  fails: 130 markers, 82 over the ratio of 220, worst 542.5, on nets across
+  the partitions' edges. The chain has no diode round yet
+  (flow/sic_demod/eco_partition_diodes.tcl takes the deck's report).
+- The top's DRC, LVS, gate simulation, full sign-off run with `--record`
+  and `make handoff` have not run on `meco4`.
+- Own checks on `meco4` (runs/mended_rtl.rst): flat timing fails at func
+  slow by the same 0.001 ns and passes the other three mode and corner
+  pairs; the port budgets fail on the partitions' output hold (worst
+  `u_demod0` `pw_user[3]` -0.484 ns), which the layout before the mend met
+  with a budget-hold round that the new chain lacks; the top's static IR
+  drop fails on VSS, 15.80 mV against 12.0 (VDD 5.06 mV, both levels 19.34
+  of 36.0); scan shift passes at both levels and the partition's IR drop
+  passes.
+- The partition's outline check (`make check-outline`) fails: 55.02%
+  utilization at the floorplan of the mended partition against 54% within
+  one point.
+- `make check-four-state` fails in its RTL half: Icarus 13 rejects
+  `rtl/ctx.sv` line 311, a conditional of two enum constants without a
+  cast, which Verilator and slang accept; the netlist half passes. The cast
+  is a change of the signed-off partition's RTL and waits for its next
+  layout.
+- The top's earlier ECO chain (variants `tclk`, `teco` to `teco7`) ran at
+  7cfead5 on the layout before the mend. Its metal patch
+  (flow/sic_demod/metal_patch.tcl) and its budget-hold round
+  (flow/sic_demod/eco_budget_hold.tcl on the list
+  flow/sic_demod/budget_hold_pins.txt) name cells and wires of that layout;
+  they stay in the tree for that record and are not built.
 - Release 1.0 is not made: no `make signoff` run has finished within a
   session (runs/release.rst).
-- The top on the changed partition ends OPEN on its frozen item, a `tool:`
-  row in signoff/pending; `cmp` of the two databases stands in. Last tried
-  at 7cfead5.
-- `make handoff` and `make check-own-faults` have not run on the mended
-  RTL's layouts.
+- The top on the changed partition ends OPEN on its frozen item, a
+  `tool:` row in signoff/pending; `cmp` of the two databases stands in
+  (equal for `meco4` and `weco`). Last tried at 7ea167e's files with
+  signoff 1.6d.
 - The specification's clock-tree figures give the partition's insertion
-  delay of `eco5`; the top's follow its new layout.
+  delay of `eco5` and the top's of `meco4`, which is not final.
 - The port-budget check judges the scan ports in `shift` only (below).
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
@@ -128,8 +142,8 @@ sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
 The figures of this README stand as of commit 6c64755 for the partition
-rows, d289fd1 for the top's mutants and 7cfead5 for the top before the
-mend.
+rows, 46a1120 for the top's mutants, 7ea167e for the top's `meco4` and
+7cfead5 for the top before the mend.
 
 ## Layout of the repository
 
@@ -162,7 +176,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make sic_demod-place              # top through placement, on the partition's views
     make check-floorplan              # floorplan and scan targets of the placed levels
     make user_demod-final             # partition to GDS
-    make sic_demod-top-eco            # the top's ECO chain on its routed database, to variant teco7 (made for the layout at 7cfead5)
+    make sic_demod-top-eco            # the top's ECO chain on its routed base: mclk, meco1 to meco4
     make user_demod-weco              # the late change (weight) as an ECO on the closed partition
     make sic_demod-weco               # the top on the changed partition
     make signoff                      # the release run: every level to GDS, the sign-off command, own checks, handoff (about 7.5 h or more)
