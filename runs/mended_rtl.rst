@@ -372,7 +372,8 @@ The partition's sign-off run was repeated at 2b09bd1's files
 (``signoff run signoff/user_demod.toml --record -j 4``, 07:29 to 08:40),
 since the top's ``levels`` item reads it and found it older than
 ``rtl/pass_seq.sv``: SIGNOFF PASS, 28 groups, on the same ``eco5``
-layout; its figures went to runs/signoff.csv.
+layout; the figures it wrote to runs/signoff.csv equal those already
+there.
 
 ``make check-four-state`` fails on the mended RTL: Icarus 13 stops on
 ``rtl/ctx.sv`` line 311 (``state <= write_direct ? IDLE : WAIT;``, "This
