@@ -132,6 +132,13 @@ top, meco1                1f6ba9a sic_demod  sign-off  -0.684   -5.02    +0.058 
 top, meco2                1f6ba9a sic_demod  sign-off  -0.160   -0.53    +0.051   none              n/a   n/a        mended_rtl.rst
 top, meco3                2b09bd1 sic_demod  sign-off  -0.046   -0.10    n/a      none              n/a   n/a        mended_rtl.rst
 top, meco4                7ea167e sic_demod  sign-off  -0.001   -0.001   +0.052   none              n/a   n/a        mended_rtl.rst
+trial, registers pulled   92828a1 sic_demod  sign-off  -4.078   n/a      +0.042   none              n/a   n/a        mended_rtl.rst
+trial, second rounds      92828a1 sic_demod  sign-off  -3.717   n/a      +0.053   none              n/a   n/a        mended_rtl.rst
+own checks, meco4         7ea167e both       flat      -0.001   -0.001   +0.177   none              n/a   n/a        mended_rtl.rst
+strict antenna, meco2     7ea167e sic_demod  GDS       n/a      n/a      n/a      n/a               82    n/a        mended_rtl.rst
+four-state, mended RTL    7ea167e both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+top on weco, frozen       7ea167e sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+partition sign-off again  2b09bd1 user_demod sign-off  +0.036   0        +0.047   none              0     n/a        mended_rtl.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The row "top, mended RTL, base" gives the flow's final report of the routed

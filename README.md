@@ -45,7 +45,7 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 
 | target | limit | before the late change | after it | run |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (29 groups, frozen 6 of 6) | `signoff run signoff/user_demod.toml --record -j 4` at 5659899 and `signoff/user_demod_eco.toml --record -j 3` on 6c64755's files, on the partition built by `make release-partition` and `make release-weight` from ee15c38's partition RTL (runs/mended_rtl.rst) |
+| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (29 groups, frozen 6 of 6) | `signoff run signoff/user_demod.toml --record -j 4` at 5659899 and `signoff/user_demod_eco.toml --record -j 3` on 6c64755's files, on the partition built by `make release-partition` and `make release-weight` from ee15c38's partition RTL; the first repeated at 2b09bd1's files, PASS with the same figures (runs/mended_rtl.rst) |
 | partition setup, func slow / typ / fast | 0 | +0.036 / +0.954 / +1.129 ns | +0.035 / +0.954 / +1.129 ns | same runs |
 | partition hold, func slow / fast | 0 | +0.259 / +0.047 ns | +0.259 / +0.048 ns | same runs |
 | partition setup / hold, shift slow / fast | 0 | +2.924 / +0.047 ns | +2.925 / +0.048 ns | same runs |
