@@ -101,16 +101,23 @@ user_demod-eco:
 #          path now hands its loads with slack to a buffer, then a round
 #          that only resizes: meco3 missed by 0.046 ns on 4 endpoints, behind
 #          an sg13g2_o21ai_1 whose second load's wire gave it 1.61 ns of slew
+#   meco5  clock cells off one-sided rail ends (eco_rail_ends.tcl), a later
+#          clock for SRAM read registers (eco_capture_skew.tcl), diodes
+#          where the strict antenna deck marks meco4's GDS
+#          (eco_partition_diodes.tcl), delay cells on the partition pins
+#          that miss their hold budget (eco_budget_hold.tcl, from
+#          budget_hold_pins.txt, made by make budget-hold-list on meco4),
+#          then meco4's steps and a round that only resizes: meco4 missed
+#          setup by 0.0013 ns on an SRAM read, its own IR check read VSS
+#          15.80 mV and the budget check 117 pins under 0.05 ns
 # The chain of the layout before the RTL's mend (variants tclk and teco to
-# teco7, runs/top_signoff.rst) ran at commit 7cfead5. Two of its steps name
-# cells and wires of that layout, flow/sic_demod/metal_patch.tcl and the
-# list flow/sic_demod/budget_hold_pins.txt of flow/sic_demod/eco_budget_hold.tcl;
-# they stay in the tree for that record and are not built here, as is
-# flow/sic_demod/eco_partition_diodes.tcl, whose input is the strict
-# antenna deck's report on a layout.
+# teco7, runs/top_signoff.rst) ran at commit 7cfead5. Its metal patch,
+# flow/sic_demod/metal_patch.tcl, names cells and wires of that layout; it
+# stays in the tree for that record and is not built here. Its list of
+# budget pins was replaced by meco4's.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= meco4
+TOP_FINAL ?= meco5
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 TOP_CLOCK_VARIANT ?= mclk
 TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
@@ -156,6 +163,21 @@ $(TOP_ROOT)/meco3/6_final.gds: $(TOP_ROOT)/meco2/6_final.gds $(TOP_ROUND_INPUTS)
 
 $(TOP_ROOT)/meco4/6_final.gds: $(TOP_ROOT)/meco3/6_final.gds $(TOP_ROUND_INPUTS)
 	$(call top_round,meco3,meco4,$(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
+
+# meco5 reads the strict antenna deck's report on meco4's GDS
+# (scripts/antenna_strict.sh, which fails while markers stand over its
+# allowance, so its log must show that the deck ran and was read)
+TOP_STRICT_MECO4 = $(BUILD)/checks/meco4/antenna_strict
+$(TOP_STRICT_MECO4)/antenna.lyrdb: $(TOP_ROOT)/meco4/6_final.gds scripts/antenna_strict.sh
+	mkdir -p $(dir $(TOP_STRICT_MECO4))
+	scripts/antenna_strict.sh $< sic_demod $(TOP_STRICT_MECO4) > $(TOP_STRICT_MECO4).log 2>&1 \
+	  || grep -q "^antenna_strict: [0-9]* markers" $(TOP_STRICT_MECO4).log
+
+MECO5_STEPS = $(FLOW_DIR)/sic_demod/eco_rail_ends.tcl $(FLOW_DIR)/sic_demod/eco_capture_skew.tcl \
+  $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl
+$(TOP_ROOT)/meco5/6_final.gds: $(TOP_ROOT)/meco4/6_final.gds $(TOP_ROUND_INPUTS) $(MECO5_STEPS) \
+  $(FLOW_DIR)/sic_demod/budget_hold_pins.txt $(TOP_STRICT_MECO4)/antenna.lyrdb
+	$(call top_round,meco4,meco5,$(MECO5_STEPS) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1 ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

@@ -110,10 +110,10 @@ closed on it.
 it, under its partition, besides the worst of each kind. ``make
 budget-hold-list`` runs the ``func`` sessions at both corners with 0.05 ns
 (``BUDGET_HOLD_TARGET``) and ``scripts/budget_hold_list.py`` writes the
-outputs below it into ``flow/sic_demod/budget_hold_pins.txt``, the input of
-the top's fifth ECO round (``flow/sic_demod/eco_budget_hold.tcl``). The
-generator fails on a log without a verdict, on a line that it cannot read
-and on a miss of any other kind than output hold.
+outputs and inputs whose hold margin lies below it into
+``flow/sic_demod/budget_hold_pins.txt``, the input of the top's ECO round
+``meco5`` (``flow/sic_demod/eco_budget_hold.tcl``). The generator fails on
+a log without a verdict, on a line that it cannot read and on a setup miss.
 
 ``make check-budgets`` runs the four sessions (``func`` and ``shift`` at
 ``slow`` and ``fast``), each into its own log in ``CHECKS``

@@ -1,4 +1,4 @@
-# Delay cells at the top on partition outputs that miss the output hold budget
+# Delay cells at the top on partition pins that miss their hold budget
 #
 # Each partition is closed against a minimum output delay of 0 ns from the
 # mean clock arrival at its registers (constraints/user_demod.func.sdc), so
@@ -20,7 +20,15 @@
 # one. The three worst paths had 5.7 to 6.2 ns of setup slack at the slow
 # corner in flat timing (teco5); the round's setup repair, sign-off and the
 # check's output setup margins judge all of them after the round.
+#
+# A partition input whose top path misses the input hold budget gets its
+# delay cell in front of the partition's pin, with a diode on the new net.
+# On meco4, after the port-clock step had clocked the symbol merge's
+# registers about 1.2 ns earlier, u_demod1/sym_ready read 0.036 ns of input
+# hold margin at the slow corner and -0.055 ns at the fast one, with
+# 2.4 ns of input setup margin.
 
+source $::env(FLOW_DIR)/common/diodes.tcl
 set budget_hold_file $::env(FLOW_DIR)/sic_demod/budget_hold_pins.txt
 set budget_hold_target 0.05
 # cell, delay at slow, delay at fast (ns)
@@ -79,30 +87,23 @@ while {[gets $stream line] >= 0} {
     utl::error FLW 983 "budget ECO: $pin_name is not a connected pin"
   }
   set net [$iterm getNet]
-  set loads {}
-  set sx 0
-  set sy 0
-  foreach load [$net getITerms] {
-    if {[$load isOutputSignal] || [$load getInst] eq $inst ||
-        [string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
-      continue
-    }
-    set name [[$load getInst] getName]/[[$load getMTerm] getName]
-    lappend loads [sta::get_pin_error pin $name]
-    lassign [$load getAvgXY] ok x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  if {[llength $loads] == 0} {
-    utl::error FLW 984 "budget ECO: $pin_name has no load at the top"
-  }
-  set n [llength $loads]
-  set location [list [expr {$sx / $n / double($budget_hold_dbu)}] [expr {$sy / $n / double($budget_hold_dbu)}]]
   set base budget_hold_[string map {[ _ ] _ / _} $pin_name]
-  insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-    -buffer_name $base -net_name ${base}_net
-  puts "ECO: budget hold $cell on $pin_name ($n loads, margins $slow and $fast ns)"
+  if {[$iterm isInputSignal]} {
+    # A partition input: the cell goes in front of the partition's pin, and
+    # the new net from it to the pin gets a diode of its own, since the
+    # partition's abstract gives no antenna values (the flow's diode stays on
+    # the driver's side)
+    lassign [$iterm getAvgXY] ok x y
+    set location [list [expr {$x / double($budget_hold_dbu)}] [expr {$y / double($budget_hold_dbu)}]]
+    insert_buffer -buffer_cell $cell -load_pins [list [sta::get_pin_error pin $pin_name]] -location $location \
+      -buffer_name $base -net_name ${base}_net
+    diodes_at_pins [list [list [$iterm getNet] $x $y]] ${base}_diode
+    puts "ECO: budget hold $cell in front of the partition input $pin_name (margins $slow and $fast ns)"
+    incr budget_hold_count
+    continue
+  }
+  set loads {}
   incr budget_hold_count
 }
 close $stream
-puts "ECO: $budget_hold_count delay cells on partition outputs for the hold budget"
+puts "ECO: $budget_hold_count delay cells on partition pins for the hold budget"
