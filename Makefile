@@ -110,6 +110,10 @@ user_demod-eco:
 #          then meco4's steps and a round that only resizes: meco4 missed
 #          setup by 0.0013 ns on an SRAM read, its own IR check read VSS
 #          15.80 mV and the budget check 117 pins under 0.05 ns
+#   meco6  diodes beside the partition and SRAM input pins nearest the
+#          gates that the strict deck marked inside those blocks
+#          (eco_partition_diodes.tcl with ECO_DIODE_BLOCK_PINS), which
+#          meco5's diodes, at top-level gates only, could not reach
 # The chain of the layout before the RTL's mend (variants tclk and teco to
 # teco7, runs/top_signoff.rst) ran at commit 7cfead5. Its metal patch,
 # flow/sic_demod/metal_patch.tcl, names cells and wires of that layout; it
@@ -117,7 +121,7 @@ user_demod-eco:
 # budget pins was replaced by meco4's.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= meco5
+TOP_FINAL ?= meco6
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 TOP_CLOCK_VARIANT ?= mclk
 TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
@@ -178,6 +182,14 @@ MECO5_STEPS = $(FLOW_DIR)/sic_demod/eco_rail_ends.tcl $(FLOW_DIR)/sic_demod/eco_
 $(TOP_ROOT)/meco5/6_final.gds: $(TOP_ROOT)/meco4/6_final.gds $(TOP_ROUND_INPUTS) $(MECO5_STEPS) \
   $(FLOW_DIR)/sic_demod/budget_hold_pins.txt $(TOP_STRICT_MECO4)/antenna.lyrdb
 	$(call top_round,meco4,meco5,$(MECO5_STEPS) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1 ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb)
+
+# meco6: diodes on the top's nets beside the partition and SRAM input pins
+# nearest the marked gates inside them, from the same report (meco5
+# changed 61 cells and none of the blocks' pins); a diode that meco5 put
+# within 20 um of a marked pin counts
+$(TOP_ROOT)/meco6/6_final.gds: $(TOP_ROOT)/meco5/6_final.gds $(TOP_ROUND_INPUTS) \
+  $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(TOP_STRICT_MECO4)/antenna.lyrdb
+	$(call top_round,meco5,meco6,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_REACH=20)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

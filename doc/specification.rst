@@ -933,7 +933,12 @@ sg13g2_buf_16 repeaters towards each group of sinks whose clock slew exceeds
 A later ECO step (``flow/sic_demod/eco_port_clock.tcl``) hangs the leaf
 buffers of the symbol merge's port registers, which the builder fed through
 a gap between partitions, on one buffer from the leaf that clocks the
-merge's clock gates beside them.
+merge's clock gates beside them. The last ECO step on the clocks
+(``flow/sic_demod/eco_capture_skew.tcl``) gives registers that take an
+SRAM's read data one sg13g2_buf_2 on their clock, where the read misses
+setup by a little and their own outputs and hold keep slack, and
+``flow/sic_demod/eco_rail_ends.tcl`` moves clock cells that sit beyond the
+last via stack of a rail end back within 30 um of it.
 ``reg_clk`` and the gated clocks get trees of their own.
 
 

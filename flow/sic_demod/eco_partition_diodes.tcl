@@ -21,6 +21,17 @@ set diode_reach 5
 if {[info exists ::env(ECO_DIODE_REACH)] && $::env(ECO_DIODE_REACH) ne ""} {
   set diode_reach $::env(ECO_DIODE_REACH)
 }
+# ECO_DIODE_BLOCK_PINS (default 0, off): a marker inside a partition or an
+# SRAM is a gate behind one of its input pins, which the top cannot reach;
+# the N input pins of that block nearest the marker then get a diode each
+# on the top's net beside the pin, unless one stands within reach. On
+# meco4's GDS, 18 of the 28 marked gates lay inside blocks: the worst four
+# (ratio up to 542) just inside the partitions' north edge, the others in
+# SRAMs at the channel's north side.
+set diode_block_pins 0
+if {[info exists ::env(ECO_DIODE_BLOCK_PINS)] && $::env(ECO_DIODE_BLOCK_PINS) ne ""} {
+  set diode_block_pins $::env(ECO_DIODE_BLOCK_PINS)
+}
 if {![info exists ::env(ECO_DIODE_REPORT)] || ![file readable $::env(ECO_DIODE_REPORT)]} {
   utl::error FLW 965 "ECO diodes: no readable report of the strict antenna deck (ECO_DIODE_REPORT)"
 }
@@ -49,29 +60,73 @@ proc eco_diode_markers {report dbu} {
   return [dict keys $points]
 }
 
-proc eco_report_diodes {report reach prefix} {
+# True when a diode on net stands within reach (dbu) of x y
+proc eco_diode_near {net x y reach_dbu} {
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [$other getAvgXY] ok dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach_dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_report_diodes {report reach prefix block_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach_dbu [expr {int($reach * $dbu)}]
   set points [eco_diode_markers $report $dbu]
   set cells {}
   set outside 0
+  set pins {}
+  set pin_nets {}
   foreach point $points {
     lassign [split $point ","] x y
     set found 0
+    set holder ""
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
-      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] &&
-          ![[$inst getMaster] isBlock]} {
-        dict set cells [$inst getName] $inst
-        set found 1
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        if {![[$inst getMaster] isBlock]} {
+          dict set cells [$inst getName] $inst
+          set found 1
+        } else {
+          set holder $inst
+        }
       }
     }
-    if {!$found} {
-      incr outside
+    if {$found} {
+      continue
+    }
+    incr outside
+    if {$block_pins == 0 || $holder eq ""} {
+      continue
+    }
+    # The block's input pins nearest the marker
+    set near {}
+    foreach iterm [$holder getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok px py
+      lappend near [list [expr {abs($px - $x) + abs($py - $y)}] $iterm $px $py]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$block_pins - 1}]] {
+      lassign $entry d iterm px py
+      set net [$iterm getNet]
+      if {[dict exists $pin_nets [$net getName]] || [eco_diode_near $net $px $py $reach_dbu]} {
+        continue
+      }
+      dict set pin_nets [$net getName] 1
+      lappend pins [list $net $px $py]
+      puts [format "ECO diodes: %s/%s on %s, %.1f um from the marker at (%.2f, %.2f)" [$holder getName] \
+        [[$iterm getMTerm] getName] [$net getName] [expr {double($d) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
   }
-  set pins {}
   dict for {name inst} $cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -79,17 +134,7 @@ proc eco_report_diodes {report reach prefix} {
         continue
       }
       lassign [$iterm getAvgXY] ok x y
-      set near 0
-      foreach other [$net getITerms] {
-        if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-          continue
-        }
-        lassign [$other getAvgXY] ok dx dy
-        if {abs($dx - $x) + abs($dy - $y) <= $reach_dbu} {
-          set near 1
-        }
-      }
-      if {!$near} {
+      if {![eco_diode_near $net $x $y $reach_dbu]} {
         lappend pins [list $net $x $y]
         puts "ECO diodes: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
       }
@@ -102,4 +147,4 @@ proc eco_report_diodes {report reach prefix} {
 }
 
 source $::env(FLOW_DIR)/common/diodes.tcl
-eco_report_diodes $::env(ECO_DIODE_REPORT) $diode_reach [file tail $::env(ECO_RESULTS)]_strict_diode
+eco_report_diodes $::env(ECO_DIODE_REPORT) $diode_reach [file tail $::env(ECO_RESULTS)]_strict_diode $diode_block_pins
