@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# meco4 is the routed top after its clock step and four timing rounds
+# meco6 is the routed top after its clock step and six ECO rounds
 # (make sic_demod-top-eco)
 [vars]
-variant = "meco4"
+variant = "meco6"
 partition = "eco5"
 
 [files]
