@@ -110,10 +110,14 @@ user_demod-eco:
 #          then meco4's steps and a round that only resizes: meco4 missed
 #          setup by 0.0013 ns on an SRAM read, its own IR check read VSS
 #          15.80 mV and the budget check 117 pins under 0.05 ns
-#   meco6  diodes beside the partition and SRAM input pins nearest the
-#          gates that the strict deck marked inside those blocks
-#          (eco_partition_diodes.tcl with ECO_DIODE_BLOCK_PINS), which
-#          meco5's diodes, at top-level gates only, could not reach
+# The chain ends at meco5. A further round, meco6 (make
+# $(TOP_ROOT)/meco6/6_final.gds), put diodes beside the partition and SRAM
+# input pins nearest the gates that the strict deck marked inside those
+# blocks (eco_partition_diodes.tcl with ECO_DIODE_BLOCK_PINS), which meco5's
+# diodes, at top-level gates only, could not reach; its diodes on SRAM
+# inputs took two of them over their slew limit (u_bank_w0_b1/u_sram_odd
+# B_BIST_ADDR[6] 0.683 ns against 0.595 at the slow corner), so it is not
+# the final top (runs/mended_rtl.rst).
 # The chain of the layout before the RTL's mend (variants tclk and teco to
 # teco7, runs/top_signoff.rst) ran at commit 7cfead5. Its metal patch,
 # flow/sic_demod/metal_patch.tcl, names cells and wires of that layout; it
@@ -121,7 +125,7 @@ user_demod-eco:
 # budget pins was replaced by meco4's.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= meco6
+TOP_FINAL ?= meco5
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 TOP_CLOCK_VARIANT ?= mclk
 TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics

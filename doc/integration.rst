@@ -330,7 +330,7 @@ Set                    Database                                Selected by
                                                                ``HANDOFF_PARTITION`` (``PARTITION_FINAL``)
 ``weight/user_demod``  ``user_demod/weco/6_final.odb``         ``HANDOFF_PARTITION_ROOT``,
                                                                ``HANDOFF_PARTITION_ECO`` (``WEIGHT_VARIANT``)
-``frozen/sic_demod``   ``sic_demod/meco6/6_final.odb``         ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP``
+``frozen/sic_demod``   ``sic_demod/meco5/6_final.odb``         ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP``
 ``weight/sic_demod``   ``sic_demod/weco/6_final.odb``          ``HANDOFF_TOP_ROOT``, ``HANDOFF_TOP_ECO``
 =====================  ======================================  ==========================================
 

@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# meco6 is the routed top after its clock step and six ECO rounds
+# meco5 is the routed top after its clock step and five ECO rounds
 # (make sic_demod-top-eco)
 [vars]
-variant = "meco6"
+variant = "meco5"
 partition = "eco5"
 
 [files]

@@ -9,7 +9,7 @@ patience = 3
 
 # start is the closed top, variant the top on the changed partition
 [vars]
-start = "meco6"
+start = "meco5"
 variant = "weco"
 partition = "weco"
 
