@@ -185,7 +185,7 @@ MECO5_STEPS = $(FLOW_DIR)/sic_demod/eco_rail_ends.tcl $(FLOW_DIR)/sic_demod/eco_
   $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl
 $(TOP_ROOT)/meco5/6_final.gds: $(TOP_ROOT)/meco4/6_final.gds $(TOP_ROUND_INPUTS) $(MECO5_STEPS) \
   $(FLOW_DIR)/sic_demod/budget_hold_pins.txt $(TOP_STRICT_MECO4)/antenna.lyrdb
-	$(call top_round,meco4,meco5,$(MECO5_STEPS) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1 ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb)
+	$(call top_round,meco4,meco5,$(MECO5_STEPS) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1 ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb ECO_BUDGET_OUTPUTS=0)
 
 # meco6: diodes on the top's nets beside the partition and SRAM input pins
 # nearest the marked gates inside them, from the same report (meco5
@@ -194,6 +194,15 @@ $(TOP_ROOT)/meco5/6_final.gds: $(TOP_ROOT)/meco4/6_final.gds $(TOP_ROUND_INPUTS)
 $(TOP_ROOT)/meco6/6_final.gds: $(TOP_ROOT)/meco5/6_final.gds $(TOP_ROUND_INPUTS) \
   $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(TOP_STRICT_MECO4)/antenna.lyrdb
 	$(call top_round,meco5,meco6,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_REACH=20)
+
+# meco7, a trial round on meco5 that is not in the chain: the budget cells
+# of the partition outputs, which meco5 left out, diodes beside the
+# partitions' input pins nearest the gates marked inside them (not the
+# SRAMs'), and meco4's steps
+$(TOP_ROOT)/meco7/6_final.gds: $(TOP_ROOT)/meco5/6_final.gds $(TOP_ROUND_INPUTS) \
+  $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl \
+  $(FLOW_DIR)/sic_demod/budget_hold_pins.txt $(TOP_STRICT_MECO4)/antenna.lyrdb
+	$(call top_round,meco5,meco7,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1 ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_BLOCK_INSTS=u_demod* ECO_DIODE_REACH=20)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

@@ -28,6 +28,13 @@
 # hold margin at the slow corner and -0.055 ns at the fast one, with
 # 2.4 ns of input setup margin.
 
+# ECO_BUDGET_OUTPUTS = 0 leaves the outputs out, as the round meco5 did:
+# its copy of this step had lost the outputs' part in an edit and placed
+# only the input's cell. A pin that already has its cell is left as it is.
+set budget_hold_outputs 1
+if {[info exists ::env(ECO_BUDGET_OUTPUTS)] && $::env(ECO_BUDGET_OUTPUTS) ne ""} {
+  set budget_hold_outputs $::env(ECO_BUDGET_OUTPUTS)
+}
 source $::env(FLOW_DIR)/common/diodes.tcl
 set budget_hold_file $::env(FLOW_DIR)/sic_demod/budget_hold_pins.txt
 set budget_hold_target 0.05
@@ -89,6 +96,16 @@ while {[gets $stream line] >= 0} {
   set net [$iterm getNet]
   set base budget_hold_[string map {[ _ ] _ / _} $pin_name]
   if {[$iterm isInputSignal]} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getName]
+      }
+    }
+    if {[string match ${base}* $driver]} {
+      puts "ECO: budget hold on $pin_name already in place"
+      continue
+    }
     # A partition input: the cell goes in front of the partition's pin, and
     # the new net from it to the pin gets a diode of its own, since the
     # partition's abstract gives no antenna values (the flow's diode stays on
@@ -102,7 +119,39 @@ while {[gets $stream line] >= 0} {
     incr budget_hold_count
     continue
   }
+  if {!$budget_hold_outputs} {
+    continue
+  }
   set loads {}
+  set sx 0
+  set sy 0
+  set done 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || [$load getInst] eq $inst ||
+        [string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[string match ${base}* [[$load getInst] getName]]} {
+      set done 1
+    }
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    lappend loads [sta::get_pin_error pin $name]
+    lassign [$load getAvgXY] ok x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if {$done} {
+    puts "ECO: budget hold on $pin_name already in place"
+    continue
+  }
+  if {[llength $loads] == 0} {
+    utl::error FLW 984 "budget ECO: $pin_name has no load at the top"
+  }
+  set n [llength $loads]
+  set location [list [expr {$sx / $n / double($budget_hold_dbu)}] [expr {$sy / $n / double($budget_hold_dbu)}]]
+  insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name $base -net_name ${base}_net
+  puts "ECO: budget hold $cell on $pin_name ($n loads, margins $slow and $fast ns)"
   incr budget_hold_count
 }
 close $stream

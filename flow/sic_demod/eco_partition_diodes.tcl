@@ -28,9 +28,15 @@ if {[info exists ::env(ECO_DIODE_REACH)] && $::env(ECO_DIODE_REACH) ne ""} {
 # meco4's GDS, 18 of the 28 marked gates lay inside blocks: the worst four
 # (ratio up to 542) just inside the partitions' north edge, the others in
 # SRAMs at the channel's north side.
+# ECO_DIODE_BLOCK_INSTS (a glob, default *) limits that to some blocks: in
+# meco6 the diodes on SRAM inputs took two of them over their slew limit.
 set diode_block_pins 0
 if {[info exists ::env(ECO_DIODE_BLOCK_PINS)] && $::env(ECO_DIODE_BLOCK_PINS) ne ""} {
   set diode_block_pins $::env(ECO_DIODE_BLOCK_PINS)
+}
+set ::diode_block_insts *
+if {[info exists ::env(ECO_DIODE_BLOCK_INSTS)] && $::env(ECO_DIODE_BLOCK_INSTS) ne ""} {
+  set ::diode_block_insts $::env(ECO_DIODE_BLOCK_INSTS)
 }
 if {![info exists ::env(ECO_DIODE_REPORT)] || ![file readable $::env(ECO_DIODE_REPORT)]} {
   utl::error FLW 965 "ECO diodes: no readable report of the strict antenna deck (ECO_DIODE_REPORT)"
@@ -102,7 +108,7 @@ proc eco_report_diodes {report reach prefix block_pins} {
       continue
     }
     incr outside
-    if {$block_pins == 0 || $holder eq ""} {
+    if {$block_pins == 0 || $holder eq "" || ![string match $::diode_block_insts [$holder getName]]} {
       continue
     }
     # The block's input pins nearest the marker
