@@ -166,15 +166,14 @@ The block's clock tree starts at the ``clk`` pin. The chip should deliver
 is divided inside the block. The timing models give each clock pin the
 insertion delay of the block's own tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so the chip's tree can balance the block against
-its other sinks from the models alone. The partition's slow model of its
-final layout ``eco5`` gives its ``clk`` pin 1.93 to 2.68 ns (the views that
-``make release-partition`` wrote from the build of ee15c38). The top's last
-layout on the mended RTL, ``meco4``, which is not yet signed off (README),
-clocks its own ``clk`` registers 4.58 to 5.78 ns after the pin at the slow
-corner (mean 4.94 ns, 3.14 ns typical, 2.15 ns fast) and its ``reg_clk``
-registers 1.04 ns after theirs on average, in the sign-off command's timing
-of that layout (runs/mended_rtl.rst); its timing models have not been
-written yet.
+its other sinks from the models alone. In the models that ``make handoff``
+wrote from the final layouts at commit 966771c, the partition ``eco5``'s
+slow model gives its ``clk`` pin 1.97 to 2.72 ns. The top ``meco5``'s slow
+model gives its ``clk`` pin 1.52 to 5.18 ns (typical 1.05 to 3.37 ns, fast
+0.74 to 2.36 ns) and its ``reg_clk`` pin 0.68 to 0.75 ns (typical 0.44 to
+0.48, fast 0.31 to 0.33). The top's ``clk`` registers are clocked 4.94 ns
+after the pin on average at the slow corner, 3.15 ns typical and 2.15 ns
+fast, in the sign-off command's timing of ``meco5`` (runs/mended_rtl.rst).
 
 The partition's tree is built by the flow's tree builder after
 ``flow/common/clock_tree.tcl`` has moved each clock gate to its registers,
@@ -444,30 +443,22 @@ What has been run and what is open
 ==================================
 
 The RTL was changed at both levels after the runs below (runs/mended_rtl.rst).
-The partition has been laid out again from it (``eco5`` and ``weco``, both
-SIGNOFF PASS), two rows taller than before, and the top through its new ECO
-chain to ``meco4``, which is not yet signed off. ``make handoff`` has not run
-on these layouts, so every set named below comes from the RTL before the
-change and must be written again before hand-over.
+Both levels are laid out again from it: the partition (``eco5`` and
+``weco``, both SIGNOFF PASS) and the top through its ECO chain to
+``meco5``. ``make handoff`` wrote all four sets from these layouts at
+commit 966771c, 50 files in about 8 minutes with two sessions
+(MANIFEST.txt), each SPEF the sign-off extraction of its own database: the
+partition sets from the sign-off runs of ``eco5`` and ``weco``, the top's
+from the full sign-off runs of ``meco5`` and of the top on ``weco``. The
+LEF of the weight set equals the frozen one's at both levels.
 
-``make handoff`` last wrote the partition sets (``eco5`` and ``weco``) at
-commit 6b55fdb, from the databases and sign-off extractions of the release
-run ``make signoff`` (runs/release.rst), with the two top sets left out
-(``HANDOFF_LEAVE_OUT``): 25 files in 1 min 20 s. The release run was
-stopped in the top's ECO chain, so the top sets were last written on
-``teco6`` and the top on ``weco`` built from ``teco6``, at commit 0c111b8,
-in 3 minutes 53 seconds with three sessions (55 lines in MANIFEST.txt, each
-SPEF the sign-off extraction of its own database). The final top is
-``teco7``, which adds one diode to ``teco6`` (runs/top_signoff.rst); the
-top sets must be written again from ``teco7`` before they are handed over.
-An earlier run on ``teco5`` at 22216a1 wrote 52 files.
-
-The partition's port budgets hold against the final top in both modes at
-both corners (``make check-budgets`` on ``teco6`` and on the top on
-``weco``, worst +0.043 ns, runs/top_signoff.rst), after the top's fifth ECO
-round put a delay cell at the top beside the load of 75 partition outputs
-whose output hold margin was below 0.05 ns. The scan ports are judged in
-``shift`` only, where the plan budgets them (doc/own_checks.rst).
+The partition's port budgets fail against ``meco5`` on the partitions'
+output hold, in both modes at both corners (``make check-budgets``, worst
+``u_demod0`` ``pw_user[3]`` -0.485 ns slow and -0.202 ns fast), while flat
+timing across both levels meets hold on the same paths (``make
+check-flat``, PASS in both modes at both corners). A reader who times the
+top on the partition's models alone sees those misses. The scan ports are
+judged in ``shift`` only, where the plan budgets them (doc/own_checks.rst).
 
 Before that:
 ``make handoff`` has run on the databases of the build started at 8d1824c,

@@ -939,7 +939,11 @@ SRAM's read data one sg13g2_buf_2 on their clock, where the read misses
 setup by a little and their own outputs and hold keep slack, and
 ``flow/sic_demod/eco_rail_ends.tcl`` moves clock cells that sit beyond the
 last via stack of a rail end back within 30 um of it.
-``reg_clk`` and the gated clocks get trees of their own.
+``reg_clk`` and the gated clocks get trees of their own. The slow timing
+models of the final layouts give the partition's ``clk`` pin an insertion
+delay of 1.97 to 2.72 ns (``eco5``) and the top's 1.52 to 5.18 ns
+(``meco5``); the integration notes, Clocks and resets, give the other
+corners.
 
 
 BIST
