@@ -139,6 +139,12 @@ strict antenna, meco2     7ea167e sic_demod  GDS       n/a      n/a      n/a    
 four-state, mended RTL    7ea167e both       RTL       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
 top on weco, frozen       7ea167e sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
 partition sign-off again  2b09bd1 user_demod sign-off  +0.036   0        +0.047   none              0     n/a        mended_rtl.rst
+strict antenna, meco4     0e13a23 sic_demod  GDS       n/a      n/a      n/a      n/a               82    n/a        mended_rtl.rst
+top, meco5                cfc8eb5 sic_demod  sign-off  +0.018   0        +0.053   none              n/a   n/a        mended_rtl.rst
+top, meco6, stopped       2a927d2 sic_demod  sign-off  n/a      n/a      n/a      none              n/a   n/a        mended_rtl.rst
+strict antenna, meco5     51e90b1 sic_demod  GDS       n/a      n/a      n/a      n/a               74    n/a        mended_rtl.rst
+strict antenna, meco6     2a927d2 sic_demod  GDS       n/a      n/a      n/a      n/a               28    n/a        mended_rtl.rst
+own checks, meco5         51e90b1 both       flat      met      0        met      none              n/a   n/a        mended_rtl.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The row "top, mended RTL, base" gives the flow's final report of the routed

@@ -419,3 +419,143 @@ the GDS; ``cmp`` of ``sic_demod/meco4/6_final.odb`` and
 signoff/sic_demod_eco.toml --only frozen -D start=meco4`` (signoff 1.6d)
 stopped as before with ``frozen.start is the final layout itself``, so the
 ``tool:`` row stays.
+
+The top's rounds meco5 and meco6, and the sign-off of meco5
+-----------------------------------------------------------
+
+Four things stood open on ``meco4``: setup 0.0013 ns short on an SRAM read,
+the own IR check's VSS drop, the port budgets' hold and the strict antenna
+deck. Each was traced before the round:
+
+- SRAM read: ``u_bank_w1_b1/u_sram_even`` clocks at 5.89 ns at the slow
+  corner, and its read registers ``rd_even_q`` at 4.77 ns, on four leaves
+  of the bank's clock gate; the path is the macro's 6.93 ns of
+  clock-to-output straight into the register, with nothing to resize. All
+  32 bits stood below 0.035 ns.
+- IR: the worst VSS spot lay at the east end of the row piece between
+  ``u_bank_w0_b1/u_sram_odd`` and ``u_bank_w1_b1/u_sram_even`` (rows from
+  4,133.28 to 4,325.28 um), whose VSS rail at y 1,674.54 um has its last
+  via stack at 4,257.28 um; the next strap falls into the SRAM grid's
+  keep-out. Two sg13g2_buf_16 of the register clock tree,
+  ``clkbuf_6_62__f_clk_regs`` and ``clkbuf_5_31_0_clk_regs``, sat at
+  4,319.28 um, 62 um beyond that stack (the rail check of the IR script
+  allows one strap pitch, 75.6 um, so it did not flag them).
+- Port budgets: ``make budget-hold-list`` on ``meco4`` (scripts/check_budgets.tcl
+  of 0e13a23) listed 117 pins under 0.05 ns of hold margin: 116 partition
+  outputs (62 ``cfg_rdata``, 15 each of ``pw_power``, ``pw_user`` and
+  ``sym_data``) and one input, ``u_demod1/sym_ready`` (0.036 ns slow,
+  -0.055 ns fast), whose driver the port-clock step of ``meco2`` had
+  clocked about 1.2 ns earlier. The generator rejected the input at first,
+  since it took only outputs; it now takes inputs too.
+- Strict antenna deck on ``meco4``'s GDS (09:01 to 09:51, one thread):
+  130 markers, 82 over the ratio of 220, worst 542.5, the same as on
+  ``meco2``. The markers lie on 28 gates: 5 top-level cells (``u_rep0``
+  and ``u_rep1`` delay cells on ``part_rg_data`` and ``part_bc_data``, and a
+  gate of ``u_bank_w0_b2``), and 18 gates inside blocks, four of them just
+  inside the north edge of ``u_demod0`` and ``u_demod3`` (ratios 241 to
+  545 on Metal3 and Metal4) and the others inside SRAMs ``u_bank_w0_b1``
+  odd and ``u_bank_w0_b2`` even, about 50 um above their pins (ratios 201
+  to 268).
+
+``meco5`` (``make sic_demod-top-eco`` at cfc8eb5, 8 threads, 09:53 to
+10:21) ran, ahead of ``meco4``'s steps and a round that only resizes:
+
+- flow/sic_demod/eco_rail_ends.tcl moved three clock cells to within 30 um
+  of their rails' last stack: the two buffers above (to 4,287.12 um) and
+  ``delaybuf_0_reg_clk`` by the west core edge;
+- flow/sic_demod/eco_capture_skew.tcl put one sg13g2_buf_2 on each of the
+  eight leaves of the 32 ``rd_even_q`` registers (their outputs had 2.1 to
+  5.2 ns of setup slack, their inputs 0.23 to 0.53 ns of hold slack); in a
+  scratch session on ``meco4``'s extraction the worst of them went from
+  -0.0013 to +0.11 ns;
+- flow/sic_demod/eco_partition_diodes.tcl put 7 diodes at the 5 marked
+  top-level cells;
+- flow/sic_demod/eco_budget_hold.tcl placed the input's delay cell
+  (sg13g2_dlygate4sd1_1 in front of ``u_demod1/sym_ready``, with a diode),
+  and no output cell: the edit that added inputs to the step had lost its
+  part for outputs, while its count still read 117. That was found on the
+  budget check of ``meco5`` (below) and mended in 966771c, where
+  ``ECO_BUDGET_OUTPUTS=0`` keeps ``meco5`` as it was built.
+
+61 cells changed or added, 465 nets routed again, 0 router violations after
+the antenna round (3 diodes). ``signoff run signoff/sic_demod.toml --only
+parasitics,slack,clocks,electrical -D variant=meco5 --out
+build/signoff/sic_demod.meco5q -j 8``: slack, clocks and electrical met;
+the only failure was the pending row ``sic_demod:slack``, with nothing left
+under it, which was then removed.
+
+``meco6`` (2a927d2, 10:22 to 10:50) gave the 3 input pins nearest each
+marker inside a block a diode on the top's net (27 diodes,
+``ECO_DIODE_BLOCK_PINS=3``). The full sign-off run started on it was
+stopped after its electrical item failed: two SRAM inputs that got diodes,
+``u_bank_w0_b1/u_sram_odd`` ``B_BIST_ADDR[6]`` at 0.683 ns and ``B_ADDR[2]``
+at 0.677 ns of slew against 0.595 ns at the slow corner. The round had not
+run the slow-pin drivers' step. The chain ends at ``meco5``.
+
+Strict antenna deck after the rounds (scripts/antenna_strict.sh, one
+thread each, beside the sign-off runs): on ``meco5``'s GDS, 84 markers, 74
+over 220, worst 542.5 (10:57 to 11:53): the markers at top-level cells are
+gone, those inside the blocks stand. On ``meco6``'s GDS, 28 markers, all
+over 220, worst 258.6 (10:51 to 11:46): the gates inside the partitions
+are cleared too, and three gates inside ``u_bank_w0_b1/u_sram_odd`` and
+``u_bank_w0_b2/u_sram_even`` remain (ratios 220.6 to 258.6), whose pins
+the three nearest were not.
+
+Own checks on ``meco5`` with the partition ``eco5`` (``FLOW_VARIANT=meco5``,
+CHECK_SET frozen, on the full sign-off run below in build/signoff/sic_demod,
+at 51e90b1's files):
+
+- ``make check-flat``: PASS in both modes at both corners.
+- ``make check-budgets``: FAIL in every mode and corner on the partitions'
+  output hold, as on ``meco4`` (func slow: ``u_demod0`` ``pw_user[3]``
+  -0.485 ns, ``u_demod1`` ``sym_user[4]`` -0.382 ns, ``u_demod2``
+  ``pw_user[4]`` -0.377 ns, ``u_demod3`` ``pw_user[0]`` -0.293 ns; func
+  fast -0.202 ns at the same pin), since ``meco5`` placed no output cell;
+  ``u_demod1`` input hold ``sym_ready`` now +0.064 ns at the fast corner.
+- ``make check-ir``: PASS. The top VDD 5.06 mV, VSS 7.11 mV (from 15.80,
+  worst now a filler at 4,279.7, 1,674.5 um), limit 12.0; both levels
+  14.01 and 10.65 mV of 36.0; the partition VDD 8.95, VSS 3.54 mV of 24.0.
+- ``make check-scan``: SCAN SHIFT PASS at both levels.
+- ``make check-outline``: FAIL, the partition's 55.02% against 54% within
+  one point, as before.
+
+``make handoff HANDOFF_SESSIONS=2`` (966771c, about 8 minutes) wrote all
+four sets, 50 files, from ``eco5``, ``weco``, ``meco5`` and the top on
+``weco``, each SPEF the sign-off extraction of its database. The slow
+models give ``clk`` of the partition 1.965 to 2.717 ns and of the top
+1.519 to 5.184 ns, ``reg_clk`` of the top 0.680 to 0.748 ns; typical
+1.055 to 3.367 ns and fast 0.740 to 2.365 ns at the top's ``clk``.
+
+Full sign-off of ``meco5``: ``signoff run signoff/sic_demod.toml --record
+-j 7`` at 51e90b1 (from 10:57) was killed by the kernel's out-of-memory
+killer after 24 groups had passed, at its IR item; its process held 8.8 GB
+beside the top on ``weco``'s run, two strict antenna decks, the ``meco7``
+round and ``make handoff``. Its netlist and extractions had been written,
+and the own checks and hand-off above read them. Started again at 48ccfbe
+(``-j 6``, 11:57 to 12:32) on the same database:
+
+.. code-block:: text
+
+   SIGNOFF PASS sic_demod: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Func setup at the slow / typical / fast corner +0.018 / +1.771 / +2.497 ns,
+hold +0.190 / +0.149 / +0.053 ns; ``shift`` setup +0.612 ns slow, hold
++0.053 ns fast; port skew 0.321 ns, clock slew 132 ps; IR drop 1.744 mV
+(0.145%); DRC 0 (the kit's main rules; black boxes: the partitions, passed
+in their own runs, and the kit's SRAMs), router violations 0, LVS, gate
+simulation 24 of 24, mutants 93.3% and 90.0%; 49,974 placed cells, 22,419
+logic cells, 6,829 registers, 161.35 mW, 250,567 cells in all levels. Mean
+``clk`` arrival at the top's registers 4.94 ns slow, 3.15 ns typical,
+2.15 ns fast. runs/signoff.csv holds its figures.
+
+The top on the changed partition: ``make sic_demod-weco`` copied
+``meco5``'s database (``cmp`` equal) and merged the GDS with ``weco``'s.
+``signoff run signoff/sic_demod_eco.toml --record -j 5`` at 51e90b1 (10:57
+to 11:45) ended ``SIGNOFF FAIL sic_demod_eco: 29 passed; failed: levels;
+open: frozen``. The frozen item stopped as before (the ``tool:`` row). The
+levels item found the partition ECO's own record older than two files of
+its patched RTL copy, ``build/eco/rtl/fe_in.sv`` and ``pass_seq.sv``: that
+copy had been made again by ``make eco-rtl`` at 03:21 UTC, with the top's
+mended files, after the partition ECO's run at 6c64755 (the partition's
+files in it are unchanged). ``signoff run signoff/user_demod_eco.toml
+--record -j 4`` was run again from 11:51, and the top's run from 12:39.
