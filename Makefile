@@ -104,9 +104,10 @@ user_demod-eco:
 #   meco5  clock cells off one-sided rail ends (eco_rail_ends.tcl), a later
 #          clock for SRAM read registers (eco_capture_skew.tcl), diodes
 #          where the strict antenna deck marks meco4's GDS
-#          (eco_partition_diodes.tcl), delay cells on the partition pins
-#          that miss their hold budget (eco_budget_hold.tcl, from
-#          budget_hold_pins.txt, made by make budget-hold-list on meco4),
+#          (eco_partition_diodes.tcl), a delay cell on the partition input
+#          that missed its hold budget (eco_budget_hold.tcl, from
+#          budget_hold_pins.txt, made by make budget-hold-list on meco4;
+#          its outputs were left out, see ECO_BUDGET_OUTPUTS there),
 #          then meco4's steps and a round that only resizes: meco4 missed
 #          setup by 0.0013 ns on an SRAM read, its own IR check read VSS
 #          15.80 mV and the budget check 117 pins under 0.05 ns

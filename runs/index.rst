@@ -145,7 +145,18 @@ top, meco6, stopped       2a927d2 sic_demod  sign-off  n/a      n/a      n/a    
 strict antenna, meco5     51e90b1 sic_demod  GDS       n/a      n/a      n/a      n/a               74    n/a        mended_rtl.rst
 strict antenna, meco6     2a927d2 sic_demod  GDS       n/a      n/a      n/a      n/a               28    n/a        mended_rtl.rst
 own checks, meco5         51e90b1 both       flat      met      0        met      none              n/a   n/a        mended_rtl.rst
+top, full run, meco5      48ccfbe sic_demod  sign-off  +0.018   0        +0.053   none              0     14,302,748 mended_rtl.rst
+top on weco, first run    51e90b1 sic_demod  sign-off  +0.018   0        +0.053   none              0     14,302,748 mended_rtl.rst
+partition ECO run again   48ccfbe user_demod sign-off  +0.035   0        +0.048   none              0     n/a        mended_rtl.rst
+top on weco, second run   48ccfbe sic_demod  sign-off  +0.018   0        +0.053   none              n/a   n/a        mended_rtl.rst
+top on weco, third run    a1d26af sic_demod  sign-off  +0.018   0        +0.053   none              0     14,302,748 mended_rtl.rst
+trial round meco7         966771c sic_demod  sign-off  +0.017   0        +0.052   none              n/a   n/a        mended_rtl.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
+
+The top on ``weco``'s first run failed only its levels item, and its second
+its drc, lvs and levels items (mended_rtl.rst); the third is OPEN on the
+frozen ``tool:`` row alone. The row "top, meco6, stopped" is the full run
+stopped after its electrical item failed.
 
 The row "top, mended RTL, base" gives the flow's final report of the routed
 base; the row after it gives the sign-off command's timing of the same

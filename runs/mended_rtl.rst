@@ -558,4 +558,42 @@ its patched RTL copy, ``build/eco/rtl/fe_in.sv`` and ``pass_seq.sv``: that
 copy had been made again by ``make eco-rtl`` at 03:21 UTC, with the top's
 mended files, after the partition ECO's run at 6c64755 (the partition's
 files in it are unchanged). ``signoff run signoff/user_demod_eco.toml
---record -j 4`` was run again from 11:51, and the top's run from 12:39.
+--record -j 4`` was run again (11:51 to 13:24): SIGNOFF PASS, 29 groups,
+with the figures of its run before. The top's second run (``-j 5``, 12:39
+to 13:47) began while that run had emptied its folder, so its LVS item found
+nothing that showed the partition's GDS clean and its levels item found no
+run that had judged it; and the out-of-memory killer stopped its DRC item's
+back deck (9.7 GB, beside the partition's extra decks and a strict antenna
+deck): ``SIGNOFF FAIL sic_demod_eco: 27 passed; failed: drc, lvs, levels;
+open: frozen``. The third run, alone on the machine (``-j 8``, 13:47 to 14:17,
+at a1d26af's files):
+
+.. code-block:: text
+
+   SIGNOFF OPEN sic_demod_eco (not signed off): 30 passed; open: frozen; not applicable: rebuilt, faults, record
+
+Its figures equal the closed top's (the same database, timed on the
+changed partition's views): func setup +0.018 / +1.771 / +2.497 ns, hold
++0.190 / +0.149 / +0.053 ns, DRC 0, LVS, gate simulation 24 of 24,
+mutants 93.3% and 95.0% on the patched RTL, 250,287 cells in all levels.
+
+Trial round ``meco7`` on ``meco5``, outside the chain (``make
+build/orfs/results/ihp-sg13g2/sic_demod/meco7/6_final.gds NUM_CORES=4`` at
+966771c, 11:18 to 12:01): the budget step with its outputs' part mended
+placed the 116 output cells (``u_demod1/sym_ready``'s was in place), the
+diode step gave the 3 input pins of ``u_demod0`` to ``u_demod3`` nearest
+each marker inside them a diode (``ECO_DIODE_BLOCK_INSTS=u_demod*``), then
+``meco4``'s steps and a round that only resizes; 256 cells changed or
+added, 440 nets routed again, 0 router violations. ``signoff run
+signoff/sic_demod.toml --only parasitics,slack,clocks,electrical -D
+variant=meco7 --out build/signoff/sic_demod.meco7q -j 4``: slack, clocks
+and electrical met, setup +0.017 ns slow, hold +0.052 ns fast, shift setup
++0.612 ns, port skew 0.323 ns, clock slew 132 ps. ``make check-budgets
+FLOW_VARIANT=meco7 FLAT_TOP_RUN=build/signoff/sic_demod.meco7q``: PASS in
+both modes at both corners, worst +0.022 ns (``u_demod0/cfg_rdata[0]``
+output hold, fast) and +0.053 ns slow. The strict antenna deck on its GDS
+was stopped after 37 minutes, to spare memory for the sign-off runs beside
+it; it has not run on ``meco7``. Built at 4 threads rather than the
+chain's 8, ``meco7`` would come out differently when built again at 8.
+``make check-own-faults`` (from 12:47, a1d26af's files) rejected every
+wrong input, the budget list's among them after the generator's change.

@@ -12,12 +12,13 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top on the mended RTL, its last layout `meco4` (commit 7ea167e,
-drawn by `make picture-routed FLOW_VARIANT=meco4 PARTITION_VARIANT=eco5`,
-which also draws runs/layout_partition_routed.png): the twelve residual
-SRAMs in one row along the north edge, the channel with the top's logic,
-and the four partitions. Die 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
-The top places 49,953 cells of its own (22,419 logic cells by the sign-off
+The routed top on the mended RTL, its final layout `meco5` (`make
+sic_demod-top-eco` at cfc8eb5, drawn by `make picture-routed
+FLOW_VARIANT=meco5 PARTITION_VARIANT=eco5`, which also draws
+runs/layout_partition_routed.png): the twelve residual SRAMs in one row
+along the north edge, the channel with the top's logic, and the four
+partitions. Die 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
+The top places 49,974 cells of its own (22,419 logic cells by the sign-off
 command's count) and each partition 74,110 (57,037 logic), against the
 mission's estimate of 81,000 in all, which counted 17,000 cells a
 partition: synthesis gave about 57,000 a partition at three fingers per
@@ -31,13 +32,11 @@ state, two resets of one side of the register crossing, asynchronous resets
 at the SRAM pins, and a window lost when it completes in the cycle in which
 the waiting window's passes start) were mended, each with a test that fails
 before the mend (runs/mended_rtl.rst, doc/own_sims.rst). Both levels are
-laid out again on the mended RTL. The partition is signed off before and
-after the late change (`eco5`, `weco`). The top was routed again from
-92828a1's RTL and taken through its new ECO chain (`make
-sic_demod-top-eco`, variants `mclk` and `meco1` to `meco4`); its last
-layout `meco4` misses setup by 0.0013 ns on one SRAM read endpoint, and its
-DRC, LVS and full sign-off run have not run on it, so it has no sign-off
-verdict (below).
+laid out again on the mended RTL and signed off: the partition before and
+after the late change (`eco5`, `weco`), and the top `meco5`, routed again
+from 92828a1's RTL and taken through its ECO chain (`make
+sic_demod-top-eco`, variants `mclk` and `meco1` to `meco5`). The top on the
+changed partition is open on one item, a `tool:` row (below).
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -45,7 +44,7 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 
 | target | limit | before the late change | after it | run |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (29 groups, frozen 6 of 6) | `signoff run signoff/user_demod.toml --record -j 4` at 5659899 and `signoff/user_demod_eco.toml --record -j 3` on 6c64755's files, on the partition built by `make release-partition` and `make release-weight` from ee15c38's partition RTL; the first repeated at 2b09bd1's files, PASS with the same figures (runs/mended_rtl.rst) |
+| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (29 groups, frozen 6 of 6) | `signoff run signoff/user_demod.toml --record -j 4` at 5659899 and `signoff/user_demod_eco.toml --record -j 3` on 6c64755's files, on the partition built by `make release-partition` and `make release-weight` from ee15c38's partition RTL; the first repeated at 2b09bd1's files and the second at 48ccfbe's, each PASS with the same figures (runs/mended_rtl.rst) |
 | partition setup, func slow / typ / fast | 0 | +0.036 / +0.954 / +1.129 ns | +0.035 / +0.954 / +1.129 ns | same runs |
 | partition hold, func slow / fast | 0 | +0.259 / +0.047 ns | +0.259 / +0.048 ns | same runs |
 | partition setup / hold, shift slow / fast | 0 | +2.924 / +0.047 ns | +2.925 / +0.048 ns | same runs |
@@ -53,45 +52,54 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | partition DRC, LVS, mutants | 0, clean, 85% and 70% | 0, 10 of 10, 86.7% and 85.0% | 0, 10 of 10, 86.7% and 85.0% | same runs |
 | partition IR drop | 12 mV | 0.91 mV | 0.91 mV | same runs |
 | late change, changed instances | at most 3% | n/a | 194 added, 0.262% | `make release-weight` at 6c64755's flow (check-eco-share) |
-| top sign-off | SIGNOFF PASS | OPEN: 16 groups pass, slack misses by 0.0013 ns; DRC, LVS, gate simulation and the full run not run on `meco4` | OPEN: not built on `meco4` | `signoff run signoff/sic_demod.toml --only parasitics,slack,clocks,electrical,antenna,routing,equiv,structure,crossings,placement,macros,grid,power,ir,corners,sdc,constrained,exceptions,size -D variant=meco4 -j 8` on the files of 7ea167e (runs/mended_rtl.rst) |
-| top setup, func slow / typ / fast | 0 | -0.001 / +1.771 / +2.497 ns (1 endpoint: `u_bank_w1_b1` SRAM read into `rd_even_q[23]`) | not built | same run |
-| top hold, func slow / typ / fast | 0 | +0.171 / +0.133 / +0.052 ns | not built | same run |
-| top setup / hold, shift | 0 | +0.612 ns slow / +0.052 ns fast | not built | same run |
-| top clocks, slew, IR drop | met | port skew 0.320 ns, clock slew 118 ps, IR 2.58 mV | not built | same run |
-| mutants caught, top | 85% and 70% | 93.3% and 90.0% | not run on the patched RTL | `signoff run signoff/sic_demod.toml --only lock,design,bench,coverage,mutants -j 3` at 46a1120 |
+| top sign-off | SIGNOFF PASS | **PASS** (30 groups) | OPEN (30 groups pass; frozen, a `tool:` row) | `signoff run signoff/sic_demod.toml --record -j 6` at 48ccfbe and `signoff/sic_demod_eco.toml --record -j 8` at a1d26af, on `meco5` built by `make sic_demod-top-eco` at cfc8eb5 and the top on `weco` by `make sic_demod-weco` (runs/mended_rtl.rst) |
+| top setup, func slow / typ / fast | 0 | +0.018 / +1.771 / +2.497 ns | +0.018 / +1.771 / +2.497 ns | same runs |
+| top hold, func slow / typ / fast | 0 | +0.190 / +0.149 / +0.053 ns | +0.190 / +0.149 / +0.053 ns | same runs |
+| top setup / hold, shift | 0 | +0.612 ns slow / +0.053 ns fast | +0.612 ns slow / +0.053 ns fast | same runs |
+| top clocks, slew, IR drop | met | port skew 0.321 ns, clock slew 132 ps, IR 1.744 mV | port skew 0.321 ns, clock slew 132 ps, IR 1.744 mV | same runs |
+| top DRC, LVS, gate simulation | 0, clean, pass | 0, clean, 24 of 24 | 0, clean, 24 of 24 | same runs |
+| top cells | at most 26,000 | 22,419 logic (24,041 after synthesis), 49,974 placed; 250,567 in all levels | the same, 250,287 in all levels | same runs |
+| mutants caught, top | 85% and 70% | 93.3% and 90.0% | 93.3% and 95.0% (patched RTL) | same runs |
 | pass length, window finish | 2,048, 58,982 cycles | 1,808, 43,624 | same | bench in the runs above |
 
-The top's other targets (DRC, LVS, flat timing, port budgets, scan shift
-and the strict antenna deck) were last all met on the RTL before the mend:
-the top `teco7` at 7cfead5 was SIGNOFF PASS (30 groups), and its own checks
-passed there (runs/top_signoff.rst).
+The top's own checks on `meco5` (runs/mended_rtl.rst): flat timing across
+both levels passes in both modes at both corners, scan shift passes at both
+levels, and static IR drop passes (top VDD 5.06 mV and VSS 7.11 mV of 12.0;
+both levels 14.01 and 10.65 mV of 36.0); the port budgets and the strict
+antenna deck fail (below).
 
 ## What is signed off and what is open
 
 Signed off (SIGNOFF PASS) on the mended RTL: the partition before the late
-change (`eco5`) and after it (`weco`, 0.262% of the instances changed).
+change (`eco5`) and after it (`weco`, 0.262% of the instances changed), and
+the top `meco5`.
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top on the mended RTL (`sic_demod:slack`): `meco4` misses setup by
-  0.0013 ns on the read of `u_bank_w1_b1/u_sram_even` into
-  `rd_even_q[23]` (6.93 ns of clock-to-output at the slow corner); every
-  other mode and corner meets setup and hold, and the clocks and
-  electrical rows were removed once they passed. The path stood at that
-  figure from `meco1` on, and the setup repair's resizing left it.
-- The strict antenna deck (`scripts/antenna_strict.sh`) on `meco2`'s GDS
-  fails: 130 markers, 82 over the ratio of 220, worst 542.5, on nets across
-  the partitions' edges. The chain has no diode round yet
-  (flow/sic_demod/eco_partition_diodes.tcl takes the deck's report).
-- The top's DRC, LVS, gate simulation, full sign-off run with `--record`
-  and `make handoff` have not run on `meco4`.
-- Own checks on `meco4` (runs/mended_rtl.rst): flat timing fails at func
-  slow by the same 0.001 ns and passes the other three mode and corner
-  pairs; the port budgets fail on the partitions' output hold (worst
-  `u_demod0` `pw_user[3]` -0.484 ns), which the layout before the mend met
-  with a budget-hold round that the new chain lacks; the top's static IR
-  drop fails on VSS, 15.80 mV against 12.0 (VDD 5.06 mV, both levels 19.34
-  of 36.0); scan shift passes at both levels and the partition's IR drop
-  passes.
+- The top on the changed partition ends OPEN on its frozen item, a
+  `tool:` row in signoff/pending; `cmp` of the two databases stands in
+  (equal for `meco5` and `weco`). Last tried on `meco5` with signoff 1.6d.
+- The port budgets (`make check-budgets`) fail on `meco5` on the
+  partitions' output hold in both modes at both corners (worst `u_demod0`
+  `pw_user[3]` -0.485 ns slow, -0.202 ns fast), while flat timing meets
+  hold on the same paths. `meco5`'s budget step placed only the input's
+  delay cell (`u_demod1/sym_ready`, now +0.064 ns): the edit that added
+  inputs to flow/sic_demod/eco_budget_hold.tcl had lost its part for
+  outputs (mended in 966771c; `ECO_BUDGET_OUTPUTS=0` keeps `meco5` as
+  built). The trial round `meco7` on `meco5`, outside the chain, places
+  the 116 output cells: in its sign-off `--only
+  parasitics,slack,clocks,electrical` run (966771c's files) setup +0.017
+  ns slow, hold +0.052 ns fast, clocks and electrical met, and the port
+  budgets pass in both modes at both corners (worst +0.022 ns). It has had
+  no full sign-off run, so it is not the final top.
+- The strict antenna deck (`scripts/antenna_strict.sh`) fails on `meco5`'s
+  GDS: 84 markers, 74 over the ratio of 220, worst 542.5. They lie on gates
+  inside the partitions, just behind their north-edge input pins, and
+  inside two SRAMs; `meco5`'s diodes cleared the markers on top-level
+  cells. The round `meco6` (not the final top: its diodes on two SRAM
+  inputs broke their slew limit, 0.683 ns against 0.595) showed that a
+  diode beside the partition pins nearest each marker clears the
+  partitions' markers: 28 left, all inside the two SRAMs, worst 258.6.
+  `meco7` carries the partitions' diodes only.
 - The partition's outline check (`make check-outline`) fails: 55.02%
   utilization at the floorplan of the mended partition against 54% within
   one point.
@@ -102,23 +110,15 @@ Open, each in [signoff/pending](signoff/pending) or below:
   layout.
 - The top's earlier ECO chain (variants `tclk`, `teco` to `teco7`) ran at
   7cfead5 on the layout before the mend. Its metal patch
-  (flow/sic_demod/metal_patch.tcl) and its budget-hold round
-  (flow/sic_demod/eco_budget_hold.tcl on the list
-  flow/sic_demod/budget_hold_pins.txt) name cells and wires of that layout;
-  they stay in the tree for that record and are not built.
+  (flow/sic_demod/metal_patch.tcl) names cells and wires of that layout;
+  it stays in the tree for that record and is not built.
 - Release 1.0 is not made: no `make signoff` run has finished within a
   session (runs/release.rst).
-- The top on the changed partition ends OPEN on its frozen item, a
-  `tool:` row in signoff/pending; `cmp` of the two databases stands in
-  (equal for `meco4` and `weco`). Last tried at 7ea167e's files with
-  signoff 1.6d.
-- The specification's clock-tree figures give the partition's insertion
-  delay of `eco5` and the top's of `meco4`, which is not final.
 - The port-budget check judges the scan ports in `shift` only (below).
 
 Own checks (`make signoff` runs them after the sign-off command; each has a
 wrong input in tests/cases/ that it rejects, `make check-own-faults`, which
-passed every case at f0f6907's files; the SRAM pins' check of `make
+passed every case at a1d26af's files; the SRAM pins' check of `make
 check-rtl` was seen to reject its wrong input at 99d8553): flat timing
 across both levels (`scripts/flat_timing.tcl`), the partition's port
 budgets against the top's paths at every mode and corner
@@ -142,8 +142,9 @@ sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
 The figures of this README stand as of commit 6c64755 for the partition
-rows, 46a1120 for the top's mutants, 7ea167e for the top's `meco4` and
-7cfead5 for the top before the mend.
+rows, 48ccfbe for the top `meco5`, a1d26af for the top on `weco`,
+51e90b1 for the own checks on `meco5`, 966771c for the hand-off sets and
+the trial `meco7`.
 
 ## Layout of the repository
 
@@ -176,7 +177,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make sic_demod-place              # top through placement, on the partition's views
     make check-floorplan              # floorplan and scan targets of the placed levels
     make user_demod-final             # partition to GDS
-    make sic_demod-top-eco            # the top's ECO chain on its routed base: mclk, meco1 to meco4
+    make sic_demod-top-eco            # the top's ECO chain on its routed base: mclk, meco1 to meco5
     make user_demod-weco              # the late change (weight) as an ECO on the closed partition
     make sic_demod-weco               # the top on the changed partition
     make signoff                      # the release run: every level to GDS, the sign-off command, own checks, handoff (about 7.5 h or more)
