@@ -145,6 +145,11 @@ top, meco6, stopped       2a927d2 sic_demod  sign-off  n/a      n/a      n/a    
 strict antenna, meco5     51e90b1 sic_demod  GDS       n/a      n/a      n/a      n/a               74    n/a        mended_rtl.rst
 strict antenna, meco6     2a927d2 sic_demod  GDS       n/a      n/a      n/a      n/a               28    n/a        mended_rtl.rst
 own checks, meco5         51e90b1 both       flat      met      0        met      none              n/a   n/a        mended_rtl.rst
+top, full run, killed     51e90b1 sic_demod  sign-off  +0.018   0        +0.053   none              n/a   n/a        mended_rtl.rst
+budget list, meco4        0e13a23 sic_demod  sign-off  n/a      n/a      -0.055   n/a               n/a   n/a        mended_rtl.rst
+hand-off sets, meco5      966771c both       sign-off  n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+own checks, wrong inputs  a1d26af both       n/a       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
+strict antenna, meco7     966771c sic_demod  GDS       n/a      n/a      n/a      n/a               n/a   n/a        mended_rtl.rst
 top, full run, meco5      48ccfbe sic_demod  sign-off  +0.018   0        +0.053   none              0     14,302,748 mended_rtl.rst
 top on weco, first run    51e90b1 sic_demod  sign-off  +0.018   0        +0.053   none              0     14,302,748 mended_rtl.rst
 partition ECO run again   48ccfbe user_demod sign-off  +0.035   0        +0.048   none              0     n/a        mended_rtl.rst
@@ -156,7 +161,13 @@ trial round meco7         966771c sic_demod  sign-off  +0.017   0        +0.052 
 The top on ``weco``'s first run failed only its levels item, and its second
 its drc, lvs and levels items (mended_rtl.rst); the third is OPEN on the
 frozen ``tool:`` row alone. The row "top, meco6, stopped" is the full run
-stopped after its electrical item failed.
+stopped after its electrical item failed. "top, full run, killed" is the
+first full run of ``meco5``, which the out-of-memory killer stopped after
+24 groups had passed (its slack and hold figures shown); "strict antenna,
+meco7" was stopped after 37 minutes to spare memory and has no result;
+"budget list, meco4" is the first ``make budget-hold-list`` on ``meco4``,
+which stopped on the input ``u_demod1/sym_ready`` (hold shown) before the
+generator took inputs.
 
 The row "top, mended RTL, base" gives the flow's final report of the routed
 base; the row after it gives the sign-off command's timing of the same
