@@ -308,7 +308,7 @@ module ctx #(
           end
         end
         ISSUE: begin
-          state <= write_direct ? IDLE : WAIT;
+          state <= state_t'(write_direct ? IDLE : WAIT);
         end
         WAIT: begin
           state <= MODIFY;

@@ -14,6 +14,18 @@ foreach inst [$block getInsts] {
     set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  # The floorplan's tie fanout repair gives each load of a tie cell a tie
+  # cell of its own, so a tie cell counts once for each load
+  if {[$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    set area [expr {$area * max($loads, 1)}]
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![string match sg13g2_buf_* [$master getName]]} {
