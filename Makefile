@@ -43,7 +43,7 @@ VIEW_STAGE ?= 4_1_cts
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
   user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
-  sic_demod-cts sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff \
+  sic_demod-cts sic_demod-base-final sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff \
   release-partition release-top release-weight release-top-weight
 
 all: sic_demod-place
@@ -152,8 +152,21 @@ define top_round
 	  TOP_ECO_SPEF_DIR=$(BUILD)/signoff/sic_demod.$(1)/parasitics $(TOP_ROUND) "ECO_PRE_REPAIR_TCL=$(3)" $(4)
 endef
 
+# The top's base is placed, clocked and routed on the views of the
+# partition's base after its clock tree (VIEW_STAGE 4_1_cts, the views'
+# default), so that it starts while the partition is routed and taken
+# through its ECO rounds; its final report and GDS then take the views and
+# GDS of the partition's final variant, which the sign-off runs and the
+# top's ECO chain read. The partition's ECO rounds keep its outline and pins.
+sic_demod-base-final:
+	$(MAKE) --no-print-directory sic_demod-route FLOW_VARIANT=base PARTITION_VARIANT=base VIEW_STAGE=4_1_cts \
+	  PARTITION_VIEWS=$(BUILD)/views/user_demod/base
+	$(MAKE) --no-print-directory user_demod-views $(ECO_PARTITION)
+	$(TOP) FLOW_VARIANT=base $(ECO_PARTITION) do-finish
+	$(TOP) FLOW_VARIANT=base $(ECO_PARTITION) do-gds
+
 $(TOP_ROOT)/base/6_final.gds:
-	$(MAKE) sic_demod-final FLOW_VARIANT=base
+	$(MAKE) sic_demod-base-final
 
 $(TOP_ROOT)/mclk/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(FLOW_DIR)/sic_demod/eco_clock.tcl
 	signoff run signoff/sic_demod.toml --only parasitics -D variant=base \
@@ -596,7 +609,7 @@ release-partition:
 	$(MAKE) user_demod-views $(ECO_PARTITION)
 
 release-top:
-	$(MAKE) sic_demod-final $(ECO_PARTITION)
+	$(MAKE) $(TOP_ROOT)/base/6_final.gds
 	$(MAKE) sic_demod-top-eco $(ECO_PARTITION)
 
 release-weight:

@@ -173,6 +173,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # Repaired there to 70% of the limit (pre_global_route.tcl)
 export TOP_ANTENNA_RATIO_MARGIN = 30
+# Residual SRAM inputs driven from this far (um) get a diode beside the pin
+# (pre_global_route.tcl)
+export TOP_SRAM_DIODE_REACH = 100
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sic_demod/post_global_route.tcl
 # Detailed routing: at most 31 rounds (0 to 30), then up to three rounds of
 # the flow's antenna repair, each with its own detailed route. With the old

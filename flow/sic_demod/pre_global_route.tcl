@@ -72,7 +72,105 @@ foreach inst [$block getInsts] {
 }
 diodes_at_pins $pins partition_load_diode
 
+# A diode on the top's side of each partition input pin, and of each
+# residual SRAM input pin whose driver stands TOP_SRAM_DIODE_REACH um or
+# more away. The strict antenna deck (scripts/antenna_strict.sh) counts a
+# diode only from the metal layer that joins it to the gate. The partition's
+# own diode at an input can sit several um from its pin and be joined on
+# Metal3, which leaves the top's Metal2 run into the pin unprotected: on the
+# top meco5, u_demod3's bc_data[34] read a cumulative ratio of 542.5, its
+# partition diode 17 um from the pin. The SRAMs' LEF gives their gates, but
+# the flow's checker takes the driver's diffusion as protection however high
+# the metal that joins it, and the deck marked 3 SRAM gates (ratios up to
+# 267). A diode beside the pin is joined on the pin's own layer. Clock nets
+# are left alone.
+proc macro_pin_diode_site {inst iterm} {
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] ok x y
+  set row 3780
+  if {$y >= [$box yMax] - 1000} {
+    set y [$box yMax]
+  } elseif {$y <= [$box yMin] + 1000} {
+    set y [expr {[$box yMin] - $row}]
+  } elseif {$x <= [$box xMin] + 1000} {
+    set x [expr {[$box xMin] - 1440}]
+  } else {
+    set x [expr {[$box xMax] + 1440}]
+  }
+  return [list $x $y]
+}
+set reach [expr {$::env(TOP_SRAM_DIODE_REACH) * [$block getDbUnitsPerMicron]}]
+set partition_pins {}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set is_partition [expr {$master eq "user_demod"}]
+  if {!$is_partition && ![string match RM_IHPSG13_* $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[string match -nocase *clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [macro_pin_diode_site $inst $iterm] x y
+    if {$is_partition} {
+      lappend partition_pins [list $net $x $y]
+    } else {
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok px py
+      lassign [$driver getAvgXY] ok dx dy
+      if {abs($px - $dx) + abs($py - $dy) >= $reach} {
+        lappend sram_pins [list $net $x $y]
+      }
+    }
+  }
+}
+puts "Diodes beside partition input pins: [llength $partition_pins]"
+diodes_at_pins $partition_pins partition_pin_diode
+puts "Diodes beside SRAM input pins driven from $::env(TOP_SRAM_DIODE_REACH) um or more: [llength $sram_pins]"
+diodes_at_pins $sram_pins sram_pin_diode
+
 diodes_finish
+
+# A pin diode that the legalizer could only place far from its pin (a pin on
+# a partition's side edge faces a narrow channel) protects nothing there and
+# is taken out again
+set dropped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match partition_pin_diode_* $name] && ![string match sram_pin_diode_* $name]} {
+    continue
+  }
+  set pin [$inst findITerm A]
+  lassign [$pin getAvgXY] ok dx dy
+  set nearest 1e12
+  foreach other [[$pin getNet] getITerms] {
+    if {[[[$other getInst] getMaster] isBlock]} {
+      lassign [$other getAvgXY] ok x y
+      set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+    }
+  }
+  if {$nearest > 60 * [$block getDbUnitsPerMicron]} {
+    odb::dbInst_destroy $inst
+    incr dropped
+  }
+}
+puts "Pin diodes over 60 um from their pin, taken out: $dropped"
 
 # Hold margin of the repairs after global routing
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
