@@ -42,7 +42,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict budget-hold-list check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-base-final sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff \
   release-partition release-top release-weight release-top-weight
 
@@ -79,62 +79,36 @@ user_demod-eco:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # The top's ECO chain on its routed base, each round on the sign-off
-# extraction of the round before (runs/mended_rtl.rst), as file targets so
+# extraction of the round before (runs/relayout.rst), as file targets so
 # that a round whose inputs are unchanged is kept:
-#   mclk   clock repeaters towards sinks with slow clock edges
-#          (flow/sic_demod/eco_clock.tcl)
-#   meco1  a timing round of flow/common/eco.tcl, ahead of its repairs:
-#          stronger drivers or a buffer beside the driver for slow SRAM
-#          inputs, slow inputs over 2.0 ns and slow inputs on failing setup
-#          paths (flow/sic_demod/eco_macro_pin_drivers.tcl), and
-#          setup-critical loads taken off the hold chains of scan hops
+#   neco1  a timing round of flow/common/eco.tcl, ahead of its repairs:
+#          chains of fanout-one repair buffers on failing setup paths taken
+#          out (flow/sic_demod/eco_rebuffer_chains.tcl), the symbol merge's
+#          port registers onto a local clock branch
+#          (flow/sic_demod/eco_port_clock.tcl), stronger drivers or a
+#          buffer beside the driver for slow SRAM inputs, slow inputs over
+#          2.0 ns and slow inputs on failing setup paths
+#          (flow/sic_demod/eco_macro_pin_drivers.tcl), and setup-critical
+#          loads taken off the hold chains of scan hops
 #          (flow/sic_demod/eco_hold_split.tcl); with the top's share of the
-#          reset bypass in shift (constraints/sic_demod.reset_budget.sdc)
-#   meco2  the same round again on meco1, after the port registers of the
-#          south strip move onto a local clock branch
-#          (flow/sic_demod/eco_port_clock.tcl): on the base their clock came
-#          1.066 ns after the port registers' mean at the slow corner
-#   meco3  a round that only resizes for setup (ECO_SETUP_ARGS), so that the
-#          nets keep the routes that were extracted: meco2 missed setup by
-#          0.160 ns on 8 endpoints of pass_seq's subtract and saturate
-#   meco4  the slow-pin drivers' step again, where a weak driver on a failing
-#          path now hands its loads with slack to a buffer, then a round
-#          that only resizes: meco3 missed by 0.046 ns on 4 endpoints, behind
-#          an sg13g2_o21ai_1 whose second load's wire gave it 1.61 ns of slew
-#   meco5  clock cells off one-sided rail ends (eco_rail_ends.tcl), a later
-#          clock for SRAM read registers (eco_capture_skew.tcl), diodes
-#          where the strict antenna deck marks meco4's GDS
-#          (eco_partition_diodes.tcl), a delay cell on the partition input
-#          that missed its hold budget (eco_budget_hold.tcl, from
-#          budget_hold_pins.txt, made by make budget-hold-list on meco4;
-#          its outputs were left out, see ECO_BUDGET_OUTPUTS there),
-#          then meco4's steps and a round that only resizes: meco4 missed
-#          setup by 0.0013 ns on an SRAM read, its own IR check read VSS
-#          15.80 mV and the budget check 117 pins under 0.05 ns
-# The chain ends at meco5. A further round, meco6 (make
-# $(TOP_ROOT)/meco6/6_final.gds), put diodes beside the partition and SRAM
-# input pins nearest the gates that the strict deck marked inside those
-# blocks (eco_partition_diodes.tcl with ECO_DIODE_BLOCK_PINS), which meco5's
-# diodes, at top-level gates only, could not reach; its diodes on SRAM
-# inputs took two of them over their slew limit (u_bank_w0_b1/u_sram_odd
-# B_BIST_ADDR[6] 0.683 ns against 0.595 at the slow corner), so it is not
-# the final top (runs/mended_rtl.rst).
-# The chain of the layout before the RTL's mend (variants tclk and teco to
-# teco7, runs/top_signoff.rst) ran at commit 7cfead5. Its metal patch,
-# flow/sic_demod/metal_patch.tcl, names cells and wires of that layout; it
-# stays in the tree for that record and is not built here. Its list of
-# budget pins was replaced by meco4's.
+#          reset bypass in shift (constraints/sic_demod.reset_budget.sdc).
+#          The base missed setup by 2.789 ns on 520 endpoints, the worst
+#          behind 26 repair buffers in a row in front of
+#          u_rank/best_power_q, hold by 0.006 ns on one, the port skew by
+#          0.103 ns (u_sym_merge/sym_ready[1]) and the slew limit on 24
+#          pins of u_bank_w0_b1's select nets
+# The chain of the layout on the partition before its outline changed
+# (variants mclk and meco1 to meco7, runs/mended_rtl.rst) ran at commit
+# 8ed785a, whose Makefile holds its rules; its scripts that this chain does
+# not use, flow/sic_demod/eco_clock.tcl, eco_capture_skew.tcl and
+# eco_rail_ends.tcl, stay in the tree for that record and are not built
+# here. The chain before the RTL's mend (variants tclk and teco to teco7,
+# runs/top_signoff.rst) ran at commit 7cfead5, with its metal patch,
+# flow/sic_demod/metal_patch.tcl.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= meco5
+TOP_FINAL ?= neco1
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
-TOP_CLOCK_VARIANT ?= mclk
-TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
-sic_demod-clock-eco:
-	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/sic_demod/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock \
-	  ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_CLOCK_SPEF_DIR) \
-	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_CLOCK_VARIANT)
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(TOP_CLOCK_VARIANT) do-6_report do-gds
 
 TOP_ROUND_STEPS = $(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl
 TOP_ROUND = ECO_SETUP_MARGIN=0.1 ECO_SLEW_MARGIN=20 \
@@ -168,55 +142,9 @@ sic_demod-base-final:
 $(TOP_ROOT)/base/6_final.gds:
 	$(MAKE) sic_demod-base-final
 
-$(TOP_ROOT)/mclk/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(FLOW_DIR)/sic_demod/eco_clock.tcl
-	signoff run signoff/sic_demod.toml --only parasitics -D variant=base \
-	  --out $(BUILD)/signoff/sic_demod.base -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sic_demod-clock-eco FLOW_VARIANT=base TOP_CLOCK_VARIANT=mclk
-	cp $(TOP_ROOT)/base/1_2_yosys.v $(TOP_ROOT)/mclk/1_2_yosys.v
-
-$(TOP_ROOT)/meco1/6_final.gds: $(TOP_ROOT)/mclk/6_final.gds $(TOP_ROUND_INPUTS)
-	$(call top_round,mclk,meco1,$(TOP_ROUND_STEPS))
-
-$(TOP_ROOT)/meco2/6_final.gds: $(TOP_ROOT)/meco1/6_final.gds $(TOP_ROUND_INPUTS) $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
-	$(call top_round,meco1,meco2,$(FLOW_DIR)/sic_demod/eco_port_clock.tcl $(TOP_ROUND_STEPS))
-
-$(TOP_ROOT)/meco3/6_final.gds: $(TOP_ROOT)/meco2/6_final.gds $(TOP_ROUND_INPUTS)
-	$(call top_round,meco2,meco3,,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap")
-
-$(TOP_ROOT)/meco4/6_final.gds: $(TOP_ROOT)/meco3/6_final.gds $(TOP_ROUND_INPUTS)
-	$(call top_round,meco3,meco4,$(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
-
-# meco5 reads the strict antenna deck's report on meco4's GDS
-# (scripts/antenna_strict.sh, which fails while markers stand over its
-# allowance, so its log must show that the deck ran and was read)
-TOP_STRICT_MECO4 = $(BUILD)/checks/meco4/antenna_strict
-$(TOP_STRICT_MECO4)/antenna.lyrdb: $(TOP_ROOT)/meco4/6_final.gds scripts/antenna_strict.sh
-	mkdir -p $(dir $(TOP_STRICT_MECO4))
-	scripts/antenna_strict.sh $< sic_demod $(TOP_STRICT_MECO4) > $(TOP_STRICT_MECO4).log 2>&1 \
-	  || grep -q "^antenna_strict: [0-9]* markers" $(TOP_STRICT_MECO4).log
-
-MECO5_STEPS = $(FLOW_DIR)/sic_demod/eco_rail_ends.tcl $(FLOW_DIR)/sic_demod/eco_capture_skew.tcl \
-  $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl
-$(TOP_ROOT)/meco5/6_final.gds: $(TOP_ROOT)/meco4/6_final.gds $(TOP_ROUND_INPUTS) $(MECO5_STEPS) \
-  $(FLOW_DIR)/sic_demod/budget_hold_pins.txt $(TOP_STRICT_MECO4)/antenna.lyrdb
-	$(call top_round,meco4,meco5,$(MECO5_STEPS) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1 ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb ECO_BUDGET_OUTPUTS=0)
-
-# meco6: diodes on the top's nets beside the partition and SRAM input pins
-# nearest the marked gates inside them, from the same report (meco5
-# changed 61 cells and none of the blocks' pins); a diode that meco5 put
-# within 20 um of a marked pin counts
-$(TOP_ROOT)/meco6/6_final.gds: $(TOP_ROOT)/meco5/6_final.gds $(TOP_ROUND_INPUTS) \
-  $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(TOP_STRICT_MECO4)/antenna.lyrdb
-	$(call top_round,meco5,meco6,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_REACH=20)
-
-# meco7, a trial round on meco5 that is not in the chain: the budget cells
-# of the partition outputs, which meco5 left out, diodes beside the
-# partitions' input pins nearest the gates marked inside them (not the
-# SRAMs'), and meco4's steps
-$(TOP_ROOT)/meco7/6_final.gds: $(TOP_ROOT)/meco5/6_final.gds $(TOP_ROUND_INPUTS) \
-  $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl \
-  $(FLOW_DIR)/sic_demod/budget_hold_pins.txt $(TOP_STRICT_MECO4)/antenna.lyrdb
-	$(call top_round,meco5,meco7,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1 ECO_DIODE_REPORT=$(TOP_STRICT_MECO4)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_BLOCK_INSTS=u_demod* ECO_DIODE_REACH=20)
+NECO1_STEPS = $(FLOW_DIR)/sic_demod/eco_rebuffer_chains.tcl $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
+$(TOP_ROOT)/neco1/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(TOP_ROUND_INPUTS) $(NECO1_STEPS)
+	$(call top_round,base,neco1,$(NECO1_STEPS) $(TOP_ROUND_STEPS))
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 
