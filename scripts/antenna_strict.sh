@@ -24,6 +24,8 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || { echo "antenna_strict: FAIL (no kit deck at $deck_dir/antenna.drc)"; exit 1; }
 [ -f "$gds" ] || { echo "antenna_strict: FAIL (no GDS at $gds)"; exit 1; }
 mkdir -p "$out"
+# klayout reads a relative report path from the GDS's folder
+out=$(cd "$out" && pwd)
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$out/strict.drc"
 # Each of the three edits must have taken, or the copy is the kit's own deck

@@ -69,26 +69,70 @@ foreach path $paths {
     }
     if {[llength $run] >= $chain_min} {
       lappend chains [list [get_full_name [get_property $path endpoint]] [get_property $path slack] [llength $run]]
-      foreach name $run {
-        dict set removal $name 1
+      if {![dict exists $removal [lindex $run 0]]} {
+        dict set removal [lindex $run 0] $run
       }
     }
     set run {}
   }
 }
 
-puts "ECO chains: [llength $paths] endpoints under $chain_slack ns, [llength $chains] chains of $chain_min or more repair buffers, [dict size $removal] buffers"
+set count 0
+foreach run [dict values $removal] {
+  incr count [llength $run]
+}
+puts "ECO chains: [llength $paths] endpoints under $chain_slack ns, [llength $chains] paths through runs of $chain_min or more repair buffers, [dict size $removal] runs of $count buffers"
 foreach chain [lrange [lsort -real -index 1 $chains] 0 19] {
   lassign $chain endpoint slack length
   puts [format "  %8.3f ns  %3d buffers  %s" $slack $length $endpoint]
 }
-if {[dict size $removal] > 0} {
-  # remove_buffers with an empty list would strip every buffer, clock tree too
-  set insts [get_cells [dict keys $removal]]
-  if {[llength $insts] != [dict size $removal]} {
-    utl::error FLW 980 "ECO chains: [dict size $removal] buffers named, [llength $insts] found"
+# Each run is taken out in the database: the loads of its last buffer move
+# to the net of its first buffer's input, and the buffers and the nets
+# between them go. (remove_buffers stops on GRT-0703 here, since the
+# round's incremental global route holds no segment for the joined net.)
+set block [ord::get_db_block]
+foreach run [dict values $removal] {
+  set insts {}
+  foreach name $run {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 980 "ECO chains: no instance $name"
+    }
+    lappend insts $inst
   }
-  remove_buffers {*}$insts
-  estimate_parasitics -global_routing
-  report_worst_slack -max
+  set input_net [[[lindex $insts 0] findITerm A] getNet]
+  set output_net [[[lindex $insts end] findITerm X] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL"} {
+    utl::error FLW 981 "ECO chains: [lindex $run 0] or [lindex $run end] is not connected"
+  }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne [lindex $insts end]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [$output_net getBTerms]] > 0} {
+    utl::error FLW 982 "ECO chains: [lindex $run end] drives a port"
+  }
+  set between {}
+  foreach inst $insts {
+    set net [[$inst findITerm X] getNet]
+    lappend between $net
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  foreach net $between {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
 }
+puts "ECO chains: [dict size $removal] runs taken out"
