@@ -107,7 +107,7 @@ user_demod-eco:
 # flow/sic_demod/metal_patch.tcl.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= neco1
+TOP_FINAL ?= neco2
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 
 TOP_ROUND_STEPS = $(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl
@@ -145,6 +145,14 @@ $(TOP_ROOT)/base/6_final.gds:
 NECO1_STEPS = $(FLOW_DIR)/sic_demod/eco_rebuffer_chains.tcl $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
 $(TOP_ROOT)/neco1/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(TOP_ROUND_INPUTS) $(NECO1_STEPS)
 	$(call top_round,base,neco1,$(NECO1_STEPS) $(TOP_ROUND_STEPS))
+
+# neco2: the slow-pin drivers' step with a spare buffer for weak drivers on
+# failing paths, and a round that only resizes: neco1 missed setup by
+# 0.929 ns on 65 endpoints of u_pass_seq's sum to bc_data, behind an
+# sg13g2_o21ai_1 with 1.26 ns of slew. The strict antenna deck passed on the
+# base's GDS (20 markers, worst 212.8), so the chain has no diode step.
+$(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(TOP_ROUND_INPUTS)
+	$(call top_round,neco1,neco2,$(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

@@ -100,3 +100,50 @@ files):
 
 The chain before this relayout started from a base at -3.861 ns setup on
 608 endpoints (runs/mended_rtl.rst).
+
+Partition sign-off: ``signoff run signoff/user_demod.toml --record -j 4``
+at 2892bf0's files on ``eco5``, 17:37 to 18:44 UTC, **SIGNOFF PASS** (28
+groups): func setup +0.124 / +1.037 / +1.191 ns (slow / typ / fast), hold
++0.260 / +0.150 / +0.072 ns, shift setup +3.045 ns slow and hold +0.072 ns
+fast; 57,037 logic cells, 74,081 placed; DRC 0; LVS 10 of 10; IR drop
+0.774 mV; gate simulation 24 of 24; mutants 86.7% and 85.0%; the ``clk``
+pin's insertion delay 2.778 ns at the slow corner.
+
+Weight ECO: ``make release-weight`` (3 threads) on the new ``eco5``,
+17:46 to 18:28 UTC: 208 instances added, 0.281% of the start
+(``check-eco-share`` PASS); its LEF equals ``eco5``'s (``cmp``).
+
+Top ECO rounds
+--------------
+
+``neco1`` (``make sic_demod-top-eco`` at 2892bf0's flow, 18:08 to 18:43
+UTC): the chain step took out one run of 26 repair buffers (22 endpoints
+behind it); the port clock step moved 5 leaf buffers of 17 port registers
+onto ``clknet_leaf_26_clk`` and removed 24 of 37 delay cells in their data
+cones; the hold-split step took 8 loads off hold chains; the repairs
+resized 175 cells and added 14 hold buffers; 369 cells changed or added,
+2,559 nets routed again. Two earlier starts stopped in the chain step:
+``estimate_parasitics`` and then ``remove_buffers`` ended on GRT-0703 in
+the round's incremental global route, so the step now takes the runs out
+in the database.
+
+Sign-off timing of ``neco1`` (``--only parasitics,slack,clocks,electrical``
+at 2892bf0's files): setup -0.929 ns slow on 65 endpoints
+(``u_pass_seq/sum_q[18]`` to ``bc_data[21]``, behind an
+``sg13g2_o21ai_1`` with 82.9 fF and 1.26 ns of slew), hold +0.022 ns,
+port skew 0.281 ns, clock slew 131 ps, electrical met.
+
+Port budgets on ``neco1`` (``make budget-hold-list``): the list was not
+written, since ``u_demod3/pass_ready`` missed its output setup budget by
+0.003 ns, which a delay cell cannot mend; the slow corner's output hold
+misses reach -0.050 ns (``u_demod3/pw_power[2]``) and ``u_demod1``'s input
+hold -0.013 ns (``pass_user[4]``).
+
+Strict antenna deck on the base's GDS (``scripts/antenna_strict.sh``, one
+thread, 18:27 to 19:08 UTC): **PASS**, 20 markers, worst cumulative metal
+ratio 212.8, none over 220 (``meco5``: 84 markers, 74 over, worst 542.5).
+The diodes beside the pins took every partition and SRAM marker, so the
+chain has no diode step. The first run of the deck, from 17:40, wrote no
+report (klayout read the relative report path from the GDS's folder) and
+the script failed on the missing report; the script now makes its output
+folder absolute.

@@ -33,19 +33,19 @@ sic_demod_eco,timed_endpoints,44246
 sic_demod_eco,wire_length_um,6.57925e+06
 user_demod,bench_pass_cycles,1808
 user_demod,bench_window_cycles,43624
-user_demod,cell_area_um2,1.30648e+06
-user_demod,core_area_um2,2.13773e+06
-user_demod,die_area_um2,2.18533e+06
-user_demod,excepted_endpoints,13216
+user_demod,cell_area_um2,1.30432e+06
+user_demod,core_area_um2,2.18454e+06
+user_demod,die_area_um2,2.23249e+06
+user_demod,excepted_endpoints,13210
 user_demod,exceptions,8
-user_demod,hold_slack_ns,0.047493
+user_demod,hold_slack_ns,0.071877
 user_demod,max_delays_ns,8
 user_demod,period_ns,8.4771
-user_demod,power_mw,30.1282
-user_demod,setup_slack_ns,0.036201
+user_demod,power_mw,30.121
+user_demod,setup_slack_ns,0.124099
 user_demod,synth_cells,61326
-user_demod,timed_endpoints,52902
-user_demod,wire_length_um,3.71644e+06
+user_demod,timed_endpoints,52899
+user_demod,wire_length_um,3.69372e+06
 user_demod_eco,bench_pass_cycles,1808
 user_demod_eco,bench_window_cycles,43624
 user_demod_eco,cell_area_um2,1.30848e+06
