@@ -147,3 +147,13 @@ chain has no diode step. The first run of the deck, from 17:40, wrote no
 report (klayout read the relative report path from the GDS's folder) and
 the script failed on the missing report; the script now makes its output
 folder absolute.
+
+Weight ECO sign-off, first build: ``signoff run signoff/user_demod_eco.toml
+--record -j 4`` from 18:44 UTC failed parasitics, routing and LVS on one
+net: ``u_ctx/weight_scale_fanout_0_net``, the branch that the ECO's split of
+the start net ``rd_q[49]`` made, had no wire at all (the ECO's routes had
+ended with no violation; its other 28 groups had passed by then, frozen 6 of
+6, slack met). The run was stopped at 19:18. flow/user_demod/eco_weight.tcl
+now routes again, after each of its routes, any signal net of two or more
+pins that has no wire, and stops if one is left; ``make user_demod-weco``
+was started again at 19:20.

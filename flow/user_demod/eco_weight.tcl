@@ -268,6 +268,46 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_weight_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
+# Signal nets with two or more pins and no wire after a route
+# On the partition of the new outline (runs/relayout.rst) the first build of
+# this ECO left u_ctx/weight_scale_fanout_0_net, the branch of the split
+# start net rd_q[49], without any wire: its routes ended with no violation
+# and the sign-off run found the net open. Such a net is made known to the
+# incremental global route again by reconnecting one of its pins, and
+# routed; one left without a wire then stops the ECO.
+proc unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc route_unwired {block route_args} {
+  set nets [unwired_nets $block]
+  if {![llength $nets]} {
+    return
+  }
+  puts "ECO: [llength $nets] nets without a wire routed again: [lmap net $nets {$net getName}]"
+  global_route -start_incremental
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set left [unwired_nets $block]
+  if {[llength $left]} {
+    utl::error FLW 973 "ECO: nets still without a wire: [lmap net $left {$net getName}]"
+  }
+}
+route_unwired $block $route_args
+
 # Antennas on the rerouted nets, one diode a pin and another route
 source $::env(FLOW_DIR)/common/diodes.tcl
 for {set round 0} {$round < 2} {incr round} {
@@ -315,6 +355,7 @@ for {set round 0} {$round < 2} {incr round} {
   puts "ECO: antenna round $round, [llength $pins] pins"
   global_route -end_incremental
   detailed_route {*}$route_args
+  route_unwired $block $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_weight_antennas.log
 filler_placement $::env(FILL_CELLS)
