@@ -107,7 +107,7 @@ user_demod-eco:
 # flow/sic_demod/metal_patch.tcl.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= neco2
+TOP_FINAL ?= neco3
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 
 TOP_ROUND_STEPS = $(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl
@@ -153,6 +153,16 @@ $(TOP_ROOT)/neco1/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(TOP_ROUND_INPUTS) 
 # base's GDS (20 markers, worst 212.8), so the chain has no diode step.
 $(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(TOP_ROUND_INPUTS)
 	$(call top_round,neco1,neco2,$(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
+
+# neco3: the steps of neco2 and a full repair again, with a setup margin
+# of 0.5 ns: neco2 missed setup by 1.036 ns on 64 endpoints of the same
+# u_pass_seq paths, where the gates drive long wires to the repair buffers
+# (u_pass_seq/_7293_, an sg13g2_nand2_2, 400 um to wire5804) and the
+# buffers beside weak drivers were legalized 20 to 60 um away; the full
+# repair of neco1 read -0.486 ns on its own estimate where sign-off read
+# -0.929 ns on those paths
+$(TOP_ROOT)/neco3/6_final.gds: $(TOP_ROOT)/neco2/6_final.gds $(TOP_ROUND_INPUTS)
+	$(call top_round,neco2,neco3,$(TOP_ROUND_STEPS),ECO_PATH_SPARE=1 ECO_SETUP_MARGIN=0.5)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

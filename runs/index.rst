@@ -156,7 +156,20 @@ partition ECO run again   48ccfbe user_demod sign-off  +0.035   0        +0.048 
 top on weco, second run   48ccfbe sic_demod  sign-off  +0.018   0        +0.053   none              n/a   n/a        mended_rtl.rst
 top on weco, third run    a1d26af sic_demod  sign-off  +0.018   0        +0.053   none              0     14,302,748 mended_rtl.rst
 trial round meco7         966771c sic_demod  sign-off  +0.017   0        +0.052   none              n/a   n/a        mended_rtl.rst
+partition, new outline    320d3e2 user_demod floorplan n/a      n/a      n/a      n/a               n/a   1,176,126  relayout.rst
+partition, new, base      320d3e2 user_demod sign-off  -0.64    n/a      -0.03    none              n/a   n/a        relayout.rst
+partition, new, eco5      2892bf0 user_demod sign-off  +0.124   0        +0.072   none              0     n/a        relayout.rst
+weight ECO, new, first    2892bf0 user_demod sign-off  met      0        met      none              n/a   n/a        relayout.rst
+top, new base, GRT        d2c422c sic_demod  GRT       -1.40    -29.04   n/a      none              n/a   n/a        relayout.rst
+top, new base             8ed785a sic_demod  sign-off  -2.789   -167.5   -0.006   none              n/a   n/a        relayout.rst
+strict antenna, new base  2892bf0 sic_demod  GDS       n/a      n/a      n/a      n/a               0     n/a        relayout.rst
+top ECO round neco1       2892bf0 sic_demod  sign-off  -0.929   -18.2    +0.022   none              n/a   n/a        relayout.rst
+top ECO round neco2       0f3b3ab sic_demod  sign-off  -1.036   -17.91   +0.022   none              n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
+
+The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
+failed parasitics, routing and LVS on one net left without a wire, and was
+stopped at 19:18 with its timing met; the ECO was built again.
 
 The top on ``weco``'s first run failed only its levels item, and its second
 its drc, lvs and levels items (mended_rtl.rst); the third is OPEN on the

@@ -157,3 +157,21 @@ ended with no violation; its other 28 groups had passed by then, frozen 6 of
 now routes again, after each of its routes, any signal net of two or more
 pins that has no wire, and stops if one is left; ``make user_demod-weco``
 was started again at 19:20.
+
+``neco2`` (0f3b3ab's flow, 19:12 to 19:28 UTC): the slow-pin drivers' step
+made 3 drivers stronger and added 5 buffers, the hold-split step took 2
+loads off hold chains, and the round only resized for setup. Sign-off
+timing (``--only parasitics,slack,clocks,electrical`` at 0f3b3ab's files):
+setup -1.036 ns slow on 64 endpoints, the same ``u_pass_seq`` paths, hold
++0.022 ns, port skew 0.281 ns, clock slew 131 ps, electrical met. On the
+worst path ``u_pass_seq/_7262_`` (``sg13g2_o21ai_1``) still drives 76 fF,
+its spare buffer stands 24 um away and its other load, ``wire3085``,
+140 um; ``_7293_`` (``sg13g2_nand2_2``) drives 400 um of wire to
+``wire5804``. The buffers beside weak drivers were legalized 20 to 60 um
+away in the crowded channel. The budget list was refused again, on the
+same 0.003 ns output setup miss of ``u_demod3/pass_ready``.
+
+``neco3`` is a full repair again (buffering allowed), with the slow-pin
+drivers' and hold-split steps and a setup margin of 0.5 ns, since ``neco1``'s
+full repair read -0.486 ns on its own estimate where sign-off read -0.929
+ns on the same paths. Started at 19:33 UTC.

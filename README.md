@@ -12,106 +12,106 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top on the mended RTL, its final layout `meco5` (`make
-sic_demod-top-eco` at cfc8eb5, drawn by `make picture-routed
-FLOW_VARIANT=meco5 PARTITION_VARIANT=eco5`, which also draws
+The routed top on the partition of the new outline, its ECO round `neco2`
+(`make sic_demod-top-eco` at 0f3b3ab, drawn by `make picture-routed
+FLOW_VARIANT=neco2 PARTITION_VARIANT=eco5`, which also draws
 runs/layout_partition_routed.png): the twelve residual SRAMs in one row
 along the north edge, the channel with the top's logic, and the four
-partitions. Die 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1.
-The top places 49,974 cells of its own (22,419 logic cells by the sign-off
-command's count) and each partition 74,110 (57,037 logic), against the
-mission's estimate of 81,000 in all, which counted 17,000 cells a
-partition: synthesis gave about 57,000 a partition at three fingers per
-antenna (specification, Partition size).
+partitions. Die 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1; each partition
+2,079.6 x 1,073.52 um.
+Each partition places 74,081 cells (57,037 logic) against the mission's
+estimate of 81,000 in all, which counted 17,000 cells a partition:
+synthesis gave about 57,000 a partition at three fingers per antenna
+(specification, Partition size).
 
 ## Targets and results
 
-Eight faults of the RTL (the rank after a dropped window, BIST during
-passes, long strobe bursts, a strobe while a window waits for its chip-0
-state, two resets of one side of the register crossing, asynchronous resets
-at the SRAM pins, and a window lost when it completes in the cycle in which
-the waiting window's passes start) were mended, each with a test that fails
-before the mend (runs/mended_rtl.rst, doc/own_sims.rst). Both levels are
-laid out again on the mended RTL and signed off: the partition before and
-after the late change (`eco5`, `weco`), and the top `meco5`, routed again
-from 92828a1's RTL and taken through its ECO chain (`make
-sic_demod-top-eco`, variants `mclk` and `meco1` to `meco5`). The top on the
-changed partition is open on one item, a `tool:` row (below).
+Eight faults of the RTL were mended, each with a test that fails before the
+mend (runs/mended_rtl.rst, doc/own_sims.rst). The layouts on the mended RTL
+then failed four of the project's own checks, and both levels are being
+laid out again with each cause mended (runs/relayout.rst): a cast on
+`rtl/ctx.sv` line 311 for Icarus, an outline that counts the tie cells
+that the floorplan places, diodes beside the partitions' and SRAMs' input
+pins in the top's flow, and a budget round with its outputs. The partition
+before the late change (`eco5`) is laid out and signed off; the weight ECO
+on it (`weco`) is being built again after its first build left one net
+unrouted; the top is in its ECO chain (`neco1` to `neco3`) and not signed
+off.
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
 the one that the run started from. Records: [runs/](runs/index.rst).
 
-| target | limit | before the late change | after it | run |
-|---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (29 groups, frozen 6 of 6) | `signoff run signoff/user_demod.toml --record -j 4` at 5659899 and `signoff/user_demod_eco.toml --record -j 3` on 6c64755's files, on the partition built by `make release-partition` and `make release-weight` from ee15c38's partition RTL; the first repeated at 2b09bd1's files and the second at 48ccfbe's, each PASS with the same figures (runs/mended_rtl.rst) |
-| partition setup, func slow / typ / fast | 0 | +0.036 / +0.954 / +1.129 ns | +0.035 / +0.954 / +1.129 ns | same runs |
-| partition hold, func slow / fast | 0 | +0.259 / +0.047 ns | +0.259 / +0.048 ns | same runs |
-| partition setup / hold, shift slow / fast | 0 | +2.924 / +0.047 ns | +2.925 / +0.048 ns | same runs |
-| partition cells | at most 114,000 | 57,037 | 56,967 (the command's logic count) | same runs |
-| partition DRC, LVS, mutants | 0, clean, 85% and 70% | 0, 10 of 10, 86.7% and 85.0% | 0, 10 of 10, 86.7% and 85.0% | same runs |
-| partition IR drop | 12 mV | 0.91 mV | 0.91 mV | same runs |
-| late change, changed instances | at most 3% | n/a | 194 added, 0.262% | `make release-weight` at 6c64755's flow (check-eco-share) |
-| top sign-off | SIGNOFF PASS | **PASS** (30 groups) | OPEN (30 groups pass; frozen, a `tool:` row) | `signoff run signoff/sic_demod.toml --record -j 6` at 48ccfbe and `signoff/sic_demod_eco.toml --record -j 8` at a1d26af, on `meco5` built by `make sic_demod-top-eco` at cfc8eb5 and the top on `weco` by `make sic_demod-weco` (runs/mended_rtl.rst) |
-| top setup, func slow / typ / fast | 0 | +0.018 / +1.771 / +2.497 ns | +0.018 / +1.771 / +2.497 ns | same runs |
-| top hold, func slow / typ / fast | 0 | +0.190 / +0.149 / +0.053 ns | +0.190 / +0.149 / +0.053 ns | same runs |
-| top setup / hold, shift | 0 | +0.612 ns slow / +0.053 ns fast | +0.612 ns slow / +0.053 ns fast | same runs |
-| top clocks, slew, IR drop | met | port skew 0.321 ns, clock slew 132 ps, IR 1.744 mV | port skew 0.321 ns, clock slew 132 ps, IR 1.744 mV | same runs |
-| top DRC, LVS, gate simulation | 0, clean, pass | 0, clean, 24 of 24 | 0, clean, 24 of 24 | same runs |
-| top cells | at most 26,000 | 22,419 logic (24,041 after synthesis), 49,974 placed; 250,567 in all levels | the same, 250,287 in all levels | same runs |
-| mutants caught, top | 85% and 70% | 93.3% and 90.0% | 93.3% and 95.0% (patched RTL) | same runs |
-| pass length, window finish | 2,048, 58,982 cycles | 1,808, 43,624 | same | bench in the runs above |
+| target | limit | partition `eco5` | run |
+|---|---|---|---|
+| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | `signoff run signoff/user_demod.toml --record -j 4` at 2892bf0's files, on the partition built by `make release-partition` from 320d3e2 (runs/relayout.rst) |
+| partition setup, func slow / typ / fast | 0 | +0.124 / +1.037 / +1.191 ns | same run |
+| partition hold, func slow / typ / fast | 0 | +0.260 / +0.150 / +0.072 ns | same run |
+| partition setup / hold, shift | 0 | +3.045 ns slow / +0.072 ns fast | same run |
+| partition cells | at most 114,000 | 57,037 logic, 74,081 placed | same run |
+| partition DRC, LVS, gate simulation, mutants | 0, clean, pass, 85% and 70% | 0, 10 of 10, 24 of 24, 86.7% and 85.0% | same run |
+| partition IR drop | 12 mV | 0.774 mV | same run |
+| partition utilization | 54% within one point | 53.84% at the floorplan | `make check-outline` at 8ed785a |
+| late change, changed instances | at most 3% | 208 added, 0.281% (first build, since rebuilt) | `make release-weight` at 2892bf0's flow (check-eco-share) |
 
-The top's own checks on `meco5` (runs/mended_rtl.rst): flat timing across
-both levels passes in both modes at both corners, scan shift passes at both
-levels, and static IR drop passes (top VDD 5.06 mV and VSS 7.11 mV of 12.0;
-both levels 14.01 and 10.65 mV of 36.0); the port budgets and the strict
-antenna deck fail (below).
+| top `sic_demod`, sign-off timing | limit | base | `neco1` | `neco2` |
+|---|---|---|---|---|
+| setup, func slow | 0 | -2.789 ns, 520 endpoints | -0.929 ns, 65 | -1.036 ns, 64 |
+| hold, fast | 0 | -0.006 ns | +0.022 ns | +0.022 ns |
+| port skew | 0.5 ns | 0.603 ns | 0.281 ns | 0.281 ns |
+| clock slew, electrical | met | 131 ps; 24 slew misses | 131 ps; met | 131 ps; met |
+| strict antenna deck | ratio 220 | **PASS**, 20 markers, worst 212.8 | not run | not run |
+
+The top's timing figures come from `signoff run signoff/sic_demod.toml
+--only parasitics,slack,clocks,electrical -D variant=NAME` at 8ed785a's
+files (base), 2892bf0's (`neco1`) and 0f3b3ab's (`neco2`); the strict
+deck is `scripts/antenna_strict.sh` on the base's GDS at 2892bf0
+(runs/relayout.rst).
 
 ## What is signed off and what is open
 
-Signed off (SIGNOFF PASS) on the mended RTL: the partition before the late
-change (`eco5`) and after it (`weco`, 0.262% of the instances changed), and
-the top `meco5`.
+Signed off (SIGNOFF PASS) on the layouts of this commit's flow: the
+partition before the late change, `eco5`.
+
+The top `meco5` and the partition `weco` of the layout before the outline's
+change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
+layouts are not built by this commit's flow.
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top on the changed partition ends OPEN on its frozen item, a
-  `tool:` row in signoff/pending; `cmp` of the two databases stands in
-  (equal for `meco5` and `weco`). Last tried on `meco5` with signoff 1.6d.
-- The port budgets (`make check-budgets`) fail on `meco5` on the
-  partitions' output hold in both modes at both corners (worst `u_demod0`
-  `pw_user[3]` -0.485 ns slow, -0.202 ns fast), while flat timing meets
-  hold on the same paths. `meco5`'s budget step placed only the input's
-  delay cell (`u_demod1/sym_ready`, now +0.064 ns): the edit that added
-  inputs to flow/sic_demod/eco_budget_hold.tcl had lost its part for
-  outputs (mended in 966771c; `ECO_BUDGET_OUTPUTS=0` keeps `meco5` as
-  built). The trial round `meco7` on `meco5`, outside the chain, places
-  the 116 output cells: in its sign-off `--only
-  parasitics,slack,clocks,electrical` run (966771c's files) setup +0.017
-  ns slow, hold +0.052 ns fast, clocks and electrical met, and the port
-  budgets pass in both modes at both corners (worst +0.022 ns). It has had
-  no full sign-off run, so it is not the final top.
-- The strict antenna deck (`scripts/antenna_strict.sh`) fails on `meco5`'s
-  GDS: 84 markers, 74 over the ratio of 220, worst 542.5. They lie on gates
-  inside the partitions, just behind their north-edge input pins, and
-  inside two SRAMs; `meco5`'s diodes cleared the markers on top-level
-  cells. The round `meco6` (not the final top: its diodes on two SRAM
-  inputs broke their slew limit, 0.683 ns against 0.595) showed that a
-  diode beside the partition pins nearest each marker clears the
-  partitions' markers: 28 left, all inside the two SRAMs, worst 258.6.
-  `meco7` carries the partitions' diodes only.
-- The partition's outline check (`make check-outline`) fails: 55.02%
-  utilization at the floorplan of the mended partition against 54% within
-  one point.
-- `make check-four-state` fails in its RTL half: Icarus 13 rejects
-  `rtl/ctx.sv` line 311, a conditional of two enum constants without a
-  cast, which Verilator and slang accept; the netlist half passes. The cast
-  is a change of the signed-off partition's RTL and waits for its next
-  layout.
-- The top's earlier ECO chain (variants `tclk`, `teco` to `teco7`) ran at
-  7cfead5 on the layout before the mend. Its metal patch
-  (flow/sic_demod/metal_patch.tcl) names cells and wires of that layout;
-  it stays in the tree for that record and is not built.
+- The top is not signed off on the new partition. Its chain (`make
+  sic_demod-top-eco`, Makefile) has run `neco1` and `neco2`; `neco2`
+  misses setup by 1.036 ns on 64 endpoints of `u_pass_seq`'s sum to
+  `bc_data`, where gates drive long wires to the repair buffers. The
+  round `neco3` (a full repair with 0.5 ns of setup margin) is the chain's
+  last rule. No full sign-off run of the new top has been made, so the
+  top's LVS, DRC, gate simulation and the rest are not run on it.
+- The weight ECO's first build on the new `eco5` left one net without a
+  wire (`u_ctx/weight_scale_fanout_0_net`), which the sign-off run found
+  open (parasitics, routing, LVS); the run was stopped. The ECO script now
+  routes any such net again (5a26c73); the rebuilt `weco` has had no
+  sign-off run yet. The stop that the script makes when a net stays
+  without a wire has not been seen on a wrong input.
+- The port budgets (`make check-budgets`) are not met on `neco1` and
+  `neco2`: `u_demod3/pass_ready` misses its output setup budget by 0.003
+  ns, output hold down to -0.050 ns and `u_demod1/pass_user[4]`'s input
+  hold by 0.013 ns at the slow corner. `make budget-hold-list` refuses to
+  write the list while an output setup budget is missed, so the chain has
+  no budget round yet. A row in signoff/pending.
+- The strict antenna deck passes on the new base (20 markers, worst 212.8,
+  none over 220); it has not run on a later round. A row in
+  signoff/pending until the final top before and after the late change
+  passes it.
+- The top on the changed partition: not built on the new layout. Its
+  sign-off ends OPEN on the frozen item, a `tool:` row in signoff/pending
+  (the item stops when the top's database after the late change is the
+  closed top's, byte for byte, as it is by design); tried again with
+  signoff 1.6d on `meco5` at 320d3e2's files (`--only frozen`), which
+  stopped the same way.
+- Own checks on the new layouts: `make check-outline` passes (53.84%,
+  channels 40.08 um); `make check-four-state` passes in both halves on the
+  synthesized netlists of both levels from 320d3e2's RTL. Flat timing, IR,
+  scan shift, `make check-own-faults` and `make handoff` have not run on
+  the new layouts.
 - Release 1.0 is not made: no `make signoff` run has finished within a
   session (runs/release.rst).
 - The port-budget check judges the scan ports in `shift` only (below).
@@ -141,10 +141,9 @@ Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
-The figures of this README stand as of commit 6c64755 for the partition
-rows, 48ccfbe for the top `meco5`, a1d26af for the top on `weco`,
-51e90b1 for the own checks on `meco5`, 966771c for the hand-off sets and
-the trial `meco7`.
+The figures of this README stand as of commit 2892bf0 for the partition
+rows, 8ed785a, 2892bf0 and 0f3b3ab for the top's rounds, as named in the
+tables.
 
 ## Layout of the repository
 
@@ -177,7 +176,8 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make sic_demod-place              # top through placement, on the partition's views
     make check-floorplan              # floorplan and scan targets of the placed levels
     make user_demod-final             # partition to GDS
-    make sic_demod-top-eco            # the top's ECO chain on its routed base: mclk, meco1 to meco5
+    make sic_demod-base-final         # top to GDS: routed on the partition base's post-CTS views, finished on eco5's
+    make sic_demod-top-eco PARTITION_VARIANT=eco5 VIEW_STAGE=6_final PARTITION_VIEWS=$PWD/build/views/user_demod/eco5 PARTITION_GDS=$PWD/build/orfs/results/ihp-sg13g2/user_demod/eco5/6_final.gds   # the top's ECO chain: neco1 to neco3
     make user_demod-weco              # the late change (weight) as an ECO on the closed partition
     make sic_demod-weco               # the top on the changed partition
     make signoff                      # the release run: every level to GDS, the sign-off command, own checks, handoff (about 7.5 h or more)
