@@ -166,7 +166,12 @@ The block's clock tree starts at the ``clk`` pin. The chip should deliver
 is divided inside the block. The timing models give each clock pin the
 insertion delay of the block's own tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so the chip's tree can balance the block against
-its other sinks from the models alone. In the models that ``make handoff``
+its other sinks from the models alone. The figures below are of the layouts
+before the partition's outline changed, which this commit's flow no longer
+builds (README, What is signed off and what is open); the new layouts have
+not been handed off yet, and the new partition ``eco5``'s sign-off run puts
+its ``clk`` registers 2.78 ns after the pin at the slow corner
+(runs/relayout.rst). In the models that ``make handoff``
 wrote from the final layouts at commit 966771c, the partition ``eco5``'s
 slow model gives its ``clk`` pin 1.97 to 2.72 ns. The top ``meco5``'s slow
 model gives its ``clk`` pin 1.52 to 5.18 ns (typical 1.05 to 3.37 ns, fast
@@ -441,6 +446,12 @@ software writes it, loses its supplemental cancellation.
 
 What has been run and what is open
 ==================================
+
+Both levels are being laid out again on the partition's new outline
+(runs/relayout.rst): the new partition ``eco5`` is signed off, the weight
+ECO on it is being built again and the top is in its ECO chain, so no set
+of the new layouts has been handed off. The rest of this section is of the
+layouts before that change, which this commit's flow no longer builds.
 
 The RTL was changed at both levels after the runs below (runs/mended_rtl.rst).
 Both levels are laid out again from it: the partition (``eco5`` and

@@ -111,9 +111,13 @@ it, under its partition, besides the worst of each kind. ``make
 budget-hold-list`` runs the ``func`` sessions at both corners with 0.05 ns
 (``BUDGET_HOLD_TARGET``) and ``scripts/budget_hold_list.py`` writes the
 outputs and inputs whose hold margin lies below it into
-``flow/sic_demod/budget_hold_pins.txt``, the input of the top's ECO round
-``meco5`` (``flow/sic_demod/eco_budget_hold.tcl``). The generator fails on
-a log without a verdict, on a line that it cannot read and on a setup miss.
+``flow/sic_demod/budget_hold_pins.txt``, the input of a budget round of the
+top's ECO chain (``flow/sic_demod/eco_budget_hold.tcl``). The generator
+fails on a log without a verdict, on a line that it cannot read and on a
+setup miss; the committed list is of the layout before the partition's
+outline changed, and the new chain has no budget round yet, since the
+generator refused its rounds ``neco1`` and ``neco2`` on an output setup
+miss (runs/relayout.rst).
 
 ``make check-budgets`` runs the four sessions (``func`` and ``shift`` at
 ``slow`` and ``fast``), each into its own log in ``CHECKS``

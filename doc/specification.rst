@@ -940,10 +940,10 @@ setup by a little and their own outputs and hold keep slack, and
 ``flow/sic_demod/eco_rail_ends.tcl`` moves clock cells that sit beyond the
 last via stack of a rail end back within 30 um of it.
 ``reg_clk`` and the gated clocks get trees of their own. The slow timing
-models of the final layouts give the partition's ``clk`` pin an insertion
-delay of 1.97 to 2.72 ns (``eco5``) and the top's 1.52 to 5.18 ns
-(``meco5``); the integration notes, Clocks and resets, give the other
-corners.
+models of the layouts before the partition's outline changed gave the
+partition's ``clk`` pin an insertion delay of 1.97 to 2.72 ns (``eco5``)
+and the top's 1.52 to 5.18 ns (``meco5``); the integration notes, Clocks
+and resets, give the other corners and the state of the new layouts.
 
 
 BIST
