@@ -271,10 +271,13 @@ detailed_route {*}$route_args
 # Signal nets with two or more pins and no wire after a route
 # On the partition of the new outline (runs/relayout.rst) the first build of
 # this ECO left u_ctx/weight_scale_fanout_0_net, the branch of the split
-# start net rd_q[49], without any wire: its routes ended with no violation
-# and the sign-off run found the net open. Such a net is made known to the
-# incremental global route again by reconnecting one of its pins, and
-# routed; one left without a wire then stops the ECO.
+# start net rd_q[49], without any wire or route guide: its routes ended with
+# no violation and the sign-off run found the net open. Reconnecting one of
+# its pins inside an incremental global route did not route it either (the
+# second build stopped here), so such a net is made again under its own
+# name, with its pins, inside an incremental global route, as the other
+# split branches were, and routed; one left without a wire then stops the
+# ECO.
 proc unwired_nets {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -295,9 +298,19 @@ proc route_unwired {block route_args} {
   puts "ECO: [llength $nets] nets without a wire routed again: [lmap net $nets {$net getName}]"
   global_route -start_incremental
   foreach net $nets {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    if {[llength [$net getBTerms]]} {
+      utl::error FLW 974 "ECO: [$net getName], a port's net, has no wire"
+    }
+    set name [$net getName]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
   }
   global_route -end_incremental
   detailed_route {*}$route_args
