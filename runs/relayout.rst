@@ -175,3 +175,29 @@ same 0.003 ns output setup miss of ``u_demod3/pass_ready``.
 drivers' and hold-split steps and a setup margin of 0.5 ns, since ``neco1``'s
 full repair read -0.486 ns on its own estimate where sign-off read -0.929
 ns on the same paths. Started at 19:33 UTC.
+
+``neco3`` (8b29fea's flow, 19:33 to 19:48 UTC): 50 cells resized, one
+buffer and one hold buffer added, 103 cells changed, 247 nets routed again;
+the repair's own estimate ended at -0.788 ns on 96 endpoints against its
+0.5 ns margin. Sign-off timing (``--only parasitics,slack,clocks,electrical``
+at 8d5d8fa's files): setup -0.764 ns slow on 62 endpoints, the same
+``u_pass_seq`` sum-to-``bc_data`` paths, hold +0.022 ns, port skew 0.281
+ns, clock slew 131 ps, electrical met. The rounds since ``neco1`` gain
+little on these paths: their gates drive long wires across a crowded
+channel (the top's channel is 22.68 um lower than before, since the
+partitions grew six rows), and the fix that remains to be found is in
+their placement or buffering, not in sizing.
+
+Port budgets on ``neco3`` (``make budget-hold-list``): refused again on
+``u_demod3/pass_ready``'s output setup, -0.003 ns; ``u_demod1``'s input
+hold ``pass_user[4]`` -0.013 ns slow and -0.057 ns fast,
+``u_demod3/pw_power[2]`` output hold -0.050 ns slow and ``pw_power[5]``
+-0.038 ns fast.
+
+Weight ECO, second build (5a26c73's flow, 19:20 to 19:50 UTC): the new
+step found the branch net again without a wire, reconnected one of its
+pins and routed, and the net still had no wire and no route guide, so the
+ECO stopped on FLW-0973, as the step is written to. The third build
+(8d5d8fa's flow, from 19:57 UTC) makes such a net again under its own
+name inside an incremental global route, as the ECO's other split branches
+were made and routed.

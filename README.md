@@ -54,19 +54,19 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | partition utilization | 54% within one point | 53.84% at the floorplan | `make check-outline` at 8ed785a |
 | late change, changed instances | at most 3% | 208 added, 0.281% (first build, since rebuilt) | `make release-weight` at 2892bf0's flow (check-eco-share) |
 
-| top `sic_demod`, sign-off timing | limit | base | `neco1` | `neco2` |
-|---|---|---|---|---|
-| setup, func slow | 0 | -2.789 ns, 520 endpoints | -0.929 ns, 65 | -1.036 ns, 64 |
-| hold, fast | 0 | -0.006 ns | +0.022 ns | +0.022 ns |
-| port skew | 0.5 ns | 0.603 ns | 0.281 ns | 0.281 ns |
-| clock slew, electrical | met | 131 ps; 24 slew misses | 131 ps; met | 131 ps; met |
-| strict antenna deck | ratio 220 | **PASS**, 20 markers, worst 212.8 | not run | not run |
+| top `sic_demod`, sign-off timing | limit | base | `neco1` | `neco2` | `neco3` |
+|---|---|---|---|---|---|
+| setup, func slow | 0 | -2.789 ns, 520 endpoints | -0.929 ns, 65 | -1.036 ns, 64 | -0.764 ns, 62 |
+| hold, fast | 0 | -0.006 ns | +0.022 ns | +0.022 ns | +0.022 ns |
+| port skew | 0.5 ns | 0.603 ns | 0.281 ns | 0.281 ns | 0.281 ns |
+| clock slew, electrical | met | 131 ps; 24 slew misses | 131 ps; met | 131 ps; met | 131 ps; met |
+| strict antenna deck | ratio 220 | **PASS**, 20 markers, worst 212.8 | not run | not run | not run |
 
 The top's timing figures come from `signoff run signoff/sic_demod.toml
 --only parasitics,slack,clocks,electrical -D variant=NAME` at 8ed785a's
-files (base), 2892bf0's (`neco1`) and 0f3b3ab's (`neco2`); the strict
-deck is `scripts/antenna_strict.sh` on the base's GDS at 2892bf0
-(runs/relayout.rst).
+files (base), 2892bf0's (`neco1`), 0f3b3ab's (`neco2`) and 8d5d8fa's
+(`neco3`); the strict deck is `scripts/antenna_strict.sh` on the base's
+GDS at 2892bf0 (runs/relayout.rst).
 
 ## What is signed off and what is open
 
@@ -79,24 +79,26 @@ layouts are not built by this commit's flow.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 - The top is not signed off on the new partition. Its chain (`make
-  sic_demod-top-eco`, Makefile) has run `neco1` and `neco2`; `neco2`
-  misses setup by 1.036 ns on 64 endpoints of `u_pass_seq`'s sum to
-  `bc_data`, where gates drive long wires to the repair buffers. The
-  round `neco3` (a full repair with 0.5 ns of setup margin) is the chain's
-  last rule. No full sign-off run of the new top has been made, so the
+  sic_demod-top-eco`, Makefile) has run `neco1` to `neco3`; `neco3`
+  misses setup by 0.764 ns on 62 endpoints of `u_pass_seq`'s sum to
+  `bc_data`, where gates drive long wires across the crowded channel to
+  the repair buffers, and the rounds since `neco1` gain little there by
+  sizing. No full sign-off run of the new top has been made, so the
   top's LVS, DRC, gate simulation and the rest are not run on it.
 - The weight ECO's first build on the new `eco5` left one net without a
-  wire (`u_ctx/weight_scale_fanout_0_net`), which the sign-off run found
-  open (parasitics, routing, LVS); the run was stopped. The ECO script now
-  routes any such net again (5a26c73); the rebuilt `weco` has had no
-  sign-off run yet. The stop that the script makes when a net stays
-  without a wire has not been seen on a wrong input.
-- The port budgets (`make check-budgets`) are not met on `neco1` and
-  `neco2`: `u_demod3/pass_ready` misses its output setup budget by 0.003
-  ns, output hold down to -0.050 ns and `u_demod1/pass_user[4]`'s input
-  hold by 0.013 ns at the slow corner. `make budget-hold-list` refuses to
-  write the list while an output setup budget is missed, so the chain has
-  no budget round yet. A row in signoff/pending.
+  wire or route guide (`u_ctx/weight_scale_fanout_0_net`), which the
+  sign-off run found open (parasitics, routing, LVS); the run was stopped.
+  The ECO script now routes such a net again and stops if it stays
+  unwired: the second build stopped there (FLW-0973), and the third makes
+  the net again inside an incremental global route (8d5d8fa). The rebuilt
+  `weco` has had no full sign-off run.
+- The port budgets (`make check-budgets`) are not met on `neco1` to
+  `neco3`: on `neco3` `u_demod3/pass_ready` misses its output setup budget
+  by 0.003 ns, output hold reaches -0.050 ns (`u_demod3/pw_power[2]`,
+  slow) and `u_demod1/pass_user[4]`'s input hold -0.057 ns (fast). `make
+  budget-hold-list` refuses to write the list while an output setup budget
+  is missed, so the chain has no budget round yet. A row in
+  signoff/pending.
 - The strict antenna deck passes on the new base (20 markers, worst 212.8,
   none over 220); it has not run on a later round. A row in
   signoff/pending until the final top before and after the late change
@@ -142,8 +144,8 @@ sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
 The figures of this README stand as of commit 2892bf0 for the partition
-rows, 8ed785a, 2892bf0 and 0f3b3ab for the top's rounds, as named in the
-tables.
+rows, 8ed785a, 2892bf0, 0f3b3ab and 8d5d8fa for the top's rounds, as named
+in the tables.
 
 ## Layout of the repository
 
