@@ -201,3 +201,14 @@ ECO stopped on FLW-0973, as the step is written to. The third build
 (8d5d8fa's flow, from 19:57 UTC) makes such a net again under its own
 name inside an incremental global route, as the ECO's other split branches
 were made and routed.
+
+Where the missing paths lie on ``neco3`` (cell origins read from its
+database): the 72 ``u_pass_seq/sum_q`` registers and the adder and
+saturation cells behind them stand at x = 3,104 to 3,958 um (median
+3,542), while the 128 ``bc_data`` registers that they feed spread over
+x = 1,522 to 4,009 um, median 1,836 um: the placer pulled the broadcast
+registers west, towards the partitions' drops, about 1.5 mm from their data
+logic. A next round can move each failing ``bc_data`` register beside the
+logic that drives its data input and let the broadcast's repeaters carry
+the longer output side, or the base's placement can hold those registers
+near the centre.

@@ -83,7 +83,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   misses setup by 0.764 ns on 62 endpoints of `u_pass_seq`'s sum to
   `bc_data`, where gates drive long wires across the crowded channel to
   the repair buffers, and the rounds since `neco1` gain little there by
-  sizing. No full sign-off run of the new top has been made, so the
+  sizing: the broadcast registers stand about 1.5 mm west of their data
+  logic (runs/relayout.rst). No full sign-off run of the new top has been made, so the
   top's LVS, DRC, gate simulation and the rest are not run on it.
 - The weight ECO's first build on the new `eco5` left one net without a
   wire or route guide (`u_ctx/weight_scale_fanout_0_net`), which the
