@@ -100,9 +100,11 @@ user_demod-eco:
 # The chain of the layout on the partition before its outline changed
 # (variants mclk and meco1 to meco7, runs/mended_rtl.rst) ran at commit
 # 8ed785a, whose Makefile holds its rules; its scripts that this chain does
-# not use, flow/sic_demod/eco_clock.tcl, eco_capture_skew.tcl and
-# eco_rail_ends.tcl, stay in the tree for that record and are not built
-# here. The chain before the RTL's mend (variants tclk and teco to teco7,
+# not use, flow/sic_demod/eco_clock.tcl, eco_capture_skew.tcl,
+# eco_rail_ends.tcl and eco_partition_diodes.tcl, stay in the tree for that
+# record and are not built here. eco_budget_hold.tcl waits for a budget
+# round (make budget-hold-list refused neco1 to neco3 on an output setup
+# miss, runs/relayout.rst). The chain before the RTL's mend (variants tclk and teco to teco7,
 # runs/top_signoff.rst) ran at commit 7cfead5, with its metal patch,
 # flow/sic_demod/metal_patch.tcl.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
