@@ -208,7 +208,12 @@ saturation cells behind them stand at x = 3,104 to 3,958 um (median
 3,542), while the 128 ``bc_data`` registers that they feed spread over
 x = 1,522 to 4,009 um, median 1,836 um: the placer pulled the broadcast
 registers west, towards the partitions' drops, about 1.5 mm from their data
-logic. A next round can move each failing ``bc_data`` register beside the
-logic that drives its data input and let the broadcast's repeaters carry
-the longer output side, or the base's placement can hold those registers
-near the centre.
+logic. A trial step that would move each failing ``bc_data`` register
+beside the driver of its data input (run on ``neco3``'s database with its
+sign-off extraction, not committed) found 14 such registers at -0.347 ns
+and worse to better, each already within 10 um of that driver: the long
+wires lie inside the sum and saturation logic ahead of them (400 um from
+``u_pass_seq/_7293_`` to the repair buffer ``wire5804``), so moving the
+registers alone shortens nothing. What remains is the placement of that
+datapath between ``sum_q`` and the broadcast registers, in the base's
+placement or by moving the whole tail of those paths.
