@@ -217,3 +217,14 @@ wires lie inside the sum and saturation logic ahead of them (400 um from
 registers alone shortens nothing. What remains is the placement of that
 datapath between ``sum_q`` and the broadcast registers, in the base's
 placement or by moving the whole tail of those paths.
+
+Weight ECO, third build (8d5d8fa's flow without the port-net stop that
+the same commit added, 19:57 to 20:33 UTC): after the first route the step
+found the branch net without a wire again, made it again under its name,
+and the route after it gave the net a wire (no FLW-0973); the ECO then
+stopped in its first antenna round, right after placing 31 diodes, on a
+Tcl error, ``wrong # args: should be "set varName ?newValue?"``, reported at
+line 349 of the running script (the loop that locks the placed cells
+before legalization). The first build had passed the same round with the
+same 31 diodes. The cause is not found yet, and ``weco`` on the new
+partition is not built.

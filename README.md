@@ -34,9 +34,9 @@ laid out again with each cause mended (runs/relayout.rst): a cast on
 that the floorplan places, diodes beside the partitions' and SRAMs' input
 pins in the top's flow, and a budget round with its outputs. The partition
 before the late change (`eco5`) is laid out and signed off; the weight ECO
-on it (`weco`) is being built again after its first build left one net
-unrouted; the top is in its ECO chain (`neco1` to `neco3`) and not signed
-off.
+on it (`weco`) is not built yet (its first build left one net unrouted,
+its third stopped in its antenna round); the top is in its ECO chain
+(`neco1` to `neco3`) and not signed off.
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -90,9 +90,12 @@ Open, each in [signoff/pending](signoff/pending) or below:
   wire or route guide (`u_ctx/weight_scale_fanout_0_net`), which the
   sign-off run found open (parasitics, routing, LVS); the run was stopped.
   The ECO script now routes such a net again and stops if it stays
-  unwired: the second build stopped there (FLW-0973), and the third makes
-  the net again inside an incremental global route (8d5d8fa). The rebuilt
-  `weco` has had no full sign-off run.
+  unwired: the second build stopped there (FLW-0973); the third made the
+  net again inside an incremental global route (8d5d8fa), which routed it,
+  and then stopped in its first antenna round on a Tcl error (`wrong #
+  args` to `set`) whose cause is not found yet. `weco` on the new
+  partition is not built, and the first build's figures (208 instances
+  added, 0.281%) stand for a layout with the open net.
 - The port budgets (`make check-budgets`) are not met on `neco1` to
   `neco3`: on `neco3` `u_demod3/pass_ready` misses its output setup budget
   by 0.003 ns, output hold reaches -0.050 ns (`u_demod3/pw_power[2]`,
