@@ -166,6 +166,7 @@ strict antenna, new base  2892bf0 sic_demod  GDS       n/a      n/a      n/a    
 top ECO round neco1       2892bf0 sic_demod  sign-off  -0.929   -18.2    +0.022   none              n/a   n/a        relayout.rst
 top ECO round neco2       0f3b3ab sic_demod  sign-off  -1.036   -17.91   +0.022   none              n/a   n/a        relayout.rst
 top ECO round neco3       8d5d8fa sic_demod  sign-off  -0.764   -16.73   +0.022   none              n/a   n/a        relayout.rst
+weight ECO, new, third    8d5d8fa user_demod DRT       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)

@@ -52,7 +52,7 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | partition DRC, LVS, gate simulation, mutants | 0, clean, pass, 85% and 70% | 0, 10 of 10, 24 of 24, 86.7% and 85.0% | same run |
 | partition IR drop | 12 mV | 0.774 mV | same run |
 | partition utilization | 54% within one point | 53.84% at the floorplan | `make check-outline` at 8ed785a |
-| late change, changed instances | at most 3% | 208 added, 0.281% (first build, since rebuilt) | `make release-weight` at 2892bf0's flow (check-eco-share) |
+| late change, changed instances | at most 3% | 208 added, 0.281% (first build, which left one net open; not built again yet) | `make release-weight` at 2892bf0's flow (check-eco-share) |
 
 | top `sic_demod`, sign-off timing | limit | base | `neco1` | `neco2` | `neco3` |
 |---|---|---|---|---|---|
