@@ -228,3 +228,9 @@ line 349 of the running script (the loop that locks the placed cells
 before legalization). The first build had passed the same round with the
 same 31 diodes. The cause is not found yet, and ``weco`` on the new
 partition is not built.
+
+``scripts/antenna_strict.sh`` with its output folder given as a relative
+path, on the wrong input of ``make check-own-faults``
+(tests/cases/antenna_strict_fault, its GDS in another folder), at cab9dc3:
+the report was written in the given folder and the script failed on 7
+markers, worst ratio 1384.6, as the case expects.
