@@ -167,7 +167,28 @@ top ECO round neco1       2892bf0 sic_demod  sign-off  -0.929   -18.2    +0.022 
 top ECO round neco2       0f3b3ab sic_demod  sign-off  -1.036   -17.91   +0.022   none              n/a   n/a        relayout.rst
 top ECO round neco3       8d5d8fa sic_demod  sign-off  -0.764   -16.73   +0.022   none              n/a   n/a        relayout.rst
 weight ECO, new, third    8d5d8fa user_demod DRT       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+four-state, new RTL       320d3e2 both       netlist   n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+outline check, new        8ed785a both       placement n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+frozen retry, meco5       320d3e2 sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+strict antenna, no report d2c422c sic_demod  GDS       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+neco1, two failed starts  8aa402f sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+budget list, neco1        2892bf0 both       sign-off  n/a      n/a      -0.050   n/a               n/a   n/a        relayout.rst
+budget list, neco2        0f3b3ab both       sign-off  n/a      n/a      -0.050   n/a               n/a   n/a        relayout.rst
+budget list, neco3        8d5d8fa both       sign-off  n/a      n/a      -0.057   n/a               n/a   n/a        relayout.rst
+weight ECO, new, second   5a26c73 user_demod DRT       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+register move trial       1684e92 sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+strict script, rel. path  cab9dc3 sic_demod  GDS       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
+
+Of the relayout's rows (relayout.rst): the four-state and outline rows are
+the own checks passing on the new layouts; the frozen retry stopped as its
+``tool:`` row says; the strict deck's first run wrote no report and failed;
+the first two starts of ``neco1`` stopped on GRT-0703 in the chain step;
+the budget lists were refused on an output setup miss of 0.003 ns (the
+hold column gives the worst budget margin); the weight ECO's second and
+third builds stopped (FLW-0973, then a Tcl error in the antenna round);
+the register move trial was not committed; the strict script's last row is
+its wrong input failing as expected with a relative output folder.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

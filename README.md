@@ -84,7 +84,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
   `bc_data`, where gates drive long wires across the crowded channel to
   the repair buffers, and the rounds since `neco1` gain little there by
   sizing: the broadcast registers stand about 1.5 mm west of their data
-  logic (runs/relayout.rst). No full sign-off run of the new top has been made, so the
+  logic (runs/relayout.rst). A row in signoff/pending
+  (`sic_demod:slack`). No full sign-off run of the new top has been made, so the
   top's LVS, DRC, gate simulation and the rest are not run on it.
 - The weight ECO's first build on the new `eco5` left one net without a
   wire or route guide (`u_ctx/weight_scale_fanout_0_net`), which the
@@ -95,17 +96,20 @@ Open, each in [signoff/pending](signoff/pending) or below:
   and then stopped in its first antenna round on a Tcl error (`wrong #
   args` to `set`) whose cause is not found yet. `weco` on the new
   partition is not built, and the first build's figures (208 instances
-  added, 0.281%) stand for a layout with the open net.
+  added, 0.281%) stand for a layout with the open net. A row in
+  signoff/pending (`user_demod_eco`).
 - The port budgets (`make check-budgets`) are not met on `neco1` to
   `neco3`: on `neco3` `u_demod3/pass_ready` misses its output setup budget
   by 0.003 ns, output hold reaches -0.050 ns (`u_demod3/pw_power[2]`,
   slow) and `u_demod1/pass_user[4]`'s input hold -0.057 ns (fast). `make
   budget-hold-list` refuses to write the list while an output setup budget
-  is missed, so the chain has no budget round yet. A row in
-  signoff/pending.
+  is missed, so the chain has no budget round yet (`make
+  budget-hold-list` on `neco3`'s sign-off timing run at 8d5d8fa's files).
+  A row in signoff/pending (`check-budgets`).
 - The strict antenna deck passes on the new base (20 markers, worst 212.8,
-  none over 220); it has not run on a later round. A row in
-  signoff/pending until the final top before and after the late change
+  none over 220; `scripts/antenna_strict.sh` on the base's GDS at
+  2892bf0); it has not run on a later round. A row in signoff/pending
+  (`antenna-strict`) until the final top before and after the late change
   passes it.
 - The top on the changed partition: not built on the new layout. Its
   sign-off ends OPEN on the frozen item, a `tool:` row in signoff/pending
@@ -114,8 +118,10 @@ Open, each in [signoff/pending](signoff/pending) or below:
   signoff 1.6d on `meco5` at 320d3e2's files (`--only frozen`), which
   stopped the same way.
 - Own checks on the new layouts: `make check-outline` passes (53.84%,
-  channels 40.08 um); `make check-four-state` passes in both halves on the
-  synthesized netlists of both levels from 320d3e2's RTL. Flat timing, IR,
+  channels 40.08 um; run at 8ed785a's files on the new partition
+  floorplan and top placement); `make check-four-state` passes in both
+  halves on the synthesized netlists of both levels from 320d3e2's RTL
+  (run at 8ed785a). Flat timing, IR,
   scan shift, `make check-own-faults` and `make handoff` have not run on
   the new layouts.
 - Release 1.0 is not made: no `make signoff` run has finished within a
