@@ -1,9 +1,12 @@
 # SIC demodulator: the partition user_demod is hardened first, then the top
 # sic_demod places four copies of it from their views.
 
-# The flow repeats exactly only at a fixed thread count: the partition, its
-# ECO rounds and the top were built at eight, the weight ECO at three
+# The flow repeats exactly only at a fixed thread count: the partition and
+# its ECO rounds are built at eight, the top and its rounds at seven (so
+# that the top's base runs beside the partition's route on 15 cores), the
+# weight ECO at three
 NUM_CORES ?= 8
+TOP_CORES ?= 7
 WEIGHT_CORES ?= 3
 
 # A fresh checkout dates each file by its last commit, so build/ stays
@@ -23,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
 # The partition's variant, which the top's views come from
 PARTITION_VARIANT ?= $(FLOW_VARIANT)
 PARTITION = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/user_demod/config.mk FLOW_VARIANT=$(PARTITION_VARIANT)
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk NUM_CORES=$(TOP_CORES)
 
 PARTITION_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_VARIANT)
 PARTITION_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/user_demod/$(PARTITION_VARIANT)
@@ -174,7 +177,7 @@ sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 sic_demod-eco:
 	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(ECO_VARIANT) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sic_demod/config.mk FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(TOP) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(ECO_VARIANT)/1_2_yosys.v
 
 # Partition views, one corner a session

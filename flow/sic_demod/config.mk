@@ -63,6 +63,11 @@ export DROP_POINT_DEPTH = 120
 export DROP_POINT_CELLS = u_rep%/* u_cfg_stage%/*
 # Each bank's logic in a band under its read registers
 export BANK_LOGIC_DEPTH = 60
+# Cycle 4 of the chip path (pass_seq's sum and chip-word registers, the
+# subtract-and-saturate logic and the broadcast registers) in one box
+# across the channel, centred on the sum registers, whose width gives the
+# path's cells this share of it (regions.tcl)
+export PASS_PATH_SHARE = 0.25
 export MACRO_HALO = 10
 # The macro grids keep out less than the rows do: pdngen leaves out a rail's
 # via stack whose landing would reach into a grid keep-out, and with both at

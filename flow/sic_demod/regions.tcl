@@ -133,3 +133,113 @@ foreach inst $partitions {
   region_of drop_$index [expr {$centre - $drop_half}] [expr {[$box yMax] + $halo}] \
     [expr {$centre + $drop_half}] [expr {[$box yMax] + $halo + $drop_depth}] $members
 }
+
+# The chip path's cycle 4 in one place: the sum and chip-word registers of
+# pass_seq, the subtract-and-saturate and header logic behind them and the
+# broadcast registers bc_data that it feeds. Left to the placer, on the
+# partitions of 53.84% (runs/relayout.rst), the broadcast registers went
+# towards the partitions' drops (median x 1,836 um) while the sum registers
+# stood at x 3,104 to 3,958 um, and the logic between them was stretched
+# over the channel, so that its weak gates drove wires of up to 400 um and
+# setup missed by 0.764 ns after three ECO rounds. The cycle's cells are the
+# broadcast registers and their fan-in inside pass_seq back to registers.
+# Their positions are compressed, order kept, into a box centred on the
+# sum registers across the channel, wide enough that they take
+# PASS_PATH_SHARE of it beside the cells already there. The broadcast then
+# runs from there to the drops in cycle 5, a cycle of its own.
+proc pass_path_cells {} {
+  set block [ord::get_db_block]
+  set members {}
+  set queue {}
+  foreach inst [cells_matching "u_pass_seq/*bc_data*" 1] {
+    dict set members [$inst getName] $inst
+    lappend queue $inst
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set name [$source getName]
+        if {[dict exists $members $name] || ![string match u_pass_seq/* $name]} {
+          continue
+        }
+        set master [$source getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {[regexp {sum_q|chip_word_q} $name]} {
+            dict set members $name $source
+          }
+          continue
+        }
+        dict set members $name $source
+        lappend queue $source
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+set path_cells [pass_path_cells]
+set path_area 0
+set sum_x {}
+foreach inst $path_cells {
+  set master [$inst getMaster]
+  set path_area [expr {$path_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[regexp {sum_q} [$inst getName]] && [$master isSequential]} {
+    lappend sum_x [lindex [$inst getLocation] 0]
+  }
+}
+if {![llength $sum_x]} {
+  utl::error FLW 916 "no sum_q register of u_pass_seq in the chip path"
+}
+set sum_x [lsort -integer $sum_x]
+set centre [lindex $sum_x [expr {[llength $sum_x] / 2}]]
+# Across the channel: from the partitions' north edges to the bank logic
+# bands under the SRAM row
+set path_ly [tcl::mathfunc::max {*}[lmap inst $partitions {expr {[[$inst getBBox] yMax] + $halo}}]]
+set path_uy [tcl::mathfunc::min {*}[lmap entry $srams {expr {[[[lindex $entry 0] getBBox] yMin] - $halo - $depth - $bank_depth}}]]
+if {$path_uy - $path_ly < 20 * $dbu} {
+  utl::error FLW 917 "no channel for the chip path between the partitions and the bank logic"
+}
+set path_width [expr {round($path_area / $::env(PASS_PATH_SHARE) / ($path_uy - $path_ly))}]
+set core [$block getCoreArea]
+set path_lx [expr {max([$core xMin], $centre - $path_width / 2)}]
+set path_ux [expr {min([$core xMax], $path_lx + $path_width)}]
+
+# Order kept: each axis scaled into the box where the cells spread wider
+proc squeeze {members axis lo hi} {
+  set values [lmap inst $members {lindex [$inst getLocation] $axis}]
+  set min [tcl::mathfunc::min {*}$values]
+  set max [tcl::mathfunc::max {*}$values]
+  set edge [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set room [expr {$hi - $lo - $edge}]
+  foreach inst $members value $values {
+    if {$max - $min > $room} {
+      set value [expr {$lo + round(double($value - $min) / ($max - $min) * $room)}]
+    } else {
+      set value [expr {max($lo, min($value, $hi - $edge))}]
+    }
+    set location [$inst getLocation]
+    lset location $axis $value
+    $inst setLocation {*}$location
+  }
+}
+squeeze $path_cells 0 $path_lx $path_ux
+squeeze $path_cells 1 $path_ly $path_uy
+region_of pass_path $path_lx $path_ly $path_ux $path_uy $path_cells
+puts [format "Chip path: %d cells, %.0f um2, centred on the sum registers at x %.1f um" \
+  [llength $path_cells] [expr {$path_area / double($dbu) / $dbu}] [expr {$centre / double($dbu)}]]
