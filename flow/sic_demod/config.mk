@@ -67,7 +67,7 @@ export BANK_LOGIC_DEPTH = 60
 # subtract-and-saturate logic and the broadcast registers) in one box
 # across the channel, centred on the sum registers, whose width gives the
 # path's cells this share of it (regions.tcl)
-export PASS_PATH_SHARE = 0.25
+export PASS_PATH_SHARE = 0.2
 export MACRO_HALO = 10
 # The macro grids keep out less than the rows do: pdngen leaves out a rail's
 # via stack whose landing would reach into a grid keep-out, and with both at

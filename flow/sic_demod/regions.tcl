@@ -71,69 +71,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Read registers along each SRAM's pin edge, so that every A_DOUT wire stays
-# short enough for the 6.6 ns clock-to-output. R0 faces its pins south.
-foreach entry $srams {
-  lassign $entry inst bank window index half
-  set box [$inst getBBox]
-  if {[$inst getOrient] ne "R0"} {
-    utl::error FLW 915 "[$inst getName] is not placed R0"
-  }
-  set ly [expr {[$box yMin] - $halo - $depth}]
-  set uy [expr {[$box yMin] - $halo}]
-  set registers [cells_matching "$bank/*rd_${half}_q*" 1]
-  region_of read_${window}_${index}_$half [$box xMin] $ly [$box xMax] $uy $registers
-  under_pins $inst $registers [$box xMin] [$box xMax]
-}
-
-# Each bank's other cells in a band below its two SRAMs' read registers
-# The placer had pulled the read decode of u_bank_w1_b2 4 mm west towards
-# pass_seq, and its wire back to B_MEN missed setup by 0.91 ns (trial rep,
-# runs/top_floorplan.rst).
-set bank_depth [expr {round($::env(BANK_LOGIC_DEPTH) * $dbu)}]
-foreach bank [lsort -unique [lmap entry $srams {lindex $entry 1}]] {
-  set lx {}
-  set ux {}
-  foreach entry $srams {
-    lassign $entry inst name
-    if {$name ne $bank} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend lx [$box xMin]
-    lappend ux [$box xMax]
-    set uy [expr {[$box yMin] - $halo - $depth}]
-  }
-  set members {}
-  foreach inst [cells_matching "$bank/*"] {
-    if {[[$inst getMaster] isBlock] ||
-        ([[$inst getMaster] isSequential] && [regexp {rd_(?:even|odd)_q} [$inst getName]])} {
-      continue
-    }
-    lappend members $inst
-  }
-  region_of logic_$bank [tcl::mathfunc::min {*}$lx] [expr {$uy - $bank_depth}] \
-    [tcl::mathfunc::max {*}$ux] $uy $members
-}
-
-# Drop point above each partition's north pin group: its trunk repeater and
-# the other registers that serve that partition alone (DROP_POINT_CELLS,
-# with % for the partition's index)
-set drop_half [expr {round($::env(DROP_POINT_WIDTH) * $dbu / 2.0)}]
-set drop_depth [expr {round($::env(DROP_POINT_DEPTH) * $dbu)}]
-foreach inst $partitions {
-  regexp {(\d+)$} [$inst getName] -> index
-  set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set members {}
-  foreach pattern $::env(DROP_POINT_CELLS) {
-    set pattern [string map [list % $index] $pattern]
-    lappend members {*}[cells_matching $pattern 0 [expr {![string match u_rep* $pattern]}]]
-  }
-  region_of drop_$index [expr {$centre - $drop_half}] [expr {[$box yMax] + $halo}] \
-    [expr {$centre + $drop_half}] [expr {[$box yMax] + $halo + $drop_depth}] $members
-}
-
 # The chip path's cycle 4 in one place: the sum and chip-word registers of
 # pass_seq, the subtract-and-saturate and header logic behind them and the
 # broadcast registers bc_data that it feeds. Left to the placer, on the
@@ -210,6 +147,7 @@ set sum_x [lsort -integer $sum_x]
 set centre [lindex $sum_x [expr {[llength $sum_x] / 2}]]
 # Across the channel: from the partitions' north edges to the bank logic
 # bands under the SRAM row
+set bank_depth [expr {round($::env(BANK_LOGIC_DEPTH) * $dbu)}]
 set path_ly [tcl::mathfunc::max {*}[lmap inst $partitions {expr {[[$inst getBBox] yMax] + $halo}}]]
 set path_uy [tcl::mathfunc::min {*}[lmap entry $srams {expr {[[[lindex $entry 0] getBBox] yMin] - $halo - $depth - $bank_depth}}]]
 if {$path_uy - $path_ly < 20 * $dbu} {
@@ -243,3 +181,96 @@ squeeze $path_cells 1 $path_ly $path_uy
 region_of pass_path $path_lx $path_ly $path_ux $path_uy $path_cells
 puts [format "Chip path: %d cells, %.0f um2, centred on the sum registers at x %.1f um" \
   [llength $path_cells] [expr {$path_area / double($dbu) / $dbu}] [expr {$centre / double($dbu)}]]
+
+# The other cells placed again around the chip path's cells, which are held
+# where they were put. Moved into the box on top of the cells already there,
+# the path's cells raised the box to about 85%, and global routing of the
+# first base on this box ended with 1,198 overflowed resources around it
+# (runs/relayout.rst). The other regions' members are moved after this, as
+# before; held with the path, they stopped the placer at an overflow of 0.22
+# that it could not spread (GPL-0305).
+set held {}
+foreach inst $path_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held [list $inst [$inst getLocation]]
+  }
+}
+global_placement -skip_initial_place -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+set moved 0
+foreach item $held {
+  lassign $item inst location
+  if {[$inst getLocation] ne $location} {
+    incr moved
+  }
+  $inst setPlacementStatus PLACED
+}
+if {$moved} {
+  utl::error FLW 918 "the placement around the chip path moved $moved of its [llength $held] held cells"
+}
+puts "Chip path: [llength $held] cells held while the rest was placed again"
+
+# Read registers along each SRAM's pin edge, so that every A_DOUT wire stays
+# short enough for the 6.6 ns clock-to-output. R0 faces its pins south.
+foreach entry $srams {
+  lassign $entry inst bank window index half
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 915 "[$inst getName] is not placed R0"
+  }
+  set ly [expr {[$box yMin] - $halo - $depth}]
+  set uy [expr {[$box yMin] - $halo}]
+  set registers [cells_matching "$bank/*rd_${half}_q*" 1]
+  region_of read_${window}_${index}_$half [$box xMin] $ly [$box xMax] $uy $registers
+  under_pins $inst $registers [$box xMin] [$box xMax]
+}
+
+# Each bank's other cells in a band below its two SRAMs' read registers
+# The placer had pulled the read decode of u_bank_w1_b2 4 mm west towards
+# pass_seq, and its wire back to B_MEN missed setup by 0.91 ns (trial rep,
+# runs/top_floorplan.rst).
+set bank_depth [expr {round($::env(BANK_LOGIC_DEPTH) * $dbu)}]
+foreach bank [lsort -unique [lmap entry $srams {lindex $entry 1}]] {
+  set lx {}
+  set ux {}
+  foreach entry $srams {
+    lassign $entry inst name
+    if {$name ne $bank} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend lx [$box xMin]
+    lappend ux [$box xMax]
+    set uy [expr {[$box yMin] - $halo - $depth}]
+  }
+  set members {}
+  foreach inst [cells_matching "$bank/*"] {
+    if {[[$inst getMaster] isBlock] ||
+        ([[$inst getMaster] isSequential] && [regexp {rd_(?:even|odd)_q} [$inst getName]])} {
+      continue
+    }
+    lappend members $inst
+  }
+  region_of logic_$bank [tcl::mathfunc::min {*}$lx] [expr {$uy - $bank_depth}] \
+    [tcl::mathfunc::max {*}$ux] $uy $members
+}
+
+# Drop point above each partition's north pin group: its trunk repeater and
+# the other registers that serve that partition alone (DROP_POINT_CELLS,
+# with % for the partition's index)
+set drop_half [expr {round($::env(DROP_POINT_WIDTH) * $dbu / 2.0)}]
+set drop_depth [expr {round($::env(DROP_POINT_DEPTH) * $dbu)}]
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> index
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set members {}
+  foreach pattern $::env(DROP_POINT_CELLS) {
+    set pattern [string map [list % $index] $pattern]
+    lappend members {*}[cells_matching $pattern 0 [expr {![string match u_rep* $pattern]}]]
+  }
+  region_of drop_$index [expr {$centre - $drop_half}] [expr {[$box yMax] + $halo}] \
+    [expr {$centre + $drop_half}] [expr {[$box yMax] + $halo + $drop_depth}] $members
+}
+

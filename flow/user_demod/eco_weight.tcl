@@ -296,6 +296,10 @@ proc route_unwired {block route_args} {
     return
   }
   puts "ECO: [llength $nets] nets without a wire routed again: [lmap net $nets {$net getName}]"
+  foreach net $nets {
+    puts "ECO:   [$net getName]: [llength [$net getGuides]] route guides, pins\
+      [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getPlacementStatus]}]"
+  }
   global_route -start_incremental
   foreach net $nets {
     if {[llength [$net getBTerms]]} {
