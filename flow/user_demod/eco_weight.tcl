@@ -224,7 +224,12 @@ set period [get_property [get_clocks clk] period]
 set new_from [get_cells {u_ctx/rd_q*}]
 set new_to [get_pins {u_ctx/supp_gain_q*/D}]
 set_max_delay [expr {$period - $setup_margin}] -from $new_from -to $new_to
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning
+# Buffer removal is left out: it merges two nets, and inside the incremental
+# global route the merged net can be left without a route guide. On the
+# partition of the new outline, the merge left the branch of the split start
+# net rd_q[49] (u_ctx/weight_scale_fanout_0_net) with the removed buffer's
+# loads and no guide, so the router gave it no wire (runs/relayout.rst).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -skip_buffer_removal
 unset_path_exceptions -from $new_from -to $new_to
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch [get_cells *]
