@@ -95,11 +95,11 @@ user_demod-eco:
 #          loads taken off the hold chains of scan hops
 #          (flow/sic_demod/eco_hold_split.tcl); with the top's share of the
 #          reset bypass in shift (constraints/sic_demod.reset_budget.sdc).
-#          The base missed setup by 2.789 ns on 520 endpoints, the worst
-#          behind 26 repair buffers in a row in front of
-#          u_rank/best_power_q, hold by 0.006 ns on one, the port skew by
-#          0.103 ns (u_sym_merge/sym_ready[1]) and the slew limit on 24
-#          pins of u_bank_w0_b1's select nets
+#          The base with the chip path's box misses setup by 4.366 ns on
+#          1,180 endpoints, the worst behind 27 repair buffers in a row in
+#          front of u_rank/best_power_q, hold by 0.161 ns, the port skew
+#          by 0.655 ns (u_sym_merge/slot_full_q[2]) and the slew limit on
+#          30 pins (runs/relayout.rst)
 # The chain of the layout on the partition before its outline changed
 # (variants mclk and meco1 to meco7, runs/mended_rtl.rst) ran at commit
 # 8ed785a, whose Makefile holds its rules; its scripts that this chain does
@@ -151,6 +151,8 @@ NECO1_STEPS = $(FLOW_DIR)/sic_demod/eco_rebuffer_chains.tcl $(FLOW_DIR)/sic_demo
 $(TOP_ROOT)/neco1/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(TOP_ROUND_INPUTS) $(NECO1_STEPS)
 	$(call top_round,base,neco1,$(NECO1_STEPS) $(TOP_ROUND_STEPS))
 
+# neco2 and neco3 were made for the earlier base, before the chip path's
+# box, whose figures their notes give; they have not run on this base.
 # neco2: the slow-pin drivers' step with a spare buffer for weak drivers on
 # failing paths, and a round that only resizes: neco1 missed setup by
 # 0.929 ns on 65 endpoints of u_pass_seq's sum to bc_data, behind an

@@ -178,6 +178,19 @@ budget list, neco3        8d5d8fa both       sign-off  n/a      n/a      -0.057 
 weight ECO, new, second   5a26c73 user_demod DRT       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 register move trial       1684e92 sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 strict script, rel. path  cab9dc3 sic_demod  GDS       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+partition, rebuilt, eco5  a63ed35 user_demod sign-off  +0.124   0        +0.072   none              0     n/a        relayout.rst
+top, box 0.25, placement  b5854ac sic_demod  placement -0.03    -0.03    n/a      n/a               n/a   n/a        relayout.rst
+top, box 0.25, GRT        b5854ac sic_demod  GRT       -15.03   -8,313   n/a      1,198             n/a   n/a        relayout.rst
+top, box, incremental     a63ed35 sic_demod  placement n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+top, box, regions held    a63ed35 sic_demod  placement n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+top, box held, placement  a63ed35 sic_demod  placement 0.00     0        n/a      n/a               n/a   n/a        relayout.rst
+top, box held, GRT        a63ed35 sic_demod  GRT       -1.272   -29.0    n/a      none              n/a   n/a        relayout.rst
+top, box, base            8b1ccba sic_demod  sign-off  -4.366   -658.8   -0.161   none              n/a   n/a        relayout.rst
+weight ECO, wrapped       a63ed35 user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+weight ECO, no removal    8b1ccba user_demod ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+top, box, neco1           8b1ccba sic_demod  sign-off  -1.907   -36.51   +0.051   none              n/a   n/a        relayout.rst
+frozen retry, neco1       8b1ccba sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+budgets, neco1            8b1ccba both       sign-off  n/a      n/a      -0.348   n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -188,7 +201,14 @@ the budget lists were refused on an output setup miss of 0.003 ns (the
 hold column gives the worst budget margin); the weight ECO's second and
 third builds stopped (FLW-0973, then a Tcl error in the antenna round);
 the register move trial was not committed; the strict script's last row is
-its wrong input failing as expected with a relative output folder.
+its wrong input failing as expected with a relative output folder. Of the
+rows of the chip path's box: the box at a share of 0.25 overflowed at
+global route and was stopped; the incremental placer changed nothing and
+the placer with every region held stopped on GPL-0305; the wrapped weight
+ECO build found the unwired net's cause and was stopped after its antenna
+round; the frozen retry stopped as its ``tool:`` row says; the budget row's
+hold column gives the worst budget margin of ``make check-budgets`` on
+``neco1``.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

@@ -234,3 +234,139 @@ path, on the wrong input of ``make check-own-faults``
 (tests/cases/antenna_strict_fault, its GDS in another folder), at cab9dc3:
 the report was written in the given folder and the script failed on 7
 markers, worst ratio 1384.6, as the case expects.
+
+Second layout of the top: the chip path in one box
+--------------------------------------------------
+
+The build folder was empty at the start of this round (a new machine), so
+every layout below was built again from the committed files.
+
+Partition, built again: ``make release-partition NUM_CORES=8`` from
+b5854ac's files (the partition's flow unchanged since 320d3e2), 23:53 to
+02:36 UTC. ``signoff run signoff/user_demod.toml --record -j 4`` at
+a63ed35's files, 02:37 to 04:04 UTC: **SIGNOFF PASS** (28 groups), with the
+same figures as the run at 2892bf0 to the last digit (setup +0.124099 ns
+slow, hold +0.071877 ns fast, 57,037 logic cells, 74,081 placed, IR 0.774
+mV, gate simulation 24 of 24, mutants 86.7% and 85.0%), so the partition
+repeats exactly at eight threads.
+
+Chip path
+   ``neco3`` missed on ``u_pass_seq``'s sum to ``bc_data`` because the
+   broadcast registers had gone about 1.5 mm west of their data logic
+   (above). flow/sic_demod/regions.tcl now takes cycle 4 of the chip path
+   (the 64 ``bc_data`` registers and their fan-in inside ``pass_seq`` back
+   to registers: the sum and chip-word registers, the subtract-and-saturate
+   and header logic, 1,037 cells of 21,446 um2) after global placement,
+   compresses their positions, order kept, into a box across the channel
+   centred on the sum registers and sized so that the path takes
+   PASS_PATH_SHARE (0.2) of it (503 x 213 um at x 3,291 to 3,794 um), holds
+   them there and places every other cell again around them
+   (``global_placement -skip_initial_place``), before the other regions.
+   The requirements' one cycle for subtract-and-saturate and the read
+   address's 8 cycles are unchanged; no RTL changed.
+
+Trials on the way, each stopped at placement or global route:
+
+- Box at a share of 0.25, path cells moved onto the cells already there
+  (b5854ac): placement met (worst -0.03 ns, ``u_rank/best_power_q[10]``,
+  flow estimate; ``bc_data`` at x 3,339 to 3,744 um), but global routing
+  ended with 1,198 overflowed resources, all in and above the box (box
+  about 85% full), and the repair read -15.03 ns. Stopped.
+- ``global_placement -incremental`` around the held path: the placer
+  skips placed cells in that mode (GPL-0156) and changed nothing. Stopped.
+- Holding the other regions' members (read registers, bank logic, drops)
+  with the path: the placer stalled at an overflow of 0.218 and stopped on
+  GPL-0305.
+
+Top base with the box (a63ed35's files, ``make sic_demod-base-final`` at
+seven threads, 01:21 to 04:12 UTC): placement met (worst 0.00 ns on
+``u_rank/best_power_q``, flow estimate; ``bc_data`` at x 3,292 to 3,781
+um, sum registers at 3,589 to 3,786 um); global route with no overflow,
+setup -1.272 ns on 33 endpoints before the flow's repair; the flow's hold
+repair at global route took 28 minutes; detailed routing ran its 30
+rounds to 4 violations, and the antenna rounds after it cleared them.
+
+Sign-off timing of the base (``signoff run signoff/sic_demod.toml --only
+parasitics,slack,clocks,electrical -D variant=base -j 3`` at 8b1ccba's
+files): setup -4.366 ns slow on 1,180 endpoints; hold -0.161 ns fast (5
+endpoints, ``u_bank_w1_b1/rd_even_q[6]`` to ``u_fe_in/fill_data[27]``'s
+scan input); port skew 1.155 ns slow (``u_sym_merge/slot_full_q[2]``);
+slew over the limit on 30 pins (worst ``u_pass_seq/_6621_/A``, 2.807 ns,
+a header-mux net from ``u_fe_in``). The sum-to-``bc_data`` paths now
+pass: the worst ``pass_seq`` endpoint has +0.399 ns
+(``u_pass_seq/rg_pair_q[119]``). The misses are elsewhere:
+
+- 1,032 ``u_rank`` registers (``order_q``, ``power_q``, ``report_q``)
+  behind ``pass_seq``'s ``state_q[0]`` and ``done_seen_q[0]``, the rank's
+  step enables, worst -1.268 ns;
+- ``u_rank/best_power_q`` (32 endpoints, worst -4.366 ns): the flow's
+  setup repair strung 27 fanout-one ``rebuffer`` cells in a row inside the
+  compare (about 5 ns), as on the earlier base, and the rest of the path
+  runs through 14 wire repeaters (about 2.5 ns): the rank's per-lane
+  select logic and its registers lie up to about 3 mm apart along the
+  channel, which the placement around the box lengthened;
+- ``u_fe_in`` window and code-state registers (about 95 endpoints).
+
+Weight ECO on the rebuilt ``eco5``: a build with a63ed35's script run
+under a wrapper that prints the Tcl error stack (not committed), 02:31 to
+03:16 UTC, found the cause of the unwired branch: the setup repair removed
+3 buffers (UnbufferMove), and the merge of a removed buffer's net into
+``u_ctx/weight_scale_fanout_0_net`` inside the incremental global route
+left that net with 0 route guides and four pins (the split gave it two
+loads; ``u_combiner/partial_old[128]``'s scan input and a second new cell
+came with the merge), so the router gave it no wire. The step that remakes
+such a net routed it, and the antenna round that the third build had
+stopped in passed with the same 31 diodes: the Tcl error did not come
+back with the committed script on the same start, so it came from the
+third build's hand-edited copy of the script (three lines taken out),
+which no longer exists. Stopped after the antenna round, since the mend
+below changes the build.
+
+The ECO's setup repair now runs without buffer removal (8b1ccba), so it
+merges no nets. ``make user_demod-weco`` at 8b1ccba, 03:17 to 04:09 UTC:
+no net without a wire after the first route (the remaking step found
+none), one antenna round (23 diodes), 193 instances added, 0.261% of the
+start (``check-eco-share`` PASS).
+
+``neco1`` on the base with the box (``make sic_demod-top-eco
+TOP_FINAL=neco1`` at 8b1ccba, 04:13 to 04:48 UTC): the chain step took out
+one run of 27 repair buffers (22 failing paths behind it); the port clock
+step moved 5 leaf buffers of 17 port registers onto ``clknet_leaf_27_clk``
+and removed 65 of 88 delay cells in their data cones; the slow-pin step
+and the hold-split step (10 loads) ran; the repair's own estimate ended
+at -2.022 ns on 54 endpoints (``u_rank/best_power_q[1]``); 267 cells
+changed or added, 1,494 nets routed again.
+
+Sign-off timing of ``neco1`` (``--only parasitics,slack,clocks,electrical``
+at 8b1ccba's files): setup -1.907 ns slow on 28 of 15,522 endpoints (20
+``u_rank/best_power_q``, 5 ``best_user_q``, 1 ``best_found_q``, 2
+``u_bank_w1_b1/rd_even_q``), +1.858 ns typ, +2.578 ns fast; shift setup
++0.595 ns; hold +0.051 ns fast; port skew 0.303 ns; clock slew 146 ps;
+slew over the limit on 2 pins (``clone_1_u_rank/u_clock_gate/u_cell/SCE``
+3.029 ns, ``wire20764/X`` 2.986 ns). The layout picture
+(runs/layout_top_routed.png, drawn from ``neco1``) shows the rank on both
+sides of ``pass_seq``: placed again around the box, its cells spread over
+about 3 mm of the channel, and each lane's select runs through about
+2.5 ns of wire repeaters between its compare logic and its registers.
+What remains for the top is the rank's placement, as for the chip path;
+the rounds ``neco2`` and ``neco3`` of the Makefile were made for the
+earlier base and have not run on this one.
+
+Port budgets on ``neco1`` (``make check-budgets CHECK_SET=frozen
+FLOW_VARIANT=neco1 FLAT_TOP_RUN=build/signoff/sic_demod.neco1`` at
+8b1ccba's files, with the partition's sign-off run above): FAIL at every mode and corner: func slow worst -0.348 ns (``u_demod3/pw_power[10]`` output hold), with ``u_demod2/sym_valid`` output setup -0.096 ns, ``u_demod1/pass_user[4]`` input hold -0.175 ns, ``u_demod0/pw_user[2]`` output hold -0.167 ns and ``u_demod2/bc_data[11]`` input hold -0.094 ns; func fast worst -0.195 ns (the same pin), with ``u_demod1/sym_ready`` input hold -0.143 ns; shift as func. ``make budget-hold-list`` would refuse its list again, on the output setup miss of ``sym_valid``.
+
+Top on the changed partition, built on ``neco1`` to try the frozen item
+again (``make sic_demod-weco TOP_FINAL=neco1``, then ``signoff run
+signoff/sic_demod_eco.toml --only frozen -D start=neco1`` at 8b1ccba's
+files): the item stopped with "frozen.start is the final layout itself",
+as its ``tool:`` row says; ``cmp`` of ``neco1/6_final.odb`` and
+``weco/6_final.odb``: equal, and the changed partition's LEF equals
+``eco5``'s.
+
+Strict antenna deck on ``neco1``'s GDS (``make check-antenna-strict
+CHECK_SET=frozen FLOW_VARIANT=neco1``, one thread, from 04:49 UTC):
+running when this commit was made.
+
+Weight ECO sign-off (``signoff run signoff/user_demod_eco.toml --record -j
+4`` at 8b1ccba's files, from 04:09 UTC): running when this commit was made; its size and equivalence items failed at once, since ``make eco-synth`` (files.synth) had not been run, which ``make release-weight`` runs first.

@@ -12,13 +12,16 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top on the partition of the new outline, its ECO round `neco2`
-(`make sic_demod-top-eco` at 0f3b3ab, drawn by `make picture-routed
-FLOW_VARIANT=neco2 PARTITION_VARIANT=eco5`, which also draws
+The routed top on the partition of the new outline with cycle 4 of the chip
+path in one box, its first ECO round `neco1` (`make sic_demod-top-eco
+TOP_FINAL=neco1` at 8b1ccba, drawn by `make picture-routed
+FLOW_VARIANT=neco1 PARTITION_VARIANT=eco5`, which also draws
 runs/layout_partition_routed.png): the twelve residual SRAMs in one row
 along the north edge, the channel with the top's logic, and the four
-partitions. Die 8,458.56 x 1,690.92 um, 14.30 mm2 at 5.00:1; each partition
-2,079.6 x 1,073.52 um.
+partitions. The rank (purple) lies on both sides of `pass_seq` (orange),
+up to about 3 mm apart, which is where the top still misses setup.
+Die 8,458.56 x 1,690.92 um, 14.30
+mm2 at 5.00:1; each partition 2,079.6 x 1,073.52 um.
 Each partition places 74,081 cells (57,037 logic) against the mission's
 estimate of 81,000 in all, which counted 17,000 cells a partition:
 synthesis gave about 57,000 a partition at three fingers per antenna
@@ -34,9 +37,11 @@ laid out again with each cause mended (runs/relayout.rst): a cast on
 that the floorplan places, diodes beside the partitions' and SRAMs' input
 pins in the top's flow, and a budget round with its outputs. The partition
 before the late change (`eco5`) is laid out and signed off; the weight ECO
-on it (`weco`) is not built yet (its first build left one net unrouted,
-its third stopped in its antenna round); the top is in its ECO chain
-(`neco1` to `neco3`) and not signed off.
+on it (`weco`) is built, with every net wired, and its sign-off run had not ended when this commit was made (below). The top is
+laid out again with cycle 4 of the chip path in one box (sum and
+chip-word registers, subtract-and-saturate, `bc_data`), which took those
+paths from -0.764 ns to met, and it is not closed: its base misses setup
+on the rank's paths, and its ECO chain has run its first round, `neco1`.
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -44,7 +49,7 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 
 | target | limit | partition `eco5` | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | `signoff run signoff/user_demod.toml --record -j 4` at 2892bf0's files, on the partition built by `make release-partition` from 320d3e2 (runs/relayout.rst) |
+| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | `signoff run signoff/user_demod.toml --record -j 4` at a63ed35's files, on the partition built by `make release-partition` from b5854ac's files (runs/relayout.rst); the same figures as the run at 2892bf0 |
 | partition setup, func slow / typ / fast | 0 | +0.124 / +1.037 / +1.191 ns | same run |
 | partition hold, func slow / typ / fast | 0 | +0.260 / +0.150 / +0.072 ns | same run |
 | partition setup / hold, shift | 0 | +3.045 ns slow / +0.072 ns fast | same run |
@@ -52,21 +57,24 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | partition DRC, LVS, gate simulation, mutants | 0, clean, pass, 85% and 70% | 0, 10 of 10, 24 of 24, 86.7% and 85.0% | same run |
 | partition IR drop | 12 mV | 0.774 mV | same run |
 | partition utilization | 54% within one point | 53.84% at the floorplan | `make check-outline` at 8ed785a |
-| late change, changed instances | at most 3% | 208 added, 0.281% (first build, which left one net open; not built again yet) | `make release-weight` at 2892bf0's flow (check-eco-share) |
+| late change, changed instances | at most 3% | 193 added, 0.261% | `make user_demod-weco` at 8b1ccba (check-eco-share) |
+| late change sign-off | SIGNOFF PASS | not ended at this commit | `signoff run signoff/user_demod_eco.toml --record -j 4` at 8b1ccba's files |
 
-| top `sic_demod`, sign-off timing | limit | base | `neco1` | `neco2` | `neco3` |
-|---|---|---|---|---|---|
-| setup, func slow | 0 | -2.789 ns, 520 endpoints | -0.929 ns, 65 | -1.036 ns, 64 | -0.764 ns, 62 |
-| hold, fast | 0 | -0.006 ns | +0.022 ns | +0.022 ns | +0.022 ns |
-| port skew | 0.5 ns | 0.603 ns | 0.281 ns | 0.281 ns | 0.281 ns |
-| clock slew, electrical | met | 131 ps; 24 slew misses | 131 ps; met | 131 ps; met | 131 ps; met |
-| strict antenna deck | ratio 220 | **PASS**, 20 markers, worst 212.8 | not run | not run | not run |
+| top `sic_demod`, sign-off timing | limit | base (box) | `neco1` |
+|---|---|---|---|
+| setup, func slow | 0 | -4.366 ns, 1,180 endpoints | -1.907 ns, 28 endpoints |
+| hold, fast | 0 | -0.161 ns | +0.051 ns |
+| port skew | 0.5 ns | 1.155 ns (slow) | 0.303 ns |
+| electrical | met | 30 slew misses | 2 slew misses |
+| strict antenna deck | ratio 220 | not run | running at this commit |
 
 The top's timing figures come from `signoff run signoff/sic_demod.toml
---only parasitics,slack,clocks,electrical -D variant=NAME` at 8ed785a's
-files (base), 2892bf0's (`neco1`), 0f3b3ab's (`neco2`) and 8d5d8fa's
-(`neco3`); the strict deck is `scripts/antenna_strict.sh` on the base's
-GDS at 2892bf0 (runs/relayout.rst).
+--only parasitics,slack,clocks,electrical -D variant=NAME` at 8b1ccba's
+files (base) and 8b1ccba's (`neco1`), on the layouts built from
+a63ed35's flow (base) and 8b1ccba's (`neco1`) (runs/relayout.rst). The
+earlier base without the box and its rounds `neco1` to `neco3` (neco3:
+-0.764 ns on 62 endpoints, all `u_pass_seq` sum to `bc_data`) are in the
+same record; this commit's flow no longer builds them.
 
 ## What is signed off and what is open
 
@@ -78,52 +86,39 @@ change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
 layouts are not built by this commit's flow.
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top is not signed off on the new partition. Its chain (`make
-  sic_demod-top-eco`, Makefile) has run `neco1` to `neco3`; `neco3`
-  misses setup by 0.764 ns on 62 endpoints of `u_pass_seq`'s sum to
-  `bc_data`, where gates drive long wires across the crowded channel to
-  the repair buffers, and the rounds since `neco1` gain little there by
-  sizing: the broadcast registers stand about 1.5 mm west of their data
-  logic (runs/relayout.rst). A row in signoff/pending
-  (`sic_demod:slack`). No full sign-off run of the new top has been made, so the
-  top's LVS, DRC, gate simulation and the rest are not run on it.
-- The weight ECO's first build on the new `eco5` left one net without a
-  wire or route guide (`u_ctx/weight_scale_fanout_0_net`), which the
-  sign-off run found open (parasitics, routing, LVS); the run was stopped.
-  The ECO script now routes such a net again and stops if it stays
-  unwired: the second build stopped there (FLW-0973); the third made the
-  net again inside an incremental global route (8d5d8fa), which routed it,
-  and then stopped in its first antenna round on a Tcl error (`wrong #
-  args` to `set`) whose cause is not found yet. `weco` on the new
-  partition is not built, and the first build's figures (208 instances
-  added, 0.281%) stand for a layout with the open net. A row in
-  signoff/pending (`user_demod_eco`).
-- The port budgets (`make check-budgets`) are not met on `neco1` to
-  `neco3`: on `neco3` `u_demod3/pass_ready` misses its output setup budget
-  by 0.003 ns, output hold reaches -0.050 ns (`u_demod3/pw_power[2]`,
-  slow) and `u_demod1/pass_user[4]`'s input hold -0.057 ns (fast). `make
-  budget-hold-list` refuses to write the list while an output setup budget
-  is missed, so the chain has no budget round yet (`make
-  budget-hold-list` on `neco3`'s sign-off timing run at 8d5d8fa's files).
-  A row in signoff/pending (`check-budgets`).
-- The strict antenna deck passes on the new base (20 markers, worst 212.8,
-  none over 220; `scripts/antenna_strict.sh` on the base's GDS at
-  2892bf0); it has not run on a later round. A row in signoff/pending
-  (`antenna-strict`) until the final top before and after the late change
-  passes it.
-- The top on the changed partition: not built on the new layout. Its
-  sign-off ends OPEN on the frozen item, a `tool:` row in signoff/pending
-  (the item stops when the top's database after the late change is the
-  closed top's, byte for byte, as it is by design); tried again with
-  signoff 1.6d on `meco5` at 320d3e2's files (`--only frozen`), which
-  stopped the same way.
+- The top is not signed off on the new partition (`sic_demod:slack`). Its
+  base now holds cycle 4 of the chip path in one box
+  (flow/sic_demod/regions.tcl), and those paths pass on it (worst
+  `pass_seq` endpoint +0.399 ns). The base misses setup by 4.366 ns on
+  1,180 endpoints, all in `u_rank` and `u_fe_in`: the rank's step enables
+  from `pass_seq`'s state registers to 1,032 rank registers (-1.268 ns),
+  and its per-lane select into `best_power_q`, behind 27 fanout-one repair
+  buffers in a row and 14 wire repeaters, since the lane's logic and
+  registers lie up to about 3 mm apart along the channel. The first round, `neco1`, took out the run of 27 buffers and moved the symbol merge's port registers onto a local clock branch (267 cells changed or added, 1,494 nets routed again); it misses setup by 1.907 ns on 28 endpoints (`u_rank/best_power_q`, `best_user_q`, `best_found_q` and two read registers of `u_bank_w1_b1`) and the slew limit on 2 pins (`clone_1_u_rank/u_clock_gate/u_cell/SCE`, 3.029 ns), and meets hold (+0.051 ns) and the port skew (0.303 ns). The
+  chain's rounds `neco2` and `neco3` have not run on this base. What
+  remains is the rank's placement, as the chip path's was (runs/relayout.rst).
+  No full sign-off run of the new top has been made, so its LVS, DRC, gate
+  simulation, IR drop and the rest are not run on it.
+- The port budgets (`check-budgets`): `make check-budgets` on `neco1`
+  fails at every mode and corner, worst `u_demod3/pw_power[10]` output
+  hold -0.348 ns (slow), with `u_demod2/sym_valid` output setup -0.096 ns
+  and input hold misses up to -0.175 ns (`u_demod1/pass_user[4]`); the
+  chain has no budget round yet, and `make budget-hold-list` refuses its
+  list while an output setup budget is missed (runs/relayout.rst).
+- The strict antenna deck (`antenna-strict`) passed on the earlier base
+  (20 markers, worst 212.8); on `neco1`'s GDS it was running when this commit was made. It must pass on the final
+  top before and after the late change.
+- The top on the changed partition (`make sic_demod-weco`) was built on
+  `neco1` only to try the frozen item again; it is not signed off. Its sign-off ends OPEN on the frozen item, a `tool:`
+  row in signoff/pending (the item stops when the top's database after
+  the late change is the closed top's, byte for byte, as it is by
+  design); tried again with signoff 1.6d on `neco1` (`make sic_demod-weco TOP_FINAL=neco1`, then `--only frozen -D start=neco1` at 8b1ccba's files), which stopped the same way, with `cmp` of `neco1/6_final.odb` and `weco/6_final.odb` equal. The changed partition's LEF equals `eco5`'s (`cmp`).
 - Own checks on the new layouts: `make check-outline` passes (53.84%,
   channels 40.08 um; run at 8ed785a's files on the new partition
-  floorplan and top placement); `make check-four-state` passes in both
-  halves on the synthesized netlists of both levels from 320d3e2's RTL
-  (run at 8ed785a). Flat timing, IR,
-  scan shift, `make check-own-faults` and `make handoff` have not run on
-  the new layouts.
+  floorplan and the earlier top placement); `make check-four-state` passes
+  in both halves on the synthesized netlists of both levels from 320d3e2's
+  RTL (run at 8ed785a). Flat timing, IR, scan shift, `make
+  check-own-faults` and `make handoff` have not run on the new layouts.
 - Release 1.0 is not made: no `make signoff` run has finished within a
   session (runs/release.rst).
 - The port-budget check judges the scan ports in `shift` only (below).
@@ -153,9 +148,9 @@ Known deviations from C.S0002, as the specification states: the short PN
 sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
-The figures of this README stand as of commit 2892bf0 for the partition
-rows, 8ed785a, 2892bf0, 0f3b3ab and 8d5d8fa for the top's rounds, as named
-in the tables.
+The figures of this README stand as of commit a63ed35 for the partition
+rows, 8b1ccba for the late change, and the commits named in the top's
+table.
 
 ## Layout of the repository
 
