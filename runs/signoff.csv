@@ -48,16 +48,15 @@ user_demod,timed_endpoints,52899
 user_demod,wire_length_um,3.69372e+06
 user_demod_eco,bench_pass_cycles,1808
 user_demod_eco,bench_window_cycles,43624
-user_demod_eco,cell_area_um2,1.30848e+06
-user_demod_eco,core_area_um2,2.13773e+06
-user_demod_eco,die_area_um2,2.18533e+06
-user_demod_eco,excepted_endpoints,13216
+user_demod_eco,cell_area_um2,1.30633e+06
+user_demod_eco,core_area_um2,2.18454e+06
+user_demod_eco,die_area_um2,2.23249e+06
+user_demod_eco,excepted_endpoints,13210
 user_demod_eco,exceptions,8
-user_demod_eco,hold_slack_ns,0.04782
+user_demod_eco,hold_slack_ns,0.073812
 user_demod_eco,max_delays_ns,8
 user_demod_eco,period_ns,8.4771
-user_demod_eco,power_mw,30.1343
-user_demod_eco,setup_slack_ns,0.034589
-user_demod_eco,synth_cells,61258
-user_demod_eco,timed_endpoints,52902
-user_demod_eco,wire_length_um,3.73067e+06
+user_demod_eco,power_mw,30.1267
+user_demod_eco,setup_slack_ns,0.041937
+user_demod_eco,timed_endpoints,52899
+user_demod_eco,wire_length_um,3.70838e+06
