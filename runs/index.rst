@@ -193,6 +193,7 @@ frozen retry, neco1       8b1ccba sic_demod  sign-off  n/a      n/a      n/a    
 budgets, neco1            8b1ccba both       sign-off  n/a      n/a      -0.348   n/a               n/a   n/a        relayout.rst
 weight ECO, sign-off      8b1ccba user_demod sign-off  +0.042   0        +0.074   none              0     n/a        relayout.rst
 weight ECO, size/equiv    8b1ccba user_demod synthesis n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+weight ECO, gatesim       8b1ccba user_demod sign-off  n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -212,7 +213,9 @@ round; the frozen retry stopped as its ``tool:`` row says; the budget row's
 hold column gives the worst budget margin of ``make check-budgets`` on
 ``neco1``; the weight ECO's sign-off failed size, equivalence and gate
 simulation on its missing synthesized netlist, and its size and
-equivalence passed in their own run after ``make eco-synth``.
+equivalence passed in their own run after ``make eco-synth``, and its gate
+simulation in another (24 of 24). The strict deck on ``neco1`` had not
+ended at the last commit and has no row.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

@@ -370,4 +370,4 @@ CHECK_SET=frozen FLOW_VARIANT=neco1``, one thread, from 04:49 UTC):
 running when this commit was made.
 
 Weight ECO sign-off (``signoff run signoff/user_demod_eco.toml --record -j
-4`` at 8b1ccba's files, from 04:09 UTC): SIGNOFF FAIL, 26 groups passed (frozen 6 of 6, LVS 10 of 10, DRC 0, routing, parasitics): func setup +0.042 / +1.037 / +1.191 ns (slow / typ / fast), hold +0.074 ns fast, shift setup +3.046 ns, IR 0.774 mV, mutants 86.7% and 85.0%, 74,274 cells placed. Size, equivalence and gate simulation failed at once, on the missing synthesized netlist of the changed RTL (files.synth, ``make eco-synth``, which ``make release-weight`` runs first and which had not been run before the sign-off). After ``make eco-synth``, ``signoff run signoff/user_demod_eco.toml --only size,equiv`` (own ``--out``, 8b1ccba's files) passed both (56,967 of 114,000 cells; equivalence 6 of 6); ``--only gatesim`` was started at 05:20 UTC and had not ended when this record was written, so the late change has no single run with SIGNOFF PASS yet.
+4`` at 8b1ccba's files, from 04:09 UTC): SIGNOFF FAIL, 26 groups passed (frozen 6 of 6, LVS 10 of 10, DRC 0, routing, parasitics): func setup +0.042 / +1.037 / +1.191 ns (slow / typ / fast), hold +0.074 ns fast, shift setup +3.046 ns, IR 0.774 mV, mutants 86.7% and 85.0%, 74,274 cells placed. Size, equivalence and gate simulation failed at once, on the missing synthesized netlist of the changed RTL (files.synth, ``make eco-synth``, which ``make release-weight`` runs first and which had not been run before the sign-off). After ``make eco-synth``, ``signoff run signoff/user_demod_eco.toml --only size,equiv`` (own ``--out``, 8b1ccba's files) passed both (56,967 of 114,000 cells; equivalence 6 of 6); ``--only gatesim`` (own ``--out``, 05:20 to 05:30 UTC) passed, 24 of 24. Every group has now passed, but in three runs, so the late change has no single run with SIGNOFF PASS yet.

@@ -37,7 +37,7 @@ laid out again with each cause mended (runs/relayout.rst): a cast on
 that the floorplan places, diodes beside the partitions' and SRAMs' input
 pins in the top's flow, and a budget round with its outputs. The partition
 before the late change (`eco5`) is laid out and signed off; the weight ECO
-on it (`weco`) is built, with every net wired, and its sign-off run passed 26 groups, with gate simulation still to pass in a full run (below). The top is
+on it (`weco`) is built, with every net wired, and its sign-off run passed 26 groups, and the three groups that stopped on a missing netlist passed in runs of their own (below). The top is
 laid out again with cycle 4 of the chip path in one box (sum and
 chip-word registers, subtract-and-saturate, `bc_data`), which took those
 paths from -0.764 ns to met, and it is not closed: its base misses setup
@@ -58,7 +58,7 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | partition IR drop | 12 mV | 0.774 mV | same run |
 | partition utilization | 54% within one point | 53.84% at the floorplan | `make check-outline` at 8ed785a |
 | late change, changed instances | at most 3% | 193 added, 0.261% | `make user_demod-weco` at 8b1ccba (check-eco-share) |
-| late change sign-off | SIGNOFF PASS | FAIL: 26 groups passed; size, equivalence and gate simulation stopped on the missing synthesized netlist; size and equivalence then passed in `--only size,equiv`, gate simulation not run again to its end; setup +0.042 ns slow, hold +0.074 ns fast, DRC 0, LVS 10 of 10 | `signoff run signoff/user_demod_eco.toml --record -j 4` at 8b1ccba's files |
+| late change sign-off | SIGNOFF PASS | FAIL: 26 groups passed; size, equivalence and gate simulation stopped on the missing synthesized netlist; size and equivalence then passed in `--only size,equiv`, gate simulation then passed in `--only gatesim` (24 of 24), all at 8b1ccba's files; no single run gives PASS; setup +0.042 ns slow, hold +0.074 ns fast, DRC 0, LVS 10 of 10 | `signoff run signoff/user_demod_eco.toml --record -j 4` at 8b1ccba's files |
 
 | top `sic_demod`, sign-off timing | limit | base (box) | `neco1` |
 |---|---|---|---|
@@ -109,7 +109,7 @@ Open, each in [signoff/pending](signoff/pending) or below:
   size, equivalence and gate simulation at once, since the synthesized
   netlist of the changed RTL (`make eco-synth`, the first step of `make
   release-weight`) had not been built; size and equivalence then passed
-  in an `--only` run, and gate simulation has not yet passed. No single
+  in an `--only` run and gate simulation in another (24 of 24). No single
   run gives SIGNOFF PASS yet (runs/relayout.rst).
 - The port budgets (`check-budgets`): `make check-budgets` on `neco1`
   fails at every mode and corner, worst `u_demod3/pw_power[10]` output
