@@ -147,29 +147,33 @@ sic_demod-base-final:
 $(TOP_ROOT)/base/6_final.gds:
 	$(MAKE) sic_demod-base-final
 
-NECO1_STEPS = $(FLOW_DIR)/sic_demod/eco_rebuffer_chains.tcl $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
+CHAIN_STEP = $(FLOW_DIR)/sic_demod/eco_rebuffer_chains.tcl
+NECO1_STEPS = $(CHAIN_STEP) $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
 $(TOP_ROOT)/neco1/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(TOP_ROUND_INPUTS) $(NECO1_STEPS)
 	$(call top_round,base,neco1,$(NECO1_STEPS) $(TOP_ROUND_STEPS))
 
-# neco2 and neco3 were made for the earlier base, before the chip path's
-# box, whose figures their notes give; they have not run on this base.
-# neco2: the slow-pin drivers' step with a spare buffer for weak drivers on
-# failing paths, and a round that only resizes: neco1 missed setup by
-# 0.929 ns on 65 endpoints of u_pass_seq's sum to bc_data, behind an
-# sg13g2_o21ai_1 with 1.26 ns of slew. The strict antenna deck passed on the
-# base's GDS (20 markers, worst 212.8), so the chain has no diode step.
-$(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(TOP_ROUND_INPUTS)
-	$(call top_round,neco1,neco2,$(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
+# neco2: the chain step again, the slow-pin drivers' step with a spare
+# buffer for weak drivers on failing paths, and a round that only resizes.
+# neco1's repair had sized up a second run of 28 fanout-one repair buffers
+# inside the rank's compare (u_rank/rebuffer11865, rebuffer11836 down to
+# rebuffer11811 and rebuffer11734, each driving the next, about 0.11 ns
+# each, all within 130 um of each other; they stood in the base, behind the
+# run that neco1 took out), which the step takes out; neco1 missed
+# setup by 1.907 ns on 28 endpoints behind it (runs/relayout.rst). The
+# strict antenna deck passed on the earlier base's GDS (20 markers, worst
+# 212.8), so the chain has no diode step.
+$(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(TOP_ROUND_INPUTS) $(CHAIN_STEP)
+	$(call top_round,neco1,neco2,$(CHAIN_STEP) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
 
 # neco3: the steps of neco2 and a full repair again, with a setup margin
-# of 0.5 ns: neco2 missed setup by 1.036 ns on 64 endpoints of the same
-# u_pass_seq paths, where the gates drive long wires to the repair buffers
-# (u_pass_seq/_7293_, an sg13g2_nand2_2, 400 um to wire5804) and the
-# buffers beside weak drivers were legalized 20 to 60 um away; the full
-# repair of neco1 read -0.486 ns on its own estimate where sign-off read
-# -0.929 ns on those paths
-$(TOP_ROOT)/neco3/6_final.gds: $(TOP_ROOT)/neco2/6_final.gds $(TOP_ROUND_INPUTS)
-	$(call top_round,neco2,neco3,$(TOP_ROUND_STEPS),ECO_PATH_SPARE=1 ECO_SETUP_MARGIN=0.5)
+# of 0.5 ns, since the rounds' own estimates read less than sign-off does
+# on these paths (neco1: -0.486 against -0.929 ns on the earlier base).
+# What neco2 leaves is wire: each lane's select logic in u_rank is split
+# between cells at x = 7,300 to 7,400 um and cells at x = 4,650 um, and its
+# worst path crosses that 2.7 mm four times through wire repeaters
+# (runs/relayout.rst)
+$(TOP_ROOT)/neco3/6_final.gds: $(TOP_ROOT)/neco2/6_final.gds $(TOP_ROUND_INPUTS) $(CHAIN_STEP)
+	$(call top_round,neco2,neco3,$(CHAIN_STEP) $(TOP_ROUND_STEPS),ECO_PATH_SPARE=1 ECO_SETUP_MARGIN=0.5)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 
