@@ -371,3 +371,84 @@ running when this commit was made.
 
 Weight ECO sign-off (``signoff run signoff/user_demod_eco.toml --record -j
 4`` at 8b1ccba's files, from 04:09 UTC): SIGNOFF FAIL, 26 groups passed (frozen 6 of 6, LVS 10 of 10, DRC 0, routing, parasitics): func setup +0.042 / +1.037 / +1.191 ns (slow / typ / fast), hold +0.074 ns fast, shift setup +3.046 ns, IR 0.774 mV, mutants 86.7% and 85.0%, 74,274 cells placed. Size, equivalence and gate simulation failed at once, on the missing synthesized netlist of the changed RTL (files.synth, ``make eco-synth``, which ``make release-weight`` runs first and which had not been run before the sign-off). After ``make eco-synth``, ``signoff run signoff/user_demod_eco.toml --only size,equiv`` (own ``--out``, 8b1ccba's files) passed both (56,967 of 114,000 cells; equivalence 6 of 6); ``--only gatesim`` (own ``--out``, 05:20 to 05:30 UTC) passed, 24 of 24. Every group has now passed, but in three runs, so the late change has no single run with SIGNOFF PASS yet.
+
+Third build: the ECO chain to ``neco3``
+---------------------------------------
+
+The build folder was empty again (a new machine), so every layout below was
+built again from the committed files. ``make signoff`` at a631c45 on a clean
+checkout had read the top after the late change (``sic_demod_eco``, on
+``neco3``) at -1.7754 ns func setup on 24 endpoints, ``u_rank/best_power_q``
+first; the rounds ``neco2`` and ``neco3`` had not run on this base before.
+
+Partition and weight ECO, built again at a631c45's files: ``make
+release-partition NUM_CORES=8``, 10:55 to 14:01 UTC, beside the top's base;
+``signoff run signoff/user_demod.toml --record -j 4``, 14:01 to 15:28 UTC:
+**SIGNOFF PASS** (28 groups) with the same figures as at a63ed35 (setup
++0.1241 ns slow, hold +0.071877 ns fast). ``make release-weight``, 14:01 to
+14:55 UTC: 193 instances added, 0.261% (``check-eco-share`` PASS), as at
+8b1ccba.
+
+Top base and ``neco1``, at a631c45's files: ``make sic_demod-route
+FLOW_VARIANT=base PARTITION_VARIANT=base VIEW_STAGE=4_1_cts`` at seven
+threads from 11:08 UTC (on the partition base's views after its clock
+tree), routed at 14:19; ``make release-top`` then wrote its final report
+and GDS on ``eco5``'s views and ran ``neco1`` (14:21 to about 15:00): the
+chain step took out one run of 27 buffers, 267 cells changed or added,
+1,494 nets routed again, the same counts as at 8b1ccba.
+
+Worst path of ``neco1``, read with openroad on its sign-off extraction
+(slow corner, 5% late derates on cells and nets; a report script outside
+the repository, -1.83 ns where sign-off read -1.907 ns): from
+``u_rank/best_power_q[6]`` through the compare, then 28 repair buffers in a
+row, each driving only the next (``u_rank/rebuffer11865``,
+``rebuffer11836`` down to ``rebuffer11811``, ``rebuffer11734``), about
+0.11 ns each and all within 130 um of each other, about 3.6 ns in all.
+They stood in the base too, behind the run that ``neco1``'s chain step took
+out, and only ``neco1`` ran that step. So ``neco2`` and ``neco3`` now run
+it ahead of their repairs (b30dadc).
+
+``neco2`` (b30dadc's flow, from 15:07 UTC, after the sign-off extraction
+of ``neco1``): the chain step took out the run of 28 buffers (22 failing
+paths behind it); the slow-pin step made 3 drivers stronger and added 3
+buffers; the repair only resized (25 cells up; its own estimate -1.289 ns
+on 54 endpoints); 33 cells changed or added, 687 nets routed again.
+
+``neco3`` (b30dadc's flow, to 15:47 UTC): the chain step found no run; the
+full repair with a setup margin of 0.5 ns resized 58 cells and swapped pins
+on 37, inserted no buffer, and ended at -0.898 ns on its own estimate; 96
+cells changed or added, 551 nets routed again.
+
+Sign-off timing of ``neco3`` (``signoff run signoff/sic_demod.toml --only
+parasitics,slack,clocks,electrical -D variant=neco3 --out
+build/signoff/sic_demod.neco3 -j 4`` at b30dadc's files): func setup
+-1.3046 ns slow on 24 of 15,522 endpoints, 22.68 ns in all: 16
+``u_rank/best_power_q``, 5 ``best_user_q`` and ``best_found_q[3]``, the
+select of one lane, and ``u_bank_w1_b1/rd_even_q[26]`` and ``[27]`` at
+-0.001 ns behind the SRAM's ``A_DOUT``; every other slack item passed:
+func setup +1.859 ns typ and +2.579 ns fast, shift setup +0.837 ns slow,
+hold +0.050 ns fast; clocks 16 of 16 passed (port skew 0.300 ns, clock
+slew 146 ps) and electrical 19 of 19 (no slew miss left).
+
+The top after the late change: ``make sic_demod-weco`` (the changed
+partition's views written one corner a session, the closed top's database
+copied, the GDS merged again), then ``signoff run
+signoff/sic_demod_eco.toml --only parasitics,slack,clocks,electrical,frozen
+-D start=neco3 --out build/signoff/sic_demod_eco.neco3 -j 4`` at b30dadc's
+files: the same slack figures on the same 24 endpoints (compared from the
+two runs' ``sta.tsv``), clocks and electrical passed, and the frozen item
+stopped as its ``tool:`` row says; ``cmp`` of ``neco3/6_final.odb`` and
+``weco/6_final.odb``: equal; the changed partition's LEF equals ``eco5``'s.
+
+Where the rank's paths lose their time (``neco3``, read as for ``neco1``
+above, -1.28 ns there): from ``u_rank/power_q[379]`` the compare runs at
+x = 7,297 to 7,345 um, then through 6 wire repeaters west to
+``u_rank/_10287_`` and ``_10288_`` at x = 4,658 um, back east through 6 to
+``_10289_`` at 7,322 um, west again through 8 to ``_10355_`` at 4,689 um
+(the lane's update enable, whose other input comes from the west), and
+east through 8 to the select muxes at 7,336 to 7,406 um: four crossings of
+2.7 mm, about 5.2 ns of the path's 9.1 ns. Sizing and buffering in an ECO
+round do not shorten them. The lane's select logic has to be placed
+together, as cycle 4 of the chip path was, which needs the top's base laid
+out again; that is not done here (signoff/pending, ``sic_demod:slack``
+and ``sic_demod_eco:slack``).

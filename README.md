@@ -13,13 +13,15 @@ symbols to the decoder link and regenerates that user in the next pass.
 ![Routed top level](runs/layout_top_routed.png)
 
 The routed top on the partition of the new outline with cycle 4 of the chip
-path in one box, its first ECO round `neco1` (`make sic_demod-top-eco
-TOP_FINAL=neco1` at 8b1ccba, drawn by `make picture-routed
-FLOW_VARIANT=neco1 PARTITION_VARIANT=eco5`, which also draws
+path in one box, its final ECO round `neco3` (`make release-top` from
+a631c45's files for the base and `neco1`, b30dadc's for `neco2` and
+`neco3`; drawn by `make picture-routed FLOW_VARIANT=neco3
+PARTITION_VARIANT=eco5` at b30dadc's files, which also draws
 runs/layout_partition_routed.png): the twelve residual SRAMs in one row
 along the north edge, the channel with the top's logic, and the four
-partitions. The rank (purple) lies on both sides of `pass_seq` (orange),
-up to about 3 mm apart, which is where the top still misses setup.
+partitions. The rank (purple) lies in four clusters along the channel,
+one above each partition, and one lane's select logic spans two of them,
+2.7 mm apart, which is where the top still misses setup.
 Die 8,458.56 x 1,690.92 um, 14.30
 mm2 at 5.00:1; each partition 2,079.6 x 1,073.52 um.
 Each partition places 74,081 cells (57,037 logic) against the mission's
@@ -40,8 +42,11 @@ before the late change (`eco5`) is laid out and signed off; the weight ECO
 on it (`weco`) is built, with every net wired, and its sign-off run passed 26 groups, and the three groups that stopped on a missing netlist passed in runs of their own (below). The top is
 laid out again with cycle 4 of the chip path in one box (sum and
 chip-word registers, subtract-and-saturate, `bc_data`), which took those
-paths from -0.764 ns to met, and it is not closed: its base misses setup
-on the rank's paths, and its ECO chain has run its first round, `neco1`.
+paths from -0.764 ns to met, and it is not closed: its ECO chain ends at
+`neco3`, which misses func setup by 1.3046 ns on 24 endpoints, 22 of them
+in one lane's select of the rank, whose logic lies in two places 2.7 mm
+apart along the channel; the top after the late change misses the same
+way.
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -49,7 +54,7 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 
 | target | limit | partition `eco5` | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | `signoff run signoff/user_demod.toml --record -j 4` at a63ed35's files, on the partition built by `make release-partition` from b5854ac's files (runs/relayout.rst); the same figures as the run at 2892bf0 |
+| partition sign-off | SIGNOFF PASS | **PASS** (28 groups) | `signoff run signoff/user_demod.toml --record -j 4` at a63ed35's files, on the partition built by `make release-partition` from b5854ac's files (runs/relayout.rst); the same figures as the run at 2892bf0, and again at a631c45's files on the partition built once more from them |
 | partition setup, func slow / typ / fast | 0 | +0.124 / +1.037 / +1.191 ns | same run |
 | partition hold, func slow / typ / fast | 0 | +0.260 / +0.150 / +0.072 ns | same run |
 | partition setup / hold, shift | 0 | +3.045 ns slow / +0.072 ns fast | same run |
@@ -60,18 +65,24 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | late change, changed instances | at most 3% | 193 added, 0.261% | `make user_demod-weco` at 8b1ccba (check-eco-share) |
 | late change sign-off | SIGNOFF PASS | FAIL: 26 groups passed; size, equivalence and gate simulation stopped on the missing synthesized netlist; size and equivalence then passed in `--only size,equiv`, gate simulation then passed in `--only gatesim` (24 of 24), all at 8b1ccba's files; no single run gives PASS; setup +0.042 ns slow, hold +0.074 ns fast, DRC 0, LVS 10 of 10 | `signoff run signoff/user_demod_eco.toml --record -j 4` at 8b1ccba's files |
 
-| top `sic_demod`, sign-off timing | limit | base (box) | `neco1` |
-|---|---|---|---|
-| setup, func slow | 0 | -4.366 ns, 1,180 endpoints | -1.907 ns, 28 endpoints |
-| hold, fast | 0 | -0.161 ns | +0.051 ns |
-| port skew | 0.5 ns | 1.155 ns (slow) | 0.303 ns |
-| electrical | met | 30 slew misses | 2 slew misses |
-| strict antenna deck | ratio 220 | not run | running at this commit |
+| top `sic_demod`, sign-off timing | limit | base (box) | `neco1` | `neco3` (final) |
+|---|---|---|---|---|
+| setup, func slow | 0 | -4.366 ns, 1,180 endpoints | -1.907 ns, 28 endpoints | -1.3046 ns, 24 endpoints |
+| setup, func typ / fast | 0 | not in this record | +1.858 / +2.578 ns | +1.859 / +2.579 ns |
+| hold, fast | 0 | -0.161 ns | +0.051 ns | +0.050 ns |
+| port skew | 0.5 ns | 1.155 ns (slow) | 0.303 ns | 0.300 ns |
+| electrical | met | 30 slew misses | 2 slew misses | met (19 of 19) |
+| top after the late change, setup func slow | 0 | not run | not run | -1.3046 ns, the same 24 endpoints |
+| strict antenna deck | ratio 220 | not run | not ended | running at this commit |
 
 The top's timing figures come from `signoff run signoff/sic_demod.toml
 --only parasitics,slack,clocks,electrical -D variant=NAME` at 8b1ccba's
 files (base) and 8b1ccba's (`neco1`), on the layouts built from
-a63ed35's flow (base) and 8b1ccba's (`neco1`) (runs/relayout.rst). The
+a63ed35's flow (base) and 8b1ccba's (`neco1`), and at b30dadc's files on
+`neco3`, built from a631c45's flow (base, `neco1`) and b30dadc's (`neco2`,
+`neco3`); the row after the late change from `signoff run
+signoff/sic_demod_eco.toml --only parasitics,slack,clocks,electrical,frozen
+-D start=neco3` at b30dadc's files (runs/relayout.rst). The
 earlier base without the box and its rounds `neco1` to `neco3` (neco3:
 -0.764 ns on 62 endpoints, all `u_pass_seq` sum to `bc_data`) are in the
 same record; this commit's flow no longer builds them.
@@ -86,20 +97,25 @@ change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
 layouts are not built by this commit's flow.
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top is not signed off on the new partition (`sic_demod:slack`). Its
-  base now holds cycle 4 of the chip path in one box
-  (flow/sic_demod/regions.tcl), and those paths pass on it (worst
-  `pass_seq` endpoint +0.399 ns). The base misses setup by 4.366 ns on
-  1,180 endpoints, all but two in `u_rank` and `u_fe_in` (two in
-  `u_sym_merge` behind `dec_ready`): the rank's step enables
-  from `pass_seq`'s state registers to 1,032 rank registers (-1.268 ns),
-  and its per-lane select into `best_power_q`, behind 27 fanout-one repair
-  buffers in a row and 14 wire repeaters, since the lane's logic and
-  registers lie up to about 3 mm apart along the channel. The first round, `neco1`, took out the run of 27 buffers and moved the symbol merge's port registers onto a local clock branch (267 cells changed or added, 1,494 nets routed again); it misses setup by 1.907 ns on 28 endpoints (`u_rank/best_power_q`, `best_user_q`, `best_found_q` and two read registers of `u_bank_w1_b1`) and the slew limit on 2 pins (`clone_1_u_rank/u_clock_gate/u_cell/SCE`, 3.029 ns), and meets hold (+0.051 ns) and the port skew (0.303 ns). The
-  chain's rounds `neco2` and `neco3` have not run on this base. What
-  remains is the rank's placement, as the chip path's was (runs/relayout.rst).
-  No full sign-off run of the new top has been made, so its LVS, DRC, gate
-  simulation, IR drop and the rest are not run on it.
+- The top is not signed off on the new partition (`sic_demod:slack`), nor
+  the top after the late change (`sic_demod_eco:slack`). The base holds
+  cycle 4 of the chip path in one box (flow/sic_demod/regions.tcl), and
+  those paths pass. The ECO chain ends at `neco3`: `neco1` took out a run
+  of 27 fanout-one repair buffers in the rank's compare, `neco2` a second
+  run of 28 that stood behind it, and `neco2` and `neco3` resized. `neco3`
+  misses func setup at the slow corner by 1.3046 ns on 24 of 15,522
+  endpoints (22.68 ns in all): 16 `u_rank/best_power_q`, 5 `best_user_q`
+  and `best_found_q[3]`, the select of one lane, and two read registers of
+  `u_bank_w1_b1` at -0.001 ns; it meets the rest of its slack items (hold
+  +0.050 ns), the clocks (port skew 0.300 ns) and the electrical limits.
+  The top after the late change misses on the same 24 endpoints by the
+  same figures. What is left is wire: that lane's select logic stands
+  partly at x = 7,300 to 7,400 um and partly at 4,650 um, and the worst
+  path crosses the 2.7 mm between them four times (about 5.2 ns of its
+  9.1 ns), which ECO sizing and buffering cannot shorten; the lane's logic
+  has to be placed together, as the chip path's was, in the top's base
+  (runs/relayout.rst). No full sign-off run of the new top has been made,
+  so its LVS, DRC, gate simulation, IR drop and the rest are not run on it.
 - The late change (`user_demod_eco`): `weco` is built on the rebuilt
   `eco5` with every net wired (`make user_demod-weco` at 8b1ccba, 193
   instances added, 0.261%; the ECO's setup repair no longer removes
@@ -120,11 +136,15 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - The strict antenna deck (`antenna-strict`) passed on the earlier base
   (20 markers, worst 212.8); on `neco1`'s GDS it was running when this commit was made. It must pass on the final
   top before and after the late change.
-- The top on the changed partition (`make sic_demod-weco`) was built on
-  `neco1` only to try the frozen item again; it is not signed off. Its sign-off ends OPEN on the frozen item, a `tool:`
-  row in signoff/pending (the item stops when the top's database after
-  the late change is the closed top's, byte for byte, as it is by
-  design); tried again with signoff 1.6d on `neco1` (`make sic_demod-weco TOP_FINAL=neco1`, then `--only frozen -D start=neco1` at 8b1ccba's files), which stopped the same way, with `cmp` of `neco1/6_final.odb` and `weco/6_final.odb` equal. The changed partition's LEF equals `eco5`'s (`cmp`).
+- The top on the changed partition (`make sic_demod-weco`) is built on
+  `neco3` and is not signed off: besides its slack (above), its sign-off
+  ends OPEN on the frozen item, a `tool:` row in signoff/pending (the item
+  stops when the top's database after the late change is the closed
+  top's, byte for byte, as it is by design). Tried again with signoff 1.6d
+  on `neco3` (`--only parasitics,slack,clocks,electrical,frozen -D
+  start=neco3` at b30dadc's files), which stopped the same way, with `cmp`
+  of `neco3/6_final.odb` and `weco/6_final.odb` equal; the changed
+  partition's LEF equals `eco5`'s (`cmp`).
 - Own checks on the new layouts: `make check-outline` passes (53.84%,
   channels 40.08 um; run at 8ed785a's files on the new partition
   floorplan and the earlier top placement); `make check-four-state` passes
@@ -161,8 +181,8 @@ sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
 The figures of this README stand as of commit a63ed35 for the partition
-rows, 8b1ccba for the late change, and the commits named in the top's
-table.
+rows (repeated at a631c45), 8b1ccba for the late change, and the commits
+named in the top's table (b30dadc for `neco3`).
 
 ## Layout of the repository
 
