@@ -194,6 +194,11 @@ budgets, neco1            8b1ccba both       sign-off  n/a      n/a      -0.348 
 weight ECO, sign-off      8b1ccba user_demod sign-off  +0.042   0        +0.074   none              0     n/a        relayout.rst
 weight ECO, size/equiv    8b1ccba user_demod synthesis n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 weight ECO, gatesim       8b1ccba user_demod sign-off  n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+partition, third build    a631c45 user_demod sign-off  +0.124   0        +0.072   none              0     n/a        relayout.rst
+top, box, neco2           b30dadc sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+top, box, neco3           b30dadc sic_demod  sign-off  -1.3046  -22.68   +0.050   none              n/a   n/a        relayout.rst
+top on weco, neco3        b30dadc sic_demod  sign-off  -1.3046  -22.68   +0.050   none              n/a   n/a        relayout.rst
+budgets, neco3            b30dadc both       sign-off  n/a      n/a      -0.348   n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -215,7 +220,13 @@ hold column gives the worst budget margin of ``make check-budgets`` on
 simulation on its missing synthesized netlist, and its size and
 equivalence passed in their own run after ``make eco-synth``, and its gate
 simulation in another (24 of 24). The strict deck on ``neco1`` had not
-ended at the last commit and has no row.
+ended at the last commit and has no row. Of the third build's rows: the
+partition's sign-off passed with the same figures; ``neco2`` has only its
+round's own estimate (-1.289 ns), since its sign-off extraction fed
+``neco3`` and its slack was not run; the top on ``weco`` is ``neco3``'s
+database on the changed partition's views, whose frozen item stopped as
+its ``tool:`` row says; the budget row's hold column gives the worst
+budget margin of ``make check-budgets`` on ``neco3``.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

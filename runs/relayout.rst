@@ -440,6 +440,16 @@ two runs' ``sta.tsv``), clocks and electrical passed, and the frozen item
 stopped as its ``tool:`` row says; ``cmp`` of ``neco3/6_final.odb`` and
 ``weco/6_final.odb``: equal; the changed partition's LEF equals ``eco5``'s.
 
+Port budgets on ``neco3`` (``make check-budgets CHECK_SET=frozen
+FLOW_VARIANT=neco3 FLAT_TOP_RUN=build/signoff/sic_demod.neco3`` at
+b30dadc's files, with the partition's sign-off run above): FAIL at every
+mode and corner; func slow worst -0.348 ns (``u_demod3/pw_power[10]``
+output hold), with ``u_demod2/sym_valid`` output setup -0.187 ns,
+``u_demod1/pass_user[4]`` input hold -0.175 ns, ``u_demod0/pw_user[2]``
+output hold -0.167 ns and ``u_demod2/bc_data[11]`` input hold -0.095 ns;
+func fast worst -0.195 ns (the same pin), with ``u_demod1/sym_ready``
+input hold -0.142 ns; shift as func, without the output setup miss.
+
 Where the rank's paths lose their time (``neco3``, read as for ``neco1``
 above, -1.28 ns there): from ``u_rank/power_q[379]`` the compare runs at
 x = 7,297 to 7,345 um, then through 6 wire repeaters west to

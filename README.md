@@ -127,12 +127,14 @@ Open, each in [signoff/pending](signoff/pending) or below:
   release-weight`) had not been built; size and equivalence then passed
   in an `--only` run and gate simulation in another (24 of 24). No single
   run gives SIGNOFF PASS yet (runs/relayout.rst).
-- The port budgets (`check-budgets`): `make check-budgets` on `neco1`
+- The port budgets (`check-budgets`): `make check-budgets` on `neco3`
   fails at every mode and corner, worst `u_demod3/pw_power[10]` output
-  hold -0.348 ns (slow), with `u_demod2/sym_valid` output setup -0.096 ns
-  and input hold misses up to -0.175 ns (`u_demod1/pass_user[4]`); the
-  chain has no budget round yet, and `make budget-hold-list` refuses its
-  list while an output setup budget is missed (runs/relayout.rst).
+  hold -0.348 ns (slow) and -0.195 ns (fast), with `u_demod2/sym_valid`
+  output setup -0.187 ns and input hold misses up to -0.175 ns
+  (`u_demod1/pass_user[4]`), as on `neco1` but for `sym_valid` (-0.096
+  ns there); the chain has no budget round yet, and `make
+  budget-hold-list` refuses its list while an output setup budget is
+  missed (runs/relayout.rst).
 - The strict antenna deck (`antenna-strict`) passed on the earlier base
   (20 markers, worst 212.8); on `neco1`'s GDS it was running when this commit was made. It must pass on the final
   top before and after the late change.
