@@ -199,6 +199,7 @@ top, box, neco2           b30dadc sic_demod  ECO       n/a      n/a      n/a    
 top, box, neco3           b30dadc sic_demod  sign-off  -1.3046  -22.68   +0.050   none              n/a   n/a        relayout.rst
 top on weco, neco3        b30dadc sic_demod  sign-off  -1.3046  -22.68   +0.050   none              n/a   n/a        relayout.rst
 budgets, neco3            b30dadc both       sign-off  n/a      n/a      -0.348   n/a               n/a   n/a        relayout.rst
+weight ECO, one run       a631c45 user_demod sign-off  +0.042   0        +0.074   none              0     n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are

@@ -389,6 +389,13 @@ release-partition NUM_CORES=8``, 10:55 to 14:01 UTC, beside the top's base;
 14:55 UTC: 193 instances added, 0.261% (``check-eco-share`` PASS), as at
 8b1ccba.
 
+Weight ECO sign-off (``signoff run signoff/user_demod_eco.toml --record
+-j 3``, 15:05 to 16:35 UTC, at a631c45's files with b30dadc's change to the
+top's ECO rules in the tree, which it does not read): **SIGNOFF PASS** (29
+groups) in one run: func setup +0.042 ns slow, hold +0.074 ns fast, DRC 0,
+LVS 10 of 10, equivalence 6 of 6, gate simulation 24 of 24, mutants
+passed, frozen 6 of 6.
+
 Top base and ``neco1``, at a631c45's files: ``make sic_demod-route
 FLOW_VARIANT=base PARTITION_VARIANT=base VIEW_STAGE=4_1_cts`` at seven
 threads from 11:08 UTC (on the partition base's views after its clock

@@ -58,5 +58,6 @@ user_demod_eco,max_delays_ns,8
 user_demod_eco,period_ns,8.4771
 user_demod_eco,power_mw,30.1267
 user_demod_eco,setup_slack_ns,0.041937
+user_demod_eco,synth_cells,61258
 user_demod_eco,timed_endpoints,52899
 user_demod_eco,wire_length_um,3.70838e+06

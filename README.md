@@ -39,7 +39,7 @@ laid out again with each cause mended (runs/relayout.rst): a cast on
 that the floorplan places, diodes beside the partitions' and SRAMs' input
 pins in the top's flow, and a budget round with its outputs. The partition
 before the late change (`eco5`) is laid out and signed off; the weight ECO
-on it (`weco`) is built, with every net wired, and its sign-off run passed 26 groups, and the three groups that stopped on a missing netlist passed in runs of their own (below). The top is
+on it (`weco`) is built, with every net wired, and signed off in one run. The top is
 laid out again with cycle 4 of the chip path in one box (sum and
 chip-word registers, subtract-and-saturate, `bc_data`), which took those
 paths from -0.764 ns to met, and it is not closed: its ECO chain ends at
@@ -62,8 +62,8 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | partition DRC, LVS, gate simulation, mutants | 0, clean, pass, 85% and 70% | 0, 10 of 10, 24 of 24, 86.7% and 85.0% | same run |
 | partition IR drop | 12 mV | 0.774 mV | same run |
 | partition utilization | 54% within one point | 53.84% at the floorplan | `make check-outline` at 8ed785a |
-| late change, changed instances | at most 3% | 193 added, 0.261% | `make user_demod-weco` at 8b1ccba (check-eco-share) |
-| late change sign-off | SIGNOFF PASS | FAIL: 26 groups passed; size, equivalence and gate simulation stopped on the missing synthesized netlist; size and equivalence then passed in `--only size,equiv`, gate simulation then passed in `--only gatesim` (24 of 24), all at 8b1ccba's files; no single run gives PASS; setup +0.042 ns slow, hold +0.074 ns fast, DRC 0, LVS 10 of 10 | `signoff run signoff/user_demod_eco.toml --record -j 4` at 8b1ccba's files |
+| late change, changed instances | at most 3% | 193 added, 0.261% | `make user_demod-weco` at 8b1ccba, and again by `make release-weight` at a631c45 (check-eco-share) |
+| late change sign-off | SIGNOFF PASS | **PASS** (29 groups): setup +0.042 ns slow, hold +0.074 ns fast, DRC 0, LVS 10 of 10, gate simulation 24 of 24, equivalence 6 of 6 | `signoff run signoff/user_demod_eco.toml --record -j 3` from 15:05 UTC at a631c45's files (with b30dadc's change to the top's ECO rules in the tree, which it does not read), on the weight ECO built by `make release-weight` (runs/relayout.rst) |
 
 | top `sic_demod`, sign-off timing | limit | base (box) | `neco1` | `neco3` (final) |
 |---|---|---|---|---|
@@ -90,7 +90,8 @@ same record; this commit's flow no longer builds them.
 ## What is signed off and what is open
 
 Signed off (SIGNOFF PASS) on the layouts of this commit's flow: the
-partition before the late change, `eco5`.
+partition before the late change, `eco5`, and after it, `weco` (one run,
+29 groups, runs/relayout.rst).
 
 The top `meco5` and the partition `weco` of the layout before the outline's
 change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
@@ -116,17 +117,6 @@ Open, each in [signoff/pending](signoff/pending) or below:
   has to be placed together, as the chip path's was, in the top's base
   (runs/relayout.rst). No full sign-off run of the new top has been made,
   so its LVS, DRC, gate simulation, IR drop and the rest are not run on it.
-- The late change (`user_demod_eco`): `weco` is built on the rebuilt
-  `eco5` with every net wired (`make user_demod-weco` at 8b1ccba, 193
-  instances added, 0.261%; the ECO's setup repair no longer removes
-  buffers, whose net merges had left the split branch of `rd_q[49]`
-  without a route guide). Its sign-off run at 8b1ccba's files passed 26
-  groups (frozen, LVS, DRC, timing, IR, mutants among them) and failed
-  size, equivalence and gate simulation at once, since the synthesized
-  netlist of the changed RTL (`make eco-synth`, the first step of `make
-  release-weight`) had not been built; size and equivalence then passed
-  in an `--only` run and gate simulation in another (24 of 24). No single
-  run gives SIGNOFF PASS yet (runs/relayout.rst).
 - The port budgets (`check-budgets`): `make check-budgets` on `neco3`
   fails at every mode and corner, worst `u_demod3/pw_power[10]` output
   hold -0.348 ns (slow) and -0.195 ns (fast), with `u_demod2/sym_valid`
@@ -183,7 +173,7 @@ sequences leave out the inserted zero, and the HPSK Walsh rotation and
 decimation are not modelled.
 
 The figures of this README stand as of commit a63ed35 for the partition
-rows (repeated at a631c45), 8b1ccba for the late change, and the commits
+rows (repeated at a631c45), a631c45 for the late change's sign-off, and the commits
 named in the top's table (b30dadc for `neco3`).
 
 ## Layout of the repository
