@@ -126,7 +126,7 @@ Open, each in [signoff/pending](signoff/pending) or below:
   budget-hold-list` refuses its list while an output setup budget is
   missed (runs/relayout.rst).
 - The strict antenna deck (`antenna-strict`) passed on the earlier base
-  (20 markers, worst 212.8); on `neco1`'s GDS it was running when this commit was made. It must pass on the final
+  (20 markers, worst 212.8); on `neco1`'s GDS it did not end before that session stopped, and on `neco3`'s GDS it was running when this commit was made. It must pass on the final
   top before and after the late change.
 - The top on the changed partition (`make sic_demod-weco`) is built on
   `neco3` and is not signed off: besides its slack (above), its sign-off
