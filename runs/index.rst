@@ -200,6 +200,8 @@ top, box, neco3           b30dadc sic_demod  sign-off  -1.3046  -22.68   +0.050 
 top on weco, neco3        b30dadc sic_demod  sign-off  -1.3046  -22.68   +0.050   none              n/a   n/a        relayout.rst
 budgets, neco3            b30dadc both       sign-off  n/a      n/a      -0.348   n/a               n/a   n/a        relayout.rst
 weight ECO, one run       a631c45 user_demod sign-off  +0.042   0        +0.074   none              0     n/a        relayout.rst
+top, base and neco1, 3rd  a631c45 sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+neco2 without chain step  a631c45 sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -227,7 +229,12 @@ round's own estimate (-1.289 ns), since its sign-off extraction fed
 ``neco3`` and its slack was not run; the top on ``weco`` is ``neco3``'s
 database on the changed partition's views, whose frozen item stopped as
 its ``tool:`` row says; the budget row's hold column gives the worst
-budget margin of ``make check-budgets`` on ``neco3``.
+budget margin of ``make check-budgets`` on ``neco3``; the base and ``neco1``
+of the third build repeated the earlier counts and had no sign-off slack run
+of their own; ``neco2`` without the chain step (a631c45's rule) was stopped
+at 15:06 UTC once ``neco1``'s worst path showed the second run of 28
+buffers, and started again with the step. The strict deck on ``neco3`` was
+running at the last commit and has no row.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

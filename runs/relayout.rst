@@ -413,7 +413,12 @@ row, each driving only the next (``u_rank/rebuffer11865``,
 0.11 ns each and all within 130 um of each other, about 3.6 ns in all.
 They stood in the base too, behind the run that ``neco1``'s chain step took
 out, and only ``neco1`` ran that step. So ``neco2`` and ``neco3`` now run
-it ahead of their repairs (b30dadc).
+it ahead of their repairs (b30dadc). The ``neco2`` that ``make release-top``
+had started at a631c45's rule, without the step, was stopped at 15:06 UTC
+before its result, and started again with it. The strict antenna deck on
+``neco3``'s GDS (``make check-antenna-strict CHECK_SET=frozen
+FLOW_VARIANT=neco3``, one thread, from 15:53 UTC) was running at the last
+commit and has no result.
 
 ``neco2`` (b30dadc's flow, from 15:07 UTC, after the sign-off extraction
 of ``neco1``): the chain step took out the run of 28 buffers (22 failing
