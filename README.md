@@ -130,7 +130,7 @@ Open, each in [signoff/pending](signoff/pending) or below:
   top before and after the late change.
 - The top on the changed partition (`make sic_demod-weco`) is built on
   `neco3` and is not signed off: besides its slack (above), its sign-off
-  ends OPEN on the frozen item, a `tool:` row in signoff/pending (the item
+  ends OPEN on the frozen item, the `tool:` row `sic_demod_eco:frozen` in signoff/pending (the item
   stops when the top's database after the late change is the closed
   top's, byte for byte, as it is by design). Tried again with signoff 1.6d
   on `neco3` (`--only parasitics,slack,clocks,electrical,frozen -D
