@@ -68,6 +68,12 @@ export BANK_LOGIC_DEPTH = 60
 # across the channel, centred on the sum registers, whose width gives the
 # path's cells this share of it (regions.tcl)
 export PASS_PATH_SHARE = 0.2
+# The rank in one block between the drop points of u_demod2 and u_demod3,
+# each of its four lanes and its sequencer in a column of its own, from the
+# partitions' north edges to the bank logic, whose width gives the column's
+# cells this share of it (regions.tcl)
+export RANK_BETWEEN_DROPS = 2 3
+export RANK_LANE_SHARE = 0.72
 export MACRO_HALO = 10
 # The macro grids keep out less than the rows do: pdngen leaves out a rail's
 # via stack whose landing would reach into a grid keep-out, and with both at

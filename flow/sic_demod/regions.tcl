@@ -211,6 +211,220 @@ if {$moved} {
 }
 puts "Chip path: [llength $held] cells held while the rest was placed again"
 
+# The rank in one block of the channel between two drop points
+# (RANK_BETWEEN_DROPS), with each of its four lanes in a column of its own.
+# A lane is its report list (power_q and report_q, 24 slots), its used
+# flags and count, its best_power_q, best_user_q and best_found_q and the
+# select between them: the compare, the candidate test and the update
+# enable. Left to the placer, each list's power bits ran out along the
+# channel towards the trunk repeaters that feed them (x 866 to 7,554 um,
+# median 5,074 um) while the report registers, used flags and best_user_q
+# stayed beside the rank's sequencer (x 3,476 to 5,004 um). One lane's select
+# was split between x 7,300 and x 4,650 um, and its worst path crossed the
+# 2.7 mm between them four times (runs/relayout.rst). The lane's cells are
+# the fan-in of its best_found_q inside u_rank, back through its own state
+# registers and stopped at every other register; a cell that more than one
+# lane reaches (the sequencer's decodes) goes with the rest of the rank, the
+# sequencer and the order registers, into a middle column between lanes 1
+# and 2. Each column's width gives its cells RANK_LANE_SHARE of it, from the
+# partitions' north edges to the bank logic. The block is laid after the
+# placement around the chip path, into a part of the channel that the
+# placer leaves nearly empty (x 5,540 to 7,160 um held 3,758 um2 of other
+# cells there), since the placer does not converge around cells held at
+# that share. The reports come from the trunk repeaters' registers and the
+# users go back to them, a cycle of their own each way; the step enables
+# and the users cross from and to pass_seq at the channel's centre.
+proc rank_lanes {} {
+  set block [ord::get_db_block]
+  set state {u_rank/power_q* u_rank/report_q* u_rank/best_power_q* u_rank/best_user_q*
+    u_rank/best_found_q* u_rank/used_q* u_rank/count_q*}
+  set seeds {}
+  foreach inst [cells_matching "u_rank/best_found_q*" 1] {
+    if {![regexp {best_found_q\\?\[(\d+)} [$inst getName] -> lane]} {
+      utl::error FLW 919 "no lane index in [$inst getName]"
+    }
+    lappend seeds [list $lane $inst]
+  }
+  set seeds [lsort -integer -index 0 $seeds]
+  if {[llength $seeds] != 4} {
+    utl::error FLW 920 "[llength $seeds] best_found_q registers in u_rank, expected 4"
+  }
+  set owners {}
+  foreach entry $seeds {
+    lassign $entry lane seed
+    set seen [dict create [$seed getName] $seed]
+    set queue [list $seed]
+    while {[llength $queue]} {
+      set inst [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          set name [$source getName]
+          set master [$source getMaster]
+          if {[dict exists $seen $name] || ![string match u_rank/* $name] || [$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            set own 0
+            foreach pattern $state {
+              if {[string match $pattern $name]} {
+                set own 1
+              }
+            }
+            if {!$own} {
+              continue
+            }
+          }
+          dict set seen $name $source
+          lappend queue $source
+        }
+      }
+    }
+    dict for {name inst} $seen {
+      dict lappend owners $name [list $lane $inst]
+    }
+  }
+  set lanes [dict create 0 {} 1 {} 2 {} 3 {}]
+  set shared 0
+  dict for {name entries} $owners {
+    if {[llength $entries] > 1} {
+      incr shared
+      continue
+    }
+    lassign [lindex $entries 0] lane inst
+    dict lappend lanes $lane $inst
+  }
+  puts "Rank lanes: [llength [dict keys $owners]] cells reached, $shared shared by lanes and left free"
+  return $lanes
+}
+
+# A column's cells spread evenly over it: compressed with their order kept,
+# as the chip path's are, a lane's two clusters (its list and its select)
+# would stack to many times a bin's capacity. The cells are cut by x into
+# slices of equal area, each about 30 um wide, and each slice's cells are
+# laid by y along its rows, at even area.
+proc spread {members lx ly ux uy} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [expr {int(($uy - $ly) / $row_height)}]
+  set items {}
+  set total 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lappend items [list $inst $x $y $area [$master getWidth]]
+    set total [expr {$total + $area}]
+  }
+  set items [lsort -integer -index 1 $items]
+  set slices [expr {max(1, round(($ux - $lx) / (30.0 * $dbu)))}]
+  set slice_width [expr {($ux - $lx) / double($slices)}]
+  set done 0.0
+  set slice 0
+  set group {}
+  foreach item $items {
+    lappend group $item
+    set done [expr {$done + [lindex $item 3]}]
+    if {$done >= ($slice + 1) * $total / $slices || $item eq [lindex $items end]} {
+      set sx [expr {$lx + $slice * $slice_width}]
+      set group [lsort -integer -index 2 $group]
+      set group_area 0.0
+      foreach entry $group {
+        set group_area [expr {$group_area + [lindex $entry 3]}]
+      }
+      set length [expr {$rows * $slice_width}]
+      set laid 0.0
+      foreach entry $group {
+        lassign $entry inst x y area width
+        set at [expr {($laid + $area / 2.0) / $group_area * $length}]
+        set laid [expr {$laid + $area}]
+        set row [expr {min($rows - 1, int($at / $slice_width))}]
+        set offset [expr {$at - $row * $slice_width - $width / 2.0}]
+        set new_x [expr {round(max($sx, min($sx + $offset, $sx + $slice_width - $width)))}]
+        $inst setLocation $new_x [expr {$ly + $row * $row_height}]
+      }
+      set group {}
+      incr slice
+    }
+  }
+}
+
+set lanes [rank_lanes]
+set drop_half [expr {round($::env(DROP_POINT_WIDTH) * $dbu / 2.0)}]
+set drop_x {}
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> index
+  set box [$inst getBBox]
+  dict set drop_x $index [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+lassign $::env(RANK_BETWEEN_DROPS) west east
+if {![dict exists $drop_x $west] || ![dict exists $drop_x $east] || $east != $west + 1} {
+  utl::error FLW 922 "RANK_BETWEEN_DROPS is '$::env(RANK_BETWEEN_DROPS)', expected two neighbouring partitions"
+}
+set rank_gap [expr {5 * $dbu}]
+set rank_lx [expr {[dict get $drop_x $west] + $drop_half + $rank_gap}]
+set rank_limit [expr {[dict get $drop_x $east] - $drop_half - $rank_gap}]
+set in_lane {}
+dict for {lane members} $lanes {
+  foreach inst $members {
+    dict set in_lane [$inst getName] 1
+  }
+}
+set rest {}
+foreach inst [cells_matching "u_rank/*"] {
+  if {![dict exists $in_lane [$inst getName]]} {
+    lappend rest $inst
+  }
+}
+set columns [list lane_0 [dict get $lanes 0] lane_1 [dict get $lanes 1] sequencer $rest \
+  lane_2 [dict get $lanes 2] lane_3 [dict get $lanes 3]]
+set column_lx $rank_lx
+foreach {name members} $columns {
+  if {[llength $members] < 500} {
+    utl::error FLW 921 "rank column $name has only [llength $members] cells"
+  }
+  set area 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set column_ux [expr {$column_lx + round($area / $::env(RANK_LANE_SHARE) / ($path_uy - $path_ly))}]
+  if {$column_ux > $rank_limit} {
+    utl::error FLW 923 [format "rank column %s would end at x %.1f um, past the drop point at %.1f um" \
+      $name [expr {$column_ux / double($dbu)}] [expr {($rank_limit + $rank_gap) / double($dbu)}]]
+  }
+  spread $members $column_lx $path_ly $column_ux $path_uy
+  region_of rank_$name $column_lx $path_ly $column_ux $path_uy $members
+  puts [format "Rank %s: %d cells, %.0f um2" $name [llength $members] [expr {$area / double($dbu) / $dbu}]]
+  set column_lx $column_ux
+}
+# What the placer had left in the block, which detailed placement moves
+set others 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match u_rank/* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $rank_lx && $x < $column_lx && $y >= $path_ly && $y < $path_uy} {
+    set others [expr {$others + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+puts [format "Rank block: x %.1f to %.1f um, %.0f um2 of other cells inside" \
+  [expr {$rank_lx / double($dbu)}] [expr {$column_lx / double($dbu)}] [expr {$others / double($dbu) / $dbu}]]
+
 # Read registers along each SRAM's pin edge, so that every A_DOUT wire stays
 # short enough for the 6.6 ns clock-to-output. R0 faces its pins south.
 foreach entry $srams {
