@@ -68,12 +68,17 @@ export BANK_LOGIC_DEPTH = 60
 # across the channel, centred on the sum registers, whose width gives the
 # path's cells this share of it (regions.tcl)
 export PASS_PATH_SHARE = 0.2
-# The rank in one block between the drop points of u_demod2 and u_demod3,
-# each of its four lanes and its sequencer in a column of its own, from the
-# partitions' north edges to the bank logic, whose width gives the column's
-# cells this share of it (regions.tcl)
-export RANK_BETWEEN_DROPS = 2 3
-export RANK_LANE_SHARE = 0.72
+# The rank in columns east of the drop point of u_demod2 (lane 0, lane 1,
+# its sequencer, lane 2, then lane 3 past the drop point of u_demod3), each
+# from the partitions' north edges to the bank logic, whose width gives the
+# column's cells this share of it (regions.tcl). At 0.72 for all five, in
+# one block between the two drop points, detailed placement after the
+# repairs pushed the sequencer's cells into the channel between u_demod2
+# and u_demod3 and global routing stopped on 110 overflowed tiles there and
+# at the block's north edge (GRT-0232).
+export RANK_START_DROP = 2
+export RANK_LANE_SHARE = 0.56
+export RANK_SEQUENCER_SHARE = 0.5
 export MACRO_HALO = 10
 # The macro grids keep out less than the rows do: pdngen leaves out a rail's
 # via stack whose landing would reach into a grid keep-out, and with both at

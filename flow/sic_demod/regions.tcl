@@ -211,8 +211,10 @@ if {$moved} {
 }
 puts "Chip path: [llength $held] cells held while the rest was placed again"
 
-# The rank in one block of the channel between two drop points
-# (RANK_BETWEEN_DROPS), with each of its four lanes in a column of its own.
+# The rank in columns east of the drop point of u_demod<RANK_START_DROP>,
+# one for each of its four lanes and one for its sequencer, laid west to
+# east in the order lane 0, lane 1, sequencer, lane 2, lane 3, each going
+# on past a drop point that it would reach into.
 # A lane is its report list (power_q and report_q, 24 slots), its used
 # flags and count, its best_power_q, best_user_q and best_found_q and the
 # select between them: the compare, the candidate test and the update
@@ -225,15 +227,16 @@ puts "Chip path: [llength $held] cells held while the rest was placed again"
 # the fan-in of its best_found_q inside u_rank, back through its own state
 # registers and stopped at every other register; a cell that more than one
 # lane reaches (the sequencer's decodes) goes with the rest of the rank, the
-# sequencer and the order registers, into a middle column between lanes 1
-# and 2. Each column's width gives its cells RANK_LANE_SHARE of it, from the
-# partitions' north edges to the bank logic. The block is laid after the
-# placement around the chip path, into a part of the channel that the
-# placer leaves nearly empty (x 5,540 to 7,160 um held 3,758 um2 of other
-# cells there), since the placer does not converge around cells held at
-# that share. The reports come from the trunk repeaters' registers and the
-# users go back to them, a cycle of their own each way; the step enables
-# and the users cross from and to pass_seq at the channel's centre.
+# sequencer and the order registers, into the sequencer's column. Each
+# column's width gives its cells RANK_LANE_SHARE (a lane) or
+# RANK_SEQUENCER_SHARE of it, from the partitions' north edges to the bank
+# logic. The columns are laid after the placement around the chip path,
+# where the placer leaves the channel nearly empty (x 5,540 to 7,160 um
+# held 3,758 um2 of other cells, and x 7,653 to 8,438 um none), since the
+# placer does not converge around cells held at these shares. The reports
+# come from the trunk repeaters' registers and the users go back to them, a
+# cycle of their own each way; the step enables and the users cross from
+# and to pass_seq at the channel's centre.
 proc rank_lanes {} {
   set block [ord::get_db_block]
   set state {u_rank/power_q* u_rank/report_q* u_rank/best_power_q* u_rank/best_user_q*
@@ -363,19 +366,18 @@ proc spread {members lx ly ux uy} {
 
 set lanes [rank_lanes]
 set drop_half [expr {round($::env(DROP_POINT_WIDTH) * $dbu / 2.0)}]
-set drop_x {}
+set drop_spans {}
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> index
   set box [$inst getBBox]
-  dict set drop_x $index [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict set drop_spans $index [list [expr {$centre - $drop_half}] [expr {$centre + $drop_half}]]
 }
-lassign $::env(RANK_BETWEEN_DROPS) west east
-if {![dict exists $drop_x $west] || ![dict exists $drop_x $east] || $east != $west + 1} {
-  utl::error FLW 922 "RANK_BETWEEN_DROPS is '$::env(RANK_BETWEEN_DROPS)', expected two neighbouring partitions"
+if {![dict exists $drop_spans $::env(RANK_START_DROP)]} {
+  utl::error FLW 922 "RANK_START_DROP is '$::env(RANK_START_DROP)', which names no partition"
 }
 set rank_gap [expr {5 * $dbu}]
-set rank_lx [expr {[dict get $drop_x $west] + $drop_half + $rank_gap}]
-set rank_limit [expr {[dict get $drop_x $east] - $drop_half - $rank_gap}]
+set column_lx [expr {[lindex [dict get $drop_spans $::env(RANK_START_DROP)] 1] + $rank_gap}]
 set in_lane {}
 dict for {lane members} $lanes {
   foreach inst $members {
@@ -388,10 +390,12 @@ foreach inst [cells_matching "u_rank/*"] {
     lappend rest $inst
   }
 }
-set columns [list lane_0 [dict get $lanes 0] lane_1 [dict get $lanes 1] sequencer $rest \
-  lane_2 [dict get $lanes 2] lane_3 [dict get $lanes 3]]
-set column_lx $rank_lx
-foreach {name members} $columns {
+set columns [list lane_0 [dict get $lanes 0] $::env(RANK_LANE_SHARE) lane_1 [dict get $lanes 1] $::env(RANK_LANE_SHARE) \
+  sequencer $rest $::env(RANK_SEQUENCER_SHARE) lane_2 [dict get $lanes 2] $::env(RANK_LANE_SHARE) \
+  lane_3 [dict get $lanes 3] $::env(RANK_LANE_SHARE)]
+set rank_area 0.0
+set column_boxes {}
+foreach {name members share} $columns {
   if {[llength $members] < 500} {
     utl::error FLW 921 "rank column $name has only [llength $members] cells"
   }
@@ -400,17 +404,26 @@ foreach {name members} $columns {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set column_ux [expr {$column_lx + round($area / $::env(RANK_LANE_SHARE) / ($path_uy - $path_ly))}]
-  if {$column_ux > $rank_limit} {
-    utl::error FLW 923 [format "rank column %s would end at x %.1f um, past the drop point at %.1f um" \
-      $name [expr {$column_ux / double($dbu)}] [expr {($rank_limit + $rank_gap) / double($dbu)}]]
+  set width [expr {round($area / $share / ($path_uy - $path_ly))}]
+  # A column that would reach into a drop point goes on past it
+  dict for {index span} $drop_spans {
+    lassign $span drop_lx drop_ux
+    if {$column_lx < $drop_ux + $rank_gap && $column_lx + $width > $drop_lx - $rank_gap} {
+      set column_lx [expr {$drop_ux + $rank_gap}]
+    }
+  }
+  set column_ux [expr {$column_lx + $width}]
+  if {$column_ux > [$core xMax]} {
+    utl::error FLW 923 [format "rank column %s would end at x %.1f um, past the core" $name [expr {$column_ux / double($dbu)}]]
   }
   spread $members $column_lx $path_ly $column_ux $path_uy
   region_of rank_$name $column_lx $path_ly $column_ux $path_uy $members
-  puts [format "Rank %s: %d cells, %.0f um2" $name [llength $members] [expr {$area / double($dbu) / $dbu}]]
+  puts [format "Rank %s: %d cells, %.0f um2 at %.2f" $name [llength $members] [expr {$area / double($dbu) / $dbu}] $share]
+  lappend column_boxes [list $column_lx $column_ux]
+  set rank_area [expr {$rank_area + $area}]
   set column_lx $column_ux
 }
-# What the placer had left in the block, which detailed placement moves
+# What the placer had left in the columns, which detailed placement moves
 set others 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -418,12 +431,17 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$x >= $rank_lx && $x < $column_lx && $y >= $path_ly && $y < $path_uy} {
-    set others [expr {$others + double([$master getWidth]) * [$master getHeight]}]
+  if {$y < $path_ly || $y >= $path_uy} {
+    continue
+  }
+  foreach span $column_boxes {
+    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+      set others [expr {$others + double([$master getWidth]) * [$master getHeight]}]
+    }
   }
 }
-puts [format "Rank block: x %.1f to %.1f um, %.0f um2 of other cells inside" \
-  [expr {$rank_lx / double($dbu)}] [expr {$column_lx / double($dbu)}] [expr {$others / double($dbu) / $dbu}]]
+puts [format "Rank: %.0f um2 in %d columns, %.0f um2 of other cells inside them" \
+  [expr {$rank_area / double($dbu) / $dbu}] [llength $column_boxes] [expr {$others / double($dbu) / $dbu}]]
 
 # Read registers along each SRAM's pin edge, so that every A_DOUT wire stays
 # short enough for the 6.6 ns clock-to-output. R0 faces its pins south.
