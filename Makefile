@@ -112,7 +112,7 @@ user_demod-eco:
 # flow/sic_demod/metal_patch.tcl.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= neco3
+TOP_FINAL ?= neco2
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 
 TOP_ROUND_STEPS = $(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl
@@ -152,28 +152,19 @@ NECO1_STEPS = $(CHAIN_STEP) $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
 $(TOP_ROOT)/neco1/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(TOP_ROUND_INPUTS) $(NECO1_STEPS)
 	$(call top_round,base,neco1,$(NECO1_STEPS) $(TOP_ROUND_STEPS))
 
-# neco2: the chain step again, the slow-pin drivers' step with a spare
-# buffer for weak drivers on failing paths, and a round that only resizes.
-# neco1's repair had sized up a second run of 28 fanout-one repair buffers
-# inside the rank's compare (u_rank/rebuffer11865, rebuffer11836 down to
-# rebuffer11811 and rebuffer11734, each driving the next, about 0.11 ns
-# each, all within 130 um of each other; they stood in the base, behind the
-# run that neco1 took out), which the step takes out; neco1 missed
-# setup by 1.907 ns on 28 endpoints behind it (runs/relayout.rst). The
-# strict antenna deck passed on the earlier base's GDS (20 markers, worst
-# 212.8), so the chain has no diode step.
-$(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(TOP_ROUND_INPUTS) $(CHAIN_STEP)
-	$(call top_round,neco1,neco2,$(CHAIN_STEP) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
-
-# neco3: the steps of neco2 and a full repair again, with a setup margin
-# of 0.5 ns, since the rounds' own estimates read less than sign-off does
-# on these paths (neco1: -0.486 against -0.929 ns on the earlier base).
-# What neco2 leaves is wire: each lane's select logic in u_rank is split
-# between cells at x = 7,300 to 7,400 um and cells at x = 4,650 um, and its
-# worst path crosses that 2.7 mm four times through wire repeaters
-# (runs/relayout.rst)
-$(TOP_ROOT)/neco3/6_final.gds: $(TOP_ROOT)/neco2/6_final.gds $(TOP_ROUND_INPUTS) $(CHAIN_STEP)
-	$(call top_round,neco2,neco3,$(CHAIN_STEP) $(TOP_ROUND_STEPS),ECO_PATH_SPARE=1 ECO_SETUP_MARGIN=0.5)
+# neco2: the rank's clock gate onto the register tree
+# (flow/sic_demod/eco_gated_clock.tcl), then the chain step again and a full
+# repair. The tree builder hangs the gate on the partitions' tree, which
+# shares no clock path with the register tree: on the base of the rank in
+# columns the rank's registers were clocked at 4.491 ns (mean, slow
+# corner, sign-off extraction) against the register tree's 4.747 ns, and
+# with no common path the derates cost the rest, so every path from
+# pass_seq's state registers into the rank missed (base: -1.214 ns on
+# 2,272 endpoints). With the gate on clkbuf_3_7_1_clk_regs, the rank's
+# paths passed in the same extraction (runs/relayout.rst).
+NECO2_STEPS = $(FLOW_DIR)/sic_demod/eco_gated_clock.tcl $(CHAIN_STEP)
+$(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(TOP_ROUND_INPUTS) $(NECO2_STEPS)
+	$(call top_round,neco1,neco2,$(NECO2_STEPS) $(TOP_ROUND_STEPS),ECO_GATED_CLOCK_GATES=u_rank/u_clock_gate/u_cell)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 
