@@ -45,7 +45,7 @@ VIEW_STAGE ?= 4_1_cts
   check-own-faults check-antenna-strict budget-hold-list check-drc-markers check-scan check-four-state check-rtl check-floorplan check-floorplan-partition check-faults clean \
   eco-trial eco-rtl eco-synth eco-delta user_demod-weco sic_demod-weco check-eco-share check-eco-share-fault cases pictures picture-routed \
   user_demod-synth user_demod-floorplan user_demod-place user_demod-cts user_demod-route \
-  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
+  user_demod-final user_demod-views user_demod-eco sic_demod-eco sic_demod-clock-eco sic_demod-top-eco sic_demod-synth sic_demod-floorplan sic_demod-place \
   sic_demod-cts sic_demod-base-final sic_demod-grt-resume sic_demod-drt-resume sic_demod-route sic_demod-final handoff \
   release-partition release-top release-weight release-top-weight
 
@@ -152,19 +152,33 @@ NECO1_STEPS = $(CHAIN_STEP) $(FLOW_DIR)/sic_demod/eco_port_clock.tcl
 $(TOP_ROOT)/neco1/6_final.gds: $(TOP_ROOT)/base/6_final.gds $(TOP_ROUND_INPUTS) $(NECO1_STEPS)
 	$(call top_round,base,neco1,$(NECO1_STEPS) $(TOP_ROUND_STEPS))
 
-# neco2: the rank's clock gate onto the register tree
-# (flow/sic_demod/eco_gated_clock.tcl), then the chain step again and a full
-# repair. The tree builder hangs the gate on the partitions' tree, which
-# shares no clock path with the register tree: on the base of the rank in
-# columns the rank's registers were clocked at 4.491 ns (mean, slow
-# corner, sign-off extraction) against the register tree's 4.747 ns, and
-# with no common path the derates cost the rest, so every path from
-# pass_seq's state registers into the rank missed (base: -1.214 ns on
-# 2,272 endpoints). With the gate on clkbuf_3_7_1_clk_regs, the rank's
-# paths passed in the same extraction (runs/relayout.rst).
-NECO2_STEPS = $(FLOW_DIR)/sic_demod/eco_gated_clock.tcl $(CHAIN_STEP)
-$(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(TOP_ROUND_INPUTS) $(NECO2_STEPS)
-	$(call top_round,neco1,neco2,$(NECO2_STEPS) $(TOP_ROUND_STEPS),ECO_GATED_CLOCK_GATES=u_rank/u_clock_gate/u_cell)
+# nclk: clock repeaters towards clock sinks with slow edges
+# (flow/sic_demod/eco_clock.tcl) on neco1, which met setup and hold at
+# sign-off but saw 166 ps of clock slew at the typical corner (limit 150)
+# on u_bank_w1_b1/bist_read_q, a register on a level-6 net of the register
+# tree whose driver stands 700 um away (runs/relayout.rst)
+TOP_CLOCK_SPEF_DIR ?= $(BUILD)/signoff/sic_demod.$(FLOW_VARIANT)/parasitics
+sic_demod-clock-eco:
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/sic_demod/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock \
+	  ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_CLOCK_SPEF_DIR) \
+	  ECO_RESULTS=$(ORFS_WORK)/results/$(PLATFORM)/sic_demod/$(TOP_CLOCK_VARIANT)
+	$(TOP) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) do-6_report do-gds
+
+$(TOP_ROOT)/nclk/6_final.gds: $(TOP_ROOT)/neco1/6_final.gds $(FLOW_DIR)/sic_demod/eco_clock.tcl
+	signoff run signoff/sic_demod.toml --only parasitics -D variant=neco1 \
+	  --out $(BUILD)/signoff/sic_demod.neco1 -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sic_demod-clock-eco FLOW_VARIANT=neco1 TOP_CLOCK_VARIANT=nclk
+	cp $(TOP_ROOT)/neco1/1_2_yosys.v $(TOP_ROOT)/nclk/1_2_yosys.v
+
+# neco2: the budget round. Delay cells at the top on the partition pins
+# whose top paths miss their hold budget (flow/sic_demod/eco_budget_hold.tcl,
+# from flow/sic_demod/budget_hold_pins.txt, which make budget-hold-list
+# wrote from make check-budgets on neco1), with the slow-pin drivers' and
+# hold-split steps and a repair that only resizes
+NECO2_STEPS = $(FLOW_DIR)/sic_demod/eco_budget_hold.tcl
+$(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/nclk/6_final.gds $(TOP_ROUND_INPUTS) $(NECO2_STEPS) \
+  $(FLOW_DIR)/sic_demod/budget_hold_pins.txt
+	$(call top_round,nclk,neco2,$(NECO2_STEPS) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 
