@@ -9,7 +9,7 @@ patience = 3
 
 # start is the closed top, variant the top on the changed partition
 [vars]
-start = "neco3"
+start = "neco2"
 variant = "weco"
 partition = "weco"
 
