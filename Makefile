@@ -95,21 +95,22 @@ user_demod-eco:
 #          loads taken off the hold chains of scan hops
 #          (flow/sic_demod/eco_hold_split.tcl); with the top's share of the
 #          reset bypass in shift (constraints/sic_demod.reset_budget.sdc).
-#          The base with the chip path's box misses setup by 4.366 ns on
-#          1,180 endpoints, the worst behind 27 repair buffers in a row in
-#          front of u_rank/best_power_q, hold by 0.161 ns, the port skew
-#          by 0.655 ns (u_sym_merge/slot_full_q[2]) and the slew limit on
-#          30 pins (runs/relayout.rst)
+#          The base with the rank in columns misses setup by 1.2142 ns
+#          on 2,272 endpoints (pass_seq's state registers through the
+#          rank's step enables), hold by 0.166 ns, the port skew by 0.360
+#          ns (u_sym_merge/slot_full_q[2]) and the slew limit on 28 SRAM
+#          pins (runs/relayout.rst)
+#   nclk and neco2 follow below.
 # The chain of the layout on the partition before its outline changed
 # (variants mclk and meco1 to meco7, runs/mended_rtl.rst) ran at commit
 # 8ed785a, whose Makefile holds its rules; its scripts that this chain does
-# not use, flow/sic_demod/eco_clock.tcl, eco_capture_skew.tcl,
-# eco_rail_ends.tcl and eco_partition_diodes.tcl, stay in the tree for that
-# record and are not built here. eco_budget_hold.tcl waits for a budget
-# round (make budget-hold-list refused neco1 to neco3 on an output setup
-# miss, runs/relayout.rst). The chain before the RTL's mend (variants tclk and teco to teco7,
-# runs/top_signoff.rst) ran at commit 7cfead5, with its metal patch,
-# flow/sic_demod/metal_patch.tcl.
+# not use, flow/sic_demod/eco_capture_skew.tcl, eco_rail_ends.tcl and
+# eco_partition_diodes.tcl, stay in the tree for that record and are not
+# built here. The chain of the earlier top of the new outline, with the
+# rank spread along the channel (rounds neco2 and neco3 of that base,
+# runs/relayout.rst), ran at commit b30dadc. The chain before the RTL's
+# mend (variants tclk and teco to teco7, runs/top_signoff.rst) ran at
+# commit 7cfead5, with its metal patch, flow/sic_demod/metal_patch.tcl.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
 TOP_FINAL ?= neco2

@@ -202,6 +202,21 @@ budgets, neco3            b30dadc both       sign-off  n/a      n/a      -0.348 
 weight ECO, one run       a631c45 user_demod sign-off  +0.042   0        +0.074   none              0     n/a        relayout.rst
 top, base and neco1, 3rd  a631c45 sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 neco2 without chain step  a631c45 sic_demod  ECO       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+rank columns held, order  7ad4420 sic_demod  placement n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+rank columns held, even   7ad4420 sic_demod  placement n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+rank block 0.72, place    54e9b29 sic_demod  placement +0.125   0        n/a      n/a               n/a   n/a        relayout.rst
+rank block 0.72, GRT      54e9b29 sic_demod  GRT       n/a      n/a      n/a      110               n/a   n/a        relayout.rst
+rank columns, placement   2313025 sic_demod  placement +0.28    0        n/a      n/a               n/a   n/a        relayout.rst
+rank columns, GRT         2313025 sic_demod  GRT       +0.099   0        n/a      none              n/a   n/a        relayout.rst
+rank columns, base        2313025 sic_demod  sign-off  -1.2142  -999.5   -0.166   none              n/a   n/a        relayout.rst
+gated clock trial, base   aee44ba sic_demod  ECO       -0.96    -17.95   n/a      n/a               n/a   n/a        relayout.rst
+rank columns, neco1       aee44ba sic_demod  sign-off  +0.0648  0        +0.0486  none              n/a   n/a        relayout.rst
+budgets, neco1, 4th       aee44ba both       sign-off  n/a      n/a      -0.261   n/a               n/a   n/a        relayout.rst
+rank columns, nclk        1b704e9 sic_demod  sign-off  +0.0693  0        +0.0486  none              n/a   n/a        relayout.rst
+rank columns, neco2       1b704e9 sic_demod  sign-off  +0.1559  0        +0.0589  none              n/a   n/a        relayout.rst
+top on weco, neco2        086f33f sic_demod  sign-off  +0.1561  0        +0.0589  none              n/a   n/a        relayout.rst
+budgets, neco2            086f33f both       sign-off  n/a      n/a      +0.031   n/a               n/a   n/a        relayout.rst
+strict antenna, neco3     b30dadc sic_demod  GDS       n/a      n/a      n/a      n/a               0     n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -235,6 +250,17 @@ of their own; ``neco2`` without the chain step (a631c45's rule) was stopped
 at 15:06 UTC once ``neco1``'s worst path showed the second run of 28
 buffers, and started again with the step. The strict deck on ``neco3`` was
 running at the last commit and has no row.
+
+Of the fourth build's rows (the rank in columns, relayout.rst): the two
+trials with the lanes held through the placement around the chip path's
+box did not converge and were stopped; the block at 0.72 stopped in global
+routing (GRT-0232, 110 overflowed tiles); the gated clock trial is a
+session on the base with a step that no round kept (its WNS and TNS are
+that session's, on the sign-off extraction); ``nclk`` is the clock
+repeaters' variant between ``neco1`` and ``neco2``; the budget rows' hold
+column gives the worst budget margin of ``make check-budgets``; the strict
+deck on the third build's ``neco3`` ended after that session's last
+commit and passed.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

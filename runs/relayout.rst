@@ -472,5 +472,157 @@ east through 8 to the select muxes at 7,336 to 7,406 um: four crossings of
 2.7 mm, about 5.2 ns of the path's 9.1 ns. Sizing and buffering in an ECO
 round do not shorten them. The lane's select logic has to be placed
 together, as cycle 4 of the chip path was, which needs the top's base laid
-out again; that is not done here (signoff/pending, ``sic_demod:slack``
-and ``sic_demod_eco:slack``).
+out again: the fourth build below.
+
+Fourth build: the rank in columns
+---------------------------------
+
+The top's base was laid out again from its placement, with the rank in
+columns of its own (flow/sic_demod/regions.tcl, RANK_* in
+flow/sic_demod/config.mk); synthesis, floorplan and the partitions are
+those of the third build.
+
+How the rank was spread, read on the third build's placed base
+(3_place.odb, a script outside the repository): of u_rank's 8,245 cells
+(239,437 um2), the 1,536 ``power_q`` registers stood from x = 866 to 7,554
+um (median 5,074 um), the 480 ``report_q`` registers from 3,476 to 5,004
+um and the sequencer's registers at 4,300 to 4,600 um. Each lane's power
+list is a chain of 24 registers whose ends pull towards the trunk
+repeater that feeds it and towards the compare, and the placer stretched
+it along the nearly empty channel. The lanes are found by connectivity:
+each lane is the fan-in of its ``best_found_q`` inside u_rank, back
+through its own state registers (1,555 to 1,604 cells, about 47,500 um2 a
+lane); 44 cells reached by more than one lane go with the sequencer.
+
+Placement trials (``make sic_demod-route FLOW_VARIANT=base
+PARTITION_VARIANT=base VIEW_STAGE=4_1_cts`` at seven threads; the first
+two with regions.tcl edited on 7ad4420 and not committed, the third at
+54e9b29), each judged in placement or global routing:
+
+- Four lane columns at 0.72 east of the chip path's box, held locked
+  through the placement around the box, positions compressed with their
+  order kept: the placer's overflow went from 0.80 to 1.22 and its wire
+  length to 17 times the start (not converging), stopped after 2,130
+  iterations.
+- The same with each lane spread evenly over its column: overflow 0.60 to
+  1.01, not converging, stopped. The placer does not converge around cells
+  held above its target density.
+- The rank in one block between the drop points of ``u_demod2`` and
+  ``u_demod3`` (x = 5,534 to 7,060 um), five columns at 0.72, laid after
+  the placement around the box, where the placer leaves the channel nearly
+  empty (3,758 um2 of other cells in x = 5,540 to 7,160 um): placement
+  estimate +0.125 ns (worst ``u_fe_in/open_event`` through pass_seq's
+  start to ``u_rank/count_q[4]``, 3.3 mm), no failing endpoint; global
+  routing stopped at the end of its stage (GRT-0232) with 110 overflowed
+  tiles, about 70 in the channel between ``u_demod2`` and ``u_demod3`` (x
+  6,300 to 6,400 um, y 1,080 to 1,116 um), where detailed placement had
+  pushed the sequencer column's cells after the repairs, and about 37 at
+  the block's north edge.
+
+The build (2313025's flow): lane 0, lane 1, the sequencer, lane 2 from x =
+5,534 to 7,143 um, and lane 3 past the drop point of ``u_demod3`` at 7,653
+to 8,051 um, lanes at 0.56 of their columns and the sequencer at 0.50,
+9,377 um2 of other cells inside the columns. Placement estimate +0.28 ns
+(``u_fe_in/windows_q[50]``, local logic), no failing endpoint; global
+route without overflow, 7,562,152 um of wire at its first pass, setup
+-0.698 ns before the flow's repair and +0.099 ns after it (its own
+estimate); detailed routing in 61 minutes to 0 violations (the third
+build's took 2 h 18 min). The top's picture at placement (not committed)
+shows the rank as one block right of the channel's centre.
+
+Sign-off timing of the base (``signoff run signoff/sic_demod.toml --only
+parasitics,slack,clocks,electrical -D variant=base --out
+build/signoff/sic_demod.base_t -j 4``, 2313025's files): setup -1.2142 ns
+slow on 2,272 of 15,520 endpoints (TNS 999.5 ns), worst
+``u_pass_seq/state_q[0]`` through the rank's step enables to
+``u_rank/power_q[824]``; hold -0.166 ns fast on 36 endpoints
+(``u_reg_if/access_wdata[19]`` to ``u_cfg_stage0/cfg_wdata[19]``); port
+skew 0.860 ns (``u_sym_merge/slot_full_q[2]``); 28 SRAM pins over the slew
+limit (worst ``u_bank_w1_b2`` ``B_BIST_DIN[15]``, 0.750 ns); clock slew
+172.7 ps at the typical corner on ``u_bank_w1_b1/bist_read_q``. The worst
+path: launch at 4.70 ns on the register tree (``clk_regs``), a hold delay
+cell of 0.74 ns behind ``state_q[0]``, 3 mm of wire repeaters to the rank,
+a weak ``sg13g2_o21ai_1`` (``u_rank/_06091_``) driving a fan-out tree at
+1.04 ns of slew, a second hold delay cell of 0.63 ns in front of the D
+pin, and capture at 4.04 ns on the rank's gated branch, which hangs on the
+partitions' tree (``clk``): the two trees split at the port, so no clock
+reconvergence pessimism is removed.
+
+A step that moved the rank's gate onto the register tree was tried on the
+base in a session with the sign-off extraction (aee44ba's
+``eco_gated_clock.tcl``, script outside the repository around it): tap
+``clkbuf_3_7_1_clk_regs``, the rank's registers from 4.491 to 5.441 ns
+mean against the register tree's 4.747 ns, worst setup -0.96 ns, TNS
+-17.95 ns, 70 failing endpoints, none of them the rank's. It was put in a
+round ``neco2`` on ``neco1`` and stopped in that round's repair once
+``neco1``'s sign-off met setup without it; the script is taken out
+(1b704e9).
+
+``neco1`` (the third build's rule: chain step, port clock, slow-pin
+drivers, hold split, full repair with 0.1 ns of margin; ``make
+release-top`` from 20:13 UTC): the chain step found no run of repair
+buffers (2,275 endpoints under 0 ns, none behind four or more); the port
+clock step moved 5 leaf buffers of 17 port registers onto
+``clknet_leaf_27_clk`` and removed 37 of 45 delay cells in their data
+cones; the slow-pin step made 40 drivers stronger and added 41 buffers,
+among them the rank's step-enable drivers (``u_rank/_06091_`` and others
+behind fan-out trees); the hold-split step took 10 loads off hold chains;
+295 cells changed or added, 1,792 nets routed again. Sign-off timing
+(``--out build/signoff/sic_demod.neco1_t``, aee44ba's files): setup
++0.0648 ns, hold +0.0486 ns, port skew 0.3197 ns, electrical 19 of 19; one
+clock pin over the slew limit at the typical corner, 166.19 ps on
+``u_bank_w1_b1/bist_read_q`` (a register on a level-6 net of the register
+tree, 644 um from its driver).
+
+Port budgets on ``neco1`` (``make check-budgets CHECK_SET=frozen
+FLOW_VARIANT=neco1 FLAT_TOP_RUN=build/signoff/sic_demod.neco1_t``,
+aee44ba's files, with the partition's sign-off run at a631c45's files):
+FAIL at every mode and corner on hold only: func slow worst -0.261 ns
+(``u_demod1/sym_ready`` input hold), ``u_demod0/rg_data[76]`` output hold
+-0.237 ns, ``u_demod2/pass_num[4]`` input hold -0.072 ns,
+``u_demod3/pw_power[5]`` output hold -0.004 ns; func fast worst -0.171 ns
+on the same pin; every output setup margin positive (worst
+``u_demod3/sym_hold`` +0.365 ns). Mean clock arrival at the partitions'
+registers 4.284, 4.648, 4.687 and 4.435 ns (0.66 ns apart on the third
+build's ``neco3``, 0.40 here). ``make budget-hold-list`` (same files)
+wrote 181 pins below 0.05 ns into flow/sic_demod/budget_hold_pins.txt.
+
+``nclk`` (``eco_clock.tcl`` on ``neco1``, 1b704e9's flow): two clock nets
+with sinks over 0.2 ns of slew at the slow corner (``bist_read_q`` at
+0.209 ns and the clock gate ``u_sym_merge/_849_`` at 0.391 ns), 5
+repeaters added. Sign-off timing (``--out build/signoff/sic_demod.nclk_t``,
+1b704e9's files): setup +0.0693 ns, hold +0.0486 ns, clocks 16 of 16,
+electrical 19 of 19; only the pending row ``sic_demod:slack`` failed, with
+nothing under it.
+
+``neco2``, the budget round on ``nclk`` (1b704e9's flow, 20:59 to 21:29
+UTC): 181 delay cells on partition pins from budget_hold_pins.txt
+(``eco_budget_hold.tcl``, outputs and inputs), the hold-split step (1
+load), a repair that only resized; 376 cells changed or added, 1,144 nets
+routed again. Sign-off timing (``signoff run signoff/sic_demod.toml --only
+parasitics,slack,clocks,electrical -D variant=neco2 --out
+build/signoff/sic_demod.neco2 -j 4``, 1b704e9's files): setup +0.1559 ns,
+hold +0.0589 ns, clocks 16 of 16, electrical 19 of 19; the one failing item
+was the pending row ``sic_demod:slack`` with nothing under it, which
+086f33f takes out.
+
+The top after the late change on ``neco2`` (``make sic_demod-weco``, then
+``signoff run signoff/sic_demod_eco.toml --only
+parasitics,slack,clocks,electrical,frozen -D start=neco2 --out
+build/signoff/sic_demod_eco.neco2 -j 2`` at 086f33f's files): setup
++0.1561 ns, hold +0.0589 ns, clocks 16 of 16, electrical 19 of 19; the
+pending row ``sic_demod_eco:slack`` failed with nothing under it and is
+taken out; the frozen item stopped as its ``tool:`` row says, with ``cmp``
+of ``neco2/6_final.odb`` and ``weco/6_final.odb`` equal and the changed
+partition's LEF equal to ``eco5``'s.
+
+Port budgets on ``neco2`` (``make check-budgets CHECK_SET=frozen
+FLOW_VARIANT=neco2 FLAT_TOP_RUN=build/signoff/sic_demod.neco2`` at
+086f33f's files, the partition's sign-off run at a631c45's files): PASS at
+every mode and corner; worst +0.063 ns slow (``u_demod2/bc_data[3]``
+input hold) and +0.031 ns fast (``u_demod2/pass_num[4]`` input hold).
+
+The strict antenna deck on the third build's ``neco3`` (``make
+check-antenna-strict CHECK_SET=frozen FLOW_VARIANT=neco3``, one thread,
+15:53 to 16:34 UTC, b30dadc's files) ended after that session's last
+commit: 18 markers, worst cumulative ratio 203.5, none over 220, PASS.

@@ -12,16 +12,16 @@ symbols to the decoder link and regenerates that user in the next pass.
 
 ![Routed top level](runs/layout_top_routed.png)
 
-The routed top on the partition of the new outline with cycle 4 of the chip
-path in one box, its final ECO round `neco3` (`make release-top` from
-a631c45's files for the base and `neco1`, b30dadc's for `neco2` and
-`neco3`; drawn by `make picture-routed FLOW_VARIANT=neco3
-PARTITION_VARIANT=eco5` at b30dadc's files, which also draws
+The routed top on the partition of the new outline, its final ECO round
+`neco2` (`make release-top`: the base from 2313025's flow, `neco1` by the
+rule of aee44ba, `nclk` and `neco2` from 1b704e9's; drawn by `make
+picture-routed FLOW_VARIANT=neco2 PARTITION_VARIANT=eco5`, which also draws
 runs/layout_partition_routed.png): the twelve residual SRAMs in one row
 along the north edge, the channel with the top's logic, and the four
-partitions. The rank (purple) lies in four clusters along the channel,
-one above each partition, and one lane's select logic spans two of them,
-2.7 mm apart, which is where the top still misses setup.
+partitions. Cycle 4 of the chip path stands in one box at the channel's
+centre, and the rank (purple) in five columns of its own, one for each
+lane and one for its sequencer, east of the drop point of `u_demod2`, with
+lane 3 past the drop point of `u_demod3` (flow/sic_demod/regions.tcl).
 Die 8,458.56 x 1,690.92 um, 14.30
 mm2 at 5.00:1; each partition 2,079.6 x 1,073.52 um.
 Each partition places 74,081 cells (57,037 logic) against the mission's
@@ -33,20 +33,19 @@ synthesis gave about 57,000 a partition at three fingers per antenna
 
 Eight faults of the RTL were mended, each with a test that fails before the
 mend (runs/mended_rtl.rst, doc/own_sims.rst). The layouts on the mended RTL
-then failed four of the project's own checks, and both levels are being
-laid out again with each cause mended (runs/relayout.rst): a cast on
+then failed four of the project's own checks, and both levels were laid
+out again with each cause mended (runs/relayout.rst): a cast on
 `rtl/ctx.sv` line 311 for Icarus, an outline that counts the tie cells
 that the floorplan places, diodes beside the partitions' and SRAMs' input
 pins in the top's flow, and a budget round with its outputs. The partition
-before the late change (`eco5`) is laid out and signed off; the weight ECO
-on it (`weco`) is built, with every net wired, and signed off in one run. The top is
-laid out again with cycle 4 of the chip path in one box (sum and
-chip-word registers, subtract-and-saturate, `bc_data`), which took those
-paths from -0.764 ns to met, and it is not closed: its ECO chain ends at
-`neco3`, which misses func setup by 1.3046 ns on 24 endpoints, 22 of them
-in one lane's select of the rank, whose logic lies in two places 2.7 mm
-apart along the channel; the top after the late change misses the same
-way.
+before the late change (`eco5`) and after it (`weco`) are signed off. The
+top is laid out again with cycle 4 of the chip path in one box and the
+rank in columns of its own, one a lane, and its ECO chain (`neco1`, the
+clock repeaters of `nclk`, the budget round `neco2`) meets every timing
+item of the sign-off command at `neco2`, before and after the late change,
+and the port budgets at every mode and corner. The top's full sign-off
+run, which also runs its DRC, LVS, gate simulation and IR drop, has not
+finished on `neco2` (below).
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -65,27 +64,30 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | late change, changed instances | at most 3% | 193 added, 0.261% | `make user_demod-weco` at 8b1ccba, and again by `make release-weight` at a631c45 (check-eco-share) |
 | late change sign-off | SIGNOFF PASS | **PASS** (29 groups): setup +0.042 ns slow, hold +0.074 ns fast, DRC 0, LVS 10 of 10, gate simulation 24 of 24, equivalence 6 of 6 | `signoff run signoff/user_demod_eco.toml --record -j 3` from 15:05 UTC at a631c45's files (with b30dadc's change to the top's ECO rules in the tree, which it does not read), on the weight ECO built by `make release-weight` (runs/relayout.rst) |
 
-| top `sic_demod`, sign-off timing | limit | base (box) | `neco1` | `neco3` (final) |
-|---|---|---|---|---|
-| setup, func slow | 0 | -4.366 ns, 1,180 endpoints | -1.907 ns, 28 endpoints | -1.3046 ns, 24 endpoints |
-| setup, func typ / fast | 0 | not in this record | +1.858 / +2.578 ns | +1.859 / +2.579 ns |
-| hold, fast | 0 | -0.161 ns | +0.051 ns | +0.050 ns |
-| port skew | 0.5 ns | 1.155 ns (slow) | 0.303 ns | 0.300 ns |
-| electrical | met | 30 slew misses | 2 slew misses | met (19 of 19) |
-| top after the late change, setup func slow | 0 | not run | not run | -1.3046 ns, the same 24 endpoints |
-| strict antenna deck | ratio 220 | not run | not ended | running at this commit |
+| top `sic_demod`, sign-off timing | limit | base | `neco1` | `nclk` | `neco2` (final) |
+|---|---|---|---|---|---|
+| setup, func slow | 0 | -1.2142 ns, 2,272 endpoints | +0.0648 ns | +0.0693 ns | +0.1559 ns |
+| setup, func typ / fast | 0 | +1.611 / +2.408 ns | +1.548 / +2.359 ns | +1.548 / +2.359 ns | +1.553 / +2.364 ns |
+| setup, shift slow | 0 | +0.280 ns | +0.526 ns | +0.526 ns | +0.525 ns |
+| hold, fast | 0 | -0.166 ns | +0.0486 ns | +0.0486 ns | +0.0589 ns |
+| port skew, slow | 0.5 ns | 0.860 ns | 0.320 ns | 0.316 ns | 0.314 ns |
+| clock slew, typ | 150 ps | 172.7 ps | 166.2 ps | 143.9 ps | 143.9 ps |
+| electrical | met | 28 SRAM pins over the slew limit | met (19 of 19) | met | met |
+| top after the late change | as above | not run | not run | not run | setup +0.1561 ns, hold +0.0589 ns, clocks 16 of 16, electrical 19 of 19 |
+| port budgets (`make check-budgets`) | 0 at every mode and corner | not run | FAIL, worst -0.261 ns | not run | PASS, worst +0.031 ns |
+| strict antenna deck | ratio 220 | not run | not run | not run | running at this commit |
 
 The top's timing figures come from `signoff run signoff/sic_demod.toml
---only parasitics,slack,clocks,electrical -D variant=NAME` at 8b1ccba's
-files (base) and 8b1ccba's (`neco1`), on the layouts built from
-a63ed35's flow (base) and 8b1ccba's (`neco1`), and at b30dadc's files on
-`neco3`, built from a631c45's flow (base, `neco1`) and b30dadc's (`neco2`,
-`neco3`); the row after the late change from `signoff run
-signoff/sic_demod_eco.toml --only parasitics,slack,clocks,electrical,frozen
--D start=neco3` at b30dadc's files (runs/relayout.rst). The
-earlier base without the box and its rounds `neco1` to `neco3` (neco3:
--0.764 ns on 62 endpoints, all `u_pass_seq` sum to `bc_data`) are in the
-same record; this commit's flow no longer builds them.
+--only parasitics,slack,clocks,electrical -D variant=NAME` at the files of
+2313025 (base), aee44ba (`neco1`) and 1b704e9 (`nclk`, `neco2`), on the
+layouts built from 2313025's flow (base), aee44ba's rule (`neco1`) and
+1b704e9's (`nclk`, `neco2`); the row after the late change from `signoff
+run signoff/sic_demod_eco.toml --only
+parasitics,slack,clocks,electrical,frozen -D start=neco2` at 086f33f's
+files (runs/relayout.rst). The earlier bases of the new outline (without
+the chip path's box, and with the box but the rank spread along the
+channel, whose chain ended at `neco3` at -1.3046 ns) are in the same
+record; this commit's flow no longer builds them.
 
 ## What is signed off and what is open
 
@@ -97,52 +99,33 @@ The top `meco5` and the partition `weco` of the layout before the outline's
 change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
 layouts are not built by this commit's flow.
 
+Met on the top `neco2` but not yet signed off: every timing item of the
+sign-off command (slack, clocks, electrical) before and after the late
+change, and the partitions' port budgets (`make check-budgets`, PASS at
+every mode and corner, worst +0.031 ns, `u_demod2/pass_num[4]` input hold
+at the fast corner, at 086f33f's files).
+
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top is not signed off on the new partition (`sic_demod:slack`), nor
-  the top after the late change (`sic_demod_eco:slack`). The base holds
-  cycle 4 of the chip path in one box (flow/sic_demod/regions.tcl), and
-  those paths pass. The ECO chain ends at `neco3`: `neco1` took out a run
-  of 27 fanout-one repair buffers in the rank's compare, `neco2` a second
-  run of 28 that stood behind it, and `neco2` and `neco3` resized. `neco3`
-  misses func setup at the slow corner by 1.3046 ns on 24 of 15,522
-  endpoints (22.68 ns in all): 16 `u_rank/best_power_q`, 5 `best_user_q`
-  and `best_found_q[3]`, the select of one lane, and two read registers of
-  `u_bank_w1_b1` at -0.001 ns; it meets the rest of its slack items (hold
-  +0.050 ns), the clocks (port skew 0.300 ns) and the electrical limits.
-  The top after the late change misses on the same 24 endpoints by the
-  same figures. What is left is wire: that lane's select logic stands
-  partly at x = 7,300 to 7,400 um and partly at 4,650 um, and the worst
-  path crosses the 2.7 mm between them four times (about 5.2 ns of its
-  9.1 ns), which ECO sizing and buffering cannot shorten; the lane's logic
-  has to be placed together, as the chip path's was, in the top's base
-  (runs/relayout.rst). No full sign-off run of the new top has been made,
-  so its LVS, DRC, gate simulation, IR drop and the rest are not run on it.
-- The port budgets (`check-budgets`): `make check-budgets` on `neco3`
-  fails at every mode and corner, worst `u_demod3/pw_power[10]` output
-  hold -0.348 ns (slow) and -0.195 ns (fast), with `u_demod2/sym_valid`
-  output setup -0.187 ns and input hold misses up to -0.175 ns
-  (`u_demod1/pass_user[4]`), as on `neco1` but for `sym_valid` (-0.096
-  ns there); the chain has no budget round yet, and `make
-  budget-hold-list` refuses its list while an output setup budget is
-  missed (runs/relayout.rst).
-- The strict antenna deck (`antenna-strict`) passed on the earlier base
-  (20 markers, worst 212.8); on `neco1`'s GDS it did not end before that session stopped, and on `neco3`'s GDS it was running when this commit was made. It must pass on the final
-  top before and after the late change.
-- The top on the changed partition (`make sic_demod-weco`) is built on
-  `neco3` and is not signed off: besides its slack (above), its sign-off
-  ends OPEN on the frozen item, the `tool:` row `sic_demod_eco:frozen` in signoff/pending (the item
-  stops when the top's database after the late change is the closed
-  top's, byte for byte, as it is by design). Tried again with signoff 1.6d
-  on `neco3` (`--only parasitics,slack,clocks,electrical,frozen -D
-  start=neco3` at b30dadc's files), which stopped the same way, with `cmp`
-  of `neco3/6_final.odb` and `weco/6_final.odb` equal; the changed
-  partition's LEF equals `eco5`'s (`cmp`).
+- The top's full sign-off (`signoff run signoff/sic_demod.toml --record`)
+  on `neco2` started at 21:33 UTC from 086f33f and had not ended when this
+  commit was made, so its DRC, LVS, gate simulation, IR drop, flat levels
+  and the rest have no result on the new top; neither has the full run of
+  the top after the late change (`signoff/sic_demod_eco.toml`).
+- The top on the changed partition (`make sic_demod-weco`) ends OPEN on
+  the frozen item, the `tool:` row `sic_demod_eco:frozen` in
+  signoff/pending (the item stops when the top's database after the late
+  change is the closed top's, byte for byte, as it is by design); tried
+  again on `neco2`, where it stopped the same way, with `cmp` of
+  `neco2/6_final.odb` and `weco/6_final.odb` equal and the changed
+  partition's LEF equal to `eco5`'s.
+- The strict antenna deck (`antenna-strict`) on the final top before and
+  after the late change was running when this commit was made.
 - Own checks on the new layouts: `make check-outline` passes (53.84%,
   channels 40.08 um; run at 8ed785a's files on the new partition
   floorplan and the earlier top placement); `make check-four-state` passes
   in both halves on the synthesized netlists of both levels from 320d3e2's
   RTL (run at 8ed785a). Flat timing, IR, scan shift, `make
-  check-own-faults` and `make handoff` have not run on the new layouts.
+  check-own-faults` and `make handoff` have not run on the new top.
 - Release 1.0 is not made: no `make signoff` run has finished within a
   session (runs/release.rst).
 - The port-budget check judges the scan ports in `shift` only (below).
@@ -174,7 +157,8 @@ decimation are not modelled.
 
 The figures of this README stand as of commit a63ed35 for the partition
 rows (repeated at a631c45), a631c45 for the late change's sign-off, and the commits
-named in the top's table (b30dadc for `neco3`).
+named in the top's table (1b704e9 for `neco2`, 086f33f for the top after
+the late change and the port budgets).
 
 ## Layout of the repository
 
@@ -208,7 +192,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make check-floorplan              # floorplan and scan targets of the placed levels
     make user_demod-final             # partition to GDS
     make sic_demod-base-final         # top to GDS: routed on the partition base's post-CTS views, finished on eco5's
-    make sic_demod-top-eco PARTITION_VARIANT=eco5 VIEW_STAGE=6_final PARTITION_VIEWS=$PWD/build/views/user_demod/eco5 PARTITION_GDS=$PWD/build/orfs/results/ihp-sg13g2/user_demod/eco5/6_final.gds   # the top's ECO chain: neco1 to neco3
+    make sic_demod-top-eco PARTITION_VARIANT=eco5 VIEW_STAGE=6_final PARTITION_VIEWS=$PWD/build/views/user_demod/eco5 PARTITION_GDS=$PWD/build/orfs/results/ihp-sg13g2/user_demod/eco5/6_final.gds   # the top's ECO chain: neco1, nclk, neco2
     make user_demod-weco              # the late change (weight) as an ECO on the closed partition
     make sic_demod-weco               # the top on the changed partition
     make signoff                      # the release run: every level to GDS, the sign-off command, own checks, handoff (about 7.5 h or more)
