@@ -1,20 +1,20 @@
 name,figure,value
 sic_demod,bench_pass_cycles,1808
 sic_demod,bench_window_cycles,43624
-sic_demod,cell_area_um2,1.08762e+06
+sic_demod,cell_area_um2,1.08462e+06
 sic_demod,core_area_um2,1.40666e+07
 sic_demod,die_area_um2,1.43027e+07
 sic_demod,die_aspect,5.00234
-sic_demod,excepted_endpoints,13940
+sic_demod,excepted_endpoints,13946
 sic_demod,exceptions,17
-sic_demod,hold_slack_ns,0.052575
+sic_demod,hold_slack_ns,0.058905
 sic_demod,max_delays_ns,12.8
 sic_demod,period_ns,8.4771
-sic_demod,power_mw,161.354
-sic_demod,setup_slack_ns,0.018359
+sic_demod,power_mw,159.444
+sic_demod,setup_slack_ns,0.155929
 sic_demod,synth_cells,24041
-sic_demod,timed_endpoints,44246
-sic_demod,wire_length_um,6.57925e+06
+sic_demod,timed_endpoints,44249
+sic_demod,wire_length_um,6.91544e+06
 sic_demod_eco,bench_pass_cycles,1808
 sic_demod_eco,bench_window_cycles,43624
 sic_demod_eco,cell_area_um2,1.08762e+06
