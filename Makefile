@@ -181,6 +181,25 @@ $(TOP_ROOT)/neco2/6_final.gds: $(TOP_ROOT)/nclk/6_final.gds $(TOP_ROUND_INPUTS) 
   $(FLOW_DIR)/sic_demod/budget_hold_pins.txt
 	$(call top_round,nclk,neco2,$(NECO2_STEPS) $(TOP_ROUND_STEPS),"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_PATH_SPARE=1)
 
+# neco3 reads the strict antenna deck's report on neco2's GDS
+# (scripts/antenna_strict.sh, which fails while markers stand over its
+# allowance, so its log must show that the deck ran and was read). On
+# neco2 one gate stood over the allowance, inside u_demod1 43 um below its
+# north edge at x = 3,213.8 um (cumulative ratio 492.9, runs/relayout.rst).
+TOP_STRICT_NECO2 = $(BUILD)/checks/neco2/antenna_strict
+$(TOP_STRICT_NECO2)/antenna.lyrdb: $(TOP_ROOT)/neco2/6_final.gds scripts/antenna_strict.sh
+	mkdir -p $(dir $(TOP_STRICT_NECO2))
+	scripts/antenna_strict.sh $< sic_demod $(TOP_STRICT_NECO2) > $(TOP_STRICT_NECO2).log 2>&1 \
+	  || grep -q "^antenna_strict: [0-9]* markers" $(TOP_STRICT_NECO2).log
+
+# neco3: diodes on the top's nets beside the three partition input pins
+# nearest each gate that the report marks inside a partition
+# (flow/sic_demod/eco_partition_diodes.tcl, not the SRAMs'), with a repair
+# that only resizes
+$(TOP_ROOT)/neco3/6_final.gds: $(TOP_ROOT)/neco2/6_final.gds $(TOP_ROUND_INPUTS) \
+  $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(TOP_STRICT_NECO2)/antenna.lyrdb
+	$(call top_round,neco2,neco3,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_DIODE_REPORT=$(TOP_STRICT_NECO2)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_BLOCK_INSTS=u_demod* ECO_DIODE_REACH=20)
+
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 
 # The round's netlist from synthesis is the start's (files.synth of the

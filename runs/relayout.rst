@@ -626,3 +626,49 @@ The strict antenna deck on the third build's ``neco3`` (``make
 check-antenna-strict CHECK_SET=frozen FLOW_VARIANT=neco3``, one thread,
 15:53 to 16:34 UTC, b30dadc's files) ended after that session's last
 commit: 18 markers, worst cumulative ratio 203.5, none over 220, PASS.
+
+Full sign-off of ``neco2`` (``signoff run signoff/sic_demod.toml --record
+-j 8`` at 086f33f's files, 21:33 to about 22:05 UTC): **SIGNOFF PASS**
+sic_demod, 30 items passed (frozen, rebuilt, faults and record not
+applicable): DRC 3 of 3 (1,143 s), LVS 11 of 11, gate simulation 24 of 24,
+IR 2 of 2, mutants 2 of 2 (its notes list the four survivors that
+doc/own_sims.rst argues), slack 39 of 39 (setup +0.1559 ns, hold +0.0589
+ns), clocks 16 of 16, electrical 19 of 19; its record item wrote
+runs/signoff.csv.
+
+Port budgets on the top after the late change (``make check-budgets
+CHECK_SET=weight FLAT_TOP_RUN=build/signoff/sic_demod_eco.neco2
+FLAT_PARTITION_RUN=build/signoff/user_demod_eco.p`` at 086f33f's files;
+the weight ECO's sign-off run folder had no extraction left, so
+``signoff run signoff/user_demod_eco.toml --only parasitics --out
+build/signoff/user_demod_eco.p`` made one): PASS at every mode and corner,
+worst +0.062 ns slow (``u_demod2/bc_data[3]``) and +0.030 ns fast
+(``u_demod2/pass_num[4]``), input hold both.
+
+Own checks on ``neco2`` (``make check-flat check-ir check-scan
+check-outline CHECK_SET=frozen FLOW_VARIANT=neco2
+FLAT_TOP_RUN=build/signoff/sic_demod.neco2``, 90c4738's files, 21:41 to
+22:00 UTC), all PASS: flat timing across both levels, func setup +0.055 ns
+slow and hold +0.049 ns fast, shift setup +0.375 ns; IR of both levels
+13.65 mV VDD and 12.45 mV VSS against 36.0 mV; scan shift through every
+chain of both levels; outline 53.84%, channels 40.08 um.
+
+Own wrong inputs and hand-off at 90c4738's files: ``make check-own-faults``
+passed (every check rejected its wrong input), and ``make handoff`` wrote
+the sets ``frozen/user_demod`` (``eco5``), ``weight/user_demod``
+(``weco``), ``frozen/sic_demod`` (``neco2``) and ``weight/sic_demod`` (the
+top on ``weco``) with their MANIFEST.txt under build/handoff.
+
+The strict antenna deck on ``neco2`` and on the top after the late change
+(``make check-antenna-strict CHECK_SET=frozen FLOW_VARIANT=neco2`` at
+1b704e9's files and ``CHECK_SET=weight`` at 086f33f's, one thread each,
+21:29 to about 22:10 UTC): FAIL on both, the same 36 markers: 8 over the
+allowance of 220, all on one gate inside ``u_demod1`` at x = 3,213.8 um,
+43 um below the partition's north edge (cumulative ratio 492.9 from
+Metal4 up), the others at 200.3 to 203.8 (gates inside the partitions at x
+= 1,068, 5,435 and 7,169 um). The gate lies behind a partition input pin
+whose net has no top-side diode within reach. The round ``neco3`` on
+``neco2`` (this commit's Makefile) gives the three partition input pins
+nearest each marked gate inside a partition a diode on the top's net
+beside the pin (``eco_partition_diodes.tcl`` with ECO_DIODE_BLOCK_PINS=3,
+as the earlier round ``meco6`` did), from the deck's report on ``neco2``.

@@ -41,11 +41,9 @@ pins in the top's flow, and a budget round with its outputs. The partition
 before the late change (`eco5`) and after it (`weco`) are signed off. The
 top is laid out again with cycle 4 of the chip path in one box and the
 rank in columns of its own, one a lane, and its ECO chain (`neco1`, the
-clock repeaters of `nclk`, the budget round `neco2`) meets every timing
-item of the sign-off command at `neco2`, before and after the late change,
-and the port budgets at every mode and corner. The top's full sign-off
-run, which also runs its DRC, LVS, gate simulation and IR drop, has not
-finished on `neco2` (below).
+clock repeaters of `nclk`, the budget round `neco2`) ends at `neco2`,
+which is signed off (SIGNOFF PASS, 30 items) and meets the partitions' port
+budgets at every mode and corner, before and after the late change.
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -73,9 +71,10 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | port skew, slow | 0.5 ns | 0.860 ns | 0.320 ns | 0.316 ns | 0.314 ns |
 | clock slew, typ | 150 ps | 172.7 ps | 166.2 ps | 143.9 ps | 143.9 ps |
 | electrical | met | 28 SRAM pins over the slew limit | met (19 of 19) | met | met |
+| full sign-off | SIGNOFF PASS | not run | not run | not run | **PASS** (30 items) |
 | top after the late change | as above | not run | not run | not run | setup +0.1561 ns, hold +0.0589 ns, clocks 16 of 16, electrical 19 of 19 |
-| port budgets (`make check-budgets`) | 0 at every mode and corner | not run | FAIL, worst -0.261 ns | not run | PASS, worst +0.031 ns |
-| strict antenna deck | ratio 220 | not run | not run | not run | running at this commit |
+| port budgets (`make check-budgets`) | 0 at every mode and corner | not run | FAIL, worst -0.261 ns | not run | PASS, worst +0.031 ns (+0.030 ns after the late change) |
+| strict antenna deck | ratio 220 | not run | not run | not run | FAIL: 36 markers, 8 over 220, worst 492.9, all on one gate inside `u_demod1`; the same after the late change |
 
 The top's timing figures come from `signoff run signoff/sic_demod.toml
 --only parasitics,slack,clocks,electrical -D variant=NAME` at the files of
@@ -84,7 +83,8 @@ layouts built from 2313025's flow (base), aee44ba's rule (`neco1`) and
 1b704e9's (`nclk`, `neco2`); the row after the late change from `signoff
 run signoff/sic_demod_eco.toml --only
 parasitics,slack,clocks,electrical,frozen -D start=neco2` at 086f33f's
-files (runs/relayout.rst). The earlier bases of the new outline (without
+files; the full sign-off row from `signoff run signoff/sic_demod.toml
+--record -j 8` at 086f33f's files (runs/relayout.rst). The earlier bases of the new outline (without
 the chip path's box, and with the box but the rank spread along the
 channel, whose chain ended at `neco3` at -1.3046 ns) are in the same
 record; this commit's flow no longer builds them.
@@ -93,24 +93,31 @@ record; this commit's flow no longer builds them.
 
 Signed off (SIGNOFF PASS) on the layouts of this commit's flow: the
 partition before the late change, `eco5`, and after it, `weco` (one run,
-29 groups, runs/relayout.rst).
+29 groups), and the top `neco2` (runs/relayout.rst).
 
 The top `meco5` and the partition `weco` of the layout before the outline's
 change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
 layouts are not built by this commit's flow.
 
-Met on the top `neco2` but not yet signed off: every timing item of the
-sign-off command (slack, clocks, electrical) before and after the late
-change, and the partitions' port budgets (`make check-budgets`, PASS at
-every mode and corner, worst +0.031 ns, `u_demod2/pass_num[4]` input hold
-at the fast corner, at 086f33f's files).
+The top `neco2` is signed off: `signoff run signoff/sic_demod.toml
+--record -j 8` at 086f33f's files, 21:33 to about 22:05 UTC, SIGNOFF PASS
+(30 items passed; frozen, rebuilt, faults and record not applicable): DRC
+3 of 3, LVS 11 of 11, gate simulation 24 of 24, IR 2 of 2, mutants 2 of
+2, setup +0.1559 ns, hold +0.0589 ns. The partitions' port budgets pass on
+it at every mode and corner (`make check-budgets`, worst +0.031 ns,
+`u_demod2/pass_num[4]` input hold at the fast corner, at 086f33f's
+files), and on the top after the late change (worst +0.030 ns, the same
+pin). The own checks flat timing (func setup +0.055 ns slow, hold +0.049
+ns fast), IR (13.65 mV VDD, 12.45 mV VSS of both levels against 36.0
+mV), scan shift (both levels, every chain) and the outline (53.84%,
+channels 40.08 um) pass on `neco2` (`make check-flat check-ir check-scan
+check-outline CHECK_SET=frozen FLOW_VARIANT=neco2
+FLAT_TOP_RUN=build/signoff/sic_demod.neco2` at 90c4738's files).
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top's full sign-off (`signoff run signoff/sic_demod.toml --record`)
-  on `neco2` started at 21:33 UTC from 086f33f and had not ended when this
-  commit was made, so its DRC, LVS, gate simulation, IR drop, flat levels
-  and the rest have no result on the new top; neither has the full run of
-  the top after the late change (`signoff/sic_demod_eco.toml`).
+- The full sign-off run of the top after the late change
+  (`signoff/sic_demod_eco.toml --record -D start=neco2`) had not ended
+  when this commit was made; its timing items pass on `neco2` (above).
 - The top on the changed partition (`make sic_demod-weco`) ends OPEN on
   the frozen item, the `tool:` row `sic_demod_eco:frozen` in
   signoff/pending (the item stops when the top's database after the late
@@ -118,14 +125,21 @@ Open, each in [signoff/pending](signoff/pending) or below:
   again on `neco2`, where it stopped the same way, with `cmp` of
   `neco2/6_final.odb` and `weco/6_final.odb` equal and the changed
   partition's LEF equal to `eco5`'s.
-- The strict antenna deck (`antenna-strict`) on the final top before and
-  after the late change was running when this commit was made.
+- The strict antenna deck (`antenna-strict`, `scripts/antenna_strict.sh`)
+  fails on `neco2` and on the top after the late change: 36 markers, 8 of
+  them over the allowance of 220, all on one gate inside `u_demod1`, 43 um
+  below its north edge at x = 3,213.8 um (cumulative ratio 492.9; every
+  other marker at 203.8 or less). A round `neco3` that puts diodes on the
+  top's nets beside the three partition input pins nearest that gate
+  (flow/sic_demod/eco_partition_diodes.tcl) was running when this commit
+  was made.
 - Own checks on the new layouts: `make check-outline` passes (53.84%,
   channels 40.08 um; run at 8ed785a's files on the new partition
   floorplan and the earlier top placement); `make check-four-state` passes
   in both halves on the synthesized netlists of both levels from 320d3e2's
-  RTL (run at 8ed785a). Flat timing, IR, scan shift, `make
-  check-own-faults` and `make handoff` have not run on the new top.
+  RTL (run at 8ed785a). `make check-own-faults` passed every wrong input
+  and `make handoff` wrote the four sets from `eco5`, `weco`, `neco2` and
+  the top on `weco` (both at 90c4738).
 - Release 1.0 is not made: no `make signoff` run has finished within a
   session (runs/release.rst).
 - The port-budget check judges the scan ports in `shift` only (below).
@@ -157,8 +171,9 @@ decimation are not modelled.
 
 The figures of this README stand as of commit a63ed35 for the partition
 rows (repeated at a631c45), a631c45 for the late change's sign-off, and the commits
-named in the top's table (1b704e9 for `neco2`, 086f33f for the top after
-the late change and the port budgets).
+named in the top's table (1b704e9 for `neco2`'s layout, 086f33f for its
+full sign-off, the top after the late change and the port budgets, 90c4738
+for the own checks on `neco2`).
 
 ## Layout of the repository
 
