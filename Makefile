@@ -100,20 +100,19 @@ user_demod-eco:
 #          rank's step enables), hold by 0.166 ns, the port skew by 0.360
 #          ns (u_sym_merge/slot_full_q[2]) and the slew limit on 28 SRAM
 #          pins (runs/relayout.rst)
-#   nclk and neco2 follow below.
+#   nclk, neco2 and neco3 follow below.
 # The chain of the layout on the partition before its outline changed
 # (variants mclk and meco1 to meco7, runs/mended_rtl.rst) ran at commit
 # 8ed785a, whose Makefile holds its rules; its scripts that this chain does
-# not use, flow/sic_demod/eco_capture_skew.tcl, eco_rail_ends.tcl and
-# eco_partition_diodes.tcl, stay in the tree for that record and are not
-# built here. The chain of the earlier top of the new outline, with the
+# not use, flow/sic_demod/eco_capture_skew.tcl and eco_rail_ends.tcl, stay
+# in the tree for that record and are not built here. The chain of the earlier top of the new outline, with the
 # rank spread along the channel (rounds neco2 and neco3 of that base,
 # runs/relayout.rst), ran at commit b30dadc. The chain before the RTL's
 # mend (variants tclk and teco to teco7, runs/top_signoff.rst) ran at
 # commit 7cfead5, with its metal patch, flow/sic_demod/metal_patch.tcl.
 TOP_ROOT = $(ORFS_WORK)/results/$(PLATFORM)/sic_demod
 # The top's final variant, the last round of the chain
-TOP_FINAL ?= neco2
+TOP_FINAL ?= neco3
 ECO_SCRIPTS = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/diodes.tcl
 
 TOP_ROUND_STEPS = $(FLOW_DIR)/sic_demod/eco_macro_pin_drivers.tcl $(FLOW_DIR)/sic_demod/eco_hold_split.tcl

@@ -217,6 +217,14 @@ rank columns, neco2       1b704e9 sic_demod  sign-off  +0.1559  0        +0.0589
 top on weco, neco2        086f33f sic_demod  sign-off  +0.1561  0        +0.0589  none              n/a   n/a        relayout.rst
 budgets, neco2            086f33f both       sign-off  n/a      n/a      +0.031   n/a               n/a   n/a        relayout.rst
 strict antenna, neco3     b30dadc sic_demod  GDS       n/a      n/a      n/a      n/a               0     n/a        relayout.rst
+top, full run, neco2      086f33f sic_demod  sign-off  +0.1559  0        +0.0589  none              0     14,302,748 relayout.rst
+top on weco, full, neco2  90c4738 sic_demod  sign-off  +0.1561  0        +0.0589  none              0     14,302,748 relayout.rst
+budgets, weco, neco2      086f33f both       sign-off  n/a      n/a      +0.030   n/a               n/a   n/a        relayout.rst
+own checks, neco2         90c4738 both       flat      +0.055   0        +0.049   none              n/a   n/a        relayout.rst
+strict antenna, neco2     1b704e9 sic_demod  GDS       n/a      n/a      n/a      n/a               8     n/a        relayout.rst
+strict antenna, weco2     086f33f sic_demod  GDS       n/a      n/a      n/a      n/a               8     n/a        relayout.rst
+top, full run, neco3      3beea27 sic_demod  sign-off  +0.1559  0        +0.0589  none              0     14,302,748 relayout.rst
+budgets, neco3            3beea27 both       sign-off  n/a      n/a      +0.031   n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -260,7 +268,11 @@ that session's, on the sign-off extraction); ``nclk`` is the clock
 repeaters' variant between ``neco1`` and ``neco2``; the budget rows' hold
 column gives the worst budget margin of ``make check-budgets``; the strict
 deck on the third build's ``neco3`` ended after that session's last
-commit and passed.
+commit and passed. The full runs of the top before and after the late change
+on ``neco2`` and of the top on ``neco3``: the DRC column gives the DRC
+item's markers (0) and the area the die; the top on ``weco`` ended OPEN on
+its frozen item only. The strict deck's rows give the markers over the
+allowance (8, one gate inside ``u_demod1``), which ``neco3`` mends.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

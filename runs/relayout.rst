@@ -672,3 +672,30 @@ whose net has no top-side diode within reach. The round ``neco3`` on
 nearest each marked gate inside a partition a diode on the top's net
 beside the pin (``eco_partition_diodes.tcl`` with ECO_DIODE_BLOCK_PINS=3,
 as the earlier round ``meco6`` did), from the deck's report on ``neco2``.
+
+Full sign-off of the top after the late change on ``neco2``
+(``signoff run signoff/sic_demod_eco.toml --record -D start=neco2 -j 8``
+at 90c4738's files, 22:03 to 22:29 UTC): SIGNOFF OPEN, 30 items passed,
+the frozen item open as its ``tool:`` row says (rebuilt, faults and
+record not applicable): setup +0.1561 ns, hold +0.0589 ns, DRC, LVS 11 of
+11, gate simulation, IR and mutants passed.
+
+``neco3`` (3beea27's rule, 22:11 to 22:30 UTC): the diode step read the
+report on ``neco2`` (8 marker positions); the three ``u_demod1`` input
+pins nearest the marked gate inside it, ``bc_data[41]`` to ``[43]``, 44.5
+to 45.4 um from it, got a diode each on the top's net beside the pin; 6
+pins of top-level cells that hold markers under the allowance got one too
+(9 diodes); the repair only resized; 26 cells changed or added, 65 nets
+routed again.
+
+Full sign-off of ``neco3`` (``signoff run signoff/sic_demod.toml --record
+-D variant=neco3 -j 8`` at 3beea27's files, 22:30 to about 22:49 UTC):
+**SIGNOFF PASS** sic_demod, 30 items passed (frozen, rebuilt, faults and
+record not applicable): setup +0.1559 ns slow (+1.553 ns typ, +2.364 ns
+fast), shift setup +0.525 ns, hold +0.0589 ns fast, port skew 0.314 ns,
+clock slew 143.9 ps at the typical corner, DRC 3 of 3, LVS 11 of 11, gate
+simulation 24 of 24, IR 2 of 2, mutants 2 of 2; its record item wrote
+runs/signoff.csv. Port budgets on ``neco3`` (``make check-budgets
+CHECK_SET=frozen FLOW_VARIANT=neco3 FLAT_TOP_RUN=build/signoff/sic_demod``,
+3beea27's files): PASS at every mode and corner, worst +0.063 ns slow and
++0.031 ns fast, the same pins as on ``neco2``.

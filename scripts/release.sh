@@ -30,7 +30,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-8}
-top_variant=${TOP_VARIANT:-neco2}
+top_variant=${TOP_VARIANT:-neco3}
 out=build/signoff_all
 rm -rf $out
 mkdir -p $out/status

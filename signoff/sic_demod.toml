@@ -4,10 +4,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant of the top's layout: signoff run ... -D variant=NAME.
-# neco2 is the routed top after the last round of its ECO chain
+# neco3 is the routed top after the last round of its ECO chain
 # (make sic_demod-top-eco, TOP_FINAL in the Makefile)
 [vars]
-variant = "neco2"
+variant = "neco3"
 partition = "eco5"
 
 [files]

@@ -9,7 +9,7 @@ patience = 3
 
 # start is the closed top, variant the top on the changed partition
 [vars]
-start = "neco2"
+start = "neco3"
 variant = "weco"
 partition = "weco"
 

@@ -13,11 +13,13 @@ symbols to the decoder link and regenerates that user in the next pass.
 ![Routed top level](runs/layout_top_routed.png)
 
 The routed top on the partition of the new outline, its final ECO round
-`neco2` (`make release-top`: the base from 2313025's flow, `neco1` by the
-rule of aee44ba, `nclk` and `neco2` from 1b704e9's; drawn by `make
-picture-routed FLOW_VARIANT=neco2 PARTITION_VARIANT=eco5`, which also draws
-runs/layout_partition_routed.png): the twelve residual SRAMs in one row
-along the north edge, the channel with the top's logic, and the four
+`neco3` (`make release-top`: the base from 2313025's flow, `neco1` by the
+rule of aee44ba, `nclk` and `neco2` from 1b704e9's, `neco3` from
+3beea27's; the picture is drawn from `neco2` by `make picture-routed
+FLOW_VARIANT=neco2 PARTITION_VARIANT=eco5`, which also draws
+runs/layout_partition_routed.png; `neco3` adds 26 cells to it): the twelve
+residual SRAMs in one row along the north edge, the channel with the top's
+logic, and the four
 partitions. Cycle 4 of the chip path stands in one box at the channel's
 centre, and the rank (purple) in five columns of its own, one for each
 lane and one for its sequencer, east of the drop point of `u_demod2`, with
@@ -41,9 +43,11 @@ pins in the top's flow, and a budget round with its outputs. The partition
 before the late change (`eco5`) and after it (`weco`) are signed off. The
 top is laid out again with cycle 4 of the chip path in one box and the
 rank in columns of its own, one a lane, and its ECO chain (`neco1`, the
-clock repeaters of `nclk`, the budget round `neco2`) ends at `neco2`,
-which is signed off (SIGNOFF PASS, 30 items) and meets the partitions' port
-budgets at every mode and corner, before and after the late change.
+clock repeaters of `nclk`, the budget round `neco2`, the partition-pin
+diodes of `neco3`) ends at `neco3`, which is signed off (SIGNOFF PASS, 30
+items) and meets the partitions' port budgets at every mode and corner.
+The strict antenna deck failed on `neco2` on one gate inside `u_demod1`;
+its run on `neco3` had not ended at this commit.
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -62,19 +66,19 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | late change, changed instances | at most 3% | 193 added, 0.261% | `make user_demod-weco` at 8b1ccba, and again by `make release-weight` at a631c45 (check-eco-share) |
 | late change sign-off | SIGNOFF PASS | **PASS** (29 groups): setup +0.042 ns slow, hold +0.074 ns fast, DRC 0, LVS 10 of 10, gate simulation 24 of 24, equivalence 6 of 6 | `signoff run signoff/user_demod_eco.toml --record -j 3` from 15:05 UTC at a631c45's files (with b30dadc's change to the top's ECO rules in the tree, which it does not read), on the weight ECO built by `make release-weight` (runs/relayout.rst) |
 
-| top `sic_demod`, sign-off timing | limit | base | `neco1` | `nclk` | `neco2` (final) |
-|---|---|---|---|---|---|
-| setup, func slow | 0 | -1.2142 ns, 2,272 endpoints | +0.0648 ns | +0.0693 ns | +0.1559 ns |
-| setup, func typ / fast | 0 | +1.611 / +2.408 ns | +1.548 / +2.359 ns | +1.548 / +2.359 ns | +1.553 / +2.364 ns |
-| setup, shift slow | 0 | +0.280 ns | +0.526 ns | +0.526 ns | +0.525 ns |
-| hold, fast | 0 | -0.166 ns | +0.0486 ns | +0.0486 ns | +0.0589 ns |
-| port skew, slow | 0.5 ns | 0.860 ns | 0.320 ns | 0.316 ns | 0.314 ns |
-| clock slew, typ | 150 ps | 172.7 ps | 166.2 ps | 143.9 ps | 143.9 ps |
-| electrical | met | 28 SRAM pins over the slew limit | met (19 of 19) | met | met |
-| full sign-off | SIGNOFF PASS | not run | not run | not run | **PASS** (30 items) |
-| top after the late change | as above | not run | not run | not run | setup +0.1561 ns, hold +0.0589 ns, clocks 16 of 16, electrical 19 of 19 |
-| port budgets (`make check-budgets`) | 0 at every mode and corner | not run | FAIL, worst -0.261 ns | not run | PASS, worst +0.031 ns (+0.030 ns after the late change) |
-| strict antenna deck | ratio 220 | not run | not run | not run | FAIL: 36 markers, 8 over 220, worst 492.9, all on one gate inside `u_demod1`; the same after the late change |
+| top `sic_demod`, sign-off timing | limit | base | `neco1` | `nclk` | `neco2` | `neco3` (final) |
+|---|---|---|---|---|---|---|
+| setup, func slow | 0 | -1.2142 ns, 2,272 endpoints | +0.0648 ns | +0.0693 ns | +0.1559 ns | +0.1559 ns |
+| setup, func typ / fast | 0 | +1.611 / +2.408 ns | +1.548 / +2.359 ns | +1.548 / +2.359 ns | +1.553 / +2.364 ns | +1.553 / +2.364 ns |
+| setup, shift slow | 0 | +0.280 ns | +0.526 ns | +0.526 ns | +0.525 ns | +0.525 ns |
+| hold, fast | 0 | -0.166 ns | +0.0486 ns | +0.0486 ns | +0.0589 ns | +0.0589 ns |
+| port skew, slow | 0.5 ns | 0.860 ns | 0.320 ns | 0.316 ns | 0.314 ns | 0.314 ns |
+| clock slew, typ | 150 ps | 172.7 ps | 166.2 ps | 143.9 ps | 143.9 ps | 143.9 ps |
+| electrical | met | 28 SRAM pins over the slew limit | met (19 of 19) | met | met | met |
+| full sign-off | SIGNOFF PASS | not run | not run | not run | **PASS** (30 items, 086f33f) | **PASS** (30 items, 3beea27) |
+| top after the late change | as above | not run | not run | not run | SIGNOFF OPEN on the frozen item's `tool:` row, 30 items passed (setup +0.1561 ns, hold +0.0589 ns) | full run on `neco3` running at this commit |
+| port budgets (`make check-budgets`) | 0 at every mode and corner | not run | FAIL, worst -0.261 ns | not run | PASS, worst +0.031 ns (+0.030 ns after the late change) | PASS, worst +0.031 ns |
+| strict antenna deck | ratio 220 | not run | not run | not run | FAIL: 36 markers, 8 over 220, worst 492.9, all on one gate inside `u_demod1`; the same after the late change | running at this commit |
 
 The top's timing figures come from `signoff run signoff/sic_demod.toml
 --only parasitics,slack,clocks,electrical -D variant=NAME` at the files of
@@ -83,8 +87,9 @@ layouts built from 2313025's flow (base), aee44ba's rule (`neco1`) and
 1b704e9's (`nclk`, `neco2`); the row after the late change from `signoff
 run signoff/sic_demod_eco.toml --only
 parasitics,slack,clocks,electrical,frozen -D start=neco2` at 086f33f's
-files; the full sign-off row from `signoff run signoff/sic_demod.toml
---record -j 8` at 086f33f's files (runs/relayout.rst). The earlier bases of the new outline (without
+files, and on `neco3` from its full run; the full sign-off rows from
+`signoff run signoff/sic_demod.toml --record -j 8` at 086f33f's files
+(`neco2`) and with `-D variant=neco3` at 3beea27's (runs/relayout.rst). The earlier bases of the new outline (without
 the chip path's box, and with the box but the rank spread along the
 channel, whose chain ended at `neco3` at -1.3046 ns) are in the same
 record; this commit's flow no longer builds them.
@@ -93,53 +98,52 @@ record; this commit's flow no longer builds them.
 
 Signed off (SIGNOFF PASS) on the layouts of this commit's flow: the
 partition before the late change, `eco5`, and after it, `weco` (one run,
-29 groups), and the top `neco2` (runs/relayout.rst).
+29 groups), and the top `neco3` (runs/relayout.rst).
 
 The top `meco5` and the partition `weco` of the layout before the outline's
 change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
 layouts are not built by this commit's flow.
 
-The top `neco2` is signed off: `signoff run signoff/sic_demod.toml
---record -j 8` at 086f33f's files, 21:33 to about 22:05 UTC, SIGNOFF PASS
-(30 items passed; frozen, rebuilt, faults and record not applicable): DRC
-3 of 3, LVS 11 of 11, gate simulation 24 of 24, IR 2 of 2, mutants 2 of
-2, setup +0.1559 ns, hold +0.0589 ns. The partitions' port budgets pass on
-it at every mode and corner (`make check-budgets`, worst +0.031 ns,
-`u_demod2/pass_num[4]` input hold at the fast corner, at 086f33f's
-files), and on the top after the late change (worst +0.030 ns, the same
-pin). The own checks flat timing (func setup +0.055 ns slow, hold +0.049
-ns fast), IR (13.65 mV VDD, 12.45 mV VSS of both levels against 36.0
-mV), scan shift (both levels, every chain) and the outline (53.84%,
-channels 40.08 um) pass on `neco2` (`make check-flat check-ir check-scan
-check-outline CHECK_SET=frozen FLOW_VARIANT=neco2
-FLAT_TOP_RUN=build/signoff/sic_demod.neco2` at 90c4738's files).
+The top `neco3` is signed off: `signoff run signoff/sic_demod.toml
+--record -D variant=neco3 -j 8` at 3beea27's files, 22:30 to about 22:49
+UTC, SIGNOFF PASS (30 items passed; frozen, rebuilt, faults and record not
+applicable): DRC 3 of 3, LVS 11 of 11, gate simulation 24 of 24, IR 2 of
+2, mutants 2 of 2, setup +0.1559 ns, hold +0.0589 ns; `neco2` before it
+passed the same way at 086f33f's files. The partitions' port budgets pass
+on `neco3` at every mode and corner (`make check-budgets`, worst +0.031
+ns, `u_demod2/pass_num[4]` input hold at the fast corner, at 3beea27's
+files), and on the top after the late change on `neco2` (worst +0.030 ns,
+the same pin). The own checks flat timing (func setup +0.055 ns slow, hold
++0.049 ns fast), IR (13.65 mV VDD, 12.45 mV VSS of both levels against
+36.0 mV), scan shift (both levels, every chain), the outline (53.84%,
+channels 40.08 um) and the wrong inputs (`make check-own-faults`) pass on
+`neco2` (90c4738's files), and `make handoff` wrote its four sets from
+it; on `neco3` flat timing passes again and IR and scan shift were running
+at this commit.
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The full sign-off run of the top after the late change
-  (`signoff/sic_demod_eco.toml --record -D start=neco2`) had not ended
-  when this commit was made; its timing items pass on `neco2` (above).
+- The top after the late change ends OPEN on the frozen item (below); on
+  `neco2` every other item of its full run passed (30), and its full run
+  on `neco3` was running at this commit.
 - The top on the changed partition (`make sic_demod-weco`) ends OPEN on
   the frozen item, the `tool:` row `sic_demod_eco:frozen` in
   signoff/pending (the item stops when the top's database after the late
   change is the closed top's, byte for byte, as it is by design); tried
   again on `neco2`, where it stopped the same way, with `cmp` of
-  `neco2/6_final.odb` and `weco/6_final.odb` equal and the changed
-  partition's LEF equal to `eco5`'s.
+  `neco2/6_final.odb` and `weco/6_final.odb` equal (and of `neco3`'s and
+  the `weco` top built on it) and the changed partition's LEF equal to
+  `eco5`'s.
 - The strict antenna deck (`antenna-strict`, `scripts/antenna_strict.sh`)
-  fails on `neco2` and on the top after the late change: 36 markers, 8 of
-  them over the allowance of 220, all on one gate inside `u_demod1`, 43 um
-  below its north edge at x = 3,213.8 um (cumulative ratio 492.9; every
-  other marker at 203.8 or less). A round `neco3` that puts diodes on the
-  top's nets beside the three partition input pins nearest that gate
-  (flow/sic_demod/eco_partition_diodes.tcl) was running when this commit
-  was made.
-- Own checks on the new layouts: `make check-outline` passes (53.84%,
-  channels 40.08 um; run at 8ed785a's files on the new partition
-  floorplan and the earlier top placement); `make check-four-state` passes
-  in both halves on the synthesized netlists of both levels from 320d3e2's
-  RTL (run at 8ed785a). `make check-own-faults` passed every wrong input
-  and `make handoff` wrote the four sets from `eco5`, `weco`, `neco2` and
-  the top on `weco` (both at 90c4738).
+  failed on `neco2` and on the top after the late change: 36 markers, 8
+  of them over the allowance of 220, all on one gate inside `u_demod1`,
+  43 um below its north edge at x = 3,213.8 um (cumulative ratio 492.9).
+  `neco3` put diodes on the top's nets beside the three partition input
+  pins nearest that gate (flow/sic_demod/eco_partition_diodes.tcl); the
+  deck on `neco3` and on the top after the late change built on it was
+  running when this commit was made.
+- Own checks: `make check-four-state` passes in both halves on the
+  synthesized netlists of both levels from 320d3e2's RTL (run at
+  8ed785a); the others are above.
 - Release 1.0 is not made: no `make signoff` run has finished within a
   session (runs/release.rst).
 - The port-budget check judges the scan ports in `shift` only (below).
@@ -171,9 +175,10 @@ decimation are not modelled.
 
 The figures of this README stand as of commit a63ed35 for the partition
 rows (repeated at a631c45), a631c45 for the late change's sign-off, and the commits
-named in the top's table (1b704e9 for `neco2`'s layout, 086f33f for its
-full sign-off, the top after the late change and the port budgets, 90c4738
-for the own checks on `neco2`).
+named in the top's table and above (3beea27 for `neco3` and its full
+sign-off, 086f33f for `neco2`'s full sign-off and port budgets, 90c4738 for
+the own checks on `neco2` and the full run of the top after the late
+change on it).
 
 ## Layout of the repository
 
@@ -207,7 +212,7 @@ NumPy and pytest, Icarus Verilog, and the IHP SG13G2 kit in
     make check-floorplan              # floorplan and scan targets of the placed levels
     make user_demod-final             # partition to GDS
     make sic_demod-base-final         # top to GDS: routed on the partition base's post-CTS views, finished on eco5's
-    make sic_demod-top-eco PARTITION_VARIANT=eco5 VIEW_STAGE=6_final PARTITION_VIEWS=$PWD/build/views/user_demod/eco5 PARTITION_GDS=$PWD/build/orfs/results/ihp-sg13g2/user_demod/eco5/6_final.gds   # the top's ECO chain: neco1, nclk, neco2
+    make sic_demod-top-eco PARTITION_VARIANT=eco5 VIEW_STAGE=6_final PARTITION_VIEWS=$PWD/build/views/user_demod/eco5 PARTITION_GDS=$PWD/build/orfs/results/ihp-sg13g2/user_demod/eco5/6_final.gds   # the top's ECO chain: neco1, nclk, neco2, neco3
     make user_demod-weco              # the late change (weight) as an ECO on the closed partition
     make sic_demod-weco               # the top on the changed partition
     make signoff                      # the release run: every level to GDS, the sign-off command, own checks, handoff (about 7.5 h or more)
