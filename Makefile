@@ -191,13 +191,17 @@ $(TOP_STRICT_NECO2)/antenna.lyrdb: $(TOP_ROOT)/neco2/6_final.gds scripts/antenna
 	scripts/antenna_strict.sh $< sic_demod $(TOP_STRICT_NECO2) > $(TOP_STRICT_NECO2).log 2>&1 \
 	  || grep -q "^antenna_strict: [0-9]* markers" $(TOP_STRICT_NECO2).log
 
-# neco3: diodes on the top's nets beside the three partition input pins
-# nearest each gate that the report marks inside a partition
-# (flow/sic_demod/eco_partition_diodes.tcl, not the SRAMs'), with a repair
-# that only resizes
+# neco3: diodes on the top's nets beside the partition input pins whose
+# nets reach the partition's cells under each marker of the report inside
+# a partition, found in the partition's own database
+# (flow/sic_demod/eco_partition_diodes.tcl with ECO_DIODE_BLOCK_DB; the
+# three nearest pins where no cell is found; not the SRAMs'), with a repair
+# that only resizes. With the three nearest pins alone (3beea27), the deck
+# still marked the gate at 492.9: it is the partition's delay cell
+# hold13532 on bc_data[36], and the nearest pins were bc_data[41] to [43].
 $(TOP_ROOT)/neco3/6_final.gds: $(TOP_ROOT)/neco2/6_final.gds $(TOP_ROUND_INPUTS) \
   $(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl $(TOP_STRICT_NECO2)/antenna.lyrdb
-	$(call top_round,neco2,neco3,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_DIODE_REPORT=$(TOP_STRICT_NECO2)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_BLOCK_INSTS=u_demod* ECO_DIODE_REACH=20)
+	$(call top_round,neco2,neco3,$(FLOW_DIR)/sic_demod/eco_partition_diodes.tcl,"ECO_SETUP_ARGS=-skip_buffering -skip_buffer_removal -skip_pin_swap" ECO_DIODE_REPORT=$(TOP_STRICT_NECO2)/antenna.lyrdb ECO_DIODE_BLOCK_PINS=3 ECO_DIODE_BLOCK_INSTS=u_demod* ECO_DIODE_REACH=20 ECO_DIODE_BLOCK_DB=$(ORFS_WORK)/results/$(PLATFORM)/user_demod/$(PARTITION_FINAL)/6_final.odb)
 
 sic_demod-top-eco: $(TOP_ROOT)/$(TOP_FINAL)/6_final.gds
 

@@ -699,3 +699,19 @@ runs/signoff.csv. Port budgets on ``neco3`` (``make check-budgets
 CHECK_SET=frozen FLOW_VARIANT=neco3 FLAT_TOP_RUN=build/signoff/sic_demod``,
 3beea27's files): PASS at every mode and corner, worst +0.063 ns slow and
 +0.031 ns fast, the same pins as on ``neco2``.
+
+The strict antenna deck on ``neco3`` as first built (3beea27's rule) and
+on the top after the late change built on it (``make
+check-antenna-strict``, CHECK_SET frozen and weight, d0ff14b's files, one
+thread each, 22:30 to about 23:11 UTC): FAIL on both, 8 markers, all on the
+same gate at 492.9; the markers under the allowance were gone. The gate,
+found in the partition's own database at the marker's point mapped into
+``u_demod1`` (a script outside the repository): the partition's delay
+cell ``hold13532`` (``sg13g2_dlygate4sd3_1``), whose input is the port
+``bc_data[36]``; the rule's diodes had gone to ``bc_data[41]`` to ``[43]``,
+the three pins nearest the marker. The own checks on that ``neco3``
+passed (``make check-flat check-ir check-scan CHECK_SET=frozen
+FLOW_VARIANT=neco3 FLAT_TOP_RUN=build/signoff/sic_demod``, d0ff14b's
+files). The diode step now reads the partition's database
+(ECO_DIODE_BLOCK_DB) and gives the diode to the pin of the cells under
+the marker; ``neco3`` is built again with it.

@@ -38,6 +38,68 @@ set ::diode_block_insts *
 if {[info exists ::env(ECO_DIODE_BLOCK_INSTS)] && $::env(ECO_DIODE_BLOCK_INSTS) ne ""} {
   set ::diode_block_insts $::env(ECO_DIODE_BLOCK_INSTS)
 }
+# ECO_DIODE_BLOCK_DB (optional): the routed database of the partition whose
+# instances hold markers. A marker inside an instance of it is mapped into
+# the partition's own layout, the partition's cells under the marker are
+# found there, and the instance's input pins whose nets reach those cells
+# get a diode each on the top's net beside the pin, in place of the
+# ECO_DIODE_BLOCK_PINS nearest pins (which stay the fallback where no cell
+# is found). On neco2 the three pins nearest the gate marked inside
+# u_demod1 (bc_data[41] to [43]) were not its pin: the gate is a delay cell
+# of the partition, hold13532, on bc_data[36] (runs/relayout.rst).
+set ::diode_block_db ""
+if {[info exists ::env(ECO_DIODE_BLOCK_DB)] && $::env(ECO_DIODE_BLOCK_DB) ne ""} {
+  set ::diode_block_db $::env(ECO_DIODE_BLOCK_DB)
+  if {![file readable $::diode_block_db]} {
+    utl::error FLW 967 "ECO diodes: no readable partition database $::diode_block_db (ECO_DIODE_BLOCK_DB)"
+  }
+}
+set ::diode_block_block ""
+
+# The input ports of the partition whose nets reach its cells under the
+# point x y of the top (dbu), or an empty list where the instance is not
+# of that partition or no cell lies there
+proc eco_diode_block_ports {holder x y} {
+  if {$::diode_block_db eq ""} {
+    return {}
+  }
+  if {$::diode_block_block eq ""} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $::diode_block_db
+    set ::diode_block_block [[$db getChip] getBlock]
+  }
+  set inner $::diode_block_block
+  if {[[$holder getMaster] getName] ne [$inner getName]} {
+    return {}
+  }
+  if {[$holder getOrient] ne "R0"} {
+    utl::error FLW 968 "ECO diodes: [$holder getName] is placed [$holder getOrient], not R0"
+  }
+  lassign [$holder getLocation] ox oy
+  set die [$inner getDieArea]
+  set lx [expr {$x - $ox + [$die xMin]}]
+  set ly [expr {$y - $oy + [$die yMin]}]
+  set ports {}
+  foreach inst [$inner getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] > $lx || $lx > [$box xMax] || [$box yMin] > $ly || $ly > [$box yMax]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          dict set ports [$bterm getName] [$inst getName]
+        }
+      }
+    }
+  }
+  return $ports
+}
+
 if {![info exists ::env(ECO_DIODE_REPORT)] || ![file readable $::env(ECO_DIODE_REPORT)]} {
   utl::error FLW 965 "ECO diodes: no readable report of the strict antenna deck (ECO_DIODE_REPORT)"
 }
@@ -109,6 +171,26 @@ proc eco_report_diodes {report reach prefix block_pins} {
     }
     incr outside
     if {$block_pins == 0 || $holder eq "" || ![string match $::diode_block_insts [$holder getName]]} {
+      continue
+    }
+    # The block's input pins on the nets of its cells under the marker
+    set ports [eco_diode_block_ports $holder $x $y]
+    if {[dict size $ports]} {
+      dict for {port cell} $ports {
+        set iterm [$holder findITerm $port]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          utl::error FLW 969 "ECO diodes: [$holder getName] has no connected pin $port"
+        }
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] ok px py
+        if {[dict exists $pin_nets [$net getName]] || [eco_diode_near $net $px $py $reach_dbu]} {
+          continue
+        }
+        dict set pin_nets [$net getName] 1
+        lappend pins [list $net $px $py]
+        puts [format "ECO diodes: %s/%s on %s, the pin of the partition's %s under the marker at (%.2f, %.2f)" \
+          [$holder getName] $port [$net getName] $cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
       continue
     }
     # The block's input pins nearest the marker

@@ -134,13 +134,18 @@ Open, each in [signoff/pending](signoff/pending) or below:
   the `weco` top built on it) and the changed partition's LEF equal to
   `eco5`'s.
 - The strict antenna deck (`antenna-strict`, `scripts/antenna_strict.sh`)
-  failed on `neco2` and on the top after the late change: 36 markers, 8
-  of them over the allowance of 220, all on one gate inside `u_demod1`,
-  43 um below its north edge at x = 3,213.8 um (cumulative ratio 492.9).
-  `neco3` put diodes on the top's nets beside the three partition input
-  pins nearest that gate (flow/sic_demod/eco_partition_diodes.tcl); the
-  deck on `neco3` and on the top after the late change built on it was
-  running when this commit was made.
+  fails on `neco2` and on the top after the late change: 36 markers, 8 of
+  them over the allowance of 220, all on one gate inside `u_demod1`, 43 um
+  below its north edge at x = 3,213.8 um (cumulative ratio 492.9). `neco3`
+  as first built (3beea27's rule, diodes beside the three partition input
+  pins nearest the gate) still fails on that gate alone (8 markers, 492.9,
+  before and after the late change): the gate is the partition's delay
+  cell `hold13532` on `bc_data[36]`, and the nearest pins were
+  `bc_data[41]` to `[43]`. `neco3` is being built again with the diode
+  step reading the partition's own database to find the gate's pin
+  (flow/sic_demod/eco_partition_diodes.tcl, ECO_DIODE_BLOCK_DB); the
+  `neco3` figures in this README are of its first build, whose layout
+  this commit's flow no longer makes.
 - Own checks: `make check-four-state` passes in both halves on the
   synthesized netlists of both levels from 320d3e2's RTL (run at
   8ed785a); the others are above.
