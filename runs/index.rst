@@ -225,6 +225,12 @@ strict antenna, neco2     1b704e9 sic_demod  GDS       n/a      n/a      n/a    
 strict antenna, weco2     086f33f sic_demod  GDS       n/a      n/a      n/a      n/a               8     n/a        relayout.rst
 top, full run, neco3      3beea27 sic_demod  sign-off  +0.1559  0        +0.0589  none              0     14,302,748 relayout.rst
 budgets, neco3            3beea27 both       sign-off  n/a      n/a      +0.031   n/a               n/a   n/a        relayout.rst
+strict antenna, neco3 1st d0ff14b sic_demod  GDS       n/a      n/a      n/a      n/a               8     n/a        relayout.rst
+top, full run, neco3 2nd  076f62f sic_demod  sign-off  +0.1559  0        +0.0555  none              0     14,302,748 relayout.rst
+strict antenna, neco3 2nd 076f62f sic_demod  GDS       n/a      n/a      n/a      n/a               0     n/a        relayout.rst
+budgets, neco3 2nd        076f62f both       sign-off  n/a      n/a      +0.030   n/a               n/a   n/a        relayout.rst
+own checks, neco3 2nd     076f62f both       flat      +0.055   0        +0.049   none              n/a   n/a        relayout.rst
+top on weco, full, neco3  076f62f sic_demod  sign-off  +0.1561  0        +0.0555  none              0     14,302,748 relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -272,7 +278,9 @@ commit and passed. The full runs of the top before and after the late change
 on ``neco2`` and of the top on ``neco3``: the DRC column gives the DRC
 item's markers (0) and the area the die; the top on ``weco`` ended OPEN on
 its frozen item only. The strict deck's rows give the markers over the
-allowance (8, one gate inside ``u_demod1``), which ``neco3`` mends.
+allowance (8, one gate inside ``u_demod1``): ``neco3`` as first built
+(3beea27's rule) missed that gate's pin, and ``neco3`` built again
+(076f62f's rule) passes with 0 markers, before and after the late change.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

@@ -715,3 +715,38 @@ FLOW_VARIANT=neco3 FLAT_TOP_RUN=build/signoff/sic_demod``, d0ff14b's
 files). The diode step now reads the partition's database
 (ECO_DIODE_BLOCK_DB) and gives the diode to the pin of the cells under
 the marker; ``neco3`` is built again with it.
+
+``neco3`` built again (076f62f's rule, 23:13 to 23:31 UTC): the diode step
+found ``hold13532`` under the marker in ``eco5``'s database and put a
+diode beside ``u_demod1/bc_data[36]`` on the top's net, and 6 on top-level
+cells with markers under the allowance (7 diodes); the repair only
+resized; 24 cells changed or added, 63 nets routed again.
+
+Full sign-off of ``neco3`` (``signoff run signoff/sic_demod.toml --record
+-D variant=neco3 -j 8`` at 076f62f's files, 23:32 to about 23:52 UTC):
+**SIGNOFF PASS** sic_demod, 30 items passed (frozen, rebuilt, faults and
+record not applicable): setup +0.1559 ns slow (+1.553 ns typ, +2.364 ns
+fast), shift setup +0.525 ns, hold +0.0555 ns fast, port skew 0.314 ns,
+clock slew 143.9 ps, DRC 3 of 3, LVS 11 of 11, gate simulation 24 of 24,
+IR 2 of 2, mutants 2 of 2; its record item rewrote runs/signoff.csv.
+
+On ``neco3``, at 076f62f's files: the strict antenna deck (``make
+check-antenna-strict``, CHECK_SET frozen and weight, one thread each,
+23:32 to about 00:12 UTC) PASS on the top and on the top after the late
+change, 0 markers; ``make check-budgets`` PASS at every mode and corner
+on both (``FLAT_TOP_RUN=build/signoff/sic_demod``, and for the weight set
+``build/signoff/sic_demod_eco`` with ``FLAT_PARTITION_RUN=
+build/signoff/user_demod_eco.p``), worst +0.031 ns and +0.030 ns
+(``u_demod2/pass_num[4]`` input hold, fast); ``make check-flat check-ir
+check-scan CHECK_SET=frozen FLOW_VARIANT=neco3
+FLAT_TOP_RUN=build/signoff/sic_demod`` PASS (flat func setup +0.055 ns
+slow, hold +0.049 ns fast).
+
+Full sign-off of the top after the late change on ``neco3`` (``make
+sic_demod-weco TOP_FINAL=neco3``, then ``signoff run
+signoff/sic_demod_eco.toml --record -D start=neco3 -j 8`` at 076f62f's
+files, 23:52 to about 00:15 UTC): SIGNOFF OPEN, 30 items passed, the
+frozen item open as its ``tool:`` row says (``cmp`` of
+``neco3/6_final.odb`` and ``weco/6_final.odb`` equal); setup +0.1561 ns,
+hold +0.0555 ns, DRC, LVS, gate simulation, IR and mutants passed; its record
+item rewrote runs/signoff.csv.

@@ -7,30 +7,30 @@ sic_demod,die_area_um2,1.43027e+07
 sic_demod,die_aspect,5.00234
 sic_demod,excepted_endpoints,13948
 sic_demod,exceptions,17
-sic_demod,hold_slack_ns,0.058908
+sic_demod,hold_slack_ns,0.05553
 sic_demod,max_delays_ns,12.8
 sic_demod,period_ns,8.4771
-sic_demod,power_mw,159.443
+sic_demod,power_mw,159.444
 sic_demod,setup_slack_ns,0.155901
 sic_demod,synth_cells,24041
 sic_demod,timed_endpoints,44250
-sic_demod,wire_length_um,6.91537e+06
+sic_demod,wire_length_um,6.91539e+06
 sic_demod_eco,bench_pass_cycles,1808
 sic_demod_eco,bench_window_cycles,43624
-sic_demod_eco,cell_area_um2,1.08462e+06
+sic_demod_eco,cell_area_um2,1.08469e+06
 sic_demod_eco,core_area_um2,1.40666e+07
 sic_demod_eco,die_area_um2,1.43027e+07
 sic_demod_eco,die_aspect,5.00234
-sic_demod_eco,excepted_endpoints,13946
+sic_demod_eco,excepted_endpoints,13948
 sic_demod_eco,exceptions,17
-sic_demod_eco,hold_slack_ns,0.058905
+sic_demod_eco,hold_slack_ns,0.05553
 sic_demod_eco,max_delays_ns,12.8
 sic_demod_eco,period_ns,8.4771
 sic_demod_eco,power_mw,159.467
-sic_demod_eco,setup_slack_ns,0.156096
+sic_demod_eco,setup_slack_ns,0.156069
 sic_demod_eco,synth_cells,24041
-sic_demod_eco,timed_endpoints,44249
-sic_demod_eco,wire_length_um,6.91544e+06
+sic_demod_eco,timed_endpoints,44250
+sic_demod_eco,wire_length_um,6.91539e+06
 user_demod,bench_pass_cycles,1808
 user_demod,bench_window_cycles,43624
 user_demod,cell_area_um2,1.30432e+06

@@ -15,9 +15,9 @@ symbols to the decoder link and regenerates that user in the next pass.
 The routed top on the partition of the new outline, its final ECO round
 `neco3` (`make release-top`: the base from 2313025's flow, `neco1` by the
 rule of aee44ba, `nclk` and `neco2` from 1b704e9's, `neco3` from
-3beea27's; the picture is drawn from `neco2` by `make picture-routed
+076f62f's; the picture is drawn from `neco2` by `make picture-routed
 FLOW_VARIANT=neco2 PARTITION_VARIANT=eco5`, which also draws
-runs/layout_partition_routed.png; `neco3` adds 26 cells to it): the twelve
+runs/layout_partition_routed.png; `neco3` adds 24 cells to it): the twelve
 residual SRAMs in one row along the north edge, the channel with the top's
 logic, and the four
 partitions. Cycle 4 of the chip path stands in one box at the channel's
@@ -45,9 +45,10 @@ top is laid out again with cycle 4 of the chip path in one box and the
 rank in columns of its own, one a lane, and its ECO chain (`neco1`, the
 clock repeaters of `nclk`, the budget round `neco2`, the partition-pin
 diodes of `neco3`) ends at `neco3`, which is signed off (SIGNOFF PASS, 30
-items) and meets the partitions' port budgets at every mode and corner.
-The strict antenna deck failed on `neco2` on one gate inside `u_demod1`;
-its run on `neco3` had not ended at this commit.
+items), meets the partitions' port budgets at every mode and corner and
+passes the strict antenna deck, before and after the late change; the
+top after the late change ends OPEN only on the frozen item's `tool:`
+row.
 
 Sign-off figures are the sign-off command's, with its own extraction and 5%
 derates, worst over every endpoint of the mode and corner; the commit is
@@ -71,14 +72,14 @@ the one that the run started from. Records: [runs/](runs/index.rst).
 | setup, func slow | 0 | -1.2142 ns, 2,272 endpoints | +0.0648 ns | +0.0693 ns | +0.1559 ns | +0.1559 ns |
 | setup, func typ / fast | 0 | +1.611 / +2.408 ns | +1.548 / +2.359 ns | +1.548 / +2.359 ns | +1.553 / +2.364 ns | +1.553 / +2.364 ns |
 | setup, shift slow | 0 | +0.280 ns | +0.526 ns | +0.526 ns | +0.525 ns | +0.525 ns |
-| hold, fast | 0 | -0.166 ns | +0.0486 ns | +0.0486 ns | +0.0589 ns | +0.0589 ns |
+| hold, fast | 0 | -0.166 ns | +0.0486 ns | +0.0486 ns | +0.0589 ns | +0.0555 ns |
 | port skew, slow | 0.5 ns | 0.860 ns | 0.320 ns | 0.316 ns | 0.314 ns | 0.314 ns |
 | clock slew, typ | 150 ps | 172.7 ps | 166.2 ps | 143.9 ps | 143.9 ps | 143.9 ps |
 | electrical | met | 28 SRAM pins over the slew limit | met (19 of 19) | met | met | met |
-| full sign-off | SIGNOFF PASS | not run | not run | not run | **PASS** (30 items, 086f33f) | **PASS** (30 items, 3beea27) |
-| top after the late change | as above | not run | not run | not run | SIGNOFF OPEN on the frozen item's `tool:` row, 30 items passed (setup +0.1561 ns, hold +0.0589 ns) | full run on `neco3` running at this commit |
-| port budgets (`make check-budgets`) | 0 at every mode and corner | not run | FAIL, worst -0.261 ns | not run | PASS, worst +0.031 ns (+0.030 ns after the late change) | PASS, worst +0.031 ns |
-| strict antenna deck | ratio 220 | not run | not run | not run | FAIL: 36 markers, 8 over 220, worst 492.9, all on one gate inside `u_demod1`; the same after the late change | running at this commit |
+| full sign-off | SIGNOFF PASS | not run | not run | not run | **PASS** (30 items, 086f33f) | **PASS** (30 items, 076f62f) |
+| top after the late change | as above | not run | not run | not run | SIGNOFF OPEN on the frozen item's `tool:` row, 30 items passed (setup +0.1561 ns, hold +0.0589 ns) | SIGNOFF OPEN on the frozen item's `tool:` row, 30 items passed (setup +0.1561 ns, hold +0.0555 ns) |
+| port budgets (`make check-budgets`) | 0 at every mode and corner | not run | FAIL, worst -0.261 ns | not run | PASS, worst +0.031 ns (+0.030 ns after the late change) | PASS, worst +0.031 ns (+0.030 ns after the late change) |
+| strict antenna deck | ratio 220 | not run | not run | not run | FAIL: 36 markers, 8 over 220, worst 492.9, all on one gate inside `u_demod1`; the same after the late change | PASS, 0 markers, before and after the late change |
 
 The top's timing figures come from `signoff run signoff/sic_demod.toml
 --only parasitics,slack,clocks,electrical -D variant=NAME` at the files of
@@ -89,7 +90,7 @@ run signoff/sic_demod_eco.toml --only
 parasitics,slack,clocks,electrical,frozen -D start=neco2` at 086f33f's
 files, and on `neco3` from its full run; the full sign-off rows from
 `signoff run signoff/sic_demod.toml --record -j 8` at 086f33f's files
-(`neco2`) and with `-D variant=neco3` at 3beea27's (runs/relayout.rst). The earlier bases of the new outline (without
+(`neco2`) and with `-D variant=neco3` at 076f62f's (runs/relayout.rst). The earlier bases of the new outline (without
 the chip path's box, and with the box but the rank spread along the
 channel, whose chain ended at `neco3` at -1.3046 ns) are in the same
 record; this commit's flow no longer builds them.
@@ -105,47 +106,31 @@ change were signed off (README at 4c7fa58, runs/mended_rtl.rst); those
 layouts are not built by this commit's flow.
 
 The top `neco3` is signed off: `signoff run signoff/sic_demod.toml
---record -D variant=neco3 -j 8` at 3beea27's files, 22:30 to about 22:49
+--record -D variant=neco3 -j 8` at 076f62f's files, 23:32 to about 23:52
 UTC, SIGNOFF PASS (30 items passed; frozen, rebuilt, faults and record not
 applicable): DRC 3 of 3, LVS 11 of 11, gate simulation 24 of 24, IR 2 of
-2, mutants 2 of 2, setup +0.1559 ns, hold +0.0589 ns; `neco2` before it
-passed the same way at 086f33f's files. The partitions' port budgets pass
-on `neco3` at every mode and corner (`make check-budgets`, worst +0.031
-ns, `u_demod2/pass_num[4]` input hold at the fast corner, at 3beea27's
-files), and on the top after the late change on `neco2` (worst +0.030 ns,
-the same pin). The own checks flat timing (func setup +0.055 ns slow, hold
-+0.049 ns fast), IR (13.65 mV VDD, 12.45 mV VSS of both levels against
-36.0 mV), scan shift (both levels, every chain), the outline (53.84%,
-channels 40.08 um) and the wrong inputs (`make check-own-faults`) pass on
-`neco2` (90c4738's files), and `make handoff` wrote its four sets from
-it; on `neco3` flat timing passes again and IR and scan shift were running
-at this commit.
+2, mutants 2 of 2, setup +0.1559 ns, hold +0.0555 ns. On it, at 076f62f's
+files: the partitions' port budgets pass at every mode and corner, before
+and after the late change (`make check-budgets`, worst +0.031 ns and
++0.030 ns, `u_demod2/pass_num[4]` input hold at the fast corner); the
+strict antenna deck passes on the top and on the top after the late
+change (0 markers); flat timing (func setup +0.055 ns slow, hold +0.049
+ns fast), IR and scan shift pass. The outline (53.84%, channels 40.08
+um), the wrong inputs (`make check-own-faults`) and `make handoff` ran on
+`neco2` (90c4738's files), which `neco3` changes by 24 cells.
 
 Open, each in [signoff/pending](signoff/pending) or below:
-- The top after the late change ends OPEN on the frozen item (below); on
-  `neco2` every other item of its full run passed (30), and its full run
-  on `neco3` was running at this commit.
+- The top after the late change ends OPEN on the frozen item (below):
+  `signoff run signoff/sic_demod_eco.toml --record -D start=neco3 -j 8`
+  at 076f62f's files, SIGNOFF OPEN, 30 items passed (DRC, LVS, gate
+  simulation, IR, mutants, setup +0.1561 ns, hold +0.0555 ns).
 - The top on the changed partition (`make sic_demod-weco`) ends OPEN on
   the frozen item, the `tool:` row `sic_demod_eco:frozen` in
   signoff/pending (the item stops when the top's database after the late
   change is the closed top's, byte for byte, as it is by design); tried
-  again on `neco2`, where it stopped the same way, with `cmp` of
-  `neco2/6_final.odb` and `weco/6_final.odb` equal (and of `neco3`'s and
-  the `weco` top built on it) and the changed partition's LEF equal to
-  `eco5`'s.
-- The strict antenna deck (`antenna-strict`, `scripts/antenna_strict.sh`)
-  fails on `neco2` and on the top after the late change: 36 markers, 8 of
-  them over the allowance of 220, all on one gate inside `u_demod1`, 43 um
-  below its north edge at x = 3,213.8 um (cumulative ratio 492.9). `neco3`
-  as first built (3beea27's rule, diodes beside the three partition input
-  pins nearest the gate) still fails on that gate alone (8 markers, 492.9,
-  before and after the late change): the gate is the partition's delay
-  cell `hold13532` on `bc_data[36]`, and the nearest pins were
-  `bc_data[41]` to `[43]`. `neco3` is being built again with the diode
-  step reading the partition's own database to find the gate's pin
-  (flow/sic_demod/eco_partition_diodes.tcl, ECO_DIODE_BLOCK_DB); the
-  `neco3` figures in this README are of its first build, whose layout
-  this commit's flow no longer makes.
+  again on `neco3`, where it stopped the same way, with `cmp` of
+  `neco3/6_final.odb` and `weco/6_final.odb` equal and the changed
+  partition's LEF equal to `eco5`'s.
 - Own checks: `make check-four-state` passes in both halves on the
   synthesized netlists of both levels from 320d3e2's RTL (run at
   8ed785a); the others are above.
@@ -180,10 +165,10 @@ decimation are not modelled.
 
 The figures of this README stand as of commit a63ed35 for the partition
 rows (repeated at a631c45), a631c45 for the late change's sign-off, and the commits
-named in the top's table and above (3beea27 for `neco3` and its full
-sign-off, 086f33f for `neco2`'s full sign-off and port budgets, 90c4738 for
-the own checks on `neco2` and the full run of the top after the late
-change on it).
+named in the top's table and above (076f62f for `neco3`, its full
+sign-off, the top after the late change on it and the own checks on it,
+086f33f for `neco2`'s full sign-off, 90c4738 for the own checks on
+`neco2`).
 
 ## Layout of the repository
 
