@@ -750,3 +750,9 @@ frozen item open as its ``tool:`` row says (``cmp`` of
 ``neco3/6_final.odb`` and ``weco/6_final.odb`` equal); setup +0.1561 ns,
 hold +0.0555 ns, DRC, LVS, gate simulation, IR and mutants passed; its record
 item rewrote runs/signoff.csv.
+
+At 918cb88's files: ``make check-own-faults`` passed (every check
+rejected its wrong input), ``make handoff`` wrote the four sets from
+``eco5``, ``weco``, ``neco3`` and the top on ``weco``, and ``make
+picture-routed FLOW_VARIANT=neco3 PARTITION_VARIANT=eco5`` drew
+runs/layout_top_routed.png (the partition's picture unchanged).

@@ -15,9 +15,9 @@ symbols to the decoder link and regenerates that user in the next pass.
 The routed top on the partition of the new outline, its final ECO round
 `neco3` (`make release-top`: the base from 2313025's flow, `neco1` by the
 rule of aee44ba, `nclk` and `neco2` from 1b704e9's, `neco3` from
-076f62f's; the picture is drawn from `neco2` by `make picture-routed
-FLOW_VARIANT=neco2 PARTITION_VARIANT=eco5`, which also draws
-runs/layout_partition_routed.png; `neco3` adds 24 cells to it): the twelve
+076f62f's; drawn by `make picture-routed FLOW_VARIANT=neco3
+PARTITION_VARIANT=eco5` at 918cb88's files, which also draws
+runs/layout_partition_routed.png): the twelve
 residual SRAMs in one row along the north edge, the channel with the top's
 logic, and the four
 partitions. Cycle 4 of the chip path stands in one box at the channel's
@@ -115,9 +115,11 @@ and after the late change (`make check-budgets`, worst +0.031 ns and
 +0.030 ns, `u_demod2/pass_num[4]` input hold at the fast corner); the
 strict antenna deck passes on the top and on the top after the late
 change (0 markers); flat timing (func setup +0.055 ns slow, hold +0.049
-ns fast), IR and scan shift pass. The outline (53.84%, channels 40.08
-um), the wrong inputs (`make check-own-faults`) and `make handoff` ran on
-`neco2` (90c4738's files), which `neco3` changes by 24 cells.
+ns fast), IR and scan shift pass; every own check rejects its wrong input
+(`make check-own-faults`), and `make handoff` wrote its four sets from
+`eco5`, `weco`, `neco3` and the top on `weco` (both at 918cb88's files).
+The outline (53.84%, channels 40.08 um) passes on the placed top
+(90c4738's files).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 - The top after the late change ends OPEN on the frozen item (below):
@@ -167,8 +169,8 @@ The figures of this README stand as of commit a63ed35 for the partition
 rows (repeated at a631c45), a631c45 for the late change's sign-off, and the commits
 named in the top's table and above (076f62f for `neco3`, its full
 sign-off, the top after the late change on it and the own checks on it,
-086f33f for `neco2`'s full sign-off, 90c4738 for the own checks on
-`neco2`).
+918cb88 for the wrong inputs, the hand-off and the picture, 086f33f for
+`neco2`'s full sign-off).
 
 ## Layout of the repository
 
