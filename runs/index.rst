@@ -231,6 +231,10 @@ strict antenna, neco3 2nd 076f62f sic_demod  GDS       n/a      n/a      n/a    
 budgets, neco3 2nd        076f62f both       sign-off  n/a      n/a      +0.030   n/a               n/a   n/a        relayout.rst
 own checks, neco3 2nd     076f62f both       flat      +0.055   0        +0.049   none              n/a   n/a        relayout.rst
 top on weco, full, neco3  076f62f sic_demod  sign-off  +0.1561  0        +0.0555  none              0     14,302,748 relayout.rst
+own checks, neco3 1st     d0ff14b both       flat      +0.055   0        +0.049   none              n/a   n/a        relayout.rst
+weco full, neco3 1st      d0ff14b sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+weco no-DRC run, neco2    90c4738 sic_demod  sign-off  n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
+faults, hand-off, neco3   918cb88 both       n/a       n/a      n/a      n/a      n/a               n/a   n/a        relayout.rst
 ========================= ======= ========== ========= ======== ======== ======== ================= ===== ========== ==========================
 
 Of the relayout's rows (relayout.rst): the four-state and outline rows are
@@ -281,6 +285,10 @@ its frozen item only. The strict deck's rows give the markers over the
 allowance (8, one gate inside ``u_demod1``): ``neco3`` as first built
 (3beea27's rule) missed that gate's pin, and ``neco3`` built again
 (076f62f's rule) passes with 0 markers, before and after the late change.
+The full run of the top after the late change on the first ``neco3`` and
+the run without DRC on ``neco2`` were stopped before their verdicts, the
+first when ``neco3`` was built again, the second when the full run with
+DRC replaced it; the own checks on the first ``neco3`` passed.
 
 The first sign-off run of the weight ECO on the new ``eco5`` (relayout.rst)
 failed parasitics, routing and LVS on one net left without a wire, and was

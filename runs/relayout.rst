@@ -756,3 +756,12 @@ rejected its wrong input), ``make handoff`` wrote the four sets from
 ``eco5``, ``weco``, ``neco3`` and the top on ``weco``, and ``make
 picture-routed FLOW_VARIANT=neco3 PARTITION_VARIANT=eco5`` drew
 runs/layout_top_routed.png (the partition's picture unchanged).
+
+Stopped runs of this build: a run of ``signoff/sic_demod_eco.toml`` on
+``neco2`` without its DRC item (``--out build/signoff/sic_demod_eco.nodrc``,
+90c4738's files), stopped at 22:03 UTC before its verdict once the top's
+DRC had taken 19 minutes, and replaced by the full run with DRC above; the
+full run of ``signoff/sic_demod_eco.toml --record -D start=neco3`` on the
+first ``neco3`` (d0ff14b's files, from 22:50 UTC), stopped at about 23:12
+UTC before its verdict, with 23 items passed and the frozen item open,
+when ``neco3`` was to be built again.
